@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in
+it and worked concrete cases through it. A second round of cases came later
+from another reading of the plan and the requirements, and the changes that
+followed from both rounds were worked through again the same way. The table
+keeps each case that held, its severity, what was done and the test or run
+that covers it. Test names are the testbench's runs (``+test=NAME``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - R1
+     - Two single-port 64-bit macros move one 128-bit word a cycle. At the
+       full rate a stall of three cycles leaves words buffered, and from then
+       on two words arrive for each write and read pair, so words drop.
+     - high
+     - No fix exists with the named memories. The design passes the full rate
+       while nothing is buffered, absorbs 256 stalled cycles without loss,
+       drains at one word a cycle once capture pauses, and drops, counts and
+       marks any word that finds no room. Kept as a listed miss.
+     - ``backpressure`` (no loss, ``backpressure_cycles``); ``stall_drop``
+       (exact drop count, gap words, flag)
+   * - R2
+     - A registered ``ret_ready`` cannot stop the output register in time: it
+       either skips a word or holds every word two cycles.
+     - high
+     - ``ret_ready`` drives the output register's load enable from the pin;
+       only the room passed upstream is registered.
+     - ``ready_drops``; top setup timing on ``ret_ready``
+   * - R3
+     - The table was read one cycle early, so word *k* was graded against
+       word *k* + 1's timing set.
+     - high
+     - Superseded by case 5 below, which moves the read one more cycle.
+     - ``timing_sets``
+   * - R4
+     - An edge two strobes after an expectation at strobe 62 lands in the next
+       word, giving a missing edge and a wrong error in the next cycle.
+     - high
+     - Each expected edge searches 32 strobes either side across the word
+       boundary, and the error uses the cycle count. A transition in two
+       windows belongs to the earlier word.
+     - ``boundary``
+   * - R5
+     - The status byte left the node before the check byte and the core's
+       answer, so an aborted or corrupt WRITE was answered OK.
+     - medium
+     - Status byte last, meaning accepted or not; FETCH returns the outcome.
+     - ``ring`` (bad check byte, core reset during a WRITE, then FETCH)
+   * - R6
+     - A reset of one domain during a handshake could make the other side see
+       a stale toggle and write 0 to address 0, or return OK with cleared
+       data.
+     - high
+     - Replaced by the fix for case 2 below.
+     - ``resets``
+   * - R7
+     - No rows for the top's port buffers: the partitions sat flush with the
+       core edge.
+     - high
+     - A band of top rows about 15 um high under the partitions holds a
+       buffer and an antenna diode for each south port.
+     - top sign-off electrical check; the floorplan check in CI
+   * - R8
+     - The first outline used cell area after the clock tree and repair, so
+       it would start near 47% instead of 52%.
+     - medium
+     - Outline sized from synthesized cell area plus macros at 52%, and
+       recomputed after the first synthesis.
+     - the floorplan check in CI (utilization at the floorplan)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - 1
+     - After a drop the host places every later record in the wrong cycle:
+       the stream shows no gap, and all 32 record bits are in use.
+     - high
+     - A gap word, marked by a code that no record carries (HR not found with
+       a nonzero error), is stored before the first word after a drop and
+       holds the number of words dropped.
+     - ``stall_drop`` (gap word position and count)
+   * - 2
+     - A ring reset alone clears the held address, data and core-side flops
+       asynchronously while the running core decodes them, so a wrong
+       register or half-written data can result; a core reset does the same
+       to the ring side.
+     - high
+     - Four-phase handshake. The held address, data and operation have no
+       reset. Each side resets only its own flops and learns of the other
+       domain's reset through a synchronizer. A new access starts only when
+       request and synchronized acknowledge are both low, so no stale
+       acknowledge completes it, and an access that reached the core
+       completes once.
+     - ``resets`` (each reset alone in each cycle of a write handshake)
+   * - 3
+     - Alternating writes and reads loses about half of 100 new words after a
+       12-cycle stall although 246 entries are free.
+     - high
+     - Writes take the SRAMs first; reads take the cycles without an
+       arriving word.
+     - ``backpressure`` (two short stalls and a 256-cycle stall, no loss)
+   * - 4
+     - A ring write to the table while capture runs either steals a pipeline
+       read or never finds a free cycle, and a 48-bit entry needs two writes.
+     - medium
+     - Table reads and writes are refused (ERROR) while capture is enabled.
+     - ``ring`` (table write refused, then accepted with capture off)
+   * - 5
+     - The encoder needs word *k*'s expected times between edges 3 and 4,
+       but the table addressed at edge 3 delivers them at edge 4.
+     - high
+     - The table is addressed at edge 2 straight from the vector port
+       register and its data captured at edge 3. Latency is unchanged.
+     - ``timing_sets``
+
+Changes reviewed after the rounds
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - C1
+     - With write priority and a gap word written in the first free slot, a
+       full buffer under continuous capture writes one gap word after every
+       read, so the stream carries only gap words.
+     - high
+     - Drop mode: once full, arriving words are dropped until the buffer has
+       drained to 128 words, then one gap word covers the whole run.
+     - ``stall_drop``
+   * - C2
+     - An output register and two skid entries, judged from registered room,
+       cannot take a read every cycle: the two-cycle read path needs four
+       places, so the buffer drains at two words in three cycles.
+     - medium
+     - Three skid entries.
+     - ``backpressure`` (drain rate)
