@@ -1,0 +1,9 @@
+set ::SIGNOFF_MODE flow
+
+# The flow reads a copy of this file from its results folder, so the
+# constraints folder is found from the design's flow folder as well.
+set constraints_dir [file dirname [file normalize [info script]]]
+if {![file exists $constraints_dir/decorah_tmu.sdc] && [info exists ::env(DESIGN_DIR)]} {
+    set constraints_dir [file normalize $::env(DESIGN_DIR)/../../constraints]
+}
+source $constraints_dir/decorah_tmu.sdc
