@@ -1,0 +1,139 @@
+include = "signoff/decorah_tmu.limits.toml"
+design = "designs/decorah_tmu.json"
+
+[files]
+synth = "build/decorah_tmu/synth.v"
+def = "build/decorah_tmu/final.def"
+gds = "build/decorah_tmu/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/decorah_tmu.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/decorah_tmu.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/decorah_tmu.sdc"]
+vars = { SIGNOFF_MODE = "mbist" }
+
+# PORT DRIVERS, LOADS AND BOUNDS
+[timing]
+max_delay_ns = 7.5
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# The specification's budgets hold in func and mbist; shift keeps the same
+# figures, at 40 ns.
+[[timing.port]]
+name = "ch*_sample*"
+modes = ["shift"]
+input_ns = [0.0, 2.7]
+
+[[timing.port]]
+name = "ch*_vector*"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "ret_ready"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "ch*_fail*"
+modes = ["shift"]
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "ret_data*"
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "ret_valid"
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+
+# Ports that the specification gives no figure; derived in doc/budgets.rst.
+[[timing.port]]
+name = "mbist_done"
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "mbist_fail"
+output_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "*scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.875]
+
+[[timing.port]]
+name = "*scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 1.875]
+
+[[timing.port]]
+name = "*scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+# PARTITIONS
+[[macro]]
+name = "tmu_channel"
+lef = "build/tmu_channel/tmu_channel.lef"
+gds = "build/tmu_channel/final.gds"
+lib = { slow = "build/tmu_channel/tmu_channel_slow.lib", typical = "build/tmu_channel/tmu_channel_typ.lib", fast = "build/tmu_channel/tmu_channel_fast.lib" }
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*", "ch*_scan_in*", "ch*_scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL declares the scan ports and ties the partitions' scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes between clk and ring_clk"
+
+# POWER
+[power]
+workload = "test=workload"

@@ -1,0 +1,115 @@
+include = "signoff/tmu_channel.limits.toml"
+design = "designs/tmu_channel.json"
+
+[files]
+synth = "build/tmu_channel/synth.v"
+def = "build/tmu_channel/final.def"
+gds = "build/tmu_channel/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/tmu_channel.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmu_channel.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tmu_channel.sdc"]
+vars = { SIGNOFF_MODE = "mbist" }
+
+# PORT BUDGETS
+# Derived from the top's budgets in doc/budgets.rst.
+[timing]
+max_delay_ns = 7.5
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "sample*"
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "vector*"
+input_ns = [0.0, 4.05]
+
+[[timing.port]]
+name = "fail*"
+output_ns = [0.0, 4.05]
+
+[[timing.port]]
+name = "bist_cmd*"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rec_*"
+output_ns = [0.0, 4.0]
+load_ff = 40
+
+[[timing.port]]
+name = "bist_fail*"
+output_ns = [0.0, 4.0]
+load_ff = 40
+
+[[timing.port]]
+name = "ring_in*"
+input_ns = [0.0, 23.775]
+
+[[timing.port]]
+name = "ring_out*"
+output_ns = [0.0, 23.775]
+load_ff = 40
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.75]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.75]
+load_ff = 40
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+load_ff = 40
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain passes between clk and ring_clk"
+
+# POWER
+[power]
+workload = "test=workload"
