@@ -73,7 +73,7 @@ name = "ring_out*"
 modes = ["shift"]
 output_ns = [0.0, 16.0]
 
-# Ports that the specification gives no figure; derived in doc/budgets.rst.
+# Ports that the specification gives no figure, from the budgets note.
 [[timing.port]]
 name = "mbist_done"
 output_ns = [0.0, 3.75]

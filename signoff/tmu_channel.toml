@@ -23,7 +23,7 @@ sdc = ["constraints/tmu_channel.sdc"]
 vars = { SIGNOFF_MODE = "mbist" }
 
 # PORT BUDGETS
-# Derived from the top's budgets in doc/budgets.rst.
+# Derived from the top's budgets in the budgets note.
 [timing]
 max_delay_ns = 7.5
 
