@@ -103,7 +103,7 @@ model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains are stitched after global placement; the RTL declares the scan ports and ties scan_out low"
+reason = "the chains are stitched after global placement, and until then the RTL ties the scan outputs low"
 
 [[allow]]
 what = "latch"
