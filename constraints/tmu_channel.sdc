@@ -125,6 +125,8 @@ set_false_path -hold -from [get_ports {chan_id[*]}]
 # request or acknowledge into a two-flop synchronizer, a reset state into one,
 # or held data that such a synchronizer qualifies. Bounding each to one core
 # period lets the data settle before the first stage can see the request.
+# In shift both pins carry one tester clock, so the chain hops through the
+# lockup latches are timed as ordinary paths, with no exception.
 if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 7.5
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
