@@ -1,0 +1,15 @@
+# Synthesis, layout, simulation and equivalence tools
+SYNTH      := /usr/local/bin/gatesyn
+PNR        := /usr/local/bin/laypnr
+SIMULATOR  := /usr/local/bin/poppy
+EQUIV      := /usr/local/bin/eqcheck
+
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+# The synthesis script reads its inputs from SYNTH_* in the environment.
+SYNTH_SCRIPT := $(TOOLS_DIR)synth.tcl
+SYNTH_CMD     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# The layout flow runs its steps with this executable in place of openroad.
+export OPENROAD_EXE := $(PNR)
+PNR_CMD       = $(PNR) -no_init -threads $(NUM_CORES) -exit
