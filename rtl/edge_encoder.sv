@@ -1,0 +1,187 @@
+// Finds each expected edge's first transition inside its search window.
+module edge_encoder
+  import tmu_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_mode,
+  input  logic                 enable,
+
+  // WORD K AT EDGE 2
+  input  logic [3:0]           compare_2,
+  input  logic                 capture_2,
+  input  logic                 histogram_2,
+  input  logic                 taken_2,
+  input  logic [31:0]          count_2,
+
+  // SPAN AND ENTRY AT EDGE 3
+  input  logic [SPAN-1:0]      span_high,
+  input  logic [SPAN-1:0]      span_low,
+  input  logic [47:0]          entry,
+  output logic                 taken_3,
+
+  // RESULT AT EDGE 4
+  output logic [3:0]           found_4,
+  output logic [3:0][6:0]      position_4,       // strobe position + 32
+  output logic [3:0][7:0]      expected_4,
+  output logic [3:0]           rise_set_4,
+  output logic [3:0]           fall_set_4,
+  output logic [3:0]           compare_4,
+  output logic                 capture_4,
+  output logic                 histogram_4,
+  output logic                 taken_4,
+  output logic [31:0]          count_4
+);
+
+  logic                  gated_clk;
+  logic [3:0]            compare_3;
+  logic                  capture_3;
+  logic                  histogram_3;
+  logic [31:0]           count_3;
+  logic [3:0][5:0]       previous_quarter;      // expected strobe of word k - 1
+  logic [3:0]            previous_compare;
+  logic [3:0][7:0]       expected;
+  logic [3:0][SPAN-1:0]  transitions;
+  logic [3:0]            found;
+  logic [3:0][6:0]       position;
+
+  // Rising or falling transitions, bit j set when strobe j - 1 differs from j.
+  function automatic logic [SPAN-1:0] edges_of(logic [SPAN-1:0] span, logic rising);
+    logic [SPAN-1:0] previous;
+    previous = {span[SPAN-2:0], 1'b0};
+    return rising ? (span & ~previous) : (~span & previous);
+  endfunction
+
+  // Search window as a mask of span bits. The lower bound only matters below
+  // bit 64 and the upper bound only from bit 64 on.
+  function automatic logic [SPAN-1:0] window_of(logic [5:0] quarter, logic [5:0] earlier, logic follows);
+    logic [6:0]      lower;
+    logic [6:0]      upper;
+    logic [SPAN-1:0] mask;
+    lower = (follows && earlier > quarter) ? {1'b0, earlier} + 7'd1 : {1'b0, quarter} + 7'd1;
+    upper = {1'b1, quarter};
+    for (int bit_index = 0; bit_index < SPAN / 2; bit_index++) begin
+      mask[bit_index] = 7'(bit_index) >= lower;
+    end
+    for (int bit_index = SPAN / 2; bit_index < SPAN; bit_index++) begin
+      mask[bit_index] = 7'(bit_index) <= upper;
+    end
+    return mask;
+  endfunction
+
+  // Span bits whose index has a given bit set, one row per index bit.
+  function automatic logic [6:0][SPAN-1:0] index_columns();
+    logic [6:0][SPAN-1:0] columns;
+    for (int bit_index = 0; bit_index < SPAN; bit_index++) begin
+      columns[0][bit_index] = bit_index[0];
+      columns[1][bit_index] = bit_index[1];
+      columns[2][bit_index] = bit_index[2];
+      columns[3][bit_index] = bit_index[3];
+      columns[4][bit_index] = bit_index[4];
+      columns[5][bit_index] = bit_index[5];
+      columns[6][bit_index] = bit_index[6];
+    end
+    return columns;
+  endfunction
+
+  localparam logic [6:0][SPAN-1:0] INDEX_COLUMNS = index_columns();
+
+  // Lowest set bit, through a prefix OR so that the depth grows with log2 of the span.
+  function automatic logic [6:0] lowest_of(logic [SPAN-1:0] bits);
+    logic [SPAN-1:0] below;
+    logic [SPAN-1:0] lowest;
+    logic [6:0]      index;
+    below = {bits[SPAN-2:0], 1'b0};
+    for (int step = 1; step < SPAN; step = step * 2) begin
+      below = below | (below << step);
+    end
+    lowest = bits & ~below;
+    for (int index_bit = 0; index_bit < 7; index_bit++) begin
+      index[index_bit] = |(lowest & INDEX_COLUMNS[index_bit]);
+    end
+    return index;
+  endfunction
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  // EDGE 3
+  // The previous word's expected strobes come from the capture register before
+  // it takes this word's entry.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      compare_3 <= '0;
+      capture_3 <= 1'b0;
+      histogram_3 <= 1'b0;
+      taken_3 <= 1'b0;
+      count_3 <= '0;
+      previous_quarter <= '0;
+      previous_compare <= '0;
+    end else begin
+      compare_3 <= compare_2;
+      capture_3 <= capture_2;
+      histogram_3 <= histogram_2;
+      taken_3 <= taken_2;
+      count_3 <= count_2;
+      previous_quarter[EDGE_HIGH_RISE] <= entry[ENTRY_HIGH_RISE_LSB + 2 +: 6];
+      previous_quarter[EDGE_HIGH_FALL] <= entry[ENTRY_HIGH_FALL_LSB + 2 +: 6];
+      previous_quarter[EDGE_LOW_RISE] <= entry[ENTRY_LOW_RISE_LSB + 2 +: 6];
+      previous_quarter[EDGE_LOW_FALL] <= entry[ENTRY_LOW_FALL_LSB + 2 +: 6];
+      previous_compare <= compare_3;
+    end
+  end
+
+  // SEARCH
+  assign expected[EDGE_HIGH_RISE] = entry[ENTRY_HIGH_RISE_LSB +: 8];
+  assign expected[EDGE_HIGH_FALL] = entry[ENTRY_HIGH_FALL_LSB +: 8];
+  assign expected[EDGE_LOW_RISE] = entry[ENTRY_LOW_RISE_LSB +: 8];
+  assign expected[EDGE_LOW_FALL] = entry[ENTRY_LOW_FALL_LSB +: 8];
+
+  assign transitions[EDGE_HIGH_RISE] = edges_of(span_high, 1'b1);
+  assign transitions[EDGE_HIGH_FALL] = edges_of(span_high, 1'b0);
+  assign transitions[EDGE_LOW_RISE] = edges_of(span_low, 1'b1);
+  assign transitions[EDGE_LOW_FALL] = edges_of(span_low, 1'b0);
+
+  always_comb begin
+    for (int edge_index = 0; edge_index < NUM_EDGES; edge_index++) begin
+      logic [SPAN-1:0] candidates;
+      candidates = transitions[edge_index] & window_of(expected[edge_index][7:2],
+                                                       previous_quarter[edge_index],
+                                                       previous_compare[edge_index]);
+      found[edge_index] = |candidates;
+      position[edge_index] = lowest_of(candidates);
+    end
+  end
+
+  // EDGE 4
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found_4 <= '0;
+      position_4 <= '0;
+      expected_4 <= '0;
+      rise_set_4 <= '0;
+      fall_set_4 <= '0;
+      compare_4 <= '0;
+      capture_4 <= 1'b0;
+      histogram_4 <= 1'b0;
+      taken_4 <= 1'b0;
+      count_4 <= '0;
+    end else begin
+      found_4 <= found;
+      position_4 <= position;
+      expected_4 <= expected;
+      rise_set_4 <= entry[ENTRY_RISE_SET_LSB +: 4];
+      fall_set_4 <= entry[ENTRY_FALL_SET_LSB +: 4];
+      compare_4 <= compare_3;
+      capture_4 <= capture_3;
+      histogram_4 <= histogram_3;
+      taken_4 <= taken_3;
+      count_4 <= count_3;
+    end
+  end
+
+endmodule
