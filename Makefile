@@ -1,0 +1,153 @@
+LEVEL     ?= tmu_channel
+NUM_CORES ?= 8
+export NUM_CORES
+
+PROJECT := $(abspath .)
+BUILD   := $(PROJECT)/build/$(LEVEL)
+STAMPS  := $(BUILD)/stamps
+LOGS    := $(BUILD)/logs
+CONFIG  := $(PROJECT)/flow/$(LEVEL)/config.mk
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan globalplace place ci-flow picture clean FORCE
+
+# SOURCES
+# The design description lists the RTL in "files" and the flow's constraints
+# in "flow"/"sdc". Without it, every file under rtl/ is read.
+DESIGN_JSON := designs/$(LEVEL).json
+json_field   = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); [d := d[key] for key in sys.argv[2:]]; print(" ".join(d))' $(DESIGN_JSON) $(1))
+RTL_SOURCES ?= $(if $(wildcard $(DESIGN_JSON)),$(call json_field,files),$(wildcard rtl/*.sv))
+SDC         ?= $(firstword $(if $(wildcard $(DESIGN_JSON)),$(call json_field,flow sdc)) constraints/$(LEVEL).sdc)
+export SDC_FILE := $(abspath $(SDC))
+
+# The constraints read sign-off's clock-arrival helper and each other.
+SDC_FILES      = $(SDC_FILE) $(wildcard $(PROJECT)/constraints/$(LEVEL)*.sdc)
+SDC_HELPER_DIR = /opt/signoff
+
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(CONFIG)
+
+ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG)
+RESULTS      = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_LOGS    = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+NETLIST      = $(BUILD)/synth/$(LEVEL).v
+PLATFORM_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+PLATFORM_CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+FLOORPLAN_SCRIPTS   = $(addprefix $(PROJECT)/flow/,floorplan.tcl post_floorplan.tcl scan.tcl tracks.tcl \
+                        fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn_channel.tcl write_def.tcl)
+GLOBALPLACE_SCRIPTS = $(addprefix $(PROJECT)/flow/,scan.tcl scan_chains.tcl write_def.tcl)
+PLACE_SCRIPTS       = $(addprefix $(PROJECT)/flow/,report_place.tcl write_def.tcl picture.tcl)
+
+# Runs a recipe line and adds its wall time to the stage table.
+timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
+
+# A stage's inputs file changes only when the content of its inputs changes,
+# so make redoes a stage for new content, never for a new date alone.
+define stage_inputs
+$(STAMPS)/$(1).inputs: $(3) FORCE
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ sha256sum $(2) $(3); $(4); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# SYNTHESIS
+export SYNTH_TOP         = $(DESIGN_NAME)
+export SYNTH_OUT_DIR     = $(BUILD)/synth
+export SYNTH_SOURCES     = $(RTL_SOURCES)
+export SYNTH_INCLUDE_DIR = $(PROJECT)/rtl
+export SYNTH_SDC         = $(SDC_FILE)
+export SYNTH_SDC_DIR     = $(SDC_HELPER_DIR)
+export SYNTH_STDCELL_LIB = $(firstword $(SLOW_LIB_FILES))
+export SYNTH_MACRO_LIBS  = $(wordlist 2,$(words $(SLOW_LIB_FILES)),$(SLOW_LIB_FILES))
+export SYNTH_TECH_LEF    = $(PLATFORM_TECH_LEF)
+export SYNTH_STDCELL_LEF = $(PLATFORM_CELL_LEF)
+export SYNTH_MACRO_LEFS  = $(ADDITIONAL_LEFS)
+export SYNTH_THREADS     = $(NUM_CORES)
+
+$(eval $(call stage_inputs,synth,$(SDC_FILES) $(SDC_HELPER_DIR)/sdc.tcl $(SYNTH_SCRIPT) $(PROJECT)/tools/tools.mk $(SLOW_LIB_FILES) $(ADDITIONAL_LEFS),$(RTL_SOURCES),$(SYNTH) --version; echo $(SYNTH_DONT_USE)))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	@for f in $(RTL_SOURCES); do test -f $$f || { echo "RTL source $$f is missing"; exit 1; }; done
+	@test -f $(SDC_FILE) || { echo "No constraints: $(SDC_FILE) is missing"; exit 1; }
+	@mkdir -p $(SYNTH_OUT_DIR)
+	@$(call timed,synth,$(SYNTH_CMD) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; })
+	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(SYNTH_OUT_DIR)/results.rpt
+	@touch $@
+
+synth: $(STAMPS)/synth.done
+
+# FLOORPLAN
+# Outline, macros, pins, scan flops, row cuts and power grid.
+$(eval $(call stage_inputs,floorplan,$(NETLIST) $(SDC_FILES) $(CONFIG) $(FLOORPLAN_SCRIPTS) $(PROJECT)/tools/tools.mk,$(STAMPS)/synth.done,$(PNR) -version))
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	@mkdir -p $(RESULTS)
+	@cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	@cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
+	@$(call timed,floorplan,$(ORFS) do-1_synth do-floorplan > $(LOGS)/floorplan.log 2>&1 || { tail -30 $(LOGS)/floorplan.log; exit 1; })
+	@grep -A6 "^Outline from the synthesized netlist" $(ORFS_LOGS)/2_1_floorplan.log
+	@$(MAKE) --no-print-directory database STAGE=floorplan ODB=$(RESULTS)/2_floorplan.odb
+	@touch $@
+
+floorplan: $(STAMPS)/floorplan.done
+
+# GLOBAL PLACEMENT
+# A first placement for the scan chains, then the flow's own timing-driven one.
+$(eval $(call stage_inputs,globalplace,$(CONFIG) $(GLOBALPLACE_SCRIPTS),$(STAMPS)/floorplan.inputs $(STAMPS)/floorplan.done,$(PNR) -version))
+
+$(STAMPS)/globalplace.done: $(STAMPS)/globalplace.inputs
+	@$(call timed,globalplace,$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $(LOGS)/globalplace.log 2>&1 || { tail -30 $(LOGS)/globalplace.log; exit 1; })
+	@grep -E "^Scan" $(ORFS_LOGS)/3_1_place_gp_skip_io.log
+	@$(MAKE) --no-print-directory database STAGE=globalplace ODB=$(RESULTS)/3_3_place_gp.odb
+	@touch $@
+
+globalplace: $(STAMPS)/globalplace.done
+
+# DETAILED PLACEMENT
+$(eval $(call stage_inputs,place,$(CONFIG) $(PLACE_SCRIPTS),$(STAMPS)/globalplace.inputs $(STAMPS)/globalplace.done,$(PNR) -version))
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	@$(call timed,place,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $(LOGS)/place.log 2>&1 || { tail -30 $(LOGS)/place.log; exit 1; })
+	@$(MAKE) --no-print-directory database STAGE=placed ODB=$(RESULTS)/3_place.odb
+	@mkdir -p $(BUILD)/reports
+	@REPORT_ODB=$(RESULTS)/3_place.odb REPORT_SDC=$(RESULTS)/3_place.sdc \
+	  $(PNR_CMD) $(PROJECT)/flow/report_place.tcl > $(BUILD)/reports/place.rpt 2>&1
+	@grep -A9 "^PLACEMENT REPORT" $(BUILD)/reports/place.rpt
+	@grep -E "^(Net|Percentage drop)" $(BUILD)/reports/place.rpt
+	@$(MAKE) --no-print-directory picture STAGE=placed
+	@touch $@
+
+place: $(STAMPS)/place.done
+
+# DATABASES
+# Each stage keeps its database and a DEF for tools that cannot read it.
+.PHONY: database
+database:
+	@cp $(ODB) $(BUILD)/$(STAGE).odb
+	@DEF_IN=$(ODB) DEF_OUT=$(BUILD)/$(STAGE).def $(PNR_CMD) $(PROJECT)/flow/write_def.tcl > $(LOGS)/$(STAGE)_def.log 2>&1
+	@echo "$(STAGE): $(BUILD)/$(STAGE).odb $(BUILD)/$(STAGE).def"
+
+# PICTURE
+# Drawn by openroad from the DEF, without a display.
+picture:
+	@mkdir -p $(BUILD)/pictures
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(STAGE).def PICTURE_PNG=$(BUILD)/pictures/$(STAGE).png \
+	  PICTURE_LEFS="$(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ADDITIONAL_LEFS)" \
+	  openroad -no_init -no_splash -exit $(PROJECT)/flow/picture.tcl > $(LOGS)/picture_$(STAGE).log 2>&1
+	@echo "picture: $(BUILD)/pictures/$(STAGE).png"
+
+# CI
+# The flow through global placement, held to its constraints, macros and
+# supplies. A missing verdict fails too.
+ci-flow: $(STAMPS)/globalplace.done
+	@mkdir -p $(BUILD)/ci
+	@rm -f $(BUILD)/ci/checks.log
+	@CHECK_ODB=$(RESULTS)/3_3_place_gp.odb CHECK_SDC=$(SDC_FILE) \
+	  $(PNR_CMD) $(PROJECT)/flow/ci_checks.tcl > $(BUILD)/ci/checks.log 2>&1 || true
+	@grep -E "^(FAULT|CI CHECKS)" $(BUILD)/ci/checks.log || { tail -5 $(BUILD)/ci/checks.log; echo "CI checks gave no verdict"; exit 1; }
+	@test "$$(tail -1 $(BUILD)/ci/checks.log)" = "CI CHECKS: PASS"
+
+clean:
+	rm -rf $(BUILD)/orfs $(BUILD)/synth $(STAMPS) $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/runtime.txt

@@ -1,0 +1,5 @@
+source $::env(FLOW_DIR)/scan.tcl
+
+# SCAN FLOPS
+# Swapped before the power grid is built and before any placement.
+swap_scan_flops

@@ -1,0 +1,322 @@
+# Full scan by odb edits: the layout tool has no scan commands of its own.
+# swap_scan_flops runs after the floorplan, stitch_scan_chains after a first
+# global placement.
+
+# FLOP TWINS
+set ::scan_twins {
+  sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2   sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+}
+
+proc scan_twin {master_name} {
+  if {[dict exists $::scan_twins $master_name]} {
+    return [dict get $::scan_twins $master_name]
+  }
+  return ""
+}
+
+proc is_scan_flop {inst} {
+  return [expr {[lsearch -exact [dict values $::scan_twins] [[$inst getMaster] getName]] >= 0}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 901 "Port $name is missing from the netlist."
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# CLOCK DOMAINS
+# Walks from a clock pin back through clock gates, buffers and inverters to a
+# port. The domain is the port name, with a mark for an inverted clock.
+proc clock_domain {iterm} {
+  set inverted 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [expr {$inverted ? "[$bterm getName]/inverted" : [$bterm getName]}]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set cell [[[$driver getInst] getMaster] getName]
+    set inst [$driver getInst]
+    if {[string match sg13g2_*lgcp_* $cell]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $cell]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match sg13g2_inv_* $cell]} {
+      set inverted [expr {!$inverted}]
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return "net:[[$iterm getNet] getName]"
+}
+
+# SYNCHRONIZER FIRST STAGES
+# A flop is a first stage if its data comes straight from a flop of another
+# domain, or if its data is constant and its reset comes from a port (the
+# first stage of a reset synchronizer).
+proc driven_by_port {net} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return 1
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $cell]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc is_first_stage {inst domain_of} {
+  set data [[$inst findITerm D] getNet]
+  if {$data eq "NULL"} {
+    return 0
+  }
+  set driver [net_driver $data]
+  if {$driver eq ""} {
+    return 0
+  }
+  set source [$driver getInst]
+  set source_cell [[$source getMaster] getName]
+  if {[dict exists $domain_of [$source getName]]} {
+    return [expr {[dict get $domain_of [$source getName]] ne [dict get $domain_of [$inst getName]]}]
+  }
+  if {[string match sg13g2_tie* $source_cell]} {
+    set reset [$inst findITerm RESET_B]
+    return [expr {$reset ne "NULL" && [driven_by_port [$reset getNet]]}]
+  }
+  return 0
+}
+
+# SWAP
+proc swap_scan_flops {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set scan_enable [port_net $block scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set twin [scan_twin [[$inst getMaster] getName]]
+    if {$twin eq ""} continue
+    set name [$inst getName]
+    set connections {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block [$db findMaster $twin] $name]
+    foreach {pin net} $connections {
+      [$scan_flop findITerm $pin] connect $net
+    }
+    [$scan_flop findITerm SCE] connect $scan_enable
+    incr swapped
+  }
+  puts "Scan swap: $swapped flops replaced by their scan twins"
+  if {$swapped == 0} {
+    utl::error FLW 902 "No flop was swapped for a scan flop."
+  }
+}
+
+# STITCH
+# Flops are ordered along a serpentine of vertical strips, which keeps
+# neighbours close, and cut into chains of equal length. Inside a chain the
+# flops are grouped by clock domain, so each chain crosses between domains at
+# most once per extra domain, through a lockup latch.
+proc serpentine_order {flops strip_width} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set strip [expr {int($x / $strip_width)}]
+    set key [expr {$strip % 2 ? -$y : $y}]
+    lappend keyed [list $strip $key $flop]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+proc scan_data_net {block flop} {
+  set q [$flop findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$flop getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+proc add_lockup_latch {block launch next_name index} {
+  set db [ord::get_db]
+  set latch [odb::dbInst_create $block [$db findMaster $::env(SCAN_LOCKUP_CELL)] "scan_lockup_$index"]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_$index"]
+  set tie_net [odb::dbNet_create $block "scan_lockup_tie_$index"]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+  [$latch findITerm D] connect [scan_data_net $block $launch]
+  set out [odb::dbNet_create $block "scan_lockup_$index"]
+  [$latch findITerm Q] connect $out
+  lassign [$launch getLocation] x y
+  foreach cell [list $latch $tie] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  return $out
+}
+
+proc remove_dangling_drivers {block net} {
+  # Removes the tie cells and buffers that drove a scan output before it was
+  # stitched, once nothing reads them.
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {incr loads}
+    }
+    set driver [net_driver $net]
+    if {$loads > 0 || $driver eq ""} return
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {![string match sg13g2_tie* $cell] && ![string match sg13g2_buf_* $cell]} return
+    set upstream "NULL"
+    if {[string match sg13g2_buf_* $cell]} {
+      set upstream [[$inst findITerm A] getNet]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+proc stitch_scan_chains {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set chain_count $::env(SCAN_CHAIN_COUNT)
+
+  set flops {}
+  set domain_of {}
+  foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} {
+      lappend flops $inst
+      dict set domain_of [$inst getName] [clock_domain [$inst findITerm CLK]]
+    }
+  }
+  set first_stages {}
+  foreach flop $flops {
+    if {[is_first_stage $flop $domain_of]} {
+      dict set first_stages [$flop getName] 1
+    }
+  }
+  set total [llength $flops]
+  if {$total < $chain_count} {
+    utl::error FLW 903 "Only $total scan flops for $chain_count chains."
+  }
+
+  set die [$block getDieArea]
+  set strip_width [expr {int(($chain_count > 0 ? [$die dx] : 1) / (2.0 * $chain_count))}]
+  set ordered [serpentine_order $flops $strip_width]
+
+  set file [open $::env(SCAN_CHAIN_FILE) w]
+  set lockups 0
+  set start 0
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set end [expr {($chain + 1) * $total / $chain_count}]
+    set members [lrange $ordered $start [expr {$end - 1}]]
+    set start $end
+
+    # Group by domain, the largest group first, and keep any synchronizer
+    # first stage off the end of the chain.
+    set groups {}
+    foreach flop $members {
+      dict lappend groups [dict get $domain_of [$flop getName]] $flop
+    }
+    set domains [lsort -command {apply {{a b} {
+      upvar groups groups
+      expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
+    }}} [dict keys $groups]]
+    set sequence {}
+    foreach domain $domains {
+      lappend sequence {*}[dict get $groups $domain]
+    }
+    set last [expr {[llength $sequence] - 1}]
+    for {set i $last} {$i >= 0} {incr i -1} {
+      if {![dict exists $first_stages [[lindex $sequence $i] getName]]} break
+    }
+    if {$i < 0} {
+      utl::error FLW 904 "Scan chain $chain holds only synchronizer first stages."
+    }
+    if {$i != $last} {
+      set keeper [lindex $sequence $i]
+      set sequence [lreplace $sequence $i $i]
+      lappend sequence $keeper
+    }
+
+    # Wire the chain from scan_in to scan_out.
+    set data [port_net $block "scan_in\[$chain\]"]
+    set previous ""
+    puts $file "chain $chain length [llength $sequence]"
+    foreach flop $sequence {
+      if {$previous ne "" && [dict get $domain_of [$previous getName]] ne [dict get $domain_of [$flop getName]]} {
+        set data [add_lockup_latch $block $previous [$flop getName] $lockups]
+        puts $file "  lockup scan_lockup_$lockups"
+        incr lockups
+      }
+      set scan_input [$flop findITerm SCD]
+      $scan_input disconnect
+      $scan_input connect $data
+      puts $file "  [dict get $domain_of [$flop getName]] [string map {\\ {}} [$flop getName]]"
+      set data [scan_data_net $block $flop]
+      set previous $flop
+    }
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set old_net [$out_port getNet]
+    $out_port disconnect
+    $out_port connect $data
+    if {$old_net ne "NULL"} {
+      remove_dangling_drivers $block $old_net
+    }
+    puts "Scan chain $chain: [llength $sequence] flops, ends on [$previous getName]"
+  }
+  close $file
+
+  set lengths {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend lengths [expr {($chain + 1) * $total / $chain_count - $chain * $total / $chain_count}]
+  }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  puts [format "Scan: %d flops in %d chains of %d to %d, %d lockup latches, %d synchronizer first stages" \
+    $total $chain_count $shortest $longest $lockups [dict size $first_stages]]
+}

@@ -1,0 +1,87 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+BUILD_DIR   ?= $(PROJECT_DIR)/build/tmu_channel
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+export DESIGN_NAME     = tmu_channel
+export DESIGN_NICKNAME = tmu_channel
+export PLATFORM        = ihp-sg13g2
+export WORK_HOME       = $(BUILD_DIR)/orfs
+
+# SYNTHESIS
+# The netlist and its constraints come from the project's own synthesis step.
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/tmu_channel.v
+export SDC_FILE           ?= $(PROJECT_DIR)/constraints/tmu_channel.sdc
+
+# The platform's barred cells, but for the clock gate that the RTL places by
+# hand behind its wrapper.
+export SYNTH_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# MACROS
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS     = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# CORNERS
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+export LIB_FILES      = $(TYP_LIB_FILES)
+
+# FLOORPLAN
+# The outline is derived from the synthesized area in floorplan.tcl.
+export CORE_UTILIZATION_TARGET = 52
+export CORE_ASPECT_WIDTH       = 0.72
+export CORE_MARGIN_UM          = 10
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# Band between the two histogram banks, halos around every SRAM, and the
+# narrowest row piece that may stay beside a macro.
+export MACRO_BANK_BAND_UM  = 120
+export MACRO_PLACE_HALO    = 30 20
+export MACRO_ROWS_HALO_X   = 30
+export MACRO_ROWS_HALO_Y   = 20
+export MACRO_ROW_MIN_UM    = 14
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+
+# Pins follow the macros: the north ports use the column east of them.
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+
+export PIN_ORDER_FILE = $(BUILD_DIR)/pin_order.txt
+
+# POWER GRID
+export PDN_TCL = $(FLOW_DIR)/pdn_channel.tcl
+
+# PLACEMENT
+export PLACE_DENSITY                 = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
+export SCAN_CHAIN_COUNT              = 6
+export SCAN_LOCKUP_CELL              = sg13g2_dllrq_1
+export SCAN_CHAIN_FILE               = $(BUILD_DIR)/scan_chains.txt
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# CLOCK TREE
+# Port budgets follow the tree, so timing repair runs in POST_CTS_TCL once the
+# tree is built and the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.1
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1
