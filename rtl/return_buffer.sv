@@ -81,7 +81,7 @@ module return_buffer
   assign room = stage_demand <= 4'(OUTPUT_SLOTS);
 
   // DECISION
-  // A pending gap or drop mode always comes with a buffer above 127 words, so the
+  // Drop mode and a pending gap word both imply at least 128 buffered words, so the
   // bypass needs only the empty test and the gap write never meets a full buffer.
   assign bypass          = merge_valid & empty & room;
   assign drop_word       = merge_valid & (drop_mode | full);
