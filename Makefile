@@ -11,7 +11,7 @@ CONFIG  := $(PROJECT)/flow/$(LEVEL)/config.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan globalplace place ci-flow picture clean FORCE
+.PHONY: synth floorplan globalplace place cts ci-flow picture clean FORCE
 
 # SOURCES
 # The design description lists the RTL in "files" and the flow's constraints
@@ -120,6 +120,17 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	@touch $@
 
 place: $(STAMPS)/place.done
+
+# CLOCK TREE
+$(eval $(call stage_inputs,cts,$(CONFIG) $(PROJECT)/flow/post_cts.tcl $(PROJECT)/flow/write_def.tcl,$(STAMPS)/place.inputs $(STAMPS)/place.done,$(PNR) -version))
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	@$(call timed,cts,$(ORFS) do-cts > $(LOGS)/cts.log 2>&1 || { tail -30 $(LOGS)/cts.log; exit 1; })
+	@grep -E "Created .* clock buffers" $(ORFS_LOGS)/4_1_cts.log
+	@$(MAKE) --no-print-directory database STAGE=cts ODB=$(RESULTS)/4_cts.odb
+	@touch $@
+
+cts: $(STAMPS)/cts.done
 
 # DATABASES
 # Each stage keeps its database and a DEF for tools that cannot read it.

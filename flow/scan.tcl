@@ -74,9 +74,11 @@ proc clock_domain {iterm} {
 }
 
 # SYNCHRONIZER FIRST STAGES
-# A flop is a first stage if its data comes straight from a flop of another
-# domain, or if its data is constant and its reset comes from a port (the
-# first stage of a reset synchronizer).
+# A flop is taken as a first stage if the logic before its data pin reads a
+# flop of another domain, or if its data is constant and its reset comes
+# from a port (the first stage of a reset synchronizer). Data registers that
+# capture held values from the other domain are caught as well, which only
+# keeps them off the ends of the chains too.
 proc driven_by_port {net} {
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
@@ -97,21 +99,45 @@ proc driven_by_port {net} {
   return 0
 }
 
+proc fanin_domains {net domain_of} {
+  set domains {}
+  set queue [list $net]
+  set visited {}
+  while {[llength $queue] && [dict size $visited] < 256} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set source [$driver getInst]
+    if {[dict exists $domain_of [$source getName]]} {
+      dict set domains [dict get $domain_of [$source getName]] 1
+      continue
+    }
+    if {[[$source getMaster] isBlock] || [[$source getMaster] isSequential]} continue
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return [dict keys $domains]
+}
+
 proc is_first_stage {inst domain_of} {
   set data [[$inst findITerm D] getNet]
   if {$data eq "NULL"} {
     return 0
   }
+  set own [dict get $domain_of [$inst getName]]
+  foreach domain [fanin_domains $data $domain_of] {
+    if {$domain ne $own} {
+      return 1
+    }
+  }
   set driver [net_driver $data]
-  if {$driver eq ""} {
-    return 0
-  }
-  set source [$driver getInst]
-  set source_cell [[$source getMaster] getName]
-  if {[dict exists $domain_of [$source getName]]} {
-    return [expr {[dict get $domain_of [$source getName]] ne [dict get $domain_of [$inst getName]]}]
-  }
-  if {[string match sg13g2_tie* $source_cell]} {
+  if {$driver ne "" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
     set reset [$inst findITerm RESET_B]
     return [expr {$reset ne "NULL" && [driven_by_port [$reset getNet]]}]
   }
@@ -317,6 +343,6 @@ proc stitch_scan_chains {} {
   }
   set shortest [tcl::mathfunc::min {*}$lengths]
   set longest [tcl::mathfunc::max {*}$lengths]
-  puts [format "Scan: %d flops in %d chains of %d to %d, %d lockup latches, %d synchronizer first stages" \
+  puts [format "Scan: %d flops in %d chains of %d to %d, %d lockup latches, %d flops kept off the chain ends" \
     $total $chain_count $shortest $longest $lockups [dict size $first_stages]]
 }

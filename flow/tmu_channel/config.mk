@@ -77,11 +77,14 @@ export MAX_ROUTING_LAYER = Metal5
 
 # CLOCK TREE
 # Port budgets follow the tree, so timing repair runs in POST_CTS_TCL once the
-# tree is built and the SDC is read again.
+# tree is built and the SDC is read again. Leaves are held to the Liberty
+# fanout limit of 8. A root buffer distance is left out: at 100 um the tree
+# came out 25 levels deep with 1,176 buffers, without it 9 levels with 547.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
