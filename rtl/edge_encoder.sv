@@ -38,8 +38,6 @@ module edge_encoder
   logic                  capture_3;
   logic                  histogram_3;
   logic [31:0]           count_3;
-  logic [3:0][5:0]       previous_quarter;      // expected strobe of word k - 1
-  logic [3:0]            previous_compare;
   logic [3:0][7:0]       expected;
   logic [3:0][SPAN-1:0]  transitions;
   logic [3:0]            found;
@@ -110,8 +108,6 @@ module edge_encoder
   );
 
   // EDGE 3
-  // The previous word's expected strobes come from the capture register before
-  // it takes this word's entry.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_3 <= '0;
@@ -119,23 +115,18 @@ module edge_encoder
       histogram_3 <= 1'b0;
       taken_3 <= 1'b0;
       count_3 <= '0;
-      previous_quarter <= '0;
-      previous_compare <= '0;
     end else begin
       compare_3 <= compare_2;
       capture_3 <= capture_2;
       histogram_3 <= histogram_2;
       taken_3 <= taken_2;
       count_3 <= count_2;
-      previous_quarter[EDGE_HIGH_RISE] <= entry[ENTRY_HIGH_RISE_LSB + 2 +: 6];
-      previous_quarter[EDGE_HIGH_FALL] <= entry[ENTRY_HIGH_FALL_LSB + 2 +: 6];
-      previous_quarter[EDGE_LOW_RISE] <= entry[ENTRY_LOW_RISE_LSB + 2 +: 6];
-      previous_quarter[EDGE_LOW_FALL] <= entry[ENTRY_LOW_FALL_LSB + 2 +: 6];
-      previous_compare <= compare_3;
     end
   end
 
   // SEARCH
+  // The edge 4 registers still hold word k - 1, so they give its expected
+  // strobes and compare enables for the lower bound of the window.
   assign expected[EDGE_HIGH_RISE] = entry[ENTRY_HIGH_RISE_LSB +: 8];
   assign expected[EDGE_HIGH_FALL] = entry[ENTRY_HIGH_FALL_LSB +: 8];
   assign expected[EDGE_LOW_RISE] = entry[ENTRY_LOW_RISE_LSB +: 8];
@@ -150,8 +141,8 @@ module edge_encoder
     for (int edge_index = 0; edge_index < NUM_EDGES; edge_index++) begin
       logic [SPAN-1:0] candidates;
       candidates = transitions[edge_index] & window_of(expected[edge_index][7:2],
-                                                       previous_quarter[edge_index],
-                                                       previous_compare[edge_index]);
+                                                       expected_4[edge_index][7:2],
+                                                       compare_4[edge_index]);
       found[edge_index] = |candidates;
       position[edge_index] = lowest_of(candidates);
     end
