@@ -27,9 +27,29 @@ proc place_sram {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# Edge of the master that holds its signal pins, as drawn (R0).
+proc pin_edge {master} {
+  set low 0
+  set high 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set box [$mterm getBBox]
+    if {[$box yMin] < [$master getHeight] - [$box yMax]} {
+      incr low
+    } else {
+      incr high
+    }
+  }
+  return [expr {$low >= $high ? "south" : "north"}]
+}
+
+# Orientation that turns the pins towards one edge, flipping about the x axis.
+proc facing {inst direction} {
+  return [expr {[pin_edge [$inst getMaster]] eq $direction ? "R0" : "MX"}]
+}
+
 # SRAMS
-# All three stand against the west edge of the core. Their signal pins lie on
-# the bottom edge (Metal2), so R0 faces them south and MX faces them north.
+# All three stand against the west edge of the core.
 set rise  [find_macro $block u_hist_rise.*]
 set fall  [find_macro $block u_hist_fall.*]
 set table [find_macro $block u_table.*]
@@ -42,16 +62,16 @@ set gap [expr {round([lindex $::env(MACRO_PLACE_HALO) 1] * $dbu)}]
 
 # Rise bank at the north edge, pins down into the band of update logic.
 set rise_y [expr {$north - [[$rise getMaster] getHeight]}]
-place_sram $rise $west $rise_y R0
+place_sram $rise $west $rise_y [facing $rise south]
 
 # Fall bank below the band, mirrored so that its pins face the same band.
 set fall_y [expr {$rise_y - $band - [[$fall getMaster] getHeight]}]
-place_sram $fall $west $fall_y MX
+place_sram $fall $west $fall_y [facing $fall north]
 
 # Table below the fall bank, pins down towards the grader. The two pinless
 # edges face each other across one halo, which holds no rows.
 set table_y [expr {$fall_y - $gap - [[$table getMaster] getHeight]}]
-place_sram $table $west $table_y R0
+place_sram $table $west $table_y [facing $table south]
 
 foreach inst [list $rise $fall $table] {
   set box [$inst getBBox]
