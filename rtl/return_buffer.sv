@@ -56,7 +56,7 @@ module return_buffer
 
   logic         empty;
   logic         full;
-  logic [3:0]   stage_demand;
+  logic [1:0]   words_on_way;
   logic         room;
   logic         bypass;
   logic         write_candidate;
@@ -70,6 +70,8 @@ module return_buffer
   logic [31:0]  gap_count;
   logic [127:0] gap_word;
   logic [127:0] write_word_data;
+  logic [7:0]   address;
+  logic         enable;
 
   // BUFFER STATE
   assign empty = count == 9'd0;
@@ -77,8 +79,8 @@ module return_buffer
 
   // OUTPUT STAGE ROOM
   // Words in the stage, words on their way and the new one must fit in four places.
-  assign stage_demand = {1'b0, stage_words} + {3'b0, through_valid} + {3'b0, capture_valid} + {3'b0, read_issued} + 4'd1;
-  assign room = stage_demand <= 4'(OUTPUT_SLOTS);
+  assign words_on_way = {1'b0, through_valid} + {1'b0, capture_valid} + {1'b0, read_issued};
+  assign room         = {1'b0, stage_words} + {2'b0, words_on_way} < 4'(OUTPUT_SLOTS);
 
   // DECISION
   // Drop mode and a pending gap word both imply at least 128 buffered words, so the
@@ -95,6 +97,8 @@ module return_buffer
   assign count_next = count + {8'b0, write} - {8'b0, read};
 
   // GAP WORD
+  // Both counts are held in registers so that the gap word reaches the SRAM data
+  // pins through a mux and no adder.
   assign gap_count = merge_valid ? dropped_count_plus : dropped_count;
   assign gap_word  = {64'b0, gap_count, 25'b0, GAP_MARKER};
 
@@ -141,12 +145,17 @@ module return_buffer
   end
 
   // SRAMS
+  // The address follows the write candidate, which skips the room test. A candidate
+  // that does not write is a bypass, and then the buffer is empty and nothing is read.
+  assign address = write_candidate ? write_pointer : read_pointer;
+  assign enable  = write | read;
+
   sram_1p_256x64 u_ram_low (
     .clk                  (clk),
-    .a_enable             (write | read),
+    .a_enable             (enable),
     .a_write              (write),
     .a_read               (read),
-    .a_address            (write_candidate ? write_pointer : read_pointer),
+    .a_address            (address),
     .a_write_data         (write_word_data[63:0]),
     .a_bit_mask           ('1),
     .a_read_data          (read_data_low),
@@ -161,10 +170,10 @@ module return_buffer
 
   sram_1p_256x64 u_ram_high (
     .clk                  (clk),
-    .a_enable             (write | read),
+    .a_enable             (enable),
     .a_write              (write),
     .a_read               (read),
-    .a_address            (write_candidate ? write_pointer : read_pointer),
+    .a_address            (address),
     .a_write_data         (write_word_data[127:64]),
     .a_bit_mask           ('1),
     .a_read_data          (read_data_high),

@@ -21,18 +21,18 @@ module return_output (
 );
 
   logic [2:0][127:0] skid_data;
-  logic [1:0]   skid_read;             // 0 to 2
-  logic [1:0]   skid_write;            // 0 to 2
+  logic [1:0]        skid_read;         // 0 to 2
+  logic [1:0]        skid_write;        // 0 to 2
 
-  logic [1:0]   arriving;
-  logic [127:0] first_word;
-  logic         skid_nonempty;
-  logic         available;
-  logic         load;
-  logic         take;
-  logic         pop;
-  logic [1:0]   skid_write_second;
-  logic [127:0] skid_head;
+  logic [1:0]        arriving;
+  logic [127:0]      first_word;
+  logic              skid_nonempty;
+  logic              available;
+  logic              load;
+  logic              take;
+  logic              pop;
+  logic [1:0]        skid_write_second;
+  logic [127:0]      skid_head;
 
   assign arriving      = {1'b0, capture_valid} + {1'b0, through_valid};
   assign first_word    = capture_valid ? capture_data : through_data;
