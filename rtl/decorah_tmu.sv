@@ -1,4 +1,4 @@
-// Decorah-TMU top: four channel partitions, the return path, MBIST and ring node 0.
+// Top level of Decorah-TMU with the four channel partitions, the return path, MBIST and ring node 0.
 module decorah_tmu (
   // SOUTH EDGE
   input  logic [127:0] ch0_sample,

@@ -1,4 +1,4 @@
-// Return buffer: 256-word FIFO in two single-port SRAMs with its cut-through register and drop control.
+// Return buffer of 256 words in two single-port SRAMs, with the cut-through register and the drop control.
 module return_buffer
   import tmu_pkg::*;
 (
