@@ -43,6 +43,8 @@ module edge_encoder
   logic [3:0]            found;
   logic [3:0][6:0]       position;
 
+  localparam int HALF = SPAN / 2;
+
   // Rising or falling transitions, bit j set when strobe j - 1 differs from j.
   function automatic logic [SPAN-1:0] edges_of(logic [SPAN-1:0] span, logic rising);
     logic [SPAN-1:0] previous;
@@ -50,51 +52,45 @@ module edge_encoder
     return rising ? (span & ~previous) : (~span & previous);
   endfunction
 
-  // Search window as a mask of span bits. The lower bound only matters below
-  // bit 64 and the upper bound only from bit 64 on.
-  function automatic logic [SPAN-1:0] window_of(logic [5:0] quarter, logic [5:0] earlier, logic follows);
-    logic [6:0]      lower;
-    logic [6:0]      upper;
-    logic [SPAN-1:0] mask;
-    lower = (follows && earlier > quarter) ? {1'b0, earlier} + 7'd1 : {1'b0, quarter} + 7'd1;
-    upper = {1'b1, quarter};
-    for (int bit_index = 0; bit_index < SPAN / 2; bit_index++) begin
-      mask[bit_index] = 7'(bit_index) >= lower;
-    end
-    for (int bit_index = SPAN / 2; bit_index < SPAN; bit_index++) begin
-      mask[bit_index] = 7'(bit_index) <= upper;
+  // Lower bound of the window as a mask of the first half of the span: bit j
+  // is in when j > q, and also j > q' when the previous word compared this
+  // edge. Both thermometers are decoded apart, so no compare of q with q'
+  // stands in the path from the table.
+  function automatic logic [HALF-1:0] lower_mask_of(logic [5:0] quarter, logic [5:0] earlier, logic follows);
+    logic [HALF-1:0] mask;
+    for (int bit_index = 0; bit_index < HALF; bit_index++) begin
+      mask[bit_index] = (6'(bit_index) > quarter) & (~follows | (6'(bit_index) > earlier));
     end
     return mask;
   endfunction
 
-  // Span bits whose index has a given bit set, one row per index bit.
-  function automatic logic [6:0][SPAN-1:0] index_columns();
-    logic [6:0][SPAN-1:0] columns;
-    for (int bit_index = 0; bit_index < SPAN; bit_index++) begin
+  // Half-span bits whose index has a given bit set, one row per index bit.
+  function automatic logic [5:0][HALF-1:0] index_columns();
+    logic [5:0][HALF-1:0] columns;
+    for (int bit_index = 0; bit_index < HALF; bit_index++) begin
       columns[0][bit_index] = bit_index[0];
       columns[1][bit_index] = bit_index[1];
       columns[2][bit_index] = bit_index[2];
       columns[3][bit_index] = bit_index[3];
       columns[4][bit_index] = bit_index[4];
       columns[5][bit_index] = bit_index[5];
-      columns[6][bit_index] = bit_index[6];
     end
     return columns;
   endfunction
 
-  localparam logic [6:0][SPAN-1:0] INDEX_COLUMNS = index_columns();
+  localparam logic [5:0][HALF-1:0] INDEX_COLUMNS = index_columns();
 
-  // Lowest set bit, through a prefix OR so that the depth grows with log2 of the span.
-  function automatic logic [6:0] lowest_of(logic [SPAN-1:0] bits);
-    logic [SPAN-1:0] below;
-    logic [SPAN-1:0] lowest;
-    logic [6:0]      index;
-    below = {bits[SPAN-2:0], 1'b0};
-    for (int step = 1; step < SPAN; step = step * 2) begin
+  // Lowest set bit, through a prefix OR so that the depth grows with log2 of the width.
+  function automatic logic [5:0] lowest_of(logic [HALF-1:0] bits);
+    logic [HALF-1:0] below;
+    logic [HALF-1:0] lowest;
+    logic [5:0]      index;
+    below = {bits[HALF-2:0], 1'b0};
+    for (int step = 1; step < HALF; step = step * 2) begin
       below = below | (below << step);
     end
     lowest = bits & ~below;
-    for (int index_bit = 0; index_bit < 7; index_bit++) begin
+    for (int index_bit = 0; index_bit < 6; index_bit++) begin
       index[index_bit] = |(lowest & INDEX_COLUMNS[index_bit]);
     end
     return index;
@@ -137,14 +133,25 @@ module edge_encoder
   assign transitions[EDGE_LOW_RISE] = edges_of(span_low, 1'b1);
   assign transitions[EDGE_LOW_FALL] = edges_of(span_low, 1'b0);
 
+  // The window always holds bit 64, so a transition in the first half wins
+  // if there is one. In the second half only the upper bound q + 64 counts, and
+  // the lowest transition there is found before the entry arrives.
   always_comb begin
     for (int edge_index = 0; edge_index < NUM_EDGES; edge_index++) begin
-      logic [SPAN-1:0] candidates;
-      candidates = transitions[edge_index] & window_of(expected[edge_index][7:2],
-                                                       expected_4[edge_index][7:2],
-                                                       compare_4[edge_index]);
-      found[edge_index] = |candidates;
-      position[edge_index] = lowest_of(candidates);
+      logic [HALF-1:0] early;
+      logic [HALF-1:0] late;
+      logic [5:0]      early_index;
+      logic [5:0]      late_index;
+      logic            late_found;
+      early = transitions[edge_index][HALF-1:0] & lower_mask_of(expected[edge_index][7:2],
+                                                                expected_4[edge_index][7:2],
+                                                                compare_4[edge_index]);
+      late = transitions[edge_index][SPAN-1:HALF];
+      early_index = lowest_of(early);
+      late_index = lowest_of(late);
+      late_found = (|late) & (late_index <= expected[edge_index][7:2]);
+      found[edge_index] = (|early) | late_found;
+      position[edge_index] = (|early) ? {1'b0, early_index} : {1'b1, late_index};
     end
   end
 

@@ -3,6 +3,7 @@ module expect_table (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        mbist_mode,
 
   // PIPELINE
   input  logic [7:0]  timing_set,        // vector port register, or the ring's entry
@@ -78,10 +79,12 @@ module expect_table (
 
   // MACRO
   // The macro reads every cycle that it does not write, so the previous word's
-  // entry is always valid for the search window of the next.
+  // entry is always valid for the search window of the next. The functional
+  // port stays idle in MBIST mode, because an access next to a change of
+  // A_BIST_EN leaves its result undefined.
   sram_1p_256x48 u_ram (
     .clk                  (clk),
-    .a_enable             (1'b1),
+    .a_enable             (~mbist_mode),
     .a_write              (table_write),
     .a_read               (~table_write),
     .a_address            (timing_set),

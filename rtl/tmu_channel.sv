@@ -208,6 +208,7 @@ module tmu_channel
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .test_mode            (test_mode),
+    .mbist_mode           (mbist_mode),
     .timing_set           (timing_set),
     .entry                (entry),
     .ring_request         (table_request),
