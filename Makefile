@@ -74,6 +74,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 	@mkdir -p $(SYNTH_OUT_DIR)
 	@$(call timed,synth,$(SYNTH_CMD) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; })
 	@grep -E "^(cells|registers|area|worst slack|total negative slack)" $(SYNTH_OUT_DIR)/results.rpt
+	@cp $(NETLIST) $(BUILD)/synth.v
 	@touch $@
 
 synth: $(STAMPS)/synth.done

@@ -1,7 +1,3 @@
-# Full scan by odb edits: the layout tool has no scan commands of its own.
-# swap_scan_flops runs after the floorplan, stitch_scan_chains after a first
-# global placement.
-
 # FLOP TWINS
 set ::scan_twins {
   sg13g2_dfrbp_1   sg13g2_sdfrbp_1
@@ -271,7 +267,7 @@ proc stitch_scan_chains {} {
   }
 
   set die [$block getDieArea]
-  set strip_width [expr {int(($chain_count > 0 ? [$die dx] : 1) / (2.0 * $chain_count))}]
+  set strip_width [expr {[$die dx] / (2 * $chain_count)}]
   set ordered [serpentine_order $flops $strip_width]
 
   set file [open $::env(SCAN_CHAIN_FILE) w]
@@ -288,13 +284,13 @@ proc stitch_scan_chains {} {
     foreach flop $members {
       dict lappend groups [dict get $domain_of [$flop getName]] $flop
     }
-    set domains [lsort -command {apply {{a b} {
-      upvar groups groups
-      expr {[llength [dict get $groups $b]] - [llength [dict get $groups $a]]}
-    }}} [dict keys $groups]]
+    set sizes {}
+    dict for {domain group} $groups {
+      lappend sizes [list $domain [llength $group]]
+    }
     set sequence {}
-    foreach domain $domains {
-      lappend sequence {*}[dict get $groups $domain]
+    foreach size [lsort -integer -decreasing -index 1 $sizes] {
+      lappend sequence {*}[dict get $groups [lindex $size 0]]
     }
     set last [expr {[llength $sequence] - 1}]
     for {set i $last} {$i >= 0} {incr i -1} {

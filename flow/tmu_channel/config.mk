@@ -12,7 +12,7 @@ export WORK_HOME       = $(BUILD_DIR)/orfs
 # SYNTHESIS
 # The netlist and its constraints come from the project's own synthesis step.
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/tmu_channel.v
-export SDC_FILE           ?= $(PROJECT_DIR)/constraints/tmu_channel.sdc
+export SDC_FILE           ?= $(PROJECT_DIR)/constraints/tmu_channel_flow.sdc
 
 # The platform's barred cells, but for the clock gate that the RTL places by
 # hand behind its wrapper.
@@ -44,14 +44,16 @@ export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+
+# Synthesis buffers are removed at the floorplan; placement buffers anew.
 export REMOVE_ABC_BUFFERS = 1
 
 # Band between the two histogram banks, halos around every SRAM, and the
 # narrowest row piece that may stay beside a macro.
 export MACRO_BANK_BAND_UM  = 120
 export MACRO_PLACE_HALO    = 30 20
-export MACRO_ROWS_HALO_X   = 30
-export MACRO_ROWS_HALO_Y   = 20
+export MACRO_ROWS_HALO_X   = $(word 1,$(MACRO_PLACE_HALO))
+export MACRO_ROWS_HALO_Y   = $(word 2,$(MACRO_PLACE_HALO))
 export MACRO_ROW_MIN_UM    = 14
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
