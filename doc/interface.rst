@@ -295,6 +295,10 @@ buffer holds 128 words or fewer. The output stage has room when its
 occupied entries, plus the words on their way to it, plus one, is at most
 four. Writes take the SRAMs before reads, so a stall that ends while capture
 continues leaves the stream stopped until capture pauses or the buffer fills.
+The same holds once single-cycle drops of ``ret_ready`` have filled the output
+stage's three spare places during continuous capture: from then on every word
+goes through the buffer, and a burst of capture loses nothing as long as the
+words that arrive before it pauses fit into the 256 entries.
 The buffer absorbs 256 cycles of backpressure without loss. Each dropped word
 increments ``DROP_COUNT`` and sets the overflow flag.
 
@@ -484,7 +488,9 @@ Merged word with the buffer full              Dropped and counted; drop mode sta
 MBIST
 -----
 
-A run is started by a WRITE of 1 to MBIST_CTRL while ``mbist_mode`` is high.
+``mbist_mode`` is a static mode pin: it may change only while ``rst_n`` is
+low. A run is started by a WRITE of 1 to MBIST_CTRL while ``mbist_mode`` is
+high.
 ``mbist_mode`` connects every macro's BIST port and holds capture off. The
 sequencer first clears every collar's fail bit and then runs March C-
 (up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)) with a solid
