@@ -173,8 +173,8 @@ proc swap_scan_flops {} {
 # STITCH
 # Flops are ordered along a serpentine of vertical strips, which keeps
 # neighbours close, and cut into chains of equal length. Inside a chain the
-# flops are grouped by clock domain, so each chain crosses between domains at
-# most once per extra domain, through a lockup latch.
+# flops are grouped by clock domain, and every change of domain passes a
+# lockup latch.
 proc serpentine_order {flops strip_width} {
   set keyed {}
   foreach flop $flops {
@@ -266,6 +266,13 @@ proc stitch_scan_chains {} {
     utl::error FLW 903 "Only $total scan flops for $chain_count chains."
   }
 
+  # The domain with the most flops times the scan ports.
+  set counts {}
+  dict for {name domain} $domain_of {
+    dict incr counts $domain
+  }
+  set port_domain [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+
   set die [$block getDieArea]
   set strip_width [expr {[$die dx] / (2 * $chain_count)}]
   set ordered [serpentine_order $flops $strip_width]
@@ -278,20 +285,24 @@ proc stitch_scan_chains {} {
     set members [lrange $ordered $start [expr {$end - 1}]]
     set start $end
 
-    # Group by domain, the largest group first, and keep any synchronizer
-    # first stage off the end of the chain.
+    # Group by domain. The ports' domain opens and closes the chain, and the
+    # others sit between its two halves.
     set groups {}
     foreach flop $members {
       dict lappend groups [dict get $domain_of [$flop getName]] $flop
     }
-    set sizes {}
+    set main {}
+    if {[dict exists $groups $port_domain]} {
+      set main [dict get $groups $port_domain]
+    }
+    set half [expr {[llength $main] / 2}]
+    set sequence [lrange $main 0 [expr {$half - 1}]]
     dict for {domain group} $groups {
-      lappend sizes [list $domain [llength $group]]
+      if {$domain ne $port_domain} {
+        lappend sequence {*}$group
+      }
     }
-    set sequence {}
-    foreach size [lsort -integer -decreasing -index 1 $sizes] {
-      lappend sequence {*}[dict get $groups [lindex $size 0]]
-    }
+    lappend sequence {*}[lrange $main $half end]
     set last [expr {[llength $sequence] - 1}]
     for {set i $last} {$i >= 0} {incr i -1} {
       if {![dict exists $first_stages [[lindex $sequence $i] getName]]} break
