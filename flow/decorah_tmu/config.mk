@@ -1,0 +1,118 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_DIR := $(PROJECT_DIR)/flow
+BUILD_DIR   ?= $(PROJECT_DIR)/build/decorah_tmu
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+export DESIGN_NAME     = decorah_tmu
+export DESIGN_NICKNAME = decorah_tmu
+export PLATFORM        = ihp-sg13g2
+export WORK_HOME       = $(BUILD_DIR)/orfs
+
+# SYNTHESIS
+# The partitions are hard macros here, so their own RTL stays out and their
+# Liberty view stands in for it.
+RTL_SOURCES := $(filter-out rtl/tmu_channel.sv,$(RTL_SOURCES))
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/decorah_tmu.v
+export SYNTH_DONT_USE      = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# PARTITION VIEWS
+# The hardened partition's abstract and timing views. Until they exist a
+# provisional abstract of the planned outline stands in, and the run says so.
+PARTITION_VIEW_DIRS = $(PROJECT_DIR)/build/tmu_channel/views \
+                      $(PROJECT_DIR)/build/tmu_channel/orfs/results/ihp-sg13g2/tmu_channel/base \
+                      $(BUILD_DIR)/provisional
+PARTITION_VIEWS ?= $(patsubst %/tmu_channel.lef,%,$(firstword $(wildcard $(addsuffix /tmu_channel.lef,$(PARTITION_VIEW_DIRS)))))
+PARTITION_LEF    = $(PARTITION_VIEWS)/tmu_channel.lef
+PARTITION_LIB    = $(PARTITION_VIEWS)/tmu_channel_$(1).lib
+
+# MACROS
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM     = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_LEF)
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(call PARTITION_LIB,typ)
+
+# CORNERS
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(call PARTITION_LIB,slow)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(call PARTITION_LIB,fast)
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(ADDITIONAL_LIBS)
+export LIB_FILES      = $(TYP_LIB_FILES)
+
+# FLOORPLAN
+# The outline follows from the partitions: four in a row along the south edge
+# with a channel between each pair and the spine in the middle, the band of
+# port buffers under them and the strip above, in a 3:1 rectangle.
+export TOP_CORE_MARGIN_UM = 10
+export TOP_CHANNEL_UM     = 40
+export TOP_BAND_ROWS      = 4
+export TOP_STRIP_UM       = 130
+export TOP_MACRO_GAP_UM   = 1.26
+export TOP_ASPECT         = 3
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+
+# The buffer SRAMs lie on their side in the spine, pin edges facing the centre
+# column (turned); the fallback stands them upright and stacked, which needs
+# the wider spine.
+export TOP_SRAM_ARRANGEMENT ?= turned
+export TOP_SPINE_MIN_UM     = $(if $(filter upright,$(TOP_SRAM_ARRANGEMENT)),850,480)
+export TOP_COLUMN_UM        = 200
+export TOP_OUTPUT_STAGE_UM  = 200
+export TOP_SRAM_HALO_UM     = 20
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/top_macros.tcl
+
+# Every macro is fixed by the script, so the macro placer only places cells
+# roughly. Halos of its own would soft-block the whole strip and the band.
+export MACRO_PLACE_HALO     = 0 0
+
+# Rows come out beside the partitions, which empties the channels, and
+# beside the SRAMs. Above and below a macro only the row that its rails would
+# touch comes out: every macro stands TOP_MACRO_GAP_UM off the row grid, so
+# the band rows under the partitions stay. The SRAMs' ends get placement
+# blockages instead.
+export MACRO_ROWS_HALO_X = 20
+export MACRO_ROWS_HALO_Y = 0.84
+export MACRO_ROW_MIN_UM  = 14
+export TAPCELL_TCL       = $(FLOW_DIR)/tapcell.tcl
+
+# Pins follow the partitions: each south channel port lies under its
+# partition pin.
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/top_pins.tcl
+export TOP_RETURN_PIN_PITCH_UM = 1.92
+export TOP_NORTH_PIN_PITCH_UM  = 4.8
+export PIN_ORDER_FILE = $(BUILD_DIR)/pin_order.txt
+
+# POWER GRID
+export PDN_TCL          = $(FLOW_DIR)/top_pdn.tcl
+export POST_PDN_TCL     = $(FLOW_DIR)/top_band.tcl
+export TOP_BAND_BUFFER  = sg13g2_buf_2
+export TOP_BAND_DIODE   = sg13g2_antennanp
+
+# PLACEMENT
+export PLACE_DENSITY                 = 0.55
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
+export SCAN_CHAIN_COUNT              = 6
+export SCAN_LOCKUP_CELL              = sg13g2_dllrq_1
+export SCAN_CHAIN_FILE               = $(BUILD_DIR)/scan_chains.txt
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export HOLD_SLACK_MARGIN      = 0.1
+export SETUP_SLACK_MARGIN     = 0.0
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

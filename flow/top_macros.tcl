@@ -1,0 +1,172 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc um {value} {
+  upvar dbu dbu
+  return [expr {double($value) / $dbu}]
+}
+
+proc snap_down {value step} {
+  return [expr {int(floor(double($value) / $step)) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {int(ceil(double($value) / $step)) * $step}]
+}
+
+proc place_fixed {inst x y orientation} {
+  upvar dbu dbu
+  log_cmd place_macro -macro_name [$inst getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc report_macro {inst} {
+  upvar dbu dbu
+  set box [$inst getBBox]
+  puts [format "Macro %-28s %-5s (%.2f %.2f) to (%.2f %.2f)" [$inst getName] [$inst getOrient] \
+    [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Mean position of a macro's signal pins, to see which way its pin edge faces.
+proc pin_centre {inst} {
+  set xs 0.0
+  set ys 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+# PARTITIONS
+# All in R0 just above the band rows, u_ch0 to u_ch3 from west to east. p0 stands at
+# the core's west edge and p3 at its east edge; each channel is the largest
+# width on the site grid that keeps within the specification's 40 um.
+set partitions {}
+foreach index {0 1 2 3} {
+  set inst [$block findInst u_ch$index]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne "tmu_channel"} {
+    utl::error FLW 941 "Partition u_ch$index is missing."
+  }
+  lappend partitions $inst
+}
+set core [$block getCoreArea]
+set partition_width [[[lindex $partitions 0] getMaster] getWidth]
+set channel [expr {round($::env(TOP_CHANNEL_UM) * $dbu)}]
+set gap [expr {round($::env(TOP_MACRO_GAP_UM) * $dbu)}]
+set row_y [expr {[$core yMin] + $::env(TOP_BAND_ROWS) * $row_height + $gap}]
+
+set x0 [$core xMin]
+set x1 [snap_down [expr {$x0 + $partition_width + $channel}] $site_width]
+set x3 [snap_down [expr {[$core xMax] - $partition_width}] $site_width]
+set x2 [snap_up [expr {$x3 - $channel - $partition_width}] $site_width]
+foreach inst $partitions x [list $x0 $x1 $x2 $x3] {
+  place_fixed $inst $x $row_y R0
+  report_macro $inst
+}
+set spine_west [expr {$x1 + $partition_width}]
+set spine_east $x2
+puts [format "Channels %.2f and %.2f um, spine %.2f um" \
+  [um [expr {$x1 - $x0 - $partition_width}]] [um [expr {$x3 - $x2 - $partition_width}]] \
+  [um [expr {$spine_east - $spine_west}]]]
+
+# BUFFER SRAMS
+# The high half stands west of the centre column and the low half east, so
+# their read data lines up with ret_data[127:64] and ret_data[63:0] below.
+# Both leave room for the output stage between the band and their south ends.
+set high [$block findInst u_buffer.u_ram_high.u_macro]
+set low [$block findInst u_buffer.u_ram_low.u_macro]
+if {$high eq "NULL" || $low eq "NULL"} {
+  utl::error FLW 942 "The return buffer SRAMs u_buffer.u_ram_high.u_macro and u_buffer.u_ram_low.u_macro are missing."
+}
+set sram [$high getMaster]
+set sram_long [$sram getWidth]
+set sram_short [$sram getHeight]
+set centre [expr {($spine_west + $spine_east) / 2}]
+set column [expr {round($::env(TOP_COLUMN_UM) * $dbu)}]
+set south [expr {$row_y + round($::env(TOP_OUTPUT_STAGE_UM) * $dbu)}]
+
+if {$::env(TOP_SRAM_ARRANGEMENT) eq "turned"} {
+  # Lying on their sides, the pin edge of R90 faces east and that of R270 west.
+  set high_x [snap_down [expr {$centre - $column / 2 - $sram_short}] $site_width]
+  set low_x [snap_up [expr {$centre + $column / 2}] $site_width]
+  set y [expr {[snap_up $south $row_height] + $gap}]
+  place_fixed $high $high_x $y R90
+  place_fixed $low $low_x $y R270
+  set facing {{high east} {low west}}
+} elseif {$::env(TOP_SRAM_ARRANGEMENT) eq "upright"} {
+  # Upright and stacked: MX faces the pins of the lower one north, R0 those
+  # of the upper one south, across the column.
+  set x [snap_down [expr {$centre - $sram_long / 2}] $site_width]
+  set low_y [expr {[snap_up $south $row_height] + $gap}]
+  set high_y [expr {[snap_up [expr {$low_y + $sram_short + $column}] $row_height] + $gap}]
+  place_fixed $low $x $low_y MX
+  place_fixed $high $x $high_y R0
+  set facing {{high south} {low north}}
+} else {
+  utl::error FLW 943 "TOP_SRAM_ARRANGEMENT is $::env(TOP_SRAM_ARRANGEMENT), not turned or upright."
+}
+
+# The pin edges must face the column, whatever the orientations mean.
+foreach pair $facing {
+  lassign $pair name side
+  set inst [set $name]
+  set box [$inst getBBox]
+  lassign [pin_centre $inst] pin_x pin_y
+  set middle_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set faces [dict get {east {$pin_x > $middle_x} west {$pin_x < $middle_x} \
+    north {$pin_y > $middle_y} south {$pin_y < $middle_y}} $side]
+  if {![expr $faces]} {
+    utl::error FLW 944 "Pins of [$inst getName] do not face $side, towards the centre column."
+  }
+  report_macro $inst
+}
+
+# SRAM KEEP-OUTS
+# Rows beside the SRAMs are cut by the tap step; their ends get hard
+# placement blockages, since no row may be cut above or below a macro here.
+set halo [expr {round($::env(TOP_SRAM_HALO_UM) * $dbu)}]
+foreach inst [list $high $low] {
+  set box [$inst getBBox]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# LOGIC REGIONS
+# The output stage stands between the band and the SRAMs' south ends, beside
+# the return pins, so that ret_data and ret_valid leave from registers at the
+# pins and ret_ready reaches their load enables over a short tree. The merge
+# registers stand north of the SRAMs, where the records arrive from the strip.
+# Both regions are inclusive: other cells may use them too.
+proc region_for {block name prefix x_min y_min x_max y_max} {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x_min $y_min $x_max $y_max
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string match $prefix [$inst getName]] && ![[$inst getMaster] isBlock]} {
+      $group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 945 "No cell matches $prefix for region $name."
+  }
+  puts [format "Region %-14s %5d cells in (%.2f %.2f) to (%.2f %.2f)" $name $count \
+    [expr {double($x_min) / 1000}] [expr {double($y_min) / 1000}] \
+    [expr {double($x_max) / 1000}] [expr {double($y_max) / 1000}]]
+}
+
+set sram_south [expr {min([[$high getBBox] yMin], [[$low getBBox] yMin]) - $halo}]
+set sram_north [expr {max([[$high getBBox] yMax], [[$low getBBox] yMax]) + $halo}]
+region_for $block output_stage u_output.* $spine_west [$core yMin] $spine_east $sram_south
+region_for $block merge u_merge.* $spine_west $sram_north $spine_east [$core yMax]

@@ -1,0 +1,48 @@
+# SUPPLY NETS
+# The SRAMs' periphery (VDD!) and array (VDDARRAY!) both run from the one core
+# supply, as do the partitions.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDD!$}
+add_global_connection -net VDD -inst_pattern {.*u_macro} -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -inst_pattern {.*u_macro} -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on Metal1 under the top's own rows, TopMetal1 straps over them, and
+# TopMetal2 straps across the whole die, which are the top's supply pins at
+# the west and east edges. TopMetal2 is wide because the partitions draw
+# their current through it; it covers half the die, inside the kit's density
+# limits for that layer.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -spacing 35.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 40.0 -offset 2.0 -spacing 10.0 \
+  -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# PARTITIONS
+# Their supply pins are TopMetal1 straps; the top's TopMetal2 straps cross
+# them and only need the vias.
+define_pdn_grid -name partition -macro -cells tmu_channel -voltage_domains CORE
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
+
+# BUFFER SRAMS
+# Their supply pins run on Metal4 along the macro's short side: across the
+# spine when the SRAMs are turned, where TopMetal1 straps cross them through
+# stacked vias, and up the spine when they stand upright, where Metal5 straps
+# cross them first.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -starts_with POWER
+if {$::env(TOP_SRAM_ARRANGEMENT) eq "turned"} {
+  add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -pitch 22.8 -offset 4.0 -spacing 9.2
+  add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+} else {
+  add_pdn_stripe -grid sram -layer Metal5 -width 1.8 -pitch 15.12 -offset 2.0 -spacing 5.76
+  add_pdn_stripe -grid sram -layer TopMetal1 -width 2.2 -pitch 22.8 -offset 4.0 -spacing 9.2
+  add_pdn_connect -grid sram -layers {Metal4 Metal5}
+  add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+}
+add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
