@@ -98,6 +98,49 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n", "ring_rst_n"]
+reason = "both resets are asserted asynchronously and released through a two-flop reset synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n", "ring_rst_n"]
+reason = "in shift test_mode holds the synchronized resets released, and the synchronizers' own flops are links of the scan chains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request"]
+reason = "the ring node's request, into the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge", "u_ring.core_busy"]
+reason = "the ring node's acknowledge and the core's busy state, into the ring domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stage2"]
+reason = "the core's synchronized reset, sampled in the ring domain as the core's ready state"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.access_address", "u_ring.access_write", "u_ring.access_write_data"]
+reason = "held by the ring side from a ring cycle before the request rises until the acknowledge is seen, and taken by the core side only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.core_read_data", "u_ring.core_error"]
+reason = "held by the core side while the acknowledge is high, and loaded by the ring side on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["chan_id", "test_mode", "mbist_mode"]
+reason = "chan_id is tied at the top, and the tester sets test_mode and mbist_mode before a test starts and holds them for the whole of it"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
