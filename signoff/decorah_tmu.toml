@@ -1,6 +1,10 @@
 include = "signoff/decorah_tmu.limits.toml"
 design = "designs/decorah_tmu.json"
 
+# An early run may point this at views of a placed partition.
+[vars]
+channel_views = "build/tmu_channel"
+
 [files]
 synth = "build/decorah_tmu/synth.v"
 def = "build/decorah_tmu/final.def"
@@ -105,9 +109,9 @@ output_ns = [0.0, 10.0]
 # PARTITIONS
 [[macro]]
 name = "tmu_channel"
-lef = "build/tmu_channel/tmu_channel.lef"
+lef = "$channel_views/tmu_channel.lef"
 gds = "build/tmu_channel/final.gds"
-lib = { slow = "build/tmu_channel/tmu_channel_slow.lib", typical = "build/tmu_channel/tmu_channel_typ.lib", fast = "build/tmu_channel/tmu_channel_fast.lib" }
+lib = { slow = "$channel_views/tmu_channel_slow.lib", typical = "$channel_views/tmu_channel_typ.lib", fast = "$channel_views/tmu_channel_fast.lib" }
 
 # MACROS
 [[macro]]
