@@ -62,9 +62,16 @@ switch $mode {
 }
 
 # DRIVERS AND LOADS
+# A block's timing views are written with TIMING_VIEWS set, and then the clock
+# ports have no driver, which the views would count into every arc.
+if {[info exists ::env(TIMING_VIEWS)] && $::env(TIMING_VIEWS)} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
+
 # South outputs see 15 um of wire and the top's port buffer, north outputs the
 # strip up to the top's first repeater.
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [get_ports {fail[*]}]
 set_load 0.040 [get_ports {rec_data[*] rec_valid bist_fail[*] ring_out[*] scan_out[*]}]
 
