@@ -1,7 +1,8 @@
 source /opt/signoff/sdc.tcl
 
 # MODE
-# Sign-off sets SIGNOFF_MODE for each of its modes; the flow's own SDC sets flow.
+# Sign-off sets SIGNOFF_MODE for each of its modes, and the flow's own SDC sets
+# it to flow.
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
@@ -36,7 +37,7 @@ set_timing_derate -late -net_delay 1.05
 # CASE ANALYSIS
 switch $mode {
     func {
-        # Functional operation: scan, test and MBIST are off.
+        # Scan, test and MBIST are off in functional operation.
         set_case_analysis 0 [get_ports scan_en]
         # test_mode is static and low outside scan.
         set_case_analysis 0 [get_ports test_mode]
@@ -44,7 +45,7 @@ switch $mode {
         set_case_analysis 0 [get_ports mbist_mode]
     }
     shift {
-        # Scan shift: every flop takes its scan input.
+        # Every flop takes its scan input in shift.
         set_case_analysis 1 [get_ports scan_en]
         # test_mode holds the synchronized resets released and every clock gate open.
         set_case_analysis 1 [get_ports test_mode]
