@@ -137,7 +137,14 @@ set_false_path -hold -from [get_ports {chan_id[*]}]
 # lockup latches are timed as ordinary paths, with no exception.
 if {$mode ne "shift"} {
     set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 7.5
-    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 7.5
+}
+
+# A hold check between the asynchronous clocks has no meaning in func and
+# mbist. The flow keeps it, with both clocks rising together as in shift,
+# because the flip-flops check hold on their data inputs whatever scan_en is
+# and shift times these paths too, so the flow must repair them.
+if {$mode in {func mbist}} {
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 }

@@ -159,7 +159,13 @@ paths that matter then are the chain hops, and those that pass from one
 clock to the other do so through a lockup latch. Timing them as one clock is
 what shows that the latches give the hop its hold margin whatever the skew
 between the two trees. The functional crossings are timed as well, at
-40 ns, which costs nothing.
+40 ns. Their setup costs nothing at that period, but their hold counts,
+because the flip-flops check hold on the data input whatever ``scan_en`` is.
+
+The flow works from one SDC, with ``scan_en``, ``test_mode`` and
+``mbist_mode`` left free. It keeps the 7.5 ns bounds on the crossings but
+not the hold exception, so it times the hold of every crossing with both
+clocks rising together, as shift does, and repairs it.
 
 Summary
 -------
