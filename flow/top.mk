@@ -38,4 +38,9 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	@$(MAKE) --no-print-directory picture STAGE=floorplan
 	@touch $@
 
+# PLACEMENT
+# The Makefile's stage, with the hook that keeps repair buffers in the output
+# stage's region among its inputs.
+$(eval $(call stage_inputs,place,$(CONFIG) $(PLACE_SCRIPTS) $(PROJECT)/flow/top_output_stage.tcl,$(STAMPS)/globalplace.inputs $(STAMPS)/globalplace.done,$(PNR) -version))
+
 endif

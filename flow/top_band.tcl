@@ -35,8 +35,10 @@ set pair_width [expr {[$buffer_master getWidth] + [$diode_master getWidth]}]
 # carries no antenna figures. Each pair sits in the band right below its
 # partition pin, in the first row with room, and is fixed there.
 set row_free {}
+set row_pairs {}
 foreach row $rows {
   lappend row_free [[$row getBBox] xMin]
+  lappend row_pairs {}
 }
 set buffers 0
 set worst_offset 0
@@ -89,6 +91,7 @@ foreach index {0 1 2 3} {
     $net setDoNotTouch 1
     $inner setDoNotTouch 1
     lset row_free $position [expr {$x + $pair_width}]
+    lset row_pairs $position [concat [lindex $row_pairs $position] [list $x [expr {$x + $pair_width}]]]
     set worst_offset [expr {max($worst_offset, abs($x - $target))}]
     incr buffers
   }
@@ -96,15 +99,26 @@ foreach index {0 1 2 3} {
 global_connect
 
 # KEEP-OUT
-# The band under the partitions and channels holds only these pairs. Under
-# the spine it stays open for the output stage. The blockages are soft,
-# because the fixed pairs lie inside them.
+# The band under the partitions and channels holds only these pairs, so hard
+# blockages cover every stretch of its rows between them. Under the spine it
+# stays open for the output stage and the return stream's port buffers.
 set west [[$block findInst u_ch1] getBBox]
 set east [[$block findInst u_ch2] getBBox]
-foreach {x_min x_max} [list [$core xMin] [$west xMax] [$east xMin] [$core xMax]] {
-  set blockage [odb::dbBlockage_create $block $x_min [$core yMin] $x_max $band_top]
-  $blockage setSoft
+set blockages 0
+foreach row $rows pairs $row_pairs {
+  set box [$row getBBox]
+  foreach {span_min span_max} [list [$box xMin] [$west xMax] [$east xMin] [$box xMax]] {
+    set free $span_min
+    foreach {pair_min pair_max} [concat $pairs [list $span_max $span_max]] {
+      if {$pair_max <= $span_min || $pair_min >= $span_max + 1} continue
+      if {$pair_min > $free} {
+        odb::dbBlockage_create $block $free [$box yMin] [expr {min($pair_min, $span_max)}] [$box yMax]
+        incr blockages
+      }
+      set free [expr {max($free, $pair_max)}]
+    }
+  }
 }
 
-puts [format "Band: %d buffers and %d diodes in %d rows, at most %.2f um beside their partition pins" \
-  $buffers $buffers [llength $rows] [expr {double($worst_offset) / $dbu}]]
+puts [format "Band: %d buffers and %d diodes in %d rows, at most %.2f um beside their partition pins, %d blockages" \
+  $buffers $buffers [llength $rows] [expr {double($worst_offset) / $dbu}] $blockages]

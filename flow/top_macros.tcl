@@ -140,33 +140,26 @@ foreach inst [list $high $low] {
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# LOGIC REGIONS
-# The output stage stands between the band and the SRAMs' south ends, beside
-# the return pins, so that ret_data and ret_valid leave from registers at the
-# pins and ret_ready reaches their load enables over a short tree. The merge
-# registers stand north of the SRAMs, where the records arrive from the strip.
-# Both regions are inclusive: other cells may use them too.
-proc region_for {block name prefix x_min y_min x_max y_max} {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x_min $y_min $x_max $y_max
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[string match $prefix [$inst getName]] && ![[$inst getMaster] isBlock]} {
-      $group addInst $inst
-      incr count
-    }
-  }
-  if {$count == 0} {
-    utl::error FLW 945 "No cell matches $prefix for region $name."
-  }
-  puts [format "Region %-14s %5d cells in (%.2f %.2f) to (%.2f %.2f)" $name $count \
-    [expr {double($x_min) / 1000}] [expr {double($y_min) / 1000}] \
-    [expr {double($x_max) / 1000}] [expr {double($y_max) / 1000}]]
-}
-
+# OUTPUT STAGE
+# Between the band and the SRAMs' south ends, beside the return pins, so that
+# ret_data and ret_valid leave from registers at the pins and ret_ready reaches
+# their load enables over a short tree. The placer keeps every other cell out
+# of a region, so the band rows under the spine stay outside it for the port
+# buffers of the return stream, and cells that repairs add inside it join it
+# before each legalization (top_output_stage.tcl).
+set band_top [expr {[$core yMin] + $::env(TOP_BAND_ROWS) * $row_height}]
 set sram_south [expr {min([[$high getBBox] yMin], [[$low getBBox] yMin]) - $halo}]
-set sram_north [expr {max([[$high getBBox] yMax], [[$low getBBox] yMax]) + $halo}]
-region_for $block output_stage u_output.* $spine_west [$core yMin] $spine_east $sram_south
-region_for $block merge u_merge.* $spine_west $sram_north $spine_east [$core yMax]
+set region [odb::dbRegion_create $block output_stage]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $spine_west $band_top $spine_east $sram_south
+set group [odb::dbGroup_create $region output_stage]
+foreach inst [$block getInsts] {
+  if {[string match u_output.* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+if {[llength [$group getInsts]] == 0} {
+  utl::error FLW 945 "No cell of u_output for the output stage."
+}
+puts [format "Region output_stage %d cells in (%.2f %.2f) to (%.2f %.2f)" [llength [$group getInsts]] \
+  [um $spine_west] [um $band_top] [um $spine_east] [um $sram_south]]

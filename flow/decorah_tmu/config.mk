@@ -51,7 +51,7 @@ export TOP_CORE_MARGIN_UM = 10
 export TOP_CHANNEL_UM     = 40
 export TOP_BAND_ROWS      = 4
 export TOP_STRIP_UM       = 130
-export TOP_MACRO_GAP_UM   = 1.26
+export TOP_MACRO_GAP_UM   = 3.36
 export TOP_ASPECT         = 3
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
@@ -74,12 +74,12 @@ export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/top_macros.tcl
 export MACRO_PLACE_HALO     = 0 0
 
 # Rows come out beside the partitions, which empties the channels, and
-# beside the SRAMs. Above and below a macro only the row that its rails would
-# touch comes out: every macro stands TOP_MACRO_GAP_UM off the row grid, so
-# the band rows under the partitions stay. The SRAMs' ends get placement
-# blockages instead.
+# beside the SRAMs. Above and below a macro only rows closer than
+# TOP_MACRO_GAP_UM come out, so the band rows under the partitions stay. That
+# gap lets a TopMetal1 strap reach the nearest rail and keep its spacing to a
+# partition's TopMetal1. The SRAMs' ends get placement blockages instead.
 export MACRO_ROWS_HALO_X = 20
-export MACRO_ROWS_HALO_Y = 0.84
+export MACRO_ROWS_HALO_Y = 3.2
 export MACRO_ROW_MIN_UM  = 14
 export TAPCELL_TCL       = $(FLOW_DIR)/tapcell.tcl
 
@@ -98,6 +98,7 @@ export TOP_BAND_DIODE   = sg13g2_antennanp
 
 # PLACEMENT
 export PLACE_DENSITY                 = 0.55
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/top_output_stage.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export SCAN_CHAIN_COUNT              = 6
 export SCAN_LOCKUP_CELL              = sg13g2_dllrq_1
