@@ -12,7 +12,9 @@ module bubble_filter
   input  logic [63:31]    delay_low,
 
   output logic [SPAN-1:0] span_high,        // position p of word k at bit p + 32
-  output logic [SPAN-1:0] span_low
+  output logic [SPAN-1:0] span_low,
+  output logic [SPAN-1:0] next_high,        // the span to be registered at the next edge
+  output logic [SPAN-1:0] next_low
 );
 
   logic gated_clk;
@@ -47,13 +49,16 @@ module bubble_filter
     .gated_clk   (gated_clk)
   );
 
+  assign next_high = next_span(span_high, sample_port[63:0], delay_high);
+  assign next_low = next_span(span_low, sample_port[127:64], delay_low);
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       span_high <= '0;
       span_low <= '0;
     end else begin
-      span_high <= next_span(span_high, sample_port[63:0], delay_high);
-      span_low <= next_span(span_low, sample_port[127:64], delay_low);
+      span_high <= next_high;
+      span_low <= next_low;
     end
   end
 

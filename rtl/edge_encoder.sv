@@ -15,6 +15,8 @@ module edge_encoder
   input  logic [31:0]          count_2,
 
   // SPAN AND ENTRY AT EDGE 3
+  input  logic [SPAN-1:0]      next_high,       // span being formed for edge 3
+  input  logic [SPAN-1:0]      next_low,
   input  logic [SPAN-1:0]      span_high,
   input  logic [SPAN-1:0]      span_low,
   input  logic [47:0]          entry,
@@ -33,6 +35,8 @@ module edge_encoder
   output logic [31:0]          count_4
 );
 
+  localparam int HALF = SPAN / 2;
+
   logic                  gated_clk;
   logic [3:0]            compare_3;
   logic                  capture_3;
@@ -40,10 +44,11 @@ module edge_encoder
   logic [31:0]           count_3;
   logic [3:0][7:0]       expected;
   logic [3:0][SPAN-1:0]  transitions;
+  logic [3:0][SPAN-1:0]  next_transitions;
+  logic [3:0]            late_any_3;
+  logic [3:0][5:0]       late_index_3;
   logic [3:0]            found;
   logic [3:0][6:0]       position;
-
-  localparam int HALF = SPAN / 2;
 
   // Rising or falling transitions, bit j set when strobe j - 1 differs from j.
   function automatic logic [SPAN-1:0] edges_of(logic [SPAN-1:0] span, logic rising);
@@ -103,6 +108,14 @@ module edge_encoder
     .gated_clk   (gated_clk)
   );
 
+  // LATE HALF SEARCH
+  // The second half of the span depends on the filter alone, so its first
+  // transition is found one cycle early, from the span as it is formed.
+  assign next_transitions[EDGE_HIGH_RISE] = edges_of(next_high, 1'b1);
+  assign next_transitions[EDGE_HIGH_FALL] = edges_of(next_high, 1'b0);
+  assign next_transitions[EDGE_LOW_RISE] = edges_of(next_low, 1'b1);
+  assign next_transitions[EDGE_LOW_FALL] = edges_of(next_low, 1'b0);
+
   // EDGE 3
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,12 +124,18 @@ module edge_encoder
       histogram_3 <= 1'b0;
       taken_3 <= 1'b0;
       count_3 <= '0;
+      late_any_3 <= '0;
+      late_index_3 <= '0;
     end else begin
       compare_3 <= compare_2;
       capture_3 <= capture_2;
       histogram_3 <= histogram_2;
       taken_3 <= taken_2;
       count_3 <= count_2;
+      for (int edge_index = 0; edge_index < NUM_EDGES; edge_index++) begin
+        late_any_3[edge_index] <= |next_transitions[edge_index][SPAN-1:HALF];
+        late_index_3[edge_index] <= lowest_of(next_transitions[edge_index][SPAN-1:HALF]);
+      end
     end
   end
 
@@ -134,24 +153,17 @@ module edge_encoder
   assign transitions[EDGE_LOW_FALL] = edges_of(span_low, 1'b0);
 
   // The window always holds bit 64, so a transition in the first half wins
-  // if there is one. In the second half only the upper bound q + 64 counts, and
-  // the lowest transition there is found before the entry arrives.
+  // if there is one. In the second half only the upper bound q + 64 counts.
   always_comb begin
     for (int edge_index = 0; edge_index < NUM_EDGES; edge_index++) begin
       logic [HALF-1:0] early;
-      logic [HALF-1:0] late;
-      logic [5:0]      early_index;
-      logic [5:0]      late_index;
       logic            late_found;
       early = transitions[edge_index][HALF-1:0] & lower_mask_of(expected[edge_index][7:2],
                                                                 expected_4[edge_index][7:2],
                                                                 compare_4[edge_index]);
-      late = transitions[edge_index][SPAN-1:HALF];
-      early_index = lowest_of(early);
-      late_index = lowest_of(late);
-      late_found = (|late) & (late_index <= expected[edge_index][7:2]);
+      late_found = late_any_3[edge_index] & (late_index_3[edge_index] <= expected[edge_index][7:2]);
       found[edge_index] = (|early) | late_found;
-      position[edge_index] = (|early) ? {1'b0, early_index} : {1'b1, late_index};
+      position[edge_index] = (|early) ? {1'b0, lowest_of(early)} : {1'b1, late_index_3[edge_index]};
     end
   end
 

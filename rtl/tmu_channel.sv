@@ -181,6 +181,8 @@ module tmu_channel
   // FILTER
   logic [SPAN-1:0] span_high;
   logic [SPAN-1:0] span_low;
+  logic [SPAN-1:0] next_high;
+  logic [SPAN-1:0] next_low;
 
   bubble_filter u_filter (
     .clk         (clk),
@@ -191,7 +193,9 @@ module tmu_channel
     .delay_high  (delay_high),
     .delay_low   (delay_low),
     .span_high   (span_high),
-    .span_low    (span_low)
+    .span_low    (span_low),
+    .next_high   (next_high),
+    .next_low    (next_low)
   );
 
   // TABLE
@@ -247,6 +251,8 @@ module tmu_channel
     .histogram_2 (histogram_2),
     .taken_2     (taken_2),
     .count_2     (count_2),
+    .next_high   (next_high),
+    .next_low    (next_low),
     .span_high   (span_high),
     .span_low    (span_low),
     .entry       (entry),
