@@ -432,6 +432,8 @@ Enabling capture (0 to 1) sets CYCLE_COUNT to 0. A word is taken when capture
 is enabled at the edge it moves from the port register to the delay register;
 the cycle count of a word is the number of words taken before it. A write to
 STATUS also sets FIRST_FAIL to all ones. Every other address is unmapped.
+At both levels a read of a write-only register returns 0 with OK, and a write
+to a read-only register ends in ERROR.
 
 MBIST fail vector
 ~~~~~~~~~~~~~~~~~
