@@ -33,7 +33,7 @@ set pair_width [expr {[$buffer_master getWidth] + [$diode_master getWidth]}]
 # Every south channel port gets a buffer of its own, and the net that touches
 # the partition pin gets an antenna diode, because the partition's abstract
 # carries no antenna figures. Each pair sits in the band right below its
-# partition pin, in the first row with room, and is fixed there.
+# partition pin, in the row where it lands closest, and is fixed there.
 set row_free {}
 set row_pairs {}
 foreach row $rows {
@@ -62,10 +62,10 @@ foreach index {0 1 2 3} {
     set buffer [insert_buffer -net [$net getName] -buffer_cell $::env(TOP_BAND_BUFFER) \
       -buffer_name band_buf_$name -net_name band_$name]
     set buffer [$block findInst [get_full_name $buffer]]
-    set inner [$pin getNet]
+    set partition_net [$pin getNet]
 
     set diode [odb::dbInst_create $block $diode_master band_diode_$name]
-    [$diode findITerm A] connect $inner
+    [$diode findITerm A] connect $partition_net
 
     set box [$pin getBBox]
     set target [expr {([$box xMin] + [$box xMax]) / 2 - [$buffer_master getWidth] / 2}]
@@ -89,7 +89,7 @@ foreach index {0 1 2 3} {
       $cell setDoNotTouch 1
     }
     $net setDoNotTouch 1
-    $inner setDoNotTouch 1
+    $partition_net setDoNotTouch 1
     lset row_free $position [expr {$x + $pair_width}]
     lset row_pairs $position [concat [lindex $row_pairs $position] [list $x [expr {$x + $pair_width}]]]
     set worst_offset [expr {max($worst_offset, abs($x - $target))}]

@@ -19,7 +19,8 @@ export SYNTH_DONT_USE      = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 # PARTITION VIEWS
 # The hardened partition's abstract and timing views. Until they exist a
 # provisional abstract of the planned outline stands in, and the run says so.
-PARTITION_VIEW_DIRS = $(PROJECT_DIR)/build/tmu_channel/views \
+PARTITION_VIEW_DIRS = $(PROJECT_DIR)/build/tmu_channel \
+                      $(PROJECT_DIR)/build/tmu_channel/views \
                       $(PROJECT_DIR)/build/tmu_channel/orfs/results/ihp-sg13g2/tmu_channel/base \
                       $(BUILD_DIR)/provisional
 PARTITION_VIEWS ?= $(patsubst %/tmu_channel.lef,%,$(firstword $(wildcard $(addsuffix /tmu_channel.lef,$(PARTITION_VIEW_DIRS)))))
