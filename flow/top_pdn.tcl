@@ -36,7 +36,16 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # PARTITIONS
 # Their supply pins are TopMetal1 straps; the top's TopMetal2 straps cross
-# them and only need the vias.
+# them and only need the vias. The top's own TopMetal1 straps must stay off
+# them, and an abstract that leaves that layer open between the pins would
+# let them through, so a routing obstruction covers each partition there.
+set top1 [[[ord::get_db] getTech] findLayer TopMetal1]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tmu_channel"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $top1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
 define_pdn_grid -name partition -macro -cells tmu_channel -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
