@@ -23,7 +23,7 @@ $(STAMPS)/synth.inputs: partition-views
 # FLOORPLAN
 # Outline from the partitions, partitions and SRAMs, pins under the partition
 # pins, scan flops, row cuts, power grid and the band of port buffers.
-$(eval $(call stage_inputs,floorplan,$(NETLIST) $(SDC_FILE) $(CONFIG) $(TOP_FLOORPLAN_SCRIPTS) $(PROJECT)/tools/tools.mk,$(STAMPS)/synth.done,$(PNR) -version; echo $(TOP_SRAM_ARRANGEMENT)))
+$(eval $(call stage_inputs,floorplan,$(NETLIST) $(SDC_FILES) $(CONFIG) $(TOP_FLOORPLAN_SCRIPTS) $(PROJECT)/tools/tools.mk,$(STAMPS)/synth.done,$(PNR) -version; echo $(TOP_SRAM_ARRANGEMENT)))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	@mkdir -p $(RESULTS)
