@@ -131,8 +131,9 @@ foreach pair $facing {
 }
 
 # SRAM KEEP-OUTS
-# Rows beside the SRAMs are cut by the tap step; their ends get hard
-# placement blockages, since no row may be cut above or below a macro here.
+# The tap step cuts the rows beside the SRAMs, but above and below them only
+# those within a few microns, to spare the band. Hard placement blockages give
+# their ends the full halo.
 set halo [expr {round($::env(TOP_SRAM_HALO_UM) * $dbu)}]
 foreach inst [list $high $low] {
   set box [$inst getBBox]
