@@ -303,7 +303,7 @@ proc halo_check {inst halo_x halo_y blocked} {
   if {$inside > 5} {
     fault "[expr {$inside - 5}] more cells lie inside the halo of [$inst getName]"
   }
-  return $inside
+  incr ::cells_inside $inside
 }
 
 if {$level eq "tmu_channel"} {
@@ -315,10 +315,12 @@ if {$level eq "tmu_channel"} {
     if {[llength $macros] != 3} {
       fault "[llength $macros] macros, where the plan has three SRAMs"
     }
+    set cells_inside 0
     foreach inst $macros {
       halo_check $inst $halo_x $halo_y 1
     }
-    set summary [format "%d SRAMs, each with a %.0f x %.0f um halo blocked and free of cells" [llength $macros] $halo_x $halo_y]
+    set summary [format "%d SRAMs with %.0f x %.0f um halos (MACRO_PLACE_HALO), %d cells inside them" \
+      [llength $macros] $halo_x $halo_y $cells_inside]
   }
 } else {
   check keep-outs {
@@ -327,6 +329,7 @@ if {$level eq "tmu_channel"} {
     set row_halo_y [setting MACRO_ROWS_HALO_Y]
     set srams 0
     set partitions 0
+    set cells_inside 0
     foreach inst $macros {
       if {[[$inst getMaster] getName] eq "tmu_channel"} {
         halo_check $inst $row_halo_x $row_halo_y 0
@@ -336,8 +339,8 @@ if {$level eq "tmu_channel"} {
         incr srams
       }
     }
-    set summary [format "%d SRAMs with a %.0f um halo blocked and free of cells, %d partitions with %.2f x %.2f um free of cells" \
-      $srams $sram_halo $partitions $row_halo_x $row_halo_y]
+    set summary [format "%d SRAMs with %.0f um halos, %d partitions with %.2f x %.2f um, %d cells inside them" \
+      $srams $sram_halo $partitions $row_halo_x $row_halo_y $cells_inside]
   }
 }
 
@@ -400,8 +403,10 @@ check pins {
     }
   }
 
+  # The order is compared only where the south edge holds the right ports,
+  # which the edge faults above already judge otherwise.
   set south_names [lmap pin [lsort -real -index 1 $south] {lindex $pin 0}]
-  if {$south_names ne $south_order} {
+  if {[lsort $south_names] eq [lsort $south_order] && $south_names ne $south_order} {
     for {set i 0} {$i < [llength $south_order]} {incr i} {
       if {[lindex $south_names $i] ne [lindex $south_order $i]} break
     }
@@ -438,8 +443,8 @@ check pins {
   if {$listed != [dict size $placed]} {
     fault "pin order file lists $listed pins, the layout has [dict size $placed]"
   }
-  set summary [format "%d ports: %d south in the fixed order, %d north; the pin order file agrees" \
-    [dict size $placed] [llength $south] [expr {[dict size $placed] - [llength $south]}]]
+  set summary [format "%d ports, %d on the south edge and %d on the north, against the fixed order and %d lines of the pin order file" \
+    [dict size $placed] [llength $south] [expr {[dict size $placed] - [llength $south]}] $listed]
 }
 
 # Top only: each channel port lies under its partition pin, as the abstract
@@ -561,11 +566,14 @@ proc expect_macro {inst orientations side} {
   if {[$inst getOrient] ni $orientations} {
     fault "$name is in [$inst getOrient], not [join $orientations { or }]"
   }
-  if {$side eq ""} return
+  if {$side eq ""} {
+    return [$inst getOrient]
+  }
   set facing [pin_side $inst]
   if {$facing ne $side} {
     fault "signal pins of $name face $facing, not $side"
   }
+  return "[$inst getOrient] facing $facing"
 }
 
 if {$level eq "tmu_channel"} {
@@ -573,10 +581,11 @@ if {$level eq "tmu_channel"} {
     set rise [find_macro u_hist_rise.u_ram.u_macro]
     set fall [find_macro u_hist_fall.u_ram.u_macro]
     set table [find_macro u_table.u_ram.u_macro]
-    expect_macro $rise R0 south
-    expect_macro $fall MX north
-    expect_macro $table R0 south
+    set placed [list "rise [expect_macro $rise R0 south]" "fall [expect_macro $fall MX north]" \
+      "table [expect_macro $table R0 south]"]
+    set wests {}
     foreach inst [list $rise $fall $table] {
+      lappend wests [format %.2f [um [[$inst getBBox] xMin]]]
       if {[[$inst getBBox] xMin] != [$core xMin]} {
         fault [format "%s stands at x = %.2f um, not at the core's west edge %.2f um" \
           [$inst getName] [um [[$inst getBBox] xMin]] [um [$core xMin]]]
@@ -585,14 +594,16 @@ if {$level eq "tmu_channel"} {
     if {!([[$rise getBBox] yMin] >= [[$fall getBBox] yMax] && [[$fall getBBox] yMin] >= [[$table getBBox] yMax])} {
       fault "the SRAMs are not rise, fall, table from north to south"
     }
-    set summary "rise R0 pins south, fall MX pins north, table R0 pins south, west edge, north to south"
+    set summary [format "north to south %s, west sides at x = %s um (core edge %.2f)" \
+      [join $placed {, }] [join $wests /] [um [$core xMin]]]
   }
 } else {
   check macros {
     set partitions {}
+    set orientations {}
     foreach index {0 1 2 3} {
       set inst [find_macro u_ch$index]
-      expect_macro $inst R0 ""
+      lappend orientations [expect_macro $inst R0 ""]
       lappend partitions $inst
     }
     set row [[[lindex $partitions 0] getBBox] yMin]
@@ -611,16 +622,16 @@ if {$level eq "tmu_channel"} {
     set turned {R90 R270 MXR90 MYR90}
     set high [find_macro u_buffer.u_ram_high.u_macro]
     set low [find_macro u_buffer.u_ram_low.u_macro]
-    expect_macro $high $turned east
-    expect_macro $low $turned west
+    set high_placed [expect_macro $high $turned east]
+    set low_placed [expect_macro $low $turned west]
     if {[[$high getBBox] xMax] > $centre} {
       fault "u_buffer.u_ram_high.u_macro is not west of the centre column"
     }
     if {[[$low getBBox] xMin] < $centre} {
       fault "u_buffer.u_ram_low.u_macro is not east of the centre column"
     }
-    set summary [format "partitions R0 in a row west to east; buffer SRAMs %s and %s, pins facing the column at x = %.2f um" \
-      [$high getOrient] [$low getOrient] [um $centre]]
+    set summary [format "partitions %s west to east; buffer SRAMs high %s and low %s about the column at x = %.2f um" \
+      [join $orientations /] $high_placed $low_placed [um $centre]]
   }
 
   check channels {
@@ -914,7 +925,12 @@ check layers {
       }
     }
   }
-  set summary "signals $lowest to $highest, supply pins on $supply_layer"
+  set summary [format "signals %s to %s (MIN_ and MAX_ROUTING_LAYER), VDD pins on %s, VSS pins on %s" \
+    [setting MIN_ROUTING_LAYER] [setting MAX_ROUTING_LAYER] [join [pin_layers [$block findBTerm VDD]] /] \
+    [join [pin_layers [$block findBTerm VSS]] /]]
+  if {$level eq "decorah_tmu"} {
+    append summary ", straps on $top_supply_layer"
+  }
 }
 
 finish $level

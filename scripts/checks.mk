@@ -30,10 +30,12 @@ check-floorplan:
 	    exit 1; fi
 
 # TESTS OF THE CHECKS
-# check-case writes one bad input, CASE_OUT, from a good one, CASE_IN.
+# check-case writes one bad input, CASE_OUT, from a good one, CASE_IN, and
+# with CASE_PIN_ORDER a pin order file that follows the moved pins.
 check-case:
 	@mkdir -p $(dir $(CASE_OUT))
-	@CASE=$(CASE) CASE_IN=$(CASE_IN) CASE_OUT=$(CASE_OUT) CHECK_LEFS="$(CHECK_LEFS)" \
+	@CASE=$(CASE) CASE_IN=$(CASE_IN) CASE_OUT=$(CASE_OUT) CASE_CHAINS=$(CASE_CHAINS) \
+	  CASE_PIN_ORDER=$(CASE_PIN_ORDER) CASE_MACRO=$(CASE_MACRO) CHECK_LEFS="$(CHECK_LEFS)" \
 	  $(PNR_CMD) $(PROJECT)/tests/cases/make_case.tcl > $(CASE_OUT).log 2>&1 || { tail -5 $(CASE_OUT).log; exit 1; }
 	@test -s $(CASE_OUT) || { echo "No $(CASE_OUT) was written"; exit 1; }
 

@@ -1,0 +1,143 @@
+#!/bin/bash
+# Runs the floorplan checks on each level's placed design, which must pass,
+# and on bad inputs made from it, each of which must fail the one check that
+# it was made for.
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+make_command=${CHECK_MAKE:-make --no-print-directory -f Makefile -f scripts/checks.mk}
+threads=${NUM_CORES:-4}
+work=build/checks/cases
+rm -rf "$work"
+mkdir -p "$work"
+
+# GOOD INPUTS
+# Copied first, so that a rebuild during the run changes nothing here.
+declare -A built
+for level in tmu_channel decorah_tmu; do
+  mkdir -p "$work/$level"
+  built[$level]=1
+  for file in placed.def floorplan.def pin_order.txt scan_chains.txt; do
+    if [ -f "build/$level/$file" ]; then
+      cp "build/$level/$file" "$work/$level/$file"
+    elif [ "$file" != floorplan.def ] || [ "$level" = tmu_channel ]; then
+      built[$level]=0
+    fi
+  done
+done
+
+passed=0
+failed=0
+
+# CASES
+# level, case name, expected failing check or "pass", and what makes the
+# input: a generator case on the good DEF (def:CASE), on the floorplan DEF
+# (floorplan:CASE), on the pin order file (pins:CASE), on the partition's DEF
+# for the top (partition:CASE), or make settings (set:NAME=VALUE ...).
+cases=(
+  "tmu_channel good          pass"
+  "tmu_channel utilization   utilization floorplan:utilization"
+  "tmu_channel halo_cell     keep-outs   def:halo_cell CASE_MACRO=u_table.u_ram.u_macro"
+  "tmu_channel halo_blockage keep-outs   def:halo_blockage"
+  "tmu_channel pin_side      pins        def:pin_side"
+  "tmu_channel pin_order     pins        def:pin_order"
+  "tmu_channel pin_file      pins        pins:pin_file"
+  "tmu_channel table_orient  macros      def:table_orient"
+  "tmu_channel fall_west     macros      def:fall_west"
+  "tmu_channel chain_short   chains      def:chain_short"
+  "tmu_channel lockup_bypass chains      def:lockup_bypass"
+  "tmu_channel chain_setting chains      set:SCAN_CHAIN_COUNT=5"
+  "tmu_channel layer_setting layers      set:MAX_ROUTING_LAYER=TopMetal1"
+  "tmu_channel supply_layer  layers      def:supply_layer"
+  "tmu_channel truncated     inputs      def:truncated"
+  "tmu_channel not_built     built       set:CHECK_DEF=$work/none/placed.def"
+  "decorah_tmu good          pass"
+  "decorah_tmu halo_cell     keep-outs   def:halo_cell CASE_MACRO=u_buffer.u_ram_low.u_macro"
+  "decorah_tmu pin_shift     pins-under  def:pin_shift"
+  "decorah_tmu partition_pin pins-under  partition:partition_pin"
+  "decorah_tmu sram_turn     macros      def:sram_turn"
+  "decorah_tmu channel_wide  channels    def:channel_wide"
+  "decorah_tmu lockup_bypass chains      def:lockup_bypass"
+  "decorah_tmu supply_layer  layers      def:supply_layer"
+)
+
+for entry in "${cases[@]}"; do
+  read -r level name expected recipe extra <<< "$entry"
+  recipe=${recipe:-}
+  extra=${extra:-}
+  good="$work/$level"
+  label=$(printf "%-12s %-14s" "$level" "$name")
+  want=$([ "$expected" = pass ] && echo "passes" || echo "fails $expected")
+
+  if [ "${built[$level]}" != 1 ]; then
+    echo "MISS $label $want: $level is not built"
+    failed=$((failed + 1))
+    continue
+  fi
+
+  # The top's good input is judged on its own abstract: the partition's DEF
+  # is compared only in the partition_pin case.
+  inputs=(CHECK_DEF="$good/placed.def" CHECK_FLOORPLAN_DEF="$good/floorplan.def"
+          CHECK_PIN_ORDER="$good/pin_order.txt" CHECK_PARTITION_DEF="$work/none/placed.def")
+  settings=()
+  kind=${recipe%%:*}
+  case_name=${recipe#*:}
+  case $kind in
+    def|floorplan|pins|partition)
+      case $kind in
+        def)       source_file="$good/placed.def";                      output="$work/$name.$level.def" ;;
+        floorplan) source_file="$good/floorplan.def";                   output="$work/$name.$level.def" ;;
+        pins)      source_file="$good/pin_order.txt";                   output="$work/$name.$level.txt" ;;
+        partition) source_file="$work/tmu_channel/placed.def";          output="$work/$name.$level.def" ;;
+      esac
+      generator_level=$([ "$kind" = partition ] && echo tmu_channel || echo "$level")
+      pin_order=$([ "$kind" = def ] && echo "$good/pin_order.txt" || echo "")
+      if ! $make_command check-case LEVEL="$generator_level" NUM_CORES="$threads" CASE="$case_name" \
+           CASE_IN="$source_file" CASE_OUT="$output" CASE_CHAINS="$good/scan_chains.txt" \
+           CASE_PIN_ORDER="$pin_order" $extra \
+           > "$work/$name.$level.make" 2>&1; then
+        echo "MISS $label $want: its input could not be made (see $work/$name.$level.make)"
+        failed=$((failed + 1))
+        continue
+      fi
+      case $kind in
+        def)       inputs[0]=CHECK_DEF="$output"
+                   [ -f "$output.pins" ] && inputs[2]=CHECK_PIN_ORDER="$output.pins" ;;
+        floorplan) inputs[1]=CHECK_FLOORPLAN_DEF="$output" ;;
+        pins)      inputs[2]=CHECK_PIN_ORDER="$output" ;;
+        partition) inputs[3]=CHECK_PARTITION_DEF="$output" ;;
+      esac
+      ;;
+    set)
+      settings=("$case_name" $extra)
+      ;;
+  esac
+
+  log="$work/$name.$level.log"
+  $make_command check-floorplan LEVEL="$level" NUM_CORES="$threads" CHECK_LOG="$log" \
+    "${inputs[@]}" "${settings[@]}" > "$work/$name.$level.out" 2>&1
+  status=$?
+  failing=$(grep -oE "^FAIL [a-z-]+" "$log" 2>/dev/null | cut -d' ' -f2 | tr '\n' ' ' | sed 's/ $//')
+  verdict=$(grep -E "^FLOORPLAN CHECKS $level: (PASS|FAIL)" "$log" 2>/dev/null)
+
+  if [ -z "$verdict" ]; then
+    outcome="gave no verdict"
+    right=0
+  elif [ "$expected" = pass ]; then
+    outcome=$([ -z "$failing" ] && echo "passed" || echo "failed $failing")
+    right=$([ $status -eq 0 ] && [ -z "$failing" ] && echo 1 || echo 0)
+  else
+    outcome=$([ -z "$failing" ] && echo "passed" || echo "failed $failing")
+    right=$([ $status -ne 0 ] && [ "$failing" = "$expected" ] && echo 1 || echo 0)
+  fi
+  if [ "$right" = 1 ]; then
+    echo "ok   $label $want: $outcome"
+    passed=$((passed + 1))
+  else
+    echo "MISS $label $want: $outcome (see $log)"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
