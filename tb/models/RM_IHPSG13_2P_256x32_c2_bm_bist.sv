@@ -1,4 +1,4 @@
-// Behavioural model of the two-port 256x32 SRAM macro for simulation, without collision handling.
+// Behavioural model of the two-port 256x32 SRAM macro for simulation.
 module RM_IHPSG13_2P_256x32_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -38,7 +38,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   localparam int Width = 32;
 
-  // Both port processes write the array, as the two ports of the macro do.
+  // Both ports and both pin sets of each reach the array from processes of their own clocks.
   // verilator lint_off MULTIDRIVEN
   logic [Width-1:0] memory [256];
   // verilator lint_on MULTIDRIVEN
@@ -46,17 +46,13 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
   initial instance_name = $sformatf("%m");
 
-  // A two-state simulator has no unknown value, so there the model returns a word that differs from
-  // both the old and the new contents. A design that relies on either then fails in both kinds.
+  // An undefined result is a word that differs from both the old and the new contents, so a design that
+  // relies on either fails in a two-state simulator as well as in a four-state one.
   function automatic logic [Width-1:0] unknown_word(logic [Width-1:0] old_word, logic [Width-1:0] new_word);
-`ifdef VERILATOR
     if ((old_word ~^ new_word) != '0) begin
       return ~old_word;
     end
     return {old_word[Width-1:1], new_word[0]};
-`else
-    return 'x;
-`endif
   endfunction
 
   function automatic logic [Width-1:0] stuck_read(logic [Width-1:0] word, logic [7:0] address);
@@ -72,86 +68,45 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   endfunction
 
   // COLLISION RECORDS
-  // The two port processes run in either order at a shared edge. Each notes its access with the time,
-  // and the one that runs second finds the other's note. It then makes unknown its own colliding read,
-  // the read data of the port that ran first (through that port's corrupt_time), or the bits that both
-  // ports write.
-  time              a_access_time    = '1;
-  logic [7:0]       a_access_address;
-  bit               a_access_write;
-  bit               a_access_read;
-  logic [Width-1:0] a_access_mask;
-  logic [Width-1:0] a_access_old;
-  time              b_access_time    = '1;
-  logic [7:0]       b_access_address;
-  bit               b_access_write;
-  bit               b_access_read;
-  logic [Width-1:0] b_access_mask;
-  logic [Width-1:0] b_access_old;
+  // Index 0 is port A, index 1 port B. The ports run in either order at a shared edge. Each notes its
+  // access with the time, and the one that runs second finds the other's note. It then makes undefined
+  // its own colliding read, the read data of the port that ran first (through that port's corrupt_time),
+  // or the bits that both ports write.
+  // verilator lint_off MULTIDRIVEN
+  time              access_time    [2] = '{default: '1};
+  logic [7:0]       access_address [2];
+  bit               access_write   [2];
+  bit               access_read    [2];
+  logic [Width-1:0] access_mask    [2];
+  logic [Width-1:0] access_old     [2];
 
   // READ DATA
-  logic [Width-1:0] a_read_data;
-  time              a_read_time      = 0;
-  logic [Width-1:0] a_corrupt_word;
-  time              a_corrupt_time   = '1;
-  logic [Width-1:0] b_read_data;
-  time              b_read_time      = 0;
-  logic [Width-1:0] b_corrupt_word;
-  time              b_corrupt_time   = '1;
+  logic [Width-1:0] read_data      [2];
+  time              read_time      [2] = '{default: 0};
+  logic [Width-1:0] corrupt_word   [2];
+  time              corrupt_time   [2] = '{default: '1};
+  // verilator lint_on MULTIDRIVEN
 
-  assign A_DOUT = (a_corrupt_time == a_read_time) ? a_corrupt_word : a_read_data;
-  assign B_DOUT = (b_corrupt_time == b_read_time) ? b_corrupt_word : b_read_data;
+  assign A_DOUT = (corrupt_time[0] == read_time[0]) ? corrupt_word[0] : read_data[0];
+  assign B_DOUT = (corrupt_time[1] == read_time[1]) ? corrupt_word[1] : read_data[1];
 
-  // PORT A PIN SELECTION
-  logic             a_select;
-  logic             a_clock;
-  logic             a_enable;
-  logic             a_write;
-  logic             a_read;
-  logic [7:0]       a_address;
-  logic [Width-1:0] a_data;
-  logic [Width-1:0] a_mask;
+  // PREVIOUS EDGE PER PORT AND PIN SET
+  // The second index is 0 for the functional pin set on the port's CLK, 1 for the BIST pin set on its
+  // BIST_CLK.
+  bit               started      [2][2];
+  logic             select_last  [2][2];
+  bit               request_last [2][2];
+  bit               write_last   [2][2];
+  logic [7:0]       address_last [2][2];
+  logic [Width-1:0] mask_last    [2][2];
 
-  assign a_select  = A_BIST_EN;
-  assign a_clock   = a_select ? A_BIST_CLK : A_CLK;
-  assign a_enable  = a_select ? A_BIST_MEN : A_MEN;
-  assign a_write   = a_select ? A_BIST_WEN : A_WEN;
-  assign a_read    = a_select ? A_BIST_REN : A_REN;
-  assign a_address = a_select ? A_BIST_ADDR : A_ADDR;
-  assign a_data    = a_select ? A_BIST_DIN : A_DIN;
-  assign a_mask    = a_select ? A_BIST_BM : A_BM;
-
-  // PORT B PIN SELECTION
-  logic             b_select;
-  logic             b_clock;
-  logic             b_enable;
-  logic             b_write;
-  logic             b_read;
-  logic [7:0]       b_address;
-  logic [Width-1:0] b_data;
-  logic [Width-1:0] b_mask;
-
-  assign b_select  = B_BIST_EN;
-  assign b_clock   = b_select ? B_BIST_CLK : B_CLK;
-  assign b_enable  = b_select ? B_BIST_MEN : B_MEN;
-  assign b_write   = b_select ? B_BIST_WEN : B_WEN;
-  assign b_read    = b_select ? B_BIST_REN : B_REN;
-  assign b_address = b_select ? B_BIST_ADDR : B_ADDR;
-  assign b_data    = b_select ? B_BIST_DIN : B_DIN;
-  assign b_mask    = b_select ? B_BIST_BM : B_BM;
-
-  // PORT A ACCESS
+  // ACCESS
+  // Each pin set acts at the edges of its own clock and only while the port's BIST_EN selects it.
   // Neither pin set of a port may request an access at the last edge before its BIST_EN changes or at the
-  // first edge after it. Such an access leaves the written bits and the read data unknown. The rule is seen
-  // one edge late for the earlier edge, so a read there is only reported.
-  bit               a_started;
-  logic             a_select_last;
-  bit               a_request_last;
-  bit               a_write_last;
-  logic [7:0]       a_address_last;
-  logic [Width-1:0] a_mask_last;
-
-  always @(posedge a_clock) begin
+  // first edge after it. Such an access leaves the written bits and the read data undefined. The rule is
+  // seen one edge late for the earlier edge, so a read there is only reported.
+  task automatic access(bit port, bit set, logic select, logic enable, logic write, logic read,
+                        logic [7:0] address, logic [Width-1:0] data, logic [Width-1:0] mask);
     logic [Width-1:0] stored;
     logic [Width-1:0] merged;
     logic [Width-1:0] result;
@@ -159,148 +114,98 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     bit               request;
     bit               switched;
     bit               shared;
+    bit               other;
+    string            name;
+    string            other_name;
 
-    request  = (A_MEN && (A_WEN || A_REN)) || (A_BIST_MEN && (A_BIST_WEN || A_BIST_REN));
-    switched = a_started && !$isunknown({a_select, a_select_last}) && a_select != a_select_last;
+    other      = !port;
+    name       = port ? "B" : "A";
+    other_name = port ? "A" : "B";
+    request    = enable && (write || read);
+    switched   = started[port][set] && !$isunknown({select, select_last[port][set]})
+                 && select != select_last[port][set];
 
-    if (switched && (request || a_request_last)) begin
-      $display("%t %s: port A access within one edge of A_BIST_EN changing, its result is unknown", $time, instance_name);
+    if (switched && (request || request_last[port][set])) begin
+      $display("%t %s: port %s %s access within one edge of %s_BIST_EN changing, its result is undefined",
+               $time, instance_name, name, set ? "BIST" : "functional", name);
     end
 
-    if (switched && a_write_last) begin
-      stored = memory[a_address_last];
-      memory[a_address_last] = (stored & ~a_mask_last) | (unknown_word(stored, stored) & a_mask_last);
+    if (switched && write_last[port][set]) begin
+      stored = memory[address_last[port][set]];
+      memory[address_last[port][set]] = (stored & ~mask_last[port][set])
+                                         | (unknown_word(stored, stored) & mask_last[port][set]);
     end
 
-    a_write_last = 1'b0;
-    if (a_enable && (a_write || a_read)) begin
-      shared = b_access_time == $time && b_access_address == a_address;
-      stored = memory[a_address];
-      merged = (stored & ~a_mask) | (a_data & a_mask);
-      result = a_write ? merged : stored;
+    write_last[port][set] = 1'b0;
+    if (select === set && request) begin
+      shared = access_time[other] == $time && access_address[other] == address;
+      stored = memory[address];
+      merged = (stored & ~mask) | (data & mask);
+      result = write ? merged : stored;
 
       if (switched) begin
-        merged = (stored & ~a_mask) | (unknown_word(stored, merged) & a_mask);
+        merged = (stored & ~mask) | (unknown_word(stored, merged) & mask);
         result = unknown_word(stored, result);
       end
 
-      if (a_write) begin
-        if (shared && b_access_write) begin
-          overlap = a_mask & b_access_mask;
+      if (write) begin
+        if (shared && access_write[other]) begin
+          overlap = mask & access_mask[other];
           merged  = (merged & ~overlap) | (unknown_word(stored, merged) & overlap);
-          $display("%t %s: ports A and B write address %0d together, the bits both write are unknown", $time, instance_name, a_address);
+          $display("%t %s: ports A and B write address %0d together, the bits both write are undefined",
+                   $time, instance_name, address);
         end
-        if (shared && b_access_read) begin
-          b_corrupt_word <= unknown_word(stored, merged);
-          b_corrupt_time <= $time;
-          $display("%t %s: port B reads address %0d while port A writes it, read data is unknown", $time, instance_name, a_address);
+        if (shared && access_read[other]) begin
+          corrupt_word[other] <= unknown_word(stored, merged);
+          corrupt_time[other] <= $time;
+          $display("%t %s: port %s reads address %0d while port %s writes it, read data is undefined",
+                   $time, instance_name, other_name, address, name);
         end
-        memory[a_address] = merged;
-        a_write_last      = 1'b1;
-        a_address_last    = a_address;
-        a_mask_last       = a_mask;
+        memory[address]             = merged;
+        write_last[port][set]       = 1'b1;
+        address_last[port][set]     = address;
+        mask_last[port][set]        = mask;
       end
 
-      if (a_read) begin
-        if (shared && b_access_write) begin
-          result = unknown_word(b_access_old, stored);
-          $display("%t %s: port A reads address %0d while port B writes it, read data is unknown", $time, instance_name, a_address);
+      if (read) begin
+        if (shared && access_write[other]) begin
+          result = unknown_word(access_old[other], stored);
+          $display("%t %s: port %s reads address %0d while port %s writes it, read data is undefined",
+                   $time, instance_name, name, address, other_name);
         end
-        a_read_data <= stuck_read(result, a_address);
-        a_read_time <= $time;
+        read_data[port] <= stuck_read(result, address);
+        read_time[port] <= $time;
       end
 
-      a_access_time    = $time;
-      a_access_address = a_address;
-      a_access_write   = a_write;
-      a_access_read    = a_read;
-      a_access_mask    = a_mask;
-      a_access_old     = stored;
+      access_time[port]    = $time;
+      access_address[port] = address;
+      access_write[port]   = write;
+      access_read[port]    = read;
+      access_mask[port]    = mask;
+      access_old[port]     = stored;
     end
 
-    a_started      = 1'b1;
-    a_select_last  = a_select;
-    a_request_last = request;
+    started[port][set]      = 1'b1;
+    select_last[port][set]  = select;
+    request_last[port][set] = request;
+  endtask
+
+  // The pin clocks trigger the accesses directly. A clock selected inside the model would rise one
+  // evaluation later than the pin and could see registers that the same edge has already updated.
+  always @(posedge A_CLK) begin
+    access(0, 0, A_BIST_EN, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
   end
 
-  // PORT B ACCESS
-  bit               b_started;
-  logic             b_select_last;
-  bit               b_request_last;
-  bit               b_write_last;
-  logic [7:0]       b_address_last;
-  logic [Width-1:0] b_mask_last;
+  always @(posedge A_BIST_CLK) begin
+    access(0, 1, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);
+  end
 
-  always @(posedge b_clock) begin
-    logic [Width-1:0] stored;
-    logic [Width-1:0] merged;
-    logic [Width-1:0] result;
-    logic [Width-1:0] overlap;
-    bit               request;
-    bit               switched;
-    bit               shared;
+  always @(posedge B_CLK) begin
+    access(1, 0, B_BIST_EN, B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM);
+  end
 
-    request  = (B_MEN && (B_WEN || B_REN)) || (B_BIST_MEN && (B_BIST_WEN || B_BIST_REN));
-    switched = b_started && !$isunknown({b_select, b_select_last}) && b_select != b_select_last;
-
-    if (switched && (request || b_request_last)) begin
-      $display("%t %s: port B access within one edge of B_BIST_EN changing, its result is unknown", $time, instance_name);
-    end
-
-    if (switched && b_write_last) begin
-      stored = memory[b_address_last];
-      memory[b_address_last] = (stored & ~b_mask_last) | (unknown_word(stored, stored) & b_mask_last);
-    end
-
-    b_write_last = 1'b0;
-    if (b_enable && (b_write || b_read)) begin
-      shared = a_access_time == $time && a_access_address == b_address;
-      stored = memory[b_address];
-      merged = (stored & ~b_mask) | (b_data & b_mask);
-      result = b_write ? merged : stored;
-
-      if (switched) begin
-        merged = (stored & ~b_mask) | (unknown_word(stored, merged) & b_mask);
-        result = unknown_word(stored, result);
-      end
-
-      if (b_write) begin
-        if (shared && a_access_write) begin
-          overlap = b_mask & a_access_mask;
-          merged  = (merged & ~overlap) | (unknown_word(stored, merged) & overlap);
-          $display("%t %s: ports A and B write address %0d together, the bits both write are unknown", $time, instance_name, b_address);
-        end
-        if (shared && a_access_read) begin
-          a_corrupt_word <= unknown_word(stored, merged);
-          a_corrupt_time <= $time;
-          $display("%t %s: port A reads address %0d while port B writes it, read data is unknown", $time, instance_name, b_address);
-        end
-        memory[b_address] = merged;
-        b_write_last      = 1'b1;
-        b_address_last    = b_address;
-        b_mask_last       = b_mask;
-      end
-
-      if (b_read) begin
-        if (shared && a_access_write) begin
-          result = unknown_word(a_access_old, stored);
-          $display("%t %s: port B reads address %0d while port A writes it, read data is unknown", $time, instance_name, b_address);
-        end
-        b_read_data <= stuck_read(result, b_address);
-        b_read_time <= $time;
-      end
-
-      b_access_time    = $time;
-      b_access_address = b_address;
-      b_access_write   = b_write;
-      b_access_read    = b_read;
-      b_access_mask    = b_mask;
-      b_access_old     = stored;
-    end
-
-    b_started      = 1'b1;
-    b_select_last  = b_select;
-    b_request_last = request;
+  always @(posedge B_BIST_CLK) begin
+    access(1, 1, B_BIST_EN, B_BIST_MEN, B_BIST_WEN, B_BIST_REN, B_BIST_ADDR, B_BIST_DIN, B_BIST_BM);
   end
 
 endmodule

@@ -212,6 +212,129 @@ module sram_model_tb;
     .A_BIST_BM   (bist[Buffer].bit_mask)
   );
 
+  // REGISTERED ADDRESS COPIES
+  // These copies take their address and BIST_EN from registers on clk, as in the design, and every
+  // clock pin has its own buffer, as after clock tree synthesis. A model that clocks one edge late
+  // sees the new address and returns the next word a cycle early.
+  logic        clk_a_functional;
+  logic        clk_a_bist_stage;
+  logic        clk_a_bist;
+  logic        clk_b_functional;
+  logic        clk_b_bist_stage;
+  logic        clk_b_bist;
+  logic [7:0]  registered_address     = '0;
+  logic        registered_bist_enable = 1'b0;
+  logic        registered_count       = 1'b0;
+  logic        registered_load        = 1'b0;
+  logic [7:0]  registered_start       = '0;
+  logic        registered_bist_select = 1'b0;
+  logic [2:0]  registered_functional  = '0;  // memory enable, write, read
+  logic [2:0]  registered_bist        = '0;
+  logic [7:0]  registered_b_address;
+  logic [63:0] registered_a_data;
+  logic [63:0] registered_b_data;
+  logic [31:0] registered_a_read_data;
+  logic [31:0] registered_b_read_data;
+  logic [47:0] registered_table_read_data;
+  logic [63:0] registered_buffer_read_data;
+
+  assign clk_a_functional = clk;
+  assign clk_a_bist_stage = clk;
+  assign clk_a_bist       = clk_a_bist_stage;
+  assign clk_b_bist       = clk;
+  assign clk_b_functional = clk_b_bist_stage;
+  assign clk_b_bist_stage = clk;
+
+  always_ff @(posedge clk) begin
+    if (registered_load) begin
+      registered_address <= registered_start;
+    end else if (registered_count) begin
+      registered_address <= registered_address + 8'd1;
+    end
+    registered_bist_enable <= registered_bist_select;
+  end
+
+  assign registered_b_address = registered_address ^ 8'h80;
+  assign registered_a_data    = registered_word(registered_address);
+  assign registered_b_data    = registered_word(registered_b_address);
+
+  RM_IHPSG13_2P_256x32_c2_bm_bist u_registered_hist (
+    .A_CLK       (clk_a_functional),
+    .A_MEN       (registered_functional[2]),
+    .A_WEN       (registered_functional[1]),
+    .A_REN       (registered_functional[0]),
+    .A_ADDR      (registered_address),
+    .A_DIN       (registered_a_data[31:0]),
+    .A_DLY       (1'b1),
+    .A_DOUT      (registered_a_read_data),
+    .A_BM        ('1),
+    .A_BIST_CLK  (clk_a_bist),
+    .A_BIST_EN   (registered_bist_enable),
+    .A_BIST_MEN  (registered_bist[2]),
+    .A_BIST_WEN  (registered_bist[1]),
+    .A_BIST_REN  (registered_bist[0]),
+    .A_BIST_ADDR (registered_address),
+    .A_BIST_DIN  (~registered_a_data[31:0]),
+    .A_BIST_BM   ('1),
+    .B_CLK       (clk_b_functional),
+    .B_MEN       (registered_functional[2]),
+    .B_WEN       (registered_functional[1]),
+    .B_REN       (registered_functional[0]),
+    .B_ADDR      (registered_b_address),
+    .B_DIN       (registered_b_data[31:0]),
+    .B_DLY       (1'b1),
+    .B_DOUT      (registered_b_read_data),
+    .B_BM        ('1),
+    .B_BIST_CLK  (clk_b_bist),
+    .B_BIST_EN   (registered_bist_enable),
+    .B_BIST_MEN  (registered_bist[2]),
+    .B_BIST_WEN  (registered_bist[1]),
+    .B_BIST_REN  (registered_bist[0]),
+    .B_BIST_ADDR (registered_b_address),
+    .B_BIST_DIN  (~registered_b_data[31:0]),
+    .B_BIST_BM   ('1)
+  );
+
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_registered_table (
+    .A_CLK       (clk_a_functional),
+    .A_MEN       (registered_functional[2]),
+    .A_WEN       (registered_functional[1]),
+    .A_REN       (registered_functional[0]),
+    .A_ADDR      (registered_address),
+    .A_DIN       (registered_a_data[47:0]),
+    .A_DLY       (1'b1),
+    .A_DOUT      (registered_table_read_data),
+    .A_BM        ('1),
+    .A_BIST_CLK  (clk_a_bist),
+    .A_BIST_EN   (registered_bist_enable),
+    .A_BIST_MEN  (registered_bist[2]),
+    .A_BIST_WEN  (registered_bist[1]),
+    .A_BIST_REN  (registered_bist[0]),
+    .A_BIST_ADDR (registered_address),
+    .A_BIST_DIN  (~registered_a_data[47:0]),
+    .A_BIST_BM   ('1)
+  );
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist u_registered_buffer (
+    .A_CLK       (clk_b_functional),
+    .A_MEN       (registered_functional[2]),
+    .A_WEN       (registered_functional[1]),
+    .A_REN       (registered_functional[0]),
+    .A_ADDR      (registered_address),
+    .A_DIN       (registered_a_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (registered_buffer_read_data),
+    .A_BM        ('1),
+    .A_BIST_CLK  (clk_b_bist),
+    .A_BIST_EN   (registered_bist_enable),
+    .A_BIST_MEN  (registered_bist[2]),
+    .A_BIST_WEN  (registered_bist[1]),
+    .A_BIST_REN  (registered_bist[0]),
+    .A_BIST_ADDR (registered_address),
+    .A_BIST_DIN  (~registered_a_data),
+    .A_BIST_BM   ('1)
+  );
+
   // HELPERS
   task automatic check(bit condition, string what);
     if (condition) begin
@@ -222,20 +345,45 @@ module sram_model_tb;
     end
   endtask
 
-  // A collision result counts as unknown when every bit is x, or under Verilator when it differs from
-  // both the old and the new word.
-  function automatic bit unknown_read(logic [63:0] value, logic [63:0] old_word, logic [63:0] new_word, int width);
-`ifdef VERILATOR
+  // An undefined result must differ from both the old and the new word.
+  function automatic bit unknown_read(logic [63:0] value, logic [63:0] old_word, logic [63:0] new_word);
     return value != old_word && value != new_word;
-`else
-    for (int index = 0; index < width; index++) begin
-      if (value[index] !== 1'bx) begin
-        return 1'b0;
+  endfunction
+
+  function automatic logic [63:0] registered_word(logic [7:0] address);
+    return {address, ~address, address ^ 8'h5A, 8'hC3, ~address ^ 8'h0F, address, 8'h3C, address ^ 8'hA5};
+  endfunction
+
+  task automatic load_address(logic [7:0] address);
+    registered_start = address;
+    registered_load  = 1'b1;
+    step();
+    registered_load  = 1'b0;
+  endtask
+
+  // Each edge reads the address that the register held before it, and the word is checked 1 ns later.
+  // Returns the number of reads that gave another word.
+  task automatic registered_reads(bit bist_data, output int misses);
+    logic [7:0]  address;
+    logic [63:0] expected;
+    logic [63:0] expected_b;
+    misses = 0;
+    registered_count = 1'b1;
+    for (int cycle = 0; cycle < 8; cycle++) begin
+      address    = registered_address;
+      expected   = bist_data ? ~registered_word(address) : registered_word(address);
+      expected_b = bist_data ? ~registered_word(address ^ 8'h80) : registered_word(address ^ 8'h80);
+      step();
+      if (registered_a_read_data !== expected[31:0] || registered_b_read_data !== expected_b[31:0]
+          || registered_table_read_data !== expected[47:0] || registered_buffer_read_data !== expected) begin
+        misses++;
+        $display("%t registered read of address %0d: hist %h/%h table %h buffer %h, expected %h/%h %h %h",
+                 $time, address, registered_a_read_data, registered_b_read_data, registered_table_read_data,
+                 registered_buffer_read_data, expected[31:0], expected_b[31:0], expected[47:0], expected);
       end
     end
-    return 1'b1;
-`endif
-  endfunction
+    registered_count = 1'b0;
+  endtask
 
   // Stimulus changes 1 ns after the rising edge and is sampled at the next one.
   task automatic step();
@@ -378,7 +526,7 @@ module sram_model_tb;
     bist[Table] = '{enable: 1'b1, write: 1'b0, read: 1'b1, address: 8'd9, write_data: '0, bit_mask: '0};
     step();
     idle();
-    check(unknown_read(64'(table_read_data), 64'(table_held), 64'(table_held), 48), "table read next to a BIST_EN change is unknown");
+    check(unknown_read(64'(table_read_data), 64'(table_held), 64'(table_held)), "table read next to a BIST_EN change is unknown");
     select_bist(Table, 1'b0);
     read_word(Table, 8'd9);
     check(table_read_data === table_held, "table contents kept after the broken read");
@@ -391,7 +539,7 @@ module sram_model_tb;
     step();
     step();
     read_word(Table, 8'd7);
-    check(unknown_read(64'(table_read_data), 64'(TableFirst), 64'(TableFirst), 48), "table write next to a BIST_EN change is unknown");
+    check(unknown_read(64'(table_read_data), 64'(TableFirst), 64'(TableFirst)), "table write next to a BIST_EN change is unknown");
     select_bist(Table, 1'b0);
 
     // SINGLE PORT 256x64, BOTH COPIES
@@ -455,9 +603,9 @@ module sram_model_tb;
     request(HistB, 1'b1, 1'b0, 8'd10, 64'(HistThird), '1);
     step();
     idle();
-    check(unknown_read(64'(ch2_a_read_data), 64'(HistFirst), 64'(HistThird), 32), "hist port A read of port B's write is unknown");
-    check(unknown_read(64'(ch1_a_read_data), 64'(HistFirst), 64'(HistThird), 32), "hist port A collision in the second copy");
-    check(unknown_read(64'(late_a_read_data), 64'(HistFirst), 64'(HistThird), 32), "hist port A collision with port A late");
+    check(unknown_read(64'(ch2_a_read_data), 64'(HistFirst), 64'(HistThird)), "hist port A read of port B's write is unknown");
+    check(unknown_read(64'(ch1_a_read_data), 64'(HistFirst), 64'(HistThird)), "hist port A collision in the second copy");
+    check(unknown_read(64'(late_a_read_data), 64'(HistFirst), 64'(HistThird)), "hist port A collision with port A late");
     read_word(HistA, 8'd10);
     check(ch2_a_read_data === HistThird, "hist colliding write stored");
     check(late_a_read_data === HistThird, "hist colliding write stored with port A late");
@@ -466,10 +614,10 @@ module sram_model_tb;
     request(HistB, 1'b0, 1'b1, 8'd10, '0, '0);
     step();
     idle();
-    check(unknown_read(64'(ch2_b_read_data), 64'(HistThird), 64'(HistFourth), 32), "hist port B read of port A's write is unknown");
-    check(unknown_read(64'(late_b_read_data), 64'(HistThird), 64'(HistFourth), 32), "hist port B collision with port A late");
+    check(unknown_read(64'(ch2_b_read_data), 64'(HistThird), 64'(HistFourth)), "hist port B read of port A's write is unknown");
+    check(unknown_read(64'(late_b_read_data), 64'(HistThird), 64'(HistFourth)), "hist port B collision with port A late");
     step();
-    check(unknown_read(64'(ch2_b_read_data), 64'(HistThird), 64'(HistFourth), 32), "hist unknown read data held");
+    check(unknown_read(64'(ch2_b_read_data), 64'(HistThird), 64'(HistFourth)), "hist unknown read data held");
     read_word(HistB, 8'd10);
     check(ch2_b_read_data === HistFourth, "hist port B read after the collision");
     check(late_b_read_data === HistFourth, "hist port B read after the collision with port A late");
@@ -481,9 +629,9 @@ module sram_model_tb;
     idle();
     read_word(HistA, 8'd15);
     check(ch2_a_read_data[31:16] === HistFifth[31:16], "hist bits written by one port only");
-    check(unknown_read(64'(ch2_a_read_data[15:0]), 64'(HistFifth[15:0]), 64'(HistSixth[15:0]), 16), "hist bits written by both ports are unknown");
+    check(unknown_read(64'(ch2_a_read_data[15:0]), 64'(HistFifth[15:0]), 64'(HistSixth[15:0])), "hist bits written by both ports are unknown");
     check(late_a_read_data[31:16] === HistFifth[31:16], "hist bits written by one port only with port A late");
-    check(unknown_read(64'(late_a_read_data[15:0]), 64'(HistFifth[15:0]), 64'(HistSixth[15:0]), 16), "hist bits written by both ports with port A late");
+    check(unknown_read(64'(late_a_read_data[15:0]), 64'(HistFifth[15:0]), 64'(HistSixth[15:0])), "hist bits written by both ports with port A late");
 
     // TWO PORT BIST
     select_bist(HistB, 1'b1);
@@ -503,8 +651,8 @@ module sram_model_tb;
     request(HistB, 1'b1, 1'b0, 8'd20, 64'(HistSecond), '1);
     step();
     idle();
-    check(unknown_read(64'(ch2_a_read_data), 64'(HistSixth), 64'(HistSecond), 32), "hist BIST collision is unknown");
-    check(unknown_read(64'(late_a_read_data), 64'(HistSixth), 64'(HistSecond), 32), "hist BIST collision with port A late");
+    check(unknown_read(64'(ch2_a_read_data), 64'(HistSixth), 64'(HistSecond)), "hist BIST collision is unknown");
+    check(unknown_read(64'(late_a_read_data), 64'(HistSixth), 64'(HistSecond)), "hist BIST collision with port A late");
     select_bist(HistA, 1'b0);
     select_bist(HistB, 1'b0);
     read_word(HistB, 8'd20);
@@ -516,7 +664,7 @@ module sram_model_tb;
     bist_enable[HistB] = 1'b1;
     step();
     read_word(HistA, 8'd30);
-    check(unknown_read(64'(ch2_a_read_data), 64'(HistFirst), 64'(HistFirst), 32), "hist port B write next to a BIST_EN change is unknown");
+    check(unknown_read(64'(ch2_a_read_data), 64'(HistFirst), 64'(HistFirst)), "hist port B write next to a BIST_EN change is unknown");
     select_bist(HistB, 1'b0);
 
     // STUCK BIT ON ONE TWO PORT MACRO
@@ -582,6 +730,53 @@ module sram_model_tb;
     read_word(Table, 8'd200);
     check(table_read_data === 48'h8000_0000_0000, "stuck bit forced on a partial path");
     sram_fault_pkg::stuck_enable = 0;
+
+    // REGISTERED ADDRESS
+    // Writes keep address and data together even when the model is early, so only the reads find it out.
+    begin
+      int misses;
+
+      load_address(8'd0);
+      registered_functional = 3'b110;
+      registered_count      = 1'b1;
+      for (int cycle = 0; cycle < 16; cycle++) begin
+        step();
+      end
+      registered_functional = 3'b000;
+      registered_count      = 1'b0;
+      load_address(8'd2);
+      registered_functional = 3'b101;
+      registered_reads(1'b0, misses);
+      check(misses == 0, "functional reads from a registered address arrive one cycle after the edge");
+      registered_functional = 3'b000;
+
+      registered_bist_select = 1'b1;
+      step();
+      step();
+      load_address(8'd0);
+      check(registered_bist_enable === 1'b1, "registered BIST_EN set");
+      registered_bist  = 3'b110;
+      registered_count = 1'b1;
+      for (int cycle = 0; cycle < 16; cycle++) begin
+        step();
+      end
+      registered_bist  = 3'b000;
+      registered_count = 1'b0;
+      load_address(8'd3);
+      registered_bist = 3'b101;
+      registered_reads(1'b1, misses);
+      check(misses == 0, "BIST reads from a registered address arrive one cycle after the edge");
+      registered_bist = 3'b000;
+
+      registered_bist_select = 1'b0;
+      step();
+      step();
+      load_address(8'd4);
+      registered_functional = 3'b101;
+      registered_reads(1'b1, misses);
+      check(misses == 0, "functional reads of the BIST contents after the registered BIST_EN falls");
+      registered_functional = 3'b000;
+    end
 
     // NAME RULE
     check(sram_fault_pkg::instance_matches("tb.dut.u_ch2.u_hist_fall.u_ram.u_macro", "u_ch2.u_hist_fall.u_ram.u_macro"), "name with leading hierarchy");
