@@ -264,7 +264,10 @@ proc find_macro {name} {
 
 # KEEP-OUTS
 # Every SRAM has a placement blockage over its halo, and no standard cell
-# lies inside the halo of any macro.
+# lies inside the halo of any macro. Cells are judged from detailed placement
+# on: global placement only spreads them and may leave some in a soft halo.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+set legal [expr {$stage ni {floorplan globalplace}}]
 proc halo_check {inst halo_x halo_y blocked} {
   set box [$inst getBBox]
   set x0 [expr {[$box xMin] - round($halo_x * $::dbu)}]
@@ -290,8 +293,10 @@ proc halo_check {inst halo_x halo_y blocked} {
     }
   }
 
+  if {!$::legal} return
   set inside 0
   foreach cell $::cells {
+    if {[$cell getPlacementStatus] in {NONE UNPLACED}} continue
     set area [$cell getBBox]
     if {[overlaps $x0 $y0 $x1 $y1 [$area xMin] [$area yMin] [$area xMax] [$area yMax]]} {
       incr inside
@@ -304,6 +309,13 @@ proc halo_check {inst halo_x halo_y blocked} {
     fault "[expr {$inside - 5}] more cells lie inside the halo of [$inst getName]"
   }
   incr ::cells_inside $inside
+}
+
+proc cells_inside_text {} {
+  if {!$::legal} {
+    return "cells not judged at $::stage"
+  }
+  return "$::cells_inside cells inside them"
 }
 
 if {$level eq "tmu_channel"} {
@@ -319,8 +331,8 @@ if {$level eq "tmu_channel"} {
     foreach inst $macros {
       halo_check $inst $halo_x $halo_y 1
     }
-    set summary [format "%d SRAMs with %.0f x %.0f um halos (MACRO_PLACE_HALO), %d cells inside them" \
-      [llength $macros] $halo_x $halo_y $cells_inside]
+    set summary [format "%d SRAMs with %.0f x %.0f um halos (MACRO_PLACE_HALO), %s" \
+      [llength $macros] $halo_x $halo_y [cells_inside_text]]
   }
 } else {
   check keep-outs {
@@ -339,8 +351,8 @@ if {$level eq "tmu_channel"} {
         incr srams
       }
     }
-    set summary [format "%d SRAMs with %.0f um halos, %d partitions with %.2f x %.2f um, %d cells inside them" \
-      $srams $sram_halo $partitions $row_halo_x $row_halo_y $cells_inside]
+    set summary [format "%d SRAMs with %.0f um halos, %d partitions with %.2f x %.2f um, %s" \
+      $srams $sram_halo $partitions $row_halo_x $row_halo_y [cells_inside_text]]
   }
 }
 

@@ -1,7 +1,5 @@
-# Floorplan and scan checks of a placed level, and the tests of those checks.
-# Read after the Makefile, which gives LEVEL, BUILD, PNR_CMD and the level's
-# flow settings.
-
+# Read after the Makefile and the level's settings, which give LEVEL, BUILD
+# and PNR_CMD. The guard lets the test runner name this file again.
 ifndef CHECKS_MK_READ
 CHECKS_MK_READ := 1
 
@@ -15,7 +13,7 @@ CHECK_PARTITION_DEF ?= $(PROJECT)/build/tmu_channel/$(CHECK_STAGE).def
 CHECK_LEFS           = $(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ADDITIONAL_LEFS)
 CHECK_LOG           ?= $(PROJECT)/build/checks/$(LEVEL)_floorplan.log
 
-check_environment = CHECK_LEVEL=$(LEVEL) CHECK_DEF=$(CHECK_DEF) CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) \
+check_environment = CHECK_LEVEL=$(LEVEL) CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(CHECK_DEF) CHECK_FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) \
   CHECK_PIN_ORDER=$(CHECK_PIN_ORDER) CHECK_PARTITION_DEF=$(CHECK_PARTITION_DEF) CHECK_LEFS="$(CHECK_LEFS)"
 
 # FLOORPLAN CHECKS

@@ -1,7 +1,4 @@
 #!/bin/bash
-# Runs the floorplan checks on each level's placed design, which must pass,
-# and on bad inputs made from it, each of which must fail the one check that
-# it was made for.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,10 +14,10 @@ declare -A built
 for level in tmu_channel decorah_tmu; do
   mkdir -p "$work/$level"
   built[$level]=1
-  for file in placed.def floorplan.def pin_order.txt scan_chains.txt; do
+  for file in floorplan.def globalplace.def placed.def pin_order.txt scan_chains.txt; do
     if [ -f "build/$level/$file" ]; then
       cp "build/$level/$file" "$work/$level/$file"
-    elif [ "$file" != floorplan.def ] || [ "$level" = tmu_channel ]; then
+    else
       built[$level]=0
     fi
   done
@@ -30,18 +27,22 @@ passed=0
 failed=0
 
 # CASES
-# level, case name, expected failing check or "pass", and what makes the
-# input: a generator case on the good DEF (def:CASE), on the floorplan DEF
-# (floorplan:CASE), on the pin order file (pins:CASE), on the partition's DEF
-# for the top (partition:CASE), or make settings (set:NAME=VALUE ...).
+# Level, case, the one check that must fail or "pass", and what makes the
+# input: a generator case on the placed DEF (def:CASE), on the floorplan DEF
+# (floorplan:CASE), on the pin order file (pins:CASE) or on the partition's
+# DEF for the top (partition:CASE), or make settings (set:NAME=VALUE ...).
+# Global placement is checked as CI sees it, without cells in the halos.
 cases=(
   "tmu_channel good          pass"
+  "tmu_channel good_global   pass        set:CHECK_STAGE=globalplace CHECK_DEF=$work/tmu_channel/globalplace.def"
   "tmu_channel utilization   utilization floorplan:utilization"
   "tmu_channel halo_cell     keep-outs   def:halo_cell CASE_MACRO=u_table.u_ram.u_macro"
   "tmu_channel halo_blockage keep-outs   def:halo_blockage"
   "tmu_channel pin_side      pins        def:pin_side"
   "tmu_channel pin_order     pins        def:pin_order"
   "tmu_channel pin_file      pins        pins:pin_file"
+  "tmu_channel pin_file_line pins        pins:pin_file_line"
+  "tmu_channel no_floorplan  utilization set:CHECK_FLOORPLAN_DEF=$work/none/floorplan.def"
   "tmu_channel table_orient  macros      def:table_orient"
   "tmu_channel fall_west     macros      def:fall_west"
   "tmu_channel chain_short   chains      def:chain_short"
@@ -52,6 +53,7 @@ cases=(
   "tmu_channel truncated     inputs      def:truncated"
   "tmu_channel not_built     built       set:CHECK_DEF=$work/none/placed.def"
   "decorah_tmu good          pass"
+  "decorah_tmu good_pair     pass        set:CHECK_PARTITION_DEF=$work/tmu_channel/placed.def"
   "decorah_tmu halo_cell     keep-outs   def:halo_cell CASE_MACRO=u_buffer.u_ram_low.u_macro"
   "decorah_tmu pin_shift     pins-under  def:pin_shift"
   "decorah_tmu partition_pin pins-under  partition:partition_pin"
@@ -75,8 +77,9 @@ for entry in "${cases[@]}"; do
     continue
   fi
 
-  # The top's good input is judged on its own abstract: the partition's DEF
-  # is compared only in the partition_pin case.
+  # The top is judged on its own abstract, and against the partition's DEF
+  # only in the good_pair and partition_pin cases, so that a partition
+  # rebuilt since the top's views were written fails one case alone.
   inputs=(CHECK_DEF="$good/placed.def" CHECK_FLOORPLAN_DEF="$good/floorplan.def"
           CHECK_PIN_ORDER="$good/pin_order.txt" CHECK_PARTITION_DEF="$work/none/placed.def")
   settings=()

@@ -1,8 +1,3 @@
-# Writes one bad input for the floorplan checks from a good one. CASE names
-# the fault, CASE_IN is the good DEF (or pin order file), CASE_OUT the bad
-# one. Every input written here must fail exactly the check that the runner
-# expects of it.
-
 set case $::env(CASE)
 set case_in $::env(CASE_IN)
 set case_out $::env(CASE_OUT)
@@ -15,7 +10,8 @@ proc finish_text {text} {
 }
 
 # TEXT CASES
-# A pin order file that moves fail[0] one micron, and a DEF cut short.
+# A pin order file that moves fail[0] one micron, one that lost the position
+# of vector[0], and a DEF cut short.
 if {$case eq "pin_file"} {
   set file [open $case_in]
   set text [read $file]
@@ -24,6 +20,15 @@ if {$case eq "pin_file"} {
     error "fail\[0\] is not in $case_in"
   }
   finish_text [string map [list $line [format "south %d fail\[0\] %.3f %s" $index [expr {$x + 1.0}] $layer]] $text]
+}
+if {$case eq "pin_file_line"} {
+  set file [open $case_in]
+  set text [read $file]
+  close $file
+  if {![regexp -line {^south (\d+) vector\[0\] ([0-9.]+) (\S+)$} $text line index x layer]} {
+    error "vector\[0\] is not in $case_in"
+  }
+  finish_text [string map [list $line "south $index vector\[0\] $layer"] $text]
 }
 if {$case eq "truncated"} {
   set file [open $case_in]
