@@ -455,8 +455,14 @@ check pins {
   if {$listed != [dict size $placed]} {
     fault "pin order file lists $listed pins, the layout has [dict size $placed]"
   }
+  set north 0
+  dict for {name pin} $placed {
+    if {[lindex $pin 0] eq "north"} {
+      incr north
+    }
+  }
   set summary [format "%d ports, %d on the south edge and %d on the north, against the fixed order and %d lines of the pin order file" \
-    [dict size $placed] [llength $south] [expr {[dict size $placed] - [llength $south]}] $listed]
+    [dict size $placed] [llength $south] $north $listed]
 }
 
 # Top only: each channel port lies under its partition pin, as the abstract
