@@ -13,3 +13,7 @@ SYNTH_CMD     = $(SYNTH) $(SYNTH_SCRIPT)
 # The layout flow runs its steps with this executable in place of openroad.
 export OPENROAD_EXE := $(PNR)
 PNR_CMD       = $(PNR) -no_init -threads $(NUM_CORES) -exit
+
+# The tree builder spends skew on timing unless -max_skew bounds it. CTS_ARGS
+# replaces the flow's own tree options, so the leaf cluster size is repeated.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
