@@ -11,7 +11,7 @@ CONFIG  := $(PROJECT)/flow/$(LEVEL)/config.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan globalplace place cts ci-flow picture clean FORCE
+.PHONY: synth floorplan globalplace place cts grt route eco final gds views ci-flow picture report clean FORCE
 
 # SOURCES
 # The design description lists the RTL in "files" and the flow's constraints
@@ -35,6 +35,7 @@ ORFS_LOGS    = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 NETLIST      = $(BUILD)/synth/$(LEVEL).v
 PLATFORM_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 PLATFORM_CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 FLOORPLAN_SCRIPTS   = $(addprefix $(PROJECT)/flow/,floorplan.tcl post_floorplan.tcl scan.tcl tracks.tcl \
                         fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn_channel.tcl write_def.tcl)
 GLOBALPLACE_SCRIPTS = $(addprefix $(PROJECT)/flow/,scan.tcl scan_chains.tcl write_def.tcl)
@@ -123,15 +124,126 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 place: $(STAMPS)/place.done
 
 # CLOCK TREE
-$(eval $(call stage_inputs,cts,$(CONFIG) $(PROJECT)/flow/post_cts.tcl $(PROJECT)/flow/write_def.tcl,$(STAMPS)/place.inputs $(STAMPS)/place.done,$(PNR) -version))
+$(eval $(call stage_inputs,cts,$(CONFIG) $(PROJECT)/flow/pre_cts.tcl $(PROJECT)/flow/post_cts.tcl $(PROJECT)/tools/tools.mk $(PROJECT)/flow/write_def.tcl,$(STAMPS)/place.inputs $(STAMPS)/place.done,$(PNR) -version))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	@$(call timed,cts,$(ORFS) do-cts > $(LOGS)/cts.log 2>&1 || { tail -30 $(LOGS)/cts.log; exit 1; })
-	@grep -E "Created .* clock buffers" $(ORFS_LOGS)/4_1_cts.log
+	@grep -E "Created .* clock buffers|^SRAM clocks: .* from " $(ORFS_LOGS)/4_1_cts.log
 	@$(MAKE) --no-print-directory database STAGE=cts ODB=$(RESULTS)/4_cts.odb
+	@$(MAKE) --no-print-directory report STAGE=cts ODB=$(RESULTS)/4_cts.odb PARASITICS=placement
 	@touch $@
 
 cts: $(STAMPS)/cts.done
+
+# GLOBAL ROUTE
+# Detailed routing starts only from a global route without overflow.
+$(eval $(call stage_inputs,grt,$(CONFIG) $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/report_stage.tcl,$(STAMPS)/cts.inputs $(STAMPS)/cts.done,$(PNR) -version))
+
+$(STAMPS)/grt.done: $(STAMPS)/grt.inputs
+	@$(call timed,grt,$(ORFS) do-5_1_grt > $(LOGS)/grt.log 2>&1 || { tail -30 $(LOGS)/grt.log; exit 1; })
+	@grep -E "$(PNR_OVERFLOW_LINES)" $(ORFS_LOGS)/5_1_grt.log | tail -1
+	@grep -E "$(PNR_CONGESTION_LINES)" $(ORFS_LOGS)/5_1_grt.log | tail -2
+	@$(MAKE) --no-print-directory database STAGE=grt ODB=$(RESULTS)/5_1_grt.odb
+	@$(MAKE) --no-print-directory report STAGE=grt ODB=$(RESULTS)/5_1_grt.odb PARASITICS=global_routing
+	@touch $@
+
+grt: $(STAMPS)/grt.done
+
+# DETAILED ROUTE
+# Routing with antenna repair, then the fill cells.
+$(eval $(call stage_inputs,route,$(CONFIG),$(STAMPS)/grt.inputs $(STAMPS)/grt.done,$(PNR) -version))
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	@$(call timed,route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LOGS)/route.log 2>&1 || { tail -30 $(LOGS)/route.log; exit 1; })
+	@grep -E "$(PNR_ROUTE_LINES)" $(ORFS_LOGS)/5_2_route.log | tail -2
+	@$(MAKE) --no-print-directory database STAGE=route ODB=$(RESULTS)/5_route.odb
+	@$(MAKE) --no-print-directory report STAGE=route ODB=$(RESULTS)/5_route.odb PARASITICS=extract
+	@touch $@
+
+route: $(STAMPS)/route.done
+
+# ECO
+# Repairs what is left of setup, hold and slew on the routed database, routes
+# the changed nets again and refills. It writes the database that the final
+# report reads.
+$(eval $(call stage_inputs,eco,$(CONFIG) $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/pre_global_route.tcl,$(STAMPS)/route.inputs $(STAMPS)/route.done,$(PNR) -version))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	@$(call timed,eco,ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/6_1_fill.odb ECO_SDC_OUT=$(RESULTS)/6_1_fill.sdc \
+	  ECO_REPORTS=$(BUILD)/reports $(PNR_CMD) $(PROJECT)/flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -30 $(LOGS)/eco.log; exit 1; })
+	@grep -E "^ECO" $(LOGS)/eco.log
+	@$(MAKE) --no-print-directory database STAGE=eco ODB=$(RESULTS)/6_1_fill.odb
+	@$(MAKE) --no-print-directory report STAGE=eco ODB=$(RESULTS)/6_1_fill.odb PARASITICS=extract
+	@touch $@
+
+eco: $(STAMPS)/eco.done
+
+# FINAL
+# Database, DEF, netlist and parasitics under the names that sign-off reads.
+$(eval $(call stage_inputs,final,$(CONFIG),$(STAMPS)/eco.inputs $(STAMPS)/eco.done,$(PNR) -version))
+
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	@$(call timed,final,$(ORFS) do-6_final.sdc do-6_report > $(LOGS)/final.log 2>&1 || { tail -30 $(LOGS)/final.log; exit 1; })
+	@cp $(RESULTS)/6_final.odb $(BUILD)/final.odb
+	@cp $(RESULTS)/6_final.def $(BUILD)/final.def
+	@cp $(RESULTS)/6_final.v $(BUILD)/final.v
+	@cp $(RESULTS)/6_final.sdc $(BUILD)/final.sdc
+	@cp $(RESULTS)/6_final.spef $(BUILD)/final.spef
+	@echo "final: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v"
+	@$(MAKE) --no-print-directory report STAGE=final ODB=$(BUILD)/final.odb PARASITICS=spef SPEF=$(BUILD)/final.spef
+	@$(MAKE) --no-print-directory picture STAGE=final
+	@touch $@
+
+final: $(STAMPS)/final.done
+
+# GDS
+# Streamed from the final DEF with the kit's cells and SRAMs merged. The pin
+# shapes are copied to the pin datatype as well, so that the top's wires and
+# the decks find them.
+$(eval $(call stage_inputs,gds,$(CONFIG) $(PROJECT)/flow/gds_pins.py,$(STAMPS)/final.inputs $(STAMPS)/final.done,klayout -v))
+
+$(STAMPS)/gds.done: $(STAMPS)/gds.inputs
+	@$(call timed,gds,$(ORFS) do-gds > $(LOGS)/gds.log 2>&1 || { tail -30 $(LOGS)/gds.log; exit 1; })
+	@GDS_IN=$(RESULTS)/6_final.gds GDS_OUT=$(BUILD)/final.gds $(PYTHON_EXE) $(PROJECT)/flow/gds_pins.py
+	@touch $@
+
+gds: $(STAMPS)/gds.done
+
+# VIEWS
+# Abstract and timing views for the top, each corner written in a session of
+# its own from constraints without driving cells.
+VIEWS   := $(BUILD)/views
+
+$(eval $(call stage_inputs,views,$(CONFIG) $(PROJECT)/flow/views.tcl,$(STAMPS)/final.inputs $(STAMPS)/final.done,$(PNR) -version))
+
+$(STAMPS)/views.done: $(STAMPS)/views.inputs
+	@mkdir -p $(VIEWS)
+	@grep -v "^set_driving_cell" $(BUILD)/final.sdc > $(VIEWS)/tmu_channel.sdc
+	@for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIB_FILES)";; typ) libs="$(TYP_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; esac; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_ODB=$(BUILD)/final.odb VIEW_SDC=$(VIEWS)/tmu_channel.sdc \
+	    VIEW_DIR=$(VIEWS) $(PNR_CMD) $(PROJECT)/flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	@ls $(VIEWS)/tmu_channel.lef $(VIEWS)/tmu_channel_slow.lib $(VIEWS)/tmu_channel_typ.lib $(VIEWS)/tmu_channel_fast.lib
+	@touch $@
+
+views: $(STAMPS)/views.done
+
+# STAGE REPORTS
+# Setup and hold at the slow corner and hold at the fast one, each in a
+# session of its own.
+.PHONY: report
+report:
+	@mkdir -p $(BUILD)/reports
+	@for corner in slow fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; esac; \
+	  REPORT_STAGE=$(STAGE) REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_ODB=$(ODB) REPORT_SDC=$(SDC_FILE) \
+	    REPORT_PARASITICS=$(PARASITICS) REPORT_SPEF=$(SPEF) REPORT_CLOCK_PINS="*.u_macro/*CLK" \
+	    $(PNR_CMD) $(PROJECT)/flow/report_stage.tcl > $(BUILD)/reports/$(STAGE)_$$corner.rpt 2>&1 \
+	    || { tail -20 $(BUILD)/reports/$(STAGE)_$$corner.rpt; exit 1; }; \
+	  grep -A7 "^STAGE REPORT" $(BUILD)/reports/$(STAGE)_$$corner.rpt; \
+	done
 
 # DATABASES
 # Each stage keeps its database and a DEF for tools that cannot read it.
@@ -162,4 +274,5 @@ ci-flow: $(STAMPS)/globalplace.done
 	@test "$$(tail -1 $(BUILD)/ci/checks.log)" = "CI CHECKS: PASS"
 
 clean:
-	rm -rf $(BUILD)/orfs $(BUILD)/synth $(STAMPS) $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/runtime.txt
+	rm -rf $(BUILD)/orfs $(BUILD)/synth $(STAMPS) $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/runtime.txt \
+	  $(BUILD)/final.* $(BUILD)/views

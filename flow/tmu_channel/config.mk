@@ -84,9 +84,31 @@ export MAX_ROUTING_LAYER = Metal5
 # came out 25 levels deep with 1,176 buffers, without it 9 levels with 547.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE       = 8
+export CTS_MAX_SKEW           = 0.15
 export HOLD_SLACK_MARGIN      = 0.1
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 
+# SRAM clock pins hang on the register tree this much ahead of the registers,
+# each behind a buffer of its own just outside the macro's halo.
+export SRAM_CLOCK_EARLY_NS = 0.5
+export SRAM_CLOCK_BUFFER   = sg13g2_buf_4
+export SRAM_CLOCK_HALO_UM  = $(MACRO_ROWS_HALO_Y)
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+
+# FILL
+# Plain fill cells alone: the kit's decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ECO
+# Setup is aimed a little past zero on the routed wires, since sign-off
+# extracts the slow corner with its maximum resistance and capacitance. Ends
+# that hold repair leaves behind get a delay cell each.
+export SETUP_SLACK_MARGIN  = 0.05
+export ECO_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
