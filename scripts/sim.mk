@@ -1,0 +1,27 @@
+# Read after the Makefile and the level's settings, which give LEVEL, PROJECT
+# and PNR. The guard lets a second include pass.
+ifndef SIM_MK_READ
+SIM_MK_READ := 1
+
+include $(PROJECT)/tools/sim.mk
+
+.PHONY: scan-shift test-scan-shift
+
+SIM_THREADS ?= 4
+SIM_SEED    ?= 1
+KIT_VERILOG  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+sim_environment = PROJECT=$(PROJECT) SIM_RUN=$(SIM_RUN) $(SIM_ENVIRONMENT) SIM_THREADS=$(SIM_THREADS) \
+  SIM_SEED=$(SIM_SEED) KIT_VERILOG=$(KIT_VERILOG) NETLIST_WRITER="$(PNR) -no_init -threads $(SIM_THREADS) -exit"
+
+# SCAN SHIFT
+# Every chain of the level's latest stitched netlist, placed or later. At the
+# top the partitions' chains are shifted from the top's ports as well.
+# SCAN_STAGE picks a stage by name.
+scan-shift:
+	@$(sim_environment) LEVEL=$(LEVEL) SCAN_STAGE=$(SCAN_STAGE) $(PROJECT)/scripts/scan_shift/scan_shift.sh
+
+test-scan-shift:
+	@$(sim_environment) $(PROJECT)/scripts/scan_shift/test_scan_shift.sh
+
+endif
