@@ -5,7 +5,7 @@ SIM_MK_READ := 1
 
 include $(PROJECT)/tools/sim.mk
 
-.PHONY: scan-shift test-scan-shift
+.PHONY: scan-shift reset-x test-scan-shift test-reset-x
 
 SIM_THREADS ?= 4
 SIM_SEED    ?= 1
@@ -23,5 +23,16 @@ scan-shift:
 
 test-scan-shift:
 	@$(sim_environment) $(PROJECT)/scripts/scan_shift/test_scan_shift.sh
+
+# RESET X
+# The top's RTL from an unknown start, then the partition's netlist and, once
+# it has a database, the top's.
+RESET_SEEDS ?= 1 2 3
+
+reset-x:
+	@$(sim_environment) RESET_SEEDS="$(RESET_SEEDS)" $(PROJECT)/scripts/reset_x/reset_x.sh
+
+test-reset-x:
+	@$(sim_environment) $(PROJECT)/scripts/reset_x/test_reset_x.sh
 
 endif
