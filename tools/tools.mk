@@ -15,11 +15,12 @@ export OPENROAD_EXE := $(PNR)
 PNR_CMD       = $(PNR) -no_init -threads $(NUM_CORES) -exit
 
 # The tree builder spends skew on timing unless -max_skew bounds it. CTS_ARGS
-# replaces the flow's own tree options, so the leaf cluster size is repeated.
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW)
+# replaces the flow's own tree options, so the leaf cluster size and the
+# buffer list are repeated.
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_SKEW) -buf_list {$(CTS_BUF_LIST)}
 
 # Log lines that the stage summaries print: the last overflow and the tightest
 # area of the global route, and the router's violation and antenna counts.
 PNR_OVERFLOW_LINES   = GRT-9038|GRT-9010
 PNR_CONGESTION_LINES = GRT-9011|GRT-0012
-PNR_ROUTE_LINES      = DRT-0199|ANT-0002
+PNR_ROUTE_LINES      = DRT-0199 ANT-0002
