@@ -124,7 +124,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 place: $(STAMPS)/place.done
 
 # CLOCK TREE
-$(eval $(call stage_inputs,cts,$(CONFIG) $(PROJECT)/flow/pre_cts.tcl $(PROJECT)/flow/post_cts.tcl $(PROJECT)/tools/tools.mk $(PROJECT)/flow/write_def.tcl,$(STAMPS)/place.inputs $(STAMPS)/place.done,$(PNR) -version))
+$(eval $(call stage_inputs,cts,$(CONFIG) $(PROJECT)/flow/pre_cts.tcl $(PROJECT)/flow/post_cts.tcl $(PROJECT)/flow/port_buffers.tcl $(PROJECT)/tools/tools.mk $(PROJECT)/flow/write_def.tcl,$(STAMPS)/place.inputs $(STAMPS)/place.done,$(PNR) -version))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	@$(call timed,cts,$(ORFS) do-cts > $(LOGS)/cts.log 2>&1 || { tail -30 $(LOGS)/cts.log; exit 1; })
@@ -155,7 +155,7 @@ $(eval $(call stage_inputs,route,$(CONFIG),$(STAMPS)/grt.inputs $(STAMPS)/grt.do
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	@$(call timed,route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LOGS)/route.log 2>&1 || { tail -30 $(LOGS)/route.log; exit 1; })
-	@grep -E "$(PNR_ROUTE_LINES)" $(ORFS_LOGS)/5_2_route.log | tail -2
+	@for pattern in $(PNR_ROUTE_LINES); do grep -E "$$pattern" $(ORFS_LOGS)/5_2_route.log | tail -1; done
 	@$(MAKE) --no-print-directory database STAGE=route ODB=$(RESULTS)/5_route.odb
 	@$(MAKE) --no-print-directory report STAGE=route ODB=$(RESULTS)/5_route.odb PARASITICS=extract
 	@touch $@
@@ -166,7 +166,7 @@ route: $(STAMPS)/route.done
 # Repairs what is left of setup, hold and slew on the routed database, routes
 # the changed nets again and refills. It writes the database that the final
 # report reads.
-$(eval $(call stage_inputs,eco,$(CONFIG) $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/pre_global_route.tcl,$(STAMPS)/route.inputs $(STAMPS)/route.done,$(PNR) -version))
+$(eval $(call stage_inputs,eco,$(CONFIG) $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/port_buffers.tcl $(PROJECT)/flow/pre_global_route.tcl,$(STAMPS)/route.inputs $(STAMPS)/route.done,$(PNR) -version))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	@$(call timed,eco,ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/6_1_fill.odb ECO_SDC_OUT=$(RESULTS)/6_1_fill.sdc \

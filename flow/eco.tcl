@@ -105,6 +105,9 @@ for {set round 0} {$round < 3} {incr round} {
   puts "ECO hold round $round: [llength [lsort -unique $ends]] delay cells"
 }
 
+source $::env(FLOW_DIR)/port_buffers.tcl
+buffer_bare_ports $::env(PORT_BUFFER_CELL)
+
 # PLACEMENT
 # Only new and resized cells move: the others are held while the rows are
 # legalized, so that few routed nets are touched.

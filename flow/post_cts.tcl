@@ -26,17 +26,26 @@ proc input_loads {net} {
   return $loads
 }
 
-# Buffers of the tree between the clock port and the first clock gate.
-proc tree_drivers {net} {
+# Buffers and inverters of the tree between the clock port and the first
+# clock gate, with the clock's polarity at their outputs (1 for inverted).
+proc tree_drivers {net inverted} {
   set drivers {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    set output [$inst findITerm X]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $cell]} {
+      set polarity $inverted
+      set output [$inst findITerm X]
+    } elseif {[string match sg13g2_inv_* $cell]} {
+      set polarity [expr {!$inverted}]
+      set output [$inst findITerm Y]
+    } else {
+      continue
+    }
     if {[$output getNet] eq "NULL"} continue
-    lappend drivers $output
-    lappend drivers {*}[tree_drivers [$output getNet]]
+    lappend drivers [list $output $polarity]
+    lappend drivers {*}[tree_drivers [$output getNet] $polarity]
   }
   return $drivers
 }
@@ -49,9 +58,11 @@ set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arri
 set target [expr {$mean - $early}]
 puts [format "SRAM clocks: registers of clk at %.3f ns on average, SRAMs aimed at %.3f ns" $mean $target]
 
+# Only branches that carry the clock the right way up.
 set candidates {}
-foreach driver [tree_drivers [[$block findBTerm clk] getNet]] {
-  if {[input_loads [$driver getNet]] < $max_fanout} {
+foreach entry [tree_drivers [[$block findBTerm clk] getNet] 0] {
+  lassign $entry driver inverted
+  if {!$inverted && [input_loads [$driver getNet]] < $max_fanout} {
     lappend candidates [list [rise_arrival [iterm_name $driver]] $driver]
   }
 }
@@ -141,6 +152,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+
+source $::env(FLOW_DIR)/port_buffers.tcl
+buffer_bare_ports $::env(PORT_BUFFER_CELL)
 detailed_placement
 check_placement -verbose
 

@@ -85,6 +85,10 @@ export MAX_ROUTING_LAYER = Metal5
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE       = 8
 export CTS_MAX_SKEW           = 0.15
+
+# Buffers alone, so that each clock port meets a buffer and every branch
+# carries the clock the right way up.
+export CTS_BUF_LIST = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export HOLD_SLACK_MARGIN      = 0.1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
@@ -95,6 +99,9 @@ export FLOW_SDC               = $(SDC_FILE)
 export SRAM_CLOCK_EARLY_NS = 0.5
 export SRAM_CLOCK_BUFFER   = sg13g2_buf_4
 export SRAM_CLOCK_HALO_UM  = $(MACRO_ROWS_HALO_Y)
+
+# A port that repair leaves without its buffer gets this one.
+export PORT_BUFFER_CELL = sg13g2_buf_2
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
