@@ -11,7 +11,7 @@ CONFIG  := $(PROJECT)/flow/$(LEVEL)/config.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -ec
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan globalplace place cts grt route eco final gds views ci-flow picture report clean FORCE
+.PHONY: synth floorplan globalplace place cts grt route eco final gds views ci-flow picture doc-picture report clean FORCE
 
 # SOURCES
 # The design description lists the RTL in "files" and the flow's constraints
@@ -254,13 +254,27 @@ database:
 	@echo "$(STAGE): $(BUILD)/$(STAGE).odb $(BUILD)/$(STAGE).def"
 
 # PICTURE
-# Drawn by openroad from the DEF, without a display.
+# Drawn by openroad from the DEF, without a display, at a micron a pixel
+# unless RESOLUTION says otherwise.
+RESOLUTION ?= 1.0
+
 picture:
 	@mkdir -p $(BUILD)/pictures
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(STAGE).def PICTURE_PNG=$(BUILD)/pictures/$(STAGE).png \
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(STAGE).def PICTURE_PNG=$(BUILD)/pictures/$(STAGE)$(SUFFIX).png \
+	  PICTURE_RESOLUTION=$(RESOLUTION) \
 	  PICTURE_LEFS="$(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ADDITIONAL_LEFS)" \
 	  openroad -no_init -no_splash -exit $(PROJECT)/flow/picture.tcl > $(LOGS)/picture_$(STAGE).log 2>&1
-	@echo "picture: $(BUILD)/pictures/$(STAGE).png"
+	@echo "picture: $(BUILD)/pictures/$(STAGE)$(SUFFIX).png"
+
+# The README's picture of the routed partition, kept under 300 kB by a coarser
+# grid and 48 colours.
+.PHONY: doc-picture
+doc-picture: $(STAMPS)/final.done
+	@$(MAKE) --no-print-directory picture STAGE=final SUFFIX=_small RESOLUTION=1.6
+	@convert $(BUILD)/pictures/final_small.png -resize 640x -colors 48 PNG8:$(BUILD)/pictures/final_small.png
+	@mkdir -p doc/images
+	@cp $(BUILD)/pictures/final_small.png doc/images/$(LEVEL).png
+	@echo "doc picture: doc/images/$(LEVEL).png, $$(stat -c %s doc/images/$(LEVEL).png) bytes"
 
 # CI
 # The flow through global placement, held to its constraints, macros and

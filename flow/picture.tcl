@@ -2,4 +2,4 @@ foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 1.0 $::env(PICTURE_PNG)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
