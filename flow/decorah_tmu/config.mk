@@ -17,12 +17,11 @@ export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/decorah_tmu.v
 export SYNTH_DONT_USE      = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # PARTITION VIEWS
-# The hardened partition's abstract and timing views. Until they exist a
-# provisional abstract of the planned outline stands in, and the run says so.
+# The hardened partition's abstract and timing views, where sign-off or the
+# partition's own flow leaves them. PARTITION_VIEWS on the command line points
+# at any other folder that holds them.
 PARTITION_VIEW_DIRS = $(PROJECT_DIR)/build/tmu_channel \
-                      $(PROJECT_DIR)/build/tmu_channel/views \
-                      $(PROJECT_DIR)/build/tmu_channel/orfs/results/ihp-sg13g2/tmu_channel/base \
-                      $(BUILD_DIR)/provisional
+                      $(PROJECT_DIR)/build/tmu_channel/views
 PARTITION_VIEWS ?= $(patsubst %/tmu_channel.lef,%,$(firstword $(wildcard $(addsuffix /tmu_channel.lef,$(PARTITION_VIEW_DIRS)))))
 PARTITION_LEF    = $(PARTITION_VIEWS)/tmu_channel.lef
 PARTITION_LIB    = $(PARTITION_VIEWS)/tmu_channel_$(1).lib
