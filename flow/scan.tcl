@@ -200,16 +200,18 @@ proc scan_data_net {block flop} {
   return $net
 }
 
+# Nets take names of their own: a netlist may not give a wire and an
+# instance the same name.
 proc add_lockup_latch {block launch next_name index} {
   set db [ord::get_db]
   set latch [odb::dbInst_create $block [$db findMaster $::env(SCAN_LOCKUP_CELL)] "scan_lockup_$index"]
   set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "scan_lockup_tie_$index"]
-  set tie_net [odb::dbNet_create $block "scan_lockup_tie_$index"]
+  set tie_net [odb::dbNet_create $block "scan_lockup_high_$index"]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
   [$latch findITerm D] connect [scan_data_net $block $launch]
-  set out [odb::dbNet_create $block "scan_lockup_$index"]
+  set out [odb::dbNet_create $block "scan_lockup_out_$index"]
   [$latch findITerm Q] connect $out
   lassign [$launch getLocation] x y
   foreach cell [list $latch $tie] {
