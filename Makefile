@@ -137,7 +137,7 @@ cts: $(STAMPS)/cts.done
 
 # GLOBAL ROUTE
 # Detailed routing starts only from a global route without overflow.
-$(eval $(call stage_inputs,grt,$(CONFIG) $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/report_stage.tcl,$(STAMPS)/cts.inputs $(STAMPS)/cts.done,$(PNR) -version))
+$(eval $(call stage_inputs,grt,$(CONFIG) $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/route_layers.tcl $(PROJECT)/flow/report_stage.tcl,$(STAMPS)/cts.inputs $(STAMPS)/cts.done,$(PNR) -version))
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.inputs
 	@$(call timed,grt,$(ORFS) do-5_1_grt > $(LOGS)/grt.log 2>&1 || { tail -30 $(LOGS)/grt.log; exit 1; })
@@ -166,7 +166,7 @@ route: $(STAMPS)/route.done
 # Repairs what is left of setup, hold and slew on the routed database, routes
 # the changed nets again and refills. It writes the database that the final
 # report reads.
-$(eval $(call stage_inputs,eco,$(CONFIG) $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/port_buffers.tcl $(PROJECT)/flow/pre_global_route.tcl,$(STAMPS)/route.inputs $(STAMPS)/route.done,$(PNR) -version))
+$(eval $(call stage_inputs,eco,$(CONFIG) $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/port_buffers.tcl $(PROJECT)/flow/route_layers.tcl,$(STAMPS)/route.inputs $(STAMPS)/route.done,$(PNR) -version))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	@$(call timed,eco,ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/6_1_fill.odb ECO_SDC_OUT=$(RESULTS)/6_1_fill.sdc \

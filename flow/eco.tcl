@@ -14,7 +14,7 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(FLOW_DIR)/pre_global_route.tcl
+source $::env(FLOW_DIR)/route_layers.tcl
 
 set block [ord::get_db_block]
 set reports $::env(ECO_REPORTS)

@@ -107,7 +107,9 @@ export PORT_BUFFER_CELL = sg13g2_buf_2
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
+# Metal1 is kept this far from every SRAM outline.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export SRAM_METAL1_BAND_UM  = 0.5
 
 # FILL
 # Plain fill cells alone: the kit's decap cells break Metal1 spacing (M1.b).
