@@ -21,12 +21,11 @@ module ring_node
   input  logic [31:0] access_read_data
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     HANDSHAKE_IDLE,
     HANDSHAKE_ISSUE,
     HANDSHAKE_REQUEST,
-    HANDSHAKE_RELEASE,
-    HANDSHAKE_FINISH
+    HANDSHAKE_RELEASE
   } handshake_state_t;
 
   // RING SIDE STATE
@@ -138,6 +137,9 @@ module ring_node
   assign accept      = status_byte && access_frame && check_ok && !node_busy && core_ready;
 
   // FETCH ANSWER
+  // A core reset can clear the acknowledge, and the read data with it, one ring cycle before the
+  // core ready synchronizer shows the reset. Core ready is therefore checked again here, so an
+  // access that ends in that cycle never answers OK.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       fetch_ok   <= 1'b0;
@@ -253,8 +255,6 @@ module ring_node
 
   // RING SIDE HANDSHAKE
   // The ISSUE cycle lets the held registers settle for a ring cycle before the request rises.
-  // FINISH waits one more cycle after the acknowledge falls, because a core reset can clear the
-  // acknowledge one ring cycle before the core ready synchronizer shows it.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       state     <= HANDSHAKE_IDLE;
@@ -281,14 +281,11 @@ module ring_node
             request <= 1'b0;
           end
         end
-        HANDSHAKE_RELEASE: begin
-          if (!acknowledge_synced && !core_busy_synced) begin
-            state <= HANDSHAKE_FINISH;
-          end
-        end
         default: begin
-          state     <= HANDSHAKE_IDLE;
-          result_ok <= !result_error;
+          if (!acknowledge_synced && !core_busy_synced) begin
+            state     <= HANDSHAKE_IDLE;
+            result_ok <= !result_error;
+          end
         end
       endcase
     end
