@@ -36,10 +36,21 @@ NETLIST      = $(BUILD)/synth/$(LEVEL).v
 PLATFORM_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 PLATFORM_CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
-FLOORPLAN_SCRIPTS   = $(addprefix $(PROJECT)/flow/,floorplan.tcl post_floorplan.tcl scan.tcl tracks.tcl \
-                        fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn_channel.tcl write_def.tcl)
-GLOBALPLACE_SCRIPTS = $(addprefix $(PROJECT)/flow/,scan.tcl scan_chains.tcl write_def.tcl)
-PLACE_SCRIPTS       = $(addprefix $(PROJECT)/flow/,report_place.tcl write_def.tcl picture.tcl)
+
+# STAGE SCRIPTS
+# Each level's config.mk may name its own hooks for a stage, and the lines of
+# the floorplan logs that the stage prints; these are the partition's.
+FLOORPLAN_SCRIPTS   ?= $(addprefix $(PROJECT)/flow/,floorplan.tcl post_floorplan.tcl scan.tcl tracks.tcl \
+                         fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn_channel.tcl write_def.tcl)
+GLOBALPLACE_SCRIPTS ?= $(addprefix $(PROJECT)/flow/,scan.tcl scan_chains.tcl write_def.tcl)
+PLACE_SCRIPTS       ?= $(addprefix $(PROJECT)/flow/,report_place.tcl write_def.tcl picture.tcl)
+CTS_SCRIPTS         ?= $(addprefix $(PROJECT)/flow/,pre_cts.tcl post_cts.tcl port_buffers.tcl) \
+                       $(PROJECT)/tools/tools.mk $(PROJECT)/flow/write_def.tcl
+GRT_SCRIPTS         ?= $(addprefix $(PROJECT)/flow/,pre_global_route.tcl route_layers.tcl report_stage.tcl)
+ROUTE_SCRIPTS       ?=
+ECO_SCRIPT          ?= $(PROJECT)/flow/eco.tcl
+ECO_SCRIPTS         ?= $(addprefix $(PROJECT)/flow/,eco.tcl port_buffers.tcl route_layers.tcl)
+FLOORPLAN_REPORT    ?= grep -A6 "^Outline from the synthesized netlist" $(ORFS_LOGS)/2_1_floorplan.log
 
 # Runs a recipe line and adds its wall time to the stage table.
 timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
@@ -82,14 +93,14 @@ synth: $(STAMPS)/synth.done
 
 # FLOORPLAN
 # Outline, macros, pins, scan flops, row cuts and power grid.
-$(eval $(call stage_inputs,floorplan,$(NETLIST) $(SDC_FILES) $(CONFIG) $(FLOORPLAN_SCRIPTS) $(PROJECT)/tools/tools.mk,$(STAMPS)/synth.done,$(PNR) -version))
+$(eval $(call stage_inputs,floorplan,$(NETLIST) $(SDC_FILES) $(CONFIG) $(FLOORPLAN_SCRIPTS) $(PROJECT)/tools/tools.mk,$(STAMPS)/synth.done,$(PNR) -version$(if $(FLOORPLAN_SETTINGS),; echo $(FLOORPLAN_SETTINGS))))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	@mkdir -p $(RESULTS)
 	@cp $(NETLIST) $(RESULTS)/1_2_yosys.v
 	@cp $(SDC_FILE) $(RESULTS)/1_2_yosys.sdc
 	@$(call timed,floorplan,$(ORFS) do-1_synth do-floorplan > $(LOGS)/floorplan.log 2>&1 || { tail -30 $(LOGS)/floorplan.log; exit 1; })
-	@grep -A6 "^Outline from the synthesized netlist" $(ORFS_LOGS)/2_1_floorplan.log
+	@$(FLOORPLAN_REPORT)
 	@$(MAKE) --no-print-directory database STAGE=floorplan ODB=$(RESULTS)/2_floorplan.odb
 	@touch $@
 
@@ -124,7 +135,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 place: $(STAMPS)/place.done
 
 # CLOCK TREE
-$(eval $(call stage_inputs,cts,$(CONFIG) $(PROJECT)/flow/pre_cts.tcl $(PROJECT)/flow/post_cts.tcl $(PROJECT)/flow/port_buffers.tcl $(PROJECT)/tools/tools.mk $(PROJECT)/flow/write_def.tcl,$(STAMPS)/place.inputs $(STAMPS)/place.done,$(PNR) -version))
+$(eval $(call stage_inputs,cts,$(CONFIG) $(CTS_SCRIPTS),$(STAMPS)/place.inputs $(STAMPS)/place.done,$(PNR) -version))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	@$(call timed,cts,$(ORFS) do-cts > $(LOGS)/cts.log 2>&1 || { tail -30 $(LOGS)/cts.log; exit 1; })
@@ -137,7 +148,7 @@ cts: $(STAMPS)/cts.done
 
 # GLOBAL ROUTE
 # Detailed routing starts only from a global route without overflow.
-$(eval $(call stage_inputs,grt,$(CONFIG) $(PROJECT)/flow/pre_global_route.tcl $(PROJECT)/flow/route_layers.tcl $(PROJECT)/flow/report_stage.tcl,$(STAMPS)/cts.inputs $(STAMPS)/cts.done,$(PNR) -version))
+$(eval $(call stage_inputs,grt,$(CONFIG) $(GRT_SCRIPTS),$(STAMPS)/cts.inputs $(STAMPS)/cts.done,$(PNR) -version))
 
 $(STAMPS)/grt.done: $(STAMPS)/grt.inputs
 	@$(call timed,grt,$(ORFS) do-5_1_grt > $(LOGS)/grt.log 2>&1 || { tail -30 $(LOGS)/grt.log; exit 1; })
@@ -151,7 +162,7 @@ grt: $(STAMPS)/grt.done
 
 # DETAILED ROUTE
 # Routing with antenna repair, then the fill cells.
-$(eval $(call stage_inputs,route,$(CONFIG),$(STAMPS)/grt.inputs $(STAMPS)/grt.done,$(PNR) -version))
+$(eval $(call stage_inputs,route,$(CONFIG) $(ROUTE_SCRIPTS),$(STAMPS)/grt.inputs $(STAMPS)/grt.done,$(PNR) -version))
 
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	@$(call timed,route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LOGS)/route.log 2>&1 || { tail -30 $(LOGS)/route.log; exit 1; })
@@ -166,11 +177,11 @@ route: $(STAMPS)/route.done
 # Repairs what is left of setup, hold and slew on the routed database, routes
 # the changed nets again and refills. It writes the database that the final
 # report reads.
-$(eval $(call stage_inputs,eco,$(CONFIG) $(PROJECT)/flow/eco.tcl $(PROJECT)/flow/port_buffers.tcl $(PROJECT)/flow/route_layers.tcl,$(STAMPS)/route.inputs $(STAMPS)/route.done,$(PNR) -version))
+$(eval $(call stage_inputs,eco,$(CONFIG) $(ECO_SCRIPTS),$(STAMPS)/route.inputs $(STAMPS)/route.done,$(PNR) -version))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	@$(call timed,eco,ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/6_1_fill.odb ECO_SDC_OUT=$(RESULTS)/6_1_fill.sdc \
-	  ECO_REPORTS=$(BUILD)/reports $(PNR_CMD) $(PROJECT)/flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -30 $(LOGS)/eco.log; exit 1; })
+	  ECO_REPORTS=$(BUILD)/reports $(PNR_CMD) $(ECO_SCRIPT) > $(LOGS)/eco.log 2>&1 || { tail -30 $(LOGS)/eco.log; exit 1; })
 	@grep -E "^ECO" $(LOGS)/eco.log
 	@$(MAKE) --no-print-directory database STAGE=eco ODB=$(RESULTS)/6_1_fill.odb
 	@$(MAKE) --no-print-directory report STAGE=eco ODB=$(RESULTS)/6_1_fill.odb PARASITICS=extract

@@ -96,6 +96,16 @@ export POST_PDN_TCL     = $(FLOW_DIR)/top_band.tcl
 export TOP_BAND_BUFFER  = sg13g2_buf_2
 export TOP_BAND_DIODE   = sg13g2_antennanp
 
+# Hooks of the floorplan stage, the arrangement as a setting of its own
+# because it may come from the command line, and the log lines it prints.
+FLOORPLAN_SCRIPTS  = $(addprefix $(FLOW_DIR)/,top_floorplan.tcl top_macros.tcl top_pins.tcl \
+                       top_pdn.tcl top_band.tcl post_floorplan.tcl scan.tcl tracks.tcl fastroute.tcl \
+                       tapcell.tcl write_def.tcl)
+FLOORPLAN_SETTINGS = $(TOP_SRAM_ARRANGEMENT)
+FLOORPLAN_REPORT   = grep -A7 "^Outline from the partitions" $(ORFS_LOGS)/2_1_floorplan.log; \
+                     grep -E "^(Macro|Channels|Pins:)" $(ORFS_LOGS)/2_2_floorplan_macro.log; \
+                     grep -E "^Band:" $(ORFS_LOGS)/2_4_floorplan_pdn.log
+
 # PLACEMENT
 export PLACE_DENSITY                 = 0.55
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/top_output_stage.tcl
@@ -103,6 +113,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export SCAN_CHAIN_COUNT              = 6
 export SCAN_LOCKUP_CELL              = sg13g2_dllrq_1
 export SCAN_CHAIN_FILE               = $(BUILD_DIR)/scan_chains.txt
+PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,report_place.tcl write_def.tcl picture.tcl top_output_stage.tcl)
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal1
