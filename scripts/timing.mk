@@ -1,0 +1,95 @@
+# Read after the Makefile and the level's settings, which give PROJECT,
+# PLATFORM_DIR and PNR. The guard lets a second include pass.
+ifndef TIMING_MK_READ
+TIMING_MK_READ := 1
+
+.PHONY: flat-timing flat-timing-block test-flat-timing
+
+FLAT_RUN      = $(PROJECT)/tools/flat_timing.sh
+FLAT_SCRIPT   = $(PROJECT)/scripts/flat_timing.tcl
+FLAT_SUMMARY  = tclsh $(PROJECT)/scripts/flat_timing_summary.tcl
+FLAT_THREADS ?= 4
+FLAT_TIMER   ?=
+FLAT_PATHS   ?= 20
+FLAT_OUT     ?= $(PROJECT)/build/flat_timing
+FLAT_MODES   ?= func shift mbist
+FLAT_CORNERS ?= slow fast
+
+# SIGN-OFF OUTPUT OF BOTH LEVELS
+# A % in a SPEF name stands for the corner.
+FLAT_TOP_RUN       ?= $(PROJECT)/build/signoff/decorah_tmu_full
+FLAT_BLOCK_RUN     ?= $(PROJECT)/build/signoff/tmu_channel_full
+FLAT_TOP_NETLIST   ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_BLOCK_NETLIST ?= $(FLAT_BLOCK_RUN)/layout/final.v
+FLAT_TOP_SPEF      ?= $(FLAT_TOP_RUN)/parasitics/%.spef
+FLAT_BLOCK_SPEF    ?= $(FLAT_BLOCK_RUN)/parasitics/%.spef
+FLAT_TOP_SDC       ?= $(PROJECT)/constraints/decorah_tmu.sdc
+FLAT_BLOCK_SDC     ?= $(PROJECT)/constraints/tmu_channel.sdc
+FLAT_INSTANCES     ?= u_ch0 u_ch1 u_ch2 u_ch3
+
+# CORNERS
+# Sign-off's corner names. The slow corner's SPEF is the max RC extraction
+# and the fast corner's the min RC one. The SRAMs' fast view is at -55 C.
+FLAT_CORNER_slow      = slow_1p08V_125C
+FLAT_CORNER_fast      = fast_1p32V_m40C
+FLAT_SRAM_CORNER_slow = slow_1p08V_125C
+FLAT_SRAM_CORNER_fast = fast_1p32V_m55C
+FLAT_SRAM_DIR         = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+FLAT_SRAMS            = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+
+flat_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLAT_CORNER_$(1)).lib \
+  $(foreach sram,$(FLAT_SRAMS),$(FLAT_SRAM_DIR)/$(sram)_$(FLAT_SRAM_CORNER_$(1)).lib)
+flat_spef = $(subst %,$(FLAT_CORNER_$(2)),$(1))
+
+# SESSIONS
+# One session for each mode and corner, all run before the summary judges
+# them. The target sets the level's own values below.
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(FLAT_CORNER_$(2)) FLAT_REPORTS=$(FLAT_DIR)/$(1)/$(2) \
+  FLAT_TOP=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_LIBS="$(call flat_libs,$(2))" \
+  FLAT_SPEF=$(call flat_spef,$(FLAT_DESIGN_SPEF),$(2)) FLAT_SDC=$(FLAT_SDC) FLAT_PATHS=$(FLAT_PATHS) \
+  FLAT_INSTANCES="$(FLAT_SET_INSTANCES)" FLAT_BLOCK=tmu_channel FLAT_BLOCK_SPEF=$(call flat_spef,$(FLAT_BLOCK_SPEF),$(2)) \
+  FLAT_THREADS=$(FLAT_THREADS) FLAT_TIMER=$(FLAT_TIMER) PNR=$(PNR) \
+  $(FLAT_RUN) $(FLAT_SCRIPT) $(FLAT_DIR)/logs/$(1)_$(2).log || status=1;
+
+flat_sessions = mkdir -p $(FLAT_DIR)/logs; status=0; \
+  $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
+  $(FLAT_SUMMARY) $(FLAT_DIR) "$(FLAT_TITLE)" "$(FLAT_MODES)" "$(FLAT_CORNERS)" || status=1; \
+  exit $$status
+
+# FLAT TIMING OF BOTH LEVELS
+# The top's netlist with the partition's linked into its four instances, the
+# top's SPEF and the partition's on each instance, and the top's constraints.
+flat-timing: FLAT_DIR           = $(FLAT_OUT)
+flat-timing: FLAT_TITLE         = decorah_tmu with tmu_channel in $(FLAT_INSTANCES)
+flat-timing: FLAT_DESIGN        = decorah_tmu
+flat-timing: FLAT_NETLISTS      = $(FLAT_BLOCK_NETLIST) $(FLAT_TOP_NETLIST)
+flat-timing: FLAT_DESIGN_SPEF   = $(FLAT_TOP_SPEF)
+flat-timing: FLAT_SDC           = $(FLAT_TOP_SDC)
+flat-timing: FLAT_SET_INSTANCES = $(FLAT_INSTANCES)
+flat-timing:
+	@$(flat_sessions)
+
+# PARTITION ALONE
+# The same sessions on the partition with its own constraints, which must
+# agree with the partition's sign-off.
+flat-timing-block: FLAT_DIR           = $(FLAT_OUT)/block
+flat-timing-block: FLAT_TITLE         = tmu_channel alone
+flat-timing-block: FLAT_DESIGN        = tmu_channel
+flat-timing-block: FLAT_NETLISTS      = $(FLAT_BLOCK_NETLIST)
+flat-timing-block: FLAT_DESIGN_SPEF   = $(FLAT_BLOCK_SPEF)
+flat-timing-block: FLAT_SDC           = $(FLAT_BLOCK_SDC)
+flat-timing-block: FLAT_SET_INSTANCES =
+flat-timing-block:
+	@$(flat_sessions)
+
+# TESTS OF THE FLAT TIMING
+# Bad inputs are written into build/flat_timing/cases by the generator and
+# each must fail on its own fault.
+test-flat-timing:
+	@FLAT_MAKE="$(MAKE) --no-print-directory -f $(PROJECT)/Makefile -f $(PROJECT)/scripts/timing.mk" \
+	  FLAT_CASES=$(FLAT_OUT)/cases FLAT_BLOCK_NETLIST=$(FLAT_BLOCK_NETLIST) \
+	  FLAT_BLOCK_SPEF=$(call flat_spef,$(FLAT_BLOCK_SPEF),slow) FLAT_BLOCK_SDC=$(FLAT_BLOCK_SDC) \
+	  FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_TOP_SPEF=$(call flat_spef,$(FLAT_TOP_SPEF),slow) \
+	  $(PROJECT)/scripts/test_flat_timing.sh
+
+endif
