@@ -15,4 +15,20 @@ partition-views:
 
 $(STAMPS)/synth.inputs: partition-views
 
+# CLOCK ARRIVALS
+# The top's registers against the partitions' (pin arrival plus the view's
+# insertion delay) and the SRAM clock pins, at each corner in a session of
+# its own, for a stage's database.
+.PHONY: clock-report
+clock-report:
+	@mkdir -p $(BUILD)/reports
+	@for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIB_FILES)";; typ) libs="$(TYP_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; esac; \
+	  REPORT_CORNER=$$corner REPORT_LIBS="$$libs" REPORT_ODB=$(BUILD)/$(STAGE).odb REPORT_SDC=$(SDC_FILE) \
+	    REPORT_PARASITICS=$(PARASITICS) REPORT_SPEF=$(SPEF) \
+	    $(PNR_CMD) $(PROJECT)/flow/top_clocks.tcl > $(BUILD)/reports/$(STAGE)_clocks_$$corner.rpt 2>&1 \
+	    || { tail -20 $(BUILD)/reports/$(STAGE)_clocks_$$corner.rpt; exit 1; }; \
+	  grep "^CLOCKS" $(BUILD)/reports/$(STAGE)_clocks_$$corner.rpt; \
+	done
+
 endif

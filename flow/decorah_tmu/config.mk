@@ -120,11 +120,36 @@ export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
 # CLOCK TREE
+# Both clocks run from the north edge's centre over trunks of their own along
+# the strip to the partitions' pins, and the tree is built only below the
+# register branch of each (top_pre_cts.tcl). The branch then gets delay cells
+# until the top's registers meet the partitions' mean arrival, the SRAMs hang
+# on the register side about 0.5 ns early, and port budgets are read again
+# before timing repair (top_post_cts.tcl). Leaves are held to the Liberty
+# fanout limit of 8.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_MAX_SKEW           = 0.15
+export CTS_BUF_LIST           = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_SLACK_MARGIN     = 0.0
+export PRE_CTS_TCL            = $(FLOW_DIR)/top_pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/top_post_cts.tcl
+export FLOW_SDC               = $(SDC_FILE)
+
+export TOP_TRUNK_BUFFER       = sg13g2_buf_8
+export TOP_TRUNK_STEP_UM      = 250
+export TOP_TRUNK_DELAY_CELL   = sg13g2_buf_2
+export TOP_TRUNK_DELAY_LIMIT  = 40
+export TOP_PARTITION_SLOW_LIB = $(call PARTITION_LIB,slow)
+
+export SRAM_CLOCK_EARLY_NS = 0.5
+export SRAM_CLOCK_BUFFER   = sg13g2_buf_4
+export SRAM_CLOCK_HALO_UM  = $(TOP_SRAM_HALO_UM)
+export PORT_BUFFER_CELL    = sg13g2_buf_2
+
+CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_pre_cts.tcl top_post_cts.tcl top_legalize.tcl \
+                top_output_stage.tcl port_buffers.tcl write_def.tcl) $(PROJECT_DIR)/tools/tools.mk
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
