@@ -11,7 +11,7 @@ module mbist_ctrl
   output logic        busy,
   output logic        done,
   output logic        fail,
-  output logic [31:0] cycles
+  output logic [31:0] cycles               // edges after the one that takes start, to done
 );
 
   // The last read's compare reaches fail_vector seven edges after the read enters bist_cmd
@@ -30,7 +30,7 @@ module mbist_ctrl
   logic [2:0] drain_count;
 
   // CURRENT OPERATION
-  // Elements 1 to 4 read then write, elements 3 and 4 run downwards, and r1 follows w1.
+  // Elements 1 to 4 read then write, and elements 3 and 4 run downwards.
   logic       two_operations;
   logic       operation_write;
   logic       operation_invert;
