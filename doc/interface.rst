@@ -381,9 +381,12 @@ holds the read data, and raises the acknowledge. The ring side takes the
 read data when the synchronized acknowledge rises, then drops the request;
 the core side drops the acknowledge when it sees the request low. A new
 access may start only when both request and synchronized acknowledge are
-low. Each side resets only its own registers, and learns of the other
-domain's reset through a synchronizer, so no flop of a running domain is
-cleared asynchronously by the other domain's reset.
+low, and the core side is not busy: the core side returns a busy level
+through its own synchronizer, so that an access still running in the core
+after a ring reset keeps the node busy. Each side resets only its own
+registers, and learns of the other domain's reset through a synchronizer, so
+no flop of a running domain is cleared asynchronously by the other domain's
+reset.
 
 Registers of the top (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -553,8 +556,9 @@ both                   Both of the above.
 No port accepts a transfer while the logic behind it is in reset. After
 ``rst_n`` rises, sample words are taken from the third ``clk`` edge on
 (capture is disabled after reset in any case), and a READ or WRITE is
-accepted when its status byte leaves the node three or more ``ring_clk``
-edges after the rise. After ``ring_rst_n`` rises, the bytes at the first two
+accepted when its status byte leaves the node four or more ``ring_clk``
+edges after the rise (three when the rise comes at least 15 ns before a
+``ring_clk`` edge, since the release passes a synchronizer in each domain). After ``ring_rst_n`` rises, the bytes at the first two
 ``ring_clk`` edges are ignored and a frame that starts at the third edge or
 later is handled.
 
