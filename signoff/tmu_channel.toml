@@ -159,6 +159,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between clk and ring_clk"
 
+[[allow]]
+what = "unread_input"
+names = ["vector[14]", "vector[15]"]
+reason = "bits 15:14 of the vector word are reserved and ignored, as the interface specification states"
+
 # POWER
 [power]
 workload = "test=workload"

@@ -1,0 +1,11 @@
+run,date,level,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,commit
+pd01,2026-12-23,tmu_channel,cts,1.245,0.000,0.098,,,335053,17a52e6+
+pd02,2026-12-23,tmu_channel,grt,0.876,0.000,0.102,2,,336041,17a52e6+
+pd03,2026-12-23,tmu_channel,grt,0.844,0.000,0.094,1,,335982,17a52e6+
+pd04,2026-12-23,tmu_channel,route,0.850,0.000,0.072,1,0,336003,17a52e6+
+pd05,2026-12-23,tmu_channel,gds,0.847,0.000,0.120,1,0,337308,17a52e6+
+pd06,2026-12-23,tmu_channel,signoff slack electrical clocks,0.773,0.000,0.117,1,0,337308,17a52e6+
+pd07,2026-12-23,tmu_channel,gds,0.851,0.000,0.127,1,0,340973,ded9b9d
+pd08,2026-12-23,tmu_channel,signoff full,0.695,0.000,0.114,1,3,340973,ded9b9d
+pd09,2026-12-23,tmu_channel,gds,0.853,0.000,0.123,1,0,340933,a28021c
+pd10,2026-12-23,tmu_channel,signoff full,0.707,0.000,0.118,1,0,340933,a28021c
