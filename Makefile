@@ -231,8 +231,8 @@ $(STAMPS)/views.done: $(STAMPS)/views.inputs
 	@mkdir -p $(VIEWS)
 	@grep -v "^set_driving_cell" $(BUILD)/final.sdc > $(VIEWS)/tmu_channel.sdc
 	@$(call timed,views,for corner in slow typ fast; do \
-	  case $$corner in slow) libs="$(SLOW_LIB_FILES)";; typ) libs="$(TYP_LIB_FILES)";; fast) libs="$(FAST_LIB_FILES)";; esac; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_ODB=$(BUILD)/final.odb VIEW_SDC=$(VIEWS)/tmu_channel.sdc \
+	  libs=$${corner^^}_LIB_FILES; \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$${!libs}" VIEW_ODB=$(BUILD)/final.odb VIEW_SDC=$(VIEWS)/tmu_channel.sdc \
 	    VIEW_DIR=$(VIEWS) $(PNR_CMD) $(PROJECT)/flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done)

@@ -4,7 +4,7 @@ pd10: second whole sign-off of the partition
 The layout of pd09 (commit a28021c, with the Metal1 blockage and the new
 lockup net names) went through the whole sign-off from a checkout of that
 commit, with the top's testbench copied in from the working tree because it
-is not committed yet. It took about 40 minutes, most of it in netlist
+is not committed yet. It took 31 minutes, most of it in netlist
 simulations that ran into the bench's watchdog.
 
 Every layout, timing and netlist check passed: placement, macros, grid,
