@@ -51,6 +51,11 @@ ROUTE_SCRIPTS       ?=
 ECO_SCRIPT          ?= $(PROJECT)/flow/eco.tcl
 ECO_SCRIPTS         ?= $(addprefix $(PROJECT)/flow/,eco.tcl port_buffers.tcl route_layers.tcl)
 FLOORPLAN_REPORT    ?= grep -A6 "^Outline from the synthesized netlist" $(ORFS_LOGS)/2_1_floorplan.log
+CTS_REPORT          ?= grep -E "Created .* clock buffers|^SRAM clocks: .* from " $(ORFS_LOGS)/4_1_cts.log
+VIEWS_SCRIPT        ?= $(PROJECT)/flow/views.tcl
+PICTURE_SCRIPT      ?= $(PROJECT)/flow/picture.tcl
+PICTURE_FLAGS       ?=
+DOC_PICTURE_WIDTH   ?= 640
 
 # Runs a recipe line and adds its wall time to the stage table.
 timed = start=$$(date +%s); $(2); echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/runtime.txt
@@ -139,7 +144,7 @@ $(eval $(call stage_inputs,cts,$(CONFIG) $(CTS_SCRIPTS),$(STAMPS)/place.inputs $
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	@$(call timed,cts,$(ORFS) do-cts > $(LOGS)/cts.log 2>&1 || { tail -30 $(LOGS)/cts.log; exit 1; })
-	@grep -E "Created .* clock buffers|^SRAM clocks: .* from " $(ORFS_LOGS)/4_1_cts.log
+	@$(CTS_REPORT)
 	@$(MAKE) --no-print-directory database STAGE=cts ODB=$(RESULTS)/4_cts.odb
 	@$(MAKE) --no-print-directory report STAGE=cts ODB=$(RESULTS)/4_cts.odb PARASITICS=placement
 	@touch $@
@@ -225,18 +230,18 @@ gds: $(STAMPS)/gds.done
 # its own from constraints without driving cells.
 VIEWS   := $(BUILD)/views
 
-$(eval $(call stage_inputs,views,$(CONFIG) $(PROJECT)/flow/views.tcl,$(STAMPS)/final.inputs $(STAMPS)/final.done,$(PNR) -version))
+$(eval $(call stage_inputs,views,$(CONFIG) $(VIEWS_SCRIPT),$(STAMPS)/final.inputs $(STAMPS)/final.done,$(PNR) -version))
 
 $(STAMPS)/views.done: $(STAMPS)/views.inputs
 	@mkdir -p $(VIEWS)
-	@grep -v "^set_driving_cell" $(BUILD)/final.sdc > $(VIEWS)/tmu_channel.sdc
+	@grep -v "^set_driving_cell" $(BUILD)/final.sdc > $(VIEWS)/$(DESIGN_NAME).sdc
 	@$(call timed,views,for corner in slow typ fast; do \
 	  libs=$${corner^^}_LIB_FILES; \
-	  VIEW_CORNER=$$corner VIEW_LIBS="$${!libs}" VIEW_ODB=$(BUILD)/final.odb VIEW_SDC=$(VIEWS)/tmu_channel.sdc \
-	    VIEW_DIR=$(VIEWS) $(PNR_CMD) $(PROJECT)/flow/views.tcl > $(LOGS)/views_$$corner.log 2>&1 \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$${!libs}" VIEW_ODB=$(BUILD)/final.odb VIEW_SDC=$(VIEWS)/$(DESIGN_NAME).sdc \
+	    VIEW_DIR=$(VIEWS) $(PNR_CMD) $(VIEWS_SCRIPT) > $(LOGS)/views_$$corner.log 2>&1 \
 	    || { tail -20 $(LOGS)/views_$$corner.log; exit 1; }; \
 	done)
-	@ls $(VIEWS)/tmu_channel.lef $(VIEWS)/tmu_channel_slow.lib $(VIEWS)/tmu_channel_typ.lib $(VIEWS)/tmu_channel_fast.lib
+	@ls $(addprefix $(VIEWS)/$(DESIGN_NAME),.lef _slow.lib _typ.lib _fast.lib)
 	@touch $@
 
 views: $(STAMPS)/views.done
@@ -274,7 +279,7 @@ picture:
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/$(STAGE).def PICTURE_PNG=$(BUILD)/pictures/$(STAGE)$(SUFFIX).png \
 	  PICTURE_RESOLUTION=$(RESOLUTION) \
 	  PICTURE_LEFS="$(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ADDITIONAL_LEFS)" \
-	  openroad -no_init -no_splash -exit $(PROJECT)/flow/picture.tcl > $(LOGS)/picture_$(STAGE).log 2>&1
+	  openroad $(PICTURE_FLAGS) -no_init -no_splash -exit $(PICTURE_SCRIPT) > $(LOGS)/picture_$(STAGE).log 2>&1
 	@echo "picture: $(BUILD)/pictures/$(STAGE)$(SUFFIX).png"
 
 # The README's picture of the routed partition, kept under 300 kB by a coarser
@@ -282,7 +287,7 @@ picture:
 .PHONY: doc-picture
 doc-picture: $(STAMPS)/final.done
 	@$(MAKE) --no-print-directory picture STAGE=final SUFFIX=_small RESOLUTION=1.6
-	@convert $(BUILD)/pictures/final_small.png -resize 640x -colors 48 PNG8:$(BUILD)/pictures/final_small.png
+	@convert $(BUILD)/pictures/final_small.png -resize $(DOC_PICTURE_WIDTH)x -colors 48 PNG8:$(BUILD)/pictures/final_small.png
 	@mkdir -p doc/images
 	@cp $(BUILD)/pictures/final_small.png doc/images/$(LEVEL).png
 	@echo "doc picture: doc/images/$(LEVEL).png, $$(stat -c %s doc/images/$(LEVEL).png) bytes"
