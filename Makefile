@@ -306,3 +306,10 @@ ci-flow: $(STAMPS)/globalplace.done
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(STAMPS) $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/runtime.txt \
 	  $(BUILD)/final.* $(BUILD)/views
+
+# OWN CHECKS, CI AND SIGN-OFF
+include $(PROJECT)/tools/eqcheck.mk
+include $(PROJECT)/scripts/checks.mk
+include $(PROJECT)/scripts/sim.mk
+include $(PROJECT)/scripts/timing.mk
+include $(PROJECT)/ci.mk
