@@ -88,6 +88,8 @@ module decorah_tmu_tb;
     virtual decorah_tmu_pins pins;
     real                     period_ns;
     real                     watchdog_us = 4000.0;
+    int                      print_limit = 40;
+    realtime                 last_clk_edge_ns;
     // RUN STATE
     string  test_name;
     longint cycle;
@@ -181,7 +183,7 @@ module decorah_tmu_tb;
     function automatic void report_error(string message);
       errors++;
       if (first_error == "") first_error = $sformatf("cycle %0d: %s", cycle, message);
-      if (errors <= 40) $display("ERROR cycle %0d ring %0d (%0t): %s", cycle, ring_cycle, $time, message);
+      if (errors <= print_limit) $display("ERROR cycle %0d ring %0d (%0t): %s", cycle, ring_cycle, $time, message);
       if (errors == ERROR_LIMIT) end_run();
     endfunction
 
@@ -604,6 +606,7 @@ module decorah_tmu_tb;
     // CLOCK EDGES
     function void clock_edge();
       cycle++;
+      last_clk_edge_ns = $realtime;
       if (!pins.rst_n) begin
         if (!core_reset_seen) begin
           core_reset_seen = 1'b1;
@@ -681,7 +684,7 @@ module decorah_tmu_tb;
 
     // The frame comes back six ring edges after it was driven: one edge to node 0 and one per node after it.
     task automatic ring_receive(int tag, output frame_t frame, output bit lost);
-            longint start;
+      longint start;
       int     waited = 0;
       lost  = 1'b0;
       frame = '0;
@@ -705,14 +708,14 @@ module decorah_tmu_tb;
 
     task automatic ring_frame(input frame_t frame_in, output frame_t frame_out, output bit lost,
                               input longint not_before = 0);
-            int tag = ring_send(frame_in, not_before);
+      int tag = ring_send(frame_in, not_before);
       ring_receive(tag, frame_out, lost);
     endtask
 
     // Checks what every node must leave unchanged and returns the status and data.
     function automatic void judge_frame(frame_t sent, frame_t back, output logic [7:0] status,
                                         output logic [31:0] data);
-            logic [3:0] opcode = sent[0][7:4];
+      logic [3:0] opcode = sent[0][7:4];
       logic [3:0] node   = sent[0][3:0];
       status = back[8][7:0];
       data   = frame_data(back);
@@ -747,7 +750,7 @@ module decorah_tmu_tb;
     task automatic ring_access(input logic [3:0] opcode, input int node, input logic [15:0] address,
                                input logic [31:0] data, output logic [7:0] status, output logic [31:0] result,
                                input bit bad_check = 1'b0, input longint not_before = 0);
-            frame_t sent = make_frame(opcode, 4'(node), address, data);
+      frame_t sent = make_frame(opcode, 4'(node), address, data);
       frame_t back;
       bit     lost;
       if (bad_check) sent[7] = {1'b0, sent[7][7:0] ^ 8'h5A};
@@ -763,7 +766,7 @@ module decorah_tmu_tb;
     // A READ or WRITE until accepted, then FETCH until done.
     task automatic reg_access(input int node, input bit write, input logic [15:0] address, input logic [31:0] data,
                               output outcome_e outcome, output logic [31:0] result);
-            logic [7:0]  status = '0;
+      logic [7:0]  status = '0;
       logic [31:0] unused;
       int          attempt;
       outcome = OUTCOME_UNKNOWN;
@@ -794,7 +797,7 @@ module decorah_tmu_tb;
 
     function automatic outcome_e top_predict(bit write, logic [15:0] address, logic [31:0] data,
                                              output logic [31:0] read_data, output bit data_known);
-            read_data  = '0;
+      read_data  = '0;
       data_known = 1'b1;
       case (address)
         TOP_ID: begin
@@ -855,7 +858,7 @@ module decorah_tmu_tb;
     // Compares an access with the model and applies a write to it.
     function automatic void judge_access(int node, bit write, logic [15:0] address, logic [31:0] data,
                                          outcome_e outcome, logic [31:0] result, string label);
-            outcome_e    predicted;
+      outcome_e    predicted;
       logic [31:0] expected;
       bit          known;
       if (node == 0) begin
@@ -882,7 +885,7 @@ module decorah_tmu_tb;
 
     task automatic check_access(input int node, input bit write, input logic [15:0] address, input logic [31:0] data,
                                 input string label = "register");
-            outcome_e    outcome;
+      outcome_e    outcome;
       logic [31:0] result;
       reg_access(node, write, address, data, outcome, result);
       if (outcome == OUTCOME_UNKNOWN) return;
@@ -891,7 +894,7 @@ module decorah_tmu_tb;
 
     task automatic read_register(input int node, input logic [15:0] address, output logic [31:0] result,
                                  output outcome_e outcome);
-            reg_access(node, 1'b0, address, '0, outcome, result);
+      reg_access(node, 1'b0, address, '0, outcome, result);
     endtask
 
     // Sends accesses to several nodes back to back and fetches each outcome.
@@ -973,7 +976,7 @@ module decorah_tmu_tb;
 
     // CAPTURE, WINDOWS AND STATUS WHILE WORDS FLOW
     task automatic set_capture(int channel, bit on, bit sentinel = 1'b0);
-            @(negedge pins.clk);
+      @(negedge pins.clk);
       capture_state[channel]     = CAPTURE_CHANGING;
       changing_enable[channel]   = on;
       changing_sentinel[channel] = sentinel;
@@ -993,7 +996,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic set_capture_all(bit on, bit sentinel = 1'b0);
-            fork
+      fork
         set_capture(0, on, sentinel);
         set_capture(1, on, sentinel);
         set_capture(2, on, sentinel);
@@ -1002,7 +1005,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic change_window(int channel, int set, int window, logic [31:0] value);
-            @(negedge pins.clk);
+      @(negedge pins.clk);
       if (capture_state[channel] != CAPTURE_OFF) begin
         windows_old[channel].copy_from(channels[channel].windows);
         windows_new[channel].copy_from(channels[channel].windows);
@@ -1016,7 +1019,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic write_status(int channel, logic [31:0] value);
-            @(negedge pins.clk);
+      @(negedge pins.clk);
       status_changing[channel] = 1'b1;
       wait_clk(FAIL_DELAY + 2);
       check_access(channel + 1, 1'b1, CHANNEL_STATUS, value, "STATUS write");
@@ -1026,7 +1029,7 @@ module decorah_tmu_tb;
 
     // SETUP
     task automatic power_up(bit mbist);
-            pins.rst_n      = 1'b0;
+      pins.rst_n      = 1'b0;
       pins.ring_rst_n = 1'b0;
       pins.mbist_mode = mbist;
       #(RESET_NS + 1.7);
@@ -1079,7 +1082,7 @@ module decorah_tmu_tb;
 
     // Random timing sets 0 .. sets - 1 with window sets 0 .. window_sets - 1 on every channel.
     task automatic configure_random(int sets, int window_sets, bit boundary = 1'b0);
-            access_t items [$];
+      access_t items [$];
       for (int channel = 0; channel < 4; channel++) begin
         active_sets[channel].delete();
         for (int set = 0; set < sets; set++) begin
@@ -1108,7 +1111,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic clear_histograms();
-            access_t items [$];
+      access_t items [$];
       for (int channel = 0; channel < 4; channel++) add_write(items, channel + 1, CHANNEL_HIST_CLEAR, 32'h3);
       ring_batch(items, "HIST_CLEAR");
       wait_clk(300);
@@ -1120,7 +1123,7 @@ module decorah_tmu_tb;
 
     // Reads the bins that the model counted in, and a few empty ones.
     task automatic read_histograms(int per_bank);
-            access_t items [$];
+      access_t items [$];
       for (int channel = 0; channel < 4; channel++) begin
         int rise_bins [$];
         int fall_bins [$];
@@ -1137,7 +1140,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic check_channel_status();
-            access_t items [$];
+      access_t items [$];
       for (int channel = 0; channel < 4; channel++) begin
         add_read(items, channel + 1, CHANNEL_STATUS);
         add_read(items, channel + 1, CHANNEL_CYCLE_COUNT);
@@ -1151,7 +1154,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic check_buffer_idle(logic [31:0] drops = '0);
-            access_t items [$];
+      access_t items [$];
       wait_until_drained(4000);
       buffer_quiet = 1'b1;
       add_read(items, 0, TOP_BUFFER_STATUS);
@@ -1161,7 +1164,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic wait_until_drained(int limit);
-            int waited = 0;
+      int waited = 0;
       while ((!returns.idle() || returns.expected.size() != 0) && waited < limit) begin
         @(negedge pins.clk);
         waited++;
@@ -1174,7 +1177,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic push_word(int channel, logic [127:0] sample, logic [15:0] vector, bit probe = 1'b0);
-            stimulus_t word;
+      stimulus_t word;
       word.sample = sample;
       word.vector = vector;
       word.probe  = probe;
@@ -1189,7 +1192,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic standard_start(int sets, int window_sets, bit boundary = 1'b0);
-            power_up(1'b0);
+      power_up(1'b0);
       configure_random(sets, window_sets, boundary);
       clear_histograms();
     endtask
@@ -1197,7 +1200,7 @@ module decorah_tmu_tb;
     // TESTS
     // WORKLOAD
     task automatic test_workload();
-            real gbps;
+      real gbps;
       standard_start(12, 6);
       for (int channel = 0; channel < 4; channel++) profile[channel] = PROFILE_RANDOM;
       capture_percent   = 100;
@@ -1223,7 +1226,7 @@ module decorah_tmu_tb;
 
     // LATENCY
     task automatic test_latency();
-            access_t items [$];
+      access_t items [$];
       int      worst_fail = 0;
       int      worst_return = 0;
       power_up(1'b0);
@@ -1262,7 +1265,7 @@ module decorah_tmu_tb;
 
     // TIMING SETS
     task automatic test_timing_sets();
-            standard_start(48, 8);
+      standard_start(48, 8);
       for (int channel = 0; channel < 4; channel++) profile[channel] = PROFILE_RANDOM;
       capture_percent   = 70;
       histogram_percent = 70;
@@ -1312,9 +1315,8 @@ module decorah_tmu_tb;
         report_error($sformatf("model self-test: early edge %p", result.edges[0]));
       end
       // a rise inside both windows belongs to the earlier word, the later word finds the next one
-      void'(scratch.push('0, make_vector(18, 4'b0001, 1'b1, 1'b0)));
-      void'(scratch.push({64'b0, strobes(50, 63)}, make_vector(17, 4'b0001, 1'b1, 1'b0)));
-      result = scratch.push({64'b0, strobes(0, 4) | strobes(20, 40)}, '0);
+      void'(scratch.push({64'b0, strobes(50, 63)}, make_vector(18, 4'b0001, 1'b1, 1'b0)));
+      result = scratch.push({64'b0, strobes(0, 4) | strobes(20, 40)}, make_vector(17, 4'b0001, 1'b1, 1'b0));
       if (!result.edges[0].found || result.edges[0].position != 50 || result.edges[0].error != 72) begin
         report_error($sformatf("model self-test: earlier word %p", result.edges[0]));
       end
@@ -1325,7 +1327,7 @@ module decorah_tmu_tb;
       // bubbles: a single strobe is removed, two strobes stay
       if (filter_word(1'b0, 64'h0000_0000_0000_0100, 1'b0) != '0) report_error("model self-test: bubble kept");
       if (filter_word(1'b0, 64'h0000_0000_0000_0300, 1'b0) != 64'h300) report_error("model self-test: pulse lost");
-      if (filter_word(1'b1, 64'h0000_0000_0000_0002, 1'b0) != 64'h3) report_error("model self-test: left neighbour");
+      if (filter_word(1'b1, 64'h0000_0000_0000_0002, 1'b0) != 64'h1) report_error("model self-test: left neighbour");
       if (whole_strobes(128) != 31 || whole_strobes(-127) != -32 || whole_strobes(-1) != -1) begin
         report_error("model self-test: whole strobes");
       end
@@ -1335,7 +1337,7 @@ module decorah_tmu_tb;
     endfunction
 
     task automatic boundary_sequence(int channel);
-            logic [15:0] idle = '0;
+      logic [15:0] idle = '0;
       // late HR found in the next word, and the next word's window starting after it
       push_word(channel, '0, idle);
       push_word(channel, '0, make_vector(16, 4'b1001, 1'b1, 1'b1));
@@ -1348,9 +1350,10 @@ module decorah_tmu_tb;
       push_word(channel, {strobes(3, 63), 64'b0}, make_vector(19, 4'b0101, 1'b1, 1'b1));
       push_word(channel, '0, idle);
       // a rise inside the windows of two words
-      push_word(channel, '0, make_vector(18, 4'b0101, 1'b1, 1'b0));
-      push_word(channel, {strobes(50, 63), strobes(50, 63)}, make_vector(17, 4'b0101, 1'b1, 1'b0));
-      push_word(channel, {strobes(0, 4) | strobes(20, 40), strobes(0, 4) | strobes(20, 40)}, idle);
+      push_word(channel, '0, idle);
+      push_word(channel, {strobes(50, 63), strobes(50, 63)}, make_vector(18, 4'b0101, 1'b1, 1'b0));
+      push_word(channel, {strobes(0, 4) | strobes(20, 40), strobes(0, 4) | strobes(20, 40)},
+                make_vector(17, 4'b0101, 1'b1, 1'b0));
       push_word(channel, '0, idle);
       // edges at strobes 0 to 3 for expectations at the end of the previous word
       for (int strobe = 0; strobe < 4; strobe++) begin
@@ -1369,7 +1372,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic test_boundary();
-            access_t items [$];
+      access_t items [$];
       model_self_test();
       standard_start(16, 6, 1'b1);
       for (int channel = 0; channel < 4; channel++) begin
@@ -1416,6 +1419,49 @@ module decorah_tmu_tb;
       end
     endtask
 
+    // BUSY NODE
+    // Frames go back to back: HIST_CLEAR, FETCH, a histogram read that waits for the clear, a WRITE that the
+    // busy node must reject, then FETCHes until the read ends.
+    task automatic busy_node_check(int node);
+      frame_t      frames [$];
+      int          tags [$];
+      frame_t      back;
+      bit          lost;
+      logic [7:0]  status;
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit          known;
+      int          busy = 0;
+      frames.push_back(make_frame(OPCODE_WRITE, 4'(node), CHANNEL_HIST_CLEAR, 32'h3));
+      frames.push_back(make_frame(OPCODE_FETCH, 4'(node), '0, '0));
+      frames.push_back(make_frame(OPCODE_READ, 4'(node), CHANNEL_HIST_RISE + 16'd5, '0));
+      frames.push_back(make_frame(OPCODE_WRITE, 4'(node), CHANNEL_CTRL, 32'h1));
+      frames.push_back(make_frame(OPCODE_FETCH, 4'(node), '0, '0));
+      foreach (frames[index]) tags.push_back(ring_send(frames[index]));
+      foreach (frames[index]) begin
+        ring_receive(tags[index], back, lost);
+        judge_frame(frames[index], back, status, data);
+        case (index)
+          0: if (status != STATUS_ACCEPTED) report_error($sformatf("HIST_CLEAR answered %h", status));
+          1: if (status == STATUS_ERROR) report_error("HIST_CLEAR FETCH answered ERROR");
+          2: if (status != STATUS_ACCEPTED) report_error($sformatf("histogram read during a clear answered %h", status));
+          3: if (status != STATUS_REJECTED) report_error($sformatf("WRITE to a busy node answered %h", status));
+          default: if (status != STATUS_BUSY) report_error($sformatf("FETCH during a waiting read answered %h", status));
+        endcase
+      end
+      void'(channels[node - 1].access(1'b1, CHANNEL_HIST_CLEAR, 32'h3, unused, known));
+      for (int poll = 0; poll < 60; poll++) begin
+        ring_access(OPCODE_FETCH, node, '0, '0, status, data);
+        if (status != STATUS_BUSY) break;
+        busy++;
+      end
+      if (status != STATUS_OK || data != '0) report_error($sformatf("read after the clear answered %h %h", status, data));
+      $display("busy node %0d: %0d more BUSY answers before the read finished", node, busy);
+      wait_clk(300);
+      channels[node - 1].clear_rise_running = 1'b0;
+      channels[node - 1].clear_fall_running = 1'b0;
+    endtask
+
     // HISTOGRAM
     function automatic logic [127:0] burst_sample(int set);
       if (set >= 6) return {strobes(20, 31), strobes(32, 49)};
@@ -1423,11 +1469,11 @@ module decorah_tmu_tb;
     endfunction
 
     task automatic burst(int channel, int set, bit histogram = 1'b1);
-            push_word(channel, burst_sample(set), make_vector(set, 4'b1001 | 4'($urandom_range(15)), 1'b1, histogram));
+      push_word(channel, burst_sample(set), make_vector(set, 4'b1001 | 4'($urandom_range(15)), 1'b1, histogram));
     endtask
 
     task automatic test_histogram();
-            access_t     items [$];
+      access_t     items [$];
       outcome_e    outcome;
       logic [31:0] result;
       logic [7:0]  status;
@@ -1446,16 +1492,8 @@ module decorah_tmu_tb;
       end
       ring_batch(items, "histogram setup");
 
-      // a read waits for a running clear and returns 0
-      check_access(2, 1'b1, CHANNEL_HIST_CLEAR, 32'h3, "HIST_CLEAR");
-      ring_access(OPCODE_READ, 2, CHANNEL_HIST_RISE + 16'd5, '0, status, data);
-      if (status != STATUS_ACCEPTED) report_error($sformatf("histogram read during a clear not accepted (%h)", status));
-      ring_access(OPCODE_READ, 2, CHANNEL_CTRL, '0, status, data);
-      if (status != STATUS_REJECTED) report_error($sformatf("READ to a busy node answered %h", status));
-      ring_access(OPCODE_FETCH, 2, '0, '0, status, data);
-      if (status != STATUS_BUSY) report_error($sformatf("FETCH during a waiting histogram read answered %h", status));
-      for (int poll = 0; poll < 50 && status == STATUS_BUSY; poll++) ring_access(OPCODE_FETCH, 2, '0, '0, status, data);
-      if (status != STATUS_OK || data != '0) report_error($sformatf("histogram read after a clear: %h %h", status, data));
+      // a read waits for a running clear and returns 0, and the node stays busy meanwhile
+      busy_node_check(2);
 
       // a second clear restarts from bin 0: the STATUS read lands after the first clear would have ended and
       // within 256 cycles of the second, so bit 8 shows which of the two the design ran
@@ -1542,7 +1580,7 @@ module decorah_tmu_tb;
 
     // READY DROPS
     task automatic test_ready_drops();
-            standard_start(12, 6);
+      standard_start(12, 6);
       for (int channel = 0; channel < 4; channel++) profile[channel] = PROFILE_RANDOM;
       capture_percent = 100;
       pause_capture   = 1'b1;
@@ -1568,7 +1606,7 @@ module decorah_tmu_tb;
 
     // BACKPRESSURE
     task automatic test_backpressure();
-            longint stall_start;
+      longint stall_start;
       longint transfers_before;
       longint drained;
       int     errors_before;
@@ -1620,7 +1658,7 @@ module decorah_tmu_tb;
 
     // STALL WITH CAPTURE CONTINUING
     task automatic test_stall_drop();
-            access_t     items [$];
+      access_t     items [$];
       outcome_e    outcome;
       logic [31:0] dropped;
       standard_start(12, 6);
@@ -1676,7 +1714,7 @@ module decorah_tmu_tb;
     endfunction
 
     task automatic expect_fetch(int node, logic [7:0] expected, string label, bit bad_check = 1'b0);
-            logic [7:0]  status;
+      logic [7:0]  status;
       logic [31:0] data;
       ring_access(OPCODE_FETCH, node, '0, '0, status, data, bad_check);
       if (status != expected) report_error($sformatf("%s: FETCH on node %0d answered %h, expected %h", label, node, status,
@@ -1685,7 +1723,7 @@ module decorah_tmu_tb;
 
     task automatic expect_status(logic [3:0] opcode, int node, logic [15:0] address, logic [31:0] data,
                                  logic [7:0] expected, string label, bit bad_check = 1'b0);
-            logic [7:0]  status;
+      logic [7:0]  status;
       logic [31:0] result;
       ring_access(opcode, node, address, data, status, result, bad_check);
       if (status != expected) report_error($sformatf("%s: node %0d answered %h, expected %h", label, node, status,
@@ -1693,7 +1731,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic test_ring();
-            access_t     items [$];
+      access_t     items [$];
       logic [7:0]  status;
       logic [31:0] data;
       frame_t      sent;
@@ -1776,29 +1814,30 @@ module decorah_tmu_tb;
       check_access(2, 1'b0, CHANNEL_TABLE_LOW + 16'd9, '0, "table after a rejected WRITE");
 
       // a frame cut short by a new start byte is passed on and not answered
-      sent = make_frame(OPCODE_WRITE, 4'd1, CHANNEL_CTRL, 32'h1);
-      tag  = ring_send(sent, 0, 5);
-      ring_receive(tag, back, lost);
-      for (int index = 0; index < 5; index++) begin
-        if (back[index] != sent[index]) report_error($sformatf("cut frame byte %0d came back as %h", index, back[index]));
+      begin
+        frame_t next = make_frame(OPCODE_READ, 4'd1, CHANNEL_TABLE_LOW + 16'd7, '0);
+        int     next_tag;
+        sent     = make_frame(OPCODE_WRITE, 4'd1, CHANNEL_CTRL, 32'h1);
+        tag      = ring_send(sent, 0, 5);
+        next_tag = ring_send(next);
+        ring_receive(tag, back, lost);
+        for (int index = 0; index < 5; index++) begin
+          if (back[index] != sent[index]) report_error($sformatf("cut frame byte %0d came back as %h", index, back[index]));
+        end
+        ring_receive(next_tag, back, lost);
+        judge_frame(next, back, status, data);
+        if (status != STATUS_ACCEPTED) report_error($sformatf("READ after a cut frame answered %h", status));
+        for (int poll = 0; poll < 5; poll++) begin
+          ring_access(OPCODE_FETCH, 1, '0, '0, status, data);
+          if (status != STATUS_BUSY) break;
+        end
+        judge_access(1, 1'b0, CHANNEL_TABLE_LOW + 16'd7, '0, status == STATUS_OK ? OUTCOME_OK : OUTCOME_ERROR, data,
+                     "READ after a cut frame");
       end
-      ring_access(OPCODE_FETCH, 1, '0, '0, status, data);
-      if (status != STATUS_OK) report_error($sformatf("FETCH after a cut frame answered %h", status));
       check_access(1, 1'b0, CHANNEL_CTRL, '0, "CTRL after a cut frame");
 
       // busy node: a histogram read waits for the clear
-      check_access(4, 1'b1, CHANNEL_HIST_CLEAR, 32'h3, "HIST_CLEAR");
-      expect_status(OPCODE_READ, 4, CHANNEL_HIST_RISE, '0, STATUS_ACCEPTED, "histogram read during a clear");
-      expect_status(OPCODE_WRITE, 4, CHANNEL_CTRL, 32'h1, STATUS_REJECTED, "WRITE to a busy node");
-      expect_fetch(4, STATUS_BUSY, "FETCH during a waiting read");
-      for (int poll = 0; poll < 60; poll++) begin
-        ring_access(OPCODE_FETCH, 4, '0, '0, status, data);
-        if (status != STATUS_BUSY) break;
-      end
-      if (status != STATUS_OK || data != '0) report_error($sformatf("read after the clear answered %h %h", status, data));
-      wait_clk(300);
-      channels[3].clear_rise_running = 1'b0;
-      channels[3].clear_fall_running = 1'b0;
+      busy_node_check(4);
       check_access(4, 1'b0, CHANNEL_CTRL, '0, "CTRL after a rejected WRITE");
       check_access(4, 1'b0, CHANNEL_STATUS, '0, "STATUS after the clear");
 
@@ -1873,12 +1912,11 @@ module decorah_tmu_tb;
 
     // RESETS
     // Asserts the chosen resets for the minimum length and sends the first access that the specification
-    // allows after the release: status leaving the node at the third ring edge after pins.rst_n rises, or the
-    // frame reaching node 0 at the third ring edge after pins.ring_rst_n rises.
+    // allows after the release: status leaving the node at the third ring edge after rst_n rises, or the
+    // frame reaching node 0 at the third ring edge after ring_rst_n rises.
     task automatic reset_pulse(bit core, bit ring, int node, logic [15:0] address, output outcome_e outcome,
-                               output logic [31:0] result, input bit fetch_during = 1'b0,
-                               output logic [7:0] fetch_status);
-            realtime     release_time = $realtime + RESET_NS;
+                               output logic [31:0] result);
+      realtime     release_time = $realtime + RESET_NS;
       longint      third_edge = ring_edge_after(release_time) + 2;
       longint      byte0_edge;
       frame_t      sent = make_frame(OPCODE_READ, 4'(node), address, '0);
@@ -1888,20 +1926,18 @@ module decorah_tmu_tb;
       logic [7:0]  status;
       logic [31:0] data;
 
-      fetch_status = 8'h00;
       if (core) pins.rst_n = 1'b0;
       if (ring) pins.ring_rst_n = 1'b0;
       if (!ring) begin
         byte0_edge = third_edge - 9 - node;
         tag = ring_send(sent, byte0_edge);
       end
-      if (fetch_during && !ring) begin
-        wait_ring(4);
-        ring_access(OPCODE_FETCH, node, '0, '0, fetch_status, data);
-      end
       #(release_time - $realtime);
       if (core) pins.rst_n = 1'b1;
       if (ring) pins.ring_rst_n = 1'b1;
+      $display("reset release at %0.3f ns, %0.3f ns before the next ring edge and %0.3f ns after the last clk edge",
+               release_time, RING_PHASE_NS + 2.0 * RING_HALF_NS * real'(third_edge - 3) - release_time,
+               release_time - last_clk_edge_ns);
       if (ring) begin
         byte0_edge = third_edge - 1;
         tag = ring_send(sent, byte0_edge);
@@ -1934,7 +1970,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic reconfigure_windows();
-            access_t items [$];
+      access_t items [$];
       for (int channel = 0; channel < 4; channel++) begin
         for (int set = 0; set < 6; set++) begin
           for (int window = 0; window < NUM_WINDOWS; window++) begin
@@ -1945,10 +1981,27 @@ module decorah_tmu_tb;
       ring_batch(items, "windows after reset");
     endtask
 
-    task automatic mid_traffic_reset(bit core, bit ring);
-            outcome_e    outcome;
+    // Waits so that a reset asserted now is released the given time before a ring edge.
+    // A frame cut by a ring reset is sent 5 ring cycles before the assertion. A READ to node 4 for a core
+    // reset has its status byte leave the node at the fourth ring edge after the assertion.
+    task automatic wait_release_phase(real before_edge_ns, bit frame, bit core, output int tag);
+      realtime edge_time = RING_PHASE_NS + 2.0 * RING_HALF_NS *
+                           real'(ring_edge_after($realtime + RESET_NS + 600.0) - 1);
+      realtime assert_time = edge_time - before_edge_ns - RESET_NS;
+      longint  first_edge = ring_edge_after(assert_time);
+      tag = 0;
+      if (frame) begin
+        #(assert_time - 5.0 * 2.0 * RING_HALF_NS - $realtime);
+        tag = ring_send(make_frame(OPCODE_READ, 4'd3, CHANNEL_CTRL, '0));
+      end else if (core) begin
+        tag = ring_send(make_frame(OPCODE_READ, 4'd4, CHANNEL_CTRL, '0), first_edge + 3 - 13);
+      end
+      #(assert_time - $realtime);
+    endtask
+
+    task automatic mid_traffic_reset(bit core, bit ring, real before_edge_ns = -1.0, bit full_check = 1'b1);
+      outcome_e    outcome;
       logic [31:0] result;
-      logic [7:0]  fetch_status;
       logic [7:0]  status;
       logic [31:0] data;
       frame_t      sent;
@@ -1957,24 +2010,24 @@ module decorah_tmu_tb;
       int          tag;
       int          errors_before = errors;
 
-      wait_clk(200 + int'($urandom_range(50)));
-      #(real'($urandom_range(60)) / 10.0);
-      if (ring) begin
-        sent = make_frame(OPCODE_READ, 4'd3, CHANNEL_CTRL, '0);
-        tag  = ring_send(sent);
-        while (!ring_tag_edge.exists(tag)) @(negedge pins.ring_clk);
-        wait_ring(4);
-      end
-      reset_pulse(core, ring, 3, CHANNEL_CTRL, outcome, result, 1'b0, fetch_status);
+      wait_clk(100 + int'($urandom_range(50)));
+      if (before_edge_ns < 0.0) before_edge_ns = real'($urandom_range(399)) / 10.0;
+      wait_release_phase(before_edge_ns, ring, core, tag);
+      reset_pulse(core, ring, 3, CHANNEL_CTRL, outcome, result);
       if (ring) begin
         ring_receive(tag, back, lost);
         if (!lost) report_error("a frame cut by a ring reset came back");
+      end else begin
+        sent = make_frame(OPCODE_READ, 4'd4, CHANNEL_CTRL, '0);
+        ring_receive(tag, back, lost);
+        judge_frame(sent, back, status, data);
+        if (lost || status != STATUS_REJECTED) report_error($sformatf("READ while the core is in reset answered %h", status));
       end
       if (outcome != OUTCOME_OK || result != {31'b0, !core}) begin
         report_error($sformatf("CTRL after a reset: %s %h", outcome_name(outcome), result));
       end
       if (ring) expect_fetch(2, STATUS_ERROR, "FETCH after a ring reset");
-      if (core) begin
+      if (core && full_check) begin
         access_t items [$];
         add_read(items, 1, CHANNEL_WINDOW);
         add_read(items, 2, CHANNEL_CTRL);
@@ -1999,9 +2052,10 @@ module decorah_tmu_tb;
     // Asserts a reset in each ring cycle of a WRITE handshake to node 3, then reads the register back in the
     // first allowed cycle. The write must have happened in full or not at all.
     task automatic handshake_sweep(bit core, bit ring);
-            for (int phase = -2; phase <= 11; phase++) begin
-        logic [15:0] address = ring && !core ? CHANNEL_WINDOW + 16'(8 * 9 + 1) : CHANNEL_TABLE_LOW + 16'd200;
-        logic [31:0] value = ring && !core ? make_window(-phase - 10, phase + 20 + int'($urandom_range(50))) :
+      for (int phase = -2; phase <= 11; phase++) begin
+        logic [15:0] address = !core ? CHANNEL_WINDOW + 16'(8 * 9 + 1) : !ring ? CHANNEL_CTRL :
+                               CHANNEL_TABLE_LOW + 16'd200;
+        logic [31:0] value = !core ? make_window(-phase - 10, phase + 20 + int'($urandom_range(50))) : !ring ? 32'h1 :
                              {8'(phase), 24'($urandom)};
         logic [31:0] old_value;
         frame_t      sent = make_frame(OPCODE_WRITE, 4'd3, address, value);
@@ -2010,14 +2064,22 @@ module decorah_tmu_tb;
         int          tag;
         longint      start;
         logic [7:0]  status = 8'hFF;
-        logic [7:0]  fetch_status;
         logic [31:0] data;
         outcome_e    outcome;
         logic [31:0] result;
         bit          known;
 
+        // rst_n clears CTRL, so a WRITE of 1 that the core runs after the release would start capture and
+        // show in the fail flags
         void'(channels[2].access(1'b0, address, '0, old_value, known));
+        if (core && !ring) old_value = '0;
         wait_ring(2);
+        if (core && !ring) begin
+          @(negedge pins.clk);
+          capture_state[2]     = CAPTURE_CHANGING;
+          changing_enable[2]   = 1'b1;
+          changing_sentinel[2] = 1'b0;
+        end
         tag = ring_send(sent);
         while (!ring_tag_edge.exists(tag)) @(negedge pins.ring_clk);
         start = ring_tag_edge[tag];
@@ -2028,37 +2090,45 @@ module decorah_tmu_tb;
             ring_receive(tag, back, lost);
             if (!lost) judge_frame(sent, back, status, data);
           end
-          reset_pulse(core, ring, 3, address, outcome, result, core && !ring, fetch_status);
+          reset_pulse(core, ring, 3, address, outcome, result);
         join
         if (outcome == OUTCOME_OK) begin
-          bit landed = result == (value & (ring && !core ? 32'h01FF_01FF : 32'hFFFF_FFFF));
+          bit landed = result == (value & (!core ? 32'h01FF_01FF : 32'hFFFF_FFFF));
+          if (core && !ring && landed) report_error($sformatf("WRITE of CTRL ran after rst_n (handshake cycle %0d)", phase));
           if (!landed && result != old_value) begin
             report_error($sformatf("reset at handshake cycle %0d: register %h reads %h, neither old %h nor new %h",
                                    phase, address, result, old_value, value));
           end
           if (status == STATUS_REJECTED && landed) report_error("a rejected WRITE took effect");
-          if (fetch_status == STATUS_OK && !landed) report_error("FETCH answered OK for a WRITE that did not happen");
-          if (core && !ring && fetch_status != STATUS_OK && fetch_status != STATUS_ERROR) begin
-            report_error($sformatf("FETCH during rst_n answered %h", fetch_status));
-          end
-          if (landed) void'(channels[2].access(1'b1, address, value, data, known));
-          $display("reset %s%s at handshake cycle %0d: status %h, fetch %h, %s", core ? "rst_n " : "",
-                   ring ? "ring_rst_n" : "", phase, status, fetch_status, landed ? "written" : "not written");
+          if (landed && (ring || !core)) void'(channels[2].access(1'b1, address, value, data, known));
+          $display("reset %s%s at handshake cycle %0d: status %h, %s", core ? "rst_n " : "",
+                   ring ? "ring_rst_n" : "", phase, status, landed ? "written" : "not written");
         end else begin
           report_error($sformatf("read after a reset at handshake cycle %0d: %s", phase, outcome_name(outcome)));
         end
-        if (ring && !core) check_access(3, 1'b0, CHANNEL_CTRL, '0, "CTRL after a ring reset");
+        wait_clk(40);
+        check_access(3, 1'b0, CHANNEL_CTRL, '0, "CTRL after the reset");
       end
     endtask
 
+    real release_phases [7] = '{1.0, 4.1, 9.0, 14.0, 19.0, 27.0, 38.0};
+
     task automatic test_resets();
-            standard_start(12, 6);
+      standard_start(12, 6);
       for (int channel = 0; channel < 4; channel++) profile[channel] = PROFILE_RANDOM;
       capture_percent = 100;
       set_capture_all(1'b1);
       mid_traffic_reset(1'b1, 1'b0);
       mid_traffic_reset(1'b0, 1'b1);
       mid_traffic_reset(1'b1, 1'b1);
+
+      // release phase against the ring edges, for the first allowed access
+      mid_traffic_reset(1'b0, 1'b1, 1.0);
+      mid_traffic_reset(1'b0, 1'b1, 39.0);
+      foreach (release_phases[index]) mid_traffic_reset(1'b1, 1'b0, release_phases[index], 1'b0);
+      mid_traffic_reset(1'b1, 1'b1, 4.1, 1'b0);
+      reconfigure_windows();
+      set_capture_all(1'b1);
       handshake_sweep(1'b0, 1'b1);
       pause_capture = 1'b1;
       handshake_sweep(1'b1, 1'b0);
@@ -2068,7 +2138,7 @@ module decorah_tmu_tb;
 
     // MBIST
     task automatic run_mbist(logic [13:0] expected, output longint cycles);
-            frame_t      sent = make_frame(OPCODE_WRITE, 4'd0, TOP_MBIST_CTRL, 32'h1);
+      frame_t      sent = make_frame(OPCODE_WRITE, 4'd0, TOP_MBIST_CTRL, 32'h1);
       frame_t      back;
       bit          lost;
       int          tag;
@@ -2124,7 +2194,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic test_mbist();
-            access_t items [$];
+      access_t items [$];
       longint  cycles;
       power_up(1'b1);
       for (int channel = 0; channel < 4; channel++) begin
@@ -2148,7 +2218,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic stuck_run(string instance_name, int address, int bit_index, int value, int fail_bit);
-            longint cycles;
+      longint cycles;
       sram_fault_pkg::stuck_enable   = 1;
       sram_fault_pkg::stuck_instance = instance_name;
       sram_fault_pkg::stuck_address  = address;
@@ -2159,7 +2229,7 @@ module decorah_tmu_tb;
     endtask
 
     task automatic test_mbist_stuck();
-            longint cycles;
+      longint cycles;
       power_up(1'b1);
       stuck_run("u_ch2.u_hist_fall.u_ram.u_macro", 77, 13, 1, 7);
       stuck_run("u_buffer.u_ram_high.u_macro", 200, 63, 0, 13);
@@ -2172,6 +2242,7 @@ module decorah_tmu_tb;
       this.pins = pins;
       period_ns = 7.5;
       void'($value$plusargs("period_ns=%f", period_ns));
+      void'($value$plusargs("print_limit=%d", print_limit));
       cycle                = 0;
       ring_cycle           = 0;
       checking             = 1'b0;

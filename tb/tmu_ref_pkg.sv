@@ -575,7 +575,8 @@ package tmu_ref_pkg;
         end
       end
 
-      if (drop_mode && count <= BUFFER_RESUME) next_drop_mode = 1'b0;
+      // Drop mode ends at the edge that leaves 128 words or fewer, so the next arriving word brings the gap word.
+      if (drop_mode && count - int'(read) <= BUFFER_RESUME) next_drop_mode = 1'b0;
 
       // edge
       if (transfer) void'(output_stage.pop_front());
