@@ -1,8 +1,10 @@
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and its logic. Timing
 # repair can take out the buffer that placement gave a port with few loads
-# (ring_rst_n lost its own after the tree), so a port found bare gets one
-# again, kept by dont_touch. Antenna diodes on a port net do not count.
+# (ring_rst_n lost its own after the tree), and no buffer can be put after a
+# driver under dont_touch (a scan chain that ends on an SRAM capture
+# register). A port found bare gets a buffer of its own, wired here and kept
+# by dont_touch. Antenna diodes on a port net do not count.
 proc port_buffer_cell {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
@@ -10,6 +12,8 @@ proc port_buffer_cell {inst} {
 
 proc buffer_bare_ports {cell} {
   set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  set core [$block getCoreArea]
   set added {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -21,7 +25,8 @@ proc buffer_bare_ports {cell} {
       }
     }
     if {[llength $pins] == 0} continue
-    if {[$bterm getIoType] eq "INPUT"} {
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    if {$input} {
       set bare [expr {[llength $pins] != 1 || ![port_buffer_cell [[lindex $pins 0] getInst]]}]
     } else {
       set bare 1
@@ -32,11 +37,36 @@ proc buffer_bare_ports {cell} {
       }
     }
     if {!$bare} continue
-    set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
-      -buffer_name port_buffer -net_name port_buffer_net]
-    set_dont_touch $buffer
+
+    # The port keeps the old net on the side of the pin; the logic moves to
+    # the new one.
+    set index [llength $added]
+    set buffer [odb::dbInst_create $block $master "port_buffer_$index"]
+    set inner [odb::dbNet_create $block "port_buffer_net_$index"]
+    if {$input} {
+      foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $inner
+    }
+
+    # Beside the pin, inside the core; legalized with the rest.
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     lappend added [$bterm getName]
   }
+  global_connect
   puts "Port buffers added: [llength $added] [join $added]"
   return $added
 }

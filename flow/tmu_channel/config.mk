@@ -73,6 +73,11 @@ export SCAN_CHAIN_COUNT              = 6
 export SCAN_LOCKUP_CELL              = sg13g2_dllrq_1
 export SCAN_CHAIN_FILE               = $(BUILD_DIR)/scan_chains.txt
 
+# SRAM read data registers are set at their pins ahead of the timing-driven
+# placement, in the first free place of the nearest rows.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sram_capture.tcl
+export SRAM_CAPTURE_ROWS    = 4
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
