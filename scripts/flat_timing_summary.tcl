@@ -101,6 +101,16 @@ if {[llength $fault_lines]} {
   }
 }
 
+# The copies that the sessions read, with the time and path of each source.
+set sources [file join $folder inputs sources.txt]
+if {[file isfile $sources]} {
+  set channel [open $sources r]
+  append text "\nInputs\n\n" [read $channel]
+  close $channel
+} else {
+  lappend failures "no list of inputs"
+}
+
 set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 append text "\nFLAT TIMING $verdict\n"
 set channel [open [file join $folder summary.txt] w]

@@ -41,17 +41,29 @@ flat_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(FLAT_CORNER_$(1)).lib \
   $(foreach sram,$(FLAT_SRAMS),$(FLAT_SRAM_DIR)/$(sram)_$(FLAT_SRAM_CORNER_$(1)).lib)
 flat_spef = $(subst %,$(FLAT_CORNER_$(2)),$(1))
 
+# INPUTS
+# Each source is copied before the first session, so that every session
+# times the same files while sign-off may be writing new ones. An empty
+# source is left out. sources.txt keeps where each copy came from.
+flat_sources = $(filter-out =%,$(FLAT_SOURCES))
+flat_input   = $(FLAT_DIR)/inputs/$(1)
+flat_copy    = cp $(firstword $(subst =, ,$(1))) $(call flat_input,$(lastword $(subst =, ,$(1)))) \
+  && echo "$(lastword $(subst =, ,$(1))) $$(stat -c %y $(firstword $(subst =, ,$(1)))) $(firstword $(subst =, ,$(1)))" \
+  >> $(call flat_input,sources.txt) || status=1;
+flat_netlists = $(foreach name,$(filter %.v,$(foreach pair,$(flat_sources),$(lastword $(subst =, ,$(pair))))),$(call flat_input,$(name)))
+
 # SESSIONS
 # One session for each mode and corner, all run before the summary judges
 # them. The target sets the level's own values below.
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(FLAT_CORNER_$(2)) FLAT_REPORTS=$(FLAT_DIR)/$(1)/$(2) \
-  FLAT_TOP=$(FLAT_DESIGN) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_LIBS="$(call flat_libs,$(2))" \
-  FLAT_SPEF=$(call flat_spef,$(FLAT_DESIGN_SPEF),$(2)) FLAT_SDC=$(FLAT_SDC) FLAT_PATHS=$(FLAT_PATHS) \
-  FLAT_INSTANCES="$(FLAT_SET_INSTANCES)" FLAT_BLOCK=tmu_channel FLAT_BLOCK_SPEF=$(call flat_spef,$(FLAT_BLOCK_SPEF),$(2)) \
+  FLAT_TOP=$(FLAT_DESIGN) FLAT_NETLISTS="$(flat_netlists)" FLAT_LIBS="$(call flat_libs,$(2))" \
+  FLAT_SPEF=$(call flat_input,$(FLAT_DESIGN)_$(2).spef) FLAT_SDC=$(FLAT_SDC) FLAT_PATHS=$(FLAT_PATHS) \
+  FLAT_INSTANCES="$(FLAT_SET_INSTANCES)" FLAT_BLOCK=tmu_channel FLAT_BLOCK_SPEF=$(call flat_input,tmu_channel_$(2).spef) \
   FLAT_THREADS=$(FLAT_THREADS) FLAT_TIMER=$(FLAT_TIMER) PNR=$(PNR) \
   $(FLAT_RUN) $(FLAT_SCRIPT) $(FLAT_DIR)/logs/$(1)_$(2).log || status=1;
 
-flat_sessions = mkdir -p $(FLAT_DIR)/logs; status=0; \
+flat_sessions = rm -rf $(addprefix $(FLAT_DIR)/,inputs logs summary.txt $(FLAT_MODES)); mkdir -p $(FLAT_DIR)/logs $(FLAT_DIR)/inputs; status=0; \
+  $(foreach pair,$(flat_sources),$(call flat_copy,$(pair))) \
   $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
   $(FLAT_SUMMARY) $(FLAT_DIR) "$(FLAT_TITLE)" "$(FLAT_MODES)" "$(FLAT_CORNERS)" || status=1; \
   exit $$status
@@ -62,8 +74,9 @@ flat_sessions = mkdir -p $(FLAT_DIR)/logs; status=0; \
 flat-timing: FLAT_DIR           = $(FLAT_OUT)
 flat-timing: FLAT_TITLE         = decorah_tmu with tmu_channel in $(FLAT_INSTANCES)
 flat-timing: FLAT_DESIGN        = decorah_tmu
-flat-timing: FLAT_NETLISTS      = $(FLAT_BLOCK_NETLIST) $(FLAT_TOP_NETLIST)
-flat-timing: FLAT_DESIGN_SPEF   = $(FLAT_TOP_SPEF)
+flat-timing: FLAT_SOURCES       = $(FLAT_BLOCK_NETLIST)=tmu_channel.v $(FLAT_TOP_NETLIST)=decorah_tmu.v \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(FLAT_TOP_SPEF),$(corner))=decorah_tmu_$(corner).spef \
+    $(call flat_spef,$(FLAT_BLOCK_SPEF),$(corner))=tmu_channel_$(corner).spef)
 flat-timing: FLAT_SDC           = $(FLAT_TOP_SDC)
 flat-timing: FLAT_SET_INSTANCES = $(FLAT_INSTANCES)
 flat-timing:
@@ -75,8 +88,8 @@ flat-timing:
 flat-timing-block: FLAT_DIR           = $(FLAT_OUT)/block
 flat-timing-block: FLAT_TITLE         = tmu_channel alone
 flat-timing-block: FLAT_DESIGN        = tmu_channel
-flat-timing-block: FLAT_NETLISTS      = $(FLAT_BLOCK_NETLIST)
-flat-timing-block: FLAT_DESIGN_SPEF   = $(FLAT_BLOCK_SPEF)
+flat-timing-block: FLAT_SOURCES       = $(FLAT_BLOCK_NETLIST)=tmu_channel.v \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(FLAT_BLOCK_SPEF),$(corner))=tmu_channel_$(corner).spef)
 flat-timing-block: FLAT_SDC           = $(FLAT_BLOCK_SDC)
 flat-timing-block: FLAT_SET_INSTANCES =
 flat-timing-block:
