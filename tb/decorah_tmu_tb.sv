@@ -1324,6 +1324,19 @@ module decorah_tmu_tb;
       if (!result.edges[0].found || result.edges[0].position != 20 || result.edges[0].error != 80) begin
         report_error($sformatf("model self-test: later word %p", result.edges[0]));
       end
+      // the ends of the span
+      scratch.table_entry[21] = make_entry(252, 0, 0, 0, 0, 0);
+      void'(scratch.push('0, '0));
+      void'(scratch.push({64'b0, strobes(33, 63)}, '0));
+      void'(scratch.push({64'b0, strobes(0, 20)}, make_vector(17, 4'b0001, 1'b1, 1'b0)));
+      result = scratch.push('0, make_vector(21, 4'b0001, 1'b1, 1'b0));
+      if (!result.edges[0].found || result.edges[0].position != -31 || result.edges[0].error != -124) begin
+        report_error($sformatf("model self-test: span start %p", result.edges[0]));
+      end
+      result = scratch.push({64'b0, strobes(31, 40)}, '0);
+      if (!result.edges[0].found || result.edges[0].position != 95 || result.edges[0].error != 128) begin
+        report_error($sformatf("model self-test: span end %p", result.edges[0]));
+      end
       // bubbles: a single strobe is removed, two strobes stay
       if (filter_word(1'b0, 64'h0000_0000_0000_0100, 1'b0) != '0) report_error("model self-test: bubble kept");
       if (filter_word(1'b0, 64'h0000_0000_0000_0300, 1'b0) != 64'h300) report_error("model self-test: pulse lost");
@@ -1368,6 +1381,16 @@ module decorah_tmu_tb;
         push_word(channel, {strobes(0, 10), strobes(0, 10)}, make_vector(17, 4'b1111, 1'b1, 1'b1));
         push_word(channel, '0, idle);
       end
+      // both ends of the span: positions -31 and 95 are searched, -32 and 96 are not
+      for (int outside = 0; outside < 2; outside++) begin
+        push_word(channel, '0, idle);
+        push_word(channel, {~strobes(33 - outside, 63), strobes(33 - outside, 63)}, idle);
+        push_word(channel, {strobes(21, 63), strobes(0, 20)}, make_vector(22, 4'b1111, 1'b1, 1'b1));
+        push_word(channel, '0, idle);
+        push_word(channel, {64'hFFFF_FFFF_FFFF_FFFF, 64'b0}, make_vector(21, 4'b1111, 1'b1, 1'b1));
+        push_word(channel, {~strobes(31 + outside, 40), strobes(31 + outside, 40)}, idle);
+        push_word(channel, '0, idle);
+      end
       push_word(channel, '0, idle);
     endtask
 
@@ -1381,6 +1404,8 @@ module decorah_tmu_tb;
         add_entry(items, channel, 18, make_entry(128, 130, 129, 131, 7, 7));
         add_entry(items, channel, 19, make_entry(240, 8, 15, 244, 7, 6));
         add_entry(items, channel, 20, make_entry(255, 254, 255, 255, 7, 7));
+        add_entry(items, channel, 21, make_entry(252, 252, 252, 252, 7, 7));
+        add_entry(items, channel, 22, make_entry(0, 0, 0, 0, 7, 7));
         add_write(items, channel + 1, CHANNEL_WINDOW + 16'(8 * 7), make_window(-64, 64));
         add_write(items, channel + 1, CHANNEL_WINDOW + 16'(8 * 7 + 1), make_window(100, 128));
         add_write(items, channel + 1, CHANNEL_WINDOW + 16'(8 * 7 + 2), make_window(-128, -100));
@@ -2259,7 +2284,7 @@ module decorah_tmu_tb;
       noise_percent        = 1;
       pause_capture        = 1'b0;
       capture_last_edge    = 64'h7FFF_FFFF_FFFF;
-      strict_valid         = 1'b0;
+      strict_valid         = 1'b1;
       ready_drops          = 1'b0;
       ready_drop_percent   = 0;
       stall_first          = -1;
