@@ -1979,8 +1979,7 @@ module decorah_tmu_tb;
         return;
       end
       if (status != STATUS_ACCEPTED) begin
-        report_error($sformatf("first access after a reset (%s%s) answered %h", core ? "rst_n " : "",
-                               ring ? "ring_rst_n" : "", status));
+        report_error($sformatf("first access after a reset (%s) answered %h", reset_name(core, ring), status));
         return;
       end
       for (int poll = 0; poll < 40; poll++) begin
@@ -2009,9 +2008,17 @@ module decorah_tmu_tb;
       ring_batch(items, "windows after reset");
     endtask
 
-    // Waits so that a reset asserted now is released the given time before a ring edge.
-    // A frame cut by a ring reset is sent 5 ring cycles before the assertion. A READ to node 4 for a core
-    // reset has its status byte leave the node at the fourth ring edge after the assertion.
+    function automatic string reset_name(bit core, bit ring);
+      string name = "";
+      if (core) name = "rst_n";
+      if (core && ring) name = {name, " and "};
+      if (ring) name = {name, "ring_rst_n"};
+      return name;
+    endfunction
+
+    // Waits until a reset asserted then is released the given time before a ring edge. A frame to be cut by
+    // a ring reset is sent 5 ring cycles before the assertion. For a core reset, a READ to node 4 has its
+    // status byte leave the node at the fourth ring edge after the assertion.
     task automatic wait_release_phase(real before_edge_ns, bit frame, bit core, output int tag);
       realtime edge_time = RING_PHASE_NS + 2.0 * RING_HALF_NS *
                            real'(ring_edge_after($realtime + RESET_NS + 600.0) - 1);
@@ -2073,7 +2080,7 @@ module decorah_tmu_tb;
         set_capture_all(1'b1);
       end
       wait_clk(200);
-      $display("reset in traffic (%s%s): %0d errors", core ? "rst_n " : "", ring ? "ring_rst_n" : "",
+      $display("reset in traffic (%s): %0d errors", reset_name(core, ring),
                errors - errors_before);
     endtask
 
@@ -2129,8 +2136,7 @@ module decorah_tmu_tb;
           end
           if (status == STATUS_REJECTED && landed) report_error("a rejected WRITE took effect");
           if (landed && (ring || !core)) void'(channels[2].access(1'b1, address, value, data, known));
-          $display("reset %s%s at handshake cycle %0d: status %h, %s", core ? "rst_n " : "",
-                   ring ? "ring_rst_n" : "", phase, status, landed ? "written" : "not written");
+          $display("reset %s at handshake cycle %0d: status %h, %s", reset_name(core, ring), phase, status, landed ? "written" : "not written");
         end else begin
           report_error($sformatf("read after a reset at handshake cycle %0d: %s", phase, outcome_name(outcome)));
         end
