@@ -290,8 +290,8 @@ control decides, for the word in the merge register (if any), in this order:
 
 In a cycle without a write, a pending gap word is written if the buffer is
 not full and not in drop mode, and otherwise the oldest buffered word is read
-if the output stage has room. Drop mode ends at the first edge at which the
-buffer holds 128 words or fewer. The output stage has room when its
+if the output stage has room. Drop mode ends at the edge that leaves the
+buffer holding 128 words or fewer. The output stage has room when its
 occupied entries, plus the words on their way to it, plus one, is at most
 four. Writes take the SRAMs before reads, so a stall that ends while capture
 continues leaves the stream stopped until capture pauses or the buffer fills.
@@ -557,8 +557,8 @@ No port accepts a transfer while the logic behind it is in reset. After
 ``rst_n`` rises, sample words are taken from the third ``clk`` edge on
 (capture is disabled after reset in any case), and a READ or WRITE is
 accepted when its status byte leaves the node four or more ``ring_clk``
-edges after the rise (three when the rise comes at least 15 ns before a
-``ring_clk`` edge, since the release passes a synchronizer in each domain). After ``ring_rst_n`` rises, the bytes at the first two
+edges after the rise, since the release passes a synchronizer in each
+domain. At the third edge it may still be REJECTED. After ``ring_rst_n`` rises, the bytes at the first two
 ``ring_clk`` edges are ignored and a frame that starts at the third edge or
 later is handled.
 

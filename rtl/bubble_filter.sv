@@ -44,6 +44,7 @@ module bubble_filter
 
   clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)

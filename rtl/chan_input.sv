@@ -84,6 +84,7 @@ module chan_input
 
   clock_gate u_count_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (capture_enable),
     .test_enable (test_mode),
     .gated_clk   (count_clock)

@@ -85,6 +85,7 @@ module chan_regs
   // The ring side holds its fields only until done, so they are copied here.
   clock_gate u_access_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (access_start),
     .test_enable (test_mode),
     .gated_clk   (access_clock)
@@ -199,6 +200,7 @@ module chan_regs
 
   clock_gate u_result_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (result_load),
     .test_enable (test_mode),
     .gated_clk   (result_clock)
@@ -242,6 +244,7 @@ module chan_regs
 
   clock_gate u_first_fail_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (first_fail_load),
     .test_enable (test_mode),
     .gated_clk   (first_fail_clock)

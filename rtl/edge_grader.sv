@@ -56,6 +56,7 @@ module edge_grader
 
   clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)

@@ -39,6 +39,7 @@ module expect_table (
   // The write data goes to both halves; the bit mask picks the half.
   clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (ring_request),
     .test_enable (test_mode),
     .gated_clk   (data_clock)

@@ -85,6 +85,7 @@ module hist_bank (
 
   clock_gate u_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (update_active),
     .test_enable (test_mode),
     .gated_clk   (update_clock)

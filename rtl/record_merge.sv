@@ -29,6 +29,7 @@ module record_merge (
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (rec_valid[lane]),
       .test_enable (test_mode),
       .gated_clk   (lane_clk)

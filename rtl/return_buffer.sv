@@ -209,6 +209,7 @@ module return_buffer
   // CUT-THROUGH REGISTER
   clock_gate u_through_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (bypass),
     .test_enable (test_mode),
     .gated_clk   (through_clk)

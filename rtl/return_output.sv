@@ -78,6 +78,7 @@ module return_output (
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (entry_write),
       .test_enable (test_mode),
       .gated_clk   (entry_clk)

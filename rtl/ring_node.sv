@@ -222,6 +222,7 @@ module ring_node
 
   clock_gate u_frame_gate (
     .clk         (ring_clk),
+    .rst_n       (ring_rst_n),
     .enable      (shift_enable),
     .test_enable (test_mode),
     .gated_clk   (frame_clk)
@@ -241,7 +242,10 @@ module ring_node
   logic held_clk;
 
   clock_gate u_held_gate (
+    // The held address and data must stay as they are through a ring reset, so
+    // this gate is not opened by the reset.
     .clk         (ring_clk),
+    .rst_n       (1'b1),
     .enable      (accept),
     .test_enable (test_mode),
     .gated_clk   (held_clk)
@@ -299,6 +303,7 @@ module ring_node
 
   clock_gate u_result_gate (
     .clk         (ring_clk),
+    .rst_n       (ring_rst_n),
     .enable      (result_load),
     .test_enable (test_mode),
     .gated_clk   (result_clk)
@@ -345,6 +350,7 @@ module ring_node
 
   clock_gate u_core_gate (
     .clk         (clk),
+    .rst_n       (rst_n),
     .enable      (core_load),
     .test_enable (test_mode),
     .gated_clk   (core_clk)

@@ -25,6 +25,7 @@ module window_regs
 
     clock_gate u_gate (
       .clk         (clk),
+      .rst_n       (rst_n),
       .enable      (write_enable && set_index == 4'(set)),
       .test_enable (test_mode),
       .gated_clk   (set_clock)

@@ -1940,7 +1940,7 @@ module decorah_tmu_tb;
 
     // RESETS
     // Asserts the chosen resets for the minimum length and sends the first access that the specification
-    // allows after the release: status leaving the node at the third ring edge after rst_n rises, or the
+    // allows after the release: status leaving the node at the fourth ring edge after rst_n rises, or the
     // frame reaching node 0 at the third ring edge after ring_rst_n rises.
     task automatic reset_pulse(bit core, bit ring, int node, logic [15:0] address, output outcome_e outcome,
                                output logic [31:0] result);
@@ -1957,7 +1957,7 @@ module decorah_tmu_tb;
       if (core) pins.rst_n = 1'b0;
       if (ring) pins.ring_rst_n = 1'b0;
       if (!ring) begin
-        byte0_edge = third_edge - 9 - node;
+        byte0_edge = third_edge + 1 - 9 - node;
         tag = ring_send(sent, byte0_edge);
       end
       #(release_time - $realtime);
