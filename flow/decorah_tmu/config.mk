@@ -25,13 +25,19 @@ PARTITION_VIEW_DIRS = $(PROJECT_DIR)/build/tmu_channel \
 PARTITION_VIEWS ?= $(patsubst %/tmu_channel.lef,%,$(firstword $(wildcard $(addsuffix /tmu_channel.lef,$(PARTITION_VIEW_DIRS)))))
 PARTITION_LEF    = $(PARTITION_VIEWS)/tmu_channel.lef
 PARTITION_LIB    = $(PARTITION_VIEWS)/tmu_channel_$(1).lib
+PARTITION_GDS    = $(PROJECT_DIR)/build/tmu_channel/final.gds
 
 # MACROS
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM     = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(PARTITION_LEF)
-export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(SRAM).gds $(MERGE_PARTITION_GDS)
+
+# The merge reads a copy of the partition's GDS whose cells that the kit's
+# files also hold are left empty (flow/top_partition_gds.py).
+MERGE_PARTITION_GDS = $(BUILD_DIR)/merge/tmu_channel.gds
+KIT_GDS             = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(call PARTITION_LIB,typ)
 
 # CORNERS
@@ -110,9 +116,11 @@ FLOORPLAN_REPORT   = grep -A7 "^Outline from the partitions" $(ORFS_LOGS)/2_1_fl
 export PLACE_DENSITY                 = 0.55
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/top_output_stage.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
+export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/top_sram_capture.tcl
 export SCAN_CHAIN_COUNT              = 6
 export SCAN_LOCKUP_CELL              = sg13g2_dllrq_1
 export SCAN_CHAIN_FILE               = $(BUILD_DIR)/scan_chains.txt
+GLOBALPLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan.tcl scan_chains.tcl top_sram_capture.tcl write_def.tcl)
 PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,report_place.tcl write_def.tcl picture.tcl top_output_stage.tcl)
 
 # ROUTING LAYERS
@@ -148,8 +156,55 @@ export SRAM_CLOCK_BUFFER   = sg13g2_buf_4
 export SRAM_CLOCK_HALO_UM  = $(TOP_SRAM_HALO_UM)
 export PORT_BUFFER_CELL    = sg13g2_buf_2
 
-CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_pre_cts.tcl top_post_cts.tcl top_legalize.tcl \
-                top_output_stage.tcl port_buffers.tcl write_def.tcl) $(PROJECT_DIR)/tools/tools.mk
+CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_pre_cts.tcl top_post_cts.tcl top_clock_arrivals.tcl \
+                top_legalize.tcl top_output_stage.tcl port_buffers.tcl write_def.tcl) $(PROJECT_DIR)/tools/tools.mk
+CTS_REPORT  = grep -E "^(Clock trunk|SRAM clocks: .* from )" $(ORFS_LOGS)/4_1_cts.log
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
+
+# GLOBAL ROUTE
+# Metal1 is kept this far from the buffer SRAMs, and every net across a
+# partition's edge gets a diode beside its pins unless one stands this near.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/top_pre_global_route.tcl
+export SRAM_METAL1_BAND_UM     = 0.5
+export TOP_EDGE_DIODE_REACH_UM = 20
+
+GRT_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_pre_global_route.tcl top_legalize.tcl top_output_stage.tcl \
+                route_layers.tcl report_stage.tcl)
+
+# DETAILED ROUTE
+# The router keeps its access vias inside the pins on Metal1 and Metal2. The
+# turned SRAMs' pins lie across Metal2's direction, 0.51 um apart, and
+# without this the exits of one A_BM and A_DOUT pair kept a Metal2 spacing
+# marker at every seed. Global routing's pin access keeps the stock rule,
+# which some NAND4 pins need.
+export TOP_ROUTE_PIN_ARGS  = -via_in_pin_bottom_layer Metal1 -via_in_pin_top_layer Metal2
+export DETAILED_ROUTE_ARGS = $(TOP_ROUTE_PIN_ARGS) -verbose 1 -drc_report_iter_step 5
+
+# FILL
+# Plain fill cells alone: the kit's decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ECO
+# The partition's ECO round, behind the hook that keeps the output stage's
+# new cells in its region. Ends that hold repair leaves behind get a delay
+# cell each.
+ECO_SCRIPT  = $(FLOW_DIR)/top_eco.tcl
+ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_eco.tcl eco.tcl top_legalize.tcl top_output_stage.tcl \
+                port_buffers.tcl route_layers.tcl)
+export ECO_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
+
+# Slew and load are repaired with a fifth in hand, as in the partition:
+# sign-off reads the slow corner's wires with more capacitance than the
+# flow's rules, and the top's strip nets are long.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
+# VIEWS AND PICTURES
+# Views of the top as a block, one corner a session. Pictures are drawn by
+# the layout viewer without a display, with the supply nets hidden.
+VIEWS_SCRIPT      = $(FLOW_DIR)/top_views.tcl
+PICTURE_SCRIPT    = $(FLOW_DIR)/top_picture.tcl
+PICTURE_FLAGS     = -gui
+DOC_PICTURE_WIDTH = 1280
