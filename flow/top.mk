@@ -15,6 +15,15 @@ partition-views:
 
 $(STAMPS)/synth.inputs: partition-views
 
+# PARTITION GDS
+# The copy of the partition's GDS that the top's merge reads.
+$(MERGE_PARTITION_GDS): $(PARTITION_GDS) $(PROJECT)/flow/top_partition_gds.py
+	@mkdir -p $(dir $@)
+	@PARTITION_GDS_IN=$(PARTITION_GDS) PARTITION_GDS_OUT=$@ KIT_GDS="$(KIT_GDS)" \
+	  $(PYTHON_EXE) $(PROJECT)/flow/top_partition_gds.py
+
+$(STAMPS)/gds.done: $(MERGE_PARTITION_GDS)
+
 # CLOCK ARRIVALS
 # The top's registers against the partitions' (pin arrival plus the view's
 # insertion delay) and the SRAM clock pins, at each corner in a session of
