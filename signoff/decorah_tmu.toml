@@ -1,9 +1,10 @@
 include = "signoff/decorah_tmu.limits.toml"
 design = "designs/decorah_tmu.json"
 
-# An early run may point this at views of a placed partition.
+# The partition's views as its views stage writes them; an early run may
+# point this at views of a placed partition.
 [vars]
-channel_views = "build/tmu_channel"
+channel_views = "build/tmu_channel/views"
 
 [files]
 synth = "build/decorah_tmu/synth.v"
