@@ -83,7 +83,7 @@ remove_fillers
 set before [snapshot $block]
 global_route -start_incremental
 
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 if {[sta::worst_slack -max] < $::env(SETUP_SLACK_MARGIN)} {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 }

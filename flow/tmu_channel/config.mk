@@ -126,3 +126,9 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # that hold repair leaves behind get a delay cell each.
 export SETUP_SLACK_MARGIN  = 0.05
 export ECO_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
+
+# Slew and load are repaired with a fifth in hand: sign-off reads the slow
+# corner's wires with 12% more capacitance than the flow's rules, and a
+# 650 um net met the slew limit here and missed it there by 9%.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
