@@ -19,7 +19,7 @@ switch $::env(REPORT_PARASITICS) {
   }
 }
 unset_timing_derate
-source $::env(FLOW_DIR)/top_clock_arrivals.tcl
+source $::env(FLOW_DIR)/top_clock_procs.tcl
 
 set view [lsearch -inline $::env(REPORT_LIBS) *tmu_channel_*.lib]
 foreach clock {clk ring_clk} {

@@ -2,10 +2,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc rise_arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -20,70 +16,8 @@ proc input_loads {net} {
   return $loads
 }
 
-source $::env(FLOW_DIR)/top_clock_arrivals.tcl
+source $::env(FLOW_DIR)/top_clock_procs.tcl
 
-# A buffer of the delay cell ahead of a trunk buffer, at its place.
-proc delay_ahead {inst name} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(TOP_TRUNK_DELAY_CELL)]
-  set input [$inst findITerm A]
-  set net [$input getNet]
-  set delay [odb::dbInst_create $block $master $name]
-  lassign [$inst getLocation] x y
-  $delay setLocation $x $y
-  $delay setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  $input disconnect
-  [$delay findITerm A] connect $net
-  [$delay findITerm X] connect $output
-  $input connect $output
-  global_connect
-  return $delay
-}
-
-proc undo_delay {delay} {
-  set block [ord::get_db_block]
-  set input [[$delay findITerm A] getNet]
-  set output [[$delay findITerm X] getNet]
-  set loads {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $delay
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-}
-
-# Trunk cells and nets, kept by dont_touch from the tree builder and from
-# repair, are freed while delay cells and SRAM branches are put in.
-proc hold_trunk {hold} {
-  set block [ord::get_db_block]
-  set pattern {^((clk|ring_clk)_(root_buffer|trunk_.*|branch_.*|delay_.*|root)|sram_clock_(buffer_)?[0-9]+)$}
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]]} {
-      if {$hold} {
-        set_dont_touch [get_cells [$inst getName]]
-      } else {
-        unset_dont_touch [get_cells [$inst getName]]
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    if {[regexp $pattern [$net getName]]} {
-      if {$hold} {
-        set_dont_touch [get_nets [$net getName]]
-      } else {
-        unset_dont_touch [get_nets [$net getName]]
-      }
-    }
-  }
-}
 # REGISTER SIDE
 # The register branch and the tree below it: every buffer whose output can
 # feed another branch, with fewer loads than the fanout limit.
