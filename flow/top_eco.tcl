@@ -63,7 +63,8 @@ foreach clock {clk ring_clk} {
     }
     incr changed
   }
-  puts [format "ECO clocks %s: gap %+.3f ns on the routed wires, %d delay cells of %.3f ns" $clock $gap $cells $cell_delay]
+  puts [format "ECO clocks %s: the top's registers %+.3f ns against the partitions' on the routed wires, %d delay cells of %.3f ns" \
+    $clock [expr {-$gap}] $cells $cell_delay]
 }
 hold_trunk 1
 
@@ -111,7 +112,8 @@ read_sdc $::env(FLOW_SDC)
 extract $reports/eco_balanced.spef
 unset_timing_derate
 foreach clock {clk ring_clk} {
-  puts [format "ECO clocks %s: gap %+.3f ns after the balance" $clock [clock_gap $clock]]
+  puts [format "ECO clocks %s: the top's registers %+.3f ns against the partitions' after the balance" \
+    $clock [expr {-[clock_gap $clock]}]]
 }
 read_sdc $::env(FLOW_SDC)
 summary balance
