@@ -1,6 +1,10 @@
 include = "signoff/decorah_tmu.limits.toml"
 design = "designs/decorah_tmu.json"
 
+# The top's DRC and LVS read the merged GDS with the four partitions in it,
+# 6.1 mm2 in all, so every tool gets three times its time-out.
+patience = 3
+
 # The partition's views as its views stage writes them; an early run may
 # point this at views of a placed partition.
 [vars]
@@ -181,6 +185,12 @@ reason = "the chains are stitched after global placement, and until then the RTL
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between clk and ring_clk"
+
+# DECKS
+# Over 10,000 cells a release leaves the kit's extra rules out, and they run
+# on one core; the whole runs do the same.
+[decks]
+extra_rules = false
 
 # POWER
 [power]
