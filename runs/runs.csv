@@ -9,9 +9,16 @@ pd07,2026-12-23,tmu_channel,gds,0.851,0.000,0.127,1,0,340973,ded9b9d
 pd08,2026-12-23,tmu_channel,signoff full,0.695,0.000,0.114,1,3,340973,ded9b9d
 pd09,2026-12-23,tmu_channel,gds,0.853,0.000,0.123,1,0,340933,a28021c
 pd10,2026-12-23,tmu_channel,signoff full,0.707,0.000,0.118,1,0,340933,a28021c
+pd11,2026-12-23,tmu_channel,gds,0.603,0.000,0.126,1,0,342580,b9fc217
+pd11s,2026-12-23,tmu_channel,signoff full,0.438,0.000,0.124,1,0,342580,b9fc217
+pd12,2026-12-23,tmu_channel,gds,1.288,0.000,0.121,2,0,339258,2c655a1
+pd12s,2026-12-23,tmu_channel,signoff full,0.891,0.000,0.107,2,0,339258,2c655a1
+pd13,2026-12-23,tmu_channel,gds,1.699,0.000,0.098,1,0,339772,6dc9bdf
+pd13t,2026-12-23,tmu_channel,signoff slack electrical clocks,1.320,0.000,0.088,1,0,339772,6dc9bdf
 td01,2026-12-23,decorah_tmu,cts,0.357,0.000,0.099,,,148106,2228dad
 td02,2026-12-23,decorah_tmu,grt,0.713,0.000,0.089,0,,151860,2228dad
 td02r,2026-12-23,decorah_tmu,eco,0.809,0.000,0.080,0,1,152792,2228dad+
 td03,2026-12-23,decorah_tmu,gds,0.751,0.000,0.110,0,0,149269,13dcd13
 td04,2026-12-23,decorah_tmu,gds,0.493,0.000,0.103,0,0,150370,d8f507b
 td04t,2026-12-23,decorah_tmu,signoff slack electrical,0.448,0.000,0.096,0,0,150370,d8f507b
+pd13s,2026-12-23,tmu_channel,signoff full,1.320,0.000,0.088,1,0,339772,6dc9bdf
