@@ -105,6 +105,12 @@ for {set round 0} {$round < 3} {incr round} {
   puts "ECO hold round $round: [llength [lsort -unique $ends]] delay cells"
 }
 
+# Hold repair can slow an edge past a limit, most often at an SRAM input,
+# whose limit is 0.6 ns: slew is repaired once more, then any hold that this
+# cost.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
 source $::env(FLOW_DIR)/port_buffers.tcl
 buffer_bare_ports $::env(PORT_BUFFER_CELL)
 

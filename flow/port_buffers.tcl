@@ -1,10 +1,10 @@
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching port and its logic. Timing
 # repair can take out the buffer that placement gave a port with few loads
-# (ring_rst_n lost its own after the tree), and no buffer can be put after a
-# driver under dont_touch (a scan chain that ends on an SRAM capture
-# register). A port found bare gets a buffer of its own, wired here and kept
-# by dont_touch. Antenna diodes on a port net do not count.
+# (ring_rst_n lost its own after the tree), and none can be put next to a
+# register under dont_touch (a scan chain that starts or ends on an SRAM
+# capture register). A port found bare gets a buffer of its own, wired here
+# and kept by dont_touch. Antenna diodes on a port net do not count.
 proc port_buffer_cell {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]}]
@@ -45,8 +45,14 @@ proc buffer_bare_ports {cell} {
     set inner [odb::dbNet_create $block "port_buffer_net_$index"]
     if {$input} {
       foreach iterm $pins {
+        # A register under dont_touch (an SRAM capture register that starts
+        # a scan chain) lets go of its pin only while the hold is lifted.
+        set load [$iterm getInst]
+        set held [$load isDoNotTouch]
+        $load setDoNotTouch 0
         $iterm disconnect
         $iterm connect $inner
+        $load setDoNotTouch $held
       }
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $inner
