@@ -132,3 +132,10 @@ export ECO_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 # 650 um net met the slew limit here and missed it there by 9%.
 export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
+
+# An SRAM input driven from further than this, or read slower than this at
+# the slow corner, gets a buffer beside its pin in the ECO: sign-off read such
+# a net 45% slower than the flow.
+export SRAM_INPUT_REACH_UM = 250
+export SRAM_INPUT_SLEW_NS  = 0.35
+export SRAM_INPUT_BUFFER   = sg13g2_buf_4
