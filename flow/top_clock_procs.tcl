@@ -70,7 +70,7 @@ proc delay_ahead {inst name} {
   lassign [$inst getLocation] x y
   $delay setLocation $x $y
   $delay setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   $input disconnect
   [$delay findITerm A] connect $net

@@ -75,7 +75,7 @@ proc trunk_buffer {name x y input} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm X] connect $output
   lappend ::trunk_cells $name
