@@ -187,11 +187,12 @@ export DETAILED_ROUTE_ARGS = $(TOP_ROUTE_PIN_ARGS) -verbose 1 -drc_report_iter_s
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ECO
-# The partition's ECO round, behind the hook that keeps the output stage's
-# new cells in its region. Ends that hold repair leaves behind get a delay
-# cell each.
+# The top's own round on the routed database: clock balance on the extracted
+# wires, slew, setup and hold repair, new cells legalized inside the output
+# stage's region, and the changed nets routed again. Ends that hold repair
+# leaves behind get a delay cell each.
 ECO_SCRIPT  = $(FLOW_DIR)/top_eco.tcl
-ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_eco.tcl eco.tcl top_legalize.tcl top_output_stage.tcl \
+ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_eco.tcl top_legalize.tcl top_output_stage.tcl \
                 top_clock_procs.tcl port_buffers.tcl route_layers.tcl)
 export ECO_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 
