@@ -186,12 +186,6 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between clk and ring_clk"
 
-# DECKS
-# Over 10,000 cells a release leaves the kit's extra rules out, and they run
-# on one core; the whole runs do the same.
-[decks]
-extra_rules = false
-
 # POWER
 [power]
 workload = "test=workload"
