@@ -10,7 +10,7 @@ package sram_fault_pkg;
   // NAME MATCH
   // Both names are compared after backslashes and spaces are dropped and every '/' is read as '.',
   // so an escaped flattened name such as \u_buffer.u_ram_high.u_macro matches u_buffer.u_ram_high.u_macro.
-  // A model matches when its full name equals stuck_instance or ends in '.' followed by it. Any leading
+  // A model matches when the setting's segments equal the last segments of its full name. Any leading
   // hierarchy is therefore accepted, but a suffix that starts inside a name (am_high.u_macro) is not.
   function automatic string plain_name(string name);
     string result = "";
@@ -25,17 +25,41 @@ package sram_fault_pkg;
     return result;
   endfunction
 
+  function automatic void split_name(string name, ref string segments [$]);
+    int start = 0;
+    segments.delete();
+    for (int index = 0; index <= name.len(); index++) begin
+      if (index == name.len() || name[index] == ".") begin
+        segments.push_back(index > start ? name.substr(start, index - 1) : "");
+        start = index + 1;
+      end
+    end
+  endfunction
+
+  // The gate-level simulation puts u_ in front of a macro's flattened instance name, so the partition's
+  // table shows as u_ch0.u_u_table.u_ram.u_macro. A segment of the full name may therefore carry that
+  // prefix over a setting's segment that begins with u_ itself, which every instance name here does.
+  // A partial segment such as ram_high still matches nothing.
   function automatic bit instance_matches(string full_name, string suffix);
-    string name   = plain_name(full_name);
-    string target = plain_name(suffix);
-    int    start  = name.len() - target.len();
-    if (target.len() == 0 || start < 0) begin
+    string names [$];
+    string targets [$];
+    if (plain_name(suffix).len() == 0) begin
       return 1'b0;
     end
-    if (name.substr(start, name.len() - 1) != target) begin
+    split_name(plain_name(full_name), names);
+    split_name(plain_name(suffix), targets);
+    if (targets.size() > names.size()) begin
       return 1'b0;
     end
-    return start == 0 || name[start - 1] == ".";
+    for (int index = 1; index <= targets.size(); index++) begin
+      string name     = names[names.size() - index];
+      string target   = targets[targets.size() - index];
+      bit    prefixed = target.len() > 2 && target.substr(0, 1) == "u_" && name == {"u_", target};
+      if (name != target && !prefixed) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // The name is only compared once a fault is enabled, so runs without one pay nothing per read.
