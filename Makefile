@@ -307,9 +307,11 @@ clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/synth $(STAMPS) $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/runtime.txt \
 	  $(BUILD)/final.* $(BUILD)/views
 
-# OWN CHECKS, CI AND SIGN-OFF
+# TOP, OWN CHECKS, CI AND SIGN-OFF
+include $(PROJECT)/flow/top.mk
 include $(PROJECT)/tools/eqcheck.mk
 include $(PROJECT)/scripts/checks.mk
 include $(PROJECT)/scripts/sim.mk
 include $(PROJECT)/scripts/timing.mk
 include $(PROJECT)/ci.mk
+include $(PROJECT)/signoff.mk
