@@ -23,10 +23,12 @@ netlist             ``decorah_tmu.v`` and ``tmu_channel.v`` (final,
                     with scan)
 SPEF                ``decorah_tmu_{slow,fast}.spef`` and the partition's
 SDC                 ``decorah_tmu.sdc`` and ``tmu_channel.sdc`` for the
-                    three modes (``SIGNOFF_MODE``)
+                    three modes (``SIGNOFF_MODE``); they read the
+                    sign-off command's clock-arrival helper
 pin order           ``decorah_tmu_pins.txt``, ``tmu_channel_pins.txt``
-budgets             the partition budgets note
-flat timing         ``flat_timing_{func,shift,mbist}_{slow,fast}.rpt``
+budgets             ``budgets.rst``, the partition budgets note
+flat timing         ``flat_timing_{func,shift,mbist}_{slow,fast}_{setup,hold}.rpt``
+                    and ``flat_timing_summary.txt``
 ==================  ===================================================
 
 Physical
