@@ -1,9 +1,12 @@
 pd13: whole sign-off of the routed partition
 ============================================
 
-Commit 6dc9bdf was built from a clean build folder to GDS and views in
+The flow of commit 6dc9bdf was run from the floorplan to GDS and views in
 about 90 s and signed off from the project's folder in 9 minutes with 8
-jobs. Every layout, timing and netlist check passed, and so did the
+jobs. Its netlist came from the RTL of commit c95547f: commit cba040e (clock
+gates held open in reset) landed while the flow ran, and the sign-off reads
+the RTL of the working tree, so it judged the bench on the newer RTL and the
+netlists on the older. Every layout, timing and netlist check passed, and so did the
 testbench on the RTL, coverage, power and IR drop::
 
   setup_slack_ns=1.32 hold_slack_ns=0.087551 power_mw=14.151
@@ -27,10 +30,9 @@ Two checks stay open, and neither is the layout's:
 - mutants: 25 of 30 caught (83.3%, at least 85%). The survivors lie in
   window_regs, bist_collar, reset_sync and chan_regs.
 - gatesim: 4 of 24 netlist runs fail, resets and mbist_stuck, on the
-  synthesized and the final netlist alike, while both pass on the RTL. Both
-  netlists are proven equal to the RTL with scan_en and test_mode at 0, so
-  we suspect how the bench starts a netlist or forces an SRAM fault; this
-  was not looked into further here.
+  synthesized and the final netlist alike, while both pass on the RTL. The
+  resets run tests the behaviour that cba040e changed, which these netlists
+  do not have yet; pd14 rebuilds from the newer RTL.
 
 The verdict was SIGNOFF FAIL only because the pending list still named the
 bench and coverage, which now pass; those rows were removed. Density was

@@ -13,12 +13,17 @@ pd11,2026-12-23,tmu_channel,gds,0.603,0.000,0.126,1,0,342580,b9fc217
 pd11s,2026-12-23,tmu_channel,signoff full,0.438,0.000,0.124,1,0,342580,b9fc217
 pd12,2026-12-23,tmu_channel,gds,1.288,0.000,0.121,2,0,339258,2c655a1
 pd12s,2026-12-23,tmu_channel,signoff full,0.891,0.000,0.107,2,0,339258,2c655a1
-pd13,2026-12-23,tmu_channel,gds,1.699,0.000,0.098,1,0,339772,6dc9bdf
-pd13t,2026-12-23,tmu_channel,signoff slack electrical clocks,1.320,0.000,0.088,1,0,339772,6dc9bdf
+pd13,2026-12-23,tmu_channel,gds,1.699,0.000,0.098,1,0,339772,6dc9bdf (RTL of c95547f)
+pd13t,2026-12-23,tmu_channel,signoff slack electrical clocks,1.320,0.000,0.088,1,0,339772,6dc9bdf (RTL of c95547f)
 td01,2026-12-23,decorah_tmu,cts,0.357,0.000,0.099,,,148106,2228dad
 td02,2026-12-23,decorah_tmu,grt,0.713,0.000,0.089,0,,151860,2228dad
 td02r,2026-12-23,decorah_tmu,eco,0.809,0.000,0.080,0,1,152792,2228dad+
 td03,2026-12-23,decorah_tmu,gds,0.751,0.000,0.110,0,0,149269,13dcd13
 td04,2026-12-23,decorah_tmu,gds,0.493,0.000,0.103,0,0,150370,d8f507b
 td04t,2026-12-23,decorah_tmu,signoff slack electrical,0.448,0.000,0.096,0,0,150370,d8f507b
-pd13s,2026-12-23,tmu_channel,signoff full,1.320,0.000,0.088,1,0,339772,6dc9bdf
+pd13s,2026-12-23,tmu_channel,signoff full,1.320,0.000,0.088,1,0,339772,6dc9bdf (RTL of c95547f)
+pd14,2026-12-23,tmu_channel,gds,1.406,0.000,0.122,1,0,344798,02b3e5a
+pd14s,2026-12-23,tmu_channel,signoff full,1.150,0.000,0.123,1,0,344798,02b3e5a
+pd15,2026-12-23,tmu_channel,gds,1.342,0.000,0.122,1,0,345582,2e293df
+pd15t,2026-12-23,tmu_channel,signoff slack electrical clocks routing antenna placement,1.091,0.000,0.123,1,0,345582,2e293df
+pd15s,2026-12-23,tmu_channel,signoff full,1.091,0.000,0.123,1,0,345582,2e293df
