@@ -15,7 +15,10 @@ Figure                            value
 setup slack (slow)                1.091 ns
 hold slack (fast)                 0.123 ns
 router and DRC markers            0 and 0
-static IR drop                    within 1.5% (pd13 read 0.068%)
+clock latency, skew, slew         1.495 ns, 0.263 ns, 65 ps
+port register skew                0.117 ns
+utilization                       55.8%
+static IR drop                    0.074% (limit 1.5%)
 power on the workload             14.2 mW
 cells, cell area                  19,112, 345,582 um2
 global route overflow             1 track on 1 gcell edge, free tracks left
