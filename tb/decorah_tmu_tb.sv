@@ -47,7 +47,8 @@ module decorah_tmu_tb;
   typedef enum int {
     PROFILE_IDLE,
     PROFILE_RANDOM,
-    PROFILE_BOUNDARY
+    PROFILE_BOUNDARY,
+    PROFILE_STEADY
   } profile_e;
 
   typedef struct packed {
@@ -82,6 +83,14 @@ module decorah_tmu_tb;
     logic [15:0] address;
     logic [31:0] data;
   } access_t;
+
+  typedef struct packed {
+    access_t     access;
+    logic        fetch;               // fetched in the next round, else read back later
+    logic        given;               // judged by the two fields below, not by the model
+    logic        error;
+    logic [31:0] expected;
+  } stream_item_t;
 
   class tmu_bench;
 
@@ -118,6 +127,8 @@ module decorah_tmu_tb;
     capture_state_e capture_state [4];
     bit             changing_enable [4];
     bit             changing_sentinel [4];
+    bit             changing_graded;  // words keep their compare bits while capture changes
+    stimulus_t      steady_word [4];
     bit             taken_seen [4];
     bit             untaken_seen [4];
     bit             window_changing [4];
@@ -166,6 +177,13 @@ module decorah_tmu_tb;
     bit     mbist_running;
     bit     mbist_done_expected;
     bit     mbist_fail_expected;
+    logic [13:0] mbist_vector_expected;
+    bit     mbist_vector_known;
+    bit     mbist_cycles_cleared;
+    bit     mbist_starting;
+    bit     mbist_done_last;
+    longint mbist_quiet_first;        // mbist_fail must stay low from this edge
+    longint mbist_quiet_last;         // to this one
     bit     buffer_quiet;
 
     // ring
@@ -297,6 +315,7 @@ module decorah_tmu_tb;
       logic [63:0] low;
 
       word       = '0;
+      if (profile[channel] == PROFILE_STEADY) return steady_word[channel];
       if (active_sets[channel].size() > 0) begin
         set = active_sets[channel][$urandom_range(active_sets[channel].size() - 1)];
       end
@@ -354,11 +373,16 @@ module decorah_tmu_tb;
         for (int slot = 0; slot < SLOTS; slot++) slots[channel][slot] = '0;
       end
       returns.reset();
-      mbist_running       = 1'b0;
-      mbist_done_expected = 1'b0;
-      mbist_fail_expected = 1'b0;
-      last_valid          = 1'b0;
-      last_transfer       = 1'b0;
+      mbist_running         = 1'b0;
+      mbist_done_expected   = 1'b0;
+      mbist_fail_expected   = 1'b0;
+      mbist_vector_expected = '0;
+      mbist_vector_known    = 1'b1;
+      mbist_cycles_cleared  = 1'b1;
+      mbist_quiet_first     = cycle;
+      mbist_quiet_last      = 64'h7FFF_FFFF_FFFF;
+      last_valid            = 1'b0;
+      last_transfer         = 1'b0;
     endfunction
 
     // FAIL FLAGS
@@ -571,7 +595,9 @@ module decorah_tmu_tb;
           slot.taken = 2'd1;
         end else begin
           slot.taken = 2'd2;
-          word.vector = changing_sentinel[channel] ? sentinel_vector() : {word.vector[15:14], 6'b0, word.vector[7:0]};
+          word.vector = changing_sentinel[channel] ? sentinel_vector() :
+                        changing_graded ? {word.vector[15:14], 2'b0, word.vector[11:0]} :
+                        {word.vector[15:14], 6'b0, word.vector[7:0]};
           slot.sentinel = changing_sentinel[channel];
         end
         if (window_changing[channel]) begin
@@ -603,6 +629,20 @@ module decorah_tmu_tb;
       return ready;
     endfunction
 
+    // MBIST PINS
+    function automatic void check_mbist_pins();
+      if (pins.rst_n && pins.mbist_fail && cycle >= mbist_quiet_first && cycle <= mbist_quiet_last) begin
+        report_error($sformatf("mbist_fail high %0d cycles after the quiet span began, with no faulty read in it",
+                               cycle - mbist_quiet_first));
+        mbist_quiet_last = cycle - 1;
+      end
+      if (pins.rst_n && mbist_done_last && !pins.mbist_done && !mbist_starting) report_error("mbist_done fell with no start or reset");
+      if (!mbist_done_last && pins.mbist_done && !mbist_running && !mbist_starting && !mbist_done_expected) begin
+        report_error("mbist_done rose with no run");
+      end
+      mbist_done_last = pins.mbist_done;
+    endfunction
+
     // CLOCK EDGES
     function void clock_edge();
       cycle++;
@@ -626,6 +666,7 @@ module decorah_tmu_tb;
           report_error("fail flags high while rst_n is low");
         end
         if (!pins.rst_n && (pins.mbist_done || pins.mbist_fail)) report_error("mbist_done or mbist_fail high while rst_n is low");
+        check_mbist_pins();
         check_fail_flags();
         check_return();
         apply_histograms();
@@ -647,7 +688,11 @@ module decorah_tmu_tb;
         int sent = int'((ring_cycle - 6) % RING_HISTORY);
         if (!pins.ring_rst_n && pins.ring_out != '0) begin
           report_error($sformatf("ring_out %h while ring_rst_n is low", pins.ring_out));
-        end else if (ring_cycle - ring_reset_last_edge > 8 && ring_cycle > 6 && ring_sent_idle[sent] &&
+        end else if (ring_reset_last_edge > 0 && ring_cycle - ring_reset_last_edge < 8 && pins.ring_out != '0) begin
+          // the nodes ignore the bytes at the first two ring edges after ring_rst_n rises
+          report_error($sformatf("ring_out %h %0d ring edges after ring_rst_n rose", pins.ring_out,
+                                 ring_cycle - ring_reset_last_edge));
+        end else if (ring_cycle - ring_reset_last_edge >= 8 && ring_cycle > 6 && ring_sent_idle[sent] &&
                      pins.ring_out != ring_sent[sent]) begin
           report_error($sformatf("byte %h outside a frame came back as %h", ring_sent[sent], pins.ring_out));
         end
@@ -809,16 +854,23 @@ module decorah_tmu_tb;
           if (!write) return OUTCOME_UNKNOWN;
           if (!data[0]) return OUTCOME_UNKNOWN;
           if (!pins.mbist_mode || mbist_running) return OUTCOME_ERROR;
-          mbist_running       = 1'b1;
-          mbist_done_expected = 1'b0;
+          mbist_running        = 1'b1;
+          mbist_done_expected  = 1'b0;
+          mbist_vector_known   = 1'b0;
+          mbist_cycles_cleared = 1'b0;
           return OUTCOME_OK;
         end
         TOP_MBIST_STATUS: begin
           read_data = {29'b0, mbist_fail_expected, mbist_done_expected, mbist_running};
           return write ? OUTCOME_ERROR : OUTCOME_OK;
         end
-        TOP_MBIST_FAIL, TOP_MBIST_CYCLES: begin
-          data_known = 1'b0;
+        TOP_MBIST_FAIL: begin
+          read_data  = {18'b0, mbist_vector_expected};
+          data_known = mbist_vector_known;
+          return write ? OUTCOME_ERROR : OUTCOME_OK;
+        end
+        TOP_MBIST_CYCLES: begin
+          data_known = mbist_cycles_cleared;
           return write ? OUTCOME_ERROR : OUTCOME_OK;
         end
         TOP_BUFFER_STATUS: begin
@@ -961,6 +1013,149 @@ module decorah_tmu_tb;
         end
         for (int index = pending.size() - 1; index >= 0; index--) begin
           if (done[index]) pending.delete(index);
+        end
+      end
+    endtask
+
+    // STREAMED ACCESSES
+    // Each round sends, for every node with work, the FETCH of its access from the round before and then its
+    // next access, back to back, so a node has a whole round to finish. A write sent without a FETCH is
+    // judged by reading it back. Only for registers that answer at once, and never across a reset.
+    localparam int STREAM_ROUND_BYTES = 36;
+
+    function automatic void add_stream(ref stream_item_t items [$], input int node, input bit write,
+                                       input logic [15:0] address, input logic [31:0] data = '0,
+                                       input bit fetch = 1'b1);
+      stream_item_t item = '0;
+      item.access.node    = 4'(node);
+      item.access.write   = write;
+      item.access.address = address;
+      item.access.data    = data;
+      item.fetch          = write ? fetch : 1'b1;
+      items.push_back(item);
+    endfunction
+
+    function automatic void add_expected(ref stream_item_t items [$], input int node, input logic [15:0] address,
+                                         input logic [31:0] expected);
+      stream_item_t item = '0;
+      item.access.node    = 4'(node);
+      item.access.address = address;
+      item.fetch          = 1'b1;
+      item.given          = 1'b1;
+      item.expected       = expected;
+      items.push_back(item);
+    endfunction
+
+    function automatic void model_write(int node, logic [15:0] address, logic [31:0] data);
+      logic [31:0] unused;
+      bit          known;
+      if (node == 0) void'(top_predict(1'b1, address, data, unused, known));
+      else void'(channels[node - 1].access(1'b1, address, data, unused, known));
+    endfunction
+
+    task automatic ring_stream(input stream_item_t items [$], input string label);
+      stream_item_t queues [8][$];    // eight, as the simulator mishandles a queue array of five
+      stream_item_t open [5];
+      int           open_id [5];
+      bit           open_valid [5];
+      int           tags [$];
+      frame_t       frames [$];
+      bit           fetches [$];
+      int           ids [$];
+      stream_item_t owners [$];
+      int           rounds [$];
+      bit           rejected [int];
+      int           next_id = 0;
+      bit           more = 1'b1;
+
+      for (int index = 0; index < items.size(); index++) begin
+        int node = int'(items[index].access.node);
+        queues[node].push_back(items[index]);
+      end
+      foreach (open_valid[node]) open_valid[node] = 1'b0;
+      while (more || rounds.size() > 0) begin
+        int count = 0;
+        int bytes = 0;
+        more = 1'b0;
+
+        // next round
+        for (int node = 0; node < 5; node++) begin
+          if (open_valid[node] && open[node].fetch) begin
+            frame_t frame = make_frame(OPCODE_FETCH, 4'(node), '0, '0);
+            tags.push_back(ring_send(frame));
+            frames.push_back(frame);
+            fetches.push_back(1'b1);
+            ids.push_back(open_id[node]);
+            owners.push_back(open[node]);
+            count++;
+          end
+          open_valid[node] = 1'b0;
+          if (queues[node].size() > 0) begin
+            stream_item_t item = queues[node].pop_front();
+            frame_t       frame = make_frame(item.access.write ? OPCODE_WRITE : OPCODE_READ, 4'(node), item.access.address,
+                                             item.access.data);
+            tags.push_back(ring_send(frame));
+            frames.push_back(frame);
+            fetches.push_back(1'b0);
+            ids.push_back(next_id);
+            owners.push_back(item);
+            open[node]       = item;
+            open_id[node]    = next_id;
+            open_valid[node] = 1'b1;
+            next_id++;
+            count++;
+            more = 1'b1;
+          end
+        end
+        for (bytes = count * FRAME_BYTES; count > 0 && bytes < STREAM_ROUND_BYTES; bytes++) begin
+          ring_entry_t filler = '0;
+          ring_tx.push_back(filler);
+        end
+        if (count > 0) rounds.push_back(count);
+
+        // the round before
+        if (rounds.size() > 1 || (count == 0 && rounds.size() > 0)) begin
+          int frames_in = rounds.pop_front();
+          repeat (frames_in) begin
+            frame_t       sent = frames.pop_front();
+            int           tag = tags.pop_front();
+            bit           fetch = fetches.pop_front();
+            int           id = ids.pop_front();
+            stream_item_t item = owners.pop_front();
+            int           node = int'(item.access.node);
+            frame_t       back;
+            bit           lost;
+            logic [7:0]   status;
+            logic [31:0]  data;
+            ring_receive(tag, back, lost);
+            if (lost) begin
+              report_error($sformatf("%s: frame to node %0d lost", label, node));
+              continue;
+            end
+            judge_frame(sent, back, status, data);
+            if (!fetch) begin
+              if (status != STATUS_ACCEPTED) begin
+                report_error($sformatf("%s: node %0d answered %h to %s %h a round after its last access", label, node,
+                                       status, item.access.write ? "WRITE" : "READ", item.access.address));
+                rejected[id] = 1'b1;
+              end else if (!item.fetch) begin
+                model_write(node, item.access.address, item.access.data);
+              end
+            end else if (!rejected.exists(id)) begin
+              outcome_e outcome = status == STATUS_OK ? OUTCOME_OK : OUTCOME_ERROR;
+              if (status == STATUS_BUSY) begin
+                report_error($sformatf("%s: node %0d still busy with %h a round later", label, node, item.access.address));
+              end else if (item.given) begin
+                if (outcome != (item.error ? OUTCOME_ERROR : OUTCOME_OK) || (outcome == OUTCOME_OK && data != item.expected)) begin
+                  report_error($sformatf("%s: node %0d READ %h answered %s %h, expected %s %h", label, node,
+                                         item.access.address, outcome_name(outcome), data,
+                                         item.error ? "ERROR" : "OK", item.expected));
+                end
+              end else begin
+                judge_access(node, item.access.write, item.access.address, item.access.data, outcome, data, label);
+              end
+            end
+          end
         end
       end
     endtask
@@ -1110,6 +1305,103 @@ module decorah_tmu_tb;
       ring_batch(items, "configuration");
     endtask
 
+    // WINDOW REGISTERS
+    // A value of its own for every window of every channel, with ones outside the bound fields, which read
+    // as 0. The inverse pattern sets every bound bit the other way.
+    function automatic logic [31:0] window_pattern(int channel, int set, int window, bit inverse);
+      int         index = NUM_WINDOWS * set + window;
+      logic [8:0] lower = 9'(7 * index + 3) ^ 9'(73 * channel);
+      logic [8:0] upper = 9'(5 * index + 200) ^ 9'h155 ^ 9'(37 * channel);
+      if (inverse) begin
+        lower = ~lower;
+        upper = ~upper;
+      end
+      return {7'h5A ^ 7'(index), upper, 7'h25 ^ 7'(set), lower};
+    endfunction
+
+    // Writes every window, then one table entry from 128 up for each set whose low address bits name a window
+    // of it, so that the held access passes the set without a window write, and reads every window back.
+    // Capture must be off.
+    task automatic window_readback(bit inverse);
+      stream_item_t items [$];
+      for (int channel = 0; channel < 4; channel++) begin
+        int node = channel + 1;
+        for (int set = 0; set < NUM_WINDOW_SETS; set++) begin
+          for (int window = 0; window < NUM_WINDOWS; window++) begin
+            add_stream(items, node, 1'b1, CHANNEL_WINDOW + 16'(8 * set + window),
+                       window_pattern(channel, set, window, inverse), 1'b0);
+          end
+        end
+        for (int set = 0; set < NUM_WINDOW_SETS; set++) begin
+          int window = (set + channel) % NUM_WINDOWS;
+          add_stream(items, node, 1'b1, CHANNEL_TABLE_LOW + 16'(128 + 8 * set + window),
+                     window_pattern(channel, set, window, !inverse), 1'b0);
+        end
+        // window numbers from NUM_WINDOWS up are unmapped
+        for (int window = NUM_WINDOWS; window < 8; window++) begin
+          add_stream(items, node, 1'b1, CHANNEL_WINDOW + 16'(8 * ((window + 4 * channel) % 16) + window), 32'hFFFF_FFFF);
+          add_stream(items, node, 1'b0, CHANNEL_WINDOW + 16'(8 * (11 - window + 4 * channel) % 128 + window));
+        end
+      end
+      ring_stream(items, "window writes");
+      items.delete();
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int set = 0; set < NUM_WINDOW_SETS; set++) begin
+          for (int window = 0; window < NUM_WINDOWS; window++) begin
+            add_stream(items, channel + 1, 1'b0, CHANNEL_WINDOW + 16'(8 * set + window));
+          end
+        end
+      end
+      ring_stream(items, "window read back");
+    endtask
+
+    // RESET VALUES
+    // Every register that has a reset value, against the model, with all windows or two of them. With
+    // stable clear, capture may be running, so STATUS, CYCLE_COUNT, FIRST_FAIL and the buffer are left out.
+    task automatic check_registers(string label, bit all_windows = 1'b0, bit stable = 1'b1);
+      stream_item_t items [$];
+      for (int channel = 0; channel < 4; channel++) begin
+        int node = channel + 1;
+        add_stream(items, node, 1'b0, CHANNEL_CTRL);
+        if (stable) begin
+          add_stream(items, node, 1'b0, CHANNEL_STATUS);
+          add_stream(items, node, 1'b0, CHANNEL_CYCLE_COUNT);
+          add_stream(items, node, 1'b0, CHANNEL_FIRST_FAIL);
+        end
+        for (int set = 0; set < NUM_WINDOW_SETS; set++) begin
+          for (int window = 0; window < NUM_WINDOWS; window++) begin
+            if (all_windows || (set == 6 && window == 0) || (set == NUM_WINDOW_SETS - 1 && window == NUM_WINDOWS - 1)) begin
+              add_stream(items, node, 1'b0, CHANNEL_WINDOW + 16'(8 * set + window));
+            end
+          end
+        end
+      end
+      add_stream(items, 0, 1'b0, TOP_ID);
+      add_stream(items, 0, 1'b0, TOP_MBIST_STATUS);
+      add_stream(items, 0, 1'b0, TOP_MBIST_FAIL);
+      add_stream(items, 0, 1'b0, TOP_MBIST_CYCLES);
+      add_stream(items, 0, 1'b0, TOP_BUFFER_STATUS);
+      add_stream(items, 0, 1'b0, TOP_DROP_COUNT);
+      buffer_quiet = stable;
+      ring_stream(items, label);
+      buffer_quiet = 1'b0;
+    endtask
+
+    // Sets the channel registers that rst_n clears away from their reset values: capture on, and two windows
+    // of sets that the traffic does not grade with.
+    task automatic arm_registers();
+      stream_item_t items [$];
+      if (capture_state[0] == CAPTURE_OFF) set_capture_all(1'b1);
+      for (int channel = 0; channel < 4; channel++) begin
+        add_stream(items, channel + 1, 1'b1, CHANNEL_WINDOW + 16'(8 * (NUM_WINDOW_SETS - 1) + NUM_WINDOWS - 1),
+                   window_pattern(channel, NUM_WINDOW_SETS - 1, NUM_WINDOWS - 1, 1'($urandom)), 1'b0);
+        add_stream(items, channel + 1, 1'b1, CHANNEL_WINDOW + 16'(8 * 6), window_pattern(channel, 6, 0, 1'($urandom)),
+                   1'b0);
+      end
+      ring_stream(items, "windows before rst_n");
+      wait_clk(60);
+    endtask
+
     task automatic clear_histograms();
       access_t items [$];
       for (int channel = 0; channel < 4; channel++) add_write(items, channel + 1, CHANNEL_HIST_CLEAR, 32'h3);
@@ -1233,6 +1525,7 @@ module decorah_tmu_tb;
       int      worst_fail = 0;
       int      worst_return = 0;
       power_up(1'b0);
+      window_readback(1'b0);
       for (int channel = 0; channel < 4; channel++) begin
         add_entry(items, channel, 0, make_entry(128, 128, 128, 128, 0, 0));
         add_write(items, channel + 1, CHANNEL_WINDOW, make_window(-8, 8));
@@ -1266,16 +1559,47 @@ module decorah_tmu_tb;
       check_buffer_idle();
     endtask
 
+    // CAPTURE START IN A RUNNING STREAM
+    // Every word is the same, so the previous word of whichever word is taken first is known. The high
+    // comparator rises at strobe 60 and falls at strobe 0 of the next word, and the low comparator stays low:
+    // HF expected at 0 is found at position 0 only through the previous word's last strobes, and LR always
+    // fails, so every taken word shows in the fail flags.
+    task automatic capture_start_in_stream();
+      access_t items [$];
+      for (int channel = 0; channel < 4; channel++) begin
+        add_entry(items, channel, 200, make_entry(252, 0, 0, 0, 9, 9));
+        add_write(items, channel + 1, CHANNEL_WINDOW + 16'(8 * 9), make_window(-4, 4));
+        for (int window = 1; window < NUM_WINDOWS; window++) begin
+          add_write(items, channel + 1, CHANNEL_WINDOW + 16'(8 * 9 + window), make_window(1, 0));
+        end
+        steady_word[channel]        = '0;
+        steady_word[channel].sample = {64'b0, strobes(60, 63)};
+        steady_word[channel].vector = make_vector(200, 4'b0110, 1'b0, 1'b0);
+        profile[channel]            = PROFILE_STEADY;
+      end
+      ring_batch(items, "steady stream setup");
+      wait_clk(40);
+      changing_graded = 1'b1;
+      set_capture_all(1'b1);
+      wait_clk(20);
+      set_capture_all(1'b0);
+      changing_graded = 1'b0;
+      for (int channel = 0; channel < 4; channel++) profile[channel] = PROFILE_IDLE;
+      wait_clk(20);
+    endtask
+
     // TIMING SETS
     task automatic test_timing_sets();
-      standard_start(48, 8);
+      standard_start(48, NUM_WINDOW_SETS);
+      capture_start_in_stream();
       for (int channel = 0; channel < 4; channel++) profile[channel] = PROFILE_RANDOM;
       capture_percent   = 70;
       histogram_percent = 70;
       set_capture_all(1'b1);
       wait_clk(600);
       for (int change = 0; change < 6; change++) begin
-        change_window(change % 4, int'($urandom_range(7)), int'($urandom_range(NUM_WINDOWS - 1)), random_window());
+        change_window(change % 4, int'($urandom_range(NUM_WINDOW_SETS - 1)), int'($urandom_range(NUM_WINDOWS - 1)),
+                      random_window());
         wait_clk(60);
       end
       wait_clk(400);
@@ -1734,6 +2058,18 @@ module decorah_tmu_tb;
       check_access(0, 1'b0, TOP_DROP_COUNT, '0, "DROP_COUNT after BUFFER_CLEAR");
       check_access(0, 1'b0, TOP_BUFFER_STATUS, '0, "BUFFER_STATUS after BUFFER_CLEAR");
       buffer_quiet = 1'b0;
+
+      // rst_n with the buffer full and in drop mode
+      set_capture_all(1'b1);
+      pause_capture = 1'b0;
+      @(negedge pins.clk);
+      stall_first = cycle + 2;
+      stall_last  = 64'h7FFF_FFFF_FFFF;
+      wait_clk(400);
+      if (!returns.drop_mode) report_error("the buffer was not in drop mode before rst_n");
+      stall_last = cycle + 20;
+      core_reset_pulse();
+      check_registers("registers after rst_n with the buffer full");
     endtask
 
     // RING
@@ -1772,6 +2108,7 @@ module decorah_tmu_tb;
 
       power_up(1'b0);
       for (int node = 0; node < 5; node++) expect_fetch(node, STATUS_ERROR, "FETCH before any access");
+      window_readback(1'b1);
 
       // top registers
       buffer_quiet = 1'b1;
@@ -1927,6 +2264,7 @@ module decorah_tmu_tb;
       expect_fetch(4, STATUS_ERROR, "FETCH after a WRITE aborted by a core reset");
       check_access(4, 1'b0, CHANNEL_TABLE_LOW + 16'd20, '0, "table after an aborted WRITE");
       check_access(4, 1'b0, CHANNEL_TABLE_LOW + 16'd9, '0, "table kept through a core reset");
+      check_registers("registers after rst_n", 1'b1);
 
       // a ring reset leaves no outcome to fetch
       check_access(3, 1'b0, CHANNEL_CTRL, '0, "CTRL before a ring reset");
@@ -1936,6 +2274,7 @@ module decorah_tmu_tb;
       wait_ring(3);
       expect_fetch(3, STATUS_ERROR, "FETCH after a ring reset");
       check_access(3, 1'b0, CHANNEL_CTRL, '0, "CTRL after a ring reset");
+      check_registers("registers after ring_rst_n", 1'b1);
     endtask
 
     // RESETS
@@ -2034,7 +2373,8 @@ module decorah_tmu_tb;
       #(assert_time - $realtime);
     endtask
 
-    task automatic mid_traffic_reset(bit core, bit ring, real before_edge_ns = -1.0, bit full_check = 1'b1);
+    task automatic mid_traffic_reset(bit core, bit ring, real before_edge_ns = -1.0, bit full_check = 1'b1,
+                                     bit all_windows = 1'b0);
       outcome_e    outcome;
       logic [31:0] result;
       logic [7:0]  status;
@@ -2045,6 +2385,7 @@ module decorah_tmu_tb;
       int          tag;
       int          errors_before = errors;
 
+      if (core && !full_check) arm_registers();
       wait_clk(100 + int'($urandom_range(50)));
       if (before_edge_ns < 0.0) before_edge_ns = real'($urandom_range(399)) / 10.0;
       wait_release_phase(before_edge_ns, ring, core, tag);
@@ -2062,6 +2403,7 @@ module decorah_tmu_tb;
         report_error($sformatf("CTRL after a reset: %s %h", outcome_name(outcome), result));
       end
       if (ring) expect_fetch(2, STATUS_ERROR, "FETCH after a ring reset");
+      check_registers($sformatf("registers after %s", reset_name(core, ring)), all_windows, core);
       if (core && full_check) begin
         access_t items [$];
         add_read(items, 1, CHANNEL_WINDOW);
@@ -2145,6 +2487,55 @@ module decorah_tmu_tb;
       end
     endtask
 
+    // The core leaves reset at the second clk edge after rst_n rises and the ring side learns of it through
+    // two ring flops, so a READ whose status byte leaves the node at the third ring edge after the rise may
+    // be ACCEPTED only when that clk edge comes before the first ring edge.
+    task automatic third_edge_access(int node, real before_edge_ns);
+      realtime     edge_time = RING_PHASE_NS + 2.0 * RING_HALF_NS *
+                               real'(ring_edge_after($realtime + RESET_NS + 600.0) - 1);
+      realtime     release_time = edge_time - before_edge_ns;
+      longint      first_edge = ring_edge_after(release_time);
+      longint      byte0_edge = first_edge + 2 - 9 - node;
+      int          clk_edges = int'($floor((edge_time - period_ns / 2.0) / period_ns) -
+                                    $floor((release_time - period_ns / 2.0) / period_ns));
+      logic [15:0] address = node == 0 ? TOP_ID : CHANNEL_CTRL;
+      frame_t      sent = make_frame(OPCODE_READ, 4'(node), address, '0);
+      frame_t      back;
+      bit          lost;
+      int          tag;
+      logic [7:0]  status;
+      logic [31:0] data;
+
+      tag = ring_send(sent, byte0_edge);
+      #(release_time - RESET_NS - $realtime);
+      pins.rst_n = 1'b0;
+      #(RESET_NS);
+      pins.rst_n = 1'b1;
+      ring_receive(tag, back, lost);
+      if (lost || ring_last_start != byte0_edge) begin
+        report_error($sformatf("READ at the third ring edge: frame started at ring edge %0d, not %0d", ring_last_start,
+                               byte0_edge));
+        return;
+      end
+      judge_frame(sent, back, status, data);
+      $display("rst_n released %0.1f ns before a ring edge, %0d clk edges between: node %0d answered %h at the third edge",
+               before_edge_ns, clk_edges, node, status);
+      if (status == STATUS_ACCEPTED && clk_edges < 2) begin
+        report_error($sformatf("node %0d ACCEPTED a READ at the third ring edge after rst_n rose, %0.1f ns after the rise with %0d clk edge between",
+                               node, before_edge_ns, clk_edges));
+      end
+      if (status == STATUS_ACCEPTED) begin
+        for (int poll = 0; poll < 20; poll++) begin
+          ring_access(OPCODE_FETCH, node, '0, '0, status, data);
+          if (status != STATUS_BUSY) break;
+        end
+        judge_access(node, 1'b0, address, '0, status == STATUS_OK ? OUTCOME_OK : OUTCOME_ERROR, data, "READ at the third edge");
+      end else if (status != STATUS_REJECTED) begin
+        report_error($sformatf("READ at the third ring edge answered %h", status));
+      end
+      wait_clk(60);
+    endtask
+
     real release_phases [7] = '{1.0, 4.1, 9.0, 14.0, 19.0, 27.0, 38.0};
 
     task automatic test_resets();
@@ -2161,6 +2552,13 @@ module decorah_tmu_tb;
       mid_traffic_reset(1'b0, 1'b1, 39.0);
       foreach (release_phases[index]) mid_traffic_reset(1'b1, 1'b0, release_phases[index], 1'b0);
       mid_traffic_reset(1'b1, 1'b1, 4.1, 1'b0);
+
+      // READ at the third ring edge after rst_n rises, with one clk edge or none before the first ring edge
+      for (int node = 0; node < 5; node++) begin
+        third_edge_access(node, 8.3);
+        third_edge_access(node, 1.5);
+      end
+      third_edge_access(3, 25.0);
       reconfigure_windows();
       set_capture_all(1'b1);
       handshake_sweep(1'b0, 1'b1);
@@ -2185,10 +2583,15 @@ module decorah_tmu_tb;
       int          waited = 0;
 
       tag = ring_send(sent);
+      mbist_starting = 1'b1;
       while (!ring_tag_edge.exists(tag)) @(negedge pins.ring_clk);
       start = ring_tag_edge[tag];
       while (ring_cycle < start + 9) @(negedge pins.ring_clk);
       start_cycle = cycle;
+      // The start clears every fail bit and the first element only writes, so no fail bit may be set between
+      // the clear and the end of its 256 writes, nor at all in a run without a fault.
+      mbist_quiet_first = start_cycle + 60;
+      mbist_quiet_last  = expected == '0 ? 64'h7FFF_FFFF_FFFF : start_cycle + 256;
       ring_receive(tag, back, lost);
       judge_frame(sent, back, status, data);
       if (status != STATUS_ACCEPTED) report_error($sformatf("MBIST start answered %h", status));
@@ -2197,19 +2600,26 @@ module decorah_tmu_tb;
         if (status != STATUS_BUSY) break;
       end
       judge_access(0, 1'b1, TOP_MBIST_CTRL, 32'h1, status == STATUS_OK ? OUTCOME_OK : OUTCOME_ERROR, data, "MBIST start");
+      mbist_starting = 1'b0;
       if (pins.mbist_done) report_error("mbist_done still high after a start");
       check_access(0, 1'b1, TOP_MBIST_CTRL, 32'h1, "MBIST start while a run is busy");
       read_register(0, TOP_MBIST_STATUS, result, outcome);
       if (outcome != OUTCOME_OK || result[1:0] != 2'b01) report_error($sformatf("MBIST_STATUS %h during a run", result));
+      read_register(0, TOP_MBIST_FAIL, result, outcome);
+      if (outcome != OUTCOME_OK || (result & ~{18'b0, expected}) != '0) begin
+        report_error($sformatf("MBIST_FAIL %h during a run that can fail only in %h", result, expected));
+      end
 
       while (!pins.mbist_done && waited < 30000) begin
         @(negedge pins.clk);
         waited++;
       end
       cycles = cycle - start_cycle;
-      mbist_running       = 1'b0;
-      mbist_done_expected = 1'b1;
-      mbist_fail_expected = expected != '0;
+      mbist_running         = 1'b0;
+      mbist_done_expected   = 1'b1;
+      mbist_fail_expected   = expected != '0;
+      mbist_vector_expected = expected;
+      mbist_vector_known    = 1'b1;
       $display("MBIST: done after %0d cycles from the accepted start, mbist_fail %b", cycles, pins.mbist_fail);
       if (!pins.mbist_done) report_error("mbist_done never rose");
       if (pins.mbist_fail != (expected != '0)) report_error($sformatf("mbist_fail %b, expected %b", pins.mbist_fail, expected != '0));
@@ -2249,6 +2659,66 @@ module decorah_tmu_tb;
       run_mbist('0, cycles);
       $display("FIGURE mbist_cycles %0d", cycles);
       if (cycles >= 20000) report_error("MBIST took 20,000 cycles or more");
+      leave_mbist_mode();
+    endtask
+
+    task automatic core_reset_pulse();
+      pins.rst_n = 1'b0;
+      #(RESET_NS);
+      pins.rst_n = 1'b1;
+      wait_ring(4);
+    endtask
+
+    // MBIST ends with the checkerboard written with data 0 in every macro: bit i of word a is i[0] ^ a[0].
+    function automatic logic [31:0] checkerboard(int address);
+      return address % 2 == 0 ? 32'hAAAA_AAAA : 32'h5555_5555;
+    endfunction
+
+    // Leaves MBIST mode through rst_n, reads the cleared registers and the contents that MBIST left in every
+    // channel's macros, then captures in functional mode.
+    task automatic leave_mbist_mode();
+      stream_item_t items [$];
+      int           addresses [6] = '{0, 1, 2, 3, 254, 255};
+      pins.rst_n = 1'b0;
+      #(RESET_NS / 2.0);
+      pins.mbist_mode = 1'b0;
+      #(RESET_NS / 2.0);
+      pins.rst_n = 1'b1;
+      wait_ring(4);
+      check_registers("registers after leaving MBIST mode");
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int address = 0; address < 256; address++) begin
+          logic [31:0] pattern = checkerboard(address);
+          channels[channel].hist_rise[address]        = pattern;
+          channels[channel].hist_fall[address]        = pattern;
+          channels[channel].table_entry[address]      = {pattern[15:0], pattern};
+          channels[channel].table_low_known[address]  = 1'b1;
+          channels[channel].table_high_known[address] = 1'b1;
+        end
+        channels[channel].hist_known = 1'b1;
+        foreach (addresses[index]) begin
+          logic [31:0] pattern = checkerboard(addresses[index]);
+          add_expected(items, channel + 1, CHANNEL_HIST_RISE + 16'(addresses[index]), pattern);
+          add_expected(items, channel + 1, CHANNEL_HIST_FALL + 16'(addresses[index]), pattern);
+          add_expected(items, channel + 1, CHANNEL_TABLE_LOW + 16'(addresses[index]), pattern);
+          add_expected(items, channel + 1, CHANNEL_TABLE_HIGH + 16'(addresses[index]), {16'b0, pattern[15:0]});
+        end
+      end
+      ring_stream(items, "contents after MBIST");
+
+      // functional capture after MBIST mode
+      configure_random(4, 2);
+      clear_histograms();
+      for (int channel = 0; channel < 4; channel++) profile[channel] = PROFILE_RANDOM;
+      set_capture_all(1'b1);
+      wait_clk(300);
+      pause_capture = 1'b1;
+      set_capture_all(1'b0);
+      for (int channel = 0; channel < 4; channel++) profile[channel] = PROFILE_IDLE;
+      check_buffer_idle();
+      check_channel_status();
+      read_histograms(4);
+      if (transfers == 0) report_error("no words returned after leaving MBIST mode");
     endtask
 
     task automatic stuck_run(string instance_name, int address, int bit_index, int value, int fail_bit);
@@ -2268,6 +2738,19 @@ module decorah_tmu_tb;
       stuck_run("u_ch2.u_hist_fall.u_ram.u_macro", 77, 13, 1, 7);
       stuck_run("u_buffer.u_ram_high.u_macro", 200, 63, 0, 13);
       stuck_run("u_ch0.u_table.u_ram.u_macro", 3, 40, 1, 2);
+
+      // rst_n after a failing run and in the middle of one
+      core_reset_pulse();
+      check_registers("registers after rst_n following a failing run");
+      mbist_quiet_first = cycle;
+      mbist_quiet_last  = cycle + 256;
+      mbist_starting    = 1'b1;
+      check_access(0, 1'b1, TOP_MBIST_CTRL, 32'h1, "MBIST start before a reset");
+      mbist_starting = 1'b0;
+      wait_clk(2000);
+      core_reset_pulse();
+      check_registers("registers after rst_n in the middle of a run");
+
       sram_fault_pkg::stuck_enable = 0;
       run_mbist('0, cycles);
     endtask
@@ -2313,10 +2796,18 @@ module decorah_tmu_tb;
       mbist_running        = 1'b0;
       mbist_done_expected  = 1'b0;
       mbist_fail_expected  = 1'b0;
+      mbist_vector_expected = '0;
+      mbist_vector_known   = 1'b1;
+      mbist_cycles_cleared = 1'b1;
+      mbist_starting       = 1'b0;
+      mbist_done_last      = 1'b0;
+      mbist_quiet_first    = 0;
+      mbist_quiet_last     = 64'h7FFF_FFFF_FFFF;
       buffer_quiet         = 1'b0;
       ring_next_tag        = 0;
       ring_reset_last_edge = 0;
       ring_release_edge    = 0;
+      changing_graded      = 1'b0;
       foreach (ring_sent[index]) begin
         ring_sent[index]      = '0;
         ring_sent_idle[index] = 1'b0;
@@ -2333,6 +2824,7 @@ module decorah_tmu_tb;
         capture_state[channel]     = CAPTURE_OFF;
         changing_enable[channel]   = 1'b0;
         changing_sentinel[channel] = 1'b0;
+        steady_word[channel]       = '0;
         taken_seen[channel]        = 1'b0;
         untaken_seen[channel]      = 1'b0;
         window_changing[channel]   = 1'b0;
