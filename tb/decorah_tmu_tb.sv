@@ -1814,6 +1814,40 @@ module decorah_tmu_tb;
       channels[node - 1].clear_fall_running = 1'b0;
     endtask
 
+    // rst_n while a histogram read waits for a clear: the read is aborted, STATUS shows no clear running, and
+    // a new clear leaves the bank at 0.
+    task automatic reset_during_waiting_read(int node);
+      frame_t      frames [$];
+      int          tags [$];
+      frame_t      back;
+      bit          lost;
+      logic [7:0]  status;
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit          known;
+      frames.push_back(make_frame(OPCODE_WRITE, 4'(node), CHANNEL_HIST_CLEAR, 32'h3));
+      frames.push_back(make_frame(OPCODE_FETCH, 4'(node), '0, '0));
+      frames.push_back(make_frame(OPCODE_READ, 4'(node), CHANNEL_HIST_FALL + 16'd200, '0));
+      foreach (frames[index]) tags.push_back(ring_send(frames[index]));
+      foreach (frames[index]) begin
+        ring_receive(tags[index], back, lost);
+        judge_frame(frames[index], back, status, data);
+        if (index != 1 && status != STATUS_ACCEPTED) report_error($sformatf("frame %0d before the reset answered %h", index, status));
+      end
+      void'(channels[node - 1].access(1'b1, CHANNEL_HIST_CLEAR, 32'h3, unused, known));
+      core_reset_pulse();
+      expect_fetch(node, STATUS_ERROR, "FETCH after a waiting read cut by rst_n");
+      check_registers("registers after rst_n cut a waiting read");
+      channels[node - 1].hist_known = 1'b0;
+      check_access(node, 1'b1, CHANNEL_HIST_CLEAR, 32'h3, "HIST_CLEAR after a reset");
+      wait_clk(300);
+      channels[node - 1].clear_rise_running = 1'b0;
+      channels[node - 1].clear_fall_running = 1'b0;
+      check_access(node, 1'b0, CHANNEL_STATUS, '0, "STATUS after the clear");
+      check_access(node, 1'b0, CHANNEL_HIST_FALL + 16'd200, '0, "histogram bin after the clear");
+      check_access(node, 1'b0, CHANNEL_HIST_RISE + 16'd255, '0, "histogram bin after the clear");
+    endtask
+
     // HISTOGRAM
     function automatic logic [127:0] burst_sample(int set);
       if (set >= 6) return {strobes(20, 31), strobes(32, 49)};
@@ -1833,6 +1867,7 @@ module decorah_tmu_tb;
       longint      first_clear_done;
 
       power_up(1'b0);
+      reset_during_waiting_read(3);
       for (int channel = 0; channel < 4; channel++) begin
         for (int set = 0; set < 6; set++) begin
           add_entry(items, channel, set, make_entry(80 - 2 * set - 8 * channel, 176, 40, 160 - 2 * set - 8 * channel, 0, 0));
@@ -2660,6 +2695,34 @@ module decorah_tmu_tb;
       $display("FIGURE mbist_cycles %0d", cycles);
       if (cycles >= 20000) report_error("MBIST took 20,000 cycles or more");
       leave_mbist_mode();
+
+      // a run cut by rst_n that also ends MBIST mode, functional capture, and a full run after it
+      pins.rst_n = 1'b0;
+      #(RESET_NS / 2.0);
+      pins.mbist_mode = 1'b1;
+      #(RESET_NS / 2.0);
+      pins.rst_n = 1'b1;
+      wait_ring(4);
+      mbist_starting = 1'b1;
+      check_access(0, 1'b1, TOP_MBIST_CTRL, 32'h1, "MBIST start before a reset");
+      mbist_starting = 1'b0;
+      wait_clk(3000);
+      pins.rst_n = 1'b0;
+      #(RESET_NS / 2.0);
+      pins.mbist_mode = 1'b0;
+      #(RESET_NS / 2.0);
+      pins.rst_n = 1'b1;
+      wait_ring(4);
+      check_registers("registers after a run cut by rst_n");
+      for (int channel = 0; channel < 4; channel++) channels[channel].hist_known = 1'b0;
+      capture_after_mbist();
+      pins.rst_n = 1'b0;
+      #(RESET_NS / 2.0);
+      pins.mbist_mode = 1'b1;
+      #(RESET_NS / 2.0);
+      pins.rst_n = 1'b1;
+      wait_ring(4);
+      run_mbist('0, cycles);
     endtask
 
     task automatic core_reset_pulse();
@@ -2705,9 +2768,23 @@ module decorah_tmu_tb;
         end
       end
       ring_stream(items, "contents after MBIST");
+      capture_after_mbist();
+    endtask
 
-      // functional capture after MBIST mode
+    // Table entries and windows written and read back, histograms cleared, and capture checked in
+    // functional mode.
+    task automatic capture_after_mbist();
+      stream_item_t items [$];
+      longint       transfers_before = transfers;
+      pause_capture = 1'b0;
       configure_random(4, 2);
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int set = 0; set < 4; set++) begin
+          add_stream(items, channel + 1, 1'b0, CHANNEL_TABLE_LOW + 16'(set));
+          add_stream(items, channel + 1, 1'b0, CHANNEL_TABLE_HIGH + 16'(set));
+        end
+      end
+      ring_stream(items, "table after MBIST mode");
       clear_histograms();
       for (int channel = 0; channel < 4; channel++) profile[channel] = PROFILE_RANDOM;
       set_capture_all(1'b1);
@@ -2718,7 +2795,7 @@ module decorah_tmu_tb;
       check_buffer_idle();
       check_channel_status();
       read_histograms(4);
-      if (transfers == 0) report_error("no words returned after leaving MBIST mode");
+      if (transfers == transfers_before) report_error("no words returned after leaving MBIST mode");
     endtask
 
     task automatic stuck_run(string instance_name, int address, int bit_index, int value, int fail_bit);
