@@ -132,6 +132,13 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 # CROSSINGS
+# Both raw resets also go straight to the partitions' pins.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_ch*.rst_n", "u_ch*.ring_rst_n"]
+reason = "each partition takes both raw resets at its pins and releases them through reset synchronizers of its own in each domain, which the partition's own crossings check judges"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func", "mbist"]
