@@ -184,6 +184,7 @@ module decorah_tmu_tb;
     bit     mbist_done_last;
     longint mbist_quiet_first;        // mbist_fail must stay low from this edge
     longint mbist_quiet_last;         // to this one
+    longint mbist_cycles_first;
     bit     buffer_quiet;
 
     // ring
@@ -2668,6 +2669,13 @@ module decorah_tmu_tb;
       if (outcome != OUTCOME_OK || result == 0 || longint'(result) > cycles || result >= 20000) begin
         report_error($sformatf("MBIST_CYCLES %0d against %0d measured", result, cycles));
       end
+      // The bench counts from the edge that takes the start's status byte, a ring cycle and a synchronizer
+      // ahead of the run, and every run takes the same steps, fault or not.
+      if (longint'(result) < cycles - 40) report_error($sformatf("MBIST_CYCLES %0d, the run took %0d", result, cycles));
+      if (mbist_cycles_first < 0) mbist_cycles_first = longint'(result);
+      else if (longint'(result) != mbist_cycles_first) begin
+        report_error($sformatf("MBIST_CYCLES %0d, the first run took %0d", result, mbist_cycles_first));
+      end
       wait_clk(50);
       if (!pins.mbist_done) report_error("mbist_done fell before the next start");
     endtask
@@ -2880,6 +2888,7 @@ module decorah_tmu_tb;
       mbist_done_last      = 1'b0;
       mbist_quiet_first    = 0;
       mbist_quiet_last     = 64'h7FFF_FFFF_FFFF;
+      mbist_cycles_first   = -1;
       buffer_quiet         = 1'b0;
       ring_next_tag        = 0;
       ring_reset_last_edge = 0;
