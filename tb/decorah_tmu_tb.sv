@@ -2095,6 +2095,37 @@ module decorah_tmu_tb;
       check_access(0, 1'b0, TOP_BUFFER_STATUS, '0, "BUFFER_STATUS after BUFFER_CLEAR");
       buffer_quiet = 1'b0;
 
+      // BUFFER_STATUS at two fills whose count bits are each other's inverse
+      pause_capture = 1'b1;
+      set_capture_all(1'b1);
+      @(negedge pins.clk);
+      stall_first = cycle + 2;
+      stall_last  = 64'h7FFF_FFFF_FFFF;
+      wait_clk(10);
+      pause_capture = 1'b0;
+      wait_clk(88);
+      pause_capture = 1'b1;
+      wait_clk(20);
+      buffer_quiet = 1'b1;
+      check_access(0, 1'b0, TOP_BUFFER_STATUS, '0, "BUFFER_STATUS part full");
+      buffer_quiet = 1'b0;
+      begin
+        int first_fill = returns.buffer.size();
+        int second_fill = ~first_fill & 8'hFF;
+        if (second_fill <= first_fill) report_error($sformatf("%0d words in the buffer, expected under 128", first_fill));
+        @(negedge pins.clk);
+        pause_capture = 1'b0;
+        wait_clk(second_fill - first_fill);
+        pause_capture = 1'b1;
+        wait_clk(20);
+        buffer_quiet = 1'b1;
+        check_access(0, 1'b0, TOP_BUFFER_STATUS, '0, "BUFFER_STATUS part full");
+        buffer_quiet = 1'b0;
+        $display("stall_drop: BUFFER_STATUS read at %0d and %0d words", first_fill, returns.buffer.size());
+        if (returns.buffer.size() != second_fill) report_error($sformatf("%0d words in the buffer, expected %0d",
+                                                                         returns.buffer.size(), second_fill));
+      end
+
       // rst_n with the buffer full and in drop mode
       set_capture_all(1'b1);
       pause_capture = 1'b0;
