@@ -654,7 +654,9 @@ module decorah_tmu_tb;
           core_reset_count++;
           reset_core_state();
         end
-        checking            = 1'b1;
+        // A flop that starts asserted in reset sees no falling edge of rst_n in simulation and clears at its
+        // first clock edge, so the outputs are judged from the second edge on.
+        if (cycle > 1) checking = 1'b1;
         edges_since_release = 0;
       end else begin
         core_reset_seen = 1'b0;
@@ -2631,6 +2633,8 @@ module decorah_tmu_tb;
       handshake_sweep(1'b0, 1'b1);
       pause_capture = 1'b1;
       handshake_sweep(1'b1, 1'b0);
+      // the swept table entry starts from a written value, not from the SRAM's start contents
+      check_access(3, 1'b1, CHANNEL_TABLE_LOW + 16'd200, 32'h0C35_A5C3, "table entry before the sweep");
       handshake_sweep(1'b1, 1'b1);
       check_access(3, 1'b0, CHANNEL_TABLE_LOW + 16'd3, '0, "table after the sweeps");
     endtask
