@@ -29,3 +29,4 @@ pd15t,2026-12-23,tmu_channel,signoff slack electrical clocks routing antenna pla
 pd15s,2026-12-23,tmu_channel,signoff full,1.091,0.000,0.123,1,0,345582,2e293df
 td05,2026-12-23,decorah_tmu,signoff full,0.448,0.000,0.096,0,0,150370,51c8fd5
 td06,2026-12-23,decorah_tmu,signoff full,0.703,0.000,0.103,0,0,150604,3090ab7
+td07,2026-12-23,decorah_tmu,signoff full,0.703,0.000,0.103,0,0,150604,e8edd80

@@ -46,4 +46,10 @@ rst_n is low, on the synthesized netlist too, and the workload then fails a
 ring READ, as it does on the RTL as Yosys reads it, which leaves mutants,
 power and IR drop without a run. The partition's own whole run fails on its
 bench, so levels stays open. None of these is a layout fault, and none was
-diagnosed here. The run was not repeated with the crossing entry in place.
+diagnosed here.
+
+A third whole run on the same layout, with the crossing entry and the new
+pending rows, ended OPEN: 25 checks passed, and mutants, gatesim, power, ir
+and levels stayed open on their rows. Its clock figures at the slow corner:
+clock_latency_ns 2.582, clock_skew_ns 0.194, port_skew_ns 0.107,
+clock_slew_ps 54.5 (typical), with no router or DRC marker.
