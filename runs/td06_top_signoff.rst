@@ -52,4 +52,4 @@ A third whole run on the same layout, with the crossing entry and the new
 pending rows, ended OPEN: 25 checks passed, and mutants, gatesim, power, ir
 and levels stayed open on their rows. Its clock figures at the slow corner:
 clock_latency_ns 2.582, clock_skew_ns 0.194, port_skew_ns 0.107,
-clock_slew_ps 54.5 (typical), with no router or DRC marker.
+clock_slew_ps 54.5, with no router or DRC marker.
