@@ -855,7 +855,7 @@ module decorah_tmu_tb;
         TOP_MBIST_CTRL: begin
           data_known = 1'b0;
           if (!write) return OUTCOME_UNKNOWN;
-          if (!data[0]) return OUTCOME_UNKNOWN;
+          if (!data[0]) return OUTCOME_OK;
           if (!pins.mbist_mode || mbist_running) return OUTCOME_ERROR;
           mbist_running        = 1'b1;
           mbist_done_expected  = 1'b0;
@@ -2092,6 +2092,9 @@ module decorah_tmu_tb;
       set_capture_all(1'b0);
       buffer_quiet = 1'b1;
       check_access(0, 1'b0, TOP_DROP_COUNT, '0, "DROP_COUNT after draining");
+      check_access(0, 1'b1, TOP_BUFFER_CLEAR, 32'hFFFF_FFFE, "BUFFER_CLEAR without bit 0");
+      check_access(0, 1'b0, TOP_DROP_COUNT, '0, "DROP_COUNT after BUFFER_CLEAR without bit 0");
+      check_access(0, 1'b0, TOP_BUFFER_STATUS, '0, "BUFFER_STATUS after BUFFER_CLEAR without bit 0");
       check_access(0, 1'b1, TOP_BUFFER_CLEAR, 32'h1, "BUFFER_CLEAR");
       check_access(0, 1'b0, TOP_DROP_COUNT, '0, "DROP_COUNT after BUFFER_CLEAR");
       check_access(0, 1'b0, TOP_BUFFER_STATUS, '0, "BUFFER_STATUS after BUFFER_CLEAR");
@@ -2192,6 +2195,7 @@ module decorah_tmu_tb;
       add_write(items, 0, TOP_DROP_COUNT, 32'h0);
       add_write(items, 0, TOP_BUFFER_CLEAR, 32'h1);
       add_write(items, 0, TOP_MBIST_CTRL, 32'h1);
+      add_write(items, 0, TOP_MBIST_CTRL, 32'hFFFF_FFFE);
       add_read(items, 0, TOP_MBIST_STATUS);
       add_write(items, 0, TOP_MBIST_STATUS, 32'h1);
       add_write(items, 0, TOP_MBIST_CYCLES, 32'h1);
@@ -2707,6 +2711,8 @@ module decorah_tmu_tb;
       // The bench counts from the edge that takes the start's status byte, a ring cycle and a synchronizer
       // ahead of the run, and every run takes the same steps, fault or not.
       if (longint'(result) < cycles - 40) report_error($sformatf("MBIST_CYCLES %0d, the run took %0d", result, cycles));
+      // March C- is 10 operations per word, 256 words, two backgrounds, port A and then port B
+      if (result < 32'd10240) report_error($sformatf("MBIST_CYCLES %0d, fewer than the 10240 operations", result));
       if (mbist_cycles_first < 0) mbist_cycles_first = longint'(result);
       else if (longint'(result) != mbist_cycles_first) begin
         report_error($sformatf("MBIST_CYCLES %0d, the first run took %0d", result, mbist_cycles_first));
@@ -2857,6 +2863,9 @@ module decorah_tmu_tb;
       power_up(1'b1);
       stuck_run("u_ch2.u_hist_fall.u_ram.u_macro", 77, 13, 1, 7);
       stuck_run("u_buffer.u_ram_high.u_macro", 200, 63, 0, 13);
+      stuck_run("u_buffer.u_ram_low.u_macro", 128, 0, 1, 12);
+      stuck_run("u_ch1.u_hist_rise.u_ram.u_macro", 255, 31, 0, 3);
+      stuck_run("u_ch3.u_table.u_ram.u_macro", 64, 47, 0, 11);
       stuck_run("u_ch0.u_table.u_ram.u_macro", 3, 40, 1, 2);
 
       // rst_n after a failing run and in the middle of one
