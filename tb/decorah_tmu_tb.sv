@@ -3030,42 +3030,89 @@ module decorah_tmu_tb;
     end
   end
 
+  // PIN DRIVERS
+  // The class drives the synchronous and static inputs at the rising clock edge; these processes pass
+  // them on at the falling edge, which the design samples at the same rising edge as before. Verilator
+  // 5.046 does not re-evaluate logic in the design whose only source is an interface variable written
+  // from a class through a virtual interface, so a pin connected straight to the interface reads frozen
+  // in a flattened netlist. The resets stay connected straight, since their timing is their test.
+  logic ret_ready_drive;
+  logic scan_en_drive;
+  logic test_mode_drive;
+  logic [5:0] scan_in_drive;
+  logic mbist_mode_drive;
+  logic [127:0] ch0_sample_drive;
+  logic [15:0] ch0_vector_drive;
+  logic [5:0] ch0_scan_in_drive;
+  logic [127:0] ch1_sample_drive;
+  logic [15:0] ch1_vector_drive;
+  logic [5:0] ch1_scan_in_drive;
+  logic [127:0] ch2_sample_drive;
+  logic [15:0] ch2_vector_drive;
+  logic [5:0] ch2_scan_in_drive;
+  logic [127:0] ch3_sample_drive;
+  logic [15:0] ch3_vector_drive;
+  logic [5:0] ch3_scan_in_drive;
+  logic [8:0] ring_in_drive;
+
+  always @(negedge pins.clk) begin
+    ret_ready_drive <= pins.ret_ready;
+    scan_en_drive <= pins.scan_en;
+    test_mode_drive <= pins.test_mode;
+    scan_in_drive <= pins.scan_in;
+    mbist_mode_drive <= pins.mbist_mode;
+    ch0_sample_drive <= pins.sample_pins[0];
+    ch0_vector_drive <= pins.vector_pins[0];
+    ch0_scan_in_drive <= pins.channel_scan_in[0];
+    ch1_sample_drive <= pins.sample_pins[1];
+    ch1_vector_drive <= pins.vector_pins[1];
+    ch1_scan_in_drive <= pins.channel_scan_in[1];
+    ch2_sample_drive <= pins.sample_pins[2];
+    ch2_vector_drive <= pins.vector_pins[2];
+    ch2_scan_in_drive <= pins.channel_scan_in[2];
+    ch3_sample_drive <= pins.sample_pins[3];
+    ch3_vector_drive <= pins.vector_pins[3];
+    ch3_scan_in_drive <= pins.channel_scan_in[3];
+  end
+
+  always @(negedge pins.ring_clk) ring_in_drive <= pins.ring_in;
+
   // DESIGN
   decorah_tmu dut (
     .clk            (pins.clk),
     .ring_clk       (pins.ring_clk),
     .rst_n          (pins.rst_n),
     .ring_rst_n     (pins.ring_rst_n),
-    .ch0_sample     (pins.sample_pins[0]),
-    .ch0_vector     (pins.vector_pins[0]),
+    .ch0_sample     (ch0_sample_drive),
+    .ch0_vector     (ch0_vector_drive),
     .ch0_fail       (pins.fail_pins[0]),
-    .ch1_sample     (pins.sample_pins[1]),
-    .ch1_vector     (pins.vector_pins[1]),
+    .ch1_sample     (ch1_sample_drive),
+    .ch1_vector     (ch1_vector_drive),
     .ch1_fail       (pins.fail_pins[1]),
     .ret_data       (pins.ret_data),
     .ret_valid      (pins.ret_valid),
-    .ret_ready      (pins.ret_ready),
-    .ch2_sample     (pins.sample_pins[2]),
-    .ch2_vector     (pins.vector_pins[2]),
+    .ret_ready      (ret_ready_drive),
+    .ch2_sample     (ch2_sample_drive),
+    .ch2_vector     (ch2_vector_drive),
     .ch2_fail       (pins.fail_pins[2]),
-    .ch3_sample     (pins.sample_pins[3]),
-    .ch3_vector     (pins.vector_pins[3]),
+    .ch3_sample     (ch3_sample_drive),
+    .ch3_vector     (ch3_vector_drive),
     .ch3_fail       (pins.fail_pins[3]),
-    .ring_in        (pins.ring_in),
+    .ring_in        (ring_in_drive),
     .ring_out       (pins.ring_out),
-    .scan_en        (pins.scan_en),
-    .test_mode      (pins.test_mode),
-    .scan_in        (pins.scan_in),
+    .scan_en        (scan_en_drive),
+    .test_mode      (test_mode_drive),
+    .scan_in        (scan_in_drive),
     .scan_out       (pins.scan_out),
-    .ch0_scan_in    (pins.channel_scan_in[0]),
+    .ch0_scan_in    (ch0_scan_in_drive),
     .ch0_scan_out   (pins.channel_scan_out[0]),
-    .ch1_scan_in    (pins.channel_scan_in[1]),
+    .ch1_scan_in    (ch1_scan_in_drive),
     .ch1_scan_out   (pins.channel_scan_out[1]),
-    .ch2_scan_in    (pins.channel_scan_in[2]),
+    .ch2_scan_in    (ch2_scan_in_drive),
     .ch2_scan_out   (pins.channel_scan_out[2]),
-    .ch3_scan_in    (pins.channel_scan_in[3]),
+    .ch3_scan_in    (ch3_scan_in_drive),
     .ch3_scan_out   (pins.channel_scan_out[3]),
-    .mbist_mode     (pins.mbist_mode),
+    .mbist_mode     (mbist_mode_drive),
     .mbist_done     (pins.mbist_done),
     .mbist_fail     (pins.mbist_fail)
   );
