@@ -1,5 +1,5 @@
 # CI
-# What every landing runs: the bench with mutants at both levels, the
+# What every landing runs: the bench with coverage and mutants at both levels, the
 # partition through global placement with its checks, equivalence of that
 # netlist and of the top's synthesized netlist, the early sign-off of both
 # levels on their placed layouts, and the floorplan and scan targets. Each
@@ -11,8 +11,8 @@ CI_CORES ?= 8
 .PHONY: ci ci-bench ci-early ci-top ci-floorplan
 
 ci-bench:
-	signoff run signoff/tmu_channel.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/tmu_channel_bench
-	signoff run signoff/decorah_tmu.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(CI_OUT)/decorah_tmu_bench
+	signoff run signoff/tmu_channel.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmu_channel_bench
+	signoff run signoff/decorah_tmu.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/decorah_tmu_bench
 
 # The top's synthesis reads the partition's timing views, so the partition
 # is taken to its views first (a few minutes), and the top is then placed.

@@ -226,3 +226,20 @@ ring                                           16 ns each way on the 40 ns ring 
 =============================================  ===========================================
 
 The partitions' port budgets are derived in the budgets note.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit cba040e. Later RTL changes need a reason from a
+report, a review or a failing test. The outlines that 52% utilization at the
+floorplan gives, as built from that RTL:
+
+=================  =====================  ==============  ==============
+Level              Die (um)               Die area (um2)  Core area (um2)
+=================  =====================  ==============  ==============
+``tmu_channel``    906.24 x 1,254.96      1,137,290       1,091,900
+``decorah_tmu``    4,286.88 x 1,428.84    6,125,270       5,999,690
+=================  =====================  ==============  ==============
+
+The figures are from the whole sign-off runs pd15s and td07 (see the run
+table).
