@@ -13,3 +13,14 @@ signoff:
 
 handoff:
 	@MAKE="$(MAKE)" $(PROJECT)/scripts/handoff.sh
+
+# IR SHARE
+# The two levels' static drops from their whole sign-off runs, each within
+# its 1.5% and both within 3%.
+.PHONY: ir-share test-ir-share
+
+ir-share:
+	@tclsh $(PROJECT)/scripts/check_ir_share.tcl
+
+test-ir-share:
+	@$(PROJECT)/tests/cases/ir_share_cases.sh

@@ -46,12 +46,14 @@ step reset_x $MAKE --no-print-directory reset-x
 step floorplan_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel check-floorplan
 step floorplan_decorah_tmu $MAKE --no-print-directory LEVEL=decorah_tmu check-floorplan
 step flat_timing $MAKE --no-print-directory flat-timing
+step ir_share $MAKE --no-print-directory ir-share
 step eqcheck_partition $MAKE --no-print-directory ci-eqcheck
 step eqcheck_top $MAKE --no-print-directory ci-eqcheck-top
 step test_checks $MAKE --no-print-directory test-checks
 step test_scan_shift $MAKE --no-print-directory test-scan-shift
 step test_reset_x $MAKE --no-print-directory test-reset-x
 step test_flat_timing $MAKE --no-print-directory test-flat-timing
+step test_ir_share $MAKE --no-print-directory test-ir-share
 
 if [ $failed -eq 0 ]; then
   echo "SIGN-OFF STEPS: all passed" | tee -a "$summary"
