@@ -23,6 +23,7 @@ decorah_tmu,wire_length_um,1.04104e+06
 tmu_channel,bench_backpressure_cycles,256
 tmu_channel,bench_cycles,34904
 tmu_channel,bench_fail_latency_cycles,7
+tmu_channel,bench_mbist_cycles,10257
 tmu_channel,bench_return_gbps,17.067
 tmu_channel,bench_return_latency_cycles,10
 tmu_channel,bench_traffic_end_ns,201015
