@@ -56,10 +56,16 @@ fault() {
   echo "$output"
 }
 
+# Chain lengths of the good report, which the expected lines name.
+chain_length() { awk -v chain="$1" '$1 == "chain" && $2 == chain && $3 == "length" { print $4 }' "$good_chains"; }
+length1=$(chain_length 1)
+length4=$(chain_length 4)
+[ -n "$length1" ] && [ -n "$length4" ] || { echo "MISS: chain lengths not found in $good_chains"; exit 1; }
+
 run_case cut "^FAIL chain 2 .*never repeats" "$(fault cut --kind cut --chain 2 --position 100)" "$good_chains"
-run_case swap "^FAIL chain 4 .*arrives after 513 shifts, 2 cells out of place" \
+run_case swap "^FAIL chain 4 .*arrives after $length4 shifts, 2 cells out of place" \
   "$(fault swap --kind swap --chain 4 --position 200)" "$good_chains"
-run_case lockup_bypass "^FAIL chain 1 at ring_clk skew 4000 ps.*arrives after 512 shifts" "$(fault bypass --kind bypass --chain 1)" "$good_chains"
+run_case lockup_bypass "^FAIL chain 1 at ring_clk skew 4000 ps.*arrives after $((length1 - 1)) shifts" "$(fault bypass --kind bypass --chain 1)" "$good_chains"
 
 # The report loses one flop line of chain 3, which the netlist still holds.
 sed '/^chain 3 /{n;d}' "$good_chains" > "$cases_dir/inputs/short_report.txt"
@@ -82,7 +88,7 @@ for number, lines in chains.items():
     print(f"chain {number} length {sum(1 for line in lines if not line.startswith('  lockup'))}")
     print("\n".join(lines))
 MOVE
-run_case moved_flop "^FAIL chain 4 .*514 flops listed, data arrives after 513 shifts" \
+run_case moved_flop "^FAIL chain 4 .*$((length4 + 1)) flops listed, data arrives after $length4 shifts" \
   "$good_netlist" "$cases_dir/inputs/moved_report.txt"
 
 run_case no_netlist "^FAIL scan shift $level: netlist .* is missing" "$cases_dir/inputs/none.v" "$good_chains"
