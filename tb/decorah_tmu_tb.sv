@@ -3035,7 +3035,8 @@ module decorah_tmu_tb;
   // them on at the falling edge, which the design samples at the same rising edge as before. Verilator
   // 5.046 does not re-evaluate logic in the design whose only source is an interface variable written
   // from a class through a virtual interface, so a pin connected straight to the interface reads frozen
-  // in a flattened netlist. The resets stay connected straight, since their timing is their test.
+  // in a flattened netlist. The resets keep their exact times, since their timing is their test: each is
+  // copied in the same time step by a process of its own.
   logic ret_ready_drive;
   logic scan_en_drive;
   logic test_mode_drive;
@@ -3077,12 +3078,19 @@ module decorah_tmu_tb;
 
   always @(negedge pins.ring_clk) ring_in_drive <= pins.ring_in;
 
+  logic rst_n_drive = 1'b0;
+  logic ring_rst_n_drive = 1'b0;
+
+  always @(posedge pins.rst_n or negedge pins.rst_n) rst_n_drive = pins.rst_n;
+
+  always @(posedge pins.ring_rst_n or negedge pins.ring_rst_n) ring_rst_n_drive = pins.ring_rst_n;
+
   // DESIGN
   decorah_tmu dut (
     .clk            (pins.clk),
     .ring_clk       (pins.ring_clk),
-    .rst_n          (pins.rst_n),
-    .ring_rst_n     (pins.ring_rst_n),
+    .rst_n          (rst_n_drive),
+    .ring_rst_n     (ring_rst_n_drive),
     .ch0_sample     (ch0_sample_drive),
     .ch0_vector     (ch0_vector_drive),
     .ch0_fail       (pins.fail_pins[0]),
