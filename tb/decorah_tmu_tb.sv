@@ -1777,7 +1777,7 @@ module decorah_tmu_tb;
     // BUSY NODE
     // Frames go back to back: HIST_CLEAR, FETCH, a histogram read that waits for the clear, a WRITE that the
     // busy node must reject, then FETCHes until the read ends.
-    task automatic busy_node_check(int node);
+    task automatic busy_node_check(int node, bit fall = 1'b0);
       frame_t      frames [$];
       int          tags [$];
       frame_t      back;
@@ -1789,7 +1789,7 @@ module decorah_tmu_tb;
       int          busy = 0;
       frames.push_back(make_frame(OPCODE_WRITE, 4'(node), CHANNEL_HIST_CLEAR, 32'h3));
       frames.push_back(make_frame(OPCODE_FETCH, 4'(node), '0, '0));
-      frames.push_back(make_frame(OPCODE_READ, 4'(node), CHANNEL_HIST_RISE + 16'd5, '0));
+      frames.push_back(make_frame(OPCODE_READ, 4'(node), (fall ? CHANNEL_HIST_FALL : CHANNEL_HIST_RISE) + 16'd5, '0));
       frames.push_back(make_frame(OPCODE_WRITE, 4'(node), CHANNEL_CTRL, 32'h1));
       frames.push_back(make_frame(OPCODE_FETCH, 4'(node), '0, '0));
       foreach (frames[index]) tags.push_back(ring_send(frames[index]));
@@ -1884,6 +1884,7 @@ module decorah_tmu_tb;
 
       // a read waits for a running clear and returns 0, and the node stays busy meanwhile
       busy_node_check(2);
+      for (int node = 1; node < 5; node++) busy_node_check(node, 1'b1);
 
       // a second clear restarts from bin 0: the STATUS read lands after the first clear would have ended and
       // within 256 cycles of the second, so bit 8 shows which of the two the design ran
@@ -2250,6 +2251,18 @@ module decorah_tmu_tb;
       expect_fetch(2, STATUS_ERROR, "FETCH with a bad check byte", 1'b1);
       expect_fetch(2, STATUS_OK, "FETCH after a bad FETCH");
       check_access(2, 1'b0, CHANNEL_TABLE_LOW + 16'd9, '0, "table after a rejected WRITE");
+      for (int node = 0; node < 5; node++) begin
+        logic [15:0] address = node == 0 ? TOP_BUFFER_CLEAR : CHANNEL_WINDOW + 16'(8 * 12 + 2);
+        logic [15:0] readable = node == 0 ? TOP_MBIST_CYCLES : address;
+        if (node != 0) check_access(node, 1'b1, address, make_window(-node, 3 * node), "window write");
+        check_access(node, 1'b0, readable, '0, "READ before bad check bytes");
+        expect_status(OPCODE_WRITE, node, address, 32'h0100_0001, STATUS_REJECTED, "WRITE with a bad check byte", 1'b1);
+        expect_fetch(node, STATUS_OK, "FETCH after a rejected WRITE");
+        expect_status(OPCODE_READ, node, readable, '0, STATUS_REJECTED, "READ with a bad check byte", 1'b1);
+        expect_fetch(node, STATUS_ERROR, "FETCH with a bad check byte", 1'b1);
+        expect_fetch(node, STATUS_OK, "FETCH after a bad FETCH");
+        check_access(node, 1'b0, readable, '0, "READ after bad check bytes");
+      end
 
       // a frame cut short by a new start byte is passed on and not answered
       begin
@@ -2276,6 +2289,7 @@ module decorah_tmu_tb;
 
       // busy node: a histogram read waits for the clear
       busy_node_check(4);
+      for (int node = 1; node < 4; node++) busy_node_check(node);
       check_access(4, 1'b0, CHANNEL_CTRL, '0, "CTRL after a rejected WRITE");
       check_access(4, 1'b0, CHANNEL_STATUS, '0, "STATUS after the clear");
 
