@@ -16,6 +16,7 @@ decorah_tmu,exceptions,15
 decorah_tmu,hold_slack_ns,0.103424
 decorah_tmu,max_delays_ns,11
 decorah_tmu,period_ns,7.5
+decorah_tmu,power_mw,65.1023
 decorah_tmu,setup_slack_ns,0.702518
 decorah_tmu,synth_cells,4949
 decorah_tmu,timed_endpoints,14143
@@ -37,7 +38,7 @@ tmu_channel,exceptions,17
 tmu_channel,hold_slack_ns,0.123097
 tmu_channel,max_delays_ns,11.5
 tmu_channel,period_ns,7.5
-tmu_channel,power_mw,14.1592
+tmu_channel,power_mw,14.4145
 tmu_channel,setup_slack_ns,1.09126
 tmu_channel,synth_cells,14802
 tmu_channel,timed_endpoints,25639

@@ -16,51 +16,60 @@ ring on its own 25 MHz clock. The design is built as four hardened
 
 ## Targets and results
 
-Figures are from the whole sign-off runs recorded in [runs/](runs/runs.csv)
-(partition pd15s on commit 2e293df, top td07 on commit e8edd80), the
-testbench on the RTL, and the project's own scripts. The SRAM figures rest
-on the kit's Liberty views.
+Figures are from the release run rel01 (commit 8a2fc4e): `make signoff` from
+a clean checkout, which rebuilt both levels to GDS, and whole sign-off runs
+of the partition and then the top on those layouts (see
+[runs/rel01_release.rst](runs/rel01_release.rst)), the testbench on the RTL
+and the netlists, and the project's own scripts. The SRAM figures rest on the
+kit's Liberty views.
 
-| Target | Specification | Partition | Top |
+| Target | Specification | Partition `tmu_channel` | Top `decorah_tmu` |
 |---|---|---|---|
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.5 ns, setup uncertainty 0.225 ns | setup slack +1.091 ns, TNS 0 | +0.703 ns, TNS 0; flat across both levels +0.469 ns |
-| Hold, fast corner | uncertainty 0.05 ns | +0.123 ns | +0.103 ns; flat +0.079 ns |
-| Ring clock | 25 MHz, 16 ns each way | met (all modes) | met |
-| Modes | func, shift, mbist at slow and fast | all met | all met |
+| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** (28 checks) | SIGNOFF OPEN: 29 checks pass, the mutant check is open (`tool:` row) |
+| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.5 ns, setup uncertainty 0.225 ns | setup slack +1.091 ns, TNS 0 | +0.703 ns, TNS 0; flat across both levels +0.649 ns |
+| Hold, slow and fast corners | uncertainty 0.05 ns | +0.123 ns | +0.103 ns; flat +0.051 ns |
+| Ring clock and scan shift | 25 MHz, ring 16 ns each way | met in all modes | met in all modes |
+| Modes | func, shift, mbist at slow and fast | all met | all met; flat: all met |
 | Sample word to fail flag | at most 8 cycles | 7 (bench `latency`) | |
 | Sample word to return word | at most 12 cycles | | 10 (bench `latency`) |
 | Return stream | 17 Gb/s | | 17.07 Gb/s (bench `workload`) |
-| Backpressure | 256 cycles without loss | | 256 (bench `backpressure`) |
-| MBIST run | under 20,000 cycles, final netlist | | 10,257 cycles on the RTL; open on the netlist |
-| Stuck bit flags only its macro | final netlist | partition netlist: pass | RTL: pass; open on the netlist |
+| Backpressure | 256 cycles | | 256 cycles, no loss (bench `backpressure`) |
+| MBIST over the ring, final netlist | under 20,000 cycles, every macro passes | | 10,257 cycles; passes on the RTL, the synthesized and the final netlist |
+| Stuck bit in one macro's model | only that macro flagged | | passes on the RTL and both netlists |
 | Utilization at the floorplan | 52% | 51.5% (floorplan check) | |
 | Channels between partitions | at most 40 um | | 39.84 um |
-| Static IR drop | 3% per rail, shared 1.5% per level | 0.074% | open (no netlist activity) |
-| Scan | 6 chains per level, within 10% | 512 to 513 flops | 226 each |
-| Cells (estimate) | 15,000 per partition, 12,000 top | 14,846 synthesized | 4,949 synthesized |
-| DRC, LVS | clean | clean | clean |
-| Power (workload) | | 14.2 mW | open |
-
+| Static IR drop per rail | 3%, shared 1.5% per level | 0.078% | 0.090% |
+| Scan chains | 6 per level, within 10% | 512 to 513 flops | 225 to 226 flops |
+| Cells (estimate) | 15,000 per partition, 12,000 top | 14,802 synthesized | 4,949 synthesized (59,839 over all levels) |
+| Routing layers | partition M1 to M5, grid M5 and TopMetal1; top adds TopMetal2 | as specified | as specified |
+| DRC, LVS, antennas | clean | clean | clean |
+| Power, workload | | 14.4 mW | 65.1 mW |
+| Clock skew at registers | | 0.263 ns | 0.194 ns |
 
 ## Status
 
-The design is **not signed off**. The partition's and the top's layout,
-timing, DRC, LVS, equivalence and crossing checks pass, and the testbench
-passes all twelve runs on the RTL. What stays open is listed with its
-figure and cause in [signoff/pending](signoff/pending):
+The partition `tmu_channel` is signed off: its whole sign-off run gives
+SIGNOFF PASS. The top is **not signed off**; what stays open is listed with
+its figure and cause in [signoff/pending](signoff/pending):
 
-- The top's netlist simulations (and therefore the MBIST run on the final
-  netlist, power and IR drop at the top) and its mutant score: every ring
-  access fails in the flattened zero-delay simulation of the top, while the
-  RTL passes.
-- The return buffer cannot sustain the full rate once words are buffered:
-  two single-port 64-bit SRAMs move one 128-bit word a cycle, in or out. This
-  is a listed miss of the design (see the design review); the bench measures
-  its effect (`words_dropped_after_stall`).
+- The top's mutant check cannot judge the design. It simulates the RTL as
+  Yosys reads it in Verilator 5.046, which computes logic fed only by a reset
+  pin that the testbench drives once at time 0, so two runs fail there with
+  no mutant on. The same reading passes under the project's four-state
+  simulator, and the RTL and both netlists pass every run in Verilator. This
+  is a fault of the command's simulator (a `tool:` row); the partition's own
+  mutant check, 28 of 30 and 19 of 20 in control logic, stands in for it.
+- The return buffer cannot sustain the full rate in and out once words are
+  buffered: two single-port 64-bit SRAMs move one 128-bit word a cycle. This
+  is a listed miss of the design (see the design review); after a stall with
+  capture continuing the bench measures 387 dropped words, each counted and
+  marked by a gap word.
 - The top's own logic is about 5,000 cells against the estimate of 12,000.
   Nothing was added to reach the estimate.
-- The locked cell limits are twice the requirements' estimates.
+- The locked cell limits (30,000 and 24,000) are twice the requirements'
+  estimates (15,000 and 12,000).
 
+The RTL is frozen at commit cba040e (see the specification, RTL freeze).
 
 ## Use
 
