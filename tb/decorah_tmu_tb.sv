@@ -2333,6 +2333,7 @@ module decorah_tmu_tb;
       write_status(0, 32'h1);
       check_access(1, 1'b0, CHANNEL_STATUS, '0, "STATUS after write 1 to clear");
       check_access(1, 1'b0, CHANNEL_FIRST_FAIL, '0, "FIRST_FAIL after a STATUS write");
+      for (int channel = 0; channel < 4; channel++) status_write_once(channel);
 
       // a core reset during a WRITE aborts it
       sent = make_frame(OPCODE_WRITE, 4'd4, CHANNEL_TABLE_LOW + 16'd20, 32'hABCD_0123);
@@ -2362,6 +2363,100 @@ module decorah_tmu_tb;
       expect_fetch(3, STATUS_ERROR, "FETCH after a ring reset");
       check_access(3, 1'b0, CHANNEL_CTRL, '0, "CTRL after a ring reset");
       check_registers("registers after ring_rst_n", 1'b1);
+    endtask
+
+    // STATUS WRITE AT ONE EDGE
+    // The CTRL write that starts capture shows its clk edge through the first sentinel word taken, and a
+    // STATUS write sent a multiple of three ring cycles (16 clk cycles each) later reaches the core the same
+    // number of cycles later. The last failing word's flags arrive just after that write, so HR must stay
+    // set in STATUS and FIRST_FAIL must name a word.
+    localparam int STATUS_FLAG_OFFSET = 3;
+
+    task automatic status_write_once(int channel);
+      int          node = channel + 1;
+      frame_t      enable = make_frame(OPCODE_WRITE, 4'(node), CHANNEL_CTRL, 32'h1);
+      frame_t      clear = make_frame(OPCODE_WRITE, 4'(node), CHANNEL_STATUS, 32'hF);
+      frame_t      back;
+      bit          lost;
+      int          tag;
+      int          waited = 0;
+      longint      enable_edge;
+      longint      clear_edge;
+      longint      capture_write;
+      longint      last_failing;
+      logic [7:0]  status;
+      logic [31:0] data;
+      outcome_e    outcome;
+
+      steady_word[channel]        = '0;
+      steady_word[channel].vector = sentinel_vector();
+      profile[channel]            = PROFILE_STEADY;
+      sticky_known[channel]       = 1'b0;
+      wait_clk(20);
+      @(negedge pins.clk);
+      capture_state[channel]     = CAPTURE_CHANGING;
+      changing_enable[channel]   = 1'b1;
+      changing_sentinel[channel] = 1'b1;
+      taken_seen[channel]        = 1'b0;
+      untaken_seen[channel]      = 1'b0;
+      first_taken_index[channel] = -1;
+      last_taken_index[channel]  = -1;
+      count_valid[channel]       = 1'b1;
+      channels[channel].first_fail_known = 1'b0;
+      enable_edge = ring_cycle + 3 - ring_cycle % 3;
+      tag = ring_send(enable, enable_edge);
+      ring_receive(tag, back, lost);
+      judge_frame(enable, back, status, data);
+      if (lost || ring_last_start != enable_edge || status != STATUS_ACCEPTED) begin
+        report_error($sformatf("ch%0d CTRL write for the STATUS timing answered %h at ring edge %0d", channel, status,
+                               ring_last_start));
+      end
+      while (first_taken_index[channel] < 0 && waited < 400) begin
+        @(negedge pins.clk);
+        waited++;
+      end
+      capture_write = first_taken_index[channel] + 1;
+      for (int poll = 0; poll < 20; poll++) begin
+        ring_access(OPCODE_FETCH, node, '0, '0, status, data);
+        if (status != STATUS_BUSY) break;
+      end
+      judge_access(node, 1'b1, CHANNEL_CTRL, 32'h1, status == STATUS_OK ? OUTCOME_OK : OUTCOME_ERROR, data, "CTRL");
+      @(negedge pins.clk);
+      capture_state[channel] = CAPTURE_ON;
+
+      clear_edge   = enable_edge + 3 * ((ring_cycle - enable_edge) / 3 + 4);
+      last_failing = capture_write + 16 * (clear_edge - enable_edge) / 3 + STATUS_FLAG_OFFSET - FAIL_DELAY + 1;
+      tag = ring_send(clear, clear_edge);
+      if (cycle >= last_failing) report_error($sformatf("ch%0d STATUS timing: cycle %0d already past %0d", channel, cycle,
+                                                        last_failing));
+      while (cycle < last_failing) @(negedge pins.clk);
+      steady_word[channel].vector = '0;
+      ring_receive(tag, back, lost);
+      judge_frame(clear, back, status, data);
+      if (lost || ring_last_start != clear_edge || status != STATUS_ACCEPTED) begin
+        report_error($sformatf("ch%0d STATUS write answered %h at ring edge %0d", channel, status, ring_last_start));
+      end
+      for (int poll = 0; poll < 20; poll++) begin
+        ring_access(OPCODE_FETCH, node, '0, '0, status, data);
+        if (status != STATUS_BUSY) break;
+      end
+      if (status != STATUS_OK) report_error($sformatf("ch%0d STATUS write fetched %h", channel, status));
+      wait_clk(20);
+      reg_access(node, 1'b0, CHANNEL_STATUS, '0, outcome, data);
+      $display("ch%0d: capture written at edge %0d, STATUS at %0d, last failing word %0d, STATUS reads %h", channel,
+               capture_write, capture_write + 16 * (clear_edge - enable_edge) / 3, last_failing, data);
+      if (outcome != OUTCOME_OK || !data[0]) begin
+        report_error($sformatf("ch%0d STATUS %h: the HR flags that followed the write were cleared", channel, data));
+      end
+      reg_access(node, 1'b0, CHANNEL_FIRST_FAIL, '0, outcome, data);
+      if (outcome != OUTCOME_OK || data == '1) begin
+        report_error($sformatf("ch%0d FIRST_FAIL %h after a failing word that followed the STATUS write", channel, data));
+      end
+      set_capture(channel, 1'b0, 1'b1);
+      profile[channel] = PROFILE_IDLE;
+      write_status(channel, 32'hF);
+      check_access(node, 1'b0, CHANNEL_STATUS, '0, "STATUS after the timed write");
+      check_access(node, 1'b0, CHANNEL_FIRST_FAIL, '0, "FIRST_FAIL after the timed write");
     endtask
 
     // RESETS
