@@ -504,7 +504,8 @@ the same on port B of the eight two-port macros. A checkerboard bit is the
 XOR of the bit number's and the address's lowest bits. ``mbist_done`` rises
 when every read has been compared, at most 20,000 cycles after the start
 (MBIST_CYCLES), and stays high until the next start or reset.
-``mbist_fail`` is the OR of the 14 fail bits.
+``mbist_fail`` rises with ``mbist_done`` as the OR of the 14 fail bits, while
+MBIST_FAIL shows each bit as soon as its collar has seen the fault.
 
 MBIST command (``bist_cmd``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -44,4 +44,18 @@ of both CI netlists, and the tests of the floorplan, reset and flat timing
 checks all passed. The IR share check (0.078% and 0.090%, 0.168% together
 against 3%) was added after the run and passed on the repeated runs' reports.
 
-What stays open at the top is its mutant check (see signoff/pending).
+The top's mutant check was open in that repeat: its simulator did not
+re-evaluate the reset logic that the check inserts from a reset pin driven
+by the bench's class. Once the bench drove both resets through module
+processes that copy each edge in the same time step (commit 4b35869, with
+more checks in 27cf4da), the top's whole run was repeated once more on the
+same layout, at commit 3225969::
+
+  PASS  mutants      2 of 2 items passed, 910 s
+  SIGNOFF PASS decorah_tmu: 30 passed; not applicable: frozen, rebuilt,
+  faults, record
+
+The partition's passing run predates those bench commits; a clean-checkout
+run of the partition's bench, coverage and mutants on commit 3225969 passed
+(29 of 30 and 19 of 20). A later bench commit (ac2c90d) adds one more
+check; all twelve runs pass with it in 23 s.

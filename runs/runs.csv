@@ -32,3 +32,4 @@ td06,2026-12-23,decorah_tmu,signoff full,0.703,0.000,0.103,0,0,150604,3090ab7
 td07,2026-12-23,decorah_tmu,signoff full,0.703,0.000,0.103,0,0,150604,e8edd80
 rel01p,2026-12-23,tmu_channel,signoff full (clean checkout),1.091,0.000,0.123,1,0,345582,8a2fc4e
 rel01t,2026-12-23,decorah_tmu,signoff full (clean checkout),0.703,0.000,0.103,0,0,150604,8a2fc4e
+rel01t2,2026-12-23,decorah_tmu,signoff full (clean checkout),0.703,0.000,0.103,0,0,150604,3225969

@@ -16,16 +16,16 @@ ring on its own 25 MHz clock. The design is built as four hardened
 
 ## Targets and results
 
-Figures are from the release run rel01 (commit 8a2fc4e): `make signoff` from
-a clean checkout, which rebuilt both levels to GDS, and whole sign-off runs
-of the partition and then the top on those layouts (see
+Figures are from the release run rel01: `make signoff` from a clean
+checkout, which rebuilt both levels to GDS, and whole sign-off runs of the
+partition (commit 8a2fc4e) and then the top (commit 3225969) on those layouts (see
 [runs/rel01_release.rst](runs/rel01_release.rst)), the testbench on the RTL
 and the netlists, and the project's own scripts. The SRAM figures rest on the
 kit's Liberty views.
 
 | Target | Specification | Partition `tmu_channel` | Top `decorah_tmu` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** (28 checks) | SIGNOFF OPEN: 29 checks pass, the mutant check is open (`tool:` row) |
+| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) |
 | Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.5 ns, setup uncertainty 0.225 ns | setup slack +1.091 ns, TNS 0 | +0.703 ns, TNS 0; flat across both levels +0.649 ns |
 | Hold, slow and fast corners | uncertainty 0.05 ns | +0.123 ns | +0.103 ns; flat +0.051 ns |
 | Ring clock and scan shift | 25 MHz, ring 16 ns each way | met in all modes | met in all modes |
@@ -48,17 +48,15 @@ kit's Liberty views.
 
 ## Status
 
-The partition `tmu_channel` is signed off: its whole sign-off run gives
-SIGNOFF PASS. The top is **not signed off**; what stays open is listed with
-its figure and cause in [signoff/pending](signoff/pending):
+Both levels reach SIGNOFF PASS in whole sign-off runs on layouts rebuilt
+from a clean checkout (run rel01), and the project's own scripts pass on
+them. The passes came from repeated runs: the first `make signoff` of that
+checkout failed the record check at both levels and two scan shift test
+cases, which were then fixed, and the testbench's mutant checks changed
+after the partition's passing run (see the run record). One uninterrupted
+`make signoff` on the final commit has not been made yet, so the design is
+not declared signed off here. What else stands open:
 
-- The top's mutant check cannot judge the design. It simulates the RTL as
-  Yosys reads it in Verilator 5.046, which computes logic fed only by a reset
-  pin that the testbench drives once at time 0, so two runs fail there with
-  no mutant on. The same reading passes under the project's four-state
-  simulator, and the RTL and both netlists pass every run in Verilator. This
-  is a fault of the command's simulator (a `tool:` row); the partition's own
-  mutant check, 28 of 30 and 19 of 20 in control logic, stands in for it.
 - The return buffer cannot sustain the full rate in and out once words are
   buffered: two single-port 64-bit SRAMs move one 128-bit word a cycle. This
   is a listed miss of the design (see the design review); after a stall with
@@ -67,7 +65,7 @@ its figure and cause in [signoff/pending](signoff/pending):
 - The top's own logic is about 5,000 cells against the estimate of 12,000.
   Nothing was added to reach the estimate.
 - The locked cell limits (30,000 and 24,000) are twice the requirements'
-  estimates (15,000 and 12,000).
+  estimates (15,000 and 12,000); see [signoff/pending](signoff/pending).
 
 The RTL is frozen at commit cba040e (see the specification, RTL freeze).
 
