@@ -1,5 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# Ceiling on synthesized cells, twice the estimate of 12,000, since synthesis
+# settings alone move the count by about half.
 cells = 24000
 
 [limits]
@@ -86,3 +88,8 @@ min = 256
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 19999
+
+# Outline at RTL freeze, from 52% utilization at the floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 6125300

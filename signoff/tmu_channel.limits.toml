@@ -1,5 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
+# Ceiling on synthesized cells, twice the estimate of 15,000, since synthesis
+# settings alone move the count by about half.
 cells = 30000
 
 [limits]
@@ -26,3 +28,8 @@ name = "ring_clk"
 modes = ["func", "mbist", "shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.225]
+
+# Outline at RTL freeze, from 52% utilization at the floorplan.
+[[goal]]
+figure = "die_area_um2"
+max = 1137300
