@@ -1,15 +1,15 @@
 EQCHECK_TOOLS   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 EQCHECK_PROJECT := $(abspath $(EQCHECK_TOOLS)/..)
 EQCHECK_BUILD    = $(EQCHECK_PROJECT)/build
-EQCHECK_THREADS ?= 4
+EQUIV_THREADS   ?= 4
 
-.PHONY: ci-eqcheck ci-eqcheck-top ci-eqcheck-mutants eqcheck-channel-netlist
+.PHONY: ci-equiv ci-equiv-top ci-equiv-mutants equiv-channel-netlist
 
 # LIBRARIES
 EQCHECK_LIBS      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQCHECK_MACRO_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/%_slow_1p08V_125C.lib
 EQCHECK = EQUIV=$(EQUIV) SYNTH=$(SYNTH) $(EQCHECK_TOOLS)/eqcheck.sh \
-            $(addprefix --lib ,$(EQCHECK_LIBS)) --macro-lib $(EQCHECK_MACRO_LIB) --threads $(EQCHECK_THREADS)
+            $(addprefix --lib ,$(EQCHECK_LIBS)) --macro-lib $(EQCHECK_MACRO_LIB) --threads $(EQUIV_THREADS)
 
 # PARTITION
 # The last netlist of the partition's CI flow is that of global placement, with
@@ -20,16 +20,16 @@ EQCHECK_CHANNEL_NETLIST = $(EQCHECK_BUILD)/tmu_channel/globalplace.v
 EQCHECK_CHANNEL = $(EQCHECK) --design $(EQCHECK_PROJECT)/designs/tmu_channel.json \
                     --remove-port scan_out --hold scan_en=0 --wall 600
 
-eqcheck-channel-netlist:
+equiv-channel-netlist:
 	@test -f $(EQCHECK_CHANNEL_DB) || { echo "No partition database: $(EQCHECK_CHANNEL_DB) is missing"; exit 1; }
 	@rm -f $(EQCHECK_CHANNEL_NETLIST)
 	@VERILOG_IN=$(EQCHECK_CHANNEL_DB) VERILOG_OUT=$(EQCHECK_CHANNEL_NETLIST) \
-	  $(PNR) -no_init -threads $(EQCHECK_THREADS) -exit $(EQCHECK_PROJECT)/flow/write_verilog.tcl \
+	  $(PNR) -no_init -threads $(EQUIV_THREADS) -exit $(EQCHECK_PROJECT)/flow/write_verilog.tcl \
 	  > $(EQCHECK_BUILD)/tmu_channel/globalplace_verilog.log 2>&1 \
 	  || { tail -5 $(EQCHECK_BUILD)/tmu_channel/globalplace_verilog.log; exit 1; }
 	@echo "netlist: $(EQCHECK_CHANNEL_NETLIST)"
 
-ci-eqcheck: eqcheck-channel-netlist
+ci-equiv: equiv-channel-netlist
 	@$(EQCHECK_CHANNEL) --netlist $(EQCHECK_CHANNEL_NETLIST) --work $(EQCHECK_BUILD)/tmu_channel/eqcheck
 
 # TOP
@@ -37,7 +37,7 @@ ci-eqcheck: eqcheck-channel-netlist
 # has no scan chains yet, so nothing is held.
 EQCHECK_TOP_NETLIST = $(EQCHECK_BUILD)/decorah_tmu/synth.v
 
-ci-eqcheck-top:
+ci-equiv-top:
 	@$(EQCHECK) --design $(EQCHECK_PROJECT)/designs/decorah_tmu.json --wall 600 \
 	  --netlist $(EQCHECK_TOP_NETLIST) --work $(EQCHECK_BUILD)/decorah_tmu/eqcheck
 
@@ -46,7 +46,7 @@ ci-eqcheck-top:
 # find. Only exit 1 passes here: a refusal or no answer is not a finding.
 EQCHECK_MUTANTS = function swap
 
-ci-eqcheck-mutants: eqcheck-channel-netlist
+ci-equiv-mutants: equiv-channel-netlist
 	@for kind in $(EQCHECK_MUTANTS); do \
 	  mutant=$(EQCHECK_BUILD)/tmu_channel/mutants/$$kind; \
 	  mkdir -p $$mutant; \

@@ -1,3 +1,8 @@
+# Read by each level's settings, so the layout flow gets the same tools, and
+# again by the Makefile. The guard lets the second include pass.
+ifndef TOOLS_MK_READ
+TOOLS_MK_READ := 1
+
 # Synthesis, layout, simulation and equivalence tools
 SYNTH      := /usr/local/bin/gatesyn
 PNR        := /usr/local/bin/laypnr
@@ -24,3 +29,12 @@ export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -max_skew $(CTS_MAX_
 PNR_OVERFLOW_LINES   = GRT-9038|GRT-9010
 PNR_CONGESTION_LINES = GRT-9011|GRT-0012
 PNR_ROUTE_LINES      = DRT-0199 ANT-0002
+
+# EQUIVALENCE AND SIMULATION
+# The first read comes before the Makefile's own targets, so the default goal
+# is put back after these targets.
+TOOLS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+include $(TOOLS_DIR)eqcheck.mk $(TOOLS_DIR)sim.mk
+.DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
+
+endif
