@@ -309,7 +309,7 @@ clean:
 
 # TOP, OWN CHECKS, CI AND SIGN-OFF
 include $(PROJECT)/flow/top.mk
-include $(PROJECT)/tools/eqcheck.mk
+include $(PROJECT)/tools/tools.mk
 include $(PROJECT)/scripts/checks.mk
 include $(PROJECT)/scripts/sim.mk
 include $(PROJECT)/scripts/timing.mk

@@ -1,19 +1,35 @@
 # CI
-# What every landing runs: the bench with coverage and mutants at both levels, the
-# partition through global placement with its checks, equivalence of that
-# netlist and of the top's synthesized netlist, the early sign-off of both
-# levels on their placed layouts, and the floorplan and scan targets. Each
-# step fails CI on its own.
+# make ci runs three jobs side by side: the bench with coverage and mutants
+# of the partition, the same of the top, and the layout steps. Each job has
+# its own thread count (14 threads in all) and its own log in build/ci, and
+# fails CI on its own while the others run to their end.
 
-CI_OUT   = $(PROJECT)/build/ci
-CI_CORES ?= 8
+CI_OUT    = $(PROJECT)/build/ci
+CI_LEVELS = tmu_channel decorah_tmu
+CI_CHECKS = lock,design,bench,coverage,mutants
+CI_JOBS   = $(addprefix bench_,$(CI_LEVELS)) layout
+CI_TAIL   = 8
 
-.PHONY: ci ci-bench ci-early ci-top ci-floorplan
+# THREADS
+CI_THREADS_tmu_channel = 4
+CI_THREADS_decorah_tmu = 6
+CI_THREADS_layout      = 4
 
-ci-bench:
-	signoff run signoff/tmu_channel.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tmu_channel_bench
-	signoff run signoff/decorah_tmu.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/decorah_tmu_bench
+# Layout steps in their order: the partition through global placement and its
+# equivalence, then the top through placement, the early sign-off of both
+# levels and the floorplan checks.
+CI_LAYOUT_STEPS = ci-flow ci-equiv ci-equiv-mutants ci-top ci-equiv-top ci-early ci-floorplan
 
+CI_BENCH_TARGETS = $(addprefix ci-bench-,$(CI_LEVELS))
+CI_JOB_TARGETS   = $(addprefix ci-job-,$(CI_JOBS))
+
+.PHONY: ci ci-early ci-top ci-floorplan $(CI_BENCH_TARGETS) $(CI_JOB_TARGETS)
+
+# BENCH
+$(CI_BENCH_TARGETS): ci-bench-%:
+	signoff run signoff/$*.toml -j $(CI_THREADS_$*) --only $(CI_CHECKS) --out $(CI_OUT)/$*_bench
+
+# LAYOUT
 # The top's synthesis reads the partition's timing views, so the partition
 # is taken to its views first (a few minutes), and the top is then placed.
 ci-top:
@@ -21,13 +37,45 @@ ci-top:
 	$(MAKE) --no-print-directory LEVEL=decorah_tmu place
 
 ci-early: ci-flow ci-top
-	signoff run signoff/tmu_channel.toml -j $(CI_CORES) --early build/tmu_channel/globalplace.def --out $(CI_OUT)/tmu_channel_early
-	signoff run signoff/decorah_tmu.toml -j $(CI_CORES) --early build/decorah_tmu/placed.def --out $(CI_OUT)/decorah_tmu_early
+	signoff run signoff/tmu_channel.toml -j $(NUM_CORES) --early build/tmu_channel/globalplace.def --out $(CI_OUT)/tmu_channel_early
+	signoff run signoff/decorah_tmu.toml -j $(NUM_CORES) --early build/decorah_tmu/placed.def --out $(CI_OUT)/decorah_tmu_early
 
 ci-floorplan: ci-top
 	$(MAKE) --no-print-directory LEVEL=tmu_channel check-floorplan
 	$(MAKE) --no-print-directory LEVEL=decorah_tmu check-floorplan
 	$(MAKE) --no-print-directory test-checks
 
-ci: ci-bench ci-flow ci-eqcheck ci-top ci-eqcheck-top ci-eqcheck-mutants ci-early ci-floorplan
-	@echo "CI: every step passed"
+# JOBS
+ci_job_bench_tmu_channel = ci-bench-tmu_channel
+ci_job_bench_decorah_tmu = ci-bench-decorah_tmu
+ci_job_layout            = $(CI_LAYOUT_STEPS) NUM_CORES=$(CI_THREADS_layout) EQUIV_THREADS=$(CI_THREADS_layout)
+
+# Each job is a make of its own with MAKEFLAGS cleared, so it leaves the
+# jobserver and runs its steps one after another. The recipe only records the
+# exit status, so one failing job does not stop the others.
+$(CI_JOB_TARGETS): ci-job-%:
+	@mkdir -p $(CI_OUT)
+	@echo "$*: started, log $(CI_OUT)/$*.log"
+	@start=$$(date +%s); status=0; \
+	  MAKEFLAGS= $(MAKE) --no-print-directory $(ci_job_$*) > $(CI_OUT)/$*.log 2>&1 || status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$$status $$seconds" > $(CI_OUT)/$*.status; \
+	  echo "$*: exit $$status after $$seconds s"
+
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(foreach job,$(CI_JOBS),$(CI_OUT)/$(job).log $(CI_OUT)/$(job).status)
+	@$(MAKE) --no-print-directory -j $(words $(CI_JOBS)) $(CI_JOB_TARGETS)
+	@failed=""; \
+	for job in $(CI_JOBS); do \
+	  status=missing; seconds=0; \
+	  if [ -s $(CI_OUT)/$$job.status ]; then read -r status seconds < $(CI_OUT)/$$job.status; fi; \
+	  if [ "$$status" = 0 ]; then verdict=pass; else verdict=FAIL; failed="$$failed $$job"; fi; \
+	  echo; \
+	  echo "---- $$job, last $(CI_TAIL) lines of $(CI_OUT)/$$job.log"; \
+	  tail -n $(CI_TAIL) $(CI_OUT)/$$job.log 2> /dev/null || echo "(no log)"; \
+	  echo "---- $$job: $$verdict (exit $$status, $$seconds s)"; \
+	done; \
+	echo; \
+	if [ -n "$$failed" ]; then echo "CI: FAIL in$$failed"; exit 1; fi; \
+	echo "CI: every job passed"

@@ -47,8 +47,8 @@ step floorplan_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel check-fl
 step floorplan_decorah_tmu $MAKE --no-print-directory LEVEL=decorah_tmu check-floorplan
 step flat_timing $MAKE --no-print-directory flat-timing
 step ir_share $MAKE --no-print-directory ir-share
-step eqcheck_partition $MAKE --no-print-directory ci-eqcheck
-step eqcheck_top $MAKE --no-print-directory ci-eqcheck-top
+step equiv_partition $MAKE --no-print-directory ci-equiv
+step equiv_top $MAKE --no-print-directory ci-equiv-top
 step test_checks $MAKE --no-print-directory test-checks
 step test_scan_shift $MAKE --no-print-directory test-scan-shift
 step test_reset_x $MAKE --no-print-directory test-reset-x

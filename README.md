@@ -75,10 +75,13 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs the bench with mutants at both levels through the sign-off command,
-the partition through global placement with its checks, equivalence of that
+It runs three jobs side by side on 14 threads: the bench with coverage and
+mutants of each level through the sign-off command, and the layout steps
+(the partition through global placement with its checks, equivalence of that
 netlist and of the top's synthesized netlist with the RTL, the early
-sign-off of both levels, and the project's floorplan and scan checks.
+sign-off of both levels, and the project's floorplan and scan checks). Each
+job logs to its own file in `build/ci/`, and CI prints the end of each log
+with the job's verdict.
 
 Other targets:
 
