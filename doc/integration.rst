@@ -1,84 +1,384 @@
 Integration notes
 =================
 
-Decorah-TMU is handed over as one hard block, ``decorah_tmu``, that holds four
-hardened copies of ``tmu_channel``. These notes say what the chip team gets,
-how the block is powered, clocked and reset, and what its ports expect. The
-ports, formats and registers themselves are in the interface note.
+Decorah-TMU is delivered as one hard block, ``decorah_tmu``. It holds four
+hardened copies of the partition ``tmu_channel`` (``u_ch0`` to ``u_ch3``)
+along its south edge, runs from one supply and takes two clocks. The chip
+reaches its registers over a byte ring on the north edge. The ports, word
+formats and registers are defined in the interface note.
+
+Measured figures are from the release run rel01, which rebuilt both levels
+from a clean checkout and ran the whole sign-off of the partition (commit
+8a2fc4e) and of the top (commit 3225969) on those layouts. Each table gives
+the run beside its figures.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from the committed sources into
-``build/handoff/``. Nothing in that folder is committed.
+``make handoff`` writes the views below into ``build/handoff/``. Nothing in
+that folder is committed, and the manifest is the list to check a delivery
+against.
 
-==================  ===================================================
-View                Files
-==================  ===================================================
-GDS                 ``decorah_tmu.gds``, ``tmu_channel.gds``
-LEF                 ``decorah_tmu.lef``, ``tmu_channel.lef``
-Liberty             ``decorah_tmu_{slow,typ,fast}.lib`` and the same for
-                    ``tmu_channel``, each corner written on its own
-netlist             ``decorah_tmu.v`` and ``tmu_channel.v`` (final,
-                    with scan)
-SPEF                ``decorah_tmu_{slow,fast}.spef`` and the partition's
-SDC                 ``decorah_tmu.sdc`` and ``tmu_channel.sdc`` for the
-                    three modes (``SIGNOFF_MODE``); they read the
-                    sign-off command's clock-arrival helper
-pin order           ``decorah_tmu_pins.txt``, ``tmu_channel_pins.txt``
-budgets             ``budgets.rst``, the partition budgets note
-flat timing         ``flat_timing_{func,shift,mbist}_{slow,fast}_{setup,hold}.rpt``
-                    and ``flat_timing_summary.txt``
-==================  ===================================================
+==============  ==============================================================
+View            Content
+==============  ==============================================================
+GDS             the top with the four partitions merged into it, one layout
+LEF             abstract of each level
+Liberty         each level at the slow (1.08 V, 125 C), typical (1.20 V,
+                25 C) and fast (1.32 V, -40 C) corners, each corner written
+                in a timing session of its own
+netlist         final Verilog of each level, with the scan chains and their
+                lockup latches
+SPEF            each level at the slow and the fast extraction corner
+SDC             one self-contained file per level and mode (func, shift,
+                mbist), written from the timing session
+budgets         the partition port budgets note
+pin order       each level's pins read back from the final DEF, with edge,
+                index, port, position in um and layer
+flat timing     setup and hold reports across both levels for func, shift
+                and mbist at the slow and fast corners
+manifest        size, checksum, commit and run of every file
+==============  ==============================================================
 
-Physical
---------
+The top's netlist instantiates ``tmu_channel`` four times, so the
+partition's netlist, Liberty and SPEF are needed with the top's for timing
+and simulation. The Liberty views include each level's own clock tree and
+leave the source latency at 0, so the chip's tree adds its own latency in
+front of them.
 
-The block is a 3:1 rectangle with every wide interface on its south edge, in
-the order fixed with the front-end and sequencer teams: channel 0 and 1, the
-return stream, then channel 2 and 3, each bus with its most significant bit
-to the west. The ring, scan, MBIST control and clocks enter on the north
-edge, the clocks at its centre. Signals use Metal1 to Metal5. The supply is
-taken from TopMetal2 straps that run across the die. The block leaves the
-chip's own grid free above TopMetal2.
+=============================  ====================  ====================  =====
+Sign-off                       ``tmu_channel``       ``decorah_tmu``       Run
+=============================  ====================  ====================  =====
+verdict                        SIGNOFF PASS,         SIGNOFF PASS,         rel01
+                               28 checks             30 checks
+commit                         8a2fc4e               3225969               rel01
+DRC, LVS, antennas             clean                 clean                 rel01
+=============================  ====================  ====================  =====
 
-The comparator inputs must abut the front end: they have 2.7 ns of input
-delay, and the block keeps the rest of the cycle for its own port buffer and
-the register at the partition's south pins.
+Both passes came from repeated whole runs after fixes to the record and to
+the scan shift test. One uninterrupted ``make signoff`` on the final commit
+has not been made yet, so the block is not declared signed off.
+
+Outline and pins
+----------------
+
+The outline is a 3:1 rectangle whose size is given in the design
+specification (RTL freeze), and the LEF carries it. The partitions stand in
+a row along the south edge above a band of top rows that holds a buffer and
+an antenna diode for every south channel port. The spine between partitions
+1 and 2 holds the top's logic and the return buffer (see the design
+specification, Floorplan).
+
+Every signal pin is on Metal2, on the south or the north edge. The east and
+west edges carry only the ends of the supply straps. Signals inside are
+routed on Metal1 to Metal5, and the grid uses TopMetal1 and TopMetal2. The
+top's LEF obstructs every layer from Metal1 to TopMetal2 over the whole
+outline, so no chip wire may cross the block.
+
+South edge
+~~~~~~~~~~
+
+The south edge follows the order fixed with the front-end and sequencer
+teams. Within every bus the most significant bit is the westernmost pin.
+
+===========  ===================================================  =====  ========
+Group        Ports, west to east                                  Pins   Pitch
+===========  ===================================================  =====  ========
+channel 0    ``ch0_sample[127:0]``, ``ch0_vector[15:0]``,         148    5.76 um
+             ``ch0_fail[3:0]``
+channel 1    the same for channel 1                               148    5.76 um
+return       ``ret_data[127:0]``, ``ret_valid``, ``ret_ready``    130    1.92 um
+channel 2    the same for channel 2                               148    5.76 um
+channel 3    the same for channel 3                               148    5.76 um
+===========  ===================================================  =====  ========
+
+Each channel pin lies directly below the partition's own pin for that bit,
+so a channel group spans the width of its partition. The return stream pins
+are centred under the spine, where the output stage stands.
+
+North edge
+~~~~~~~~~~
+
+==============  ============================================================
+Group           Ports, west to east
+==============  ============================================================
+channel 0 scan  ``ch0_scan_in[5:0]``, ``ch0_scan_out[5:0]``, above
+                partition 0's own scan pins
+channel 1 scan  the same for channel 1
+centre, west    ``rst_n``, ``ring_rst_n``, ``ring_in[8:0]``,
+                ``ring_out[8:0]``, ``scan_en``, ``test_mode``
+centre          ``clk``, ``ring_clk``, at the middle of the edge
+centre, east    ``scan_in[5:0]``, ``scan_out[5:0]``, ``mbist_mode``,
+                ``mbist_done``, ``mbist_fail``
+channel 2 scan  the same for channel 2
+channel 3 scan  the same for channel 3
+==============  ============================================================
+
+The centre group of 39 pins is placed at a 4.8 um pitch. The north edge has
+87 pins and the south edge 722. The positions of every pin are in the
+hand-off's pin order.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, for the logic and for both
+the periphery and the array of every SRAM. Its supply pins are TopMetal2
+straps that run east to west across the whole die. Each strap is 6.0 um
+wide, ``VDD`` and ``VSS`` straps are 3.0 um apart, and a pair repeats every
+20 um from the band of top rows at the south edge up to the north edge
+(71 ``VDD`` and 70 ``VSS`` straps in the LEF). TopMetal2 is the kit's top
+routing layer and the LEF obstructs it over the block, so the straps can
+only be reached where they end on the east and west edges. The chip's grid
+connects to them there, on TopMetal2.
+
+Below TopMetal2 the top has TopMetal1 straps over its own rows, and each
+partition's supply pins are TopMetal1 straps that the top's TopMetal2
+straps cross with vias. The specification's limit of 3% static drop per
+rail is shared, 1.5% to each level. The drop in the chip's own grid up to
+the straps is not part of these figures.
+
+==========================  ===========  ==========  ==============  =====
+Level                       Static drop  Share       Share used      Run
+==========================  ===========  ==========  ==============  =====
+``tmu_channel``             0.078%       1.5%        5.2%            rel01
+``decorah_tmu``             0.090%       1.5%        6.0%            rel01
+both levels together        0.168%       3%          5.6%            rel01
+==========================  ===========  ==========  ==============  =====
+
+On the testbench's workload the top level draws 65.1 mW and one partition
+14.4 mW (run rel01).
 
 Clocks and resets
 -----------------
 
-``clk`` (133 MHz) and ``ring_clk`` (25 MHz) have no phase relation in normal
-operation. In scan shift both pins carry the same 25 MHz tester clock in
-phase. Both resets are asserted asynchronously and released inside the
-block. Each must stay low for at least 400 ns with both clocks running.
-``mbist_mode`` and ``test_mode`` are static mode pins and may change only
-while ``rst_n`` is low.
+=============  =======  =======  ==========================================
+Clock          Period   Rate     Use
+=============  =======  =======  ==========================================
+``clk``        7.5 ns   133 MHz  core of both levels, MBIST at speed
+``ring_clk``   40 ns    25 MHz   ring nodes, asynchronous to ``clk`` in
+                                 func and mbist
+=============  =======  =======  ==========================================
+
+The two clocks need no phase relation in normal operation. In scan shift
+both pins must carry the same 25 MHz tester clock, so the chip has to switch
+the tester clock onto both pins in test.
+
+The port delays below count from the mean clock arrival at the block's
+registers, not from the clock pin (partition port budgets note, first
+section). The Liberty views carry the insertion delay between the two.
+
+``mbist_mode`` may change only while ``rst_n`` is low. ``test_mode`` is
+static for a whole scan session. In func both are low, and every mode's
+case analysis is in its SDC.
+
+Both resets are asserted asynchronously and released through two-flop
+synchronizers in each domain of each level. Either reset must stay low for
+at least 400 ns with both clocks running.
+
+=================  ========  ===================================================
+Reset alone        Minimum   What the chip sees
+=================  ========  ===================================================
+``rst_n``          400 ns    Every core register of both levels is cleared,
+                             with capture off, while the SRAM contents are kept.
+                             ``ch<n>_fail``, ``ret_valid``, ``mbist_done`` and
+                             ``mbist_fail`` are low. The ring keeps passing
+                             frames but rejects READ and WRITE, and an access
+                             in progress ends in ERROR.
+``ring_rst_n``     400 ns    Every ring register is cleared and ``ring_out`` is
+                             0. A frame in progress is lost. The core keeps
+                             running, and an access that has reached it
+                             completes once.
+=================  ========  ===================================================
+
+When the block may be used after each release is given in the interface
+note, section Resets. In scan shift both resets must be held high, because
+the synchronizer flops are cleared straight from the pins and are part of
+the chains.
 
 Port timing
 -----------
 
-=====================================  ========  ==========================
-Ports                                  Clock     External delay
-=====================================  ========  ==========================
-``ch<n>_sample``                       clk       input 2.7 ns
-``ch<n>_vector``, ``ret_ready``        clk       input 3.75 ns
-``ch<n>_fail``                         clk       output 3.75 ns
-``ret_data``, ``ret_valid``            clk       output 3.4 ns
-``ring_in``, ``ring_out``              ring_clk  16 ns each way
-=====================================  ========  ==========================
+The block is timed with the specification's external delays, counted from
+the mean clock arrival at its registers, with 0.225 ns setup and 0.05 ns
+hold uncertainty and 5% on-chip variation. Every minimum
+delay is 0. Every input is taken as driven by ``sg13g2_buf_4``, and every
+output drives 10 fF, an abutting block's input and a short wire.
 
-``ret_ready`` drives the output register's load enable inside the block, so
-the receiver may drop it for single cycles at full rate. A transfer is an
-edge at which ``ret_valid`` and ``ret_ready`` are both high.
+=============================  ============  ===============  ==================================
+Ports                          Clock         External delay   Left inside the block
+=============================  ============  ===============  ==================================
+``ch<n>_sample``               ``clk``       input 2.7 ns     about 4.4 ns to the port register
+``ch<n>_vector``               ``clk``       input 3.75 ns
+``ret_ready``                  ``clk``       input 3.75 ns    3.5 ns for about 130 loads of the
+                                                              output stage
+``ch<n>_fail``                 ``clk``       output 3.75 ns   launched from a register at the
+                                                              pins
+``ret_data``, ``ret_valid``    ``clk``       output 3.4 ns    launched from registers at the
+                                                              pins
+``ring_in``, ``ring_out``      ``ring_clk``  16 ns each way   16 ns between the pin and the
+                                                              node's register
+=============================  ============  ===============  ==================================
 
-Test
+The specification gives no figure for ``mbist_done``, ``mbist_fail``, the
+scan ports and the resets. Their budgets are in the partition port budgets
+note, section Summary, and the hand-off SDC carries them.
+
+``ret_ready`` drives the output register's load enable straight from the
+pin, so the receiver may drop it for single cycles at the full rate. A
+transfer is a ``clk`` edge at which ``ret_valid`` and ``ret_ready`` are both
+high (see the interface note, Return stream and buffer).
+
+Every port path met timing in func, shift and mbist at the slow and fast
+corners, both in the top's sign-off and in flat timing across both levels.
+
+==============================================  ==========  =====
+Result                                          Value       Run
+==============================================  ==========  =====
+worst setup slack, top, slow corner             +0.703 ns   rel01
+worst hold slack, top, both corners             +0.103 ns   rel01
+worst setup slack, flat across both levels      +0.649 ns   rel01
+worst hold slack, flat across both levels       +0.051 ns   rel01
+==============================================  ==========  =====
+
+Scan
 ----
 
-The block has 30 scan chains: six of the top (``scan_in``, ``scan_out``) and
-six of each channel (``ch<n>_scan_in``, ``ch<n>_scan_out``), each set
-balanced within 10%. ``test_mode`` holds the internal resets released and
-enables every clock gate. A chain that passes between the two clock domains
-does so through a lockup latch. MBIST is started over the ring with
-``mbist_mode`` high and reports on ``mbist_done`` and ``mbist_fail``.
+Every flop of both levels is a scan flop. The block has 30 chains, six of
+the top and six in each partition, and all of them shift at once from the
+top's pins. Chain *k* of a level runs from ``scan_in[k]`` to
+``scan_out[k]`` (``ch<n>_scan_in[k]`` to ``ch<n>_scan_out[k]`` for
+partition *n*).
+
+============================  ========  ======================  =====
+Chains                        Count     Flops per chain         Run
+============================  ========  ======================  =====
+top (``scan_in``)             6         225 to 226              rel01
+each channel (``ch<n>_...``)  6 x 4     512 to 513              rel01
+============================  ========  ======================  =====
+
+Each chain opens and closes with ``clk`` flops. Where a chain also holds
+``ring_clk`` flops, they sit as one group in its middle between two lockup
+latches (``sg13g2_dllrq_1``). The first latch is clocked by ``clk`` and the
+second by ``ring_clk``. Each is transparent while its clock is low, which
+keeps its bit stable across the other clock's rising edge when the two
+trees are skewed. The latches add no shift cycle, and a synchronizer's
+first stage never ends a chain. Placement decides which chains cross
+between the clocks, so the order below changes with the layout. It is read
+from the chain reports (``build/<level>/scan_chains.txt``), whose lengths
+match run rel01.
+
+===========  ==========  ==========================================  =========
+Level        Chain       Order from scan in                          Flops
+===========  ==========  ==========================================  =========
+top          0           39 ``clk``, latch, 146 ``ring_clk``,        225
+                         latch, 40 ``clk``
+top          1 to 5      ``clk`` only                                226 each
+channel      0           ``clk`` only                                512
+channel      1           249 ``clk``, latch, 15 ``ring_clk``,        513
+                         latch, 249 ``clk``
+channel      2           240, latch, 32, latch, 240                  512
+channel      3           247, latch, 19, latch, 247                  513
+channel      4           242, latch, 28, latch, 242                  512
+channel      5           215, latch, 83, latch, 215                  513
+===========  ==========  ==========================================  =========
+
+To shift:
+
+#. Hold ``rst_n`` and ``ring_rst_n`` high and ``mbist_mode`` low, and set
+   ``test_mode`` and ``scan_en`` high. ``test_mode`` holds the synchronized
+   resets released and opens every clock gate.
+#. Drive the same 25 MHz clock on ``clk`` and ``ring_clk``, in phase.
+#. Shift 513 cycles to load or unload every chain at once. Shorter chains
+   need leading padding bits.
+
+The shift SDC gives the tester 10 ns, a quarter of the period, at each scan
+pin. A netlist simulation shifts every chain, 6 in the partition and all 30
+from the top's pins, and checks that data arrives after exactly the listed
+number of shifts and that every cell holds its bit, with ``ring_clk`` in
+phase and 4 ns early and late. It passed in run rel01.
+
+MBIST
+-----
+
+The sequencer at the top runs March C- on all 14 SRAMs, with a solid and
+then a checkerboard background on port A of every macro and then on port B
+of the eight two-port macros. It is started and read over the ring at node
+0, whose registers are listed in the interface note (Registers of the top,
+node 0). A frame is nine bytes on ``ring_in``, with bit 8 set on the first
+byte only, and its answer appears on ``ring_out`` after it has passed all
+five nodes (see the interface note, Ring).
+
+#. Hold ``rst_n`` low for at least 400 ns with ``clk`` at 133 MHz and
+   ``ring_clk`` at 25 MHz running, and set ``mbist_mode`` high and
+   ``scan_en`` and ``test_mode`` low. ``ring_rst_n`` is high, or released
+   with ``rst_n``.
+#. Release ``rst_n`` and wait until the ring accepts accesses (interface
+   note, Resets).
+#. Optionally READ ``ID`` and FETCH its answer, which carries 544D0001 when
+   the ring works.
+#. WRITE 1 to ``MBIST_CTRL``. The status byte must be 01 (ACCEPTED), and a
+   02 (REJECTED) means the frame has to be sent again.
+#. FETCH until the status is 10 (OK). ERROR (12) here means that
+   ``mbist_mode`` was low or a run was busy, and nothing has started.
+#. Wait for ``mbist_done`` to rise, or READ ``MBIST_STATUS`` until bit 1 is
+   set. ``mbist_fail`` and ``MBIST_STATUS`` bit 2 give the result.
+#. READ ``MBIST_FAIL`` for the failing macros (interface note, MBIST fail
+   vector) and ``MBIST_CYCLES`` for the length of the run.
+#. To return to func, take ``rst_n`` low, set ``mbist_mode`` low and release
+   ``rst_n``. The run has written every word of every SRAM, so the
+   expected-edge tables must be loaded again and both histogram banks
+   cleared before capture.
+
+The frames to node 0, in hexadecimal from byte 0 to the status byte:
+
+======================  ==================================  ==============================
+Access                  Frame sent                          FETCH answer when done
+======================  ==================================  ==============================
+READ ``ID``             ``20 00 00 00 00 00 00 20 00``      ``30 00 00 54 4D 00 01 28 10``
+WRITE ``MBIST_CTRL``    ``10 00 01 00 00 00 01 10 00``      ``30 00 00 00 00 00 00 30 10``
+READ ``MBIST_STATUS``   ``20 00 02 00 00 00 00 22 00``      done and passed
+                                                            ``30 00 00 00 00 00 02 32 10``,
+                                                            done and failed
+                                                            ``30 00 00 00 00 00 06 36 10``
+READ ``MBIST_FAIL``     ``20 00 03 00 00 00 00 23 00``
+READ ``MBIST_CYCLES``   ``20 00 04 00 00 00 00 24 00``
+FETCH                   ``30 00 00 00 00 00 00 30 00``
+======================  ==================================  ==============================
+
+A node stays busy for about eight ``ring_clk`` cycles after it accepts an
+access, so the first FETCH may answer 11 (BUSY). A second START after
+``mbist_done`` begins a new run and clears every collar's fail bit first.
+
+==============================================  =============  =====
+Figure                                          Value          Run
+==============================================  =============  =====
+run length (``MBIST_CYCLES``)                   10,257 cycles  rel01
+same at 133 MHz                                 about 77 us    rel01
+==============================================  =============  =====
+
+The run passes on the RTL, the synthesized and the final netlist, and a
+stuck bit in one macro's model flags that macro alone (run rel01). The
+specification's limit is 20,000 cycles.
+
+Known limitations
+-----------------
+
+- The return buffer cannot take a word in and give one out in the same
+  cycle, because two single-port 64-bit SRAMs move one 128-bit word a cycle.
+  Once words are buffered the stream cannot run at the full rate in and out.
+  This is a listed miss of the design (design review, case R1). After a
+  stall that ends while capture continues, the testbench measures 387
+  dropped words (run rel01). Each is counted in ``DROP_COUNT``, sets the
+  overflow flag and is marked in the stream by a gap word. The buffer takes
+  256 cycles of backpressure without loss (run rel01), and it drains at one
+  word a cycle once capture pauses, so the pattern should pause capture
+  after the receiver has stalled.
+- ``mbist_fail`` rises together with ``mbist_done``, as the OR of the 14
+  fail bits, and is low during the whole run even after a fault. It must be
+  sampled with ``mbist_done`` high. ``MBIST_FAIL`` shows each macro's bit as
+  soon as its collar has seen the fault, so a run can be watched over the
+  ring. A run whose ``mbist_mode`` falls stops without ``mbist_done``.
+- The SRAM timing rests on the kit's Liberty views, and the SRAMs are black
+  boxes to DRC and LVS (run pd15).
+- Only the scan shift has been simulated. No capture or test patterns have
+  been generated.
