@@ -161,3 +161,89 @@ Changes reviewed after the rounds
      - medium
      - Three skid entries.
      - ``backpressure`` (drain rate)
+
+Mutant survivors
+----------------
+
+The mutant checks of both levels were run on commit 7dcfbac with the twelve
+testbench runs. Each level catches 29 of the 30 mutants drawn over all
+modules. In control logic the partition catches 19 of 20 and the top 18 of
+20. We worked each survivor through the RTL and the interface note and found
+no stimulus that the interface allows under which a port or a register that
+the ring reads can differ, so no run was changed for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 24 10 42
+
+   * - Level
+     - Module
+     - What the mutant changes
+     - Status
+     - Why no port or ring register can differ
+   * - ``tmu_channel``
+     - ``bist_collar`` of the table
+     - ``enable_reg`` loses its reset, so the table's ``A_BIST_EN`` follows
+       ``mbist_mode`` while the core reset is asserted.
+     - equivalent
+     - Out of reset both follow ``mbist_mode`` one edge late, and
+       ``mbist_mode`` changes only while ``rst_n`` is low. In reset neither
+       pin set can write, because the collar's command registers and the
+       table's write register are held. The one lasting difference follows
+       an ``rst_n`` that cuts a run right after a BIST write. The design
+       drops ``A_BIST_EN`` within one edge of that write, so the macro
+       leaves the word undefined, while the mutant keeps it. A check of that
+       word would fail the design and pass the mutant (see the note below).
+   * - ``tmu_channel``
+     - ``chan_regs``
+     - ``decode`` loses its reset and keeps its value from the assertion of
+       the core reset to the next ``clk`` edge.
+     - equivalent
+     - ``decode`` copies ``access_start``, which shares its reset, so after
+       that edge both are 0 until the release. Every register that reads
+       ``decode`` (done, error, read data, CTRL, STATUS, FIRST_FAIL, the
+       windows, the table and histogram requests) is held in the same reset
+       meanwhile. The held address is reset to CTRL and the held write to
+       0, so no request reaches a macro either. In ``test_mode`` the reset
+       stays released.
+   * - ``decorah_tmu``
+     - ``tmu_channel`` (``u_ch0``)
+     - ``taken_5`` is left out of ``pipeline_enable``.
+     - equivalent
+     - The clock of the filter, encoder and grader would stop while only
+       the stage 5 word is taken. Taken words form one run per capture
+       period, and in a run of two or more words the stage 6 word is also
+       taken at that cycle. Capture for a single word would need two CTRL
+       writes one ``clk`` cycle apart, but a node takes one access at a time
+       and stays busy for about eight ``ring_clk`` cycles (over 40 ``clk``
+       cycles) per access. A reset clears every taken bit, and
+       ``mbist_mode`` changes only in reset.
+   * - ``decorah_tmu``
+     - ``tmu_channel`` (``u_ch1``)
+     - ``taken_5`` is held high in ``pipeline_enable``, so the pipeline
+       clock never stops.
+     - equivalent
+     - Words that were not taken then move through the pipeline. The fail
+       flags, the record, the histogram updates, STATUS and FIRST_FAIL all
+       take the word's taken bit. In the design the capture enable opens the
+       gate one edge before the first taken word enters the span, so that
+       word already finds the previous word's strobes, entry and compare
+       bits, exactly as in the mutant. Only the power differs.
+   * - ``decorah_tmu``
+     - ``bist_collar`` of the fall histogram (``u_ch2``)
+     - ``B_BIST_REN`` is held high after reset.
+     - equivalent
+     - The BIST pins of port B act only in MBIST mode with ``B_BIST_MEN``
+       set, that is for the sequencer's port B commands. A write then also
+       puts the written word on ``B_DOUT``. The sequencer sets the compare
+       bit only on reads, and the capture register takes a read's data at
+       the edge that latches the next command, before that command changes
+       ``B_DOUT``. The extra read data is therefore never compared. The
+       functional port B never reads.
+
+A reset during an MBIST run makes every ``A_BIST_EN`` fall within one edge
+of a BIST access, and the macro models leave a word written at that edge
+undefined. The ``mbist`` and ``mbist_stuck`` runs report such an access on
+all 14 macros. The interface says that ``rst_n`` keeps SRAM contents, which
+holds for every other word. A cut run gives no result, so the word matters
+only to a reader who expects the patterns of a cut run.
