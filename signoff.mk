@@ -4,15 +4,30 @@
 # whole run at a time, and then the project's own scripts. Every step runs
 # even when an earlier one failed; the summary names each step's outcome.
 
-.PHONY: signoff handoff
+.PHONY: signoff handoff test-handoff
 
 SIGNOFF_CORES ?= 8
 
 signoff:
 	@NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) MAKE="$(MAKE)" $(PROJECT)/scripts/signoff_all.sh
 
+# The hand-off takes the views of the last sign-off runs and of the flat
+# timing, and names the package after RUN (make handoff RUN=rel02).
+RUN             ?= unrecorded
+HANDOFF_THREADS ?= 4
+HANDOFF_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+HANDOFF_ENV      = RUN="$(RUN)" HANDOFF_PNR="$(PNR_CMD)" \
+  HANDOFF_KIT_LEFS="$(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(foreach sram,$(FLAT_SRAMS),$(HANDOFF_SRAM_LEF)/$(sram).lef)" \
+  HANDOFF_KIT_LIBS="$(call flat_libs,slow)"
+
+handoff test-handoff: NUM_CORES = $(HANDOFF_THREADS)
+
 handoff:
-	@MAKE="$(MAKE)" $(PROJECT)/scripts/handoff.sh
+	@$(HANDOFF_ENV) $(PROJECT)/scripts/handoff.sh
+
+# Broken copies of the hand-off's inputs, each of which must stop it.
+test-handoff:
+	@$(HANDOFF_ENV) $(PROJECT)/tests/cases/handoff_cases.sh
 
 # IR SHARE
 # The two levels' static drops from their whole sign-off runs, each within

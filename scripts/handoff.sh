@@ -1,39 +1,206 @@
 #!/usr/bin/env bash
-# Collects the hand-off views of both levels into build/handoff.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/handoff
-rm -rf "$out"
-mkdir -p "$out"
+run=${RUN:-unrecorded}
+build=${HANDOFF_BUILD:-build}
+out=${HANDOFF_OUT:-build/handoff}
+read -r -a timer <<< "${HANDOFF_PNR:?HANDOFF_PNR is not set; run make handoff}"
+read -r -a kit_lefs <<< "${HANDOFF_KIT_LEFS:?HANDOFF_KIT_LEFS is not set; run make handoff}"
+read -r -a kit_libs <<< "${HANDOFF_KIT_LIBS:?HANDOFF_KIT_LIBS is not set; run make handoff}"
+levels=(tmu_channel decorah_tmu)
+modes=(func shift mbist)
 
-# Every file must exist: a missing view stops the hand-off.
-take() {
-  local from=$1 to=$2
-  test -s "$from" || { echo "handoff: $from is missing"; exit 1; }
-  cp "$from" "$out/$to"
-  echo "handoff: $to"
+fail() {
+  echo "handoff: $*"
+  echo "HANDOFF FAIL"
+  exit 1
 }
 
-for level in tmu_channel decorah_tmu; do
-  take "build/$level/final.gds" "$level.gds"
-  take "build/$level/views/$level.lef" "$level.lef"
-  for corner in slow typ fast; do
-    take "build/$level/views/${level}_$corner.lib" "${level}_$corner.lib"
-  done
-  take "build/signoff/${level}_full/layout/final.v" "$level.v"
-  take "build/signoff/${level}_full/parasitics/slow_1p08V_125C.spef" "${level}_slow.spef"
-  take "build/signoff/${level}_full/parasitics/fast_1p32V_m40C.spef" "${level}_fast.spef"
-  take "constraints/$level.sdc" "$level.sdc"
-  take "build/$level/pin_order.txt" "${level}_pins.txt"
-done
-take doc/budgets.rst budgets.rst
+commit=$(git rev-parse HEAD)
+if git diff --quiet HEAD --; then
+  tree="clean"
+else
+  tree="with uncommitted changes to tracked files"
+fi
+header="Hand-off run $run, commit $commit, tree $tree"
 
-for mode in func shift mbist; do
+# The package is built beside the old one and takes its place only when every
+# check has passed, so a failed run never leaves a half-written package.
+stage=$out.partial
+logs=$out.logs
+rm -rf "$stage" "$logs"
+mkdir -p "$stage" "$logs"
+trap 'rm -rf "$stage"' EXIT
+
+# VIEWS
+# Each line is a source and its name in the package. Sign-off's parasitics
+# are named by corner: the slow one is the max RC extraction and the fast one
+# the min RC one.
+views=()
+for level in "${levels[@]}"; do
+  signoff=$build/signoff/${level}_full
+  views+=("$build/$level/final.gds $level.gds")
+  views+=("$build/$level/views/$level.lef $level.lef")
+  for corner in slow typ fast; do
+    views+=("$build/$level/views/${level}_$corner.lib ${level}_$corner.lib")
+  done
+  views+=("$signoff/layout/final.v $level.v")
+  views+=("$signoff/parasitics/slow_1p08V_125C.spef ${level}_slow.spef")
+  views+=("$signoff/parasitics/fast_1p32V_m40C.spef ${level}_fast.spef")
+done
+views+=("doc/budgets.rst budgets.rst")
+for mode in "${modes[@]}"; do
   for corner in slow fast; do
     for report in setup hold; do
-      take "build/flat_timing/$mode/$corner/$report.rpt" "flat_timing_${mode}_${corner}_$report.rpt"
+      views+=("$build/flat_timing/$mode/$corner/$report.rpt flat_timing_${mode}_${corner}_$report.rpt")
     done
   done
 done
-take build/flat_timing/summary.txt flat_timing_summary.txt
+views+=("$build/flat_timing/summary.txt flat_timing_summary.txt")
+
+# Inputs that are read but not handed over.
+inputs=()
+for level in "${levels[@]}"; do
+  signoff=$build/signoff/${level}_full
+  inputs+=("$build/$level/final.def" "$build/$level/pin_order.txt" "$signoff/report.json"
+           "$signoff/layout/final.def" "constraints/$level.sdc")
+done
+for name in tmu_channel.v decorah_tmu.v tmu_channel_slow.spef tmu_channel_fast.spef \
+            decorah_tmu_slow.spef decorah_tmu_fast.spef; do
+  inputs+=("$build/flat_timing/inputs/$name")
+done
+
+# MISSING VIEWS
+# Every view and input is looked for before anything is written, so that one
+# run names all that is missing.
+missing=0
+for view in "${views[@]}"; do
+  set -- $view
+  if [ ! -s "$1" ]; then
+    echo "handoff: view $2 is missing or empty ($1)"
+    missing=$((missing + 1))
+  fi
+done
+for input in "${inputs[@]}"; do
+  if [ ! -s "$input" ]; then
+    echo "handoff: input $input is missing or empty"
+    missing=$((missing + 1))
+  fi
+done
+if [ $missing -gt 0 ]; then
+  [ -s "$build/flat_timing/summary.txt" ] || echo "handoff: make flat-timing writes the flat timing reports"
+  fail "$missing views or inputs are missing"
+fi
+
+# SIGN-OFF RECORD
+# Sign-off records the checksum of every file it read. The layouts, the
+# partition's views in the top and the constraints must still be those
+# files, or the package would mix two runs.
+changed=()
+for level in "${levels[@]}"; do
+  tclsh scripts/handoff_signed.tcl "$build/signoff/${level}_full/report.json" "$build" || changed+=("$level")
+done
+[ ${#changed[@]} -eq 0 ] || fail "inputs of ${changed[*]} changed after sign-off; repeat the sign-off or restore them"
+
+# FLAT TIMING INPUTS
+# The flat timing keeps a copy of what it timed, which must be the netlists
+# and parasitics handed over.
+for level in "${levels[@]}"; do
+  signoff=$build/signoff/${level}_full
+  for pair in "layout/final.v $level.v" "parasitics/slow_1p08V_125C.spef ${level}_slow.spef" \
+              "parasitics/fast_1p32V_m40C.spef ${level}_fast.spef"; do
+    set -- $pair
+    cmp -s "$signoff/$1" "$build/flat_timing/inputs/$2" \
+      || fail "the flat timing timed another $2 than $signoff/$1; run make flat-timing"
+  done
+done
+
+# PIN ORDER
+for level in "${levels[@]}"; do
+  lefs="${kit_lefs[*]}"
+  [ "$level" = decorah_tmu ] && lefs="$lefs $build/tmu_channel/views/tmu_channel.lef"
+  log=$logs/${level}_pins.log
+  HANDOFF_LEVEL=$level HANDOFF_LEFS="$lefs" HANDOFF_DEF=$build/$level/final.def \
+    HANDOFF_PIN_ORDER=$build/$level/pin_order.txt HANDOFF_TABLE=$stage/${level}_pins.txt \
+    HANDOFF_HEADER="$header" "${timer[@]}" scripts/handoff_pins.tcl > "$log" 2>&1 || true
+  grep '^HANDOFF PINS' "$log" || tail -5 "$log"
+  grep -q "^HANDOFF PINS $level: PASS" "$log" \
+    || fail "the pin order of $level does not agree with its final DEF"
+done
+
+# SDC
+# One timing session per level and mode sources the project's constraints
+# on the sign-off layout at the slow corner and writes them out. A second,
+# fresh session reads the written file alone and must find the same clocks
+# and worst slacks.
+for level in "${levels[@]}"; do
+  signoff=$build/signoff/${level}_full
+  lefs="${kit_lefs[*]}"
+  libs="${kit_libs[*]}"
+  if [ "$level" = decorah_tmu ]; then
+    lefs="$lefs $build/tmu_channel/views/tmu_channel.lef"
+    libs="$libs $build/tmu_channel/views/tmu_channel_slow.lib"
+  fi
+  for mode in "${modes[@]}"; do
+    for step in write check; do
+      log=$logs/${level}_${mode}_$step.log
+      HANDOFF_STEP=$step HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_LEFS="$lefs" HANDOFF_LIBS="$libs" \
+        HANDOFF_DEF=$signoff/layout/final.def HANDOFF_SPEF=$signoff/parasitics/slow_1p08V_125C.spef \
+        HANDOFF_SDC=constraints/$level.sdc HANDOFF_WRITTEN=$stage/${level}_$mode.sdc \
+        HANDOFF_RECORD=$logs/${level}_$mode.record HANDOFF_HEADER="$header" \
+        "${timer[@]}" scripts/handoff_sdc.tcl > "$log" 2>&1 || true
+      if [ $step = check ]; then
+        grep '^HANDOFF SDC' "$log" || tail -5 "$log"
+      fi
+      grep -qE "^HANDOFF SDC $level $mode: (WRITTEN|PASS)" "$log" || {
+        [ $step = write ] && { grep '^HANDOFF SDC' "$log" || tail -5 "$log"; }
+        fail "the SDC of $level in $mode failed at its $step step"
+      }
+    done
+  done
+done
+
+# COPY
+for view in "${views[@]}"; do
+  set -- $view
+  cp "$1" "$stage/$2"
+done
+
+# MANIFEST
+verdicts=""
+for level in "${levels[@]}"; do
+  verdict=$(tclsh scripts/handoff_signed.tcl -verdict "$build/signoff/${level}_full/report.json")
+  verdicts="$verdicts${verdicts:+, }$level $verdict"
+done
+manifest=$stage/MANIFEST.txt
+{
+  echo "Decorah-TMU hand-off"
+  echo
+  echo "run       $run"
+  echo "commit    $commit"
+  echo "tree      $tree"
+  echo "written   $(date -u '+%Y-%m-%d %H:%M UTC')"
+  echo "sign-off  $verdicts"
+  echo
+  printf '%-44s %10s  %-64s  %s\n' file bytes sha256 source
+  for view in "${views[@]}"; do
+    set -- $view
+    printf '%-44s %10s  %-64s  %s\n' "$2" "$(stat -c %s "$stage/$2")" "$(sha256sum < "$stage/$2" | cut -d' ' -f1)" "$1"
+  done
+  for level in "${levels[@]}"; do
+    for name in "${level}_pins.txt" "${level}_func.sdc" "${level}_shift.sdc" "${level}_mbist.sdc"; do
+      case $name in
+        *_pins.txt) origin="scripts/handoff_pins.tcl from $build/$level/final.def" ;;
+        *)          origin="scripts/handoff_sdc.tcl from constraints/$level.sdc" ;;
+      esac
+      printf '%-44s %10s  %-64s  %s\n' "$name" "$(stat -c %s "$stage/$name")" "$(sha256sum < "$stage/$name" | cut -d' ' -f1)" "$origin"
+    done
+  done
+} > "$manifest"
+
+rm -rf "$out"
+mv "$stage" "$out"
+trap - EXIT
+echo "handoff: $(find "$out" -maxdepth 1 -type f | wc -l) files in $out, run $run"
+echo "HANDOFF PASS"
