@@ -125,11 +125,11 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+model = ["tb/models/sram_1p_bist_model.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["tb/models/sram_1p_bist_model.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 # CROSSINGS
 # Both raw resets also go straight to the partitions' pins.

@@ -96,13 +96,13 @@ model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+model = ["tb/models/sram_1p_bist_model.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
 
 # The partition is tested where it stands, in the top's bench, which holds
 # the return buffer's SRAMs as well.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+model = ["tb/models/sram_1p_bist_model.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 # CROSSINGS
 [[crossing]]
