@@ -44,12 +44,12 @@ FLOORPLAN_SCRIPTS   ?= $(addprefix $(PROJECT)/flow/,floorplan.tcl post_floorplan
                          fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn_channel.tcl write_def.tcl)
 GLOBALPLACE_SCRIPTS ?= $(addprefix $(PROJECT)/flow/,scan.tcl scan_chains.tcl sram_capture.tcl write_def.tcl)
 PLACE_SCRIPTS       ?= $(addprefix $(PROJECT)/flow/,report_place.tcl write_def.tcl picture.tcl)
-CTS_SCRIPTS         ?= $(addprefix $(PROJECT)/flow/,pre_cts.tcl post_cts.tcl port_buffers.tcl) \
+CTS_SCRIPTS         ?= $(addprefix $(PROJECT)/flow/,pre_cts.tcl post_cts.tcl post_cts_procs.tcl port_buffers.tcl) \
                        $(PROJECT)/tools/tools.mk $(PROJECT)/flow/write_def.tcl
 GRT_SCRIPTS         ?= $(addprefix $(PROJECT)/flow/,pre_global_route.tcl route_layers.tcl report_stage.tcl)
 ROUTE_SCRIPTS       ?=
 ECO_SCRIPT          ?= $(PROJECT)/flow/eco.tcl
-ECO_SCRIPTS         ?= $(addprefix $(PROJECT)/flow/,eco.tcl port_buffers.tcl route_layers.tcl)
+ECO_SCRIPTS         ?= $(addprefix $(PROJECT)/flow/,eco.tcl eco_procs.tcl port_buffers.tcl route_layers.tcl)
 FLOORPLAN_REPORT    ?= grep -A6 "^Outline from the synthesized netlist" $(ORFS_LOGS)/2_1_floorplan.log
 CTS_REPORT          ?= grep -E "Created .* clock buffers|^SRAM clocks: .* from " $(ORFS_LOGS)/4_1_cts.log
 VIEWS_SCRIPT        ?= $(PROJECT)/flow/views.tcl

@@ -1,22 +1,7 @@
-set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-proc iterm_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc input_loads {net} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  return $loads
-}
 
 source $::env(FLOW_DIR)/top_clock_procs.tcl
+source $::env(FLOW_DIR)/post_cts_procs.tcl
 
 # REGISTER SIDE
 # The register branch and the tree below it: every buffer whose output can
@@ -35,36 +20,6 @@ proc register_side {net} {
     lappend drivers {*}[register_side [$output getNet]]
   }
   return $drivers
-}
-
-# Hangs an input pin on the register side's driver that brings a figure,
-# measured in place with its wire, nearest to a target. The twenty drivers
-# whose own arrival plus an offset comes nearest are tried.
-proc best_feed {input clock offset target measure} {
-  set ranked {}
-  foreach driver [register_side [[ord::get_db_block] findNet ${clock}_root]] {
-    set arrival [rise_arrival [iterm_name $driver]]
-    lappend ranked [list [expr {abs($arrival + $offset - $target)}] $driver]
-  }
-  if {[llength $ranked] == 0} {
-    utl::error FLW 975 "No branch of the $clock register side has room for [iterm_name $input]."
-  }
-  set best ""
-  foreach item [lrange [lsort -real -index 0 $ranked] 0 19] {
-    set driver [lindex $item 1]
-    $input connect [$driver getNet]
-    estimate_parasitics -placement
-    set value [{*}$measure]
-    set error [expr {abs($value - $target)}]
-    if {$best eq "" || $error < $best_error} {
-      set best $driver
-      set best_error $error
-      set best_value $value
-    }
-    $input disconnect
-  }
-  $input connect [$best getNet]
-  return [list $best $best_value]
 }
 
 # Arrivals are compared without the derates until the constraints are read
@@ -122,53 +77,19 @@ foreach clock {clk ring_clk} {
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the
 # register side about SRAM_CLOCK_EARLY_NS ahead of the registers' mean.
 set early $::env(SRAM_CLOCK_EARLY_NS)
-set buffer_master [$db findMaster $::env(SRAM_CLOCK_BUFFER)]
 set target [expr {[mean [own_arrivals clk]] - $early}]
 puts [format "SRAM clocks: registers of clk at %.3f ns on average, SRAMs aimed at %.3f ns" [mean [own_arrivals clk]] $target]
 
-set macros {}
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  if {$net_name ne "clk"} {
-    utl::error FLW 974 "$inst_name/$pin_name was on $net_name, not on the clk port."
-  }
-  dict lappend macros $inst_name $pin_name
-}
-
+# Buffers left or right of the turned SRAMs
 set index 0
-dict for {inst_name pin_names} $macros {
-  set macro [$block findInst $inst_name]
-  set box [$macro getBBox]
-
-  # Beside the pins, clear of the macro's keep-out.
-  set x 0
-  set y 0
-  foreach pin_name $pin_names {
-    set pin_box [[$macro findITerm $pin_name] getBBox]
-    incr x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    incr y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+dict for {inst_name pin_names} [sram_clock_macros clk] {
+  set buffer [sram_clock_buffer [$block findInst $inst_name] $pin_names $index x]
+  set candidates {}
+  foreach driver [register_side [$block findNet clk_root]] {
+    lappend candidates [list [rise_arrival [iterm_name $driver]] $driver]
   }
-  set x [expr {$x / [llength $pin_names]}]
-  set y [expr {$y / [llength $pin_names]}]
-  set clearance [expr {round(($::env(SRAM_CLOCK_HALO_UM) + 2) * $dbu)}]
-  if {$x - [$box xMin] < [$box xMax] - $x} {
-    set x [expr {[$box xMin] - $clearance}]
-  } else {
-    set x [expr {[$box xMax] + $clearance}]
-  }
-
-  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set branch [odb::dbNet_create $block "sram_clock_$index"]
-  $branch setSigType CLOCK
-  [$buffer findITerm X] connect $branch
-  foreach pin_name $pin_names {
-    [$macro findITerm $pin_name] connect $branch
-  }
-  global_connect
   set probe "$inst_name/[lindex $pin_names 0]"
-  lassign [best_feed [$buffer findITerm A] clk 0.15 $target [list rise_arrival $probe]] driver arrival
+  lassign [best_feed [$buffer findITerm A] $candidates 0.15 $target [list rise_arrival $probe]] driver arrival
   puts [format "SRAM clocks: %s from %s at %.3f ns" $inst_name [iterm_name $driver] $arrival]
   incr index
 }
@@ -176,19 +97,7 @@ hold_trunk 1
 estimate_parasitics -placement
 detailed_placement
 
-# PORT BUDGETS
-# The constraints place port delays around the registers' mean clock arrival,
-# which exists only once the tree is built. They are read again here, and
-# timing is repaired against them.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
-repair_timing_helper
-
-source $::env(FLOW_DIR)/port_buffers.tcl
-buffer_bare_ports $::env(PORT_BUFFER_CELL)
-detailed_placement
-check_placement -verbose
+repair_port_budgets
 
 unset_timing_derate
 foreach clock {clk ring_clk} {

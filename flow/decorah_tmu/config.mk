@@ -156,7 +156,7 @@ export SRAM_CLOCK_BUFFER   = sg13g2_buf_4
 export SRAM_CLOCK_HALO_UM  = $(TOP_SRAM_HALO_UM)
 export PORT_BUFFER_CELL    = sg13g2_buf_2
 
-CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_pre_cts.tcl top_post_cts.tcl top_clock_procs.tcl \
+CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_pre_cts.tcl top_post_cts.tcl post_cts_procs.tcl top_clock_procs.tcl \
                 top_legalize.tcl top_output_stage.tcl port_buffers.tcl write_def.tcl) $(PROJECT_DIR)/tools/tools.mk
 CTS_REPORT  = grep -E "^(Clock trunk|SRAM clocks: .* from )" $(ORFS_LOGS)/4_1_cts.log
 
@@ -192,7 +192,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # stage's region, and the changed nets routed again. Ends that hold repair
 # leaves behind get a delay cell each.
 ECO_SCRIPT  = $(FLOW_DIR)/top_eco.tcl
-ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_eco.tcl top_legalize.tcl top_output_stage.tcl \
+ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_eco.tcl eco_procs.tcl top_legalize.tcl top_output_stage.tcl \
                 top_clock_procs.tcl port_buffers.tcl route_layers.tcl)
 export ECO_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 
