@@ -541,7 +541,10 @@ Reset                  Effect
 ``rst_n`` alone        Clears every core-domain register of both levels: the
                        pipelines, capture enable, window registers, histogram
                        pipeline and clear engine, return path, top registers and
-                       MBIST state. SRAM contents are kept. ``fail``,
+                       MBIST state. SRAM contents are kept, except that
+                       a reset during an MBIST run can leave undefined the
+                       word that a BIST write was storing at that edge.
+                       ``fail``,
                        ``rec_valid``, ``ret_valid``, ``mbist_done`` and
                        ``mbist_fail`` are low. The ring keeps running: frames
                        pass, READ and WRITE are REJECTED while the core is in

@@ -161,13 +161,13 @@ the other does so through a lockup latch.
 Modes
 ~~~~~
 
-========  ===================================  ==============================
-Mode      Case                                 Clocks
-========  ===================================  ==============================
+========  ====================================  ==============================
+Mode      Case                                  Clocks
+========  ====================================  ==============================
 func      scan_en 0, test_mode 0, mbist_mode 0  clk 7.5 ns, ring_clk 40 ns
-shift     scan_en 1, test_mode 1               both 40 ns, in phase
+shift     scan_en 1, test_mode 1                both 40 ns, in phase
 mbist     mbist_mode 1, scan_en 0, test_mode 0  clk 7.5 ns, ring_clk 40 ns
-========  ===================================  ==============================
+========  ====================================  ==============================
 
 Floorplan
 ---------
@@ -243,3 +243,26 @@ Level              Die (um)               Die area (um2)  Core area (um2)
 
 The figures are from the whole sign-off runs pd15s and td07 (see the run
 table).
+
+Size
+~~~~
+
+We plan 15,000 cells per partition, with ``NUM_WINDOWS`` = 4 (14,802
+synthesized cells at the freeze). The window comparators of the grader move
+the partition's size most: each further window adds a signed lower and upper
+compare for each of the four edges and a set of bounds in ``window_regs``.
+
+The top is planned at about 5,000 cells, the count that the frozen RTL needs
+(4,949 synthesized at the freeze). The first estimate of 12,000 was high. The
+top holds no arithmetic beyond the buffer's pointers and counters. Its
+logic is the merge register of four 33-bit records, the buffer's cut-through
+register and its SRAM write and read control, the output register with its
+skid entries, the MBIST sequencer with its command broadcast, node 0 of the
+ring with its registers, and the port buffers. The 128-bit words pass through
+these as registers with a multiplexer in front, about 1,350 registers in all,
+so most of the top's area is in its two SRAMs and not in logic. The top is
+not padded to the first estimate.
+
+The specification's cell limits are ceilings at twice these estimates, because
+synthesis settings alone move the count by about half. They are not the
+planned sizes.
