@@ -15,16 +15,16 @@ repair only below its margin, hold the unchanged cells in place while new
 ones are legalized, and route again only the nets whose pins changed or
 moved.
 
-================  =================  ====================
-Figure            first ECO          ECO on SPEF
-================  =================  ====================
-setup WNS (slow)  1.462 ns (est.)    0.847 ns
-hold WNS (fast)   0.100 ns (est.)    0.120 ns
-cells resized     848                152
-hold buffers      1                  177
-nets routed again 2069               1278
-router violations 756, then 0        147, then 0
-================  =================  ====================
+==================  =================  ====================
+Figure              first ECO          ECO on SPEF
+==================  =================  ====================
+setup WNS (slow)    1.462 ns (est.)    0.847 ns
+hold WNS (fast)     0.100 ns (est.)    0.120 ns
+cells resized       848                152
+hold buffers        1                  177
+nets routed again   2069               1278
+router violations   756, then 0        147, then 0
+==================  =================  ====================
 
 The ECO takes about 4 s. Its delay-cell pass for ends that hold repair
 leaves behind has not been needed yet, so it has not been seen to act.

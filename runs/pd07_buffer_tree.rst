@@ -15,14 +15,14 @@ _16), which also puts a buffer at each clock port, and the script follows
 inverters with the clock's polarity and takes only branches that carry it
 the right way up.
 
-=====================  =============  ==========================
-Figure                 inverter tree  buffer tree
-=====================  =============  ==========================
-clk tree cells         598            539
-SRAM branch found      no             yes, 0.48 to 0.51 ns early
-setup WNS (final)      not reached    0.851 ns
-hold WNS (final, fast) not reached    0.127 ns
-=====================  =============  ==========================
+=======================  =============  ==========================
+Figure                   inverter tree  buffer tree
+=======================  =============  ==========================
+clk tree cells           598            539
+SRAM branch found        no             yes, 0.48 to 0.51 ns early
+setup WNS (final)        not reached    0.851 ns
+hold WNS (final, fast)   not reached    0.127 ns
+=======================  =============  ==========================
 
 The final figures are from this run's own reports on the SPEF. Sign-off read
 0.695 ns of setup and 0.114 ns of hold on the same layout (pd08), with its
