@@ -33,3 +33,8 @@ td07,2026-12-23,decorah_tmu,signoff full,0.703,0.000,0.103,0,0,150604,e8edd80
 rel01p,2026-12-23,tmu_channel,signoff full (clean checkout),1.091,0.000,0.123,1,0,345582,8a2fc4e
 rel01t,2026-12-23,decorah_tmu,signoff full (clean checkout),0.703,0.000,0.103,0,0,150604,8a2fc4e
 rel01t2,2026-12-23,decorah_tmu,signoff full (clean checkout),0.703,0.000,0.103,0,0,150604,3225969
+pd16a1,2026-12-23,tmu_channel,final (flow report),1.337,0.000,0.345,10,,343101,f0eb17b+
+pd16a2,2026-12-23,tmu_channel,final (flow report),1.611,0.000,0.363,2,,343656,f0eb17b+
+pd16a3,2026-12-23,tmu_channel,final (flow report),1.374,0.000,0.384,3,,340908,f0eb17b+
+pd16a4,2026-12-23,tmu_channel,final (flow report),1.423,0.000,0.344,40,,343052,f0eb17b+
+pd16a5,2026-12-23,tmu_channel,final (flow report),0.967,0.000,0.029,1603,,347913,f0eb17b+

@@ -1,0 +1,32 @@
+#!/usr/bin/env bash
+# Release run: the whole sign-off with the own scripts, the release bars at both levels, then the hand-off package.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+run=${RUN:?RUN names the release run}
+steps_dir=build/release
+mkdir -p "$steps_dir"
+: > "$steps_dir/summary.txt"
+failed=0
+source scripts/steps.sh
+
+# SIGN-OFF
+# Every level rebuilt to GDS, the sign-off command at each level and the
+# project's own scripts, as make signoff runs them.
+step make_signoff $MAKE --no-print-directory signoff NUM_CORES="$NUM_CORES" SIGNOFF_CORES="$SIGNOFF_CORES"
+
+# RELEASE BARS
+# On the same build: nothing may be open.
+step release_tmu_channel signoff_level tmu_channel build/signoff/tmu_channel_release --release
+step release_decorah_tmu signoff_level decorah_tmu build/signoff/decorah_tmu_release --release
+
+# HAND-OFF
+step handoff $MAKE --no-print-directory handoff RUN="$run"
+step test_handoff $MAKE --no-print-directory test-handoff
+
+if [ $failed -eq 0 ]; then
+  echo "RELEASE $run: all steps passed" | tee -a "$steps_dir/summary.txt"
+else
+  echo "RELEASE $run: some steps failed, see $steps_dir/summary.txt" | tee -a "$steps_dir/summary.txt"
+fi
+exit $failed
