@@ -12,11 +12,15 @@ signoff:
 	@NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) MAKE="$(MAKE)" $(PROJECT)/scripts/signoff_all.sh
 
 # The hand-off takes the views of the last sign-off runs and of the flat
-# timing, and names the package after RUN (make handoff RUN=rel02).
+# timing, and names the package after RUN (make handoff RUN=rel02). The SDCs
+# are written by sign-off's own timer, since the clock-arrival helper picks
+# other reference registers in the layout tool.
 RUN             ?= unrecorded
 HANDOFF_THREADS ?= 4
+HANDOFF_TIMER   ?= openroad
 HANDOFF_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 HANDOFF_ENV      = RUN="$(RUN)" HANDOFF_PNR="$(PNR_CMD)" \
+  HANDOFF_STA="$(HANDOFF_TIMER) -no_splash -no_init -threads $(NUM_CORES) -exit" \
   HANDOFF_KIT_LEFS="$(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(foreach sram,$(FLAT_SRAMS),$(HANDOFF_SRAM_LEF)/$(sram).lef)" \
   HANDOFF_KIT_LIBS="$(call flat_libs,slow)"
 

@@ -6,6 +6,7 @@ run=${RUN:-unrecorded}
 build=${HANDOFF_BUILD:-build}
 out=${HANDOFF_OUT:-build/handoff}
 read -r -a timer <<< "${HANDOFF_PNR:?HANDOFF_PNR is not set; run make handoff}"
+read -r -a sta <<< "${HANDOFF_STA:?HANDOFF_STA is not set; run make handoff}"
 read -r -a kit_lefs <<< "${HANDOFF_KIT_LEFS:?HANDOFF_KIT_LEFS is not set; run make handoff}"
 read -r -a kit_libs <<< "${HANDOFF_KIT_LIBS:?HANDOFF_KIT_LIBS is not set; run make handoff}"
 levels=(tmu_channel decorah_tmu)
@@ -64,7 +65,10 @@ inputs=()
 for level in "${levels[@]}"; do
   signoff=$build/signoff/${level}_full
   inputs+=("$build/$level/final.def" "$build/$level/pin_order.txt" "$signoff/report.json"
-           "$signoff/layout/final.def" "constraints/$level.sdc")
+           "$signoff/layout/final.def" "$signoff/layout/final.odb" "constraints/$level.sdc")
+  for mode in "${modes[@]}"; do
+    inputs+=("$signoff/timing/$mode/slow_1p08V_125C/effective.sdc")
+  done
 done
 for name in tmu_channel.v decorah_tmu.v tmu_channel_slow.spef tmu_channel_fast.spef \
             decorah_tmu_slow.spef decorah_tmu_fast.spef; do
@@ -130,26 +134,28 @@ for level in "${levels[@]}"; do
 done
 
 # SDC
-# One timing session per level and mode sources the project's constraints
-# on the sign-off layout at the slow corner and writes them out. A second,
-# fresh session reads the written file alone and must find the same clocks
-# and worst slacks.
+# One session of sign-off's timer per level and mode reads what sign-off's
+# own slow-corner session read, sources the project's constraints and writes
+# them out. A second, fresh session reads the written file alone and must
+# find the same clocks and worst slacks, sign-off's figures for them and the
+# constraints that sign-off kept. Sign-off reads a level's own Liberty second,
+# after the standard cells.
+corner=slow_1p08V_125C
 for level in "${levels[@]}"; do
   signoff=$build/signoff/${level}_full
-  lefs="${kit_lefs[*]}"
   libs="${kit_libs[*]}"
   if [ "$level" = decorah_tmu ]; then
-    lefs="$lefs $build/tmu_channel/views/tmu_channel.lef"
-    libs="$libs $build/tmu_channel/views/tmu_channel_slow.lib"
+    libs="${kit_libs[0]} $build/tmu_channel/views/tmu_channel_slow.lib ${kit_libs[*]:1}"
   fi
   for mode in "${modes[@]}"; do
     for step in write check; do
       log=$logs/${level}_${mode}_$step.log
-      HANDOFF_STEP=$step HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_LEFS="$lefs" HANDOFF_LIBS="$libs" \
-        HANDOFF_DEF=$signoff/layout/final.def HANDOFF_SPEF=$signoff/parasitics/slow_1p08V_125C.spef \
+      HANDOFF_STEP=$step HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_LIBS="$libs" \
+        HANDOFF_DB=$signoff/layout/final.odb HANDOFF_SPEF=$signoff/parasitics/$corner.spef \
         HANDOFF_SDC=constraints/$level.sdc HANDOFF_WRITTEN=$stage/${level}_$mode.sdc \
         HANDOFF_RECORD=$logs/${level}_$mode.record HANDOFF_HEADER="$header" \
-        "${timer[@]}" scripts/handoff_sdc.tcl > "$log" 2>&1 || true
+        HANDOFF_REPORT=$signoff/report.json HANDOFF_SIGNED_SDC=$signoff/timing/$mode/$corner/effective.sdc \
+        "${sta[@]}" scripts/handoff_sdc.tcl > "$log" 2>&1 || true
       if [ $step = check ]; then
         grep '^HANDOFF SDC' "$log" || tail -5 "$log"
       fi

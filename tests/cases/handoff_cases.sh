@@ -9,7 +9,9 @@ passed=0
 missed=0
 
 : "${HANDOFF_PNR:?HANDOFF_PNR is not set; run make test-handoff}"
-read -r -a timer <<< "$HANDOFF_PNR"
+: "${HANDOFF_STA:?HANDOFF_STA is not set; run make test-handoff}"
+read -r -a layout_tool <<< "$HANDOFF_PNR"
+read -r -a sta <<< "$HANDOFF_STA"
 
 # CASE TREES
 # A case's build folder links to the real one. open_path turns the folders on
@@ -140,17 +142,26 @@ judge pin_unparsed $status fail 'pin_order.txt line 2 is not understood' "$work/
 # SDC
 # The written SDC of the good case is checked again in fresh sessions after
 # each fault is put into a copy: a helper sourced, a path of this machine, a
-# clock changed and the reference registers dropped from the port delays.
+# program named, a clock changed and the reference registers dropped from the
+# port delays. Then the good SDC is held against broken copies of sign-off's
+# record, and a session of the layout tool must refuse to write it at all.
 level=tmu_channel
 mode=func
+corner=slow_1p08V_125C
+signoff=build/signoff/${level}_full
 good_sdc=$work/good/handoff/${level}_$mode.sdc
 sdc_check() {
   local name=$1 want=$2 pattern=$3
-  local lefs=${HANDOFF_KIT_LEFS} libs=${HANDOFF_KIT_LIBS}
-  HANDOFF_STEP=check HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_LEFS="$lefs" HANDOFF_LIBS="$libs" \
-    HANDOFF_DEF=build/signoff/${level}_full/layout/final.def \
-    HANDOFF_SPEF=build/signoff/${level}_full/parasitics/slow_1p08V_125C.spef \
-    HANDOFF_WRITTEN=$work/sdc/$name.sdc HANDOFF_RECORD=$work/good/handoff.logs/${level}_$mode.record \
+  local step=${case_step:-check} written=${case_written:-$work/sdc/$name.sdc}
+  local report=${case_report:-$signoff/report.json}
+  local signed=${case_signed:-$signoff/timing/$mode/$corner/effective.sdc}
+  local -a timer=("${sta[@]}")
+  [ -n "${case_layout_tool:-}" ] && timer=("${layout_tool[@]}")
+  HANDOFF_STEP=$step HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
+    HANDOFF_LIBS="$HANDOFF_KIT_LIBS" HANDOFF_DB=$signoff/layout/final.odb \
+    HANDOFF_SPEF=$signoff/parasitics/$corner.spef HANDOFF_SDC=constraints/$level.sdc \
+    HANDOFF_WRITTEN=$written HANDOFF_RECORD=$work/good/handoff.logs/${level}_$mode.record \
+    HANDOFF_REPORT=$report HANDOFF_SIGNED_SDC=$signed \
     HANDOFF_HEADER=case "${timer[@]}" scripts/handoff_sdc.tcl > "$work/sdc_$name.log" 2>&1
   judge "sdc_$name" $? "$want" "$pattern" "$work/sdc_$name.log"
 }
@@ -166,11 +177,48 @@ if [ -s "$good_sdc" ]; then
   sed 's|^current_design .*|&\nset_load 0.01 [get_ports {/work/main/build/x}]|' "$good_sdc" > "$work/sdc/path.sdc"
   sdc_check path fail 'names the path /work'
 
+  sed 's|^current_design .*|# generated-by: timer 1.0\n&|' "$good_sdc" > "$work/sdc/program.sdc"
+  sdc_check program fail 'names the program that wrote it'
+
   sed 's/-name clk -period 7.500000/-name clk -period 8.000000/' "$good_sdc" > "$work/sdc/period.sdc"
   sdc_check period fail 'gives other clocks or another worst slack'
 
   sed -E '/^set_output_delay/s/ -reference_pin \[get_pins \{[^}]*\}\]//' "$good_sdc" > "$work/sdc/reference.sdc"
   sdc_check reference fail 'gives other clocks or another worst slack'
+
+  # SIGN-OFF'S RECORD
+  # The layout tool's reference register in place of sign-off's, one load
+  # changed, and a slack figure that is not the good SDC's or is missing.
+  signed=$signoff/timing/$mode/$corner/effective.sdc
+  cp "$good_sdc" "$work/sdc/good.sdc"
+  sed 's/u_windows\.g_set\[14\]\.upper\[7\]/u_windows.g_set[14].lower[8]/' "$signed" > "$work/sdc/signed_reference.sdc"
+  case_written=$work/sdc/good.sdc case_signed=$work/sdc/signed_reference.sdc \
+    sdc_check signed_reference fail 'reference clk sign-off: u_windows\.g_set\[14\]\.lower\[8\].*DIFFERS'
+
+  sed 's/^set_load -pin_load 40\.000000 \[get_ports {rec_valid}\]/set_load -pin_load 41.000000 [get_ports {rec_valid}]/' \
+    "$signed" > "$work/sdc/signed_load.sdc"
+  case_written=$work/sdc/good.sdc case_signed=$work/sdc/signed_load.sdc \
+    sdc_check signed_load fail '1 of [0-9]+ commands differ from signed_load\.sdc'
+
+  python3 - "$signoff/report.json" "$work/sdc/report_slack.json" "$work/sdc/report_missing.json" <<'EOF'
+import json, sys
+source, slack, missing = sys.argv[1:]
+report = json.load(open(source))
+items = report["checks"]["slack"]["items"]
+for item in items:
+    if item["name"] == "output_setup/func/slow_1p08V_125C":
+        item["text"] = "1.7229 ns" + item["text"][item["text"].index(" ns") + 3:]
+json.dump(report, open(slack, "w"))
+report["checks"]["slack"]["items"] = [item for item in items if item["name"] != "output_hold/func/slow_1p08V_125C"]
+json.dump(report, open(missing, "w"))
+EOF
+  case_written=$work/sdc/good.sdc case_report=$work/sdc/report_slack.json \
+    sdc_check signed_slack fail 'output setup +written +[0-9.]+ +sign-off +1\.7229 .*DIFFERS'
+  case_written=$work/sdc/good.sdc case_report=$work/sdc/report_missing.json \
+    sdc_check signed_missing fail 'gives no output_hold/func/slow_1p08V_125C'
+
+  # A layout tool's session
+  case_step=write case_layout_tool=1 sdc_check layout_tool fail "lacks OpenSTA's set_input_delay_cmd"
 else
   echo "MISS sdc: the good case wrote no $level $mode SDC to break"
   missed=$((missed + 1))
