@@ -4,12 +4,24 @@
 # whole run at a time, and then the project's own scripts. Every step runs
 # even when an earlier one failed; the summary names each step's outcome.
 
-.PHONY: signoff handoff test-handoff
+.PHONY: signoff handoff test-handoff release worst-paths
 
 SIGNOFF_CORES ?= 8
 
 signoff:
 	@NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) MAKE="$(MAKE)" $(PROJECT)/scripts/signoff_all.sh
+
+# The release run: make signoff, the release bars of both levels on that
+# build, the hand-off package named after RUN and the worst paths.
+release:
+	@RUN="$(RUN)" NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) MAKE="$(MAKE)" $(PROJECT)/scripts/release.sh
+
+# The three worst setup paths and the worst hold path of each mode at its
+# binding corner, from the whole sign-off runs' timing reports.
+worst-paths:
+	@for level in tmu_channel decorah_tmu; do \
+	  python3 $(PROJECT)/scripts/worst_paths.py $(PROJECT)/build/signoff/$${level}_full/timing $$level 3 || exit 1; \
+	done
 
 # The hand-off takes the views of the last sign-off runs and of the flat
 # timing, and names the package after RUN (make handoff RUN=rel02). The SDCs

@@ -24,6 +24,9 @@ step release_decorah_tmu signoff_level decorah_tmu build/signoff/decorah_tmu_rel
 step handoff $MAKE --no-print-directory handoff RUN="$run"
 step test_handoff $MAKE --no-print-directory test-handoff
 
+# WORST PATHS
+step worst_paths $MAKE --no-print-directory worst-paths
+
 if [ $failed -eq 0 ]; then
   echo "RELEASE $run: all steps passed" | tee -a "$steps_dir/summary.txt"
 else
