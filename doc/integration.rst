@@ -7,10 +7,11 @@ along its south edge, runs from one supply and takes two clocks. The chip
 reaches its registers over a byte ring on the north edge. The ports, word
 formats and registers are defined in the interface note.
 
-Measured figures are from the release run rel01, which rebuilt both levels
-from a clean checkout and ran the whole sign-off of the partition (commit
-8a2fc4e) and of the top (commit 3225969) on those layouts. Each table gives
-the run beside its figures.
+Measured figures are from the release run rel02 of release 1.0 (commit
+868560c), which rebuilt both levels from a clean checkout with an empty
+build, ran the whole sign-off of the partition and then of the top, the
+project's own scripts, the release bars of both levels and the hand-off.
+Each table gives the run beside its figures.
 
 Hand-off views
 --------------
@@ -49,15 +50,15 @@ front of them.
 =============================  ====================  ====================  =====
 Sign-off                       ``tmu_channel``       ``decorah_tmu``       Run
 =============================  ====================  ====================  =====
-verdict                        SIGNOFF PASS,         SIGNOFF PASS,         rel01
-                               28 checks             30 checks
-commit                         8a2fc4e               3225969               rel01
-DRC, LVS, antennas             clean                 clean                 rel01
+verdict                        SIGNOFF PASS,         SIGNOFF PASS,         rel02
+                               30 checks             31 checks
+commit                         868560c               868560c               rel02
+DRC, LVS, antennas             clean                 clean                 rel02
 =============================  ====================  ====================  =====
 
-Both passes came from repeated whole runs after fixes to the record and to
-the scan shift test. One uninterrupted ``make signoff`` on the final commit
-has not been made yet, so the block is not declared signed off.
+Both passes, and the release bars of both levels, come from one
+uninterrupted run (``make release RUN=rel02``), so the block is signed off
+as release 1.0.
 
 Outline and pins
 ----------------
@@ -140,13 +141,13 @@ the straps is not part of these figures.
 ==========================  ===========  ==========  ==============  =====
 Level                       Static drop  Share       Share used      Run
 ==========================  ===========  ==========  ==============  =====
-``tmu_channel``             0.078%       1.5%        5.2%            rel01
-``decorah_tmu``             0.090%       1.5%        6.0%            rel01
-both levels together        0.168%       3%          5.6%            rel01
+``tmu_channel``             0.078%       1.5%        5.2%            rel02
+``decorah_tmu``             0.090%       1.5%        6.0%            rel02
+both levels together        0.168%       3%          5.6%            rel02
 ==========================  ===========  ==========  ==============  =====
 
 On the testbench's workload the top level draws 65.1 mW and one partition
-14.4 mW (run rel01).
+14.4 mW (run rel02).
 
 Clocks and resets
 -----------------
@@ -234,10 +235,10 @@ corners, both in the top's sign-off and in flat timing across both levels.
 ==============================================  ==========  =====
 Result                                          Value       Run
 ==============================================  ==========  =====
-worst setup slack, top, slow corner             +0.703 ns   rel01
-worst hold slack, top, both corners             +0.103 ns   rel01
-worst setup slack, flat across both levels      +0.649 ns   rel01
-worst hold slack, flat across both levels       +0.051 ns   rel01
+worst setup slack, top, slow corner             +0.703 ns   rel02
+worst hold slack, top, both corners             +0.103 ns   rel02
+worst setup slack, flat across both levels      +0.649 ns   rel02
+worst hold slack, flat across both levels       +0.051 ns   rel02
 ==============================================  ==========  =====
 
 Scan
@@ -252,8 +253,8 @@ partition *n*).
 ============================  ========  ======================  =====
 Chains                        Count     Flops per chain         Run
 ============================  ========  ======================  =====
-top (``scan_in``)             6         225 to 226              rel01
-each channel (``ch<n>_...``)  6 x 4     512 to 513              rel01
+top (``scan_in``)             6         225 to 226              rel02
+each channel (``ch<n>_...``)  6 x 4     512 to 513              rel02
 ============================  ========  ======================  =====
 
 Each chain opens and closes with ``clk`` flops. Where a chain also holds
@@ -265,7 +266,7 @@ trees are skewed. The latches add no shift cycle, and a synchronizer's
 first stage never ends a chain. Placement decides which chains cross
 between the clocks, so the order below changes with the layout. It is read
 from the chain reports (``build/<level>/scan_chains.txt``), whose lengths
-match run rel01.
+match run rel02.
 
 ===========  ==========  ==========================================  =========
 Level        Chain       Order from scan in                          Flops
@@ -295,7 +296,7 @@ The shift SDC gives the tester 10 ns, a quarter of the period, at each scan
 pin. A netlist simulation shifts every chain, 6 in the partition and all 30
 from the top's pins, and checks that data arrives after exactly the listed
 number of shifts and that every cell holds its bit, with ``ring_clk`` in
-phase and 4 ns early and late. It passed in run rel01.
+phase and 4 ns early and late. It passed in run rel02.
 
 MBIST
 -----
@@ -352,12 +353,12 @@ access, so the first FETCH may answer 11 (BUSY). A second START after
 ==============================================  =============  =====
 Figure                                          Value          Run
 ==============================================  =============  =====
-run length (``MBIST_CYCLES``)                   10,257 cycles  rel01
-same at 133 MHz                                 about 77 us    rel01
+run length (``MBIST_CYCLES``)                   10,257 cycles  rel02
+same at 133 MHz                                 about 77 us    rel02
 ==============================================  =============  =====
 
 The run passes on the RTL, the synthesized and the final netlist, and a
-stuck bit in one macro's model flags that macro alone (run rel01). The
+stuck bit in one macro's model flags that macro alone (run rel02). The
 specification's limit is 20,000 cycles.
 
 Known limitations
@@ -368,9 +369,9 @@ Known limitations
   Once words are buffered the stream cannot run at the full rate in and out.
   This is a listed miss of the design (design review, case R1). After a
   stall that ends while capture continues, the testbench measures 387
-  dropped words (run rel01). Each is counted in ``DROP_COUNT``, sets the
+  dropped words (run rel02). Each is counted in ``DROP_COUNT``, sets the
   overflow flag and is marked in the stream by a gap word. The buffer takes
-  256 cycles of backpressure without loss (run rel01), and it drains at one
+  256 cycles of backpressure without loss (run rel02), and it drains at one
   word a cycle once capture pauses, so the pattern should pause capture
   after the receiver has stalled.
 - ``mbist_fail`` rises together with ``mbist_done``, as the OR of the 14

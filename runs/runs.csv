@@ -38,3 +38,5 @@ pd16a2,2026-12-23,tmu_channel,final (flow report),1.611,0.000,0.363,2,,343656,f0
 pd16a3,2026-12-23,tmu_channel,final (flow report),1.374,0.000,0.384,3,,340908,f0eb17b+
 pd16a4,2026-12-23,tmu_channel,final (flow report),1.423,0.000,0.344,40,,343052,f0eb17b+
 pd16a5,2026-12-23,tmu_channel,final (flow report),0.967,0.000,0.029,1603,,347913,f0eb17b+
+rel02p,2026-12-23,tmu_channel,release (clean checkout; signoff full and --release),1.091,0.000,0.123,1,0,345582,868560c
+rel02t,2026-12-23,decorah_tmu,release (clean checkout; signoff full and --release),0.703,0.000,0.103,0,0,150604,868560c

@@ -16,16 +16,16 @@ ring on its own 25 MHz clock. The design is built as four hardened
 
 ## Targets and results
 
-Figures are from the release run rel01: `make signoff` from a clean
-checkout, which rebuilt both levels to GDS, and whole sign-off runs of the
-partition (commit 8a2fc4e) and then the top (commit 3225969) on those layouts (see
-[runs/rel01_release.rst](runs/rel01_release.rst)), the testbench on the RTL
-and the netlists, and the project's own scripts. The SRAM figures rest on the
-kit's Liberty views.
+Release 1.0 is commit 868560c (tag `v1.0`). Figures are from its release
+run rel02 (see [runs/rel02_release.rst](runs/rel02_release.rst)): one
+uninterrupted `make release` from a clean checkout with an empty build, which
+rebuilt both levels to GDS, ran the sign-off command on the partition and
+then the top, every own script, the release bars of both levels and the
+hand-off. The SRAM figures rest on the kit's Liberty views.
 
 | Target | Specification | Partition `tmu_channel` | Top `decorah_tmu` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** (28 checks) | **SIGNOFF PASS** (30 checks) |
+| Sign-off | SIGNOFF PASS at both levels | **SIGNOFF PASS** (30 checks, and `--release`) | **SIGNOFF PASS** (31 checks, and `--release`) |
 | Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.5 ns, setup uncertainty 0.225 ns | setup slack +1.091 ns, TNS 0 | +0.703 ns, TNS 0; flat across both levels +0.649 ns |
 | Hold, slow and fast corners | uncertainty 0.05 ns | +0.123 ns | +0.103 ns; flat +0.051 ns |
 | Ring clock and scan shift | 25 MHz, ring 16 ns each way | met in all modes | met in all modes |
@@ -34,13 +34,14 @@ kit's Liberty views.
 | Sample word to return word | at most 12 cycles | | 10 (bench `latency`) |
 | Return stream | 17 Gb/s | | 17.07 Gb/s (bench `workload`) |
 | Backpressure | 256 cycles | | 256 cycles, no loss (bench `backpressure`) |
-| MBIST over the ring, final netlist | under 20,000 cycles, every macro passes | | 10,257 cycles; passes on the RTL, the synthesized and the final netlist |
+| MBIST over the ring, final netlist | under 20,000 cycles, every macro passes | | 10,257 cycles on the final netlists of both levels; passes on the RTL and the synthesized netlist too |
 | Stuck bit in one macro's model | only that macro flagged | | passes on the RTL and both netlists |
 | Utilization at the floorplan | 52% | 51.5% (floorplan check) | |
+| Die area (outline goal) | at most 1,137,300 and 6,125,300 um2 | 1,137,295 um2 | 6,125,266 um2 |
 | Channels between partitions | at most 40 um | | 39.84 um |
 | Static IR drop per rail | 3%, shared 1.5% per level | 0.078% | 0.090% |
 | Scan chains | 6 per level, within 10% | 512 to 513 flops | 225 to 226 flops |
-| Cells (estimate) | 15,000 per partition, 12,000 top | 14,802 synthesized | 4,949 synthesized (59,839 over all levels) |
+| Cells (estimate) | 15,000 per partition, about 5,000 top (specification, Size) | 14,802 synthesized | 4,949 synthesized; 59,839 over all levels (sign-off's count without buffers and ties: 4 x 13,807 + 4,611) |
 | Routing layers | partition M1 to M5, grid M5 and TopMetal1; top adds TopMetal2 | as specified | as specified |
 | DRC, LVS, antennas | clean | clean | clean |
 | Power, workload | | 14.4 mW | 65.1 mW |
@@ -48,24 +49,23 @@ kit's Liberty views.
 
 ## Status
 
-Both levels reach SIGNOFF PASS in whole sign-off runs on layouts rebuilt
-from a clean checkout (run rel01), and the project's own scripts pass on
-them. The passes came from repeated runs: the first `make signoff` of that
-checkout failed the record check at both levels and two scan shift test
-cases, which were then fixed, and the testbench's mutant checks changed
-after the partition's passing run (see the run record). One uninterrupted
-`make signoff` on the final commit has not been made yet, so the design is
-not declared signed off here. What else stands open:
+Release 1.0 is signed off: run rel02 gives SIGNOFF PASS at both levels, in
+the whole runs and with the release bars, and every own script passes (scan
+shift of all 36 chains, the four-state reset check, floorplan and scan
+targets, flat timing, IR share, equivalence and the tests of these checks).
+What stands open:
 
 - The return buffer cannot sustain the full rate in and out once words are
   buffered: two single-port 64-bit SRAMs move one 128-bit word a cycle. This
   is a listed miss of the design (see the design review); after a stall with
   capture continuing the bench measures 387 dropped words, each counted and
   marked by a gap word.
-- The top's own logic is about 5,000 cells against the estimate of 12,000.
-  Nothing was added to reach the estimate.
-- The locked cell limits (30,000 and 24,000) are twice the requirements'
-  estimates (15,000 and 12,000); see [signoff/pending](signoff/pending).
+- The partition's global route ends one track over on one gcell edge, in the
+  fall bank's east halo; five attempts did not remove it (run pd16), and
+  detailed routing is clean.
+- `mbist_fail` rises with `mbist_done`, not during a run.
+- The MBIST log names the forced macro and `mbist_fail`; the bench compares
+  the MBIST_FAIL register bit by bit but does not print it.
 
 The RTL is frozen at commit cba040e (see the specification, RTL freeze).
 
@@ -89,6 +89,7 @@ Other targets:
 |---|---|
 | `make place LEVEL=tmu_channel` (or `decorah_tmu`) | synthesis to detailed placement; later stages `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` |
 | `make signoff` | rebuilds both levels from the committed files to GDS, runs the sign-off command on the partition and then the top, and the project's own scripts |
+| `make release RUN=name` | `make signoff`, the release bars of both levels, the hand-off with its tests and the worst paths |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, flat timing reports) in `build/handoff/` |
 | `make scan-shift LEVEL=...`, `make reset-x`, `make flat-timing`, `make check-floorplan LEVEL=...` | the project's own checks |
 
