@@ -323,8 +323,8 @@ five nodes (see the interface note, Ring).
    ``mbist_mode`` was low or a run was busy, and nothing has started.
 #. Wait for ``mbist_done`` to rise, or READ ``MBIST_STATUS`` until bit 1 is
    set. ``mbist_fail`` and ``MBIST_STATUS`` bit 2 give the result.
-#. READ ``MBIST_FAIL`` for the failing macros (interface note, MBIST fail
-   vector) and ``MBIST_CYCLES`` for the length of the run.
+#. READ ``MBIST_FAIL`` for the failing macros (interface note, MBIST, with
+   the macro of each bit) and ``MBIST_CYCLES`` for the length of the run.
 #. To return to func, take ``rst_n`` low, set ``mbist_mode`` low and release
    ``rst_n``. The run has written every word of every SRAM, so the
    expected-edge tables must be loaded again and both histogram banks

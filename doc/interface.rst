@@ -507,6 +507,18 @@ when every read has been compared, at most 20,000 cycles after the start
 ``mbist_fail`` rises with ``mbist_done`` as the OR of the 14 fail bits, while
 MBIST_FAIL shows each bit as soon as its collar has seen the fault.
 
+The bits of MBIST_FAIL, for channel *n* from 0 to 3:
+
+=========  ========================================================
+Bit        Macro
+=========  ========================================================
+3 *n*      rise bank of channel *n* (``u_ch<n>.u_hist_rise``)
+3 *n* + 1  fall bank of channel *n* (``u_ch<n>.u_hist_fall``)
+3 *n* + 2  table of channel *n* (``u_ch<n>.u_table``)
+12         low half of the return buffer (``u_buffer.u_ram_low``)
+13         high half of the return buffer (``u_buffer.u_ram_high``)
+=========  ========================================================
+
 MBIST command (``bist_cmd``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -2753,6 +2753,23 @@ module decorah_tmu_tb;
     endtask
 
     // MBIST
+    // Bit 3n is channel n's rise bank, 3n+1 its fall bank, 3n+2 its table; bits 12 and 13 the buffer's
+    // low and high halves.
+    function automatic string macro_name(int fail_bit);
+      if (fail_bit == 12) return "u_buffer.u_ram_low";
+      if (fail_bit == 13) return "u_buffer.u_ram_high";
+      if (fail_bit % 3 == 0) return $sformatf("u_ch%0d.u_hist_rise", fail_bit / 3);
+      if (fail_bit % 3 == 1) return $sformatf("u_ch%0d.u_hist_fall", fail_bit / 3);
+      return $sformatf("u_ch%0d.u_table", fail_bit / 3);
+    endfunction
+
+    function automatic void print_mbist_fail(logic [31:0] result, logic [13:0] expected);
+      $display("MBIST_FAIL %04h, expected %04h", result, expected);
+      for (int fail_bit = 13; fail_bit >= 0; fail_bit--) begin
+        $display("  bit %2d %b (expected %b) %s", fail_bit, result[fail_bit], expected[fail_bit], macro_name(fail_bit));
+      end
+    endfunction
+
     task automatic run_mbist(logic [13:0] expected, output longint cycles);
       frame_t      sent = make_frame(OPCODE_WRITE, 4'd0, TOP_MBIST_CTRL, 32'h1);
       frame_t      back;
@@ -2809,6 +2826,7 @@ module decorah_tmu_tb;
       if (pins.mbist_fail != (expected != '0)) report_error($sformatf("mbist_fail %b, expected %b", pins.mbist_fail, expected != '0));
       check_access(0, 1'b0, TOP_MBIST_STATUS, '0, "MBIST_STATUS after the run");
       read_register(0, TOP_MBIST_FAIL, result, outcome);
+      print_mbist_fail(result, expected);
       if (outcome != OUTCOME_OK || result != {18'b0, expected}) begin
         report_error($sformatf("MBIST_FAIL %h, expected %h", result, expected));
       end
@@ -2963,7 +2981,8 @@ module decorah_tmu_tb;
       sram_fault_pkg::stuck_address  = address;
       sram_fault_pkg::stuck_bit      = bit_index;
       sram_fault_pkg::stuck_value    = value;
-      $display("stuck bit %0d at %0d of %s held at %0d", bit_index, address, instance_name, value);
+      $display("stuck bit %0d at %0d of %s held at %0d, MBIST_FAIL bit %0d (%s)", bit_index, address, instance_name,
+               value, fail_bit, macro_name(fail_bit));
       run_mbist(14'(1 << fail_bit), cycles);
     endtask
 
