@@ -2995,6 +2995,14 @@ module decorah_tmu_tb;
       stuck_run("u_ch1.u_hist_rise.u_ram.u_macro", 255, 31, 0, 3);
       stuck_run("u_ch3.u_table.u_ram.u_macro", 64, 47, 0, 11);
       stuck_run("u_ch0.u_table.u_ram.u_macro", 3, 40, 1, 2);
+      stuck_run("u_ch0.u_hist_rise.u_ram.u_macro", 0, 0, 1, 0);
+      stuck_run("u_ch0.u_hist_fall.u_ram.u_macro", 129, 17, 0, 1);
+      stuck_run("u_ch1.u_hist_fall.u_ram.u_macro", 254, 30, 1, 4);
+      stuck_run("u_ch1.u_table.u_ram.u_macro", 255, 0, 0, 5);
+      stuck_run("u_ch2.u_hist_rise.u_ram.u_macro", 90, 6, 0, 6);
+      stuck_run("u_ch2.u_table.u_ram.u_macro", 1, 24, 1, 8);
+      stuck_run("u_ch3.u_hist_rise.u_ram.u_macro", 170, 21, 1, 9);
+      stuck_run("u_ch3.u_hist_fall.u_ram.u_macro", 31, 9, 0, 10);
 
       // rst_n after a failing run and in the middle of one
       core_reset_pulse();
