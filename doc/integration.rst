@@ -7,11 +7,12 @@ along its south edge, runs from one supply and takes two clocks. The chip
 reaches its registers over a byte ring on the north edge. The ports, word
 formats and registers are defined in the interface note.
 
-Measured figures are from the release run rel02 of release 1.0 (commit
-868560c), which rebuilt both levels from a clean checkout with an empty
-build, ran the whole sign-off of the partition and then of the top, the
-project's own scripts, the release bars of both levels and the hand-off.
-Each table gives the run beside its figures.
+Measured figures are from the release run rel04 of release 1.0.1 (commit
+8731d3b), which has the layouts of release 1.0 (868560c) and rebuilt both
+levels from a clean checkout with an empty build, ran the whole sign-off of
+the partition and then of the top, the project's own scripts, the release
+bars of both levels and the hand-off. Each table gives the run beside its
+figures.
 
 Hand-off views
 --------------
@@ -50,15 +51,15 @@ front of them.
 =============================  ====================  ====================  =====
 Sign-off                       ``tmu_channel``       ``decorah_tmu``       Run
 =============================  ====================  ====================  =====
-verdict                        SIGNOFF PASS,         SIGNOFF PASS,         rel02
+verdict                        SIGNOFF PASS,         SIGNOFF PASS,         rel04
                                30 checks             31 checks
-commit                         868560c               868560c               rel02
-DRC, LVS, antennas             clean                 clean                 rel02
+commit                         8731d3b               8731d3b               rel04
+DRC, LVS, antennas             clean                 clean                 rel04
 =============================  ====================  ====================  =====
 
 Both passes, and the release bars of both levels, come from one
-uninterrupted run (``make release RUN=rel02``), so the block is signed off
-as release 1.0.
+uninterrupted run (``make release RUN=rel04``), so the block is signed off
+as release 1.0.1.
 
 Outline and pins
 ----------------
@@ -141,13 +142,13 @@ the straps is not part of these figures.
 ==========================  ===========  ==========  ==============  =====
 Level                       Static drop  Share       Share used      Run
 ==========================  ===========  ==========  ==============  =====
-``tmu_channel``             0.078%       1.5%        5.2%            rel02
-``decorah_tmu``             0.090%       1.5%        6.0%            rel02
-both levels together        0.168%       3%          5.6%            rel02
+``tmu_channel``             0.078%       1.5%        5.2%            rel04
+``decorah_tmu``             0.090%       1.5%        6.0%            rel04
+both levels together        0.168%       3%          5.6%            rel04
 ==========================  ===========  ==========  ==============  =====
 
 On the testbench's workload the top level draws 65.1 mW and one partition
-14.4 mW (run rel02).
+14.4 mW (run rel04).
 
 Clocks and resets
 -----------------
@@ -235,10 +236,10 @@ corners, both in the top's sign-off and in flat timing across both levels.
 ==============================================  ==========  =====
 Result                                          Value       Run
 ==============================================  ==========  =====
-worst setup slack, top, slow corner             +0.703 ns   rel02
-worst hold slack, top, both corners             +0.103 ns   rel02
-worst setup slack, flat across both levels      +0.649 ns   rel02
-worst hold slack, flat across both levels       +0.051 ns   rel02
+worst setup slack, top, slow corner             +0.703 ns   rel04
+worst hold slack, top, both corners             +0.103 ns   rel04
+worst setup slack, flat across both levels      +0.649 ns   rel04
+worst hold slack, flat across both levels       +0.051 ns   rel04
 ==============================================  ==========  =====
 
 Scan
@@ -253,8 +254,8 @@ partition *n*).
 ============================  ========  ======================  =====
 Chains                        Count     Flops per chain         Run
 ============================  ========  ======================  =====
-top (``scan_in``)             6         225 to 226              rel02
-each channel (``ch<n>_...``)  6 x 4     512 to 513              rel02
+top (``scan_in``)             6         225 to 226              rel04
+each channel (``ch<n>_...``)  6 x 4     512 to 513              rel04
 ============================  ========  ======================  =====
 
 Each chain opens and closes with ``clk`` flops. Where a chain also holds
@@ -266,7 +267,7 @@ trees are skewed. The latches add no shift cycle, and a synchronizer's
 first stage never ends a chain. Placement decides which chains cross
 between the clocks, so the order below changes with the layout. It is read
 from the chain reports (``build/<level>/scan_chains.txt``), whose lengths
-match run rel02.
+match run rel04.
 
 ===========  ==========  ==========================================  =========
 Level        Chain       Order from scan in                          Flops
@@ -296,7 +297,7 @@ The shift SDC gives the tester 10 ns, a quarter of the period, at each scan
 pin. A netlist simulation shifts every chain, 6 in the partition and all 30
 from the top's pins, and checks that data arrives after exactly the listed
 number of shifts and that every cell holds its bit, with ``ring_clk`` in
-phase and 4 ns early and late. It passed in run rel02.
+phase and 4 ns early and late. It passed in run rel04.
 
 MBIST
 -----
@@ -353,13 +354,15 @@ access, so the first FETCH may answer 11 (BUSY). A second START after
 ==============================================  =============  =====
 Figure                                          Value          Run
 ==============================================  =============  =====
-run length (``MBIST_CYCLES``)                   10,257 cycles  rel02
-same at 133 MHz                                 about 77 us    rel02
+run length from the accepted start (testbench)  10,257 cycles  rel04
+``MBIST_CYCLES`` after the run                  10,248 cycles  rel04
+same at 133 MHz                                 about 77 us    rel04
 ==============================================  =============  =====
 
-The run passes on the RTL, the synthesized and the final netlist, and a
-stuck bit in one macro's model flags that macro alone (run rel02). The
-specification's limit is 20,000 cycles.
+The run passes on the RTL, the synthesized and the final netlist, with
+MBIST_FAIL at 0000. A stuck bit forced in any one of the 14 macros' models
+sets that macro's MBIST_FAIL bit alone, in every macro in turn (run rel04).
+The specification's limit is 20,000 cycles.
 
 Known limitations
 -----------------
@@ -369,9 +372,9 @@ Known limitations
   Once words are buffered the stream cannot run at the full rate in and out.
   This is a listed miss of the design (design review, case R1). After a
   stall that ends while capture continues, the testbench measures 387
-  dropped words (run rel02). Each is counted in ``DROP_COUNT``, sets the
+  dropped words (run rel04). Each is counted in ``DROP_COUNT``, sets the
   overflow flag and is marked in the stream by a gap word. The buffer takes
-  256 cycles of backpressure without loss (run rel02), and it drains at one
+  256 cycles of backpressure without loss (run rel04), and it drains at one
   word a cycle once capture pauses, so the pattern should pause capture
   after the receiver has stalled.
 - ``mbist_fail`` rises together with ``mbist_done``, as the OR of the 14

@@ -29,7 +29,7 @@ equivalence, both levels    pass          4  partition global placement netlist,
 tests of the own checks     pass         75  28, 7, 5, 13 and 6 cases as expected
 release bars tmu_channel    pass        391  SIGNOFF PASS tmu_channel: 30 passed (--release)
 release bars decorah_tmu    pass        803  SIGNOFF PASS decorah_tmu: 31 passed (--release)
-hand-off                    pass         86  HANDOFF PASS, 46 files in the manifest
+hand-off                    pass         86  HANDOFF PASS, 38 views in the manifest
 hand-off tests              pass        154  19 cases as expected
 worst paths                 pass          1  listed below
 ==========================  =======  ======  ===================================================
@@ -91,8 +91,9 @@ to node 0 with ``mbist_mode`` high::
   FIGURE mbist_cycles 10257
 
 The bench then reads MBIST_FAIL over the ring and requires all 14 bits
-clear. In the stuck-bit run each start state forces one bit in another
-macro, and the bench requires MBIST_FAIL to hold that macro's bit alone::
+clear. In the stuck-bit run each start state runs MBIST six times, each with
+one bit forced in a different macro, and the bench requires MBIST_FAIL to
+hold that macro's bit alone::
 
   stuck bit 13 at 77 of u_ch2.u_hist_fall.u_ram.u_macro held at 1
   MBIST: done after 10256 cycles from the accepted start, mbist_fail 1
@@ -102,7 +103,11 @@ macro, and the bench requires MBIST_FAIL to hold that macro's bit alone::
 
 All passed. The log shows the forced macro and ``mbist_fail``; the register's
 value is compared by the bench but not printed, so the log does not list
-every macro's bit.
+every macro's bit. Runs rel03 and rel04 print it.
+
+Corrections to this record: the hand-off holds 38 views and the manifest
+(an earlier version gave 46), and each start state forces all six macros in
+turn (an earlier version said one macro each).
 
 Worst paths
 -----------

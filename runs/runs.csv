@@ -40,3 +40,7 @@ pd16a4,2026-12-23,tmu_channel,final (flow report),1.423,0.000,0.344,40,,343052,f
 pd16a5,2026-12-23,tmu_channel,final (flow report),0.967,0.000,0.029,1603,,347913,f0eb17b+
 rel02p,2026-12-23,tmu_channel,release (clean checkout; signoff full and --release),1.091,0.000,0.123,1,0,345582,868560c
 rel02t,2026-12-23,decorah_tmu,release (clean checkout; signoff full and --release),0.703,0.000,0.103,0,0,150604,868560c
+rel03p,2026-12-23,tmu_channel,release (clean checkout; signoff full and --release),1.091,0.000,0.123,1,0,345582,20640da
+rel03t,2026-12-23,decorah_tmu,release (clean checkout; signoff full and --release),0.703,0.000,0.103,0,0,150604,20640da
+rel04p,2026-12-23,tmu_channel,release 1.0.1 (clean checkout; signoff full and --release),1.091,0.000,0.123,1,0,345582,8731d3b
+rel04t,2026-12-23,decorah_tmu,release 1.0.1 (clean checkout; signoff full and --release),0.703,0.000,0.103,0,0,150604,8731d3b

@@ -16,8 +16,11 @@ ring on its own 25 MHz clock. The design is built as four hardened
 
 ## Targets and results
 
-Release 1.0 is commit 868560c (tag `v1.0`). Figures are from its release
-run rel02 (see [runs/rel02_release.rst](runs/rel02_release.rst)): one
+Release 1.0.1 is commit 8731d3b (tag `v1.0.1`). It is release 1.0 (commit
+868560c, tag `v1.0`) with the MBIST record completed, on the same layouts:
+the testbench prints the MBIST result register after every run and forces a
+stuck bit in each of the 14 macros in turn. Figures are from its release run
+rel04 (see [runs/rel04_release.rst](runs/rel04_release.rst)): one
 uninterrupted `make release` from a clean checkout with an empty build, which
 rebuilt both levels to GDS, ran the sign-off command on the partition and
 then the top, every own script, the release bars of both levels and the
@@ -34,8 +37,8 @@ hand-off. The SRAM figures rest on the kit's Liberty views.
 | Sample word to return word | at most 12 cycles | | 10 (bench `latency`) |
 | Return stream | 17 Gb/s | | 17.07 Gb/s (bench `workload`) |
 | Backpressure | 256 cycles | | 256 cycles, no loss (bench `backpressure`) |
-| MBIST over the ring, final netlist | under 20,000 cycles, every macro passes | | 10,257 cycles on the final netlists of both levels; passes on the RTL and the synthesized netlist too |
-| Stuck bit in one macro's model | only that macro flagged | | passes on the RTL and both netlists |
+| MBIST over the ring, final netlist | under 20,000 cycles, every macro passes | | 10,257 cycles (MBIST_CYCLES 10,248) on the final netlists of both levels, MBIST_FAIL 0000; passes on the RTL and the synthesized netlist too |
+| Stuck bit in one macro's model | only that macro flagged | | each of the 14 macros forced in turn: MBIST_FAIL holds its bit alone, on the RTL and both netlists |
 | Utilization at the floorplan | 52% | 51.5% (floorplan check) | |
 | Die area (outline goal) | at most 1,137,300 and 6,125,300 um2 | 1,137,295 um2 | 6,125,266 um2 |
 | Channels between partitions | at most 40 um | | 39.84 um |
@@ -49,7 +52,7 @@ hand-off. The SRAM figures rest on the kit's Liberty views.
 
 ## Status
 
-Release 1.0 is signed off: run rel02 gives SIGNOFF PASS at both levels, in
+Release 1.0.1 is signed off: run rel04 gives SIGNOFF PASS at both levels, in
 the whole runs and with the release bars, and every own script passes (scan
 shift of all 36 chains, the four-state reset check, floorplan and scan
 targets, flat timing, IR share, equivalence and the tests of these checks).
@@ -64,8 +67,8 @@ What stands open:
   fall bank's east halo; five attempts did not remove it (run pd16), and
   detailed routing is clean.
 - `mbist_fail` rises with `mbist_done`, not during a run.
-- The MBIST log names the forced macro and `mbist_fail`; the bench compares
-  the MBIST_FAIL register bit by bit but does not print it.
+- The MBIST stuck-bit test forces one stuck bit a macro; other memory fault
+  kinds are not injected into the SRAM models.
 
 The RTL is frozen at commit cba040e (see the specification, RTL freeze).
 
