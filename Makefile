@@ -32,7 +32,7 @@ include $(CONFIG)
 ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CONFIG)
 RESULTS      = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ORFS_LOGS    = $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-NETLIST      = $(BUILD)/synth/$(LEVEL).v
+NETLIST      = $(BUILD)/synth/$(DESIGN_NAME).v
 PLATFORM_TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 PLATFORM_CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -181,11 +181,16 @@ route: $(STAMPS)/route.done
 # ECO
 # Repairs what is left of setup, hold and slew on the routed database, routes
 # the changed nets again and refills. It writes the database that the final
-# report reads.
-$(eval $(call stage_inputs,eco,$(CONFIG) $(ECO_SCRIPTS),$(STAMPS)/route.inputs $(STAMPS)/route.done,$(PNR) -version))
+# report reads. A level whose layout is an ECO on another level's final
+# database names that database and the stages it follows in its config.mk.
+ECO_IN          ?= $(RESULTS)/5_route.odb
+ECO_STAGE_FILES ?=
+ECO_AFTER       ?= $(STAMPS)/route.inputs $(STAMPS)/route.done
+$(eval $(call stage_inputs,eco,$(CONFIG) $(ECO_SCRIPTS) $(ECO_STAGE_FILES),$(ECO_AFTER),$(PNR) -version))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
-	@$(call timed,eco,ECO_IN=$(RESULTS)/5_route.odb ECO_OUT=$(RESULTS)/6_1_fill.odb ECO_SDC_OUT=$(RESULTS)/6_1_fill.sdc \
+	@mkdir -p $(RESULTS)
+	@$(call timed,eco,ECO_IN=$(ECO_IN) ECO_OUT=$(RESULTS)/6_1_fill.odb ECO_SDC_OUT=$(RESULTS)/6_1_fill.sdc \
 	  ECO_REPORTS=$(BUILD)/reports $(PNR_CMD) $(ECO_SCRIPT) > $(LOGS)/eco.log 2>&1 || { tail -30 $(LOGS)/eco.log; exit 1; })
 	@grep -E "^ECO" $(LOGS)/eco.log
 	@$(MAKE) --no-print-directory database STAGE=eco ODB=$(RESULTS)/6_1_fill.odb
@@ -283,11 +288,13 @@ picture:
 	@echo "picture: $(BUILD)/pictures/$(STAGE)$(SUFFIX).png"
 
 # The README's picture of the routed partition, kept under 300 kB by a coarser
-# grid and 48 colours.
+# grid and 48 colours. It carries no date or time chunk, so that a rebuild of
+# the same layout leaves the committed file as it is.
 .PHONY: doc-picture
 doc-picture: $(STAMPS)/final.done
 	@$(MAKE) --no-print-directory picture STAGE=final SUFFIX=_small RESOLUTION=1.6
-	@convert $(BUILD)/pictures/final_small.png -resize $(DOC_PICTURE_WIDTH)x -colors 48 PNG8:$(BUILD)/pictures/final_small.png
+	@convert $(BUILD)/pictures/final_small.png -resize $(DOC_PICTURE_WIDTH)x -colors 48 -define png:exclude-chunks=date,time \
+	  PNG8:$(BUILD)/pictures/final_small.png
 	@mkdir -p doc/images
 	@cp $(BUILD)/pictures/final_small.png doc/images/$(LEVEL).png
 	@echo "doc picture: doc/images/$(LEVEL).png, $$(stat -c %s doc/images/$(LEVEL).png) bytes"
@@ -309,6 +316,7 @@ clean:
 
 # TOP, OWN CHECKS, CI AND SIGN-OFF
 include $(PROJECT)/flow/top.mk
+include $(PROJECT)/eco/eco1.mk
 include $(PROJECT)/tools/tools.mk
 include $(PROJECT)/scripts/checks.mk
 include $(PROJECT)/scripts/sim.mk

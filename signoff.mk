@@ -1,7 +1,7 @@
 # SIGN-OFF AND HAND-OFF
-# make signoff rebuilds both levels from the committed files to GDS and
-# views, runs the sign-off command on the partition and then on the top, one
-# whole run at a time, and then the project's own scripts. Every step runs
+# make signoff rebuilds both levels and the top's ECO from the committed files
+# to GDS and views, runs the sign-off command on the partition, the top and
+# the ECO, one whole run at a time, and then the project's own scripts. Every step runs
 # even when an earlier one failed; the summary names each step's outcome.
 
 .PHONY: signoff handoff test-handoff release worst-paths
@@ -19,7 +19,7 @@ release:
 # The three worst setup paths and the worst hold path of each mode at its
 # binding corner, from the whole sign-off runs' timing reports.
 worst-paths:
-	@for level in tmu_channel decorah_tmu; do \
+	@for level in tmu_channel decorah_tmu decorah_tmu_eco1; do \
 	  python3 $(PROJECT)/scripts/worst_paths.py $(PROJECT)/build/signoff/$${level}_full/timing $$level 3 || exit 1; \
 	done
 

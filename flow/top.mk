@@ -1,7 +1,8 @@
-# Targets of the top alone, read after the Makefile with LEVEL=decorah_tmu.
+# Targets of the top alone, read after the Makefile with LEVEL=decorah_tmu, and
+# for the top's ECO with LEVEL=decorah_tmu_eco1.
 # Its stages are the Makefile's, with the scripts that its config.mk names.
 
-ifeq ($(LEVEL),decorah_tmu)
+ifneq ($(filter decorah_tmu decorah_tmu_eco1,$(LEVEL)),)
 
 # PARTITION VIEWS
 # The partitions are hard macros at the top, so synthesis needs their

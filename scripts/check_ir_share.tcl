@@ -1,7 +1,7 @@
 # The static drops of the two levels add: each level holds 1.5% and both together 3% per rail.
 package require json
 
-set levels {tmu_channel decorah_tmu}
+set levels [expr {[info exists ::env(IR_LEVELS)] ? $::env(IR_LEVELS) : {tmu_channel decorah_tmu}}]
 set level_limit 1.5
 set total_limit 3.0
 set runs [expr {[info exists ::env(IR_RUNS)] ? $::env(IR_RUNS) : "build/signoff"}]

@@ -12,6 +12,13 @@ read -r -a kit_libs <<< "${HANDOFF_KIT_LIBS:?HANDOFF_KIT_LIBS is not set; run ma
 levels=(tmu_channel decorah_tmu)
 modes=(func shift mbist)
 
+# RELEASE
+# Release 1.1 hands over the top as its ECO built it, under the top's names.
+release=${HANDOFF_RELEASE:-1.1}
+top=${HANDOFF_TOP:-decorah_tmu_eco1}
+flat=$build/${HANDOFF_FLAT:-flat_timing_eco1}
+declare -A source=([tmu_channel]=tmu_channel [decorah_tmu]=$top)
+
 fail() {
   echo "handoff: $*"
   echo "HANDOFF FAIL"
@@ -24,7 +31,7 @@ if git diff --quiet HEAD --; then
 else
   tree="with uncommitted changes to tracked files"
 fi
-header="Hand-off run $run, commit $commit, tree $tree"
+header="Hand-off run $run, release $release, commit $commit, tree $tree"
 
 # The package is built beside the old one and takes its place only when every
 # check has passed, so a failed run never leaves a half-written package.
@@ -40,11 +47,11 @@ trap 'rm -rf "$stage"' EXIT
 # the min RC one.
 views=()
 for level in "${levels[@]}"; do
-  signoff=$build/signoff/${level}_full
-  views+=("$build/$level/final.gds $level.gds")
-  views+=("$build/$level/views/$level.lef $level.lef")
+  signoff=$build/signoff/${source[$level]}_full
+  views+=("$build/${source[$level]}/final.gds $level.gds")
+  views+=("$build/${source[$level]}/views/$level.lef $level.lef")
   for corner in slow typ fast; do
-    views+=("$build/$level/views/${level}_$corner.lib ${level}_$corner.lib")
+    views+=("$build/${source[$level]}/views/${level}_$corner.lib ${level}_$corner.lib")
   done
   views+=("$signoff/layout/final.v $level.v")
   views+=("$signoff/parasitics/slow_1p08V_125C.spef ${level}_slow.spef")
@@ -54,17 +61,17 @@ views+=("doc/budgets.rst budgets.rst")
 for mode in "${modes[@]}"; do
   for corner in slow fast; do
     for report in setup hold; do
-      views+=("$build/flat_timing/$mode/$corner/$report.rpt flat_timing_${mode}_${corner}_$report.rpt")
+      views+=("$flat/$mode/$corner/$report.rpt flat_timing_${mode}_${corner}_$report.rpt")
     done
   done
 done
-views+=("$build/flat_timing/summary.txt flat_timing_summary.txt")
+views+=("$flat/summary.txt flat_timing_summary.txt")
 
 # Inputs that are read but not handed over.
 inputs=()
 for level in "${levels[@]}"; do
-  signoff=$build/signoff/${level}_full
-  inputs+=("$build/$level/final.def" "$build/$level/pin_order.txt" "$signoff/report.json"
+  signoff=$build/signoff/${source[$level]}_full
+  inputs+=("$build/${source[$level]}/final.def" "$build/${source[$level]}/pin_order.txt" "$signoff/report.json"
            "$signoff/layout/final.def" "$signoff/layout/final.odb" "constraints/$level.sdc")
   for mode in "${modes[@]}"; do
     inputs+=("$signoff/timing/$mode/slow_1p08V_125C/effective.sdc")
@@ -72,7 +79,7 @@ for level in "${levels[@]}"; do
 done
 for name in tmu_channel.v decorah_tmu.v tmu_channel_slow.spef tmu_channel_fast.spef \
             decorah_tmu_slow.spef decorah_tmu_fast.spef; do
-  inputs+=("$build/flat_timing/inputs/$name")
+  inputs+=("$flat/inputs/$name")
 done
 
 # MISSING VIEWS
@@ -93,7 +100,7 @@ for input in "${inputs[@]}"; do
   fi
 done
 if [ $missing -gt 0 ]; then
-  [ -s "$build/flat_timing/summary.txt" ] || echo "handoff: make flat-timing writes the flat timing reports"
+  [ -s "$flat/summary.txt" ] || echo "handoff: make flat-timing (make eco1-flat-timing for the ECO) writes the flat timing reports"
   fail "$missing views or inputs are missing"
 fi
 
@@ -103,7 +110,7 @@ fi
 # files, or the package would mix two runs.
 changed=()
 for level in "${levels[@]}"; do
-  tclsh scripts/handoff_signed.tcl "$build/signoff/${level}_full/report.json" "$build" || changed+=("$level")
+  tclsh scripts/handoff_signed.tcl "$build/signoff/${source[$level]}_full/report.json" "$build" || changed+=("$level")
 done
 [ ${#changed[@]} -eq 0 ] || fail "inputs of ${changed[*]} changed after sign-off; repeat the sign-off or restore them"
 
@@ -111,11 +118,11 @@ done
 # The flat timing keeps a copy of what it timed, which must be the netlists
 # and parasitics handed over.
 for level in "${levels[@]}"; do
-  signoff=$build/signoff/${level}_full
+  signoff=$build/signoff/${source[$level]}_full
   for pair in "layout/final.v $level.v" "parasitics/slow_1p08V_125C.spef ${level}_slow.spef" \
               "parasitics/fast_1p32V_m40C.spef ${level}_fast.spef"; do
     set -- $pair
-    cmp -s "$signoff/$1" "$build/flat_timing/inputs/$2" \
+    cmp -s "$signoff/$1" "$flat/inputs/$2" \
       || fail "the flat timing timed another $2 than $signoff/$1; run make flat-timing"
   done
 done
@@ -125,8 +132,8 @@ for level in "${levels[@]}"; do
   lefs="${kit_lefs[*]}"
   [ "$level" = decorah_tmu ] && lefs="$lefs $build/tmu_channel/views/tmu_channel.lef"
   log=$logs/${level}_pins.log
-  HANDOFF_LEVEL=$level HANDOFF_LEFS="$lefs" HANDOFF_DEF=$build/$level/final.def \
-    HANDOFF_PIN_ORDER=$build/$level/pin_order.txt HANDOFF_TABLE=$stage/${level}_pins.txt \
+  HANDOFF_LEVEL=$level HANDOFF_LEFS="$lefs" HANDOFF_DEF=$build/${source[$level]}/final.def \
+    HANDOFF_PIN_ORDER=$build/${source[$level]}/pin_order.txt HANDOFF_TABLE=$stage/${level}_pins.txt \
     HANDOFF_HEADER="$header" "${timer[@]}" scripts/handoff_pins.tcl > "$log" 2>&1 || true
   grep '^HANDOFF PINS' "$log" || tail -5 "$log"
   grep -q "^HANDOFF PINS $level: PASS" "$log" \
@@ -142,7 +149,7 @@ done
 # after the standard cells.
 corner=slow_1p08V_125C
 for level in "${levels[@]}"; do
-  signoff=$build/signoff/${level}_full
+  signoff=$build/signoff/${source[$level]}_full
   libs="${kit_libs[*]}"
   if [ "$level" = decorah_tmu ]; then
     libs="${kit_libs[0]} $build/tmu_channel/views/tmu_channel_slow.lib ${kit_libs[*]:1}"
@@ -176,14 +183,16 @@ done
 # MANIFEST
 verdicts=""
 for level in "${levels[@]}"; do
-  verdict=$(tclsh scripts/handoff_signed.tcl -verdict "$build/signoff/${level}_full/report.json")
-  verdicts="$verdicts${verdicts:+, }$level $verdict"
+  verdict=$(tclsh scripts/handoff_signed.tcl -verdict "$build/signoff/${source[$level]}_full/report.json")
+  verdicts="$verdicts${verdicts:+, }$(tclsh scripts/handoff_signed.tcl -name "$build/signoff/${source[$level]}_full/report.json") $verdict"
 done
 manifest=$stage/MANIFEST.txt
 {
   echo "Decorah-TMU hand-off"
   echo
   echo "run       $run"
+  echo "release   $release"
+  echo "top       ${source[decorah_tmu]} (build/${source[decorah_tmu]}, sign-off build/signoff/${source[decorah_tmu]}_full)"
   echo "commit    $commit"
   echo "tree      $tree"
   echo "written   $(date -u '+%Y-%m-%d %H:%M UTC')"
@@ -197,7 +206,7 @@ manifest=$stage/MANIFEST.txt
   for level in "${levels[@]}"; do
     for name in "${level}_pins.txt" "${level}_func.sdc" "${level}_shift.sdc" "${level}_mbist.sdc"; do
       case $name in
-        *_pins.txt) origin="scripts/handoff_pins.tcl from $build/$level/final.def" ;;
+        *_pins.txt) origin="scripts/handoff_pins.tcl from $build/${source[$level]}/final.def" ;;
         *)          origin="scripts/handoff_sdc.tcl from constraints/$level.sdc" ;;
       esac
       printf '%-44s %10s  %-64s  %s\n' "$name" "$(stat -c %s "$stage/$name")" "$(sha256sum < "$stage/$name" | cut -d' ' -f1)" "$origin"

@@ -1,7 +1,7 @@
 package require json
 
 proc usage {} {
-  puts stderr "usage: handoff_signed.tcl REPORT BUILD | -verdict REPORT"
+  puts stderr "usage: handoff_signed.tcl REPORT BUILD | -verdict REPORT | -name REPORT"
   exit 2
 }
 
@@ -20,10 +20,11 @@ proc load_report {file} {
   return $report
 }
 
-if {[lindex $argv 0] eq "-verdict"} {
+if {[lindex $argv 0] in {-verdict -name}} {
   if {[llength $argv] != 2} usage
   set report [load_report [lindex $argv 1]]
-  puts [expr {[dict exists $report verdict] ? [dict get $report verdict] : "unrecorded"}]
+  set key [string range [lindex $argv 0] 1 end]
+  puts [expr {[dict exists $report $key] ? [dict get $report $key] : "unrecorded"}]
   exit 0
 }
 if {[llength $argv] != 2} usage

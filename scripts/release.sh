@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release run: the whole sign-off with the own scripts, the release bars at both levels, then the hand-off package.
+# Release run: the whole sign-off with the own scripts, the release bars of both levels and the ECO, then the hand-off package.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,14 +11,15 @@ failed=0
 source scripts/steps.sh
 
 # SIGN-OFF
-# Every level rebuilt to GDS, the sign-off command at each level and the
-# project's own scripts, as make signoff runs them.
+# Every level and the ECO rebuilt to GDS, the sign-off command on each and
+# the project's own scripts, as make signoff runs them.
 step make_signoff $MAKE --no-print-directory signoff NUM_CORES="$NUM_CORES" SIGNOFF_CORES="$SIGNOFF_CORES"
 
 # RELEASE BARS
 # On the same build: nothing may be open.
 step release_tmu_channel signoff_level tmu_channel build/signoff/tmu_channel_release --release
 step release_decorah_tmu signoff_level decorah_tmu build/signoff/decorah_tmu_release --release
+step release_decorah_tmu_eco1 signoff_level decorah_tmu_eco1 build/signoff/decorah_tmu_eco1_release --release
 
 # HAND-OFF
 step handoff $MAKE --no-print-directory handoff RUN="$run"

@@ -16,10 +16,11 @@ sim_environment = PROJECT=$(PROJECT) SIM_RUN=$(SIM_RUN) $(SIM_ENVIRONMENT) SIM_T
 
 # SCAN SHIFT
 # Every chain of the level's latest stitched netlist, placed or later. At the
-# top the partitions' chains are shifted from the top's ports as well.
-# SCAN_STAGE picks a stage by name.
+# top and its ECO the partitions' chains are shifted from the top's ports as
+# well. SCAN_STAGE picks a stage by name.
 scan-shift:
-	@$(sim_environment) LEVEL=$(LEVEL) SCAN_STAGE=$(SCAN_STAGE) $(PROJECT)/scripts/scan_shift/scan_shift.sh
+	@$(sim_environment) LEVEL=$(LEVEL) SCAN_DESIGN=$(DESIGN_NAME) SCAN_STAGE=$(SCAN_STAGE) \
+	  $(PROJECT)/scripts/scan_shift/scan_shift.sh
 
 test-scan-shift:
 	@$(sim_environment) $(PROJECT)/scripts/scan_shift/test_scan_shift.sh

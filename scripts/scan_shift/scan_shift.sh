@@ -3,6 +3,7 @@ set -u -o pipefail
 
 project=${PROJECT:?}
 level=${LEVEL:?}
+design=${SCAN_DESIGN:-$level}
 work=${SCAN_WORK:-$project/build/scan_shift/$level}
 skews=${SCAN_SKEWS:-0 4000 -4000}
 seed=${SIM_SEED:-1}
@@ -63,12 +64,12 @@ take_level() {
 }
 
 take_level "$level" "${SCAN_NETLIST:-}" "${SCAN_CHAINS:-}" "${SCAN_STAGE:-}"
-bench_options=(--netlist "$work/$level.v" --top "$level" --chains "$work/${level}_chains.txt")
+bench_options=(--netlist "$work/$level.v" --top "$design" --chains "$work/${level}_chains.txt")
 netlists=("$work/$level.v")
 
 # The top's partitions are simulated from their own netlist, so their
 # chains are traced from the top's ports as well.
-if [ "$level" = decorah_tmu ]; then
+if [ "$design" = decorah_tmu ]; then
   take_level tmu_channel "${SCAN_PARTITION_NETLIST:-}" "" ""
   bench_options+=(--partition-netlist "$work/tmu_channel.v" --partition-chains "$work/tmu_channel_chains.txt")
   for channel in 0 1 2 3; do
