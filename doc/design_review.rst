@@ -162,6 +162,39 @@ Changes reviewed after the rounds
      - Three skid entries.
      - ``backpressure`` (drain rate)
 
+Changes after release
+---------------------
+
+Release 1.1 is an ECO on the routed top of release 1.0.1 (see the
+specification, ECO 1). Its case was worked through the patched RTL in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - E1
+     - A production test program that stops on ``mbist_fail`` before
+       ``mbist_done`` sees nothing in release 1.0.1, because ``mbist_fail``
+       rises only with ``mbist_done``, about 10,000 cycles after the start
+       whatever the fault.
+     - medium
+     - ECO 1: ``mbist_fail`` rises four cycles after the first failing
+       compare, the same for all 14 macros, and stays high until the next
+       start or reset. The buffer collars' bits are delayed by two registers
+       to match the channels' path, and the fail bits of an earlier run are
+       masked until the run's first read.
+     - ``mbist_stuck`` (the rise at the model's first faulty read plus six
+       edges for each of the 14 macros, a clean run after a failing one,
+       ``ring_rst_n`` across the rise, ``rst_n`` in mid-run after the rise);
+       ``mbist`` (low through every clean run); the ECO configuration's
+       faults ``eco1_fail_at_done`` and ``eco1_stale_fail``
+
 Mutant survivors
 ----------------
 

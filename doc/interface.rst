@@ -504,8 +504,23 @@ the same on port B of the eight two-port macros. A checkerboard bit is the
 XOR of the bit number's and the address's lowest bits. ``mbist_done`` rises
 when every read has been compared, at most 20,000 cycles after the start
 (MBIST_CYCLES), and stays high until the next start or reset.
-``mbist_fail`` rises with ``mbist_done`` as the OR of the 14 fail bits, while
-MBIST_FAIL shows each bit as soon as its collar has seen the fault.
+MBIST_FAIL shows each macro's fail bit as soon as its collar has seen the
+fault.
+
+``mbist_fail`` rises on the first failing compare of a run: it is high from
+the fourth rising edge of ``clk`` after the edge at which a collar compares
+the failing read, the same for all 14 macros, and stays high until the next
+start or reset. For a read latched by the macro at edge *r*, that is edge
+*r* + 6. A clean run keeps ``mbist_fail`` low throughout, also when it
+follows a failing run. The fail bit of MBIST_STATUS follows ``mbist_fail``
+one cycle ahead of the port. A test program may therefore stop at
+``mbist_fail`` without waiting for ``mbist_done``.
+
+This is release 1.1 (ECO 1 of the specification). In release 1.0.1
+``mbist_fail`` and the fail bit of MBIST_STATUS rose only with
+``mbist_done``, as the OR of the 14 fail bits at the end of the run. Every
+other port and register, and everything with ``mbist_mode`` low, is the same
+in both releases.
 
 The bits of MBIST_FAIL, for channel *n* from 0 to 3:
 

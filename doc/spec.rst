@@ -266,3 +266,100 @@ not padded to the first estimate.
 The specification's cell limits are ceilings at twice these estimates, because
 synthesis settings alone move the count by about half. They are not the
 planned sizes.
+
+ECO 1: ``mbist_fail`` at the first failing compare
+--------------------------------------------------
+
+Request
+~~~~~~~
+
+In release 1.0.1 ``mbist_fail`` rises with ``mbist_done``, after the whole
+run. A production test program wants to stop at the first fault, so from
+release 1.1 ``mbist_fail`` (the port and the fail bit of MBIST_STATUS) rises
+a fixed number of core cycles after the first failing compare of a run and
+stays high until the next start or reset. A clean run keeps it low
+throughout. ``mbist_done``, MBIST_FAIL, MBIST_CYCLES, the length of a run,
+every reset and every port and register with ``mbist_mode`` low stay as in
+1.0.1.
+
+Why an ECO
+~~~~~~~~~~
+
+Release 1.0.1 is signed off and its layout is frozen. The change lies in the
+top's MBIST result logic alone and touches no partition, so it is made on
+the top's final routed database. The released RTL and bench stay as they
+are, and ``make`` rebuilds 1.0.1 byte for byte. The RTL change and the bench
+change are patches under ``eco/eco1``, which ``make`` applies to a copy under
+``build/``.
+
+Registers and cones
+~~~~~~~~~~~~~~~~~~~
+
+A collar sets its sticky fail bit at the edge that compares the failing read
+(the compare edge). A channel collar's bit then passes the partition's
+``bist_fail`` register and the top's ``channel_bist_fail`` register, two
+edges, while the buffer collars' bits reach ``mbist_ctrl`` at once. The
+patch therefore
+
+* delays the OR of the two buffer collars' bits by two new registers,
+  ``buffer_fail_delay[0]`` and ``buffer_fail_delay[1]``, so that every
+  macro's bit reaches the controller two edges after its compare edge;
+* sets ``u_mbist.fail`` when that OR or any bit of ``channel_bist_fail`` is
+  high while the run is busy and past its first element, and clears it at a
+  start or reset as before. The first element of the first pass only
+  writes, and the collars' fail bits of an earlier run are cleared by the
+  run's first command 256 cycles before the first read, so a stale bit is
+  never taken.
+
+``mbist_fail`` is then high from the fourth rising edge of ``clk`` after the
+compare edge: two edges to the controller's input, one into ``u_mbist.fail``
+and one into the port register ``mbist_fail``. A read latched by a macro at
+edge *r* has its compare edge at *r* + 2 (the collar's pin register drives the
+macro, whose data is held by the functional capture register), so the port
+rises at edge *r* + 6.
+
+The ECO changes one register's input cone (``u_mbist.fail``), adds the two
+delay registers and their cones, and removes the old cone's gates, which
+formed the OR of the fail vector and the load at the end of the run. It
+touches nothing else. The cones are copied from the netlist that synthesis
+gives for the patched copy. Registers keep their names there, so each signal
+at a cone's edge (a register's output, a partition's or collar's output, or
+a port) is found in the released database by name.
+
+Metal-only or not
+~~~~~~~~~~~~~~~~~
+
+The ECO cannot be metal-only. The two delay registers and the new cone need
+new cells, and the released top holds no spare cells, so its base layers
+change where the new cells stand. Every other cell keeps its place: the new
+cells are placed in free sites near the cells they connect to, with every
+released cell locked, and only the fill cells in a window around them come
+out and go back. The seven gates of the old cone are removed rather than
+rewired. Four of them form an OR of ten channel bits, which the new cone
+needs too, so rewiring them would save about four cells. We copy the cone
+that synthesis gives whole instead, so that the ECO's logic is that netlist's
+own and the equivalence checks compare like with like, and the base layers
+change for the registers in any case.
+
+Targets
+~~~~~~~
+
+=====================================================  ===============
+Figure                                                 Target
+=====================================================  ===============
+cells added                                            at most 40
+cells removed                                          at most 20
+released cells moved or resized                        none
+nets routed again                                      at most 100
+worst setup slack, func and mbist, slow corner         at least +0.683 ns
+worst setup slack, shift, slow corner                  at least +2.269 ns
+worst hold slack, each mode, fast corner               at least +0.083 ns
+=====================================================  ===============
+
+The slack targets allow each mode 0.02 ns below release 1.0.1 (setup
++0.703 ns in func and mbist and +2.289 ns in shift, hold +0.103 ns). Every
+locked limit of the top holds for the ECO as well. The ECO's own
+configuration keeps the ports, pins, pin order, outline, clock tree and
+placement of the released top, with the two new registers excepted from the
+clock tree, where they join a leaf net as new sinks, and the seven removed
+gates excepted from the placement.

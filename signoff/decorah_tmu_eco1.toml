@@ -32,3 +32,17 @@ start = "build/decorah_tmu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["buffer_fail_delay*", "_07232_", "_07233_", "_07234_", "_07235_", "_07236_", "_07237_", "_07238_"]
 reason = "buffer_fail_delay[0] and [1] are the two registers that the ECO adds, and they join a clock leaf net as new sinks; _07232_ to _07238_ are the gates of the old fail register's input cone, removed once the new cone drives that register"
+
+# FAULTS
+# Two deliberate bugs in the patched copy, each of which the bench must
+# catch: the fail set only at the end of the run, as in release 1.0.1, and
+# the early fail without the mask of an earlier run's fail bits.
+[[fault]]
+name = "eco1_fail_at_done"
+build = "sh tests/faults/eco1_fault.sh fail_at_done"
+fails = "bench"
+
+[[fault]]
+name = "eco1_stale_fail"
+build = "sh tests/faults/eco1_fault.sh stale_fail"
+fails = "bench"
