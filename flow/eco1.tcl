@@ -120,7 +120,7 @@ proc port_net {port} {
 # CONES
 # Every cell between a changed register's inputs and the registers, macros
 # and ports that feed them, in the patched copy's netlist.
-proc cone_cells {cells drivers registers} {
+proc cone_cells {cells drivers inputs registers} {
   set cone {}
   set boundary {}
   set pending {}
@@ -138,6 +138,9 @@ proc cone_cells {cells drivers registers} {
     if {[dict exists $seen $net]} continue
     dict set seen $net 1
     if {![dict exists $drivers $net]} {
+      if {![dict exists $inputs $net]} {
+        utl::error FLW 969 "ECO netlist: $net has no driver and is no input port."
+      }
       dict set boundary $net port
       continue
     }
@@ -350,7 +353,7 @@ foreach name $registers {
 puts "ECO registers changed: $registers"
 puts "ECO registers added: $new_registers"
 
-lassign [cone_cells $cells $drivers [concat $registers $new_registers]] cone boundary
+lassign [cone_cells $cells $drivers $inputs [concat $registers $new_registers]] cone boundary
 puts "ECO cone: [llength $cone] cells, [dict size $boundary] signals at its edge"
 
 # NEW CELLS
