@@ -321,7 +321,19 @@ rises at edge *r* + 6.
 The ECO changes one register's input cone (``u_mbist.fail``), adds the two
 delay registers and their cones, and removes the old cone's gates, which
 formed the OR of the fail vector and the load at the end of the run. It
-touches nothing else. The cones are copied from the netlist that synthesis
+touches nothing else in the logic.
+
+The new registers need a clock. Every leaf of the register tree whose
+registers see the changed register's arrival already drives eight
+registers, the Liberty fanout limit, and the leaves with room are those
+near the SRAMs, which run about 0.5 ns early on purpose. The ECO therefore
+adds a leaf buffer of its own (``eco1_clock_leaf``), of the same cell as the
+changed register's leaf buffer and on the same parent net, which drives the
+two new registers. The path from ``buffer_fail_delay[0]`` straight into
+``buffer_fail_delay[1]`` on that leaf then has 0.081 ns of hold slack at the
+fast corner in the flow's estimate, under its margin of 0.1 ns, so a delay
+cell stands ahead of the second register's data pin. Reset comes from the
+nearest net of the reset tree that has room. The cones are copied from the netlist that synthesis
 gives for the patched copy. Registers keep their names there, so each signal
 at a cone's edge (a register's output, a partition's or collar's output, or
 a port) is found in the released database by name.
@@ -360,6 +372,6 @@ The slack targets allow each mode 0.02 ns below release 1.0.1 (setup
 +0.703 ns in func and mbist and +2.289 ns in shift, hold +0.103 ns). Every
 locked limit of the top holds for the ECO as well. The ECO's own
 configuration keeps the ports, pins, pin order, outline, clock tree and
-placement of the released top, with the two new registers excepted from the
-clock tree, where they join a leaf net as new sinks, and the seven removed
-gates excepted from the placement.
+placement of the released top. The two new registers and the new leaf
+buffer are excepted from the clock tree, and the seven removed gates from
+the placement.

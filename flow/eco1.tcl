@@ -184,8 +184,8 @@ proc boundary_net {net source new_nets} {
   return $db_net
 }
 
-# SPARE TREE NETS
-# A new register joins the leaf net of the given tree nearest its place that
+# SPARE RESET NETS
+# A new register joins the reset net of the given tree nearest its place that
 # still has room under the fanout limit.
 proc tree_nets {net} {
   set driver [$net getFirstOutput]
@@ -446,19 +446,65 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-set clock_nets [tree_nets [pin_net $reference CLK]]
+# CLOCK LEAF
+# The changed register's leaf is full at the fanout limit, and the leaves
+# with room run about 0.6 ns early, on the SRAMs' side of the tree. The new
+# registers get a leaf buffer of their own, of the same cell on the same
+# parent net as the changed register's leaf buffer.
+set leaf [pin_net $reference CLK]
+set leaf_buffer [[$leaf getFirstOutput] getInst]
+set parent [pin_net $leaf_buffer A]
+if {[load_count $parent] >= $::env(ECO_MAX_FANOUT)} {
+  utl::error FLW 970 "ECO: the clock net [$parent getName] above [$leaf_buffer getName] has no room for a leaf buffer."
+}
+set clock_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] eco1_clock_leaf]
+set clock_net [odb::dbNet_create $block eco1_clock_leaf_net]
+$clock_net setSigType [$leaf getSigType]
+[$clock_buffer findITerm A] connect $parent
+[$clock_buffer findITerm X] connect $clock_net
+set sum_x 0
+set sum_y 0
+foreach name $new_registers {
+  lassign [[$block findInst $name] getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
+}
+$clock_buffer setLocation [expr {$sum_x / [llength $new_registers]}] [expr {$sum_y / [llength $new_registers]}]
+$clock_buffer setPlacementStatus PLACED
+lappend new_insts $clock_buffer
+
 set reset_nets [tree_nets [pin_net $reference RESET_B]]
 foreach name $new_registers {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
-  [$inst findITerm CLK] connect [nearest_spare $clock_nets CLK $x $y]
+  [$inst findITerm CLK] connect $clock_net
   [$inst findITerm RESET_B] connect [nearest_spare $reset_nets RESET_B $x $y]
-  puts "ECO register $name at ($x, $y): clock [[[$inst findITerm CLK] getNet] getName], reset [[[$inst findITerm RESET_B] getNet] getName]"
+  puts "ECO register $name at ($x, $y): clock [$clock_net getName] from [$parent getName], reset [[[$inst findITerm RESET_B] getNet] getName]"
 }
 global_connect
 
 set removed [sweep $cut_nets]
 puts "ECO cells removed: [llength $removed] ([join $removed {, }])"
+
+# HOLD
+# A new register fed straight from the other one on the new leaf misses the
+# flow's hold margin, so each data pin of a new or changed register below
+# that margin gets a delay cell ahead of it.
+set hold_index 0
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+  set end [get_property $path endpoint]
+  set register [get_property [get_cells -of_objects $end] full_name]
+  if {$register ni [concat $registers $new_registers] && [string map {\\ {}} $register] ni [string map {\\ {}} [concat $registers $new_registers]]} continue
+  puts [format "ECO hold: %s at %.3f ns gets a delay cell" [get_full_name $end] [get_property $path slack]]
+  insert_buffer -buffer_cell $::env(ECO_HOLD_DELAY_CELL) -load_pins $end \
+    -buffer_name eco1_hold_$hold_index -net_name eco1_hold_net_$hold_index
+  incr hold_index
+}
+foreach inst [$block getInsts] {
+  if {[string match eco1_hold_* [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
 
 # LEGALIZE
 # Fill cells come out only in a window around the new cells, the rest of the

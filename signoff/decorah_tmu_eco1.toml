@@ -30,8 +30,8 @@ model = ["build/decorah_tmu_eco1/src/tb/models/sram_1p_bist_model.sv", "build/de
 [frozen]
 start = "build/decorah_tmu/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["buffer_fail_delay*", "_07232_", "_07233_", "_07234_", "_07235_", "_07236_", "_07237_", "_07238_"]
-reason = "buffer_fail_delay[0] and [1] are the two registers that the ECO adds, and they join a clock leaf net as new sinks; _07232_ to _07238_ are the gates of the old fail register's input cone, removed once the new cone drives that register"
+except = ["buffer_fail_delay*", "eco1_clock_leaf", "_07232_", "_07233_", "_07234_", "_07235_", "_07236_", "_07237_", "_07238_"]
+reason = "buffer_fail_delay[0] and [1] are the two registers that the ECO adds; they are new sinks of the clock tree on eco1_clock_leaf, a new leaf buffer of the same cell beside the changed register's leaf on that leaf's parent net, because every leaf at the register side's arrival is at the fanout limit of 8. _07232_ to _07238_ are the gates of the old fail register's input cone, removed once the new cone drives that register"
 
 # FAULTS
 # Two deliberate bugs in the patched copy, each of which the bench must

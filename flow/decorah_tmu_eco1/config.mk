@@ -20,7 +20,7 @@ ECO_SCRIPTS     = $(addprefix $(FLOW_DIR)/,eco1.tcl eco_procs.tcl top_legalize.t
 export ECO_NETLIST   = $(BUILD_DIR)/synth/decorah_tmu.v
 export ECO_REGISTERS = u_mbist.fail
 
-# New registers join clock and reset leaf nets below the Liberty fanout
-# limit, and fill cells come out within this distance of a new cell.
+# Clock and reset nets stay below the Liberty fanout limit, and fill cells
+# come out within this distance of a new cell.
 export ECO_MAX_FANOUT     = 8
 export ECO_FILL_WINDOW_UM = 12
