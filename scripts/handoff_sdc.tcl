@@ -263,7 +263,10 @@ proc reported {report name} {
   return {}
 }
 
-# A figure agrees when ours rounds to it at the number of decimals it has.
+# A figure agrees when ours rounds to it at the number of decimals it has,
+# or lies within a picosecond of it. The two timers' sums can part in the
+# sixth decimal (2.288677 against 2.288676 ns in shift on the ECO's layout),
+# far below any change of a constraint.
 proc agrees {ours theirs} {
   if {$ours eq "none"} {
     return 0
@@ -273,7 +276,7 @@ proc agrees {ours theirs} {
   if {[info exists fraction]} {
     set decimals [string length $fraction]
   }
-  expr {abs($ours - $theirs) <= 0.5 * 10.0 ** -$decimals + 1e-9}
+  expr {abs($ours - $theirs) <= max(0.5 * 10.0 ** -$decimals, 0.001) + 1e-9}
 }
 
 set disagree 0

@@ -91,7 +91,7 @@ for run in $runs; do
         [ -f "$file" ] || fail "RTL source $file is missing"
       done
       { common_files; echo "$sources"; echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/rtl.f"
-      run_seeds "decorah_tmu RTL in ${rtl_dir#$project/}" "$work/rtl.f"
+      run_seeds "decorah_tmu RTL" "$work/rtl.f"
       ;;
     channel)
       stage=$(write_netlist tmu_channel "$work/tmu_channel.v") \
