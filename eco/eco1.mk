@@ -24,8 +24,10 @@ eco1-src:
 	@mv $(ECO1_BUILD)/src.new $(ECO1_SOURCES)
 	@echo "eco1 sources: $(ECO1_SOURCES), patched by $(notdir $(ECO1_PATCHES))"
 
+# The copy's files are made by eco1-src, which a clean build runs first.
 ifeq ($(LEVEL),decorah_tmu_eco1)
 $(STAMPS)/synth.inputs: eco1-src
+$(RTL_SOURCES): eco1-src ;
 endif
 
 # LAYOUT
@@ -51,3 +53,23 @@ eco1-flat-timing:
 
 eco1-ir-share:
 	@IR_LEVELS="tmu_channel decorah_tmu_eco1" tclsh $(PROJECT)/scripts/check_ir_share.tcl
+
+# PICTURE
+# The ECO's cells highlighted among the released cells, with 10 um around
+# them, for the README.
+.PHONY: eco1-picture
+ifneq ($(LEVEL),decorah_tmu_eco1)
+eco1-picture:
+	@$(MAKE) --no-print-directory LEVEL=decorah_tmu_eco1 eco1-picture
+else
+eco1-picture:
+	@test -f $(ECO1_BUILD)/final.def || { echo "No ECO layout: make eco1 builds it"; exit 1; }
+	@mkdir -p $(ECO1_BUILD)/pictures doc/images
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_BUILD)/final.def PICTURE_PNG=$(ECO1_BUILD)/pictures/eco_cells.png \
+	  PICTURE_RESOLUTION=0.15 PICTURE_MARGIN_UM=10 \
+	  PICTURE_LEFS="$(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(ADDITIONAL_LEFS)" \
+	  openroad -gui -no_init -no_splash -exit $(PROJECT)/flow/eco1_picture.tcl > $(ECO1_BUILD)/pictures/eco_cells.log 2>&1
+	@convert $(ECO1_BUILD)/pictures/eco_cells.png -resize 900x -colors 64 -define png:exclude-chunks=date,time \
+	  PNG8:doc/images/decorah_tmu_eco1_cells.png
+	@echo "ECO picture: doc/images/decorah_tmu_eco1_cells.png"
+endif
