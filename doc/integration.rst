@@ -7,18 +7,22 @@ along its south edge, runs from one supply and takes two clocks. The chip
 reaches its registers over a byte ring on the north edge. The ports, word
 formats and registers are defined in the interface note.
 
-Measured figures are from the release run rel04 of release 1.0.1 (commit
-8731d3b), which has the layouts of release 1.0 (868560c) and rebuilt both
-levels from a clean checkout with an empty build, ran the whole sign-off of
-the partition and then of the top, the project's own scripts, the release
-bars of both levels and the hand-off. Each table gives the run beside its
-figures.
+The block is release 1.1: the layouts of release 1.0.1 with ECO 1 on the
+top, which makes ``mbist_fail`` rise four cycles after the first failing
+compare of an MBIST run (interface note, MBIST). The partitions are those of
+1.0.1, unchanged. Measured figures are from the release run rel05 of
+release 1.1, which rebuilt both levels and the ECO from a clean checkout
+with an empty build, ran the whole sign-off of the partition, the 1.0.1 top
+and the ECO, the project's own scripts, the release bars of all three and
+the hand-off. Each table gives the run beside its figures.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``. Nothing in
-that folder is committed, and the manifest is the list to check a delivery
+``make handoff`` writes the views below into ``build/handoff/``. The top's
+views are those of the ECO's layout under the top's names, and the manifest
+names the release, the ECO's sign-off run and its verdict. Nothing in that
+folder is committed, and the manifest is the list to check a delivery
 against.
 
 ==============  ==============================================================
@@ -48,18 +52,21 @@ and simulation. The Liberty views include each level's own clock tree and
 leave the source latency at 0, so the chip's tree adds its own latency in
 front of them.
 
-=============================  ====================  ====================  =====
-Sign-off                       ``tmu_channel``       ``decorah_tmu``       Run
-=============================  ====================  ====================  =====
-verdict                        SIGNOFF PASS,         SIGNOFF PASS,         rel04
-                               30 checks             31 checks
-commit                         8731d3b               8731d3b               rel04
-DRC, LVS, antennas             clean                 clean                 rel04
-=============================  ====================  ====================  =====
+=====================  ==================  ==================  ==================  =====
+Sign-off               ``tmu_channel``     ``decorah_tmu``     ``decorah_tmu``     Run
+                                           1.0.1               1.1 (ECO 1)
+=====================  ==================  ==================  ==================  =====
+verdict                SIGNOFF PASS,       SIGNOFF PASS,       SIGNOFF PASS,       rel05
+                       30 checks           31 checks           33 checks
+commit                 4c9be81             4c9be81             4c9be81             rel05
+DRC, LVS, antennas     clean               clean               clean               rel05
+=====================  ==================  ==================  ==================  =====
 
-Both passes, and the release bars of both levels, come from one
-uninterrupted run (``make release RUN=rel04``), so the block is signed off
-as release 1.0.1.
+All three passes, and the release bars of all three, come from one
+uninterrupted run (``make release RUN=rel05``), so the block is signed off
+as release 1.1. The ECO's own configuration also proves that the top's
+ports, pins, pin order, outline, clock tree and placement are those of
+1.0.1, with the ECO's new cells and its seven removed gates excepted.
 
 Outline and pins
 ----------------
@@ -142,13 +149,13 @@ the straps is not part of these figures.
 ==========================  ===========  ==========  ==============  =====
 Level                       Static drop  Share       Share used      Run
 ==========================  ===========  ==========  ==============  =====
-``tmu_channel``             0.078%       1.5%        5.2%            rel04
-``decorah_tmu``             0.090%       1.5%        6.0%            rel04
-both levels together        0.168%       3%          5.6%            rel04
+``tmu_channel``             0.078%       1.5%        5.2%            rel05
+``decorah_tmu`` (1.1)       0.090%       1.5%        6.0%            rel05
+both levels together        0.168%       3%          5.6%            rel05
 ==========================  ===========  ==========  ==============  =====
 
 On the testbench's workload the top level draws 65.1 mW and one partition
-14.4 mW (run rel04).
+14.4 mW (run rel05).
 
 Clocks and resets
 -----------------
@@ -236,16 +243,18 @@ corners, both in the top's sign-off and in flat timing across both levels.
 ==============================================  ==========  =====
 Result                                          Value       Run
 ==============================================  ==========  =====
-worst setup slack, top, slow corner             +0.703 ns   rel04
-worst hold slack, top, both corners             +0.103 ns   rel04
-worst setup slack, flat across both levels      +0.649 ns   rel04
-worst hold slack, flat across both levels       +0.051 ns   rel04
+worst setup slack, top, slow corner             +0.702 ns   rel05
+worst hold slack, top, both corners             +0.103 ns   rel05
+worst setup slack, flat across both levels      +0.649 ns   rel05
+worst hold slack, flat across both levels       +0.052 ns   rel05
 ==============================================  ==========  =====
 
 Scan
 ----
 
-Every flop of both levels is a scan flop. The block has 30 chains, six of
+Every flop of both levels is a scan flop, except the two registers that
+ECO 1 adds at the top (``buffer_fail_delay[1:0]``), which are on no chain.
+The block has 30 chains, six of
 the top and six in each partition, and all of them shift at once from the
 top's pins. Chain *k* of a level runs from ``scan_in[k]`` to
 ``scan_out[k]`` (``ch<n>_scan_in[k]`` to ``ch<n>_scan_out[k]`` for
@@ -254,8 +263,8 @@ partition *n*).
 ============================  ========  ======================  =====
 Chains                        Count     Flops per chain         Run
 ============================  ========  ======================  =====
-top (``scan_in``)             6         225 to 226              rel04
-each channel (``ch<n>_...``)  6 x 4     512 to 513              rel04
+top (``scan_in``)             6         225 to 226              rel05
+each channel (``ch<n>_...``)  6 x 4     512 to 513              rel05
 ============================  ========  ======================  =====
 
 Each chain opens and closes with ``clk`` flops. Where a chain also holds
@@ -267,7 +276,7 @@ trees are skewed. The latches add no shift cycle, and a synchronizer's
 first stage never ends a chain. Placement decides which chains cross
 between the clocks, so the order below changes with the layout. It is read
 from the chain reports (``build/<level>/scan_chains.txt``), whose lengths
-match run rel04.
+match run rel05.
 
 ===========  ==========  ==========================================  =========
 Level        Chain       Order from scan in                          Flops
@@ -297,7 +306,7 @@ The shift SDC gives the tester 10 ns, a quarter of the period, at each scan
 pin. A netlist simulation shifts every chain, 6 in the partition and all 30
 from the top's pins, and checks that data arrives after exactly the listed
 number of shifts and that every cell holds its bit, with ``ring_clk`` in
-phase and 4 ns early and late. It passed in run rel04.
+phase and 4 ns early and late. It passed in run rel05.
 
 MBIST
 -----
@@ -323,7 +332,11 @@ five nodes (see the interface note, Ring).
 #. FETCH until the status is 10 (OK). ERROR (12) here means that
    ``mbist_mode`` was low or a run was busy, and nothing has started.
 #. Wait for ``mbist_done`` to rise, or READ ``MBIST_STATUS`` until bit 1 is
-   set. ``mbist_fail`` and ``MBIST_STATUS`` bit 2 give the result.
+   set. ``mbist_fail`` and ``MBIST_STATUS`` bit 2 give the result. From
+   release 1.1 ``mbist_fail`` rises four cycles after the first failing
+   compare, well before ``mbist_done``, so a program that only needs to know
+   that a fault exists may stop there. ``MBIST_STATUS`` then reads busy and
+   failed (05) until the run ends.
 #. READ ``MBIST_FAIL`` for the failing macros (interface note, MBIST, with
    the macro of each bit) and ``MBIST_CYCLES`` for the length of the run.
 #. To return to func, take ``rst_n`` low, set ``mbist_mode`` low and release
@@ -341,7 +354,9 @@ WRITE ``MBIST_CTRL``    ``10 00 01 00 00 00 01 10 00``      ``30 00 00 00 00 00 
 READ ``MBIST_STATUS``   ``20 00 02 00 00 00 00 22 00``      done and passed
                                                             ``30 00 00 00 00 00 02 32 10``,
                                                             done and failed
-                                                            ``30 00 00 00 00 00 06 36 10``
+                                                            ``30 00 00 00 00 00 06 36 10``,
+                                                            running and failed (1.1)
+                                                            ``30 00 00 00 00 00 05 35 10``
 READ ``MBIST_FAIL``     ``20 00 03 00 00 00 00 23 00``
 READ ``MBIST_CYCLES``   ``20 00 04 00 00 00 00 24 00``
 FETCH                   ``30 00 00 00 00 00 00 30 00``
@@ -354,14 +369,14 @@ access, so the first FETCH may answer 11 (BUSY). A second START after
 ==============================================  =============  =====
 Figure                                          Value          Run
 ==============================================  =============  =====
-run length from the accepted start (testbench)  10,257 cycles  rel04
-``MBIST_CYCLES`` after the run                  10,248 cycles  rel04
-same at 133 MHz                                 about 77 us    rel04
+run length from the accepted start (testbench)  10,257 cycles  rel05
+``MBIST_CYCLES`` after the run                  10,248 cycles  rel05
+same at 133 MHz                                 about 77 us    rel05
 ==============================================  =============  =====
 
 The run passes on the RTL, the synthesized and the final netlist, with
 MBIST_FAIL at 0000. A stuck bit forced in any one of the 14 macros' models
-sets that macro's MBIST_FAIL bit alone, in every macro in turn (run rel04).
+sets that macro's MBIST_FAIL bit alone, in every macro in turn (run rel05).
 The specification's limit is 20,000 cycles.
 
 Known limitations
@@ -372,16 +387,17 @@ Known limitations
   Once words are buffered the stream cannot run at the full rate in and out.
   This is a listed miss of the design (design review, case R1). After a
   stall that ends while capture continues, the testbench measures 387
-  dropped words (run rel04). Each is counted in ``DROP_COUNT``, sets the
+  dropped words (run rel05). Each is counted in ``DROP_COUNT``, sets the
   overflow flag and is marked in the stream by a gap word. The buffer takes
-  256 cycles of backpressure without loss (run rel04), and it drains at one
+  256 cycles of backpressure without loss (run rel05), and it drains at one
   word a cycle once capture pauses, so the pattern should pause capture
   after the receiver has stalled.
-- ``mbist_fail`` rises together with ``mbist_done``, as the OR of the 14
-  fail bits, and is low during the whole run even after a fault. It must be
-  sampled with ``mbist_done`` high. ``MBIST_FAIL`` shows each macro's bit as
-  soon as its collar has seen the fault, so a run can be watched over the
-  ring. A run whose ``mbist_mode`` falls stops without ``mbist_done``.
+- In release 1.0.1 ``mbist_fail`` rose only together with ``mbist_done``.
+  Release 1.1 raises it at the first failing compare. A run whose
+  ``mbist_mode`` falls stops without ``mbist_done``, and ``mbist_fail`` then
+  holds whatever the run had found until the next start or reset.
+- The two registers that ECO 1 adds are on no scan chain, so their stuck-at
+  faults cannot be tested by scan.
 - The SRAM timing rests on the kit's Liberty views, and the SRAMs are black
   boxes to DRC and LVS (run pd15).
 - Only the scan shift has been simulated. No capture or test patterns have

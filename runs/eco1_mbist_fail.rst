@@ -1,5 +1,5 @@
 eco1: ECO 1 on the released top, ``mbist_fail`` at the first failing compare
-===========================================================================
+============================================================================
 
 The change and its targets are in the specification, section ECO 1. The
 released RTL and bench stay as they are, and the patched copy under
@@ -63,26 +63,27 @@ Whole run
   N/A   record       22 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS decorah_tmu-eco1: 32 passed; not applicable: rebuilt, record
 
-===========================================  ==========  ==========
-Figure                                       1.0.1 top   ECO 1
-===========================================  ==========  ==========
-cells added                                  .           24
-cells removed                                .           7
-released cells moved, resized                .           0, 0
-nets routed again (sign-off's count)         .           72
-setup slack, func and mbist, slow (ns)       +0.703      +0.702
-setup slack, shift, slow (ns)                +2.289      +2.289
-hold slack, func and mbist, fast (ns)        +0.103      +0.103
-hold slack, shift, fast (ns)                 +0.103      +0.103
-clock skew at registers (ns)                 0.194       0.194
-port skew (ns)                               0.107       0.107
-power, workload (mW)                         65.10       65.12
-static IR drop                               0.090%      0.090%
-cell area (um2)                              150,604     150,844
-wire length (um)                             1,041,044   1,041,796
-DRC, LVS, antennas                           clean       clean
-mutants, all modules and control logic       29/30, 18/20  29/30, 19/20
-===========================================  ==========  ==========
+===========================================  ============  ============
+Figure                                       1.0.1 top     ECO 1
+===========================================  ============  ============
+cells added                                  .             24
+cells removed                                .             7
+released cells moved, resized                .             0, 0
+nets routed again (sign-off's count)         .             72
+setup slack, func and mbist, slow (ns)       +0.703        +0.702
+setup slack, shift, slow (ns)                +2.289        +2.289
+hold slack, func and mbist, fast (ns)        +0.103        +0.103
+hold slack, shift, fast (ns)                 +0.103        +0.103
+clock skew at registers (ns)                 0.194         0.194
+port skew (ns)                               0.107         0.107
+power, workload (mW)                         65.10         65.12
+static IR drop                               0.090%        0.090%
+cell area (um2)                              150,604       150,844
+wire length (um)                             1,041,044     1,041,796
+DRC, LVS, antennas                           clean         clean
+mutants, all modules                         29 of 30      29 of 30
+mutants, control logic                       18 of 20      19 of 20
+===========================================  ============  ============
 
 The 24 added cells are the two registers, the 20 cells of the copied cones,
 the leaf buffer and the delay cell. Ports, pins, pin order, outline, clock

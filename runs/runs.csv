@@ -46,3 +46,6 @@ rel04p,2026-12-23,tmu_channel,release 1.0.1 (clean checkout; signoff full and --
 rel04t,2026-12-23,decorah_tmu,release 1.0.1 (clean checkout; signoff full and --release),0.703,0.000,0.103,0,0,150604,8731d3b
 eco1a,2026-12-23,decorah_tmu_eco1,ECO trial (logic layout and timing checks; frozen failed),0.699,0.000,0.089,,0,150813,1573ac2+
 eco1,2026-12-23,decorah_tmu_eco1,ECO signoff full --record (PASS),0.702,0.000,0.103,,0,150844,e08ec40
+rel05p,2026-12-24,tmu_channel,release 1.1 (clean checkout; signoff full and --release),1.091,0.000,0.123,1,0,345582,4c9be81
+rel05t,2026-12-24,decorah_tmu,release 1.1 (clean checkout; signoff full and --release),0.703,0.000,0.103,0,0,150604,4c9be81
+rel05e,2026-12-24,decorah_tmu_eco1,release 1.1 (clean checkout; signoff full and --release),0.702,0.000,0.103,,0,150844,4c9be81
