@@ -375,3 +375,17 @@ configuration keeps the ports, pins, pin order, outline, clock tree and
 placement of the released top. The two new registers and the new leaf
 buffer are excepted from the clock tree, and the seven removed gates from
 the placement.
+
+Result
+~~~~~~
+
+In the release run rel05 the ECO added 24 cells (the two registers, the 20
+cells of the copied cones, the leaf buffer and the delay cell), removed the
+seven gates of the old cone, moved and resized no released cell, and routed
+72 nets again. The worst slack of every mode stayed within 0.1 ps of release
+1.0.1's (setup +0.702 ns, hold +0.103 ns), and the clock skew at the
+registers stayed at 0.194 ns. Every target above held, the ECO's own
+sign-off configuration gave SIGNOFF PASS, also with the release bars, and
+``mbist_fail`` rose six edges after the first faulty read in every
+stuck-bit run on the RTL and on both netlists. The run records eco1 and
+rel05 give the details.
