@@ -316,7 +316,6 @@ clean:
 
 # TOP, OWN CHECKS, CI AND SIGN-OFF
 include $(PROJECT)/flow/top.mk
-include $(PROJECT)/eco/eco1.mk
 include $(PROJECT)/tools/tools.mk
 include $(PROJECT)/scripts/checks.mk
 include $(PROJECT)/scripts/sim.mk

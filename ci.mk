@@ -1,21 +1,19 @@
 # CI
-# make ci runs four jobs side by side: the bench with coverage and mutants
-# of the partition, the same of the top, the bench of the top's ECO on the
-# patched copy, and the layout steps. Each job has its own thread count and
+# make ci runs three jobs side by side: the bench with coverage and mutants
+# of the partition, the same of the top, and the layout steps. Each job has its own thread count and
 # its own log in build/ci, and fails CI on its own while the others run to
 # their end.
 
 CI_OUT    = $(PROJECT)/build/ci
 CI_LEVELS = tmu_channel decorah_tmu
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_JOBS   = $(addprefix bench_,$(CI_LEVELS)) bench_eco1 layout
+CI_JOBS   = $(addprefix bench_,$(CI_LEVELS)) layout
 CI_TAIL   = 8
 
 # THREADS
 CI_THREADS_tmu_channel = 4
 CI_THREADS_decorah_tmu = 6
 CI_THREADS_layout      = 4
-CI_THREADS_eco1        = 2
 
 # Layout steps in their order: the partition through global placement and its
 # equivalence, then the top through placement, the early sign-off of both
@@ -25,16 +23,11 @@ CI_LAYOUT_STEPS = ci-flow ci-equiv ci-equiv-mutants ci-top ci-equiv-top ci-early
 CI_BENCH_TARGETS = $(addprefix ci-bench-,$(CI_LEVELS))
 CI_JOB_TARGETS   = $(addprefix ci-job-,$(CI_JOBS))
 
-.PHONY: ci ci-early ci-top ci-floorplan ci-bench-eco1 $(CI_BENCH_TARGETS) $(CI_JOB_TARGETS)
+.PHONY: ci ci-early ci-top ci-floorplan $(CI_BENCH_TARGETS) $(CI_JOB_TARGETS)
 
 # BENCH
 $(CI_BENCH_TARGETS): ci-bench-%:
 	signoff run signoff/$*.toml -j $(CI_THREADS_$*) --only $(CI_CHECKS) --out $(CI_OUT)/$*_bench
-
-# The ECO's configuration on the copy of the RTL and bench that its patches
-# give: the lock, the design description and the bench.
-ci-bench-eco1: eco1-src
-	signoff run signoff/decorah_tmu_eco1.toml -j $(CI_THREADS_eco1) --only lock,design,bench --out $(CI_OUT)/decorah_tmu_eco1_bench
 
 # LAYOUT
 # The top's synthesis reads the partition's timing views, so the partition
@@ -55,7 +48,6 @@ ci-floorplan: ci-top
 # JOBS
 ci_job_bench_tmu_channel = ci-bench-tmu_channel
 ci_job_bench_decorah_tmu = ci-bench-decorah_tmu
-ci_job_bench_eco1        = ci-bench-eco1
 ci_job_layout            = $(CI_LAYOUT_STEPS) NUM_CORES=$(CI_THREADS_layout) EQUIV_THREADS=$(CI_THREADS_layout)
 
 # Each job is a make of its own with MAKEFLAGS cleared, so it leaves the

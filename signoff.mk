@@ -1,8 +1,8 @@
 # SIGN-OFF AND HAND-OFF
-# make signoff rebuilds both levels and the top's ECO from the committed files
-# to GDS and views, runs the sign-off command on the partition, the top and
-# the ECO, one whole run at a time, and then the project's own scripts. Every step runs
-# even when an earlier one failed; the summary names each step's outcome.
+# make signoff rebuilds both levels from the committed files to GDS and views,
+# runs the sign-off command on the partition and the top, one whole run at a
+# time, and then the project's own scripts. Every step runs even when an
+# earlier one failed; the summary names each step's outcome.
 
 .PHONY: signoff handoff test-handoff release worst-paths
 
@@ -19,7 +19,7 @@ release:
 # The three worst setup paths and the worst hold path of each mode at its
 # binding corner, from the whole sign-off runs' timing reports.
 worst-paths:
-	@for level in tmu_channel decorah_tmu decorah_tmu_eco1; do \
+	@for level in tmu_channel decorah_tmu; do \
 	  python3 $(PROJECT)/scripts/worst_paths.py $(PROJECT)/build/signoff/$${level}_full/timing $$level 3 || exit 1; \
 	done
 
@@ -28,10 +28,11 @@ worst-paths:
 # are written by sign-off's own timer, since the clock-arrival helper picks
 # other reference registers in the layout tool.
 RUN             ?= unrecorded
+RELEASE         ?= development build
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMER   ?= openroad
 HANDOFF_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-HANDOFF_ENV      = RUN="$(RUN)" HANDOFF_PNR="$(PNR_CMD)" \
+HANDOFF_ENV      = RUN="$(RUN)" HANDOFF_RELEASE="$(RELEASE)" HANDOFF_PNR="$(PNR_CMD)" \
   HANDOFF_STA="$(HANDOFF_TIMER) -no_splash -no_init -threads $(NUM_CORES) -exit" \
   HANDOFF_KIT_LEFS="$(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(foreach sram,$(FLAT_SRAMS),$(HANDOFF_SRAM_LEF)/$(sram).lef)" \
   HANDOFF_KIT_LIBS="$(call flat_libs,slow)"

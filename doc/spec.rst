@@ -285,12 +285,12 @@ every reset and every port and register with ``mbist_mode`` low stay as in
 Why an ECO
 ~~~~~~~~~~
 
-Release 1.0.1 is signed off and its layout is frozen. The change lies in the
-top's MBIST result logic alone and touches no partition, so it is made on
-the top's final routed database. The released RTL and bench stay as they
-are, and ``make`` rebuilds 1.0.1 byte for byte. The RTL change and the bench
-change are patches under ``eco/eco1``, which ``make`` applies to a copy under
-``build/``.
+Release 1.0.1 was signed off and its layout frozen. The change lies in the
+top's MBIST result logic alone and touches no partition, so release 1.1 made
+it on the top's final routed database. The released RTL and bench stayed as
+they were, and the RTL change and the bench change were patches that the
+build applied to a copy. After release 1.1 both patches were folded into the
+RTL and the bench (see "Folded into the RTL" below).
 
 Registers and cones
 ~~~~~~~~~~~~~~~~~~~
@@ -389,3 +389,18 @@ sign-off configuration gave SIGNOFF PASS, also with the release bars, and
 ``mbist_fail`` rose six edges after the first faulty read in every
 stuck-bit run on the RTL and on both netlists. The run records eco1 and
 rel05 give the details.
+
+Folded into the RTL
+~~~~~~~~~~~~~~~~~~~
+
+After release 1.1 the ECO's RTL and bench changes became part of ``rtl/`` and
+``tb/``, and the top is built from the RTL again. The cycle behaviour above is
+unchanged: ``mbist_fail`` still rises six edges after the first faulty read,
+and the bench checks it as before. ``buffer_fail_delay[0]`` and
+``buffer_fail_delay[1]`` are now ordinary registers of the top, so they are
+scan flops on a chain and hang on the register tree like any other register.
+The ECO stage, its configuration and its patched copy are gone from the
+build. The bench's two deliberate faults on ``mbist_fail`` (the fail set only
+at the end of the run, and no mask of an earlier run's fail bits) are faults
+of the top's sign-off configuration. Release 1.1 itself, with its ECO
+build, is rebuilt from its tag (see the README).

@@ -1,8 +1,7 @@
-# Targets of the top alone, read after the Makefile with LEVEL=decorah_tmu, and
-# for the top's ECO with LEVEL=decorah_tmu_eco1.
+# Targets of the top alone, read after the Makefile with LEVEL=decorah_tmu.
 # Its stages are the Makefile's, with the scripts that its config.mk names.
 
-ifneq ($(filter decorah_tmu decorah_tmu_eco1,$(LEVEL)),)
+ifeq ($(LEVEL),decorah_tmu)
 
 # PARTITION VIEWS
 # The partitions are hard macros at the top, so synthesis needs their

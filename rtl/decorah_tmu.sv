@@ -58,6 +58,8 @@ module decorah_tmu (
   logic [11:0]  channel_bist_fail;
   logic         buffer_low_fail;
   logic         buffer_high_fail;
+  logic [1:0]   buffer_fail_delay;
+  logic         mbist_fail_seen;
 
   logic [14:0]  bist_cmd;
   logic         mbist_start;
@@ -322,7 +324,7 @@ module decorah_tmu (
     .mbist_mode  (mbist_mode),
     .start       (mbist_start),
     .bist_cmd    (bist_cmd),
-    .fail_vector ({buffer_high_fail, buffer_low_fail, channel_bist_fail}),
+    .fail_seen   (mbist_fail_seen),
     .busy        (mbist_busy),
     .done        (mbist_run_done),
     .fail        (mbist_run_fail),
@@ -395,6 +397,21 @@ module decorah_tmu (
       mbist_fail        <= mbist_run_fail;
     end
   end
+
+  // EARLY FAIL
+  // A channel collar's sticky fail reaches channel_bist_fail two edges after it is set, through the
+  // partition's bist_fail register and this level's own, while the buffer collars' reach the
+  // controller at once. Their OR is delayed by two registers here, so that every macro's first
+  // failing compare reaches mbist_fail after the same number of cycles.
+  always_ff @(posedge clk or negedge core_reset_n) begin
+    if (!core_reset_n) begin
+      buffer_fail_delay <= 2'b00;
+    end else begin
+      buffer_fail_delay <= {buffer_fail_delay[0], buffer_high_fail | buffer_low_fail};
+    end
+  end
+
+  assign mbist_fail_seen = buffer_fail_delay[1] || |channel_bist_fail;
 
   // Chains are stitched after placement.
   assign scan_out = '0;

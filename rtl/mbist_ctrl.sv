@@ -7,16 +7,16 @@ module mbist_ctrl
   input  logic        mbist_mode,
   input  logic        start,
   output logic [14:0] bist_cmd,
-  input  logic [13:0] fail_vector,
+  input  logic        fail_seen,            // a collar's compare has failed, the same edges later for every macro
   output logic        busy,
   output logic        done,
   output logic        fail,
   output logic [31:0] cycles               // edges after the one that takes start, to done
 );
 
-  // The last read's compare reaches fail_vector seven edges after the read enters bist_cmd
+  // The last read's compare reaches fail_seen seven edges after the read enters bist_cmd
   // (partition north edge, collar, macro, capture register, sticky fail, partition bist_fail and
-  // the top's register), so done and fail are taken at the eighth.
+  // the top's register), so done is taken at the eighth.
   localparam int COMPARE_DEPTH = 7;
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
@@ -126,6 +126,13 @@ module mbist_ctrl
   assign busy = issuing || draining;
 
   // RESULT
+  // fail rises on the first failing compare of a run and holds until the next start or reset.
+  // fail_seen is taken only once the run has issued its first read: the sticky fails of an
+  // earlier run are cleared by the first command's clear, 256 writes before that read.
+  logic armed;
+
+  assign armed = draining || pass != 2'd0 || element != 3'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       done   <= 1'b0;
@@ -137,9 +144,11 @@ module mbist_ctrl
       cycles <= 32'd0;
     end else if (busy) begin
       cycles <= cycles + 32'd1;
+      if (armed && fail_seen) begin
+        fail <= 1'b1;
+      end
       if (finish) begin
         done <= 1'b1;
-        fail <= |fail_vector;
       end
     end
   end

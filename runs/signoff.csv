@@ -21,28 +21,6 @@ decorah_tmu,setup_slack_ns,0.702518
 decorah_tmu,synth_cells,4949
 decorah_tmu,timed_endpoints,14143
 decorah_tmu,wire_length_um,1.04104e+06
-decorah_tmu-eco1,bench_backpressure_cycles,256
-decorah_tmu-eco1,bench_cycles,34904
-decorah_tmu-eco1,bench_fail_latency_cycles,7
-decorah_tmu-eco1,bench_mbist_cycles,10257
-decorah_tmu-eco1,bench_return_gbps,17.067
-decorah_tmu-eco1,bench_return_latency_cycles,10
-decorah_tmu-eco1,bench_traffic_end_ns,201015
-decorah_tmu-eco1,bench_traffic_start_ns,171000
-decorah_tmu-eco1,bench_words_dropped_after_stall,387
-decorah_tmu-eco1,cell_area_um2,150844
-decorah_tmu-eco1,core_area_um2,5.99969e+06
-decorah_tmu-eco1,die_area_um2,6.12527e+06
-decorah_tmu-eco1,excepted_endpoints,542
-decorah_tmu-eco1,exceptions,15
-decorah_tmu-eco1,hold_slack_ns,0.103424
-decorah_tmu-eco1,max_delays_ns,11
-decorah_tmu-eco1,period_ns,7.5
-decorah_tmu-eco1,power_mw,65.124
-decorah_tmu-eco1,setup_slack_ns,0.702412
-decorah_tmu-eco1,synth_cells,4982
-decorah_tmu-eco1,timed_endpoints,14153
-decorah_tmu-eco1,wire_length_um,1.0418e+06
 tmu_channel,bench_backpressure_cycles,256
 tmu_channel,bench_cycles,34904
 tmu_channel,bench_fail_latency_cycles,7

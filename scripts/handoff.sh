@@ -13,10 +13,10 @@ levels=(tmu_channel decorah_tmu)
 modes=(func shift mbist)
 
 # RELEASE
-# Release 1.1 hands over the top as its ECO built it, under the top's names.
-release=${HANDOFF_RELEASE:-1.1}
-top=${HANDOFF_TOP:-decorah_tmu_eco1}
-flat=$build/${HANDOFF_FLAT:-flat_timing_eco1}
+# A release names itself; a hand-off between releases is a development build.
+release=${HANDOFF_RELEASE:-development build}
+top=${HANDOFF_TOP:-decorah_tmu}
+flat=$build/${HANDOFF_FLAT:-flat_timing}
 declare -A source=([tmu_channel]=tmu_channel [decorah_tmu]=$top)
 
 fail() {
@@ -100,7 +100,7 @@ for input in "${inputs[@]}"; do
   fi
 done
 if [ $missing -gt 0 ]; then
-  [ -s "$flat/summary.txt" ] || echo "handoff: make flat-timing (make eco1-flat-timing for the ECO) writes the flat timing reports"
+  [ -s "$flat/summary.txt" ] || echo "handoff: make flat-timing writes the flat timing reports"
   fail "$missing views or inputs are missing"
 fi
 

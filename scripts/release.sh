@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release run: the whole sign-off with the own scripts, the release bars of both levels and the ECO, then the hand-off package.
+# Release run: the whole sign-off with the own scripts, the release bars of both levels, then the hand-off package.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -11,7 +11,7 @@ failed=0
 source scripts/steps.sh
 
 # SIGN-OFF
-# Every level and the ECO rebuilt to GDS, the sign-off command on each and
+# Both levels rebuilt to GDS, the sign-off command on each and
 # the project's own scripts, as make signoff runs them.
 step make_signoff $MAKE --no-print-directory signoff NUM_CORES="$NUM_CORES" SIGNOFF_CORES="$SIGNOFF_CORES"
 
@@ -19,10 +19,9 @@ step make_signoff $MAKE --no-print-directory signoff NUM_CORES="$NUM_CORES" SIGN
 # On the same build: nothing may be open.
 step release_tmu_channel signoff_level tmu_channel build/signoff/tmu_channel_release --release
 step release_decorah_tmu signoff_level decorah_tmu build/signoff/decorah_tmu_release --release
-step release_decorah_tmu_eco1 signoff_level decorah_tmu_eco1 build/signoff/decorah_tmu_eco1_release --release
 
 # HAND-OFF
-step handoff $MAKE --no-print-directory handoff RUN="$run"
+step handoff $MAKE --no-print-directory handoff RUN="$run" RELEASE="${RELEASE:-development build}"
 step test_handoff $MAKE --no-print-directory test-handoff
 
 # WORST PATHS

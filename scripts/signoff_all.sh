@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Rebuilds both levels and the top's ECO, runs the sign-off command on each and the project's own scripts.
+# Rebuilds both levels, runs the sign-off command on each and the project's own scripts.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,12 +12,10 @@ source scripts/steps.sh
 # BUILD
 step build_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel gds views doc-picture
 step build_decorah_tmu $MAKE --no-print-directory LEVEL=decorah_tmu gds views doc-picture
-step build_decorah_tmu_eco1 $MAKE --no-print-directory LEVEL=decorah_tmu_eco1 gds views doc-picture
 
 # SIGN-OFF COMMAND
 step signoff_tmu_channel signoff_level tmu_channel build/signoff/tmu_channel_full
 step signoff_decorah_tmu signoff_level decorah_tmu build/signoff/decorah_tmu_full
-step signoff_decorah_tmu_eco1 signoff_level decorah_tmu_eco1 build/signoff/decorah_tmu_eco1_full
 
 # OWN SCRIPTS
 step scan_shift_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel scan-shift
@@ -29,10 +27,6 @@ step flat_timing $MAKE --no-print-directory flat-timing
 step ir_share $MAKE --no-print-directory ir-share
 step equiv_partition $MAKE --no-print-directory ci-equiv
 step equiv_top $MAKE --no-print-directory ci-equiv-top
-step scan_shift_eco1 $MAKE --no-print-directory LEVEL=decorah_tmu_eco1 scan-shift
-step reset_x_eco1 $MAKE --no-print-directory eco1-reset-x
-step flat_timing_eco1 $MAKE --no-print-directory eco1-flat-timing
-step ir_share_eco1 $MAKE --no-print-directory eco1-ir-share
 step test_checks $MAKE --no-print-directory test-checks
 step test_scan_shift $MAKE --no-print-directory test-scan-shift
 step test_reset_x $MAKE --no-print-directory test-reset-x

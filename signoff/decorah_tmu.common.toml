@@ -1,23 +1,9 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/decorah_tmu.sdc"]
-vars = { SIGNOFF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/decorah_tmu.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/decorah_tmu.sdc"]
-vars = { SIGNOFF_MODE = "mbist" }
+[files]
+synth = "build/decorah_tmu/synth.v"
+def = "build/decorah_tmu/final.def"
+gds = "build/decorah_tmu/final.gds"
 
 # PORT DRIVERS, LOADS AND BOUNDS
-[timing]
-max_delay_ns = 7.5
-
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -93,6 +79,19 @@ output_ns = [0.0, 1.875]
 name = "*scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 10.0]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+model = ["tb/models/sram_1p_bist_model.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/sram_1p_bist_model.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 # PARTITIONS
 [[macro]]

@@ -10,20 +10,35 @@ patience = 3
 [vars]
 channel_views = "build/tmu_channel/views"
 
-[files]
-synth = "build/decorah_tmu/synth.v"
-def = "build/decorah_tmu/final.def"
-gds = "build/decorah_tmu/final.gds"
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/decorah_tmu.sdc"]
+vars = { SIGNOFF_MODE = "func", SIGNOFF_CLK_NS = "7.5" }
 
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"]
+[[mode]]
+name = "shift"
+sdc = ["constraints/decorah_tmu.sdc"]
+vars = { SIGNOFF_MODE = "shift", SIGNOFF_CLK_NS = "7.5" }
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-model = ["tb/models/sram_1p_bist_model.sv", "tb/models/RM_IHPSG13_1P_256x48_c2_bm_bist.sv"]
+[[mode]]
+name = "mbist"
+sdc = ["constraints/decorah_tmu.sdc"]
+vars = { SIGNOFF_MODE = "mbist", SIGNOFF_CLK_NS = "7.5" }
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/sram_1p_bist_model.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
+[timing]
+max_delay_ns = 7.5
+
+# FAULTS
+# Two deliberate bugs in mbist_fail, each of which the bench must catch: the
+# fail set only at the end of the run, as in release 1.0.1, and the early
+# fail without the mask of an earlier run's fail bits.
+[[fault]]
+name = "mbist_fail_at_done"
+build = "sh tests/faults/mbist_fail_fault.sh fail_at_done"
+fails = "bench"
+
+[[fault]]
+name = "mbist_stale_fail"
+build = "sh tests/faults/mbist_fail_fault.sh stale_fail"
+fails = "bench"

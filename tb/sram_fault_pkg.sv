@@ -1,11 +1,35 @@
 package sram_fault_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // STUCK BIT SETTINGS
   int    stuck_enable   = 0;
   string stuck_instance = "";
   int    stuck_address  = 0;
   int    stuck_bit      = 0;
   int    stuck_value    = 0;
+
+  // FAULTY READ RECORD
+  // A model notes every read whose word the stuck bit changes. The bench clears the record before each
+  // MBIST start and at reset, so the time is that of the run's first faulty read.
+  realtime faulty_read_ns   = -1.0;
+  string   faulty_read_name = "";
+  int      faulty_reads     = 0;
+
+  function automatic void clear_faulty_reads();
+    faulty_read_ns   = -1.0;
+    faulty_read_name = "";
+    faulty_reads     = 0;
+  endfunction
+
+  function automatic void note_faulty_read(string full_name);
+    if (faulty_reads == 0) begin
+      faulty_read_ns   = $realtime;
+      faulty_read_name = full_name;
+    end
+    faulty_reads++;
+  endfunction
 
   // NAME MATCH
   // Both names are compared after backslashes and spaces are dropped and every '/' is read as '.',

@@ -112,16 +112,6 @@ for run in $runs; do
         echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/top.f"
       run_seeds "decorah_tmu $stage netlist" "$work/top.f" --gates
       ;;
-    eco1)
-      # The top's ECO, which must be built when it is asked for.
-      stage=$(write_netlist decorah_tmu_eco1 "$work/decorah_tmu_eco1.v") \
-        || fail "no decorah_tmu_eco1 database to simulate (make eco1 builds one)"
-      [ -f "$work/tmu_channel.v" ] || write_netlist tmu_channel "$work/tmu_channel.v" > /dev/null \
-        || fail "no tmu_channel database for the ECO's netlist"
-      { common_files; echo "$work/tmu_channel.v"; echo "$work/decorah_tmu_eco1.v"; \
-        echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/eco1.f"
-      run_seeds "decorah_tmu_eco1 $stage netlist" "$work/eco1.f" --gates
-      ;;
     *)
       fail "unknown run $run"
       ;;

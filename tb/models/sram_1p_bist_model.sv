@@ -109,6 +109,9 @@ module sram_1p_bist_model #(
           if (sram_fault_pkg::stuck_bit < 0 || sram_fault_pkg::stuck_bit >= Width) begin
             $error("%s: stuck bit %0d is outside the word", instance_name, sram_fault_pkg::stuck_bit);
           end else begin
+            if (result[sram_fault_pkg::stuck_bit] != sram_fault_pkg::stuck_value[0]) begin
+              sram_fault_pkg::note_faulty_read(instance_name);
+            end
             result[sram_fault_pkg::stuck_bit] = sram_fault_pkg::stuck_value[0];
           end
         end

@@ -1,8 +1,8 @@
 #!/bin/sh
-# Deliberate test bug in the ECO's patched copy of the RTL, for the ECO
-# configuration's faults check.
+# Deliberate test bug in mbist_fail, for the top configuration's faults
+# check.
 set -eu
-file=build/decorah_tmu_eco1/src/rtl/mbist_ctrl.sv
+file=rtl/mbist_ctrl.sv
 case $1 in
   fail_at_done)
     # mbist_fail is set only at the end of the run, as in release 1.0.1.
