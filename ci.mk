@@ -1,19 +1,21 @@
 # CI
-# make ci runs three jobs side by side: the bench with coverage and mutants
-# of the partition, the same of the top, and the layout steps. Each job has its own thread count and
+# make ci runs four jobs side by side: the bench with coverage and mutants
+# of the partition, the same of the top, the bench of both levels at the
+# 166 MHz grade's 6.0 ns, and the layout steps. Each job has its own thread count and
 # its own log in build/ci, and fails CI on its own while the others run to
 # their end.
 
 CI_OUT    = $(PROJECT)/build/ci
 CI_LEVELS = tmu_channel decorah_tmu
 CI_CHECKS = lock,design,bench,coverage,mutants
-CI_JOBS   = $(addprefix bench_,$(CI_LEVELS)) layout
+CI_JOBS   = $(addprefix bench_,$(CI_LEVELS)) bench_166mhz layout
 CI_TAIL   = 8
 
 # THREADS
 CI_THREADS_tmu_channel = 4
 CI_THREADS_decorah_tmu = 6
 CI_THREADS_layout      = 4
+CI_THREADS_166mhz      = 2
 
 # Layout steps in their order: the partition through global placement and its
 # equivalence, then the top through placement, the early sign-off of both
@@ -23,11 +25,17 @@ CI_LAYOUT_STEPS = ci-flow ci-equiv ci-equiv-mutants ci-top ci-equiv-top ci-early
 CI_BENCH_TARGETS = $(addprefix ci-bench-,$(CI_LEVELS))
 CI_JOB_TARGETS   = $(addprefix ci-job-,$(CI_JOBS))
 
-.PHONY: ci ci-early ci-top ci-floorplan $(CI_BENCH_TARGETS) $(CI_JOB_TARGETS)
+.PHONY: ci ci-early ci-top ci-floorplan ci-bench-166mhz $(CI_BENCH_TARGETS) $(CI_JOB_TARGETS)
 
 # BENCH
 $(CI_BENCH_TARGETS): ci-bench-%:
 	signoff run signoff/$*.toml -j $(CI_THREADS_$*) --only $(CI_CHECKS) --out $(CI_OUT)/$*_bench
+
+# The grade's configurations: the lock, the design description and the bench
+# with clk at 6.0 ns.
+ci-bench-166mhz:
+	signoff run signoff/tmu_channel_166mhz.toml -j $(CI_THREADS_166mhz) --only lock,design,bench --out $(CI_OUT)/tmu_channel_166mhz_bench
+	signoff run signoff/decorah_tmu_166mhz.toml -j $(CI_THREADS_166mhz) --only lock,design,bench --out $(CI_OUT)/decorah_tmu_166mhz_bench
 
 # LAYOUT
 # The top's synthesis reads the partition's timing views, so the partition
@@ -48,6 +56,7 @@ ci-floorplan: ci-top
 # JOBS
 ci_job_bench_tmu_channel = ci-bench-tmu_channel
 ci_job_bench_decorah_tmu = ci-bench-decorah_tmu
+ci_job_bench_166mhz      = ci-bench-166mhz
 ci_job_layout            = $(CI_LAYOUT_STEPS) NUM_CORES=$(CI_THREADS_layout) EQUIV_THREADS=$(CI_THREADS_layout)
 
 # Each job is a make of its own with MAKEFLAGS cleared, so it leaves the

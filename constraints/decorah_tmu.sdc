@@ -14,9 +14,32 @@ if {$mode ni {func shift mbist flow}} {
     error "decorah_tmu.sdc: unknown mode $mode"
 }
 
+# CORE PERIOD
+# The 133 MHz part runs clk at 7.5 ns and the 166 MHz grade at 6.0 ns, in func
+# and mbist. Sign-off gives the grade's period as SIGNOFF_CLK_NS, and the
+# reset bound follows it as the budgets note derives it.
+if {[info exists ::SIGNOFF_CLK_NS]} {
+    set core_period $::SIGNOFF_CLK_NS
+} elseif {[info exists ::env(SIGNOFF_CLK_NS)]} {
+    set core_period $::env(SIGNOFF_CLK_NS)
+} else {
+    set core_period 7.5
+}
+switch -- $core_period {
+    7.5 {
+        set reset_bound 3.5
+    }
+    6.0 {
+        set reset_bound 2.8
+    }
+    default {
+        error "decorah_tmu.sdc: no budgets for a $core_period ns core period"
+    }
+}
+
 # CLOCKS
 # In shift both pins carry the tester's scan clock, so both run at 40 ns in phase.
-set clk_period [expr {$mode eq "shift" ? 40.0 : 7.5}]
+set clk_period [expr {$mode eq "shift" ? 40.0 : $core_period}]
 set ring_period 40.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -95,9 +118,10 @@ set_output_delay {*}$core -min 0.0 [get_ports {mbist_done mbist_fail}]
 
 # SCAN PORTS
 # The scan flops check their scan input whatever scan_en is, so the chain ends
-# are timed in every mode. The tester gets a quarter of the period on each
-# side, and the wiring to the partitions' scan pins another quarter.
-set scan_budget [expr {$clk_period / 4}]
+# are timed in every mode. The tester gets a quarter of the 40 ns shift
+# clock on each side in shift, and the 133 MHz part's quarter period,
+# 1.875 ns, in func and mbist at either grade.
+set scan_budget [expr {$mode eq "shift" ? 10.0 : 1.875}]
 set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*] ch*_scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*] ch*_scan_in[*]}]
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*] ch*_scan_out[*]}]
@@ -112,10 +136,10 @@ if {$mode eq "flow"} {
 
 # RESETS
 # rst_n and ring_rst_n are asserted asynchronously and released through each
-# domain's reset synchronizer. The top takes 3.5 ns of one core period to its
-# own synchronizers and the partitions' pins, and a hold check has no meaning
-# for them.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 3.5
+# domain's reset synchronizer. The top takes its share of one core period to
+# its own synchronizers and the partitions' pins, and a hold check has no
+# meaning for them.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $reset_bound
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CROSSINGS BETWEEN CLK AND RING_CLK
@@ -126,8 +150,8 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # In shift both pins carry one tester clock, so the chain hops through the
 # lockup latches are timed as ordinary paths, with no exception.
 if {$mode ne "shift"} {
-    set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 7.5
-    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 7.5
+    set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $core_period
+    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
 }
 
 # A hold check between the asynchronous clocks has no meaning in func and

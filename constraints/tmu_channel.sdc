@@ -14,9 +14,34 @@ if {$mode ni {func shift mbist flow}} {
     error "tmu_channel.sdc: unknown mode $mode"
 }
 
+# CORE PERIOD
+# The 133 MHz part runs clk at 7.5 ns and the 166 MHz grade at 6.0 ns, in func
+# and mbist. Sign-off gives the grade's period as SIGNOFF_CLK_NS, and the
+# north strip and reset bounds follow it as the budgets note derives them.
+if {[info exists ::SIGNOFF_CLK_NS]} {
+    set core_period $::SIGNOFF_CLK_NS
+} elseif {[info exists ::env(SIGNOFF_CLK_NS)]} {
+    set core_period $::env(SIGNOFF_CLK_NS)
+} else {
+    set core_period 7.5
+}
+switch -- $core_period {
+    7.5 {
+        set strip_budget 4.0
+        set reset_bound 4.0
+    }
+    6.0 {
+        set strip_budget 3.2
+        set reset_bound 3.2
+    }
+    default {
+        error "tmu_channel.sdc: no budgets for a $core_period ns core period"
+    }
+}
+
 # CLOCKS
 # In shift both pins carry the tester's scan clock, so both run at 40 ns in phase.
-set clk_period [expr {$mode eq "shift" ? 40.0 : 7.5}]
+set clk_period [expr {$mode eq "shift" ? 40.0 : $core_period}]
 set ring_period 40.0
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -88,9 +113,9 @@ set_output_delay {*}$core -max 4.05 [get_ports {fail[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {fail[*]}]
 
 # NORTH EDGE, CLK
-set_input_delay {*}$core -max 4.0 [get_ports {bist_cmd[*]}]
+set_input_delay {*}$core -max $strip_budget [get_ports {bist_cmd[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {bist_cmd[*]}]
-set_output_delay {*}$core -max 4.0 [get_ports {rec_data[*] rec_valid bist_fail[*]}]
+set_output_delay {*}$core -max $strip_budget [get_ports {rec_data[*] rec_valid bist_fail[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {rec_data[*] rec_valid bist_fail[*]}]
 
 # NORTH EDGE, RING_CLK
@@ -101,8 +126,10 @@ set_output_delay {*}$ring -min 0.0 [get_ports {ring_out[*]}]
 
 # SCAN PORTS
 # The scan flops check their scan input whatever scan_en is, so the chain ends
-# are timed in every mode, with half the clock period on each side.
-set scan_budget [expr {$clk_period / 2}]
+# are timed in every mode. They get half the 40 ns shift clock outside in
+# shift, and the 133 MHz part's half period, 3.75 ns, in func and mbist at
+# either grade.
+set scan_budget [expr {$mode eq "shift" ? 20.0 : 3.75}]
 set_input_delay {*}$core -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
@@ -119,13 +146,13 @@ if {$mode eq "flow"} {
 # rst_n and ring_rst_n are asserted asynchronously and released through each
 # domain's reset synchronizer. The bound is the partition's share of one core
 # period from the top's pin, and a hold check has no meaning for them.
-set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] 4.0
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $reset_bound
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # STATIC INPUTS
 # chan_id is tied at the top and never changes. It is bounded only so that no
 # path from it is left unconstrained.
-set_max_delay -ignore_clock_latency -from [get_ports {chan_id[*]}] 7.5
+set_max_delay -ignore_clock_latency -from [get_ports {chan_id[*]}] $core_period
 set_false_path -hold -from [get_ports {chan_id[*]}]
 
 # CROSSINGS BETWEEN CLK AND RING_CLK
@@ -136,8 +163,8 @@ set_false_path -hold -from [get_ports {chan_id[*]}]
 # In shift both pins carry one tester clock, so the chain hops through the
 # lockup latches are timed as ordinary paths, with no exception.
 if {$mode ne "shift"} {
-    set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 7.5
-    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 7.5
+    set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $core_period
+    set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
 }
 
 # A hold check between the asynchronous clocks has no meaning in func and
