@@ -95,6 +95,40 @@ flat-timing-block: FLAT_SET_INSTANCES =
 flat-timing-block:
 	@$(flat_sessions)
 
+# PATH CLASSES
+# Every endpoint with less than PATHS_SLACK_MAX of slack in a whole sign-off
+# run's netlist and parasitics, timed at PATHS_CLK_NS and sorted into the
+# classes of the timing record: setup at the slow corner in func and mbist,
+# hold at the fast corner in every mode and at the slow corner in func, which
+# binds the SRAMs' early clock.
+.PHONY: path-classes
+
+PATHS_RUN       ?= $(PROJECT)/build/signoff/$(LEVEL)_full
+PATHS_CLK_NS    ?= 7.5
+PATHS_SLACK_MAX ?= 0.0
+PATHS_OUT       ?= $(PROJECT)/build/path_classes/$(LEVEL)_$(PATHS_CLK_NS)
+PATHS_SESSIONS   = func:max:slow mbist:max:slow func:min:slow func:min:fast mbist:min:fast shift:min:fast
+paths_libs       = $(firstword $(call flat_libs,$(1))) \
+  $(if $(filter decorah_tmu,$(LEVEL)),$(PROJECT)/build/tmu_channel/views/tmu_channel_$(1).lib) \
+  $(wordlist 2,9,$(call flat_libs,$(1)))
+
+path-classes:
+	@rm -rf $(PATHS_OUT); mkdir -p $(PATHS_OUT); status=0; \
+	for session in $(PATHS_SESSIONS); do \
+	  IFS=: read -r mode side corner <<< "$$session"; \
+	  case $$corner in slow) libs="$(call paths_libs,slow)"; spef=$(FLAT_CORNER_slow) ;; \
+	                   *) libs="$(call paths_libs,fast)"; spef=$(FLAT_CORNER_fast) ;; esac; \
+	  log=$(PATHS_OUT)/$${mode}_$${side}_$$corner.log; \
+	  PATHS_LEVEL=$(LEVEL) PATHS_MODE=$$mode PATHS_SIDE=$$side PATHS_LIBS="$$libs" \
+	    PATHS_NETLIST=$(PATHS_RUN)/layout/final.v PATHS_SPEF=$(PATHS_RUN)/parasitics/$$spef.spef \
+	    PATHS_SDC=$(PROJECT)/constraints/$(LEVEL).sdc PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
+	    PATHS_OUT=$(PATHS_OUT)/$${mode}_$${side}_$$corner.tsv SIGNOFF_CLK_NS=$(PATHS_CLK_NS) \
+	    $(PNR) -no_init -threads $(FLAT_THREADS) -exit $(PROJECT)/scripts/path_classes.tcl > $$log 2>&1; \
+	  grep -E "^PATH CLASSES" $$log || { tail -5 $$log; echo "path-classes: no result from $$log"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && python3 $(PROJECT)/scripts/path_classes.py $(LEVEL) $(PATHS_OUT)/*.tsv | tee $(PATHS_OUT)/summary.txt; \
+	exit $$status
+
 # TESTS OF THE FLAT TIMING
 # Bad inputs are written into build/flat_timing/cases by the generator and
 # each must fail on its own fault.
