@@ -123,7 +123,7 @@ path-classes:
 	    PATHS_NETLIST=$(PATHS_RUN)/layout/final.v PATHS_SPEF=$(PATHS_RUN)/parasitics/$$spef.spef \
 	    PATHS_SDC=$(PROJECT)/constraints/$(LEVEL).sdc PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
 	    PATHS_OUT=$(PATHS_OUT)/$${mode}_$${side}_$$corner.tsv SIGNOFF_CLK_NS=$(PATHS_CLK_NS) \
-	    $(PNR) -no_init -threads $(FLAT_THREADS) -exit $(PROJECT)/scripts/path_classes.tcl > $$log 2>&1; \
+	    $(PNR) -no_init -threads $(FLAT_THREADS) -exit $(PROJECT)/scripts/path_classes.tcl > $$log 2>&1 || true; \
 	  grep -E "^PATH CLASSES" $$log || { tail -5 $$log; echo "path-classes: no result from $$log"; status=1; }; \
 	done; \
 	[ $$status -eq 0 ] && python3 $(PROJECT)/scripts/path_classes.py $(LEVEL) $(PATHS_OUT)/*.tsv | tee $(PATHS_OUT)/summary.txt; \
