@@ -167,7 +167,8 @@ Changes after release
 
 Release 1.1 is an ECO on the routed top of release 1.0.1 (see the
 specification, ECO 1). Its case was worked through the patched RTL in the
-same way.
+same way. After release 1.1 the change was folded into the RTL and the bench,
+and the checks below run on the top built from that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -192,8 +193,10 @@ same way.
      - ``mbist_stuck`` (the rise at the model's first faulty read plus six
        edges for each of the 14 macros, a clean run after a failing one,
        ``ring_rst_n`` across the rise, ``rst_n`` in mid-run after the rise);
-       ``mbist`` (low through every clean run); the ECO configuration's
-       faults ``eco1_fail_at_done`` and ``eco1_stale_fail``
+       ``mbist`` (low through every clean run); the top configuration's
+       faults ``mbist_fail_at_done`` and ``mbist_stale_fail`` (the ECO
+       configuration's ``eco1_fail_at_done`` and ``eco1_stale_fail`` in
+       release 1.1)
 
 Mutant survivors
 ----------------

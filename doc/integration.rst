@@ -16,6 +16,11 @@ with an empty build, ran the whole sign-off of the partition, the 1.0.1 top
 and the ECO, the project's own scripts, the release bars of all three and
 the hand-off. Each table gives the run beside its figures.
 
+After release 1.1 the ECO was folded into the RTL, and the main line builds
+the top from it. Its cycle behaviour is release 1.1's, but its top layout is
+a new one, and the two registers that the ECO added are on a scan chain.
+These notes stay those of release 1.1 until the next release replaces them.
+
 Hand-off views
 --------------
 
