@@ -30,7 +30,7 @@ switch -- $core_period {
         set reset_bound 3.5
     }
     6.0 {
-        set reset_bound 2.8
+        set reset_bound 3.5
     }
     default {
         error "decorah_tmu.sdc: no budgets for a $core_period ns core period"

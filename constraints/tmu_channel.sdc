@@ -17,7 +17,7 @@ if {$mode ni {func shift mbist flow}} {
 # CORE PERIOD
 # The 133 MHz part runs clk at 7.5 ns and the 166 MHz grade at 6.0 ns, in func
 # and mbist. Sign-off gives the grade's period as SIGNOFF_CLK_NS, and the
-# north strip and reset bounds follow it as the budgets note derives them.
+# reset bound follows it as the budgets note derives it.
 if {[info exists ::SIGNOFF_CLK_NS]} {
     set core_period $::SIGNOFF_CLK_NS
 } elseif {[info exists ::env(SIGNOFF_CLK_NS)]} {
@@ -27,12 +27,10 @@ if {[info exists ::SIGNOFF_CLK_NS]} {
 }
 switch -- $core_period {
     7.5 {
-        set strip_budget 4.0
         set reset_bound 4.0
     }
     6.0 {
-        set strip_budget 3.2
-        set reset_bound 3.2
+        set reset_bound 2.5
     }
     default {
         error "tmu_channel.sdc: no budgets for a $core_period ns core period"
@@ -113,9 +111,9 @@ set_output_delay {*}$core -max 4.05 [get_ports {fail[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {fail[*]}]
 
 # NORTH EDGE, CLK
-set_input_delay {*}$core -max $strip_budget [get_ports {bist_cmd[*]}]
+set_input_delay {*}$core -max 4.0 [get_ports {bist_cmd[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {bist_cmd[*]}]
-set_output_delay {*}$core -max $strip_budget [get_ports {rec_data[*] rec_valid bist_fail[*]}]
+set_output_delay {*}$core -max 4.0 [get_ports {rec_data[*] rec_valid bist_fail[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {rec_data[*] rec_valid bist_fail[*]}]
 
 # NORTH EDGE, RING_CLK

@@ -4,7 +4,8 @@ gr01: the 133 MHz layouts timed at 6.0 ns
 Before any change for the 166 MHz grade we timed the layouts of both levels
 with the core clock at 6.0 ns in func and mbist. The partition is the
 released layout (final DEF 61f116f3, byte for byte rel05's). The top is the
-one rebuilt from the RTL with ECO 1 folded in, on commit 989652b. Both are
+one rebuilt from the RTL with ECO 1 folded in (commit 4743ec4), timed with
+the constraints committed with this record. Both are
 judged by the grade's configurations ``tmu_channel_166mhz`` and
 ``decorah_tmu_166mhz``, each with its own output folder::
 
@@ -41,6 +42,15 @@ Setup is at the slow corner in func (mbist is the same), hold at the fast
 corner in every mode and at the slow corner in func. The 7.5 ns column is the
 same session at 7.5 ns.
 
+A first pass used the north strip and reset splits that scale the 7.5 ns
+ones with the period (3.2 ns of strip outside the partition, reset bounds of
+2.8 ns at the top and 3.2 ns in the partition). The strip as built takes up to
+3.9 ns at the top, and flat timing then kept only +0.093 ns on the resets, so
+the budgets note now keeps the top's 4.0 ns of strip at 6.0 ns and splits the
+reset bound 3.5 ns to 2.5 ns. The figures below are from the runs repeated
+with those constraints (same output folders); only the strip, port and reset
+figures changed.
+
 ===========================================  ==========  ==========  =======  ==========================================
 Class                                        7.5 ns      6.0 ns      failing  worst path at 6.0 ns
 ===========================================  ==========  ==========  =======  ==========================================
@@ -55,8 +65,7 @@ partition, fall bank read data to            +1.398      -0.102      1        ``
 partition, table and input to the encoder    +1.422      -0.078      6        ``u_table.entry[36]`` to
                                                                               ``u_encoder.position_4[25]``
 partition, south band ports                  +1.886      +0.386      0        ``vector[0]`` to ``u_input.timing_set[0]``
-partition, north strip ports                 +1.905      +1.206      0        ``rec_data[14]`` out (3.2 ns outside at
-                                                                              6.0 ns, 4.0 at 7.5)
+partition, north strip ports                 +1.905      +0.406      0        ``rec_data[14]`` out, 4.0 ns outside
 top, SRAM read                               +1.785      +0.285      0        ``u_ram_low`` ``A_DOUT[18]`` to
                                                                               ``capture_low[18]``
 top, into the SRAMs                          +2.581      +1.049      0        ``u_merge.lane_valid[0]`` to ``A_MEN``
@@ -65,14 +74,15 @@ top, 32-bit counters                         +1.127      -0.373      38       ``
                                                                               (31), ``u_buffer.dropped_count_plus`` (3),
                                                                               ``u_output.stage_words[0]`` to
                                                                               ``u_buffer.drop_mode`` (1, -0.316)
-top, other ports                             +1.417      +0.717      0        ``rst_n`` to its port diode
+top, other ports                             +1.417      +1.124      0        ``ret_data[117]`` out at 6.0 ns, the
+                                                                              ``rst_n`` bound at 7.5 ns
 top, south band                              +1.706      +0.206      0        ``ch1_vector[0]`` to ``u_ch1/vector[0]``
 top, north strip                             +2.437      +0.937      0        ``u_mbist.bist_cmd[7]`` to ``u_ch0/bist_cmd[7]``
 top, the partition's own minimum period      .           -0.158      4        ``u_ch0/clk`` to ``u_ch3/clk``: the timing
                                                                               view states 6.158 ns
 flat, across both levels                     +0.649 (1)  -1.183      231      the top's ``ret_ready`` path; boundary
                                                                               paths: south +0.237, bist +0.994, records
-                                                                              +1.081, resets +0.093
+                                                                              +1.081, resets +0.793
 hold, fast corner, partition                 +0.123      +0.123      0        ``u_ring.access_write_data[17]`` to
                                                                               ``scan_lockup_7``
 hold, fast corner, top                       +0.108      +0.108      0        ``u_output.skid_data[281]`` to

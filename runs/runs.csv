@@ -49,5 +49,5 @@ eco1,2026-12-23,decorah_tmu_eco1,ECO signoff full --record (PASS),0.702,0.000,0.
 rel05p,2026-12-24,tmu_channel,release 1.1 (clean checkout; signoff full and --release),1.091,0.000,0.123,1,0,345582,4c9be81
 rel05t,2026-12-24,decorah_tmu,release 1.1 (clean checkout; signoff full and --release),0.703,0.000,0.103,0,0,150604,4c9be81
 rel05e,2026-12-24,decorah_tmu_eco1,release 1.1 (clean checkout; signoff full and --release),0.702,0.000,0.103,,0,150844,4c9be81
-gr01p,2026-12-24,tmu_channel_166mhz,timing at 6.0 ns of the released partition (--only timing checks; slack fails),-0.409,-1.307,0.123,,,,989652b
-gr01t,2026-12-24,decorah_tmu_166mhz,timing at 6.0 ns of the top rebuilt from the folded RTL (--only timing checks; slack fails),-1.207,-118.9,0.108,,,,989652b
+gr01p,2026-12-24,tmu_channel_166mhz,timing at 6.0 ns of the released partition (--only timing checks; slack fails),-0.409,-1.307,0.123,,,,4743ec4+
+gr01t,2026-12-24,decorah_tmu_166mhz,timing at 6.0 ns of the top rebuilt from the folded RTL (--only timing checks; slack fails),-1.207,-118.9,0.108,,,,4743ec4+

@@ -4,9 +4,8 @@ def = "build/tmu_channel/final.def"
 gds = "build/tmu_channel/final.gds"
 
 # PORT BUDGETS
-# Derived from the top's budgets in the budgets note. The south edge, the
-# ring and the scan ports are the same at either grade, and the north strip's
-# figures stand in each grade's configuration.
+# Derived from the top's budgets in the budgets note. They are the same at
+# either grade.
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
@@ -53,6 +52,22 @@ load_ff = 40
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 20.0]
+load_ff = 40
+
+# The top keeps its 4.0 ns of the north strip at 6.0 ns, because its strip
+# takes up to 3.9 ns.
+[[timing.port]]
+name = "bist_cmd*"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "rec_*"
+output_ns = [0.0, 4.0]
+load_ff = 40
+
+[[timing.port]]
+name = "bist_fail*"
+output_ns = [0.0, 4.0]
 load_ff = 40
 
 # MACROS

@@ -19,19 +19,3 @@ vars = { SIGNOFF_MODE = "mbist", SIGNOFF_CLK_NS = "7.5" }
 
 [timing]
 max_delay_ns = 7.5
-
-# NORTH STRIP
-# The top's share of the one-cycle strip paths, from the budgets note.
-[[timing.port]]
-name = "bist_cmd*"
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "rec_*"
-output_ns = [0.0, 4.0]
-load_ff = 40
-
-[[timing.port]]
-name = "bist_fail*"
-output_ns = [0.0, 4.0]
-load_ff = 40

@@ -22,19 +22,3 @@ vars = { SIGNOFF_MODE = "mbist", SIGNOFF_CLK_NS = "6.0" }
 
 [timing]
 max_delay_ns = 6.0
-
-# NORTH STRIP
-# The top's share of the one-cycle strip paths, from the budgets note.
-[[timing.port]]
-name = "bist_cmd*"
-input_ns = [0.0, 3.2]
-
-[[timing.port]]
-name = "rec_*"
-output_ns = [0.0, 3.2]
-load_ff = 40
-
-[[timing.port]]
-name = "bist_fail*"
-output_ns = [0.0, 3.2]
-load_ff = 40
