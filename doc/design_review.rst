@@ -198,6 +198,112 @@ and the checks below run on the top built from that RTL.
        configuration's ``eco1_fail_at_done`` and ``eco1_stale_fail`` in
        release 1.1)
 
+166 MHz grade
+-------------
+
+The plan for the 166 MHz grade was reviewed by one reader against the
+requirements, the grade's limits, the released design's documents and records
+and the kit's slow Liberty, hunting faults against the budgets at 6.0 ns. The
+plan and the top's grade limits were corrected before the work began. The
+figures below are from the timing of the released layouts at 6.0 ns (run
+gr01) and from the bench run with ``clk`` at 6.0 ns (run gr02). The
+specification, section "166 MHz
+speed grade", describes the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - G1
+     - The fall bank's write data fails at 6.0 ns by 0.409 ns from
+       ``newer_match`` (the rise bank by 0.110 ns). Taking the bin compare a
+       cycle earlier changes nothing, since the match signals are registers
+       already. The path holds the 32-bit select, the saturating incrementer
+       and 2.1 ns of wire and weak drivers to ``B_DIN``, and the read data's
+       own path to the same pin fails by 0.401 ns, which no change of the
+       forwarding reaches.
+     - high
+     - The forwarded counts are kept already incremented in registers, so the
+       match registers drive only the last select before the write data and
+       every adder starts at a register. The increment with forwarding still
+       completes in one cycle. Each bank's increment logic stands in the band
+       beside its port B pins, where the capture registers are.
+     - open, for the closure: the placed and signed-off slack of both banks'
+       write data at 6.0 ns; ``histogram`` (hits on one bin in consecutive
+       cycles and one cycle apart) on the RTL and the netlists
+   * - G2
+     - ``ret_ready`` at the specification's 3.75 ns leaves 2.25 ns for the
+       load of the output register's 129 flops and five more, and fails by
+       1.207 ns (133 endpoints, 1.183 ns in flat timing). A first draft of the
+       grade limits scaled the sequencer's budgets with the period (3.0, 3.0,
+       3.0 and 2.72 ns), under which a design that fails here would have
+       passed.
+     - high
+     - The grade keeps every port budget at the specification's absolute
+       figure. ``ret_ready`` becomes the last select in front of each output
+       register, the output register is clocked up to 0.40 ns later (what
+       sign-off's 0.5 ns bar on port registers leaves), and its buffer tree
+       stands beside the pins. If that does not close, the output register is
+       listed as clocked apart for pin timing.
+     - open, for the closure: the grade's sign-off of the top at 6.0 ns with
+       the 3.75 ns budget; flat timing at 6.0 ns; ``ready_drops`` and
+       ``backpressure`` on the netlists
+   * - G3
+     - The first flat estimate at 6.0 ns named no path. The flat worst is the
+       top's ``ret_ready`` path, not a partition boundary, whose paths keep
+       at least +0.237 ns (south ports) and +0.793 ns (resets).
+     - low
+     - The specification names the path. It closes with the fix of G2.
+     - open, for the closure: flat timing at 6.0 ns
+   * - G4
+     - The SRAM enables need setup (0.42 to 0.69 ns at ``*_MEN`` and
+       ``*_WEN``, 0.09 to 0.37 ns at ``A_REN``, more for slower edges), so an
+       earlier SRAM clock costs their paths in full. The histogram's
+       ``A_MEN`` through the collision compare closes by 1.06 ns at 6.0 ns,
+       with 0.61 ns of setup at its 0.28 ns edge. Hold at the write data
+       (1.02 to 1.06 ns at the slow corner) bounds the offset from below, as
+       the read data does.
+     - medium
+     - The offset of each macro class is derived against read data, address,
+       data, mask, enables, BIST pins and hold at both corners. The flow aims
+       each class at its own offset and stops when one leaves its window.
+     - the specification's offset derivation; open, for the closure: sign-off
+       setup and hold at the SRAM pins at 6.0 ns and the flow's window check
+   * - G5
+     - The constraints gave the top's scan ports a quarter of the core
+       period, 1.5 ns at 6.0 ns, where the top's common sign-off
+       configuration asks at least 1.875 ns, which its SDC check enforces.
+     - low
+     - Scan port budgets follow each mode's clock: 10 ns at the top and 20 ns
+       in a partition in shift, and the 133 MHz part's 1.875 and 3.75 ns in
+       func and mbist at either grade.
+     - closed: the SDC and constraint checks of both levels pass at 6.0 ns;
+       the scan ports keep +0.329 ns in a partition and +1.630 ns at the top
+   * - G6
+     - The bench with ``clk`` at 6.0 ns fails 3 of its 12 runs, all of which
+       pass at 7.5 ns. ``ring`` (8 errors, "ch0 STATUS 00000000: the HR flags
+       that followed the write were cleared") counts 16 core cycles for every
+       3 ring cycles, true only for 7.5 ns against 40 ns. ``histogram`` (1
+       error, "restart check timing: status read too late") bounds the
+       restart by 256 core periods. ``resets`` (1 error, "node 2 ACCEPTED a
+       READ at the third ring edge after rst_n rose, 8.3 ns after the rise
+       with 1 clk edge between") is not yet diagnosed, and the cause is
+       either the bench's edge count or the design's release order. Other
+       figures at 6.0 ns: 21.333 Gb/s, latencies 7 and 10, MBIST 10,257
+       cycles.
+     - high
+     - The bench is made independent of the period with every check kept,
+       the resets case diagnosed first, and the RTL fixed if the design
+       accepts a transfer while logic behind it is still in reset.
+     - the whole bench at 7.5 and 6.0 ns on the RTL, with its check count
+       unchanged: [GAP: run name]; on the netlists at sign-off, open, for the
+       closure
+
 Mutant survivors
 ----------------
 

@@ -404,3 +404,382 @@ build. The bench's two deliberate faults on ``mbist_fail`` (the fail set only
 at the end of the run, and no mask of an earlier run's fail bits) are faults
 of the top's sign-off configuration. Release 1.1 itself, with its ECO
 build, is rebuilt from its tag (see the README).
+
+166 MHz speed grade
+-------------------
+
+The 166 MHz grade runs ``clk`` at 6.0 ns in func and in at-speed MBIST, with
+the function of release 1.1 and the same cycle behaviour at every port and
+register. The ring clock and the scan shift clock stay at 40 ns. Both levels
+keep the outlines, pins, pin sides and pin order of the 133 MHz part, and the
+133 MHz part is signed off a second time on the same layouts against its own
+limits, so one build gives both parts. Every 6.0 ns limit is as tight as or
+tighter than its 7.5 ns counterpart, so a layout that closes at 6.0 ns also
+closes at 7.5 ns.
+
+Targets
+~~~~~~~
+
+=====================================  ==========================================
+Figure                                 Target
+=====================================  ==========================================
+configurations                         ``tmu_channel_166mhz``,
+                                       ``decorah_tmu_166mhz``
+``clk``, func and mbist                6.0 ns
+``clk`` in shift, ``ring_clk``         40 ns
+clock uncertainty                      0.225 ns setup, 0.05 ns hold
+on-chip variation                      5% early and late, on cells and nets
+return stream                          at least 21.25 Gb/s (one 128-bit word a
+                                       cycle is 21.33 Gb/s)
+fail latency                           7 cycles exactly (limit 8)
+return latency                         10 cycles exactly (limit 12)
+backpressure                           256 cycles without loss
+MBIST run                              under 20,000 cycles
+outlines, pins and pin order           those of the 133 MHz part
+static IR drop                         1.5% in a partition and 1.5% at the top
+synthesized cells                      at most 30,000 a partition, 24,000 at
+                                       the top
+=====================================  ==========================================
+
+The top's port budgets stay at the specification's absolute figures, since
+the front end and the sequencer give no others. What each leaves inside the
+top at 6.0 ns:
+
+================================  =========  ========  ========================
+Ports                             Direction  Budget    Left at 6.0 ns
+================================  =========  ========  ========================
+``ch*_sample*``                   in         2.7 ns    3.3 ns
+``ch*_vector*``                   in         3.75 ns   2.25 ns
+``ret_ready``                     in         3.75 ns   2.25 ns
+``ch*_fail*``                     out        3.75 ns   2.25 ns
+``ret_data*``, ``ret_valid``      out        3.4 ns    2.6 ns
+``ring_in*``, ``ring_out*``       both       16 ns     on the 40 ns ring clock
+================================  =========  ========  ========================
+
+The partition's port budgets at 6.0 ns are derived in the budgets note,
+section "166 MHz grade".
+
+Paths short at 6.0 ns
+~~~~~~~~~~~~~~~~~~~~~
+
+We timed the released layouts of both levels at 6.0 ns with the grade's
+constraints (run gr01). Setup fails in these classes, worst endpoint first (slow corner,
+func and mbist alike). Hold passes at both levels (worst +0.123 ns in the
+partition, +0.108 ns at the top).
+
+=======  ==================================================  =========  =========
+Level    Class                                               Worst ns   Endpoints
+=======  ==================================================  =========  =========
+top      ``ret_ready`` to the output register                -1.207     133
+top      ``u_mbist`` cycle counter                           -0.373     3
+top      ``u_regs`` dropped-word count                       -0.322     31
+top      ``u_output.stage_words`` to ``u_buffer.drop_mode``  -0.316     1
+top      ``u_buffer.dropped_count_plus`` incrementer         -0.221     3
+channel  histogram write data (``B_DIN``)                    -0.409     9
+channel  ``u_table.entry`` to ``u_encoder``                  -0.078     2
+channel  ``u_input`` to ``u_encoder``                        -0.013     3
+channel  inside ``u_encoder``                                -0.001     1
+=======  ==================================================  =========  =========
+
+The partition's timing view, written from the 7.5 ns layout, also gives its
+``clk`` pin a minimum period of 6.158 ns, which the top's timing reports as a
+fail at each partition. It comes from the partition's own paths and is written
+again with its views once the partition closes. Flat timing of both levels
+fails by 1.183 ns on the ``ret_ready`` path.
+
+``ret_ready`` and the histogram write data are fixed as described below. The
+counters, the ``stage_words`` path and the encoder paths are open for the
+closure.
+
+SRAM clock offsets
+~~~~~~~~~~~~~~~~~~
+
+Every macro's read access takes most of a 6.0 ns cycle, so its clock pins run
+ahead of the registers around it. We write *t* for a macro's offset: the
+registers' mean clock arrival less the macro's clock arrival, both as late
+arrivals at the slow corner. Each path that starts or ends at a macro moves one
+for one with *t*.
+
+============================================  ===========================================================================
+Check                                         Bound on *t*
+============================================  ===========================================================================
+read data into its capture register, setup    *t* >= 1.05 t\ :sub:`DOUT` + t\ :sub:`setup` + 0.225 - 6.0 + *c*
+macro input, setup                            *t* <= 6.0 - 0.225 - t\ :sub:`setup,pin` - 1.05 *d*\ :sub:`max` - *c*
+macro input, hold                             *t* >= t\ :sub:`hold,pin` + 0.05 - 0.95 *d*\ :sub:`min` + *c*
+read data into its capture register, hold     *t* <= 0.95 t\ :sub:`DOUT,fast` - t\ :sub:`hold` - 0.05 - *c*
+============================================  ===========================================================================
+
+Here *d* is the path from the launching register's clock pin to the macro pin
+(clock to output, logic and wire), and *c* stands for the derates on the part
+of the clock tree that the two ends do not share, together with the distance of
+the particular register from the mean. The Liberty gives the macro's own share
+of each bound. The placed design gives the rest, and since every slack moves
+one for one with *t*, the bounds follow from the slacks of the 6.0 ns timing:
+*t* at least today's offset less the worst read slack, and at most today's
+offset plus the worst input setup slack. The fast corner's offsets are 0.41 to
+0.42 of the slow corner's in the released trees, and we scale the fast-corner
+hold slacks by that before we compare them.
+
+Hold at the macro inputs bounds *t* from below, as the read path does. The
+flow repairs hold with delay cells, so the hold floors in the tables hold with
+today's cells, and a smaller offset needs more of them. The ``*_BIST_*`` pins
+have the same tables as their functional pins. ``A_BIST_EN``, ``B_BIST_EN``
+and the ``DLY`` pins have no timing check.
+
+Histogram banks, ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+.....................................................
+
+The Liberty at the placed clock edge (0.085 ns at the pins) and load (10 fF):
+
+==================================  ===============  ===============  ===============
+Pin group                           Setup, slow      Hold, slow       Hold, fast
+==================================  ===============  ===============  ===============
+``A_ADDR``, ``B_ADDR``              -0.62 to -0.36   0.88             0.34
+``B_DIN``                           -0.84 to -0.58   1.02             0.38
+``A_MEN``, ``B_MEN``, ``B_WEN``     +0.42 to +0.67   0.41             0.18
+``A_REN``                           +0.09 to +0.35   0.44             0.19
+==================================  ===============  ===============  ===============
+
+Setup is given for data edges of 0.05 to 0.35 ns, hold for a 0.05 ns edge
+(0.03 ns at the fast corner), all in ns. ``A_DIN``, ``A_WEN``, ``B_REN`` and
+both bit masks are tied. Read data leaves ``A_DOUT`` and ``B_DOUT`` 5.315
+ns after the clock (5.581 ns late), and its capture register needs 0.322 ns
+of setup, so the Liberty alone asks *t* >= 0.128 ns. The fast corner's clock
+to read data is 1.89 ns.
+
+From the 6.0 ns timing, with today's offset of 0.454 ns on both banks:
+
+============================================  =========  ========  ===============================================
+Check, worst path                             Slack ns   Bound     Binding path
+============================================  =========  ========  ===============================================
+read data, setup                              +0.268     >= 0.186  fall bank ``B_DOUT[5]``
+macro input hold, fast corner                 +0.136     >= 0.12   fall collar's ``even_reg`` to ``*_BIST_DIN[30]``
+macro input hold, slow corner                 +0.397     >= 0.057  the same
+write data, setup, fall bank                  -0.409     <= 0.045  ``newer_match`` to ``B_DIN[13]``
+write data, setup, fall bank, from the read   -0.401     <= 0.053  ``a_read_data_captured[16]`` to ``B_DIN[13]``
+write data, setup, rise bank                  -0.110     <= 0.344  ``newer_match`` to ``B_DIN[15]``
+port B address, setup                         +0.923     <= 1.377  rise bank ``clear_running`` to ``B_ADDR[4]``
+port A enable, setup                          +1.058     <= 1.512  ``u_grader.fall_bin[3]`` to ``A_MEN``
+read data, hold, fast corner                  +1.60      <= 4.4    not binding
+============================================  =========  ========  ===============================================
+
+The fall bank has no window today: its write data wants *t* <= 0.05 ns and
+its read data *t* >= 0.19 ns. Once the write data is fixed (below), the window
+is 0.19 to 1.38 ns, bound by the fall bank's read data below and the rise
+bank's port B address above. ``A_MEN`` sees a 0.28 ns edge, so its setup is
+0.61 ns and its path closes with 1.06 ns to spare.
+
+Expectation table, ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+......................................................
+
+The Liberty at 0.063 ns clock edges and 9 fF: address -0.60 to -0.34 ns of
+setup, data and mask -0.89 to -0.62 ns, ``A_WEN`` +0.44 to +0.68 ns, ``A_REN``
++0.11 to +0.37 ns. Hold at the slow corner is 1.06 ns at data and mask, 0.86
+ns at the address and 0.38 to 0.42 ns at the enables, and 0.17 to 0.40 ns at
+the fast corner. Read data comes 5.309 ns after the clock (5.575 ns late), so
+the Liberty alone asks *t* >= 0.122 ns. ``A_MEN`` is static (it follows
+``mbist_mode``).
+
+From the 6.0 ns timing, with today's offset of 0.550 ns:
+
+============================================  =========  ========  ==================================================
+Check, worst path                             Slack ns   Bound     Binding path
+============================================  =========  ========  ==================================================
+macro input hold, fast corner                 +0.131     >= 0.24   table collar's ``address_reg[1]`` to ``A_BIST_ADDR[1]``
+read data, setup                              +0.366     >= 0.184  ``A_DOUT[1]`` to ``entry[1]``
+macro input hold, slow corner                 +0.401     >= 0.149  ``write_data[27]`` to ``A_DIN[27]``
+BIST write enable, setup                      +2.966     <= 3.52   table collar's ``port_a_write`` to ``A_BIST_WEN``
+bit mask, setup                               +3.340     <= 3.89   ``write_high`` to ``A_BM[0]``
+============================================  =========  ========  ==================================================
+
+The window is 0.24 to 3.5 ns. Its top is of no use, since the macro's branch
+cannot start before the root of the tree, so the register tree's own delay of
+about 1.5 ns caps it in practice.
+
+Return buffer, ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+...................................................
+
+The Liberty at 0.061 ns clock edges and 8 fF: address -0.60 to -0.33 ns of
+setup, data -0.80 to -0.53 ns (the mask is tied), ``A_MEN`` and ``A_WEN``
++0.44 to +0.69 ns, ``A_REN`` +0.11 to +0.37 ns. Hold at the slow corner is
+1.03 ns at the data, 0.86 ns at the address and 0.38 to 0.42 ns at the enables,
+and 0.17 to 0.39 ns at the fast corner. Read data comes 5.199 ns after the
+clock (5.458 ns late), about 0.1 ns sooner than in the other two macros, so the
+Liberty alone asks *t* >= 0.005 ns.
+
+From the 6.0 ns timing, with today's offsets of 0.425 ns (high half) and
+0.427 ns (low half):
+
+============================================  =========  ========  ==================================================
+Check, worst path                             Slack ns   Bound     Binding path
+============================================  =========  ========  ==================================================
+macro input hold, fast corner                 +0.112     >= 0.16   ``u_merge.lane_data[118]`` to ``A_DIN[54]``
+read data, setup                              +0.286     >= 0.141  low half ``A_DOUT[18]`` to ``capture_low[18]``
+enable, setup                                 +1.082     <= 1.508  ``u_output.stage_words[0]`` to ``A_MEN``
+read enable, setup                            +2.017     <= 2.44   the same register to ``A_REN``
+============================================  =========  ========  ==================================================
+
+The window is 0.16 to 1.51 ns. The read data's floor lies 0.14 ns above the
+Liberty's because the capture registers' own clock arrives about 0.3 ns before
+the registers' mean.
+
+Summary
+.......
+
+=======================  ============  ==============  ==========================================
+Class                    Offset today  Window          Binding checks
+=======================  ============  ==============  ==========================================
+histogram banks          0.454 ns      none (fall);    fall bank read data below; write data
+                                       0.19 to 1.38    above until it is fixed, then the rise
+                                       once fixed      bank's port B address
+expectation table        0.550 ns      0.24 to 3.5     BIST address hold at the fast corner
+                                                       below; BIST write enable above
+return buffer            0.425 ns      0.16 to 1.51    write data hold at the fast corner below;
+                                                       ``A_MEN`` from ``stage_words`` above
+=======================  ============  ==============  ==========================================
+
+For the closure we aim the banks at 0.45 ns, the table at 0.55 ns and
+the return buffer at 0.8 ns. The banks stay where they are because each 0.1
+ns more costs their write data as much. At 0.8 ns the return buffer's read
+data keeps about +0.66 ns and its enable about +0.71 ns.
+
+Clock tree
+~~~~~~~~~~
+
+The flow holds every SRAM clock pin out of the tree while it is built, and
+then gives each macro a buffer of its own beside its clock pins, fed from the
+branch of the register tree whose arrival, tried in place, comes nearest to
+the registers' mean less ``SRAM_CLOCK_EARLY_NS``, in the post-CTS step of each
+level. One figure, 0.5 ns, serves
+every macro, and the branch chosen lands within about 0.08 ns of it (0.454 and
+0.550 ns in the partition, 0.425 ns at the top, where the aim is taken
+without derates).
+
+For the grade the figure becomes one per macro class, and each class gets its
+window:
+
+* ``SRAM_CLOCK_EARLY_NS`` takes pairs of macro name and offset
+  (``RM_IHPSG13_2P_256x32_c2_bm_bist=0.45
+  RM_IHPSG13_1P_256x48_c2_bm_bist=0.55`` in the partition,
+  ``RM_IHPSG13_1P_256x64_c2_bm_bist=0.8`` at the top), and both scripts take
+  each macro's aim from its master's name. A macro without an entry stops the
+  stage.
+* ``SRAM_CLOCK_WINDOW_NS`` gives each class its window. After repair the
+  stage prints each macro's offset and stops when one lies outside its window
+  less 0.05 ns on either side. The check is seen to fail once on a window set
+  deliberately narrow.
+* The top's aim is compared on derated late arrivals, as the partition's is,
+  so that both levels and sign-off measure *t* the same way.
+
+In the partition nothing moves, since both classes already lie in their
+windows, and the change makes the aim and its check explicit. At the top the
+buffer macros move 0.375 ns earlier, so their branch leaves the register side
+two levels nearer the root, at about ``clk_branch_2`` in place of
+``clkbuf_1_0_0_clk_registers``.
+
+Every path into a macro loses what its macro gains. At the top the 0.375 ns
+comes off ``A_MEN`` (+1.08 to about +0.71 ns), ``A_WEN``, ``A_REN``, the
+address and data and the BIST pins, all of which keep more than 0.7 ns. Hold at
+the macro inputs gains the same, so the write data from the merge register
+needs fewer delay cells. The tree that the two ends no longer share grows by
+the length of the move, and its 5% derate costs each check about 0.02 ns
+more. The capture registers' hold keeps over 1.5 ns at the fast corner.
+
+Histogram write data
+~~~~~~~~~~~~~~~~~~~~
+
+The fall bank's write data fails by 0.409 ns from ``newer_match`` and by 0.401
+ns from the read data's capture register, into the same pin ``B_DIN[13]``. Both
+paths pass the saturating incrementer and share their last 2.1 ns. In the
+released partition the increment logic of both banks stands about 300 um south
+of the fall bank's port B pins, below the fall macro, and not in the band
+between the banks where the capture registers are. The read data leaves its
+capture register through an ``sg13g2_buf_1`` into 0.17 pF (0.98 ns), and the
+write data returns through the clear mux, an ``sg13g2_and2_1`` into 0.23 pF
+(1.14 ns), and a buffer that its 1.45 ns edge slows to 0.75 ns.
+
+The fix has two parts, and both are needed.
+
+* RTL (``hist_bank``). Two registers hold the forwarded counts already
+  incremented: ``newer_plus`` is the saturated value written at the last edge
+  plus one, and ``older_plus`` the one before. They replace ``newer_value``
+  and ``older_value``, which are read nowhere else. The write data becomes
+  ``newer_match ? newer_plus : older_match ? older_plus :`` the saturated
+  read data plus one, behind the clear mux. ``newer_plus`` loads the same
+  select over the saturated ``newer_plus + 1``, ``older_plus + 1`` and read
+  data plus two, and ``older_plus`` loads ``newer_plus``. Every adder then
+  starts at a register, and the match registers drive only the last select in
+  front of the write data. The increment with forwarding still completes in one cycle,
+  the write is still at edge *n* + 2, and the collision rule is unchanged. It
+  costs three more 32-bit incrementers a bank and no register.
+* Layout. Each bank's increment logic stands in the band beside its port B
+  pins and its capture registers, with the clear mux at the pins. Without
+  this the fall bank's read data path through the incrementer stays at -0.40
+  ns, since the RTL change does not touch it.
+
+The rise bank fails by 0.110 ns from ``newer_match`` and passes by 0.001 ns
+from its read data, so it needs both parts as well. The bench's ``histogram``
+run, with hits on one bin in consecutive cycles and one cycle apart, covers the
+change on the RTL and on the netlists.
+
+``ret_ready``
+~~~~~~~~~~~~~
+
+``ret_ready`` drives the load of the output register from the pin (``load =
+ret_ready | ~ret_valid``), and through ``take`` and ``pop`` the skid read
+pointer and ``stage_words``, 129 flops in the output register and five more.
+At 6.0 ns it leaves 2.25 ns inside the top. The path fails by 1.207 ns. It
+takes 2.59 ns from the pin to the D pin of ``ret_data[111]`` through 13 cells,
+among them a ``nand4`` that merges ``ret_ready`` with the stage's state, and
+ends at a register clocked 0.30 ns before the reference of the input delay.
+
+Clocking the output register later buys what its output paths can spare, but
+sign-off's clock check keeps every register on a port path within 0.5 ns of the
+mean arrival (the figure for a design with macros). Today's output registers lie
+up to 0.10 ns late, so the later clock gives at most 0.40 ns, while the
+return stream's outputs keep +1.21 ns. The rest comes from the logic:
+
+* RTL (``return_output``). Each output register's D input is a 2:1 select on
+  ``ret_ready``, between the word to load and ``ret_valid ? ret_data :`` the
+  word to load, both formed from registers ahead of the pin. The behaviour is
+  that of ``load``, and ``ret_ready`` passes no other gate before the fanout.
+  ``take`` and ``pop`` are formed the same way for the pointer and
+  ``stage_words``.
+* Clock. The output register (``ret_valid`` and ``ret_data``) hangs on a leaf
+  0.40 ns later than today. ``skid_read`` and ``stage_words`` stay on the
+  register tree, because ``stage_words`` already fails by 0.316 ns into
+  ``u_buffer.drop_mode``. The paths from ``ret_valid`` to them lose the 0.40
+  ns, and the hold of every path into the output register, among them the
+  scan hops from ``skid_data`` (+0.137 ns at the fast corner today), loses
+  about 0.17 ns at the fast corner, which the flow's hold repair must make up.
+* Layout. The buffer tree of ``ret_ready`` starts at the pin's buffer, keeps
+  the fanout limit of eight in three levels and stands beside the ``ret_data``
+  pins with the 134 flops.
+
+With the later clock the path from the pin to a D pin may take 1.75 ns,
+against 2.59 ns today, and without it 1.38 ns. If the layout cannot give
+that, the output register is listed in sign-off as registers clocked apart for
+pin timing, with this reason, rather than widening the bar. The grade's
+sign-off of the top with the 3.75 ns budget, flat timing at 6.0 ns and the
+bench's ``ready_drops`` and ``backpressure`` runs on the netlists cover the
+change.
+
+Scan ports in shift
+~~~~~~~~~~~~~~~~~~~
+
+The scan flops check their scan input in every mode, so the chain ends are
+timed in func and mbist as well as in shift. Their budgets follow the clock
+of each mode and not the core period:
+
+==============================  ================  ===============
+Ports                           func and mbist    shift (40 ns)
+==============================  ================  ===============
+top ``scan_*``, ``ch*_scan_*``  1.875 ns          10 ns
+partition ``scan_*``            3.75 ns           20 ns
+==============================  ================  ===============
+
+The func and mbist figures are the 133 MHz part's, kept at either grade so
+that the top meets the common sign-off configuration's 1.875 ns. At 6.0 ns the
+partition's scan ports keep +0.329 ns (``scan_out[4]``) and +0.785 ns
+(``scan_in[1]``), and the top's +1.630 ns (``ch1_scan_in[1]``) and +1.825 ns
+(``scan_out[3]``). In shift they keep more than 18 ns.
