@@ -34,8 +34,11 @@ PATHS_RUN=build/signoff/<level>_166mhz_timing`` times the sign-off run's
 netlist and parasitics again in the layout tool and lists every endpoint
 below 3 ns of slack with the start of its worst path; ``scripts/path_classes.py``
 sorts them into the classes below. Its worst figures agree with the sign-off
-command's within a picosecond, and its failing counts add up to the command's
-15 and 171. Flat timing is ``make flat-timing`` with ``SIGNOFF_CLK_NS=6.0``
+command's within a picosecond on the failing paths, and its failing counts
+add up to the command's 15 and 171. On output ports the session gives up to
+0.11 ns less than the command (the partition's ``scan_out[4]``: +0.223 ns
+against the command's +0.329 ns at 6.0 ns); the cause was not looked for, and
+the budgets note quotes the command's figures where it has them. Flat timing is ``make flat-timing`` with ``SIGNOFF_CLK_NS=6.0``
 on the same two runs (``build/flat_timing_166mhz``).
 
 Setup is at the slow corner in func (mbist is the same), hold at the fast
