@@ -21,6 +21,7 @@ step signoff_decorah_tmu signoff_level decorah_tmu build/signoff/decorah_tmu_ful
 step scan_shift_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel scan-shift
 step scan_shift_decorah_tmu $MAKE --no-print-directory LEVEL=decorah_tmu scan-shift
 step reset_x $MAKE --no-print-directory reset-x
+step bench_sweep $MAKE --no-print-directory bench-sweep
 step floorplan_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel check-floorplan
 step floorplan_decorah_tmu $MAKE --no-print-directory LEVEL=decorah_tmu check-floorplan
 step flat_timing $MAKE --no-print-directory flat-timing

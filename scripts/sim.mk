@@ -5,7 +5,7 @@ SIM_MK_READ := 1
 
 include $(PROJECT)/tools/sim.mk
 
-.PHONY: scan-shift reset-x test-scan-shift test-reset-x
+.PHONY: scan-shift reset-x test-scan-shift test-reset-x bench-sweep
 
 SIM_THREADS ?= 4
 SIM_SEED    ?= 1
@@ -35,5 +35,12 @@ reset-x:
 
 test-reset-x:
 	@$(sim_environment) $(PROJECT)/scripts/reset_x/test_reset_x.sh
+
+# BENCH SWEEP
+# The top's bench at 7.5 and 6.0 ns, each at six ring phases, with the reset
+# releases moved as well (about six minutes).
+bench-sweep:
+	@PROJECT=$(PROJECT) SIM_RUN=$(SIM_RUN) $(SIM_ENVIRONMENT) KIT_VERILOG=$(KIT_VERILOG) \
+	  $(PROJECT)/scripts/bench_sweep.sh
 
 endif

@@ -31,8 +31,9 @@ module decorah_tmu_tb;
   import tmu_ref_pkg::*;
 
   localparam real RING_HALF_NS = 20.0;
-  localparam real RING_PHASE_NS = 3.3;         // ring edges never meet clk edges
   localparam real RESET_NS = 400.0;            // the specification's minimum reset length
+  localparam real EDGE_MARGIN_NS = 0.1;        // edges of the clocks and resets closer than this count as one
+  localparam real TIME_STEP_NS = 0.001;        // the time precision
   localparam int  SLOTS = 64;
   localparam int  RING_HISTORY = 512;
   localparam int  FAIL_DELAY = 8;              // drive edge to the edge that samples fail (latency 7)
@@ -98,6 +99,11 @@ module decorah_tmu_tb;
 
     virtual decorah_tmu_pins pins;
     real                     period_ns;
+    real                     ring_phase_ns;
+    real                     release_shift;
+    longint                  repeat_ring_cycles;     // ring cycles after which both clocks' edges line up again
+    longint                  repeat_clk_cycles;      // clk cycles in that span
+    realtime                 planned_release;
     real                     watchdog_us = 4000.0;
     int                      print_limit = 40;
     realtime                 last_clk_edge_ns;
@@ -1247,6 +1253,122 @@ module decorah_tmu_tb;
       end
     endtask
 
+    // EDGE TIMES
+    // clk rises at (k + 0.5) * period_ns and falls at k * period_ns. Ring edge n rises at
+    // ring_phase_ns + 40 (n - 1) ns and falls 20 ns later.
+    function automatic realtime ring_edge_time(longint edge_number);
+      return ring_phase_ns + 2.0 * RING_HALF_NS * real'(edge_number - 1);
+    endfunction
+
+    // the ring edge at which a node sees a byte of a frame started at the given edge
+    function automatic longint byte_edge(longint start, int node, int index);
+      return start + 1 + node + index;
+    endfunction
+
+    function automatic longint status_edge(longint start, int node);
+      return byte_edge(start, node, FRAME_BYTES - 1);
+    endfunction
+
+    function automatic longint ring_edge_after(realtime moment);
+      return longint'($floor((moment - ring_phase_ns) / (2.0 * RING_HALF_NS))) + 2;
+    endfunction
+
+    // rising clk edges in (first, last]
+    function automatic longint clk_edges_between(realtime first, realtime last);
+      return longint'($floor(last / period_ns - 0.5)) - longint'($floor(first / period_ns - 0.5));
+    endfunction
+
+    function automatic realtime clk_rise_before(realtime moment);
+      return period_ns * ($ceil(moment / period_ns - 0.5) - 0.5);
+    endfunction
+
+    function automatic real edge_distance(realtime moment);
+      real clk_half    = period_ns / 2.0;
+      real clk_offset  = moment - clk_half * $floor(moment / clk_half);
+      real ring_offset = (moment - ring_phase_ns) - RING_HALF_NS * $floor((moment - ring_phase_ns) / RING_HALF_NS);
+      real distance    = clk_offset;
+      if (clk_half - clk_offset < distance) distance = clk_half - clk_offset;
+      if (ring_offset < distance) distance = ring_offset;
+      if (RING_HALF_NS - ring_offset < distance) distance = RING_HALF_NS - ring_offset;
+      return distance;
+    endfunction
+
+    function automatic bit is_clear(realtime moment);
+      return edge_distance(moment) > EDGE_MARGIN_NS - TIME_STEP_NS / 2.0;
+    endfunction
+
+    // The first moment from the given one, later or earlier, that keeps the margin from every edge of both clocks.
+    function automatic realtime clear_time(realtime moment, bit later = 1'b1);
+      real clk_half = period_ns / 2.0;
+      for (int step = 0; step < 8; step++) begin
+        real clk_edge  = clk_half * $floor(moment / clk_half + 0.5);
+        real ring_edge = ring_phase_ns + RING_HALF_NS * $floor((moment - ring_phase_ns) / RING_HALF_NS + 0.5);
+        real edge_time = clk_edge;
+        if (is_clear(moment)) return moment;
+        if ((moment - ring_edge) * (moment - ring_edge) < (moment - clk_edge) * (moment - clk_edge)) edge_time = ring_edge;
+        moment = later ? edge_time + EDGE_MARGIN_NS : edge_time - EDGE_MARGIN_NS;
+      end
+      report_error($sformatf("no moment near %0.3f ns keeps %0.3f ns from the clock edges", moment, EDGE_MARGIN_NS));
+      return moment;
+    endfunction
+
+    // Called on every change of a reset or of mbist_mode.
+    function automatic void check_clear(string pin);
+      if (!is_clear($realtime)) begin
+        report_error($sformatf("%s changed at %0.3f ns, %0.3f ns from a clock edge", pin, $realtime, edge_distance($realtime)));
+      end
+    endfunction
+
+    // CLOCK SETTINGS
+    function automatic longint common_divisor(longint first, longint second);
+      while (second != 0) begin
+        longint rest = first % second;
+        first  = second;
+        second = rest;
+      end
+      return first;
+    endfunction
+
+    function automatic bit whole_ps(real value_ns);
+      real value_ps = value_ns * 1000.0;
+      return value_ps - $floor(value_ps + 0.5) < 1.0e-6 && $floor(value_ps + 0.5) - value_ps < 1.0e-6;
+    endfunction
+
+    // Both half periods must be whole picoseconds. Over a run, ring edges then land on every multiple of
+    // the half periods' greatest common divisor, offset by the phase, so that offset gives the closest
+    // approach of the two clocks.
+    function automatic void check_clocks();
+      longint clk_half_ps  = longint'(period_ns * 500.0);
+      longint ring_half_ps = longint'(RING_HALF_NS * 1000.0);
+      longint phase_ps     = longint'(ring_phase_ns * 1000.0);
+      longint step_ps;
+      longint offset_ps;
+      longint gap_ps;
+      if (clk_half_ps < 1 || !whole_ps(period_ns / 2.0) || !whole_ps(ring_phase_ns) || phase_ps < 0 ||
+          phase_ps >= 2 * ring_half_ps) begin
+        report_error($sformatf("clk period %0.4f ns or ring phase %0.4f ns is not usable: the half period and the phase must be whole ps, the phase under 40 ns",
+                               period_ns, ring_phase_ns));
+        return;
+      end
+      step_ps   = common_divisor(clk_half_ps, ring_half_ps);
+      offset_ps = phase_ps % step_ps;
+      gap_ps    = offset_ps < step_ps - offset_ps ? offset_ps : step_ps - offset_ps;
+      if (real'(gap_ps) < EDGE_MARGIN_NS * 1000.0) begin
+        report_error($sformatf("ring phase %0.3f ns brings ring_clk edges %0.3f ns from clk edges, under the %0.3f ns margin",
+                               ring_phase_ns, real'(gap_ps) / 1000.0, EDGE_MARGIN_NS));
+      end
+      repeat_ring_cycles = 2 * clk_half_ps / common_divisor(2 * clk_half_ps, 2 * ring_half_ps);
+      repeat_clk_cycles  = 2 * ring_half_ps / common_divisor(2 * clk_half_ps, 2 * ring_half_ps);
+      if (release_shift < 0.0 || release_shift >= 1.0) begin
+        report_error($sformatf("release shift %0.3f is outside 0 to 1", release_shift));
+      end
+    endfunction
+
+    // Reset edges go through these waits, so they keep clear of both clocks.
+    task automatic wait_clear(realtime delay = 0.0);
+      #(clear_time($realtime + delay) - $realtime);
+    endtask
+
     // WAITS
     task automatic wait_clk(int count);
       repeat (count) @(negedge pins.clk);
@@ -1314,7 +1436,7 @@ module decorah_tmu_tb;
       pins.rst_n      = 1'b0;
       pins.ring_rst_n = 1'b0;
       pins.mbist_mode = mbist;
-      #(RESET_NS + 1.7);
+      wait_clear(RESET_NS);
       pins.rst_n      = 1'b1;
       pins.ring_rst_n = 1'b1;
       wait_ring(4);
@@ -1936,6 +2058,8 @@ module decorah_tmu_tb;
     endtask
 
     // HISTOGRAM
+    localparam int CLEAR_CYCLES = 256;            // the clear engine's length
+
     function automatic logic [127:0] burst_sample(int set);
       if (set >= 6) return {strobes(20, 31), strobes(32, 49)};
       return {strobes(10, 39), strobes(20, 43)};
@@ -1951,7 +2075,8 @@ module decorah_tmu_tb;
       logic [31:0] result;
       logic [7:0]  status;
       logic [31:0] data;
-      longint      first_clear_done;
+      realtime     first_clear_done;
+      longint      first_frame_edge;
 
       power_up(1'b0);
       reset_during_waiting_read(3);
@@ -1974,8 +2099,13 @@ module decorah_tmu_tb;
       // within 256 cycles of the second, so bit 8 shows which of the two the design ran
       clear_histograms();
       check_access(3, 1'b1, CHANNEL_HIST_CLEAR, 32'h1, "HIST_CLEAR");
-      first_clear_done = cycle;
-      while (cycle < first_clear_done + 150) @(negedge pins.clk);
+      // the READ's status byte passes node 3 at least 256 cycles after the first clear's FETCH answered
+      first_clear_done = $realtime;
+      first_frame_edge = ring_cycle + 1;
+      while (clk_edges_between(first_clear_done, ring_edge_time(status_edge(first_frame_edge + 2 * FRAME_BYTES, 3))) <
+             CLEAR_CYCLES) begin
+        first_frame_edge++;
+      end
       begin
         frame_t frames [5];
         int     tags [5];
@@ -1988,7 +2118,7 @@ module decorah_tmu_tb;
         frames[2] = make_frame(OPCODE_READ, 4'd3, CHANNEL_STATUS, '0);
         frames[3] = make_frame(OPCODE_FETCH, 4'd3, '0, '0);
         frames[4] = make_frame(OPCODE_FETCH, 4'd3, '0, '0);
-        foreach (frames[index]) tags[index] = ring_send(frames[index]);
+        foreach (frames[index]) tags[index] = ring_send(frames[index], index == 0 ? first_frame_edge : 0);
         foreach (frames[index]) begin
           ring_receive(tags[index], back, lost);
           edges[index] = ring_last_start;
@@ -2004,11 +2134,17 @@ module decorah_tmu_tb;
             2: if (status != STATUS_ACCEPTED) report_error($sformatf("STATUS read during the clear answered %h", status));
             default: begin
               if (!read_seen && status == STATUS_OK) begin
-                real bound_ns = real'(edges[index] + 4 - edges[0]) * 2.0 * RING_HALF_NS;
+                // The second clear starts after its WRITE's status byte passes node 3. The read starts after
+                // the READ's status byte and has ended when node 3 sees byte 0 of this FETCH, which decides
+                // the answer.
+                longint after_second = clk_edges_between(ring_edge_time(status_edge(edges[0], 3)),
+                                                         ring_edge_time(byte_edge(edges[index], 3, 0)));
+                longint after_first = clk_edges_between(first_clear_done, ring_edge_time(status_edge(edges[2], 3)));
                 read_seen = 1'b1;
-                $display("clear restart: STATUS %h read at most %0.0f ns after the second clear",
-                         data, bound_ns);
-                if (bound_ns >= 256.0 * period_ns) report_error("restart check timing: status read too late");
+                $display("clear restart: STATUS %h read at most %0d cycles after the second clear and over %0d after the first",
+                         data, after_second, after_first);
+                if (after_second >= CLEAR_CYCLES) report_error("restart check timing: status read too late");
+                if (after_first < CLEAR_CYCLES) report_error("restart check timing: status read too early");
                 if (data[9:8] != 2'b01) report_error($sformatf("STATUS %h while a restarted rise clear runs", data));
               end
             end
@@ -2230,10 +2366,6 @@ module decorah_tmu_tb;
     endtask
 
     // RING
-    function automatic longint ring_edge_after(realtime moment);
-      return longint'($floor((moment - RING_PHASE_NS) / (2.0 * RING_HALF_NS))) + 2;
-    endfunction
-
     task automatic expect_fetch(int node, logic [7:0] expected, string label, bit bad_check = 1'b0);
       logic [7:0]  status;
       logic [31:0] data;
@@ -2425,12 +2557,12 @@ module decorah_tmu_tb;
       while (!ring_tag_edge.exists(tag)) @(negedge pins.ring_clk);
       start = ring_tag_edge[tag];
       while (ring_cycle < start + 13) @(posedge pins.ring_clk);
-      #1.0;
+      wait_clear(1.0);
       pins.rst_n = 1'b0;
       ring_receive(tag, back, lost);
       judge_frame(sent, back, status, data);
       if (status != STATUS_ACCEPTED) report_error($sformatf("WRITE before a core reset answered %h", status));
-      #(RESET_NS - 1.0);
+      wait_clear(RESET_NS - 1.0);
       pins.rst_n = 1'b1;
       wait_ring(3);
       expect_fetch(4, STATUS_ERROR, "FETCH after a WRITE aborted by a core reset");
@@ -2440,8 +2572,9 @@ module decorah_tmu_tb;
 
       // a ring reset leaves no outcome to fetch
       check_access(3, 1'b0, CHANNEL_CTRL, '0, "CTRL before a ring reset");
+      wait_clear();
       pins.ring_rst_n = 1'b0;
-      #(RESET_NS);
+      wait_clear(RESET_NS);
       pins.ring_rst_n = 1'b1;
       wait_ring(3);
       expect_fetch(3, STATUS_ERROR, "FETCH after a ring reset");
@@ -2450,11 +2583,13 @@ module decorah_tmu_tb;
     endtask
 
     // STATUS WRITE AT ONE EDGE
-    // The CTRL write that starts capture shows its clk edge through the first sentinel word taken, and a
-    // STATUS write sent a multiple of three ring cycles (16 clk cycles each) later reaches the core the same
-    // number of cycles later. The last failing word's flags arrive just after that write, so HR must stay
-    // set in STATUS and FIRST_FAIL must name a word.
+    // The CTRL write that starts capture shows its clk edge through the first sentinel word taken. The edges
+    // of both clocks line up again every repeat_ring_cycles ring cycles, so a STATUS write sent a multiple
+    // of that span later reaches the core exactly repeat_clk_cycles clk cycles later for each span. The last
+    // failing word's flags arrive just after that write, so HR must stay set in STATUS and FIRST_FAIL must
+    // name a word.
     localparam int STATUS_FLAG_OFFSET = 3;
+    localparam int STATUS_REPEAT_LIMIT = 1000;
 
     task automatic status_write_once(int channel);
       int          node = channel + 1;
@@ -2467,11 +2602,17 @@ module decorah_tmu_tb;
       longint      enable_edge;
       longint      clear_edge;
       longint      capture_write;
+      longint      status_write;
       longint      last_failing;
       logic [7:0]  status;
       logic [31:0] data;
       outcome_e    outcome;
 
+      if (repeat_ring_cycles < 1 || repeat_ring_cycles > STATUS_REPEAT_LIMIT) begin
+        report_error($sformatf("ch%0d STATUS timing: the clocks line up only every %0d ring cycles", channel,
+                               repeat_ring_cycles));
+        return;
+      end
       steady_word[channel]        = '0;
       steady_word[channel].vector = sentinel_vector();
       profile[channel]            = PROFILE_STEADY;
@@ -2487,7 +2628,7 @@ module decorah_tmu_tb;
       last_taken_index[channel]  = -1;
       count_valid[channel]       = 1'b1;
       channels[channel].first_fail_known = 1'b0;
-      enable_edge = ring_cycle + 3 - ring_cycle % 3;
+      enable_edge = ring_cycle + repeat_ring_cycles - ring_cycle % repeat_ring_cycles;
       tag = ring_send(enable, enable_edge);
       ring_receive(tag, back, lost);
       judge_frame(enable, back, status, data);
@@ -2508,8 +2649,11 @@ module decorah_tmu_tb;
       @(negedge pins.clk);
       capture_state[channel] = CAPTURE_ON;
 
-      clear_edge   = enable_edge + 3 * ((ring_cycle - enable_edge) / 3 + 4);
-      last_failing = capture_write + 16 * (clear_edge - enable_edge) / 3 + STATUS_FLAG_OFFSET - FAIL_DELAY + 1;
+      // the first such edge at least ten ring edges ahead
+      clear_edge   = enable_edge + repeat_ring_cycles * ((ring_cycle + 10 - enable_edge + repeat_ring_cycles - 1) /
+                                                         repeat_ring_cycles);
+      status_write = capture_write + repeat_clk_cycles * (clear_edge - enable_edge) / repeat_ring_cycles;
+      last_failing = status_write + STATUS_FLAG_OFFSET - FAIL_DELAY + 1;
       tag = ring_send(clear, clear_edge);
       if (cycle >= last_failing) report_error($sformatf("ch%0d STATUS timing: cycle %0d already past %0d", channel, cycle,
                                                         last_failing));
@@ -2528,7 +2672,7 @@ module decorah_tmu_tb;
       wait_clk(20);
       reg_access(node, 1'b0, CHANNEL_STATUS, '0, outcome, data);
       $display("ch%0d: capture written at edge %0d, STATUS at %0d, last failing word %0d, STATUS reads %h", channel,
-               capture_write, capture_write + 16 * (clear_edge - enable_edge) / 3, last_failing, data);
+               capture_write, status_write, last_failing, data);
       if (outcome != OUTCOME_OK || !data[0]) begin
         report_error($sformatf("ch%0d STATUS %h: the HR flags that followed the write were cleared", channel, data));
       end
@@ -2549,7 +2693,7 @@ module decorah_tmu_tb;
     // frame reaching node 0 at the third ring edge after ring_rst_n rises.
     task automatic reset_pulse(bit core, bit ring, int node, logic [15:0] address, output outcome_e outcome,
                                output logic [31:0] result);
-      realtime     release_time = $realtime + RESET_NS;
+      realtime     release_time = planned_release >= 0.0 ? planned_release : clear_time($realtime + RESET_NS);
       longint      third_edge = ring_edge_after(release_time) + 2;
       longint      byte0_edge;
       frame_t      sent = make_frame(OPCODE_READ, 4'(node), address, '0);
@@ -2559,6 +2703,7 @@ module decorah_tmu_tb;
       logic [7:0]  status;
       logic [31:0] data;
 
+      planned_release = -1.0;
       if (core) pins.rst_n = 1'b0;
       if (ring) pins.ring_rst_n = 1'b0;
       if (!ring) begin
@@ -2569,7 +2714,7 @@ module decorah_tmu_tb;
       if (core) pins.rst_n = 1'b1;
       if (ring) pins.ring_rst_n = 1'b1;
       $display("reset release at %0.3f ns, %0.3f ns before the next ring edge and %0.3f ns after the last clk edge",
-               release_time, RING_PHASE_NS + 2.0 * RING_HALF_NS * real'(third_edge - 3) - release_time,
+               release_time, ring_edge_time(third_edge - 2) - release_time,
                release_time - last_clk_edge_ns);
       if (ring) begin
         byte0_edge = third_edge - 1;
@@ -2621,14 +2766,20 @@ module decorah_tmu_tb;
       return name;
     endfunction
 
-    // Waits until a reset asserted then is released the given time before a ring edge. A frame to be cut by
-    // a ring reset is sent 5 ring cycles before the assertion. For a core reset, a READ to node 4 has its
-    // status byte leave the node at the fourth ring edge after the assertion.
+    // Waits until a reset asserted then is released about the given time before a ring edge, moved by the
+    // release shift and then clear of both clocks' edges. A frame to be cut by a ring reset is sent 5 ring
+    // cycles before the assertion. For a core reset, a READ to node 4 has its status byte leave the node at
+    // the fourth ring edge after the assertion.
     task automatic wait_release_phase(real before_edge_ns, bit frame, bit core, output int tag);
-      realtime edge_time = RING_PHASE_NS + 2.0 * RING_HALF_NS *
-                           real'(ring_edge_after($realtime + RESET_NS + 600.0) - 1);
-      realtime assert_time = edge_time - before_edge_ns - RESET_NS;
-      longint  first_edge = ring_edge_after(assert_time);
+      real     ring_period = 2.0 * RING_HALF_NS;
+      realtime edge_time = ring_edge_time(ring_edge_after($realtime + RESET_NS + 600.0));
+      real     lead_ns = before_edge_ns + release_shift * ring_period;
+      realtime assert_time;
+      longint  first_edge;
+      lead_ns         = lead_ns - ring_period * $floor(lead_ns / ring_period);
+      planned_release = clear_time(edge_time - lead_ns);
+      assert_time     = clear_time(planned_release - RESET_NS, 1'b0);
+      first_edge      = ring_edge_after(assert_time);
       tag = 0;
       if (frame) begin
         #(assert_time - 5.0 * 2.0 * RING_HALF_NS - $realtime);
@@ -2727,7 +2878,7 @@ module decorah_tmu_tb;
         while (!ring_tag_edge.exists(tag)) @(negedge pins.ring_clk);
         start = ring_tag_edge[tag];
         while (ring_cycle < start + 12 + phase) @(posedge pins.ring_clk);
-        #2.5;
+        wait_clear(2.5);
         fork
           begin
             ring_receive(tag, back, lost);
@@ -2755,15 +2906,54 @@ module decorah_tmu_tb;
 
     // The core leaves reset at the second clk edge after rst_n rises and the ring side learns of it through
     // two ring flops, so a READ whose status byte leaves the node at the third ring edge after the rise may
-    // be ACCEPTED only when that clk edge comes before the first ring edge.
-    task automatic third_edge_access(int node, real before_edge_ns);
-      realtime     edge_time = RING_PHASE_NS + 2.0 * RING_HALF_NS *
-                               real'(ring_edge_after($realtime + RESET_NS + 600.0) - 1);
-      realtime     release_time = edge_time - before_edge_ns;
-      longint      first_edge = ring_edge_after(release_time);
+    // be ACCEPTED only when that clk edge comes before the first ring edge. The release is placed with the
+    // given number of rising clk edges between it and the first ring edge, at a fraction of the room for it
+    // that keeps clear of both clocks' edges.
+    function automatic realtime release_before(realtime edge_time, int clk_edges, real fraction);
+      real     clk_half = period_ns / 2.0;
+      realtime last_rise = clk_rise_before(edge_time);
+      realtime low = last_rise - real'(clk_edges) * period_ns;
+      realtime high = clk_edges == 0 ? edge_time : last_rise - real'(clk_edges - 1) * period_ns;
+      real     edges [$];
+      real     room = 0.0;
+      real     position;
+      if (low < edge_time - 2.0 * RING_HALF_NS) low = edge_time - 2.0 * RING_HALF_NS;
+
+      // clock edges that bound the clear spans
+      edges.push_back(low);
+      for (real moment = clk_half * $ceil(low / clk_half); moment < high; moment += clk_half) edges.push_back(moment);
+      for (real moment = edge_time - RING_HALF_NS; moment < high; moment += RING_HALF_NS) begin
+        if (moment > low) edges.push_back(moment);
+      end
+      edges.push_back(high);
+      edges.sort();
+      for (int index = 1; index < edges.size(); index++) begin
+        if (edges[index] - edges[index - 1] > 2.0 * EDGE_MARGIN_NS) room += edges[index] - edges[index - 1] - 2.0 * EDGE_MARGIN_NS;
+      end
+
+      if (room <= 0.0) begin
+        report_error($sformatf("no room for a release %0d clk edges before the ring edge at %0.3f ns", clk_edges, edge_time));
+        return clear_time(high - EDGE_MARGIN_NS, 1'b0);
+      end
+
+      fraction = fraction + release_shift;
+      position = (fraction - $floor(fraction)) * room;
+      for (int index = 1; index < edges.size(); index++) begin
+        real span = edges[index] - edges[index - 1] - 2.0 * EDGE_MARGIN_NS;
+        if (span <= 0.0) continue;
+        if (position <= span) return clear_time(edges[index - 1] + EDGE_MARGIN_NS + position);
+        position -= span;
+      end
+      return clear_time(high - EDGE_MARGIN_NS, 1'b0);
+    endfunction
+
+    task automatic third_edge_access(int node, int clk_edges_wanted, real fraction);
+      longint      first_edge = ring_edge_after($realtime + RESET_NS + 600.0);
+      realtime     edge_time = ring_edge_time(first_edge);
+      realtime     release_time = release_before(edge_time, clk_edges_wanted, fraction);
+      real         before_edge_ns = edge_time - release_time;
       longint      byte0_edge = first_edge + 2 - 9 - node;
-      int          clk_edges = int'($floor((edge_time - period_ns / 2.0) / period_ns) -
-                                    $floor((release_time - period_ns / 2.0) / period_ns));
+      int          clk_edges = int'(clk_edges_between(release_time, edge_time));
       logic [15:0] address = node == 0 ? TOP_ID : CHANNEL_CTRL;
       frame_t      sent = make_frame(OPCODE_READ, 4'(node), address, '0);
       frame_t      back;
@@ -2772,10 +2962,14 @@ module decorah_tmu_tb;
       logic [7:0]  status;
       logic [31:0] data;
 
+      if (clk_edges != clk_edges_wanted || ring_edge_after(release_time) != first_edge) begin
+        report_error($sformatf("release at %0.3f ns has %0d clk edges before ring edge %0d, wanted %0d before edge %0d",
+                               release_time, clk_edges, ring_edge_after(release_time), clk_edges_wanted, first_edge));
+      end
       tag = ring_send(sent, byte0_edge);
-      #(release_time - RESET_NS - $realtime);
+      #(clear_time(release_time - RESET_NS, 1'b0) - $realtime);
       pins.rst_n = 1'b0;
-      #(RESET_NS);
+      #(release_time - $realtime);
       pins.rst_n = 1'b1;
       ring_receive(tag, back, lost);
       if (lost || ring_last_start != byte0_edge) begin
@@ -2784,10 +2978,10 @@ module decorah_tmu_tb;
         return;
       end
       judge_frame(sent, back, status, data);
-      $display("rst_n released %0.1f ns before a ring edge, %0d clk edges between: node %0d answered %h at the third edge",
+      $display("rst_n released %0.3f ns before a ring edge, %0d clk edges between: node %0d answered %h at the third edge",
                before_edge_ns, clk_edges, node, status);
       if (status == STATUS_ACCEPTED && clk_edges < 2) begin
-        report_error($sformatf("node %0d ACCEPTED a READ at the third ring edge after rst_n rose, %0.1f ns after the rise with %0d clk edge between",
+        report_error($sformatf("node %0d ACCEPTED a READ at the third ring edge after rst_n rose, %0.3f ns after the rise with %0d clk edge between",
                                node, before_edge_ns, clk_edges));
       end
       if (status == STATUS_ACCEPTED) begin
@@ -2821,10 +3015,10 @@ module decorah_tmu_tb;
 
       // READ at the third ring edge after rst_n rises, with one clk edge or none before the first ring edge
       for (int node = 0; node < 5; node++) begin
-        third_edge_access(node, 8.3);
-        third_edge_access(node, 1.5);
+        third_edge_access(node, 1, (real'(node) + 0.5) / 5.0);
+        third_edge_access(node, 0, (4.5 - real'(node)) / 5.0);
       end
-      third_edge_access(3, 25.0);
+      third_edge_access(3, 2, 0.5);
       reconfigure_windows();
       set_capture_all(1'b1);
       handshake_sweep(1'b0, 1'b1);
@@ -2891,8 +3085,9 @@ module decorah_tmu_tb;
     endfunction
 
     task automatic ring_reset_pulse();
+      wait_clear();
       pins.ring_rst_n = 1'b0;
-      #(RESET_NS);
+      wait_clear(RESET_NS);
       pins.ring_rst_n = 1'b1;
       wait_ring(4);
     endtask
@@ -3030,10 +3225,11 @@ module decorah_tmu_tb;
       leave_mbist_mode();
 
       // a run cut by rst_n that also ends MBIST mode, functional capture, and a full run after it
+      wait_clear();
       pins.rst_n = 1'b0;
-      #(RESET_NS / 2.0);
+      wait_clear(RESET_NS / 2.0);
       pins.mbist_mode = 1'b1;
-      #(RESET_NS / 2.0);
+      wait_clear(RESET_NS / 2.0);
       pins.rst_n = 1'b1;
       wait_ring(4);
       open_mbist_run();
@@ -3041,27 +3237,30 @@ module decorah_tmu_tb;
       check_access(0, 1'b1, TOP_MBIST_CTRL, 32'h1, "MBIST start before a reset");
       mbist_starting = 1'b0;
       wait_clk(3000);
+      wait_clear();
       pins.rst_n = 1'b0;
-      #(RESET_NS / 2.0);
+      wait_clear(RESET_NS / 2.0);
       pins.mbist_mode = 1'b0;
-      #(RESET_NS / 2.0);
+      wait_clear(RESET_NS / 2.0);
       pins.rst_n = 1'b1;
       wait_ring(4);
       check_registers("registers after a run cut by rst_n");
       for (int channel = 0; channel < 4; channel++) channels[channel].hist_known = 1'b0;
       capture_after_mbist();
+      wait_clear();
       pins.rst_n = 1'b0;
-      #(RESET_NS / 2.0);
+      wait_clear(RESET_NS / 2.0);
       pins.mbist_mode = 1'b1;
-      #(RESET_NS / 2.0);
+      wait_clear(RESET_NS / 2.0);
       pins.rst_n = 1'b1;
       wait_ring(4);
       run_mbist('0, cycles);
     endtask
 
     task automatic core_reset_pulse();
+      wait_clear();
       pins.rst_n = 1'b0;
-      #(RESET_NS);
+      wait_clear(RESET_NS);
       pins.rst_n = 1'b1;
       wait_ring(4);
     endtask
@@ -3076,10 +3275,11 @@ module decorah_tmu_tb;
     task automatic leave_mbist_mode();
       stream_item_t items [$];
       int           addresses [6] = '{0, 1, 2, 3, 254, 255};
+      wait_clear();
       pins.rst_n = 1'b0;
-      #(RESET_NS / 2.0);
+      wait_clear(RESET_NS / 2.0);
       pins.mbist_mode = 1'b0;
-      #(RESET_NS / 2.0);
+      wait_clear(RESET_NS / 2.0);
       pins.rst_n = 1'b1;
       wait_ring(4);
       check_registers("registers after leaving MBIST mode");
@@ -3196,8 +3396,12 @@ module decorah_tmu_tb;
 
     function new(virtual decorah_tmu_pins pins);
       this.pins = pins;
-      period_ns = 7.5;
+      period_ns     = 7.5;
+      ring_phase_ns = 3.3;
+      release_shift = 0.0;
       void'($value$plusargs("period_ns=%f", period_ns));
+      void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+      void'($value$plusargs("release_shift=%f", release_shift));
       void'($value$plusargs("print_limit=%d", print_limit));
       cycle                = 0;
       ring_cycle           = 0;
@@ -3249,6 +3453,9 @@ module decorah_tmu_tb;
       mbist_fail_last      = 1'b0;
       previous_clk_edge_ns = -1.0;
       last_clk_edge_ns     = -1.0;
+      planned_release      = -1.0;
+      repeat_ring_cycles   = 0;
+      repeat_clk_cycles    = 0;
       clear_fail_record();
       ring_next_tag        = 0;
       ring_reset_last_edge = 0;
@@ -3302,7 +3509,13 @@ module decorah_tmu_tb;
 
     task automatic run();
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-      $display("run %s, clk period %0.3f ns", test_name, period_ns);
+      $display("run %s, clk period %0.3f ns, ring phase %0.3f ns, release shift %0.3f", test_name, period_ns,
+               ring_phase_ns, release_shift);
+      check_clocks();
+      if (errors > 0) begin
+        end_run();
+        return;
+      end
       case (test_name)
         "workload":     test_workload();
         "latency":      test_latency();
@@ -3325,6 +3538,7 @@ module decorah_tmu_tb;
 
   // CLOCKS
   real period_ns = 7.5;
+  real ring_phase_ns = 3.3;
 
   decorah_tmu_pins pins ();
   tmu_bench        bench;
@@ -3336,8 +3550,9 @@ module decorah_tmu_tb;
   end
 
   initial begin
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
     pins.ring_clk = 1'b0;
-    #(RING_PHASE_NS);
+    #(ring_phase_ns);
     forever begin
       pins.ring_clk = 1'b1;
       #(RING_HALF_NS);
@@ -3400,6 +3615,17 @@ module decorah_tmu_tb;
   always @(posedge pins.rst_n or negedge pins.rst_n) rst_n_drive = pins.rst_n;
 
   always @(posedge pins.ring_rst_n or negedge pins.ring_rst_n) ring_rst_n_drive = pins.ring_rst_n;
+
+  // The asynchronous inputs never change at a clock edge, where the order of events would decide.
+  always @(posedge pins.rst_n or negedge pins.rst_n) if (bench != null && $realtime > 0.0) bench.check_clear("rst_n");
+
+  always @(posedge pins.ring_rst_n or negedge pins.ring_rst_n) begin
+    if (bench != null && $realtime > 0.0) bench.check_clear("ring_rst_n");
+  end
+
+  always @(posedge pins.mbist_mode or negedge pins.mbist_mode) begin
+    if (bench != null && $realtime > 0.0) bench.check_clear("mbist_mode");
+  end
 
   // DESIGN
   decorah_tmu dut (
