@@ -51,3 +51,4 @@ rel05t,2026-12-24,decorah_tmu,release 1.1 (clean checkout; signoff full and --re
 rel05e,2026-12-24,decorah_tmu_eco1,release 1.1 (clean checkout; signoff full and --release),0.702,0.000,0.103,,0,150844,4c9be81
 gr01p,2026-12-24,tmu_channel_166mhz,timing at 6.0 ns of the released partition (--only timing checks; slack fails),-0.409,-1.307,0.123,,,,4743ec4+
 gr01t,2026-12-24,decorah_tmu_166mhz,timing at 6.0 ns of the top rebuilt from the folded RTL (--only timing checks; slack fails),-1.207,-118.9,0.108,,,,4743ec4+
+gr02,2026-12-24,decorah_tmu_166mhz,bench at 7.5 and 6.0 ns on the RTL (design and bench pass; mutants 29/30 and 28/30),,,,,,,f4e4f32
