@@ -292,17 +292,19 @@ speed grade", describes the fixes.
        error, "restart check timing: status read too late") bounds the
        restart by 256 core periods. ``resets`` (1 error, "node 2 ACCEPTED a
        READ at the third ring edge after rst_n rose, 8.3 ns after the rise
-       with 1 clk edge between") is not yet diagnosed, and the cause is
-       either the bench's edge count or the design's release order. Other
-       figures at 6.0 ns: 21.333 Gb/s, latencies 7 and 10, MBIST 10,257
-       cycles.
+       with 1 clk edge between") came from the bench: its release fell
+       exactly on a clk edge, which the design's synchronizer took as its
+       first and the bench did not count. Other figures at 6.0 ns:
+       21.333 Gb/s, latencies 7 and 10, MBIST 10,257 cycles.
      - high
-     - The bench is made independent of the period with every check kept,
-       the resets case diagnosed first, and the RTL fixed if the design
-       accepts a transfer while logic behind it is still in reset.
-     - the whole bench at 7.5 and 6.0 ns on the RTL, with its check count
-       unchanged: [GAP: run name]; on the netlists at sign-off, open, for the
-       closure
+     - The bench is made independent of the period with every check kept:
+       reset edges keep clear of both clocks' edges, the STATUS and restart
+       timings follow both periods, and the ring phase is a setting. The RTL
+       needed no change (run gr02).
+     - the whole bench at 7.5 and 6.0 ns on the RTL through the sign-off
+       command, 143 error sites against 134 (gr02); ``make bench-sweep``,
+       180 runs at both periods and six ring phases (gr02); the netlists at
+       7.5 ns in the whole sign-off (gr03); at 6.0 ns, open, for the closure
 
 Mutant survivors
 ----------------
