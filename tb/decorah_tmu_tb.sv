@@ -3019,6 +3019,7 @@ module decorah_tmu_tb;
         third_edge_access(node, 0, (4.5 - real'(node)) / 5.0);
       end
       third_edge_access(3, 2, 0.5);
+      third_edge_access(3, 3, 0.5);
       reconfigure_windows();
       set_capture_all(1'b1);
       handshake_sweep(1'b0, 1'b1);
