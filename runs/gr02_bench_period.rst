@@ -183,6 +183,19 @@ mutants, partition                       ``build/signoff/h1_mut_ch``          28
                                                                               of 20
 =======================================  ==================================  =====================
 
+The runs above are on commit f4e4f32. On the final bench (commit 0661bb7,
+with the three-edge case added) the grade's configurations give::
+
+  signoff run signoff/decorah_tmu_166mhz.toml --only lock,design,bench --out build/signoff/gr02_decorah_tmu_166mhz
+  PASS  bench        16 of 16 items passed, 56 s
+  figures: bench_return_gbps=21.333 bench_fail_latency_cycles=7 bench_return_latency_cycles=10
+           bench_backpressure_cycles=256 bench_words_dropped_after_stall=387 bench_mbist_cycles=10257
+  signoff run signoff/tmu_channel_166mhz.toml --only lock,design,bench --out build/signoff/gr02_tmu_channel_166mhz
+  PASS  bench        16 of 16 items passed, 60 s
+
+and the whole sign-off at 7.5 ns (gr03) runs the bench, the netlist
+simulations and the mutants on it.
+
 The mutant figures equal release 1.1's (rel05), and the survivors are the
 same mutants (top: #19 and #116; partition: #10, #37 and #99).
 

@@ -8,19 +8,19 @@ decorah_tmu,bench_return_latency_cycles,10
 decorah_tmu,bench_traffic_end_ns,201015
 decorah_tmu,bench_traffic_start_ns,171000
 decorah_tmu,bench_words_dropped_after_stall,387
-decorah_tmu,cell_area_um2,150604
+decorah_tmu,cell_area_um2,152798
 decorah_tmu,core_area_um2,5.99969e+06
 decorah_tmu,die_area_um2,6.12527e+06
-decorah_tmu,excepted_endpoints,542
+decorah_tmu,excepted_endpoints,550
 decorah_tmu,exceptions,15
-decorah_tmu,hold_slack_ns,0.103424
+decorah_tmu,hold_slack_ns,0.107664
 decorah_tmu,max_delays_ns,11
 decorah_tmu,period_ns,7.5
-decorah_tmu,power_mw,65.1023
-decorah_tmu,setup_slack_ns,0.702518
-decorah_tmu,synth_cells,4949
-decorah_tmu,timed_endpoints,14143
-decorah_tmu,wire_length_um,1.04104e+06
+decorah_tmu,power_mw,65.0389
+decorah_tmu,setup_slack_ns,0.29334
+decorah_tmu,synth_cells,4982
+decorah_tmu,timed_endpoints,14165
+decorah_tmu,wire_length_um,1.039e+06
 tmu_channel,bench_backpressure_cycles,256
 tmu_channel,bench_cycles,34904
 tmu_channel,bench_fail_latency_cycles,7
