@@ -14,7 +14,7 @@ signoff:
 # The release run: make signoff, the release bars of both levels on that
 # build, the hand-off package named after RUN and the worst paths.
 release:
-	@RUN="$(RUN)" NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) MAKE="$(MAKE)" $(PROJECT)/scripts/release.sh
+	@RUN="$(RUN)" RELEASE="$(RELEASE)" NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) MAKE="$(MAKE)" $(PROJECT)/scripts/release.sh
 
 # The three worst setup paths and the worst hold path of each mode at its
 # binding corner, from the whole sign-off runs' timing reports.

@@ -83,22 +83,22 @@ top, south band                              +1.706      +0.206      0        ``
 top, north strip                             +2.437      +0.937      0        ``u_mbist.bist_cmd[7]`` to ``u_ch0/bist_cmd[7]``
 top, the partition's own minimum period      .           -0.158      4        ``u_ch0/clk`` to ``u_ch3/clk``: the timing
                                                                               view states 6.158 ns
-flat, across both levels                     +0.649 (1)  -1.183      231      the top's ``ret_ready`` path; boundary
+flat, across both levels                     +0.317 (1)  -1.183      231      the top's ``ret_ready`` path; boundary
                                                                               paths: south +0.237, bist +0.994, records
                                                                               +1.081, resets +0.793
 hold, fast corner, partition                 +0.123      +0.123      0        ``u_ring.access_write_data[17]`` to
                                                                               ``scan_lockup_7``
 hold, fast corner, top                       +0.108      +0.108      0        ``u_output.skid_data[281]`` to
                                                                               ``skid_data[35]`` (scan input)
-hold, fast corner, flat                      +0.051 (1)  +0.088      0
+hold, fast corner, flat                      +0.088 (1)  +0.088      0
 hold, fast corner, into the SRAMs            .           +0.132,     0        table ``A_BIST_ADDR[1]``; buffer
                                                          +0.112               ``A_DIN[54]``
 hold, slow corner, into the SRAMs            .           +0.397,     0        fall bank ``B_BIST_DIN[30]``; buffer
                                                          +0.389               ``A_DIN[54]``
 ===========================================  ==========  ==========  =======  ==========================================
 
-(1) release 1.0.1's flat figures; the rebuilt top was not timed flat at
-7.5 ns in this run. The partition's 15 failing endpoints are the eight
+(1) from the flat timing of run gr03 on the same layouts (release 1.1 had
++0.649 and +0.052 ns). The partition's 15 failing endpoints are the eight
 bank write data bits (six of the fall bank, two of the rise bank), the fall
 bank's ``newer_value[31]`` and the six encoder endpoints. Hold does not depend on
 the period, so its columns agree.
