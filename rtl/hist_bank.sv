@@ -52,13 +52,17 @@ module hist_bank (
   logic [7:0]  bin_increment;
   logic        newer_match;
   logic        older_match;
-  logic [31:0] count;
+  logic [31:0] read_plus_one;
+  logic [31:0] read_plus_two;
+  logic [31:0] newer_plus_one;
+  logic [31:0] older_plus_one;
   logic [31:0] incremented;
+  logic [31:0] incremented_plus;
 
   logic        newer_valid;                // write of the last edge
   logic [7:0]  newer_bin;
-  logic [31:0] newer_value;
-  logic [31:0] older_value;                // write of the edge before
+  logic [31:0] newer_plus;                 // written count plus one, saturated
+  logic [31:0] older_plus;                 // the same for the edge before
 
   logic        read_pending;
   logic        ring_read;
@@ -110,15 +114,26 @@ module hist_bank (
   end
 
   // INCREMENT
+  // The history keeps each written count already plus one, so the match
+  // registers drive only the last select in front of port B, and every adder
+  // starts at a register. The same select over the counts plus two loads the
+  // history for the next edge.
+  assign read_plus_one = (&a_read_data_captured) ? a_read_data_captured : a_read_data_captured + 32'd1;
+  assign read_plus_two = (&a_read_data_captured[31:1]) ? {32{1'b1}} : a_read_data_captured + 32'd2;
+  assign newer_plus_one = (&newer_plus) ? newer_plus : newer_plus + 32'd1;
+  assign older_plus_one = (&older_plus) ? older_plus : older_plus + 32'd1;
+
   always_comb begin
     if (newer_match) begin
-      count = newer_value;
+      incremented = newer_plus;
+      incremented_plus = newer_plus_one;
     end else if (older_match) begin
-      count = older_value;
+      incremented = older_plus;
+      incremented_plus = older_plus_one;
     end else begin
-      count = a_read_data_captured;
+      incremented = read_plus_one;
+      incremented_plus = read_plus_two;
     end
-    incremented = (&count) ? count : count + 32'd1;
   end
 
   // WRITE HISTORY
@@ -126,13 +141,13 @@ module hist_bank (
     if (!rst_n) begin
       newer_valid <= 1'b0;
       newer_bin <= '0;
-      newer_value <= '0;
-      older_value <= '0;
+      newer_plus <= '0;
+      older_plus <= '0;
     end else begin
       newer_valid <= valid_increment;
       newer_bin <= bin_increment;
-      newer_value <= incremented;
-      older_value <= newer_value;
+      newer_plus <= incremented_plus;
+      older_plus <= newer_plus;
     end
   end
 

@@ -1,4 +1,4 @@
-// Return stream output register with three skid entries behind it.
+// Return stream output stage: four entries, the oldest shown on the pins.
 module return_output (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,64 +17,41 @@ module return_output (
   output logic [127:0] ret_data,
 
   // ROOM UPSTREAM
-  output logic [2:0]   stage_words     // output register and skid entries in use
+  output logic [2:0]   stage_words     // entries in use, the shown word included
 );
 
-  logic [2:0][127:0] skid_data;
-  logic [1:0]        skid_read;         // 0 to 2
-  logic [1:0]        skid_write;        // 0 to 2
+  logic [3:0][127:0] entry_data;
+  logic [1:0]        head;              // entry on the pins
+  logic [1:0]        tail;              // next free entry
 
   logic [1:0]        arriving;
   logic [127:0]      first_word;
-  logic              skid_nonempty;
-  logic              available;
-  logic              load;
-  logic              take;
+  logic [1:0]        tail_second;
   logic              pop;
-  logic [1:0]        skid_write_second;
-  logic [127:0]      skid_head;
+  logic [2:0]        words_kept;
+  logic              valid_if_pop;
+  logic              valid_if_hold;
 
-  assign arriving      = {1'b0, capture_valid} + {1'b0, through_valid};
-  assign first_word    = capture_valid ? capture_data : through_data;
-  assign skid_nonempty = stage_words[2] | stage_words[1];
-  assign available     = skid_nonempty | capture_valid | through_valid;
+  assign arriving    = {1'b0, capture_valid} + {1'b0, through_valid};
+  assign first_word  = capture_valid ? capture_data : through_data;
+  assign tail_second = tail + 2'd1;
 
-  // OUTPUT REGISTER
-  // ret_ready reaches the load enable through one gate, so its path from the pin stays short.
-  assign load = ret_ready | ~ret_valid;
-  assign pop  = ret_ready & ret_valid;
-  assign take = load & available;
+  // OUTPUT SELECT
+  // The pins show the head entry through a select whose control is a
+  // register, so ret_ready reaches only the pointer and occupancy flops and
+  // never the 128 data bits.
+  assign ret_data = entry_data[head];
 
-  always_comb begin
-    case (skid_read)
-      2'd1:    skid_head = skid_data[1];
-      2'd2:    skid_head = skid_data[2];
-      default: skid_head = skid_data[0];
-    endcase
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ret_valid <= 1'b0;
-      ret_data  <= '0;
-    end else if (load) begin
-      ret_valid <= available;
-      ret_data  <= skid_nonempty ? skid_head : first_word;
-    end
-  end
-
-  // SKID ENTRIES
-  // Every arriving word is written at the skid's tail, also when the output register
-  // takes it at once, so that the write enables do not depend on ret_ready. The skid
-  // read pointer then steps past a word that went straight to the output register.
-  assign skid_write_second = (skid_write == 2'd2) ? 2'd0 : skid_write + 2'd1;
-
-  for (genvar entry = 0; entry < 3; entry++) begin : g_skid
+  // ENTRIES
+  // Words are written at the tail whether or not ret_ready takes the head, so
+  // no write enable depends on ret_ready. Upstream sends a word only when the
+  // stage has room for it, so the tail never reaches a shown word.
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
     logic entry_write;
     logic entry_clk;
 
-    assign entry_write = (arriving != 2'd0 && skid_write == 2'(entry))
-                       || (arriving == 2'd2 && skid_write_second == 2'(entry));
+    assign entry_write = (arriving != 2'd0 && tail == 2'(entry))
+                       || (arriving == 2'd2 && tail_second == 2'(entry));
 
     clock_gate u_gate (
       .clk         (clk),
@@ -87,29 +64,31 @@ module return_output (
     // The second of two arriving words is always the cut-through word.
     always_ff @(posedge entry_clk or negedge rst_n) begin
       if (!rst_n) begin
-        skid_data[entry] <= '0;
+        entry_data[entry] <= '0;
       end else begin
-        skid_data[entry] <= (skid_write == 2'(entry)) ? first_word : through_data;
+        entry_data[entry] <= (tail == 2'(entry)) ? first_word : through_data;
       end
     end
   end
 
   // POINTERS AND OCCUPANCY
+  // Both outcomes of ret_valid are formed ahead of ret_ready, which picks one.
+  assign pop           = ret_ready & ret_valid;
+  assign words_kept    = stage_words + {1'b0, arriving};
+  assign valid_if_pop  = words_kept > 3'd1;
+  assign valid_if_hold = words_kept != 3'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_read   <= '0;
-      skid_write  <= '0;
+      head        <= '0;
+      tail        <= '0;
       stage_words <= '0;
+      ret_valid   <= 1'b0;
     end else begin
-      if (take) begin
-        skid_read <= (skid_read == 2'd2) ? 2'd0 : skid_read + 2'd1;
-      end
-      case (arriving)
-        2'd1:    skid_write <= skid_write_second;
-        2'd2:    skid_write <= (skid_write_second == 2'd2) ? 2'd0 : skid_write_second + 2'd1;
-        default: skid_write <= skid_write;
-      endcase
-      stage_words <= stage_words + {1'b0, arriving} - {2'b0, pop};
+      head        <= head + {1'b0, pop};
+      tail        <= tail + arriving;
+      stage_words <= words_kept - {2'b0, pop};
+      ret_valid   <= pop ? valid_if_pop : valid_if_hold;
     end
   end
 
