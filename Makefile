@@ -41,7 +41,7 @@ export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 # Each level's config.mk may name its own hooks for a stage, and the lines of
 # the floorplan logs that the stage prints; these are the partition's.
 FLOORPLAN_SCRIPTS   ?= $(addprefix $(PROJECT)/flow/,floorplan.tcl post_floorplan.tcl scan.tcl tracks.tcl \
-                         fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn_channel.tcl write_def.tcl)
+                         fastroute.tcl macros.tcl pins.tcl tapcell.tcl pdn_channel.tcl hist_band.tcl write_def.tcl)
 GLOBALPLACE_SCRIPTS ?= $(addprefix $(PROJECT)/flow/,scan.tcl scan_chains.tcl sram_capture.tcl write_def.tcl)
 PLACE_SCRIPTS       ?= $(addprefix $(PROJECT)/flow/,report_place.tcl write_def.tcl picture.tcl)
 CTS_SCRIPTS         ?= $(addprefix $(PROJECT)/flow/,pre_cts.tcl post_cts.tcl post_cts_procs.tcl port_buffers.tcl) \

@@ -1,5 +1,9 @@
 set ::SIGNOFF_MODE flow
 
+# The layout is built for the 166 MHz grade, and the 133 MHz part is signed
+# off on the same layout at 7.5 ns.
+set ::SIGNOFF_CLK_NS 6.0
+
 # The flow reads a copy of this file from its results folder, so the
 # constraints folder is found from the design's flow folder as well.
 set constraints_dir [file dirname [file normalize [info script]]]

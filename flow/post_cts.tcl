@@ -3,9 +3,8 @@ source $::env(FLOW_DIR)/post_cts_procs.tcl
 # SRAM CLOCK BRANCHES
 # Each SRAM gets a buffer of its own beside its clock pins. The buffer's input
 # goes to the branch of the register tree whose arrival, tried in place, comes
-# nearest to the registers' mean arrival less SRAM_CLOCK_EARLY_NS.
+# nearest to the registers' mean arrival less its class's SRAM_CLOCK_EARLY_NS.
 set block [ord::get_db_block]
-set early $::env(SRAM_CLOCK_EARLY_NS)
 
 proc rise_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
@@ -40,8 +39,7 @@ foreach pin [all_registers -clock clk -clock_pins] {
   lappend register_arrivals [get_property $pin arrival_max_rise]
 }
 set mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set target [expr {$mean - $early}]
-puts [format "SRAM clocks: registers of clk at %.3f ns on average, SRAMs aimed at %.3f ns" $mean $target]
+puts [format "SRAM clocks: registers of clk at %.3f ns on average" $mean]
 
 # Only branches that carry the clock the right way up, with their arrivals
 # before any SRAM loads them.
@@ -58,10 +56,11 @@ foreach entry [tree_drivers $clock_net 0] {
 set index 0
 dict for {inst_name pin_names} [sram_clock_macros [$clock_net getName]] {
   set buffer [sram_clock_buffer [$block findInst $inst_name] $pin_names $index y]
+  set target [expr {$mean - [sram_class_value SRAM_CLOCK_EARLY_NS [sram_master $inst_name]]}]
   set probe "$inst_name/[lindex $pin_names 0]"
   lassign [best_feed [$buffer findITerm A] $candidates 0.15 $target [list rise_arrival $probe]] driver arrival
   set_dont_touch [get_cells [$buffer getName]]
-  puts [format "SRAM clocks: %s from %s at %.3f ns" $inst_name [iterm_name $driver] $arrival]
+  puts [format "SRAM clocks: %s from %s at %.3f ns, aimed at %.3f ns" $inst_name [iterm_name $driver] $arrival $target]
   incr index
 }
 estimate_parasitics -placement
@@ -73,3 +72,9 @@ foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
   puts [format "SRAM clocks: %s/%s at %.3f ns after repair" $inst_name $pin_name [rise_arrival $inst_name/$pin_name]]
 }
+
+set register_arrivals {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  lappend register_arrivals [get_property $pin arrival_max_rise]
+}
+check_sram_offsets [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}] 0.05

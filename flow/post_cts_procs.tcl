@@ -110,3 +110,41 @@ proc repair_port_budgets {} {
   detailed_placement
   check_placement -verbose
 }
+
+# SRAM CLOCK OFFSETS
+# SRAM_CLOCK_EARLY_NS gives each macro master its offset (MASTER=NS), and
+# SRAM_CLOCK_WINDOW_NS its window (MASTER=LOW:HIGH), both in ns.
+proc sram_class_value {variable master} {
+  foreach pair $::env($variable) {
+    lassign [split $pair =] name value
+    if {$name eq $master} {
+      return $value
+    }
+  }
+  utl::error FLW 947 "$variable has no entry for $master."
+}
+
+proc sram_master {inst_name} {
+  return [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
+}
+
+# Each macro's offset, the registers' mean late arrival less its own, must
+# lie inside its class's window by the guard on either side.
+proc check_sram_offsets {mean guard} {
+  set misses 0
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name
+    set master [sram_master $inst_name]
+    lassign [split [sram_class_value SRAM_CLOCK_WINDOW_NS $master] :] low high
+    set offset [expr {$mean - [get_property [get_pins $inst_name/$pin_name] arrival_max_rise]}]
+    set verdict inside
+    if {$offset < $low + $guard || $offset > $high - $guard} {
+      set verdict OUTSIDE
+      incr misses
+    }
+    puts [format "SRAM offset: %s/%s %.3f ns, window %.2f to %.2f ns, %s" $inst_name $pin_name $offset $low $high $verdict]
+  }
+  if {$misses > 0} {
+    utl::error FLW 948 "$misses SRAM clock pins lie outside their window less $guard ns."
+  }
+}

@@ -1,4 +1,4 @@
-source $::env(FLOW_DIR)/top_legalize.tcl
+source $::env(FLOW_DIR)/region_legalize.tcl
 source $::env(FLOW_DIR)/top_clock_procs.tcl
 source $::env(FLOW_DIR)/eco_procs.tcl
 

@@ -147,7 +147,7 @@ foreach inst [list $high $low] {
 # their load enables over a short tree. The placer keeps every other cell out
 # of a region, so the band rows under the spine stay outside it for the port
 # buffers of the return stream, and cells that repairs add inside it join it
-# before each legalization (top_output_stage.tcl).
+# before each legalization (region_join.tcl).
 set band_top [expr {[$core yMin] + $::env(TOP_BAND_ROWS) * $row_height}]
 set sram_south [expr {min([[$high getBBox] yMin], [[$low getBBox] yMin]) - $halo}]
 set region [odb::dbRegion_create $block output_stage]

@@ -75,10 +75,9 @@ foreach clock {clk ring_clk} {
 
 # SRAM CLOCK BRANCHES
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the
-# register side about SRAM_CLOCK_EARLY_NS ahead of the registers' mean.
-set early $::env(SRAM_CLOCK_EARLY_NS)
-set target [expr {[mean [own_arrivals clk]] - $early}]
-puts [format "SRAM clocks: registers of clk at %.3f ns on average, SRAMs aimed at %.3f ns" [mean [own_arrivals clk]] $target]
+# register side about its class's SRAM_CLOCK_EARLY_NS ahead of the registers'
+# mean.
+puts [format "SRAM clocks: registers of clk at %.3f ns on average" [mean [own_arrivals clk]]]
 
 # Buffers left or right of the turned SRAMs
 set index 0
@@ -88,9 +87,10 @@ dict for {inst_name pin_names} [sram_clock_macros clk] {
   foreach driver [register_side [$block findNet clk_root]] {
     lappend candidates [list [rise_arrival [iterm_name $driver]] $driver]
   }
+  set target [expr {[mean [own_arrivals clk]] - [sram_class_value SRAM_CLOCK_EARLY_NS [sram_master $inst_name]]}]
   set probe "$inst_name/[lindex $pin_names 0]"
   lassign [best_feed [$buffer findITerm A] $candidates 0.15 $target [list rise_arrival $probe]] driver arrival
-  puts [format "SRAM clocks: %s from %s at %.3f ns" $inst_name [iterm_name $driver] $arrival]
+  puts [format "SRAM clocks: %s from %s at %.3f ns, aimed at %.3f ns" $inst_name [iterm_name $driver] $arrival $target]
   incr index
 }
 hold_trunk 1
@@ -111,3 +111,6 @@ foreach entry $::sram_clock_pins {
   puts [format "SRAM clocks: %s/%s at %.3f ns after repair" $inst_name $pin_name [rise_arrival $inst_name/$pin_name]]
 }
 read_sdc $::env(FLOW_SDC)
+
+# The window is checked on derated arrivals, as in the partition and sign-off.
+check_sram_offsets [mean [own_arrivals clk]] 0.05

@@ -1,4 +1,4 @@
-source $::env(FLOW_DIR)/top_legalize.tcl
+source $::env(FLOW_DIR)/region_legalize.tcl
 
 # The flow sources this file inside a procedure, so what the procedures
 # below share is global.

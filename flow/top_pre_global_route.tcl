@@ -1,4 +1,4 @@
-source $::env(FLOW_DIR)/top_legalize.tcl
+source $::env(FLOW_DIR)/region_legalize.tcl
 source $::env(FLOW_DIR)/route_layers.tcl
 
 set db [ord::get_db]

@@ -114,14 +114,14 @@ FLOORPLAN_REPORT   = grep -A7 "^Outline from the partitions" $(ORFS_LOGS)/2_1_fl
 
 # PLACEMENT
 export PLACE_DENSITY                 = 0.55
-export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/top_output_stage.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_DIR)/region_join.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_GLOBAL_PLACE_TCL          = $(FLOW_DIR)/top_sram_capture.tcl
 export SCAN_CHAIN_COUNT              = 6
 export SCAN_LOCKUP_CELL              = sg13g2_dllrq_1
 export SCAN_CHAIN_FILE               = $(BUILD_DIR)/scan_chains.txt
 GLOBALPLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,scan.tcl scan_chains.tcl top_sram_capture.tcl write_def.tcl)
-PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,report_place.tcl write_def.tcl picture.tcl top_output_stage.tcl)
+PLACE_SCRIPTS = $(addprefix $(FLOW_DIR)/,report_place.tcl write_def.tcl picture.tcl region_join.tcl)
 
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal1
@@ -132,7 +132,7 @@ export MAX_ROUTING_LAYER = Metal5
 # the strip to the partitions' pins, and the tree is built only below the
 # register branch of each (top_pre_cts.tcl). The branch then gets delay cells
 # until the top's registers meet the partitions' mean arrival, the SRAMs hang
-# on the register side about 0.5 ns early, and port budgets are read again
+# on the register side early by their class's offset, and port budgets are read again
 # before timing repair (top_post_cts.tcl). Leaves are held to the Liberty
 # fanout limit of 8.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -140,7 +140,9 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_MAX_SKEW           = 0.15
 export CTS_BUF_LIST           = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export HOLD_SLACK_MARGIN      = 0.1
-export SETUP_SLACK_MARGIN     = 0.0
+# Sign-off's maximum RC put ret_data[123] 0.016 ns below the flow's figure at
+# 6.0 ns, so repair aims 0.05 ns past zero.
+export SETUP_SLACK_MARGIN     = 0.05
 export PRE_CTS_TCL            = $(FLOW_DIR)/top_pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/top_post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
@@ -151,13 +153,14 @@ export TOP_TRUNK_DELAY_CELL   = sg13g2_buf_2
 export TOP_TRUNK_DELAY_LIMIT  = 40
 export TOP_PARTITION_SLOW_LIB = $(call PARTITION_LIB,slow)
 
-export SRAM_CLOCK_EARLY_NS = 0.5
+export SRAM_CLOCK_EARLY_NS  = RM_IHPSG13_1P_256x64_c2_bm_bist=0.8
+export SRAM_CLOCK_WINDOW_NS = RM_IHPSG13_1P_256x64_c2_bm_bist=0.16:1.51
 export SRAM_CLOCK_BUFFER   = sg13g2_buf_4
 export SRAM_CLOCK_HALO_UM  = $(TOP_SRAM_HALO_UM)
 export PORT_BUFFER_CELL    = sg13g2_buf_2
 
 CTS_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_pre_cts.tcl top_post_cts.tcl post_cts_procs.tcl top_clock_procs.tcl \
-                top_legalize.tcl top_output_stage.tcl port_buffers.tcl write_def.tcl) $(PROJECT_DIR)/tools/tools.mk
+                region_legalize.tcl region_join.tcl port_buffers.tcl write_def.tcl) $(PROJECT_DIR)/tools/tools.mk
 CTS_REPORT  = grep -E "^(Clock trunk|SRAM clocks: .* from )" $(ORFS_LOGS)/4_1_cts.log
 
 # REPORTS
@@ -170,7 +173,7 @@ export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/top_pre_global_route.tcl
 export SRAM_METAL1_BAND_UM     = 0.5
 export TOP_EDGE_DIODE_REACH_UM = 20
 
-GRT_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_pre_global_route.tcl top_legalize.tcl top_output_stage.tcl \
+GRT_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_pre_global_route.tcl region_legalize.tcl region_join.tcl \
                 route_layers.tcl report_stage.tcl)
 
 # DETAILED ROUTE
@@ -192,7 +195,7 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 # stage's region, and the changed nets routed again. Ends that hold repair
 # leaves behind get a delay cell each.
 ECO_SCRIPT  = $(FLOW_DIR)/top_eco.tcl
-ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_eco.tcl eco_procs.tcl top_legalize.tcl top_output_stage.tcl \
+ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,top_eco.tcl eco_procs.tcl region_legalize.tcl region_join.tcl \
                 top_clock_procs.tcl port_buffers.tcl route_layers.tcl)
 export ECO_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 

@@ -78,6 +78,11 @@ export SCAN_CHAIN_FILE               = $(BUILD_DIR)/scan_chains.txt
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/sram_capture.tcl
 export SRAM_CAPTURE_ROWS    = 4
 
+# The band between the two histogram macros is opened to the placer after
+# the grid (hist_band.tcl), so that the banks' increment logic can stand
+# beside their pins.
+export POST_PDN_TCL         = $(FLOW_DIR)/hist_band.tcl
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
@@ -100,8 +105,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export FLOW_SDC               = $(SDC_FILE)
 
 # SRAM clock pins hang on the register tree this much ahead of the registers,
-# each behind a buffer of its own just outside the macro's halo.
-export SRAM_CLOCK_EARLY_NS = 0.5
+# by macro class, each behind a buffer of its own just outside the macro's
+# halo. The windows come from the specification's SRAM clock offsets, and the
+# post-CTS step stops when a macro lies outside its window less 0.05 ns.
+export SRAM_CLOCK_EARLY_NS  = RM_IHPSG13_2P_256x32_c2_bm_bist=0.45 RM_IHPSG13_1P_256x48_c2_bm_bist=0.55
+export SRAM_CLOCK_WINDOW_NS = RM_IHPSG13_2P_256x32_c2_bm_bist=0.19:1.38 RM_IHPSG13_1P_256x48_c2_bm_bist=0.24:3.5
 export SRAM_CLOCK_BUFFER   = sg13g2_buf_4
 export SRAM_CLOCK_HALO_UM  = $(MACRO_ROWS_HALO_Y)
 
@@ -121,10 +129,12 @@ export SRAM_METAL1_BAND_UM  = 0.5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ECO
-# Setup is aimed a little past zero on the routed wires, since sign-off
-# extracts the slow corner with its maximum resistance and capacitance. Ends
-# that hold repair leaves behind get a delay cell each.
-export SETUP_SLACK_MARGIN  = 0.05
+# Setup is aimed past zero on the routed wires, since sign-off extracts the
+# slow corner with its maximum resistance and capacitance. At 6.0 ns the fall
+# bank's write data came out 0.075 ns lower in sign-off than in the flow
+# (+0.070 against -0.005 ns), so the aim is 0.1 ns. Ends that hold repair
+# leaves behind get a delay cell each.
+export SETUP_SLACK_MARGIN  = 0.1
 export ECO_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 
 # Slew and load are repaired with a fifth in hand: sign-off reads the slow
