@@ -101,6 +101,12 @@ flat-timing-block:
 # classes of the timing record: setup at the slow corner in func and mbist,
 # hold at the fast corner in every mode and at the slow corner in func, which
 # binds the SRAMs' early clock.
+#
+# Each session runs in OpenROAD on the run's own database, as sign-off's
+# timing does. OpenROAD takes the late arrival at an output delay's reference
+# register. The layout tool's timer takes the early one with reconvergence
+# credit and picks another register, and its output ports came out up to
+# 0.11 ns short of sign-off.
 .PHONY: path-classes
 
 PATHS_RUN       ?= $(PROJECT)/build/signoff/$(LEVEL)_full
@@ -120,13 +126,48 @@ path-classes:
 	                   *) libs="$(call paths_libs,fast)"; spef=$(FLAT_CORNER_fast) ;; esac; \
 	  log=$(PATHS_OUT)/$${mode}_$${side}_$$corner.log; \
 	  PATHS_LEVEL=$(LEVEL) PATHS_MODE=$$mode PATHS_SIDE=$$side PATHS_LIBS="$$libs" \
-	    PATHS_NETLIST=$(PATHS_RUN)/layout/final.v PATHS_SPEF=$(PATHS_RUN)/parasitics/$$spef.spef \
+	    PATHS_LAYOUT=$(PATHS_RUN)/layout/final.odb PATHS_SPEF=$(PATHS_RUN)/parasitics/$$spef.spef \
 	    PATHS_SDC=$(PROJECT)/constraints/$(LEVEL).sdc PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
 	    PATHS_OUT=$(PATHS_OUT)/$${mode}_$${side}_$$corner.tsv SIGNOFF_CLK_NS=$(PATHS_CLK_NS) \
-	    $(PNR) -no_init -threads $(FLAT_THREADS) -exit $(PROJECT)/scripts/path_classes.tcl > $$log 2>&1 || true; \
-	  grep -E "^PATH CLASSES" $$log || { tail -5 $$log; echo "path-classes: no result from $$log"; status=1; }; \
+	    openroad -no_splash -no_init -threads $(FLAT_THREADS) -exit $(PROJECT)/scripts/path_classes.tcl > $$log 2>&1 || true; \
+	  grep -E "^PATH CLASSES $(LEVEL) $$side: " $$log || { tail -5 $$log; echo "path-classes: no result from $$log"; status=1; }; \
 	done; \
 	[ $$status -eq 0 ] && python3 $(PROJECT)/scripts/path_classes.py $(LEVEL) $(PATHS_OUT)/*.tsv | tee $(PATHS_OUT)/summary.txt; \
+	exit $$status
+
+# SRAM CLOCK OFFSETS
+# Each SRAM's clock offset from the registers' mean and the window that the
+# slacks at its pins leave it, timed at OFFSETS_CLK_NS on a whole sign-off
+# run's netlist and parasitics. At the top only the top's own standard cells
+# count into the mean, as in its clock tree step.
+.PHONY: sram-offsets
+
+OFFSETS_RUN            ?= $(PROJECT)/build/signoff/$(LEVEL)_full
+OFFSETS_CLK_NS         ?= 6.0
+OFFSETS_OUT            ?= $(PROJECT)/build/sram_offsets/$(LEVEL)_$(OFFSETS_CLK_NS)
+OFFSETS_SESSIONS       ?= func:slow func:fast mbist:slow mbist:fast
+OFFSETS_INSTANCES      ?=
+OFFSETS_REGISTER_CELLS  = $(if $(filter decorah_tmu,$(LEVEL)),sg13g2_*,*)
+OFFSETS_SCRIPT          = $(PROJECT)/scripts/sram_offsets.tcl
+
+sram-offsets:
+	@rm -rf $(OFFSETS_OUT); mkdir -p $(OFFSETS_OUT); status=0; \
+	for session in $(OFFSETS_SESSIONS); do \
+	  IFS=: read -r mode corner <<< "$$session"; \
+	  case $$corner in slow) libs="$(call paths_libs,slow)"; spef=$(FLAT_CORNER_slow) ;; \
+	                   fast) libs="$(call paths_libs,fast)"; spef=$(FLAT_CORNER_fast) ;; \
+	                   *) echo "sram-offsets: no corner $$corner in $$session"; exit 1 ;; esac; \
+	  log=$(OFFSETS_OUT)/$${mode}_$$corner.log; \
+	  OFFSETS_LEVEL=$(LEVEL) OFFSETS_MODE=$$mode OFFSETS_CORNER=$$corner OFFSETS_LIBS="$$libs" \
+	    OFFSETS_NETLIST=$(OFFSETS_RUN)/layout/final.v OFFSETS_SPEF=$(OFFSETS_RUN)/parasitics/$$spef.spef \
+	    OFFSETS_SDC=$(PROJECT)/constraints/$(LEVEL).sdc OFFSETS_MASTERS="$(FLAT_SRAMS)" \
+	    OFFSETS_REGISTER_CELLS="$(OFFSETS_REGISTER_CELLS)" OFFSETS_INSTANCES="$(OFFSETS_INSTANCES)" \
+	    OFFSETS_TSV=$(OFFSETS_OUT)/$${mode}_$$corner.tsv SIGNOFF_CLK_NS=$(OFFSETS_CLK_NS) \
+	    $(PNR) -no_init -threads $(FLAT_THREADS) -exit $(OFFSETS_SCRIPT) > $$log 2>&1 || status=1; \
+	  grep -E "^SRAM OFFSETS $(LEVEL) $$mode $$corner: " $$log \
+	    || { grep -m3 -E "FAULT|ERROR|Error" $$log; echo "sram-offsets: no result from $$log"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && tclsh $(OFFSETS_SCRIPT) $(OFFSETS_OUT) $(OFFSETS_SESSIONS) || status=1; \
 	exit $$status
 
 # TESTS OF THE FLAT TIMING
