@@ -12,11 +12,19 @@ read -r -a kit_libs <<< "${HANDOFF_KIT_LIBS:?HANDOFF_KIT_LIBS is not set; run ma
 levels=(tmu_channel decorah_tmu)
 modes=(func shift mbist)
 
+# GRADES
+# One build of each level is signed off as the 133 MHz part and as the
+# 166 MHz grade. Each grade has its own sign-off runs, constraints and flat
+# timing; the layouts, netlists and parasitics are the same files.
+grades=(133mhz 166mhz)
+declare -A suffix=([133mhz]= [166mhz]=_166mhz)
+declare -A period=([133mhz]=7.5 [166mhz]=6.0)
+
 # RELEASE
 # A release names itself; a hand-off between releases is a development build.
 release=${HANDOFF_RELEASE:-development build}
 top=${HANDOFF_TOP:-decorah_tmu}
-flat=$build/${HANDOFF_FLAT:-flat_timing}
+declare -A flat=([133mhz]=$build/${HANDOFF_FLAT:-flat_timing} [166mhz]=$build/${HANDOFF_FLAT_166MHZ:-flat_timing_166mhz})
 declare -A source=([tmu_channel]=tmu_channel [decorah_tmu]=$top)
 
 fail() {
@@ -58,28 +66,35 @@ for level in "${levels[@]}"; do
   views+=("$signoff/parasitics/fast_1p32V_m40C.spef ${level}_fast.spef")
 done
 views+=("doc/budgets.rst budgets.rst")
-for mode in "${modes[@]}"; do
-  for corner in slow fast; do
-    for report in setup hold; do
-      views+=("$flat/$mode/$corner/$report.rpt flat_timing_${mode}_${corner}_$report.rpt")
+for grade in "${grades[@]}"; do
+  for mode in "${modes[@]}"; do
+    for corner in slow fast; do
+      for report in setup hold; do
+        views+=("${flat[$grade]}/$mode/$corner/$report.rpt flat_timing${suffix[$grade]}_${mode}_${corner}_$report.rpt")
+      done
     done
   done
+  views+=("${flat[$grade]}/summary.txt flat_timing${suffix[$grade]}_summary.txt")
 done
-views+=("$flat/summary.txt flat_timing_summary.txt")
 
 # Inputs that are read but not handed over.
 inputs=()
 for level in "${levels[@]}"; do
-  signoff=$build/signoff/${source[$level]}_full
-  inputs+=("$build/${source[$level]}/final.def" "$build/${source[$level]}/pin_order.txt" "$signoff/report.json"
-           "$signoff/layout/final.def" "$signoff/layout/final.odb" "constraints/$level.sdc")
-  for mode in "${modes[@]}"; do
-    inputs+=("$signoff/timing/$mode/slow_1p08V_125C/effective.sdc")
+  inputs+=("$build/${source[$level]}/final.def" "$build/${source[$level]}/pin_order.txt" "constraints/$level.sdc")
+  for grade in "${grades[@]}"; do
+    signoff=$build/signoff/${source[$level]}${suffix[$grade]}_full
+    inputs+=("$signoff/report.json" "$signoff/layout/final.def" "$signoff/layout/final.odb" "$signoff/layout/final.v"
+             "$signoff/parasitics/slow_1p08V_125C.spef" "$signoff/parasitics/fast_1p32V_m40C.spef")
+    for mode in "${modes[@]}"; do
+      inputs+=("$signoff/timing/$mode/slow_1p08V_125C/effective.sdc")
+    done
   done
 done
-for name in tmu_channel.v decorah_tmu.v tmu_channel_slow.spef tmu_channel_fast.spef \
-            decorah_tmu_slow.spef decorah_tmu_fast.spef; do
-  inputs+=("$flat/inputs/$name")
+for grade in "${grades[@]}"; do
+  for name in tmu_channel.v decorah_tmu.v tmu_channel_slow.spef tmu_channel_fast.spef \
+              decorah_tmu_slow.spef decorah_tmu_fast.spef; do
+    inputs+=("${flat[$grade]}/inputs/$name")
+  done
 done
 
 # MISSING VIEWS
@@ -100,7 +115,7 @@ for input in "${inputs[@]}"; do
   fi
 done
 if [ $missing -gt 0 ]; then
-  [ -s "$flat/summary.txt" ] || echo "handoff: make flat-timing writes the flat timing reports"
+  [ -s "${flat[133mhz]}/summary.txt" ] || echo "handoff: make flat-timing writes the flat timing reports"
   fail "$missing views or inputs are missing"
 fi
 
@@ -110,20 +125,35 @@ fi
 # files, or the package would mix two runs.
 changed=()
 for level in "${levels[@]}"; do
-  tclsh scripts/handoff_signed.tcl "$build/signoff/${source[$level]}_full/report.json" "$build" || changed+=("$level")
+  for grade in "${grades[@]}"; do
+    tclsh scripts/handoff_signed.tcl "$build/signoff/${source[$level]}${suffix[$grade]}_full/report.json" "$build" \
+      || changed+=("$level${suffix[$grade]}")
+  done
 done
 [ ${#changed[@]} -eq 0 ] || fail "inputs of ${changed[*]} changed after sign-off; repeat the sign-off or restore them"
+
+# ONE BUILD
+# Both grades' sign-off runs must have judged the same netlist and extracted
+# the same parasitics, since one set is handed over for both.
+for level in "${levels[@]}"; do
+  for file in layout/final.v parasitics/slow_1p08V_125C.spef parasitics/fast_1p32V_m40C.spef; do
+    cmp -s "$build/signoff/${source[$level]}_full/$file" "$build/signoff/${source[$level]}_166mhz_full/$file" \
+      || fail "the two grades' sign-off runs of $level hold different $file"
+  done
+done
 
 # FLAT TIMING INPUTS
 # The flat timing keeps a copy of what it timed, which must be the netlists
 # and parasitics handed over.
-for level in "${levels[@]}"; do
-  signoff=$build/signoff/${source[$level]}_full
-  for pair in "layout/final.v $level.v" "parasitics/slow_1p08V_125C.spef ${level}_slow.spef" \
-              "parasitics/fast_1p32V_m40C.spef ${level}_fast.spef"; do
-    set -- $pair
-    cmp -s "$signoff/$1" "$flat/inputs/$2" \
-      || fail "the flat timing timed another $2 than $signoff/$1; run make flat-timing"
+for grade in "${grades[@]}"; do
+  for level in "${levels[@]}"; do
+    signoff=$build/signoff/${source[$level]}${suffix[$grade]}_full
+    for pair in "layout/final.v $level.v" "parasitics/slow_1p08V_125C.spef ${level}_slow.spef" \
+                "parasitics/fast_1p32V_m40C.spef ${level}_fast.spef"; do
+      set -- $pair
+      cmp -s "$signoff/$1" "${flat[$grade]}/inputs/$2" \
+        || fail "the flat timing at ${period[$grade]} ns timed another $2 than $signoff/$1; run make flat-timing"
+    done
   done
 done
 
@@ -149,27 +179,31 @@ done
 # after the standard cells.
 corner=slow_1p08V_125C
 for level in "${levels[@]}"; do
-  signoff=$build/signoff/${source[$level]}_full
   libs="${kit_libs[*]}"
   if [ "$level" = decorah_tmu ]; then
     libs="${kit_libs[0]} $build/tmu_channel/views/tmu_channel_slow.lib ${kit_libs[*]:1}"
   fi
-  for mode in "${modes[@]}"; do
-    for step in write check; do
-      log=$logs/${level}_${mode}_$step.log
-      HANDOFF_STEP=$step HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_CORNER=$corner HANDOFF_LIBS="$libs" \
-        HANDOFF_DB=$signoff/layout/final.odb HANDOFF_SPEF=$signoff/parasitics/$corner.spef \
-        HANDOFF_SDC=constraints/$level.sdc HANDOFF_WRITTEN=$stage/${level}_$mode.sdc \
-        HANDOFF_RECORD=$logs/${level}_$mode.record HANDOFF_HEADER="$header" \
-        HANDOFF_REPORT=$signoff/report.json HANDOFF_SIGNED_SDC=$signoff/timing/$mode/$corner/effective.sdc \
-        "${sta[@]}" scripts/handoff_sdc.tcl > "$log" 2>&1 || true
-      if [ $step = check ]; then
-        grep '^HANDOFF SDC' "$log" || tail -5 "$log"
-      fi
-      grep -qE "^HANDOFF SDC $level $mode: (WRITTEN|PASS)" "$log" || {
-        [ $step = write ] && { grep '^HANDOFF SDC' "$log" || tail -5 "$log"; }
-        fail "the SDC of $level in $mode failed at its $step step"
-      }
+  for grade in "${grades[@]}"; do
+    signoff=$build/signoff/${source[$level]}${suffix[$grade]}_full
+    name=$level${suffix[$grade]}
+    for mode in "${modes[@]}"; do
+      for step in write check; do
+        log=$logs/${name}_${mode}_$step.log
+        SIGNOFF_CLK_NS=${period[$grade]} HANDOFF_STEP=$step HANDOFF_LEVEL=$level HANDOFF_MODE=$mode \
+          HANDOFF_CORNER=$corner HANDOFF_LIBS="$libs" \
+          HANDOFF_DB=$signoff/layout/final.odb HANDOFF_SPEF=$signoff/parasitics/$corner.spef \
+          HANDOFF_SDC=constraints/$level.sdc HANDOFF_WRITTEN=$stage/${name}_$mode.sdc \
+          HANDOFF_RECORD=$logs/${name}_$mode.record HANDOFF_HEADER="$header, clk ${period[$grade]} ns" \
+          HANDOFF_REPORT=$signoff/report.json HANDOFF_SIGNED_SDC=$signoff/timing/$mode/$corner/effective.sdc \
+          "${sta[@]}" scripts/handoff_sdc.tcl > "$log" 2>&1 || true
+        if [ $step = check ]; then
+          grep '^HANDOFF SDC' "$log" || tail -5 "$log"
+        fi
+        grep -qE "^HANDOFF SDC $level $mode: (WRITTEN|PASS)" "$log" || {
+          [ $step = write ] && { grep '^HANDOFF SDC' "$log" || tail -5 "$log"; }
+          fail "the SDC of $level at ${period[$grade]} ns in $mode failed at its $step step"
+        }
+      done
     done
   done
 done
@@ -183,8 +217,11 @@ done
 # MANIFEST
 verdicts=""
 for level in "${levels[@]}"; do
-  verdict=$(tclsh scripts/handoff_signed.tcl -verdict "$build/signoff/${source[$level]}_full/report.json")
-  verdicts="$verdicts${verdicts:+, }$(tclsh scripts/handoff_signed.tcl -name "$build/signoff/${source[$level]}_full/report.json") $verdict"
+  for grade in "${grades[@]}"; do
+    report=$build/signoff/${source[$level]}${suffix[$grade]}_full/report.json
+    verdict=$(tclsh scripts/handoff_signed.tcl -verdict "$report")
+    verdicts="$verdicts${verdicts:+, }$(tclsh scripts/handoff_signed.tcl -name "$report") $verdict"
+  done
 done
 manifest=$stage/MANIFEST.txt
 {
@@ -204,10 +241,12 @@ manifest=$stage/MANIFEST.txt
     printf '%-44s %10s  %-64s  %s\n' "$2" "$(stat -c %s "$stage/$2")" "$(sha256sum < "$stage/$2" | cut -d' ' -f1)" "$1"
   done
   for level in "${levels[@]}"; do
-    for name in "${level}_pins.txt" "${level}_func.sdc" "${level}_shift.sdc" "${level}_mbist.sdc"; do
+    for name in "${level}_pins.txt" "${level}_func.sdc" "${level}_shift.sdc" "${level}_mbist.sdc" \
+                "${level}_166mhz_func.sdc" "${level}_166mhz_shift.sdc" "${level}_166mhz_mbist.sdc"; do
       case $name in
-        *_pins.txt) origin="scripts/handoff_pins.tcl from $build/${source[$level]}/final.def" ;;
-        *)          origin="scripts/handoff_sdc.tcl from constraints/$level.sdc" ;;
+        *_pins.txt)    origin="scripts/handoff_pins.tcl from $build/${source[$level]}/final.def" ;;
+        *_166mhz_*)    origin="scripts/handoff_sdc.tcl from constraints/$level.sdc, clk 6.0 ns" ;;
+        *)             origin="scripts/handoff_sdc.tcl from constraints/$level.sdc, clk 7.5 ns" ;;
       esac
       printf '%-44s %10s  %-64s  %s\n' "$name" "$(stat -c %s "$stage/$name")" "$(sha256sum < "$stage/$name" | cut -d' ' -f1)" "$origin"
     done

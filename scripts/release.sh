@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release run: the whole sign-off with the own scripts, the release bars of both levels, then the hand-off package.
+# Release run: the whole sign-off with the own scripts, the release bars of both levels at both grades, then the hand-off package.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,6 +19,8 @@ step make_signoff $MAKE --no-print-directory signoff NUM_CORES="$NUM_CORES" SIGN
 # On the same build: nothing may be open.
 step release_tmu_channel signoff_level tmu_channel build/signoff/tmu_channel_release --release
 step release_decorah_tmu signoff_level decorah_tmu build/signoff/decorah_tmu_release --release
+step release_tmu_channel_166mhz signoff_level tmu_channel_166mhz build/signoff/tmu_channel_166mhz_release --release
+step release_decorah_tmu_166mhz signoff_level decorah_tmu_166mhz build/signoff/decorah_tmu_166mhz_release --release
 
 # HAND-OFF
 step handoff $MAKE --no-print-directory handoff RUN="$run" RELEASE="${RELEASE:-development build}"

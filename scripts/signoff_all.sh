@@ -14,18 +14,28 @@ step build_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel gds views do
 step build_decorah_tmu $MAKE --no-print-directory LEVEL=decorah_tmu gds views doc-picture
 
 # SIGN-OFF COMMAND
+# One build, judged as the 133 MHz part and as the 166 MHz grade.
 step signoff_tmu_channel signoff_level tmu_channel build/signoff/tmu_channel_full
 step signoff_decorah_tmu signoff_level decorah_tmu build/signoff/decorah_tmu_full
+step signoff_tmu_channel_166mhz signoff_level tmu_channel_166mhz build/signoff/tmu_channel_166mhz_full
+step signoff_decorah_tmu_166mhz signoff_level decorah_tmu_166mhz build/signoff/decorah_tmu_166mhz_full
 
 # OWN SCRIPTS
+# Scan shift runs on the 40 ns shift clock of both grades, and the floorplan
+# and equivalence checks do not depend on the period, so each runs once.
 step scan_shift_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel scan-shift
 step scan_shift_decorah_tmu $MAKE --no-print-directory LEVEL=decorah_tmu scan-shift
-step reset_x $MAKE --no-print-directory reset-x
+step reset_x $MAKE --no-print-directory reset-x RESET_CLK_NS=7.5
+step reset_x_166mhz $MAKE --no-print-directory reset-x RESET_CLK_NS=6.0
 step bench_sweep $MAKE --no-print-directory bench-sweep
 step floorplan_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel check-floorplan
 step floorplan_decorah_tmu $MAKE --no-print-directory LEVEL=decorah_tmu check-floorplan
 step flat_timing $MAKE --no-print-directory flat-timing
+step flat_timing_166mhz env SIGNOFF_CLK_NS=6.0 $MAKE --no-print-directory flat-timing \
+  FLAT_OUT=build/flat_timing_166mhz FLAT_TOP_RUN=build/signoff/decorah_tmu_166mhz_full \
+  FLAT_BLOCK_RUN=build/signoff/tmu_channel_166mhz_full
 step ir_share $MAKE --no-print-directory ir-share
+step ir_share_166mhz env IR_LEVELS="tmu_channel_166mhz decorah_tmu_166mhz" $MAKE --no-print-directory ir-share
 step equiv_partition $MAKE --no-print-directory ci-equiv
 step equiv_top $MAKE --no-print-directory ci-equiv-top
 step test_checks $MAKE --no-print-directory test-checks

@@ -28,10 +28,12 @@ test-scan-shift:
 # RESET X
 # The top's RTL from an unknown start, then the partition's netlist and, once
 # it has a database, the top's.
-RESET_SEEDS ?= 1 2 3
+RESET_SEEDS  ?= 1 2 3
+RESET_CLK_NS ?= 7.5
 
 reset-x:
-	@$(sim_environment) RESET_SEEDS="$(RESET_SEEDS)" $(PROJECT)/scripts/reset_x/reset_x.sh
+	@$(sim_environment) RESET_SEEDS="$(RESET_SEEDS)" RESET_CLK_NS=$(RESET_CLK_NS) \
+	  RESET_WORK=$(PROJECT)/build/reset_x/runs_$(RESET_CLK_NS) $(PROJECT)/scripts/reset_x/reset_x.sh
 
 test-reset-x:
 	@$(sim_environment) $(PROJECT)/scripts/reset_x/test_reset_x.sh

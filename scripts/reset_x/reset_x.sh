@@ -6,6 +6,7 @@ work=${RESET_WORK:-$project/build/reset_x/runs}
 rtl_dir=${RESET_RTL_DIR:-$project/rtl}
 runs=${RESET_RUNS:-rtl channel top}
 seeds=${RESET_SEEDS:-1 2 3}
+period=${RESET_CLK_NS:-7.5}
 threads=${SIM_THREADS:-4}
 kit=${KIT_VERILOG:?}
 stages="final eco route grt cts placed globalplace floorplan"
@@ -90,14 +91,14 @@ for run in $runs; do
       for file in $sources; do
         [ -f "$file" ] || fail "RTL source $file is missing"
       done
-      { common_files; echo "$sources"; echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/rtl.f"
+      { common_files; echo "$sources"; echo "+define+RESET_CLK_NS=$period"; echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/rtl.f"
       run_seeds "decorah_tmu RTL" "$work/rtl.f"
       ;;
     channel)
       stage=$(write_netlist tmu_channel "$work/tmu_channel.v") \
         || fail "no tmu_channel database to simulate (make place LEVEL=tmu_channel builds one)"
       { common_files; echo "$work/tmu_channel.v"; echo "+define+CHANNEL"; \
-        echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/channel.f"
+        echo "+define+RESET_CLK_NS=$period"; echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/channel.f"
       run_seeds "tmu_channel $stage netlist" "$work/channel.f" --gates
       ;;
     top)
@@ -109,7 +110,7 @@ for run in $runs; do
       [ -f "$work/tmu_channel.v" ] || write_netlist tmu_channel "$work/tmu_channel.v" > /dev/null \
         || fail "no tmu_channel database for the top's netlist"
       { common_files; echo "$work/tmu_channel.v"; echo "$work/decorah_tmu.v"; \
-        echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/top.f"
+        echo "+define+RESET_CLK_NS=$period"; echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/top.f"
       run_seeds "decorah_tmu $stage netlist" "$work/top.f" --gates
       ;;
     *)

@@ -2,7 +2,11 @@
 
 module reset_x_tb;
 
+`ifdef RESET_CLK_NS
+  localparam realtime CLK_PERIOD   = `RESET_CLK_NS;
+`else
   localparam realtime CLK_PERIOD   = 7.5;
+`endif
   localparam realtime RING_PERIOD  = 40.0;
   localparam realtime ASSERT_TIME  = 1.0;
   localparam realtime RESET_LENGTH = 400.0;       // the specification's minimum

@@ -20,7 +20,7 @@ read -r -a sta <<< "$HANDOFF_STA"
 new_case() {
   local name=$1
   mkdir -p "$work/$name/build"
-  for entry in tmu_channel decorah_tmu signoff flat_timing; do
+  for entry in tmu_channel decorah_tmu signoff flat_timing flat_timing_166mhz; do
     ln -s "$PWD/build/$entry" "$work/$name/build/$entry"
   done
 }
@@ -55,7 +55,7 @@ own_copy() {
 # only the fault a case puts in can stop the hand-off.
 record_inputs() {
   local case=$1 level
-  for level in tmu_channel decorah_tmu; do
+  for level in tmu_channel decorah_tmu tmu_channel_166mhz decorah_tmu_166mhz; do
     own_copy "$case" "signoff/${level}_full/report.json"
     python3 - "$work/$case/build" "$work/$case/build/signoff/${level}_full/report.json" <<'EOF'
 import hashlib, json, sys
@@ -120,7 +120,14 @@ new_case stale_flat
 record_inputs stale_flat
 own_copy stale_flat flat_timing/inputs/decorah_tmu_slow.spef
 sed -i '3s/.*/*DATE "earlier"/' "$work/stale_flat/build/flat_timing/inputs/decorah_tmu_slow.spef"
-expect stale_flat fail 'the flat timing timed another decorah_tmu_slow.spef'
+expect stale_flat fail 'the flat timing at 7.5 ns timed another decorah_tmu_slow.spef'
+
+# GRADES FROM TWO BUILDS
+new_case two_builds
+record_inputs two_builds
+own_copy two_builds signoff/tmu_channel_166mhz_full/layout/final.v
+echo "// another build" >> "$work/two_builds/build/signoff/tmu_channel_166mhz_full/layout/final.v"
+expect two_builds fail "the two grades' sign-off runs of tmu_channel hold different layout/final.v"
 
 # PIN ORDER
 # Two neighbours on the south edge trade places in the file only.
