@@ -41,6 +41,16 @@ set aspect $::env(CORE_ASPECT_WIDTH)
 set core_width  [expr {ceil(sqrt($core_target * $aspect) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_target / $core_width / $row_height) * $row_height}]
 
+# FROZEN OUTLINE
+# Once the outline is frozen, CORE_OUTLINE_UM gives the core's width and
+# height, and the synthesized area only sets the utilization reported.
+if {[info exists ::env(CORE_OUTLINE_UM)] && [llength $::env(CORE_OUTLINE_UM)] == 2} {
+  lassign $::env(CORE_OUTLINE_UM) core_width core_height
+  puts [format "Core outline frozen at %.2f x %.2f um, %.2f x %.2f um from the synthesized area" \
+    $core_width $core_height [expr {ceil(sqrt($core_target * $aspect) / $site_width) * $site_width}] \
+    [expr {ceil($core_target / (ceil(sqrt($core_target * $aspect) / $site_width) * $site_width) / $row_height) * $row_height}]]
+}
+
 set margin_x [expr {ceil($::env(CORE_MARGIN_UM) / $site_width) * $site_width}]
 set margin_y [expr {ceil($::env(CORE_MARGIN_UM) / $row_height) * $row_height}]
 set die_width  [expr {$core_width + 2 * $margin_x}]

@@ -38,6 +38,9 @@ export LIB_FILES      = $(TYP_LIB_FILES)
 # FLOORPLAN
 # The outline is derived from the synthesized area in floorplan.tcl.
 export CORE_UTILIZATION_TARGET = 52
+# The outline of the 133 MHz part, frozen for both grades: the die is 906.24
+# x 1,254.96 um with the margins below.
+export CORE_OUTLINE_UM         = 886.08 1232.28
 export CORE_ASPECT_WIDTH       = 0.72
 export CORE_MARGIN_UM          = 10
 export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
@@ -130,11 +133,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ECO
 # Setup is aimed past zero on the routed wires, since sign-off extracts the
-# slow corner with its maximum resistance and capacitance. At 6.0 ns the fall
-# bank's write data came out 0.075 ns lower in sign-off than in the flow
-# (+0.070 against -0.005 ns), so the aim is 0.1 ns. Ends that hold repair
-# leaves behind get a delay cell each.
-export SETUP_SLACK_MARGIN  = 0.1
+# slow corner with its maximum resistance and capacitance. At 6.0 ns a ring
+# register read through two weak decode drivers came out 0.20 ns lower in
+# sign-off than in the flow (+0.169 against -0.034 ns), so the aim is 0.25 ns.
+# Ends that hold repair leaves behind get a delay cell each.
+export SETUP_SLACK_MARGIN  = 0.25
 export ECO_HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 
 # Slew and load are repaired with a fifth in hand: sign-off reads the slow
