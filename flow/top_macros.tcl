@@ -143,11 +143,15 @@ foreach inst [list $high $low] {
 
 # OUTPUT STAGE
 # Between the band and the SRAMs' south ends, beside the return pins, so that
-# ret_data and ret_valid leave from registers at the pins and ret_ready reaches
-# their load enables over a short tree. The placer keeps every other cell out
-# of a region, so the band rows under the spine stay outside it for the port
-# buffers of the return stream, and cells that repairs add inside it join it
-# before each legalization (region_join.tcl).
+# ret_data leaves its entries through a select at the pins and ret_ready
+# reaches the stage's pointers over a short path. The placer keeps every other
+# cell out of a region, so the band rows under the spine stay outside it for
+# the port buffers of the return stream, and cells that repairs add inside it
+# join it before each legalization (region_join.tcl). The select's cells have
+# no name of u_output after synthesis, so they join the region as the logic
+# that drives ret_data and ret_valid back to the registers. Outside the group
+# they were free of the region, and the output stage overflowed at global
+# route by up to 271 tracks.
 set band_top [expr {[$core yMin] + $::env(TOP_BAND_ROWS) * $row_height}]
 set sram_south [expr {min([[$high getBBox] yMin], [[$low getBBox] yMin]) - $halo}]
 set region [odb::dbRegion_create $block output_stage]
@@ -162,5 +166,43 @@ foreach inst [$block getInsts] {
 if {[llength [$group getInsts]] == 0} {
   utl::error FLW 945 "No cell of u_output for the output stage."
 }
-puts [format "Region output_stage %d cells in (%.2f %.2f) to (%.2f %.2f)" [llength [$group getInsts]] \
+
+proc sequential {inst} {
+  set cell [[$inst getMaster] getName]
+  foreach pattern {sg13g2_*df* sg13g2_dll* sg13g2_dlh* sg13g2_*lgcp* sg13g2_sighold} {
+    if {[string match $pattern $cell]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set queue {}
+foreach bterm [$block getBTerms] {
+  if {[string match ret_data* [$bterm getName]] || [$bterm getName] eq "ret_valid"} {
+    lappend queue [$bterm getNet]
+  }
+}
+set select 0
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL"} continue
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [sequential $inst] || [$inst getGroup] ne "NULL"} continue
+    $group addInst $inst
+    incr select
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+}
+if {$select == 0} {
+  utl::error FLW 951 "No logic drives ret_data from the output stage's registers."
+}
+puts [format "Region output_stage %d cells, %d of them the output select, in (%.2f %.2f) to (%.2f %.2f)" [llength [$group getInsts]] $select \
   [um $spine_west] [um $band_top] [um $spine_east] [um $sram_south]]

@@ -79,14 +79,24 @@ foreach clock {clk ring_clk} {
 # mean.
 puts [format "SRAM clocks: registers of clk at %.3f ns on average" [mean [own_arrivals clk]]]
 
+# Branches of the register side, other SRAMs' own buffers aside. The
+# parasitics are estimated again before each aim, because a tried branch
+# leaves its own estimate behind and moved the registers' mean by 0.3 ns.
+proc sram_feed_candidates {} {
+  set candidates {}
+  foreach driver [register_side [[ord::get_db_block] findNet clk_root]] {
+    if {[string match sram_clock_buffer_* [[$driver getInst] getName]]} continue
+    lappend candidates [list [rise_arrival [iterm_name $driver]] $driver]
+  }
+  return $candidates
+}
+
 # Buffers left or right of the turned SRAMs
 set index 0
 dict for {inst_name pin_names} [sram_clock_macros clk] {
   set buffer [sram_clock_buffer [$block findInst $inst_name] $pin_names $index x]
-  set candidates {}
-  foreach driver [register_side [$block findNet clk_root]] {
-    lappend candidates [list [rise_arrival [iterm_name $driver]] $driver]
-  }
+  estimate_parasitics -placement
+  set candidates [sram_feed_candidates]
   set target [expr {[mean [own_arrivals clk]] - [sram_class_value SRAM_CLOCK_EARLY_NS [sram_master $inst_name]]}]
   set probe "$inst_name/[lindex $pin_names 0]"
   lassign [best_feed [$buffer findITerm A] $candidates 0.15 $target [list rise_arrival $probe]] driver arrival
@@ -110,6 +120,24 @@ foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
   puts [format "SRAM clocks: %s/%s at %.3f ns after repair" $inst_name $pin_name [rise_arrival $inst_name/$pin_name]]
 }
+
+# SRAM BRANCHES AGAIN
+# Repair moves the top's own registers, and the SRAMs with them, so each SRAM
+# buffer is fed again from the branch nearest its aim after repair.
+hold_trunk 0
+set index 0
+dict for {inst_name pin_names} [sram_clock_macros clk] {
+  set input [[$block findInst sram_clock_buffer_$index] findITerm A]
+  $input disconnect
+  estimate_parasitics -placement
+  set candidates [sram_feed_candidates]
+  set target [expr {[mean [own_arrivals clk]] - [sram_class_value SRAM_CLOCK_EARLY_NS [sram_master $inst_name]]}]
+  set probe "$inst_name/[lindex $pin_names 0]"
+  lassign [best_feed $input $candidates 0.15 $target [list rise_arrival $probe]] driver arrival
+  puts [format "SRAM clocks: %s from %s at %.3f ns after repair, aimed at %.3f ns" $inst_name [iterm_name $driver] $arrival $target]
+  incr index
+}
+hold_trunk 1
 read_sdc $::env(FLOW_SDC)
 
 # The window is checked on derated arrivals, as in the partition and sign-off.
