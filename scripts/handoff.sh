@@ -134,10 +134,12 @@ done
 
 # ONE BUILD
 # Both grades' sign-off runs must have judged the same netlist and extracted
-# the same parasitics, since one set is handed over for both.
+# the same parasitics, since one set is handed over for both. A SPEF's date
+# line is the only line that may differ.
 for level in "${levels[@]}"; do
   for file in layout/final.v parasitics/slow_1p08V_125C.spef parasitics/fast_1p32V_m40C.spef; do
-    cmp -s "$build/signoff/${source[$level]}_full/$file" "$build/signoff/${source[$level]}_166mhz_full/$file" \
+    cmp -s <(grep -v '^\*DATE ' "$build/signoff/${source[$level]}_full/$file") \
+           <(grep -v '^\*DATE ' "$build/signoff/${source[$level]}_166mhz_full/$file") \
       || fail "the two grades' sign-off runs of $level hold different $file"
   done
 done

@@ -198,9 +198,14 @@ if [ -s "$good_sdc" ]; then
   # changed, and a slack figure that is not the good SDC's or is missing.
   signed=$signoff/timing/$mode/$corner/effective.sdc
   cp "$good_sdc" "$work/sdc/good.sdc"
-  sed 's/u_windows\.g_set\[14\]\.upper\[7\]/u_windows.g_set[14].lower[8]/' "$signed" > "$work/sdc/signed_reference.sdc"
+  python3 - "$signed" "$work/sdc/signed_reference.sdc" <<'EOF'
+import re, sys
+text = open(sys.argv[1]).read()
+first = re.search(r"-clock \[get_clocks \{clk\}\].*?-reference_pin \[get_pins \{([^}]*)\}\]", text).group(1)
+open(sys.argv[2], "w").write(text.replace("{" + first + "}", "{u_regs.first_fail[5]$_DFF_PP1_/CLK}"))
+EOF
   case_written=$work/sdc/good.sdc case_signed=$work/sdc/signed_reference.sdc \
-    sdc_check signed_reference fail 'reference clk sign-off: u_windows\.g_set\[14\]\.lower\[8\].*DIFFERS'
+    sdc_check signed_reference fail 'reference clk sign-off: u_regs\.first_fail\[5\].*DIFFERS'
 
   sed 's/^set_load -pin_load 40\.000000 \[get_ports {rec_valid}\]/set_load -pin_load 41.000000 [get_ports {rec_valid}]/' \
     "$signed" > "$work/sdc/signed_load.sdc"
