@@ -5,7 +5,8 @@
 # zero density, and this band is one of them. The placer then set the
 # increment logic of both banks about 400 um south of the band, below the
 # table, and the read data crossed that distance twice on its way to B_DIN.
-# The band's blockages are removed, since the band exists for that logic.
+# The blockages that lie in the band are removed, since the band exists for
+# that logic; those over the macros' halos stay.
 set block [ord::get_db_block]
 
 set rise_macro [$block findInst u_hist_rise.u_ram.u_macro]
@@ -20,7 +21,7 @@ set band_east [expr {max([[$rise_macro getBBox] xMax], [[$fall_macro getBBox] xM
 set cleared 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$blockage isSoft] && [$box yMin] < $band_north && [$box yMax] > $band_south && [$box xMin] < $band_east} {
+  if {[$blockage isSoft] && [$box yMin] >= $band_south && [$box yMax] <= $band_north && [$box xMin] < $band_east} {
     odb::dbBlockage_destroy $blockage
     incr cleared
   }
