@@ -209,11 +209,19 @@ Port                                             Clock      Minimum  Maximum
 At 6.0 ns the top's port budgets stay at the specification's absolute figures,
 and we derive the partition's from them as above. A one-cycle path now has
 5.775 ns after the uncertainty, 1.5 ns less than at 7.5 ns. The ring, the scan
-shift and the figures that the specification fixes do not move. The measured
-figures below come from the timing of the released layouts at 6.0 ns (run
-gr01): each
-level's sign-off timing with the grade's constraints (the top with the
-partition's timing view) and flat timing of both levels.
+shift and the figures that the specification fixes do not move. The split was
+set on the released layouts timed at 6.0 ns (run gr01). The figures below are
+from the layouts built for 6.0 ns (run gr04): each level's sign-off timing
+with the grade's constraints (the top with the partition's timing view) and
+flat timing of both levels.
+
+The slack of a single port is read from the path-class listing of each
+level's sign-off run. It times sign-off's own database with sign-off's order
+of reads, and agrees with sign-off's slacks within 0.1 ps on every endpoint.
+An earlier version timed the netlist in the layout tool, whose timer took the
+early arrival at an output delay's reference register with reconvergence
+credit and picked another register, so it gave output ports up to 0.11 ns
+less than sign-off.
 
 South edge
 ~~~~~~~~~~
@@ -223,14 +231,14 @@ outside on ``sample``, 4.05 ns on ``vector`` and 4.05 ns on ``fail``, as at
 7.5 ns. It keeps 2.775 ns for ``sample`` and 1.725 ns for ``vector`` and
 ``fail``.
 
-The partition uses 1.27 ns on ``sample`` (+1.506 ns), 1.34 ns on ``vector``
-(+0.386 ns) and 0.81 ns on ``fail`` (+0.917 ns). At the top every band buffer
+The partition uses 0.99 ns on ``sample`` (+1.788 ns), 1.23 ns on ``vector``
+(+0.500 ns) and 0.86 ns on ``fail`` (+0.863 ns). At the top every band buffer
 is an ``sg13g2_buf_2``, where the estimate assumed an ``sg13g2_buf_4``. The one
-on ``ch1_vector[0]`` drives 0.13 pF and takes 0.39 ns against the estimate's
-0.16 ns, so the top uses about 0.48 ns of its 0.3 ns share. The whole path
-still passes by 0.206 ns on the partition's margin, and flat timing gives
-+0.237 ns on the south ports. The band buffers on the ``vector`` ports should
-be the ``sg13g2_buf_4`` of the estimate.
+on ``ch0_vector[1]`` drives 0.11 pF and takes 0.34 ns against the estimate's
+0.16 ns, so the top uses about 0.51 ns of its 0.3 ns share. The whole path
+still passes by 0.292 ns on the partition's margin, the top's worst slack,
+and flat timing gives +0.398 ns on the south ports. The band buffers on the
+``vector`` ports should be the ``sg13g2_buf_4`` of the estimate.
 
 North strip, core clock
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,40 +246,41 @@ North strip, core clock
 Split in proportion to 7.5 ns (4.0 ns of 7.275 ns), the top would get 3.2 ns
 of each strip path at 6.0 ns and the partition 2.575 ns. The built strip does
 not match the estimate of about 1.8 ns, though. ``bist_cmd`` leaves the
-sequencer's register into 0.12 pF and passes two ``sg13g2_inv_2`` and a
-``sg13g2_buf_1``, each into 0.14 to 0.22 pF with 0.7 to 0.9 ns edges, and
-reaches ``u_ch0`` 3.6 ns after the register's clock in flat timing. The
+sequencer's register and passes two ``sg13g2_inv_2`` and an
+``sg13g2_buf_2``, each into 0.24 to 0.27 pF with 0.64 to 0.86 ns edges, and
+reaches ``u_ch0`` 2.8 ns after the register's clock in flat timing. The
 estimate assumed ``sg13g2_buf_8`` repeaters every 243 um. What each side uses
 at 6.0 ns:
 
-========================================  ==============  ===============  ===========
-Path                                      Partition uses  Top uses         Whole path
-========================================  ==============  ===============  ===========
-``bist_cmd[7]`` to ``u_ch0``              0.92 ns         3.92 ns          +0.937 ns
-``bist_cmd``, worst bit in the partition  1.21 ns         --               --
-``rec_data[15]`` from ``u_ch3``           1.14 ns         3.34 ns          +1.289 ns
-``rec_data``, worst bit in the partition  1.37 ns         --               --
-``rec_valid`` to a merge lane's gate      0.74 ns         3.49 ns          +1.549 ns
-``bist_fail`` to ``channel_bist_fail``    0.89 ns         2.49 ns          +2.391 ns
-========================================  ==============  ===============  ===========
+========================================================  ==============  ==========  ===========
+Path                                                      Partition uses  Top uses    Whole path
+========================================================  ==============  ==========  ===========
+``bist_cmd[6]`` to ``u_ch0``                              1.21 ns         3.25 ns     +1.312 ns
+``bist_cmd[5]``, worst in the partition                   1.24 ns         --          --
+``rec_data[30]`` from ``u_ch3``, worst in the partition   1.08 ns         3.21 ns     +1.485 ns
+``rec_valid`` from ``u_ch3`` to a merge lane's gate       0.75 ns         3.22 ns     +1.807 ns
+``bist_fail[2]`` from ``u_ch3`` to ``channel_bist_fail``  0.70 ns         2.33 ns     +2.747 ns
+========================================================  ==============  ==========  ===========
 
-The top's share is the whole path's time less the partition's. The
-``rec_valid`` path ends at the enable of the merge lane's clock gate, whose
-clock runs ahead of the merge registers.
+The whole path's slack is the top's sign-off, which times the partition
+through its timing view, and the top's share is the whole path's time less
+the partition's. Flat timing gives +1.385 ns on ``bist_cmd[6]`` into
+``u_ch0`` and +1.321 ns on ``rec_data[30]`` from ``u_ch3``. The ``rec_valid``
+path ends at the enable of the merge lane's clock gate, whose clock runs
+ahead of the merge registers.
 
-As built, the top needs up to 3.9 ns while the partition uses at most 1.4 ns,
-and a partition that used all of a 2.575 ns share would fail the ``bist_cmd``
-path by 0.7 ns. We therefore keep the top's 4.0 ns at 6.0 ns. The partition
-keeps 1.775 ns, which its worst strip port (``rec_data[14]``) meets by
-0.406 ns. Repeaters in the strip as estimated would give the top back about
-2 ns for the closure.
+As built, the top needs up to 3.25 ns while the partition uses at most
+1.24 ns, and a partition that used all of a 2.575 ns share would fail the
+``bist_cmd`` path by about 0.05 ns. We therefore keep the top's 4.0 ns at
+6.0 ns. The partition keeps 1.775 ns, which its worst strip port
+(``bist_cmd[5]``) meets by 0.534 ns.
 
 Ring
 ~~~~
 
 Unchanged: a partition's ring ports see 23.775 ns outside on the 40 ns ring
-clock. They keep +11.92 ns (``ring_in``) and +15.03 ns (``ring_out``) in the
-partition, and the top's ring ports +19.58 ns and +21.42 ns.
+clock. They keep +11.80 ns (``ring_in``) and +15.07 ns (``ring_out``) in the
+partition, and the top's ring ports +19.65 ns and +21.28 ns.
 
 Scan ports
 ~~~~~~~~~~
@@ -282,16 +291,16 @@ partition's scan ports see half of it (20 ns). In func and mbist both grades
 keep the 133 MHz part's figures, 1.875 ns at the top and 3.75 ns at a
 partition, since the tester's and the wiring's quarters do not shrink with the
 core clock. At 6.0 ns a partition keeps 2.025 ns for its chain ends and uses
-1.70 ns on ``scan_out[4]`` (+0.329 ns) and 1.24 ns on ``scan_in[1]``
-(+0.785 ns). The top's chain ends keep +1.630 ns (``ch1_scan_in[1]``) and
-+1.825 ns (``scan_out[3]``), and every scan port keeps more than 18 ns in
+1.55 ns on ``scan_in[0]`` (+0.480 ns) and 1.41 ns on ``scan_out[3]``
+(+0.620 ns). The top's chain ends keep +1.802 ns (``ch0_scan_in[3]``) and
++1.996 ns (``ch3_scan_out[1]``), and every scan port keeps more than 18 ns in
 shift.
 
 MBIST status
 ~~~~~~~~~~~~
 
 ``mbist_done`` and ``mbist_fail`` keep 3.75 ns outside, which at 6.0 ns is
-more than half the core period. They pass by 1.278 and 1.335 ns.
+more than half the core period. They pass by 1.259 and 1.272 ns.
 
 Resets and static inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -299,34 +308,36 @@ Resets and static inputs
 The reset bound stays one core period from the top's pin to the last
 synchronizer. Flat timing reads only the top's constraints, so it holds the
 whole reset path to the top's share. With the shares scaled from 7.5 ns
-(2.8 ns at the top, 3.2 ns in a partition) it passed by only 0.093 ns, so we
-split the 6.0 ns as 3.5 ns at the top and 2.5 ns in a partition:
+(2.8 ns at the top, 3.2 ns in a partition) the released layouts passed by only
+0.093 ns in flat timing (run gr01), so we split the 6.0 ns as 3.5 ns at the
+top and 2.5 ns in a partition:
 
-===================================================  ========  ========  =========
-Path                                                 Bound     Uses      Slack
-===================================================  ========  ========  =========
-partition ``rst_n``                                  2.5 ns    0.47 ns   +2.030 ns
-partition ``ring_rst_n``                             2.5 ns    0.55 ns   +1.950 ns
-top ``rst_n``, to the diode at ``u_ch3``'s pin       3.5 ns    2.08 ns   +1.419 ns
-top ``ring_rst_n``                                   3.5 ns    0.97 ns   +2.533 ns
-flat ``rst_n`` to ``u_ch3``'s core synchronizer      3.5 ns    2.71 ns   +0.793 ns
-===================================================  ========  ========  =========
+=====================================================  ========  ========  =========
+Path                                                   Bound     Uses      Slack
+=====================================================  ========  ========  =========
+partition ``rst_n``                                    2.5 ns    0.42 ns   +2.084 ns
+partition ``ring_rst_n``                               2.5 ns    0.36 ns   +2.139 ns
+top ``rst_n``, to the diode at ``u_ch0``'s pin         3.5 ns    1.37 ns   +2.135 ns
+top ``ring_rst_n``, to the diode at ``u_ch3``'s pin    3.5 ns    1.81 ns   +1.693 ns
+flat ``ring_rst_n`` to ``u_ch3``'s ring synchronizer   3.5 ns    2.37 ns   +1.130 ns
+=====================================================  ========  ========  =========
 
 A path uses its bound less its slack, which includes a synchronizer's recovery
-time where the path ends at one. The top's ``rst_n`` runs about 2.2 mm from
+time where the path ends at one. The top's ``ring_rst_n`` runs about 2 mm from
 its north pin to the east partition.
 
-``chan_id`` is bounded to the core period, 6.0 ns, and uses 1.84 ns
-(+4.164 ns).
+``chan_id`` is bounded to the core period, 6.0 ns, and uses 1.81 ns
+(+4.188 ns).
 
 Crossings
 ~~~~~~~~~
 
 Every path between ``clk`` and ``ring_clk`` is bounded to one core period,
-6.0 ns, in func and mbist. The worst in a partition is the core's reset state
-into the ring domain's ready synchronizer (+3.811 ns). The worst at the top is
-the held ring address into the dropped-word count's registers
-(``u_ring.access_address[8]`` to ``u_regs.drop_count[27]``, +1.750 ns).
+6.0 ns, in func and mbist. The worst in a partition is the held operation
+into the core side's read data (``u_ring.access_write`` to
+``u_ring.core_read_data[7]``, +2.676 ns). The worst at the top is the held
+ring address into the same register of node 0 (``u_ring.access_address[13]``
+to ``u_ring.core_read_data[1]``, +1.483 ns).
 
 Summary
 ~~~~~~~

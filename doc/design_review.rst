@@ -205,10 +205,11 @@ The plan for the 166 MHz grade was reviewed by one reader against the
 requirements, the grade's limits, the released design's documents and records
 and the kit's slow Liberty, hunting faults against the budgets at 6.0 ns. The
 plan and the top's grade limits were corrected before the work began. The
-figures below are from the timing of the released layouts at 6.0 ns (run
-gr01) and from the bench run with ``clk`` at 6.0 ns (run gr02). The
-specification, section "166 MHz
-speed grade", describes the fixes.
+cases' figures are from the timing of the released layouts at 6.0 ns (run
+gr01) and from the bench run with ``clk`` at 6.0 ns (run gr02). The closure
+of G1 to G4 is from the layouts built for 6.0 ns (run gr04), which the release
+run rel06 will confirm. The specification, section "166 MHz speed grade",
+describes the fixes.
 
 .. list-table::
    :header-rows: 1
@@ -231,11 +232,14 @@ speed grade", describes the fixes.
      - The forwarded counts are kept already incremented in registers, so the
        match registers drive only the last select before the write data and
        every adder starts at a register. The increment with forwarding still
-       completes in one cycle. Each bank's increment logic stands in the band
-       beside its port B pins, where the capture registers are.
-     - open, for the closure: the placed and signed-off slack of both banks'
-       write data at 6.0 ns; ``histogram`` (hits on one bin in consecutive
-       cycles and one cycle apart) on the RTL and the netlists
+       completes in one cycle. The flow removes the soft placement blockages
+       that its macro placement put over the band between the banks, so the
+       increment logic stands beside the port B pins. A fence region was tried
+       first and dropped, because global routing overflowed.
+     - closed (gr04): write data at 6.0 ns +0.137 ns in the fall bank (the
+       partition's worst) and +0.192 ns in the rise bank, hold +0.091 ns;
+       ``histogram`` (hits on one bin in consecutive cycles and one cycle
+       apart) on the RTL at both periods; the netlists follow in rel06
    * - G2
      - ``ret_ready`` at the specification's 3.75 ns leaves 2.25 ns for the
        load of the output register's 129 flops and five more, and fails by
@@ -245,21 +249,23 @@ speed grade", describes the fixes.
        passed.
      - high
      - The grade keeps every port budget at the specification's absolute
-       figure. ``ret_ready`` becomes the last select in front of each output
-       register, the output register is clocked up to 0.40 ns later (what
-       sign-off's 0.5 ns bar on port registers leaves), and its buffer tree
-       stands beside the pins. If that does not close, the output register is
-       listed as clocked apart for pin timing.
-     - open, for the closure: the grade's sign-off of the top at 6.0 ns with
-       the 3.75 ns budget; flat timing at 6.0 ns; ``ready_drops`` and
-       ``backpressure`` on the netlists
+       figure. The output stage holds four entries written at the tail
+       whatever ``ret_ready`` does and shows the head entry through a select
+       driven by the registered head pointer, so ``ret_ready`` reaches six
+       flops. No register is clocked apart.
+     - closed (gr04): the top's sign-off timing at 6.0 ns with the 3.75 ns
+       budget, ``ret_ready`` +0.357 ns, top +0.292 ns; flat timing at
+       6.0 ns +0.072 ns; ``ready_drops`` and ``backpressure`` on the RTL at
+       both periods; the netlists follow in rel06
    * - G3
      - The first flat estimate at 6.0 ns named no path. The flat worst is the
        top's ``ret_ready`` path, not a partition boundary, whose paths keep
        at least +0.237 ns (south ports) and +0.793 ns (resets).
      - low
      - The specification names the path. It closes with the fix of G2.
-     - open, for the closure: flat timing at 6.0 ns
+     - closed (gr04): flat timing at 6.0 ns passes, setup +0.072 ns on
+       ``ret_data[102]`` and hold +0.075 ns; the boundary keeps +0.398 ns
+       (south ports) and +1.130 ns (resets)
    * - G4
      - The SRAM enables need setup (0.42 to 0.69 ns at ``*_MEN`` and
        ``*_WEN``, 0.09 to 0.37 ns at ``A_REN``, more for slower edges), so an
@@ -271,9 +277,12 @@ speed grade", describes the fixes.
      - medium
      - The offset of each macro class is derived against read data, address,
        data, mask, enables, BIST pins and hold at both corners. The flow aims
-       each class at its own offset and stops when one leaves its window.
-     - the specification's offset derivation; open, for the closure: sign-off
-       setup and hold at the SRAM pins at 6.0 ns and the flow's window check
+       each class at its own offset (banks 0.45 ns, table 0.55 ns, return
+       buffer 0.8 ns) and stops when one leaves its window.
+     - the specification's offset derivation; closed (gr04): sign-off setup
+       and hold at the SRAM pins pass at 6.0 ns, every macro lies inside the
+       window of its built layout by 0.137 ns or more, and the flow's window
+       check passed at both levels
    * - G5
      - The constraints gave the top's scan ports a quarter of the core
        period, 1.5 ns at 6.0 ns, where the top's common sign-off

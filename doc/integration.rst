@@ -384,6 +384,39 @@ MBIST_FAIL at 0000. A stuck bit forced in any one of the 14 macros' models
 sets that macro's MBIST_FAIL bit alone, in every macro in turn (run rel05).
 The specification's limit is 20,000 cycles.
 
+166 MHz grade
+-------------
+
+The main line builds one layout of each level for both grades. The core clock
+is 6.0 ns from synthesis on, and the 133 MHz part is signed off a second time
+on the same layouts at 7.5 ns (design specification, section "166 MHz speed
+grade"). The figures here are from the grade's closure (run gr04). The next
+release's run, rel06, will replace them.
+
+The partition's timing views are written once, from the 6.0 ns layout. The
+same view written with ``clk`` at 7.5 ns differs in one table value by 1e-5 ns
+(0.43777 against 0.43778 ns), so one set of views serves both grades. The slow
+view gives ``clk`` a minimum period of 5.773 ns.
+
+The return stream keeps its transfer rule, but its output stage has changed
+from release 1.1. ``ret_ready`` reaches only six flops (the head pointer, the
+word count and ``ret_valid``), and ``ret_data`` leaves through a 4:1 select
+after the stage's registers instead of straight from a register. The
+external delays are those of the port timing table above.
+
+==============================================  ==========  =====
+Result at 6.0 ns                                Value       Run
+==============================================  ==========  =====
+worst setup slack, top, slow corner             +0.292 ns   gr04
+worst hold slack, top, fast corner              +0.107 ns   gr04
+worst setup slack, partition, slow corner       +0.137 ns   gr04
+worst hold slack, partition, fast corner        +0.091 ns   gr04
+``ret_ready``, setup                            +0.357 ns   gr04
+``ret_data``, setup                             +0.381 ns   gr04
+worst setup slack, flat across both levels      +0.072 ns   gr04
+worst hold slack, flat across both levels       +0.075 ns   gr04
+==============================================  ==========  =====
+
 Known limitations
 -----------------
 

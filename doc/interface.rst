@@ -276,7 +276,8 @@ once.
 
 The return path holds a word in four places: the merge register, the
 256-word buffer in the two SRAMs, a cut-through register and the output
-stage (the output register and three skid entries). In each cycle the buffer
+stage (four entries, the oldest shown on ``ret_data`` through a select after
+the entries' registers). In each cycle the buffer
 control decides, for the word in the merge register (if any), in this order:
 
 1. The buffer is empty, no gap word is pending, the buffer is not in drop

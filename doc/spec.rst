@@ -67,10 +67,12 @@ Each bank is one two-port 256x32 macro; port A reads and port B writes. An
 update's bin is registered at edge *n* - 1, latched by port A at edge *n*,
 captured at edge *n* + 1 with no cell between the macro pin and the register,
 incremented between edges *n* + 1 and *n* + 2, and written by port B at edge
-*n* + 2. Two write-history registers hold the bin and value written at the
-last two edges. An update whose bin matches the write of the previous cycle
-takes that value; otherwise one that matches the write of the cycle before
-takes that one; otherwise it takes the read data. When port A would read the
+*n* + 2. Two write-history registers hold the bin and the value written at
+each of the last two edges, the value kept already incremented
+(``newer_plus``, ``older_plus``). An update whose bin matches the write of the
+previous cycle writes ``newer_plus``; otherwise one that matches the write of
+the cycle before writes ``older_plus``; otherwise it writes the read data plus
+one. When port A would read the
 bin that port B writes at the same edge, the read is suppressed, because the
 macro has no collision handling, and the second history register supplies the
 value. Counters stop at all ones.
@@ -101,19 +103,23 @@ Unit                   Work
 ``return_buffer``      256 x 128-bit FIFO in two 256x64 single-port macros
                        (low and high halves), the buffer control and the
                        cut-through register (edge 9)
-``return_output``      output register (edge 10) and three skid entries at
-                       the south end of the spine
+``return_output``      output stage of four entries at the south end of the
+                       spine, the oldest shown on ``ret_data`` (edge 10)
 ``mbist_ctrl``         March C- sequencer, command broadcast, fail vector
 ``ring_node``,         node 0: MBIST control and status, buffer status,
 ``top_regs``           overflow flag and dropped-word count
 ``bist_collar`` x 2    BIST ports of the buffer macros
 =====================  =====================================================
 
-``ret_ready`` drives the output register's load enable straight from the pin,
-because a registered ready would lose or repeat a word or halve the rate.
-Only the room signal passed upstream is registered. The output stage holds
-four words: the return path from the buffer control to the output register
-is two cycles through the SRAMs (read, capture) and one cycle through the
+Every word that reaches the output stage is written at its tail whatever
+``ret_ready`` does, and ``ret_data`` shows the head entry through a 4:1 select
+driven by the registered head pointer. ``ret_ready`` is not registered,
+because a registered ready would lose or repeat a word or halve the rate. It
+reaches only the head pointer, the word count ``stage_words`` and
+``ret_valid`` (six flops) and acts at the next edge. Only the room signal
+passed upstream is registered. The output stage
+holds four words: the return path from the buffer control to the stage is two
+cycles through the SRAMs (read, capture) and one cycle through the
 cut-through register, and a stream of reads at one word per cycle needs four
 places when the stage's room is judged from registered state. The sample
 word to return word latency with an empty buffer is 10 cycles (limit 12).
@@ -218,8 +224,11 @@ SRAM read to capture register                  5.26 ns access at the slow corner
                                                for wire and skew; the register sits at
                                                the pin
 comparator input (2.7 ns)                      about 4.4 ns to the port register
-fail flags (3.75 ns), return stream (3.4 ns)   launched from registers next to the pins
-``ret_ready`` (3.75 ns) to the load enable     3.5 ns for about 130 loads beside the pins
+fail flags (3.75 ns)                           launched from registers next to the pins
+return stream (3.4 ns)                         ``ret_data`` through the 4:1 select after
+                                               the entries, ``ret_valid`` from a register,
+                                               next to the pins
+``ret_ready`` (3.75 ns) to the output stage    3.5 ns for six flops beside the pins
 partition record to merge register             one cycle over up to 1.7 mm of strip
 ``bist_cmd`` to a collar                       two registered hops, one cycle each
 ring                                           16 ns each way on the 40 ns ring clock
@@ -256,8 +265,8 @@ The top is planned at about 5,000 cells, the count that the frozen RTL needs
 (4,949 synthesized at the freeze). The first estimate of 12,000 was high. The
 top holds no arithmetic beyond the buffer's pointers and counters. Its
 logic is the merge register of four 33-bit records, the buffer's cut-through
-register and its SRAM write and read control, the output register with its
-skid entries, the MBIST sequencer with its command broadcast, node 0 of the
+register and its SRAM write and read control, the output stage's four
+entries, the MBIST sequencer with its command broadcast, node 0 of the
 ring with its registers, and the port buffers. The 128-bit words pass through
 these as registers with a multiplexer in front, about 1,350 registers in all,
 so most of the top's area is in its two SRAMs and not in logic. The top is
@@ -481,15 +490,14 @@ channel  ``u_input`` to ``u_encoder``                        -0.013     3
 channel  inside ``u_encoder``                                -0.001     1
 =======  ==================================================  =========  =========
 
-The partition's timing view, written from the 7.5 ns layout, also gives its
-``clk`` pin a minimum period of 6.158 ns, which the top's timing reports as a
-fail at each partition. It comes from the partition's own paths and is written
-again with its views once the partition closes. Flat timing of both levels
-fails by 1.183 ns on the ``ret_ready`` path.
+The partition's timing view, written from the 7.5 ns layout, also gave its
+``clk`` pin a minimum period of 6.158 ns, which the top's timing reported as a
+fail at each partition. Flat timing of both levels failed by 1.183 ns on the
+``ret_ready`` path.
 
-``ret_ready`` and the histogram write data are fixed as described below. The
-counters, the ``stage_words`` path and the encoder paths are open for the
-closure.
+The histogram write data and ``ret_ready`` needed the changes described
+below. The counters, the ``stage_words`` path and the encoder paths needed no
+change: synthesized and placed for 6.0 ns they pass (see "Closure at 6.0 ns").
 
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~
@@ -515,15 +523,15 @@ of the clock tree that the two ends do not share, together with the distance of
 the particular register from the mean. The Liberty gives the macro's own share
 of each bound. The placed design gives the rest, and since every slack moves
 one for one with *t*, the bounds follow from the slacks of the 6.0 ns timing:
-*t* at least today's offset less the worst read slack, and at most today's
-offset plus the worst input setup slack. The fast corner's offsets are 0.41 to
-0.42 of the slow corner's in the released trees, and we scale the fast-corner
-hold slacks by that before we compare them.
+*t* at least the timed offset less the worst read slack, and at most the
+timed offset plus the worst input setup slack. The fast corner's offsets are
+0.41 to 0.42 of the slow corner's in the released trees, and we scale the
+fast-corner hold slacks by that before we compare them.
 
 Hold at the macro inputs bounds *t* from below, as the read path does. The
 flow repairs hold with delay cells, so the hold floors in the tables hold with
-today's cells, and a smaller offset needs more of them. The ``*_BIST_*`` pins
-have the same tables as their functional pins. ``A_BIST_EN``, ``B_BIST_EN``
+the timed layout's cells, and a smaller offset needs more of them. The
+``*_BIST_*`` pins have the same tables as their functional pins. ``A_BIST_EN``, ``B_BIST_EN``
 and the ``DLY`` pins have no timing check.
 
 Histogram banks, ``RM_IHPSG13_2P_256x32_c2_bm_bist``
@@ -547,7 +555,8 @@ ns after the clock (5.581 ns late), and its capture register needs 0.322 ns
 of setup, so the Liberty alone asks *t* >= 0.128 ns. The fast corner's clock
 to read data is 1.89 ns.
 
-From the 6.0 ns timing, with today's offset of 0.454 ns on both banks:
+From the released partition timed at 6.0 ns (run gr01), at its offset of
+0.454 ns on both banks:
 
 ============================================  =========  ========  ===============================================
 Check, worst path                             Slack ns   Bound     Binding path
@@ -563,11 +572,11 @@ port A enable, setup                          +1.058     <= 1.512  ``u_grader.fa
 read data, hold, fast corner                  +1.60      <= 4.4    not binding
 ============================================  =========  ========  ===============================================
 
-The fall bank has no window today: its write data wants *t* <= 0.05 ns and
-its read data *t* >= 0.19 ns. Once the write data is fixed (below), the window
-is 0.19 to 1.38 ns, bound by the fall bank's read data below and the rise
-bank's port B address above. ``A_MEN`` sees a 0.28 ns edge, so its setup is
-0.61 ns and its path closes with 1.06 ns to spare.
+That layout left the fall bank no window: its write data wanted *t* <= 0.05
+ns and its read data *t* >= 0.19 ns. With the write data fixed (below), the
+window is 0.19 to 1.38 ns, bound by the fall bank's read data below and the
+rise bank's port B address above. ``A_MEN`` sees a 0.28 ns edge, so its
+setup is 0.61 ns and its path closed with 1.06 ns to spare.
 
 Expectation table, ``RM_IHPSG13_1P_256x48_c2_bm_bist``
 ......................................................
@@ -580,7 +589,7 @@ the fast corner. Read data comes 5.309 ns after the clock (5.575 ns late), so
 the Liberty alone asks *t* >= 0.122 ns. ``A_MEN`` is static (it follows
 ``mbist_mode``).
 
-From the 6.0 ns timing, with today's offset of 0.550 ns:
+From run gr01, at the released offset of 0.550 ns:
 
 ============================================  =========  ========  ==================================================
 Check, worst path                             Slack ns   Bound     Binding path
@@ -607,8 +616,8 @@ and 0.17 to 0.39 ns at the fast corner. Read data comes 5.199 ns after the
 clock (5.458 ns late), about 0.1 ns sooner than in the other two macros, so the
 Liberty alone asks *t* >= 0.005 ns.
 
-From the 6.0 ns timing, with today's offsets of 0.425 ns (high half) and
-0.427 ns (low half):
+From run gr01, with the top rebuilt from the folded RTL at offsets of
+0.425 ns (high half) and 0.427 ns (low half):
 
 ============================================  =========  ========  ==================================================
 Check, worst path                             Slack ns   Bound     Binding path
@@ -627,142 +636,197 @@ Summary
 .......
 
 =======================  ============  ==============  ==========================================
-Class                    Offset today  Window          Binding checks
+Class                    Offset, gr01  Window          Binding checks
 =======================  ============  ==============  ==========================================
-histogram banks          0.454 ns      none (fall);    fall bank read data below; write data
-                                       0.19 to 1.38    above until it is fixed, then the rise
-                                       once fixed      bank's port B address
+histogram banks          0.454 ns      0.19 to 1.38    fall bank read data below; the rise bank's
+                                       (none before    port B address above once the write data
+                                       the write data  is fixed
+                                       fix)
 expectation table        0.550 ns      0.24 to 3.5     BIST address hold at the fast corner
                                                        below; BIST write enable above
 return buffer            0.425 ns      0.16 to 1.51    write data hold at the fast corner below;
                                                        ``A_MEN`` from ``stage_words`` above
 =======================  ============  ==============  ==========================================
 
-For the closure we aim the banks at 0.45 ns, the table at 0.55 ns and
-the return buffer at 0.8 ns. The banks stay where they are because each 0.1
-ns more costs their write data as much. At 0.8 ns the return buffer's read
-data keeps about +0.66 ns and its enable about +0.71 ns.
+We aimed the banks at 0.45 ns, the table at 0.55 ns and the return buffer at
+0.8 ns. The banks stay near their released offset because each 0.1 ns more
+costs their write data as much.
+
+As built
+........
+
+We timed the layouts built for 6.0 ns in func and mbist at both corners
+(run gr04). Every macro lies inside the window that its own slacks leave (all
+figures in ns):
+
+===============  ======  ======  ==============  ==============  ==============  ==============  ======
+Macro            *t*     Read    Input setup     Input hold,     Input hold,     Window          Margin
+                         setup                   slow            fast
+===============  ======  ======  ==============  ==============  ==============  ==============  ======
+fall bank        0.465   0.236   0.137           0.393           0.259           0.229 to 0.602  0.137
+                                 ``B_DIN``       ``B_DIN``       ``B_DIN``
+rise bank        0.444   0.250   0.192           0.387           0.278           0.194 to 0.636  0.192
+                                 ``B_DIN``       ``B_DIN``       ``B_BIST_WEN``
+table            0.575   0.298   3.376           0.410           0.261           0.314 to 3.951  0.261
+                                 ``A_BIST_MEN``  ``A_DIN``       ``A_BIST_WEN``
+buffer, high     1.219   1.030   1.091           0.497           0.431           0.788 to 2.310  0.431
+                                 ``A_MEN``       ``A_BIST_DIN``  ``A_BIST_DIN``
+buffer, low      0.729   0.581   1.441           0.419           0.323           0.406 to 2.171  0.323
+                                 ``A_MEN``       ``A_DIN``       ``A_DIN``
+===============  ======  ======  ==============  ==============  ==============  ==============  ======
+
+Each check's column gives the distance of *t* from the bound that its worst
+path sets, and names the pin group of that path. An input column takes the worst
+of the functional and the BIST pins. For the slow-corner columns the distance
+is the slack. For the fast corner it is the slack divided by the macro's ratio
+of fast to slow offset (0.35 to 0.43). Read data hold at the fast corner keeps
+more than 3.1 ns of *t* in every macro.
+
+The windows differ from the derivation's, because each comes from the built
+layout's own slacks. In the banks the write data now bounds *t* from above at
+0.60 and 0.64 ns, where the rise bank's port B address did at 1.38 ns. The
+return buffer's halves came out 0.49 ns apart (see "Clock tree"), each inside
+its own window.
+
+The enables, setup slack at the slow corner in ns:
+
+===============  ===============  ===============  ===============
+Macro            ``A_MEN``        ``A_WEN``        ``A_REN``
+===============  ===============  ===============  ===============
+fall bank        +1.012           tied 0           +1.333
+rise bank        +1.460           tied 0           +1.785
+table            held by mode     +4.177           +4.444
+buffer, high     +1.091           +1.517 (mbist)   +1.550
+buffer, low      +1.441           +2.002 (mbist)   +2.035
+===============  ===============  ===============  ===============
+
+The table's ``A_MEN`` is held at 1 in func and at 0 in mbist. Every enable
+keeps at least +0.128 ns of hold at the fast corner (the table's ``A_REN``).
+``make sram-offsets`` writes both tables from a sign-off run's database and
+parasitics.
 
 Clock tree
 ~~~~~~~~~~
 
-The flow holds every SRAM clock pin out of the tree while it is built, and
-then gives each macro a buffer of its own beside its clock pins, fed from the
-branch of the register tree whose arrival, tried in place, comes nearest to
-the registers' mean less ``SRAM_CLOCK_EARLY_NS``, in the post-CTS step of each
-level. One figure, 0.5 ns, serves
-every macro, and the branch chosen lands within about 0.08 ns of it (0.454 and
-0.550 ns in the partition, 0.425 ns at the top, where the aim is taken
-without derates).
-
-For the grade the figure becomes one per macro class, and each class gets its
-window:
+The flow holds every SRAM clock pin out of the tree while it is built. In the
+post-CTS step of each level it then gives each macro a buffer of its own
+beside its clock pins, fed from the branch of the register tree whose
+arrival, tried in place, comes nearest to the registers' mean less the
+macro's offset.
 
 * ``SRAM_CLOCK_EARLY_NS`` takes pairs of macro name and offset
   (``RM_IHPSG13_2P_256x32_c2_bm_bist=0.45
   RM_IHPSG13_1P_256x48_c2_bm_bist=0.55`` in the partition,
-  ``RM_IHPSG13_1P_256x64_c2_bm_bist=0.8`` at the top), and both scripts take
-  each macro's aim from its master's name. A macro without an entry stops the
-  stage.
-* ``SRAM_CLOCK_WINDOW_NS`` gives each class its window. After repair the
-  stage prints each macro's offset and stops when one lies outside its window
-  less 0.05 ns on either side. The check is seen to fail once on a window set
-  deliberately narrow.
-* The top's aim is compared on derated late arrivals, as the partition's is,
-  so that both levels and sign-off measure *t* the same way.
+  ``RM_IHPSG13_1P_256x64_c2_bm_bist=0.8`` at the top). Each macro's aim
+  comes from its master's name, and a macro without an entry stops the stage.
+* ``SRAM_CLOCK_WINDOW_NS`` gives each class the window derived above (0.19
+  to 1.38 ns, 0.24 to 3.5 ns and 0.16 to 1.51 ns). After repair the stage
+  prints each macro's offset and stops when one lies outside its window less
+  0.05 ns on either side. The check was seen to stop the partition's stage
+  on a copy of the build with the banks' window narrowed to 0.50 to 1.38 ns
+  (run gr04).
+* Both levels measure the offset on derated late arrivals, as sign-off does.
 
-In the partition nothing moves, since both classes already lie in their
-windows, and the change makes the aim and its check explicit. At the top the
-buffer macros move 0.375 ns earlier, so their branch leaves the register side
-two levels nearer the root, at about ``clk_branch_2`` in place of
-``clkbuf_1_0_0_clk_registers``.
+After the tree's repair the check printed 0.437 ns (fall bank), 0.428 ns
+(rise bank) and 0.557 ns (table) in the partition (run gr04). At the top the
+halves took branches that arrive 0.08 ns before and 0.11 ns after their
+0.8 ns aim (``clk_delay_0`` and ``clkbuf_0_clk_registers``), and the top's
+own registers then moved about 0.35 ns later in the same step's repair, so
+the check printed 1.245 ns (high half) and 0.733 ns (low half). The routed
+layouts give the offsets in the table above, within 0.03 ns of the check's.
 
-Every path into a macro loses what its macro gains. At the top the 0.375 ns
-comes off ``A_MEN`` (+1.08 to about +0.71 ns), ``A_WEN``, ``A_REN``, the
-address and data and the BIST pins, all of which keep more than 0.7 ns. Hold at
-the macro inputs gains the same, so the write data from the merge register
-needs fewer delay cells. The tree that the two ends no longer share grows by
-the length of the move, and its 5% derate costs each check about 0.02 ns
-more. The capture registers' hold keeps over 1.5 ns at the fast corner.
+The check's windows come from the released layouts' slacks and differ from
+the built ones above. Sign-off's slack checks at the macro pins are what
+bind.
 
 Histogram write data
 ~~~~~~~~~~~~~~~~~~~~
 
-The fall bank's write data fails by 0.409 ns from ``newer_match`` and by 0.401
-ns from the read data's capture register, into the same pin ``B_DIN[13]``. Both
-paths pass the saturating incrementer and share their last 2.1 ns. In the
-released partition the increment logic of both banks stands about 300 um south
-of the fall bank's port B pins, below the fall macro, and not in the band
-between the banks where the capture registers are. The read data leaves its
-capture register through an ``sg13g2_buf_1`` into 0.17 pF (0.98 ns), and the
-write data returns through the clear mux, an ``sg13g2_and2_1`` into 0.23 pF
-(1.14 ns), and a buffer that its 1.45 ns edge slows to 0.75 ns.
+In the released partition (run gr01) the fall bank's write data failed at
+6.0 ns by 0.409 ns from ``newer_match`` and by 0.401 ns from the read data's
+capture register, both into ``B_DIN[13]``, and the rise bank's by 0.110 ns
+from ``newer_match``. Both paths passed the saturating incrementer, and the
+increment logic of both banks stood about 300 um south of the fall bank's
+port B pins instead of in the band between the banks where the capture
+registers are. The fix has two parts.
 
-The fix has two parts, and both are needed.
-
-* RTL (``hist_bank``). Two registers hold the forwarded counts already
-  incremented: ``newer_plus`` is the saturated value written at the last edge
-  plus one, and ``older_plus`` the one before. They replace ``newer_value``
-  and ``older_value``, which are read nowhere else. The write data becomes
-  ``newer_match ? newer_plus : older_match ? older_plus :`` the saturated
+* RTL (``hist_bank``). ``newer_plus`` holds the saturated value written at
+  the last edge plus one, and ``older_plus`` the one before. The write data
+  is ``newer_match ? newer_plus : older_match ? older_plus :`` the saturated
   read data plus one, behind the clear mux. ``newer_plus`` loads the same
   select over the saturated ``newer_plus + 1``, ``older_plus + 1`` and read
-  data plus two, and ``older_plus`` loads ``newer_plus``. Every adder then
-  starts at a register, and the match registers drive only the last select in
-  front of the write data. The increment with forwarding still completes in one cycle,
-  the write is still at edge *n* + 2, and the collision rule is unchanged. It
+  data plus two, and ``older_plus`` loads ``newer_plus``. Every adder starts
+  at a register, and the match registers drive only the last select in front
+  of ``B_DIN``. The increment with forwarding still completes in one cycle,
+  the write stays at edge *n* + 2, and the collision rule is unchanged. It
   costs three more 32-bit incrementers a bank and no register.
-* Layout. Each bank's increment logic stands in the band beside its port B
-  pins and its capture registers, with the clear mux at the pins. Without
-  this the fall bank's read data path through the incrementer stays at -0.40
-  ns, since the RTL change does not touch it.
+* Layout. The flow's macro placement puts soft placement blockages of zero
+  density over every narrow channel between macros. The 120 um band between
+  the banks was one of them, so the global placer kept all logic out of it.
+  The flow now removes the band's blockages after the power grid
+  (``hist_band.tcl``), and the increment logic is placed in the band beside
+  the port B pins.
 
-The rise bank fails by 0.110 ns from ``newer_match`` and passes by 0.001 ns
-from its read data, so it needs both parts as well. The bench's ``histogram``
-run, with hits on one bin in consecutive cycles and one cycle apart, covers the
-change on the RTL and on the netlists.
+A fence region for the banks' logic was tried first. It put 599 nets through
+the band's only opening, and global routing overflowed on 688 gcell edges by
+1,042 tracks, so it was dropped (run gr04).
+
+Partition setup at 6.0 ns in sign-off timing (run gr04):
+
+=====================================  ========  ===========================================================
+Build                                  Setup ns  Worst path
+=====================================  ========  ===========================================================
+RTL change alone                       -0.327    rise bank ``a_read_data_captured[17]`` to ``B_DIN[8]``
+band opened                            -0.005    fall bank read data to ``B_DIN[20]``
+band opened, ECO setup aim 0.1 ns      +0.137    fall bank ``a_read_data_captured[20]`` to ``B_DIN[28]``
+=====================================  ========  ===========================================================
+
+With the RTL change alone the increment logic stood at y = 665 um and the
+pins at y = 1110 um, and an ``sg13g2_inv_1`` drove 226 fF between them. The
+ECO's setup aim was raised from 0.05 to 0.1 ns because sign-off's extraction
+put the fall bank's write data 0.075 ns below the flow's figure. In the last
+build the rise bank's write data keeps +0.192 ns, and hold at the write data
++0.091 ns (``newer_plus[12]`` to ``B_DIN[12]``, fast corner). The bench's
+``histogram`` run, with hits on one bin in consecutive cycles and one cycle
+apart, passes on the RTL at 7.5 and 6.0 ns.
 
 ``ret_ready``
 ~~~~~~~~~~~~~
 
-``ret_ready`` drives the load of the output register from the pin (``load =
-ret_ready | ~ret_valid``), and through ``take`` and ``pop`` the skid read
-pointer and ``stage_words``, 129 flops in the output register and five more.
-At 6.0 ns it leaves 2.25 ns inside the top. The path fails by 1.207 ns. It
-takes 2.59 ns from the pin to the D pin of ``ret_data[111]`` through 13 cells,
-among them a ``nand4`` that merges ``ret_ready`` with the stage's state, and
-ends at a register clocked 0.30 ns before the reference of the input delay.
+In the top rebuilt from the folded RTL (run gr01), ``ret_ready`` drove the
+load of the output register from the pin (``load = ret_ready | ~ret_valid``),
+and through ``take`` and ``pop`` the skid read pointer and ``stage_words``,
+129 flops in the output register and five more. At 6.0 ns it leaves 2.25 ns
+inside the top, and the path failed by 1.207 ns: 2.59 ns from the pin to the
+D pin of ``ret_data[111]`` through 13 cells, at a register clocked 0.30 ns
+before the reference of the input delay.
 
-Clocking the output register later buys what its output paths can spare, but
-sign-off's clock check keeps every register on a port path within 0.5 ns of the
-mean arrival (the figure for a design with macros). Today's output registers lie
-up to 0.10 ns late, so the later clock gives at most 0.40 ns, while the
-return stream's outputs keep +1.21 ns. The rest comes from the logic:
+The output stage was rebuilt so that ``ret_ready`` reaches no data flop
+(``return_output``):
 
-* RTL (``return_output``). Each output register's D input is a 2:1 select on
-  ``ret_ready``, between the word to load and ``ret_valid ? ret_data :`` the
-  word to load, both formed from registers ahead of the pin. The behaviour is
-  that of ``load``, and ``ret_ready`` passes no other gate before the fanout.
-  ``take`` and ``pop`` are formed the same way for the pointer and
-  ``stage_words``.
-* Clock. The output register (``ret_valid`` and ``ret_data``) hangs on a leaf
-  0.40 ns later than today. ``skid_read`` and ``stage_words`` stay on the
-  register tree, because ``stage_words`` already fails by 0.316 ns into
-  ``u_buffer.drop_mode``. The paths from ``ret_valid`` to them lose the 0.40
-  ns, and the hold of every path into the output register, among them the
-  scan hops from ``skid_data`` (+0.137 ns at the fast corner today), loses
-  about 0.17 ns at the fast corner, which the flow's hold repair must make up.
-* Layout. The buffer tree of ``ret_ready`` starts at the pin's buffer, keeps
-  the fanout limit of eight in three levels and stands beside the ``ret_data``
-  pins with the 134 flops.
+* Four entries of 128 bits, as many flops as the output register and three
+  skid entries had, are written at the tail whatever ``ret_ready`` does, so
+  no write enable depends on it.
+* ``ret_data`` shows the head entry through a 4:1 select driven by the
+  registered head pointer. It therefore leaves through a select after
+  registers, not straight from a register.
+* ``ret_ready`` reaches only the head pointer, ``stage_words`` and
+  ``ret_valid``, six flops. Both outcomes of ``ret_valid`` are formed ahead
+  of ``ret_ready``, which picks one.
 
-With the later clock the path from the pin to a D pin may take 1.75 ns,
-against 2.59 ns today, and without it 1.38 ns. If the layout cannot give
-that, the output register is listed in sign-off as registers clocked apart for
-pin timing, with this reason, rather than widening the bar. The grade's
-sign-off of the top with the 3.75 ns budget, flat timing at 6.0 ns and the
-bench's ``ready_drops`` and ``backpressure`` runs on the netlists cover the
-change.
+Capacity (four words with the shown one), ``stage_words``, the valid and ready
+rule and the full rate are unchanged. A later clock for the output register
+would have used up the clock check's 0.5 ns bar on port registers and cost
+hold on every path into them. The four entries need neither and keep the
+register count.
+
+The first build at 6.0 ns failed by 0.009 ns on ``u_output.head[0]`` to
+``ret_data[123]``, through the select's fanout. Sign-off's extraction put that
+path 0.016 ns below the flow's figure, so the top's ECO now aims setup at
+0.05 ns. The top then passes with setup +0.292 ns and hold +0.107 ns, and
+``ret_ready`` keeps +0.357 ns (into ``stage_words[1]``) and ``ret_data``
++0.381 ns (``head[1]`` to ``ret_data[102]``) (run gr04). The bench passes at
+7.5 and 6.0 ns on this RTL, ``ready_drops`` and ``backpressure`` included.
 
 Scan ports in shift
 ~~~~~~~~~~~~~~~~~~~
@@ -780,6 +844,95 @@ partition ``scan_*``            3.75 ns           20 ns
 
 The func and mbist figures are the 133 MHz part's, kept at either grade so
 that the top meets the common sign-off configuration's 1.875 ns. At 6.0 ns the
-partition's scan ports keep +0.329 ns (``scan_out[4]``) and +0.785 ns
-(``scan_in[1]``), and the top's +1.630 ns (``ch1_scan_in[1]``) and +1.825 ns
-(``scan_out[3]``). In shift they keep more than 18 ns.
+partition's scan ports keep +0.480 ns (``scan_in[0]``) and +0.620 ns
+(``scan_out[3]``), and the top's +1.802 ns (``ch0_scan_in[3]``) and +1.996 ns
+(``ch3_scan_out[1]``) (run gr04). In shift they keep more than 18 ns.
+
+Closure at 6.0 ns
+~~~~~~~~~~~~~~~~~
+
+Both levels were built once for 6.0 ns, from synthesis on, at commits
+b696b28 (RTL) and 1e678de (flow), and judged by the grade's sign-off timing
+checks in run gr04, together with the bench at both periods on the RTL. Run
+gr04 did not run the rest of the whole sign-off (among them DRC, LVS, IR drop,
+equivalence, the netlist simulations and the mutants) or the hand-off. The
+release run rel06 will run them and sign off both grades whole.
+
+===========================================  ==================  ==================
+Figure, 6.0 ns                               ``tmu_channel``     ``decorah_tmu``
+===========================================  ==================  ==================
+setup slack, slow corner, func and mbist     +0.137 ns           +0.292 ns
+hold slack, fast corner                      +0.091 ns           +0.107 ns
+``clk`` minimum period in the slow view      5.773 ns            met by 0.227 ns
+global route overflow                        1 track on 1 edge   64 tracks on 49
+                                                                 edges
+detailed route violations                    0                   0
+===========================================  ==================  ==================
+
+The same layouts at 7.5 ns give setup +1.637 ns and hold +0.091 ns in the
+partition, and +1.693 ns and +0.107 ns at the top (run gr04).
+
+The partition's timing views are written from the 6.0 ns layout and serve
+both grades (integration notes, section "166 MHz grade"). The partition's one
+overflowing gcell edge lies in the 10 um channel between the die's west edge
+and the table macro, from (0, 720) to (28.8, 749) um. The top's lie at the
+output stage beside the return stream pins, around (2146, 230) um.
+
+The classes of the 6.0 ns timing, from the path-class listing of each
+level's sign-off run in gr04 (worst slack in ns, setup at the slow corner and
+hold at the fast corner, func and mbist alike):
+
+=======  ================================================  =======  =======  ======================================================
+Level    Class                                             Setup    Hold     Worst setup path
+=======  ================================================  =======  =======  ======================================================
+channel  histogram read-modify-write (``B_DIN``)           +0.137   +0.091   fall bank ``a_read_data_captured[20]`` to ``B_DIN[28]``
+channel  ``u_table.entry`` to ``u_encoder``                +0.183   .        ``entry[12]`` to ``position_4[12]``
+channel  SRAM read                                         +0.236   .        fall bank ``B_DOUT[7]`` to its capture register
+channel  inside ``u_encoder``                              +0.301   .        ``compare_4[2]`` to ``position_4[16]``
+channel  scan and other ports                              +0.480   +0.121   ``scan_in[0]``
+channel  south band ports                                  +0.500   +0.127   ``vector[1]``
+channel  north strip ports                                 +0.533   +0.155   ``bist_cmd[5]``
+channel  ``u_input`` to ``u_encoder``                      +0.618   .        ``delay_high[34]`` to ``late_index_3[3]``
+channel  into the SRAMs                                    +1.011   +0.108   ``u_grader.fall_bin[2]`` to the fall bank's ``A_MEN``
+channel  all other endpoints                               .        +0.122
+top      south band                                        +0.292   +0.162   ``ch0_vector[1]`` to ``u_ch0``
+top      ``ret_ready``                                     +0.357   +0.160   ``ret_ready`` to ``u_output.stage_words[1]``
+top      other ports                                       +0.381   +0.107   ``u_output.head[1]`` to ``ret_data[102]``
+top      SRAM read                                         +0.582   .        low half ``A_DOUT[17]`` to ``capture_low[17]``
+top      ``u_regs`` dropped-word count                     +0.708   .        ``drop_count[0]`` to ``drop_count[30]``
+top      ``u_mbist`` cycle counter                         +0.936   .        ``cycles[0]`` to ``cycles[31]``
+top      ``u_buffer.drop_mode``                            +1.004   .        from ``u_buffer.capture_valid``
+top      into the SRAMs                                    +1.091   +0.139   ``u_buffer.count[5]`` to the high half's ``A_MEN``
+top      ``u_buffer.dropped_count_plus`` incrementer       +1.101   .        ``dropped_count_plus[2]`` to ``[31]``
+top      north strip                                       +1.312   +0.355   ``u_mbist.bist_cmd[6]`` to ``u_ch0``
+top      all other endpoints                               .        +0.130
+=======  ================================================  =======  =======  ======================================================
+
+A point marks a class that the hold listing does not show apart. The
+listing times sign-off's own database and parasitics and agrees with
+sign-off's slacks within 0.1 ps on every endpoint. The encoder paths, the
+counters and the ``stage_words`` path needed no RTL change. The worst path
+into ``u_buffer.drop_mode`` now starts at ``capture_valid``, not at
+``stage_words``. The bench checks the counters and the drop mode as follows:
+
+* ``u_mbist.cycles``: ``MBIST_CYCLES``, read after every run of ``mbist`` and
+  ``mbist_stuck``, must be nonzero and below 20,000, at least the 10,240
+  operations, no more than the bench's own count from the accepted start and
+  at most 40 cycles below it, and the same in every run (10,248 against the
+  bench's 10,257 at both periods).
+* ``u_regs.drop_count``: ``DROP_COUNT``, read in ``stall_drop`` after the
+  stall, while the buffer is full, after draining and around
+  ``BUFFER_CLEAR``, must equal the bench's model (387 words after the stall).
+* ``u_buffer.dropped_count_plus``: the dropped-word count that each gap word
+  carries, which ``stall_drop`` compares word for word with the model's
+  stream.
+* ``drop_mode``: bit 17 of ``BUFFER_STATUS`` in ``stall_drop``, against the
+  model, and which words are dropped, seen in the stream.
+
+Flat timing of both levels passes with setup +0.072 ns and hold +0.075 ns
+(run gr04). It counts an output delay from a register at the mean arrival of
+both levels' registers (a window register of ``u_ch0``), where the top's own
+timing counts it from the top's (``u_output.stage_words[0]``). Flat timing
+therefore gives ``ret_data[102]`` +0.072 ns against +0.381 ns in the top's
+sign-off. The partition boundary keeps +0.398 ns on the south ports and
++1.130 ns on the resets in flat timing.
