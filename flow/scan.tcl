@@ -121,6 +121,42 @@ proc fanin_domains {net domain_of} {
   return [dict keys $domains]
 }
 
+# The flop whose D pin a first stage's Q drives, or none.
+proc second_stage {inst} {
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return ""
+  }
+  foreach load [[$output getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "D" && [$load getInst] ne $inst} {
+      return [$load getInst]
+    }
+  }
+  return ""
+}
+
+proc follow_second_stages {group first_stages} {
+  set moved {}
+  foreach flop $group {
+    if {[dict exists $first_stages [$flop getName]]} {
+      set second [second_stage $flop]
+      if {$second ne "" && [lsearch -exact $group $second] >= 0} {
+        dict set moved [$second getName] $flop
+      }
+    }
+  }
+  set placed {}
+  foreach flop $group {
+    set name [$flop getName]
+    if {[dict exists $first_stages $name] && [lsearch -exact [dict values $moved] $flop] >= 0} continue
+    if {[dict exists $moved $name]} {
+      lappend placed [dict get $moved $name]
+    }
+    lappend placed $flop
+  }
+  return $placed
+}
+
 proc is_first_stage {inst domain_of} {
   set data [[$inst findITerm D] getNet]
   if {$data eq "NULL"} {
@@ -292,6 +328,12 @@ proc stitch_scan_chains {} {
     set groups {}
     foreach flop $members {
       dict lappend groups [dict get $domain_of [$flop getName]] $flop
+    }
+    # A synchronizer's first stage goes straight before the flop that its Q
+    # drives, so that its Q feeds that one flop and nothing else, in shift
+    # too.
+    dict for {domain group} $groups {
+      dict set groups $domain [follow_second_stages $group $first_stages]
     }
     set main {}
     if {[dict exists $groups $port_domain]} {
