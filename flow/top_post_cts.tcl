@@ -52,6 +52,7 @@ proc balance {clock} {
     if {$gap > 0} {
       set last [delay_ahead $branch_start $name]
       set branch_start $last
+      lappend ::register_delays($clock) $name
     } else {
       set last [delay_ahead $trunk_start $name]
       set trunk_start $last
@@ -137,6 +138,29 @@ dict for {inst_name pin_names} [sram_clock_macros clk] {
   puts [format "SRAM clocks: %s from %s at %.3f ns after repair, aimed at %.3f ns" $inst_name [iterm_name $driver] $arrival $target]
   incr index
 }
+
+# BALANCE AGAIN
+# The SRAM buffers load the head of the register side through long wires, and
+# the top's registers came out 0.35 to 0.6 ns after the partitions' in the
+# 6.0 ns builds, which flat timing of the return stream's outputs could not
+# afford. The register side's own delay cells come out again, newest first,
+# until the two means lie within 0.05 ns. Delaying the partitions' trunk
+# instead cost the partitions' ring to core paths their hold in shift, where
+# both clock pins carry the scan clock.
+set removed 0
+while {[info exists ::register_delays(clk)] && [llength $::register_delays(clk)] > 0} {
+  estimate_parasitics -placement
+  set gap [expr {[mean [partition_arrivals clk $::env(TOP_PARTITION_SLOW_LIB)]] - [mean [own_arrivals clk]]}]
+  if {$gap >= -0.05} break
+  undo_delay [$block findInst [lindex $::register_delays(clk) end]]
+  set ::register_delays(clk) [lrange $::register_delays(clk) 0 end-1]
+  incr removed
+}
+estimate_parasitics -placement
+set partitions [lsort -real [partition_arrivals clk $::env(TOP_PARTITION_SLOW_LIB)]]
+set own [own_arrivals clk]
+puts [format "Clock trunk clk balanced again: %d delay cells removed, partitions' registers at %.3f to %.3f ns, the top's own at %.3f ns on average" \
+  $removed [lindex $partitions 0] [lindex $partitions end] [mean $own]]
 hold_trunk 1
 read_sdc $::env(FLOW_SDC)
 

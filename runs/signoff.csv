@@ -8,19 +8,19 @@ decorah_tmu,bench_return_latency_cycles,10
 decorah_tmu,bench_traffic_end_ns,201015
 decorah_tmu,bench_traffic_start_ns,171000
 decorah_tmu,bench_words_dropped_after_stall,387
-decorah_tmu,cell_area_um2,153037
+decorah_tmu,cell_area_um2,153823
 decorah_tmu,core_area_um2,5.99969e+06
 decorah_tmu,die_area_um2,6.12527e+06
 decorah_tmu,excepted_endpoints,550
 decorah_tmu,exceptions,15
-decorah_tmu,hold_slack_ns,0.099384
+decorah_tmu,hold_slack_ns,0.0813
 decorah_tmu,max_delays_ns,11
 decorah_tmu,period_ns,7.5
-decorah_tmu,power_mw,63.9131
-decorah_tmu,setup_slack_ns,1.80196
+decorah_tmu,power_mw,63.6968
+decorah_tmu,setup_slack_ns,1.91106
 decorah_tmu,synth_cells,4947
 decorah_tmu,timed_endpoints,14168
-decorah_tmu,wire_length_um,984486
+decorah_tmu,wire_length_um,981879
 decorah_tmu_166mhz,bench_backpressure_cycles,256
 decorah_tmu_166mhz,bench_cycles,42531
 decorah_tmu_166mhz,bench_fail_latency_cycles,7
@@ -30,19 +30,19 @@ decorah_tmu_166mhz,bench_return_latency_cycles,10
 decorah_tmu_166mhz,bench_traffic_end_ns,194478
 decorah_tmu_166mhz,bench_traffic_start_ns,170466
 decorah_tmu_166mhz,bench_words_dropped_after_stall,387
-decorah_tmu_166mhz,cell_area_um2,153037
+decorah_tmu_166mhz,cell_area_um2,153823
 decorah_tmu_166mhz,core_area_um2,5.99969e+06
 decorah_tmu_166mhz,die_area_um2,6.12527e+06
 decorah_tmu_166mhz,excepted_endpoints,550
 decorah_tmu_166mhz,exceptions,15
-decorah_tmu_166mhz,hold_slack_ns,0.099384
+decorah_tmu_166mhz,hold_slack_ns,0.0813
 decorah_tmu_166mhz,max_delays_ns,9.5
 decorah_tmu_166mhz,period_ns,6
-decorah_tmu_166mhz,power_mw,65.1235
-decorah_tmu_166mhz,setup_slack_ns,0.301956
+decorah_tmu_166mhz,power_mw,77.5091
+decorah_tmu_166mhz,setup_slack_ns,0.448812
 decorah_tmu_166mhz,synth_cells,4947
 decorah_tmu_166mhz,timed_endpoints,14168
-decorah_tmu_166mhz,wire_length_um,984486
+decorah_tmu_166mhz,wire_length_um,981879
 tmu_channel,bench_backpressure_cycles,256
 tmu_channel,bench_cycles,34904
 tmu_channel,bench_fail_latency_cycles,7

@@ -98,6 +98,7 @@ model = ["tb/models/sram_1p_bist_model.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_b
 name = "tmu_channel"
 lef = "$channel_views/tmu_channel.lef"
 gds = "build/tmu_channel/final.gds"
+report = "$channel_report"
 lib = { slow = "$channel_views/tmu_channel_slow.lib", typical = "$channel_views/tmu_channel_typ.lib", fast = "$channel_views/tmu_channel_fast.lib" }
 
 # CROSSINGS

@@ -9,6 +9,9 @@ patience = 3
 # point this at views of a placed partition.
 [vars]
 channel_views = "build/tmu_channel/views"
+# The partition's whole run at the same grade, whose verdict and workload
+# power the top takes for each partition.
+channel_report = "build/signoff/tmu_channel_full/report.json"
 
 # MODES
 [[mode]]
