@@ -318,12 +318,20 @@ describes the fixes.
 Mutant survivors
 ----------------
 
-The mutant checks of both levels were run on commit 7dcfbac with the twelve
-testbench runs. Each level catches 29 of the 30 mutants drawn over all
-modules. In control logic the partition catches 19 of 20 and the top 18 of
-20. We worked each survivor through the RTL and the interface note and found
-no stimulus that the interface allows under which a port or a register that
-the ring reads can differ, so no run was changed for them.
+The mutant checks of both levels were last run in the release run rel06,
+with the twelve testbench runs on the RTL of the 166 MHz grade. The partition
+catches 28 of the 30 mutants drawn over all modules and 18 of the 20 drawn
+from control logic; the top catches 29 of 30 and 17 of 20. Release 1.1's
+figures were 28 and 29 of 30 and 19 of 20 at each level, so the control
+figures are short by one at the partition and by two at the top. One
+survivor is new and appears at both levels: the saturation test of
+``read_plus_two``, which the grade's histogram change added. The others
+were found before (earlier draws named some of them at other instances).
+We worked each survivor through the RTL and the interface note. For all but
+the new one we found no stimulus that the interface allows under which a
+port or a register that the ring reads can differ, so no run was changed
+for them. The new one is open for the next change of the bench, which is
+locked for the grade.
 
 .. list-table::
    :header-rows: 1
@@ -393,6 +401,20 @@ the ring reads can differ, so no run was changed for them.
        the edge that latches the next command, before that command changes
        ``B_DOUT``. The extra read data is therefore never compared. The
        functional port B never reads.
+   * - both levels (control draw)
+     - ``hist_bank``, since the 166 MHz grade
+     - ``&a_read_data_captured[31:1]`` is held at 0, so ``read_plus_two``
+       wraps instead of saturating when a bin read from the macro holds
+       0xFFFFFFFE or 0xFFFFFFFF.
+     - open
+     - Not equivalent: with such a count and two updates of that bin in
+       consecutive cycles, the second write takes ``newer_plus``, which
+       holds 0 or 1 in place of 0xFFFFFFFF, and a ring read of the bin
+       shows it. The bench never brings a bin within two of saturation,
+       which would take over 4 x 10^9 updates of one bin. It stays open for
+       the next change of the bench, which should preload a bin near
+       saturation and hit it in consecutive cycles. The design and the draw
+       are unchanged.
 
 A reset during an MBIST run makes every ``A_BIST_EN`` fall within one edge
 of a BIST access, and the macro models leave a word written at that edge
