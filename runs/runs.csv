@@ -54,3 +54,4 @@ gr01t,2026-12-24,decorah_tmu_166mhz,timing at 6.0 ns of the top rebuilt from the
 gr02,2026-12-24,decorah_tmu_166mhz,bench at 7.5 and 6.0 ns on the RTL (design and bench pass; mutants 29/30 and 28/30),,,,,,,f4e4f32
 gr03p,2026-12-24,tmu_channel,make signoff on the folded RTL (signoff full; all own scripts pass),1.091,0.000,0.123,1,0,345582,c060620
 gr03t,2026-12-24,decorah_tmu,make signoff on the folded RTL (signoff full; all own scripts pass),0.293,0.000,0.108,0,0,152798,c060620
+rel06,2026-12-24,all four,make release (SIGNOFF PASS x4 and --release x4; own scripts; hand-off),,,,,0,,31b9696
