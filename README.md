@@ -16,91 +16,62 @@ ring on its own 25 MHz clock. The design is built as four hardened
 
 ## Targets and results
 
-The main line holds release 1.1's function with ECO 1 folded into the RTL
-and the bench, and prepares the 166 MHz speed grade (release 2.0, with
-`clk` at 6.0 ns). Its layouts are signed off as the 133 MHz part. Figures
-are from run gr03 on commit c060620 ([runs/gr03_signoff.rst](runs/gr03_signoff.rst)):
-one `make signoff`, which rebuilt both levels to GDS, ran the sign-off
-command on both and every own script. The 6.0 ns column is the same layouts
-timed at the grade's 6.0 ns (run gr01) and the bench run at 6.0 ns (gr02,
-[runs/gr02_bench_period.rst](runs/gr02_bench_period.rst));
-the grade is not closed yet. The SRAM figures rest on the kit's Liberty views.
+Release 2.0 is the 166 MHz speed grade: one build of each level, signed off
+as the 133 MHz part and as the 166 MHz grade. Every figure below is from the
+release run rel06 on commit 31b9696, tagged `v2.0`
+([runs/rel06_release.rst](runs/rel06_release.rst)): one `make release`, which
+rebuilt both levels from a clean clone, gave SIGNOFF PASS on all four
+configurations and again with `--release`, and passed every own script and
+the hand-off. The SRAM figures rest on the kit's Liberty views.
 
-| Target | Specification | Partition `tmu_channel` | Top `decorah_tmu` | 166 MHz grade, same layouts at 6.0 ns (not closed) |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (32 checks) | timing checks only: slack fails at both levels (gr01) |
-| Core clock, slow corner 1.08 V 125 C, 5% OCV | 7.5 ns (grade 6.0 ns), setup uncertainty 0.225 ns | setup slack +1.091 ns, TNS 0 | +0.293 ns, TNS 0; flat across both levels +0.317 ns | partition -0.409 ns (15 endpoints), top -1.207 ns (171), flat -1.183 ns |
-| Hold, slow and fast corners | uncertainty 0.05 ns | +0.123 ns | +0.108 ns; flat +0.088 ns | +0.123 ns, +0.108 ns; flat +0.088 ns |
-| Ring clock and scan shift | 25 MHz, ring 16 ns each way | met in all modes | met in all modes | met in all modes |
-| Sample word to fail flag | at most 8 cycles | 7 (bench `latency`) | | 7 |
-| Sample word to return word | at most 12 cycles | | 10 (bench `latency`) | 10 |
-| Return stream | 17 Gb/s (grade 21.25 Gb/s) | | 17.07 Gb/s (bench `workload`) | 21.33 Gb/s |
-| Backpressure | 256 cycles | | 256 cycles, no loss (bench `backpressure`) | 256 cycles, no loss |
-| MBIST over the ring, final netlist | under 20,000 cycles, every macro passes | | 10,257 cycles, MBIST_FAIL 0000 | 10,257 cycles (RTL) |
-| `mbist_fail` after the first failing compare | a fixed number of cycles (ECO 1) | | 6 edges after the faulty read for each of the 14 macros, low in clean runs and across resets (bench `mbist_stuck`, `mbist`); the two deliberate faults are caught | the same (RTL) |
-| Bench at any core period | every check kept | | 12 runs pass at 7.5 and 6.0 ns, 134 checks kept and 9 stimulus self-checks added; `make bench-sweep` 180 runs at six ring phases (gr02) | |
-| Utilization at the floorplan | 52% | 51.5% (floorplan check) | | |
-| Die area (outline goal) | at most 1,137,300 and 6,125,300 um2 | 1,137,295 um2 | 6,125,266 um2 | the same outlines |
-| Static IR drop per rail | 3%, shared 1.5% per level | 0.078% | 0.063% | not measured at 6.0 ns |
-| Scan chains | 6 per level, within 10% | 512 to 513 flops | 226 to 227 flops, ECO 1's two registers included | |
-| Cells (estimate) | 15,000 per partition, about 5,000 top (specification, Size) | 14,802 synthesized | 4,982 synthesized | |
-| Routing layers | partition M1 to M5, grid M5 and TopMetal1; top adds TopMetal2 | as specified | as specified | |
-| DRC, LVS, antennas | clean | clean | clean | |
-| Mutants caught (all, control) | | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | |
-| Power, workload | | 14.4 mW | 65.0 mW | |
-| Clock skew at registers | | 0.263 ns | 0.169 ns | |
+### 133 MHz (clk 7.5 ns)
+
+| Target | Specification | Partition `tmu_channel` | Top `decorah_tmu` |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (32 checks) |
+| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.647 ns | +1.911 ns; flat timing passes |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.118 ns | +0.081 ns |
+| Latencies | at most 8 and 12 cycles | 7 | 10 |
+| Return stream | 17 Gb/s | | 17.07 Gb/s |
+| Backpressure | 256 cycles | | 256 cycles, no loss |
+| MBIST | under 20,000 cycles | | 10,257 cycles |
+| Die area | at most 1,137,300 and 6,125,300 um2 | 1,137,295 um2 | 6,125,266 um2 |
+| Static IR drop | 1.5% per level, 3% total | 0.077% | 0.071% (share 0.148%) |
+| Power, workload | | 14.36 mW | 63.7 mW |
+| Mutants caught (all, control) | release 1.1: 28 and 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 |
+
+### 166 MHz grade (clk 6.0 ns)
+
+| Target | Specification | Partition `tmu_channel_166mhz` | Top `decorah_tmu_166mhz` |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (31 checks) |
+| Setup, slow corner, 5% OCV | 6.0 ns, uncertainty 0.225 ns | +0.147 ns | +0.449 ns; flat +0.146 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.118 ns | +0.081 ns; flat +0.037 ns |
+| Latencies | 7 and 10 exactly | 7 | 10 |
+| Return stream | at least 21.25 Gb/s | | 21.33 Gb/s |
+| MBIST | under 20,000 cycles | | 10,257 cycles |
+| Outlines, pins | those of release 1.1 | equal (240 pins) | equal (811 pins) |
+| Static IR drop | 1.5% per level | within 1.5% | share 0.185% of 3% |
+| Power, workload | about 18 and 81 mW planned | 17.5 mW | 77.5 mW |
 
 ## Status
 
-Closed in this step:
-
-- ECO 1 is part of `rtl/` and `tb/`. The top is built from that RTL; its two
-  added registers are scan flops on a chain, and the bench's two deliberate
-  `mbist_fail` faults are faults of the top's sign-off configuration. The
-  partition's layout is byte-identical to release 1.1's.
-- The bench runs at any core period. The `resets` failure at 6.0 ns was the
-  bench's own (a reset release exactly on a `clk` edge); every check is kept
-  (134 checks, and 9 new checks of the bench's own stimulus), all 12 runs
-  pass at 7.5 and 6.0 ns through the sign-off command, and `make bench-sweep`
-  passes 180 runs at both periods and six ring phases (gr02). One bound, the
-  histogram restart's, now counts from a later ring edge; it is listed in
-  gr02 with the reason it cannot hide a design fault.
-- The grade's configurations `tmu_channel_166mhz` and `decorah_tmu_166mhz`
-  judge the same build at 6.0 ns, and CI runs their lock, design and bench
-  checks. The scan port budgets follow the 40 ns shift clock, so the grade's
-  SDC checks pass (design review G5).
-- The 6.0 ns timing of both layouts is recorded by path class
-  ([runs/gr01_timing_6ns.rst](runs/gr01_timing_6ns.rst)), and
-  the specification's section on the grade holds the targets, the SRAM
-  clock offset window of each macro class, the clock tree plan and the
-  planned fixes; the design review has rows G1 to G6.
+Closed: the 166 MHz grade (design review G1 to G6; run gr04 has each closure
+build, [runs/gr04_closure.rst](runs/gr04_closure.rst)).
 
 Open:
 
-- The 166 MHz grade is not closed: at 6.0 ns the partition misses by
-  0.409 ns (the histogram banks' forwarded write data, and the table and
-  input paths into the encoder) and the top by 1.207 ns (`ret_ready` to the
-  output register, and three 32-bit counters); design review G1 to G4 stay
-  open for the closure.
-- The rebuilt top keeps +0.293 ns of setup slack at 7.5 ns, against
-  +0.702 ns in release 1.1's ECO layout: its `ret_ready` path came out
-  0.41 ns longer in the new synthesis and placement (gr01).
+- Control mutants: 18 of 20 in the partition and 17 of 20 at the top,
+  against 19 of 20 in release 1.1. The one new survivor, the saturation
+  test of `read_plus_two` in the histogram banks, cannot be reached by the
+  locked bench and is open for its next change (design review).
 - The return buffer cannot sustain the full rate in and out once words are
-  buffered: two single-port 64-bit SRAMs move one 128-bit word a cycle. This
-  is a listed miss of the design (design review R1); after a stall with
-  capture continuing the bench measures 387 dropped words, each counted and
-  marked by a gap word.
-- The partition's global route ends one track over on one gcell edge, in the
-  fall bank's east halo; five attempts did not remove it (run pd16), and
-  detailed routing is clean.
-- The MBIST stuck-bit test forces one stuck bit a macro; other memory fault
-  kinds are not injected into the SRAM models.
-- The bench's histogram restart check cannot pass with `clk` at 4.375 ns or
-  less, and the bench's 12 runs can exceed the sign-off command's 40 s on a
-  loaded machine (gr02).
-- Mutant survivors: one of 30 at the top and two of 30 in the partition,
-  and one of the 20 control mutants at each level, the same as in release
-  1.1; each is worked through in the design review.
+  buffered (design review R1, a listed miss): 387 words dropped after a
+  stall with capture continuing, each counted and marked.
+- The partition's global route ends 3 tracks over on 3 gcell edges at the
+  west edge beside the macros; detailed routing is clean.
+- The MBIST stuck-bit test forces one stuck bit a macro; no other fault kind.
+- The bench's histogram restart check cannot pass at 4.375 ns or less.
 - `signoff/pending` is empty.
 
 ## Releases
@@ -110,6 +81,7 @@ Open:
 | 1.0 | 868560c | `v1.0` | first signed-off release |
 | 1.0.1 | 8731d3b | `v1.0.1` | 1.0 with the MBIST stuck-bit run |
 | 1.1 | 4c9be81 | `v1.1` | 1.0.1 with ECO 1 on the routed top |
+| 2.0 | 31b9696 | `v2.0` | the 166 MHz grade, the same layouts also the 133 MHz part (run rel06) |
 
 A release is rebuilt from its own checkout with `make release RUN=name`
 (1.1's `make eco1` builds its ECO top alone). The specification's locked
