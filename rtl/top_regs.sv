@@ -1,7 +1,10 @@
 // Registers of ring node 0: MBIST control and status, buffer status and dropped words.
 module top_regs
   import tmu_pkg::*;
-(
+#(
+  parameter logic [31:0] ID_VALUE   = TOP_ID_VALUE,
+  parameter int          FAIL_WIDTH = NUM_MACROS     // MBIST_FAIL bits, one per macro
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        mbist_mode,
@@ -20,7 +23,7 @@ module top_regs
   input  logic        mbist_busy,
   input  logic        mbist_done,
   input  logic        mbist_fail,
-  input  logic [13:0] mbist_fail_vector,
+  input  logic [FAIL_WIDTH-1:0] mbist_fail_vector,
   input  logic [31:0] mbist_cycles,
 
   // RETURN BUFFER
@@ -46,10 +49,10 @@ module top_regs
     writable         = 1'b0;
     access_read_data = 32'd0;
     case (access_address)
-      TOP_ID:            access_read_data = TOP_ID_VALUE;
+      TOP_ID:            access_read_data = ID_VALUE;
       TOP_MBIST_CTRL:    writable = 1'b1;
       TOP_MBIST_STATUS:  access_read_data = {29'd0, mbist_fail, mbist_done, mbist_busy};
-      TOP_MBIST_FAIL:    access_read_data = {18'd0, mbist_fail_vector};
+      TOP_MBIST_FAIL:    access_read_data = 32'(mbist_fail_vector);
       TOP_MBIST_CYCLES:  access_read_data = mbist_cycles;
       TOP_BUFFER_STATUS: access_read_data = {14'd0, drop_mode, overflow, 7'd0, buffer_words};
       TOP_DROP_COUNT:    access_read_data = drop_count;
