@@ -34,12 +34,14 @@ ci-equiv: equiv-channel-netlist
 
 # TOP
 # The top's synthesized netlist, with the partitions and SRAMs as boxes. It
-# has no scan chains yet, so nothing is held.
-EQCHECK_TOP_NETLIST = $(EQCHECK_BUILD)/decorah_tmu/synth.v
+# has no scan chains yet, so nothing is held. EQUIV_TOP=decorah_tmu_2p takes
+# the derivative.
+EQUIV_TOP          ?= decorah_tmu
+EQCHECK_TOP_NETLIST = $(EQCHECK_BUILD)/$(EQUIV_TOP)/synth.v
 
 ci-equiv-top:
-	@$(EQCHECK) --design $(EQCHECK_PROJECT)/designs/decorah_tmu.json --wall 600 \
-	  --netlist $(EQCHECK_TOP_NETLIST) --work $(EQCHECK_BUILD)/decorah_tmu/eqcheck
+	@$(EQCHECK) --design $(EQCHECK_PROJECT)/designs/$(EQUIV_TOP).json --wall 600 \
+	  --netlist $(EQCHECK_TOP_NETLIST) --work $(EQCHECK_BUILD)/$(EQUIV_TOP)/eqcheck
 
 # MUTANTS
 # Each copy of the partition's netlist carries one fault that the check must

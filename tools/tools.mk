@@ -34,7 +34,7 @@ PNR_ROUTE_LINES      = DRT-0199 ANT-0002
 # The first read comes before the Makefile's own targets, so the default goal
 # is put back after these targets.
 TOOLS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
-include $(TOOLS_DIR)eqcheck.mk $(TOOLS_DIR)sim.mk
+include $(TOOLS_DIR)eqcheck.mk $(TOOLS_DIR)base_equiv.mk $(TOOLS_DIR)sim.mk
 .DEFAULT_GOAL := $(TOOLS_DEFAULT_GOAL)
 
 endif
