@@ -1,7 +1,8 @@
-# Targets of the top alone, read after the Makefile with LEVEL=decorah_tmu.
-# Its stages are the Makefile's, with the scripts that its config.mk names.
+# Targets of the tops alone, read after the Makefile with LEVEL=decorah_tmu
+# or decorah_tmu_2p. Their stages are the Makefile's, with the scripts that
+# each config.mk names.
 
-ifeq ($(LEVEL),decorah_tmu)
+ifneq ($(filter decorah_tmu decorah_tmu_2p,$(LEVEL)),)
 
 # PARTITION VIEWS
 # The partitions are hard macros at the top, so synthesis needs their

@@ -45,6 +45,19 @@ proc pin_centre {inst} {
   return [list [expr {$xs / $count}] [expr {$ys / $count}]]
 }
 
+# The pin edge must face the given side, whatever the orientation means.
+proc expect_facing {inst side} {
+  set box [$inst getBBox]
+  lassign [pin_centre $inst] pin_x pin_y
+  set middle_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set faces [dict get {east {$pin_x > $middle_x} west {$pin_x < $middle_x} \
+    north {$pin_y > $middle_y} south {$pin_y < $middle_y}} $side]
+  if {![expr $faces]} {
+    utl::error FLW 944 "Pins of [$inst getName] do not face $side."
+  }
+}
+
 # PARTITIONS
 # All in R0 just above the band rows, u_ch0 to u_ch3 from west to east. p0 stands at
 # the core's west edge and p3 at its east edge; each channel is the largest
@@ -78,56 +91,55 @@ puts [format "Channels %.2f and %.2f um, spine %.2f um" \
   [um [expr {$spine_east - $spine_west}]]]
 
 # BUFFER SRAMS
-# The high half stands west of the centre column and the low half east, so
-# their read data lines up with ret_data[127:64] and ret_data[63:0] below.
-# Both leave room for the output stage between the band and their south ends.
-set high [$block findInst u_buffer.u_ram_high.u_macro]
-set low [$block findInst u_buffer.u_ram_low.u_macro]
-if {$high eq "NULL" || $low eq "NULL"} {
-  utl::error FLW 942 "The return buffer SRAMs u_buffer.u_ram_high.u_macro and u_buffer.u_ram_low.u_macro are missing."
-}
-set sram [$high getMaster]
-set sram_long [$sram getWidth]
-set sram_short [$sram getHeight]
 set centre [expr {($spine_west + $spine_east) / 2}]
 set column [expr {round($::env(TOP_COLUMN_UM) * $dbu)}]
 set south [expr {$row_y + round($::env(TOP_OUTPUT_STAGE_UM) * $dbu)}]
 
-if {$::env(TOP_SRAM_ARRANGEMENT) eq "turned"} {
-  # Lying on their sides, the pin edge of R90 faces east and that of R270 west.
-  set high_x [snap_down [expr {$centre - $column / 2 - $sram_short}] $site_width]
-  set low_x [snap_up [expr {$centre + $column / 2}] $site_width]
-  set y [expr {[snap_up $south $row_height] + $gap}]
-  place_fixed $high $high_x $y R90
-  place_fixed $low $low_x $y R270
-  set facing {{high east} {low west}}
-} elseif {$::env(TOP_SRAM_ARRANGEMENT) eq "upright"} {
-  # Upright and stacked: MX faces the pins of the lower one north, R0 those
-  # of the upper one south, across the column.
-  set x [snap_down [expr {$centre - $sram_long / 2}] $site_width]
-  set low_y [expr {[snap_up $south $row_height] + $gap}]
-  set high_y [expr {[snap_up [expr {$low_y + $sram_short + $column}] $row_height] + $gap}]
-  place_fixed $low $x $low_y MX
-  place_fixed $high $x $high_y R0
-  set facing {{high south} {low north}}
+# A level with other buffer SRAMs places them in a script of its own, which
+# leaves them in buffer_srams.
+if {[info exists ::env(TOP_SRAM_PLACEMENT_TCL)]} {
+  source $::env(TOP_SRAM_PLACEMENT_TCL)
 } else {
-  utl::error FLW 943 "TOP_SRAM_ARRANGEMENT is $::env(TOP_SRAM_ARRANGEMENT), not turned or upright."
-}
-
-# The pin edges must face the column, whatever the orientations mean.
-foreach pair $facing {
-  lassign $pair name side
-  set inst [set $name]
-  set box [$inst getBBox]
-  lassign [pin_centre $inst] pin_x pin_y
-  set middle_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set middle_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set faces [dict get {east {$pin_x > $middle_x} west {$pin_x < $middle_x} \
-    north {$pin_y > $middle_y} south {$pin_y < $middle_y}} $side]
-  if {![expr $faces]} {
-    utl::error FLW 944 "Pins of [$inst getName] do not face $side, towards the centre column."
+  # The high half stands west of the centre column and the low half east, so
+  # their read data lines up with ret_data[127:64] and ret_data[63:0] below.
+  # Both leave room for the output stage between the band and their south ends.
+  set high [$block findInst u_buffer.u_ram_high.u_macro]
+  set low [$block findInst u_buffer.u_ram_low.u_macro]
+  if {$high eq "NULL" || $low eq "NULL"} {
+    utl::error FLW 942 "The return buffer SRAMs u_buffer.u_ram_high.u_macro and u_buffer.u_ram_low.u_macro are missing."
   }
-  report_macro $inst
+  set sram [$high getMaster]
+  set sram_long [$sram getWidth]
+  set sram_short [$sram getHeight]
+
+  if {$::env(TOP_SRAM_ARRANGEMENT) eq "turned"} {
+    # Lying on their sides, the pin edge of R90 faces east and that of R270 west.
+    set high_x [snap_down [expr {$centre - $column / 2 - $sram_short}] $site_width]
+    set low_x [snap_up [expr {$centre + $column / 2}] $site_width]
+    set y [expr {[snap_up $south $row_height] + $gap}]
+    place_fixed $high $high_x $y R90
+    place_fixed $low $low_x $y R270
+    set facing {{high east} {low west}}
+  } elseif {$::env(TOP_SRAM_ARRANGEMENT) eq "upright"} {
+    # Upright and stacked: MX faces the pins of the lower one north, R0 those
+    # of the upper one south, across the column.
+    set x [snap_down [expr {$centre - $sram_long / 2}] $site_width]
+    set low_y [expr {[snap_up $south $row_height] + $gap}]
+    set high_y [expr {[snap_up [expr {$low_y + $sram_short + $column}] $row_height] + $gap}]
+    place_fixed $low $x $low_y MX
+    place_fixed $high $x $high_y R0
+    set facing {{high south} {low north}}
+  } else {
+    utl::error FLW 943 "TOP_SRAM_ARRANGEMENT is $::env(TOP_SRAM_ARRANGEMENT), not turned or upright."
+  }
+
+  # The pin edges must face the column.
+  foreach pair $facing {
+    lassign $pair name side
+    expect_facing [set $name] $side
+    report_macro [set $name]
+  }
+  set buffer_srams [list $high $low]
 }
 
 # SRAM KEEP-OUTS
@@ -135,7 +147,7 @@ foreach pair $facing {
 # those within a few microns, to spare the band. Hard placement blockages give
 # their ends the full halo.
 set halo [expr {round($::env(TOP_SRAM_HALO_UM) * $dbu)}]
-foreach inst [list $high $low] {
+foreach inst $buffer_srams {
   set box [$inst getBBox]
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
@@ -153,7 +165,7 @@ foreach inst [list $high $low] {
 # they were free of the region, and the output stage overflowed at global
 # route by up to 271 tracks.
 set band_top [expr {[$core yMin] + $::env(TOP_BAND_ROWS) * $row_height}]
-set sram_south [expr {min([[$high getBBox] yMin], [[$low getBBox] yMin]) - $halo}]
+set sram_south [expr {[tcl::mathfunc::min {*}[lmap inst $buffer_srams {[$inst getBBox] yMin}]] - $halo}]
 set region [odb::dbRegion_create $block output_stage]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region $spine_west $band_top $spine_east $sram_south

@@ -42,7 +42,13 @@ proc balance {clock} {
     estimate_parasitics -placement
     set gap [expr {[mean [partition_arrivals $clock $::env(TOP_PARTITION_SLOW_LIB)]] - [mean [own_arrivals $clock]]}]
     if {$last ne "" && abs($gap) >= abs($last_gap)} {
+      # The undone cell leaves the register side's list too, or the balance
+      # after the SRAM branches would look for a cell that is gone.
+      set undone [$last getName]
       undo_delay $last
+      if {[info exists ::register_delays($clock)]} {
+        set ::register_delays($clock) [lsearch -all -inline -not -exact $::register_delays($clock) $undone]
+      }
       incr ::delay_cells -1
       incr added -1
       break
@@ -92,10 +98,12 @@ proc sram_feed_candidates {} {
   return $candidates
 }
 
-# Buffers left or right of the turned SRAMs
+# Buffers left or right of turned SRAMs, above or below upright ones
 set index 0
 dict for {inst_name pin_names} [sram_clock_macros clk] {
-  set buffer [sram_clock_buffer [$block findInst $inst_name] $pin_names $index x]
+  set macro [$block findInst $inst_name]
+  set axis [expr {[$macro getOrient] in {R90 R270 MXR90 MYR90} ? "x" : "y"}]
+  set buffer [sram_clock_buffer $macro $pin_names $index $axis]
   estimate_parasitics -placement
   set candidates [sram_feed_candidates]
   set target [expr {[mean [own_arrivals clk]] - [sram_class_value SRAM_CLOCK_EARLY_NS [sram_master $inst_name]]}]

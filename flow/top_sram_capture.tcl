@@ -26,6 +26,60 @@ proc capture_register {iterm} {
   return [[lindex $loads 0] getInst]
 }
 
+# Upright SRAMs have their pins on the north or south edge. Their registers
+# go into the rows just beyond the keep-out on that edge, packed west to east
+# in pin order, each in the row where it lands nearest its pin. Returns the
+# count and the longest distance.
+proc place_beyond_edge {macro pins north halo} {
+  set block [ord::get_db_block]
+  set box [$macro getBBox]
+  set start [expr {$north ? [$box yMax] + $halo : [$box yMin] - $halo}]
+  set rows {}
+  foreach row [$block getRows] {
+    set rbox [$row getBBox]
+    if {[$rbox xMax] <= [$box xMin] || [$rbox xMin] >= [$box xMax]} continue
+    if {$north ? ([$rbox yMin] >= $start && [$rbox yMin] < $start + $halo) \
+               : ([$rbox yMax] <= $start && [$rbox yMax] > $start - $halo)} {
+      lappend rows $row
+    }
+  }
+  if {[llength $rows] == 0} {
+    utl::error FLW 984 "No row beyond the pin edge of [$macro getName]."
+  }
+  set free {}
+  foreach row $rows {
+    lappend free [[$row getBBox] xMin]
+  }
+  set worst 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin x y iterm
+    set register [capture_register $iterm]
+    set width [[$register getMaster] getWidth]
+    set best ""
+    foreach row $rows row_free $free position [lsearch -all $rows *] {
+      set rbox [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set left [expr {max($row_free, [$rbox xMin] + (($x - $width / 2 - [$rbox xMin]) / $site) * $site)}]
+      if {$left + $width > [$rbox xMax]} continue
+      set distance [expr {abs($left + $width / 2 - $x) + abs(([$rbox yMin] + [$rbox yMax]) / 2 - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $row $left $position]
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 985 "No room beyond [$macro getName] for the register of [[$iterm getMTerm] getName]."
+    }
+    lassign $best distance row left position
+    $register setOrient [$row getOrient]
+    $register setLocation $left [[$row getBBox] yMin]
+    $register setPlacementStatus LOCKED
+    lset free $position [expr {$left + $width}]
+    [$iterm getNet] setDoNotTouch 1
+    set worst [expr {max($worst, $distance)}]
+  }
+  return [list [llength $pins] $worst]
+}
+
 set placed 0
 set worst 0
 foreach macro [$block getInsts] {
@@ -39,6 +93,13 @@ foreach macro [$block getInsts] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     lassign [$iterm getAvgXY] found x y
     lappend pins [list $x $y $iterm]
+  }
+  if {[$macro getOrient] in {R0 MX MY R180}} {
+    lassign [place_beyond_edge $macro $pins [expr {[lindex $pins 0 1] > ([$box yMin] + [$box yMax]) / 2}] $halo] \
+      count distance
+    incr placed $count
+    set worst [expr {max($worst, $distance)}]
+    continue
   }
   set east [expr {[lindex $pins 0 0] > $middle}]
   set start [expr {$east ? [$box xMax] + $halo : [$box xMin] - $halo}]
