@@ -55,3 +55,6 @@ gr02,2026-12-24,decorah_tmu_166mhz,bench at 7.5 and 6.0 ns on the RTL (design an
 gr03p,2026-12-24,tmu_channel,make signoff on the folded RTL (signoff full; all own scripts pass),1.091,0.000,0.123,1,0,345582,c060620
 gr03t,2026-12-24,decorah_tmu,make signoff on the folded RTL (signoff full; all own scripts pass),0.293,0.000,0.108,0,0,152798,c060620
 rel06,2026-12-24,all four,make release (SIGNOFF PASS x4 and --release x4; own scripts; hand-off),,,,,0,,31b9696
+dp01u,2026-12-24,decorah_tmu_2p,grt (floorplan trial: SRAMs upright in stacked pairs; 834.24 um spine; 6 edges short of tracks),0.074,0.000,-0.045,3715,,186711,e570eec+
+dp01t,2026-12-24,decorah_tmu_2p,grt (floorplan trial: SRAMs turned about a 120 um column; 834.24 um spine; chosen),0.122,0.000,0.032,26,,175086,e570eec+
+dp01f,2026-12-24,decorah_tmu_2p,final and GDS at 6.0 ns (first full pass; signoff --only slack electrical at 6.0 ns),0.297,0.000,0.089,26,0,175543,e570eec+
