@@ -4,12 +4,17 @@
 # time, and then the project's own scripts. Every step runs even when an
 # earlier one failed; the summary names each step's outcome.
 
-.PHONY: signoff handoff test-handoff release worst-paths
+.PHONY: signoff signoff-2p handoff test-handoff release worst-paths
 
 SIGNOFF_CORES ?= 8
 
 signoff:
 	@NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) MAKE="$(MAKE)" $(PROJECT)/scripts/signoff_all.sh
+
+# The two-port derivative's top at both grades, on the partitions' whole runs
+# that make signoff leaves.
+signoff-2p:
+	@NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) MAKE="$(MAKE)" $(PROJECT)/scripts/signoff_2p.sh
 
 # The release run: make signoff, the release bars of both levels on that
 # build, the hand-off package named after RUN and the worst paths.

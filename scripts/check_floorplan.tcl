@@ -182,7 +182,7 @@ if {[catch {setting CHECK_LEVEL} level] || [catch {setting CHECK_DEF} def_file] 
   stop inputs "CHECK_LEVEL, CHECK_DEF and CHECK_LEFS must be given"
 }
 puts "Floorplan checks of $level on $def_file"
-if {$level ni {tmu_channel decorah_tmu}} {
+if {$level ni {tmu_channel decorah_tmu decorah_tmu_2p}} {
   stop level "$level is not a level of this design"
 }
 if {![file exists $def_file]} {
@@ -506,7 +506,7 @@ proc partition_def_pins {def_file} {
   return [list $width $height $pins]
 }
 
-if {$level eq "decorah_tmu"} {
+if {$level in {decorah_tmu decorah_tmu_2p}} {
   check pins-under {
     set compared 0
     set partition_master ""
@@ -638,18 +638,40 @@ if {$level eq "tmu_channel"} {
     set centre [expr {([[[lindex $partitions 1] getBBox] xMax] + [[[lindex $partitions 2] getBBox] xMin]) / 2.0}]
 
     set turned {R90 R270 MXR90 MYR90}
-    set high [find_macro u_buffer.u_ram_high.u_macro]
-    set low [find_macro u_buffer.u_ram_low.u_macro]
-    set high_placed [expect_macro $high $turned east]
-    set low_placed [expect_macro $low $turned west]
-    if {[[$high getBBox] xMax] > $centre} {
-      fault "u_buffer.u_ram_high.u_macro is not west of the centre column"
+    if {$level eq "decorah_tmu"} {
+      set high [find_macro u_buffer.u_ram_high.u_macro]
+      set low [find_macro u_buffer.u_ram_low.u_macro]
+      set high_placed [expect_macro $high $turned east]
+      set low_placed [expect_macro $low $turned west]
+      if {[[$high getBBox] xMax] > $centre} {
+        fault "u_buffer.u_ram_high.u_macro is not west of the centre column"
+      }
+      if {[[$low getBBox] xMin] < $centre} {
+        fault "u_buffer.u_ram_low.u_macro is not east of the centre column"
+      }
+      set summary [format "partitions %s west to east; buffer SRAMs high %s and low %s about the column at x = %.2f um" \
+        [join $orientations /] $high_placed $low_placed [um $centre]]
+    } else {
+      # Lanes 3 and 2 west of the column and 1 and 0 east of it, the inner
+      # ones facing it and the outer ones facing the same way, into the
+      # channel against the inner one's back.
+      set lanes {}
+      set previous ""
+      foreach {index side} {3 east 2 east 1 west 0 west} {
+        set inst [find_macro u_buffer.u_lane$index.u_macro]
+        lappend lanes "lane $index [expect_macro $inst $turned $side]"
+        set box [$inst getBBox]
+        if {$side eq "east" ? [$box xMax] > $centre : [$box xMin] < $centre} {
+          fault "[$inst getName] is not [expr {$side eq "east" ? "west" : "east"}] of the centre column"
+        }
+        if {$previous ne "" && [$box xMin] < [[$previous getBBox] xMax]} {
+          fault "[$inst getName] is not east of [$previous getName]"
+        }
+        set previous $inst
+      }
+      set summary [format "partitions %s west to east; buffer SRAMs %s about the column at x = %.2f um" \
+        [join $orientations /] [join $lanes {, }] [um $centre]]
     }
-    if {[[$low getBBox] xMin] < $centre} {
-      fault "u_buffer.u_ram_low.u_macro is not east of the centre column"
-    }
-    set summary [format "partitions %s west to east; buffer SRAMs high %s and low %s about the column at x = %.2f um" \
-      [join $orientations /] $high_placed $low_placed [um $centre]]
   }
 
   check channels {
@@ -926,7 +948,7 @@ check layers {
     if {$layers ne [list $supply_layer]} {
       fault "supply pin $name is on [expr {[llength $layers] ? [join $layers {, }] : {no layer}}], not $supply_layer alone"
     }
-    if {$level eq "decorah_tmu"} {
+    if {$level in {decorah_tmu decorah_tmu_2p}} {
       set straps 0
       set net [$block findNet $name]
       if {$net ne "NULL"} {
@@ -946,7 +968,7 @@ check layers {
   set summary [format "signals %s to %s (MIN_ and MAX_ROUTING_LAYER), VDD pins on %s, VSS pins on %s" \
     [setting MIN_ROUTING_LAYER] [setting MAX_ROUTING_LAYER] [join [pin_layers [$block findBTerm VDD]] /] \
     [join [pin_layers [$block findBTerm VSS]] /]]
-  if {$level eq "decorah_tmu"} {
+  if {$level in {decorah_tmu decorah_tmu_2p}} {
     append summary ", straps on $top_supply_layer"
   }
 }

@@ -11,7 +11,7 @@ mkdir -p "$work"
 # GOOD INPUTS
 # Copied first, so that a rebuild during the run changes nothing here.
 declare -A built
-for level in tmu_channel decorah_tmu; do
+for level in tmu_channel decorah_tmu decorah_tmu_2p; do
   mkdir -p "$work/$level"
   built[$level]=1
   for file in floorplan.def globalplace.def placed.def pin_order.txt scan_chains.txt; do
@@ -61,6 +61,8 @@ cases=(
   "decorah_tmu channel_wide  channels    def:channel_wide"
   "decorah_tmu lockup_bypass chains      def:lockup_bypass"
   "decorah_tmu supply_layer  layers      def:supply_layer"
+  "decorah_tmu_2p good       pass"
+  "decorah_tmu_2p lane_turn  macros      def:lane_turn"
 )
 
 for entry in "${cases[@]}"; do

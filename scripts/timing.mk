@@ -24,6 +24,7 @@ FLAT_BLOCK_NETLIST ?= $(FLAT_BLOCK_RUN)/layout/final.v
 FLAT_TOP_SPEF      ?= $(FLAT_TOP_RUN)/parasitics/%.spef
 FLAT_BLOCK_SPEF    ?= $(FLAT_BLOCK_RUN)/parasitics/%.spef
 FLAT_TOP_SDC       ?= $(PROJECT)/constraints/decorah_tmu.sdc
+FLAT_TOP_DESIGN    ?= decorah_tmu
 FLAT_BLOCK_SDC     ?= $(PROJECT)/constraints/tmu_channel.sdc
 FLAT_INSTANCES     ?= u_ch0 u_ch1 u_ch2 u_ch3
 
@@ -72,10 +73,10 @@ flat_sessions = rm -rf $(addprefix $(FLAT_DIR)/,inputs logs summary.txt $(FLAT_M
 # The top's netlist with the partition's linked into its four instances, the
 # top's SPEF and the partition's on each instance, and the top's constraints.
 flat-timing: FLAT_DIR           = $(FLAT_OUT)
-flat-timing: FLAT_TITLE         = decorah_tmu with tmu_channel in $(FLAT_INSTANCES)
-flat-timing: FLAT_DESIGN        = decorah_tmu
-flat-timing: FLAT_SOURCES       = $(FLAT_BLOCK_NETLIST)=tmu_channel.v $(FLAT_TOP_NETLIST)=decorah_tmu.v \
-  $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(FLAT_TOP_SPEF),$(corner))=decorah_tmu_$(corner).spef \
+flat-timing: FLAT_TITLE         = $(FLAT_TOP_DESIGN) with tmu_channel in $(FLAT_INSTANCES)
+flat-timing: FLAT_DESIGN        = $(FLAT_TOP_DESIGN)
+flat-timing: FLAT_SOURCES       = $(FLAT_BLOCK_NETLIST)=tmu_channel.v $(FLAT_TOP_NETLIST)=$(FLAT_TOP_DESIGN).v \
+  $(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(FLAT_TOP_SPEF),$(corner))=$(FLAT_TOP_DESIGN)_$(corner).spef \
     $(call flat_spef,$(FLAT_BLOCK_SPEF),$(corner))=tmu_channel_$(corner).spef)
 flat-timing: FLAT_SDC           = $(FLAT_TOP_SDC)
 flat-timing: FLAT_SET_INSTANCES = $(FLAT_INSTANCES)
@@ -115,7 +116,7 @@ PATHS_SLACK_MAX ?= 0.0
 PATHS_OUT       ?= $(PROJECT)/build/path_classes/$(LEVEL)_$(PATHS_CLK_NS)
 PATHS_SESSIONS   = func:max:slow mbist:max:slow func:min:slow func:min:fast mbist:min:fast shift:min:fast
 paths_libs       = $(firstword $(call flat_libs,$(1))) \
-  $(if $(filter decorah_tmu,$(LEVEL)),$(PROJECT)/build/tmu_channel/views/tmu_channel_$(1).lib) \
+  $(if $(filter decorah_tmu%,$(LEVEL)),$(PROJECT)/build/tmu_channel/views/tmu_channel_$(1).lib) \
   $(wordlist 2,9,$(call flat_libs,$(1)))
 
 path-classes:
@@ -127,7 +128,7 @@ path-classes:
 	  log=$(PATHS_OUT)/$${mode}_$${side}_$$corner.log; \
 	  PATHS_LEVEL=$(LEVEL) PATHS_MODE=$$mode PATHS_SIDE=$$side PATHS_LIBS="$$libs" \
 	    PATHS_LAYOUT=$(PATHS_RUN)/layout/final.odb PATHS_SPEF=$(PATHS_RUN)/parasitics/$$spef.spef \
-	    PATHS_SDC=$(PROJECT)/constraints/$(LEVEL).sdc PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
+	    PATHS_SDC=$(PROJECT)/constraints/$(LEVEL:decorah_tmu_2p=decorah_tmu).sdc PATHS_SLACK_MAX=$(PATHS_SLACK_MAX) \
 	    PATHS_OUT=$(PATHS_OUT)/$${mode}_$${side}_$$corner.tsv SIGNOFF_CLK_NS=$(PATHS_CLK_NS) \
 	    openroad -no_splash -no_init -threads $(FLAT_THREADS) -exit $(PROJECT)/scripts/path_classes.tcl > $$log 2>&1 || true; \
 	  grep -E "^PATH CLASSES $(LEVEL) $$side: " $$log || { tail -5 $$log; echo "path-classes: no result from $$log"; status=1; }; \
@@ -147,7 +148,7 @@ OFFSETS_CLK_NS         ?= 6.0
 OFFSETS_OUT            ?= $(PROJECT)/build/sram_offsets/$(LEVEL)_$(OFFSETS_CLK_NS)
 OFFSETS_SESSIONS       ?= func:slow func:fast mbist:slow mbist:fast
 OFFSETS_INSTANCES      ?=
-OFFSETS_REGISTER_CELLS  = $(if $(filter decorah_tmu,$(LEVEL)),sg13g2_*,*)
+OFFSETS_REGISTER_CELLS  = $(if $(filter decorah_tmu%,$(LEVEL)),sg13g2_*,*)
 OFFSETS_SCRIPT          = $(PROJECT)/scripts/sram_offsets.tcl
 
 sram-offsets:
@@ -160,7 +161,7 @@ sram-offsets:
 	  log=$(OFFSETS_OUT)/$${mode}_$$corner.log; \
 	  OFFSETS_LEVEL=$(LEVEL) OFFSETS_MODE=$$mode OFFSETS_CORNER=$$corner OFFSETS_LIBS="$$libs" \
 	    OFFSETS_NETLIST=$(OFFSETS_RUN)/layout/final.v OFFSETS_SPEF=$(OFFSETS_RUN)/parasitics/$$spef.spef \
-	    OFFSETS_SDC=$(PROJECT)/constraints/$(LEVEL).sdc OFFSETS_MASTERS="$(FLAT_SRAMS)" \
+	    OFFSETS_SDC=$(PROJECT)/constraints/$(LEVEL:decorah_tmu_2p=decorah_tmu).sdc OFFSETS_MASTERS="$(FLAT_SRAMS)" \
 	    OFFSETS_REGISTER_CELLS="$(OFFSETS_REGISTER_CELLS)" OFFSETS_INSTANCES="$(OFFSETS_INSTANCES)" \
 	    OFFSETS_TSV=$(OFFSETS_OUT)/$${mode}_$$corner.tsv SIGNOFF_CLK_NS=$(OFFSETS_CLK_NS) \
 	    $(PNR) -no_init -threads $(FLAT_THREADS) -exit $(OFFSETS_SCRIPT) > $$log 2>&1 || status=1; \

@@ -69,7 +69,7 @@ netlists=("$work/$level.v")
 
 # The top's partitions are simulated from their own netlist, so their
 # chains are traced from the top's ports as well.
-if [ "$design" = decorah_tmu ]; then
+if [ "$design" = decorah_tmu ] || [ "$design" = decorah_tmu_2p ]; then
   take_level tmu_channel "${SCAN_PARTITION_NETLIST:-}" "" ""
   bench_options+=(--partition-netlist "$work/tmu_channel.v" --partition-chains "$work/tmu_channel_chains.txt")
   for channel in 0 1 2 3; do

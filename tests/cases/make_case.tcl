@@ -245,6 +245,11 @@ switch $case {
     # The high buffer SRAM turned the other way, pins away from the column.
     turn [find u_buffer.u_ram_high.u_macro] R270
   }
+  lane_turn {
+    # The derivative's lane 2 turned the other way, pins away from the column.
+    set lane [find u_buffer.u_lane2.u_macro]
+    turn $lane [expr {[$lane getOrient] eq "R90" ? "R270" : "R90"}]
+  }
   channel_wide {
     # u_ch0 5 um west, off the core edge, with its south pins, so that only
     # the channel to u_ch1 is wrong.
