@@ -43,6 +43,9 @@ module decorah_tmu_2p
   output logic         mbist_fail
 );
 
+  localparam logic [31:0] ID_VALUE   = 32'h544D_0002;
+  localparam int          FAIL_BITS  = 16;              // the partitions' twelve macros and four buffer lanes
+
   logic         core_reset_n;
   logic         ring_reset_n;
 
@@ -139,8 +142,8 @@ module decorah_tmu_2p
   );
 
   top_regs #(
-    .ID_VALUE   (TOP_ID_VALUE_2P),
-    .FAIL_WIDTH (NUM_MACROS_2P)
+    .ID_VALUE   (ID_VALUE),
+    .FAIL_WIDTH (FAIL_BITS)
   ) u_regs (
     .clk               (clk),
     .rst_n             (core_reset_n),

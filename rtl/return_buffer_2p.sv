@@ -42,6 +42,9 @@ module return_buffer_2p
   output logic             drop_mode
 );
 
+  // Drop mode ends 32 places below full, see the specification.
+  localparam int RESUME_WORDS = 224;
+
   logic [8:0]   count;
   logic [7:0]   write_pointer;
   logic [7:0]   read_pointer;
@@ -129,7 +132,7 @@ module return_buffer_2p
       dropped_count_plus <= 32'd1;
       word_dropped       <= 1'b0;
     end else begin
-      drop_mode    <= (drop_mode | drop_word) & (count_next > 9'(BUFFER_RESUME_2P));
+      drop_mode    <= (drop_mode | drop_word) & (count_next > 9'(RESUME_WORDS));
       gap_pending  <= drop_word | (gap_pending & ~write);
       word_dropped <= drop_word | replace_word;
       if (write_gap) begin

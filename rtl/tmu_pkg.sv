@@ -63,7 +63,6 @@ package tmu_pkg;
   localparam logic [15:0] TOP_DROP_COUNT = 16'h0011;
   localparam logic [15:0] TOP_BUFFER_CLEAR = 16'h0012;
   localparam logic [31:0] TOP_ID_VALUE = 32'h544D_0001;
-  localparam logic [31:0] TOP_ID_VALUE_2P = 32'h544D_0002;
 
   // MBIST COMMAND
   localparam int BIST_CMD_WIDTH = 15;
@@ -76,12 +75,10 @@ package tmu_pkg;
   localparam int BIST_COMPARE = 13;
   localparam int BIST_CLEAR = 14;
   localparam int NUM_MACROS = 14;
-  localparam int NUM_MACROS_2P = 16;
 
   // RETURN BUFFER
   localparam int BUFFER_DEPTH = 256;
   localparam int BUFFER_RESUME = 128;       // drop mode ends at or below this fill
-  localparam int BUFFER_RESUME_2P = 224;    // two ports: 32 places below full, see the specification
   localparam int OUTPUT_SLOTS = 4;          // output register and three skid entries
   localparam logic [6:0] GAP_MARKER = 7'b011_1111;
 
