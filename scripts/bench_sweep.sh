@@ -8,8 +8,7 @@ shifts=${SWEEP_SHIFTS:-0.25 0.5 0.75}
 jobs=${SWEEP_JOBS:-2}
 limit=${SWEEP_RUN_LIMIT:-300}
 kit=${KIT_VERILOG:-${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog}
-design=$project/designs/decorah_tmu.json
-macros=$project/signoff/decorah_tmu.common.toml
+tops=${SWEEP_TOPS:-decorah_tmu decorah_tmu_2p}
 
 fail() {
   echo "FAIL bench sweep: $*"
@@ -45,19 +44,27 @@ fi
 [ -x "$SIM_RUN" ] || fail "simulator run script $SIM_RUN not found"
 
 # FILE LIST
-# The design's sources, the bench's packages, the SRAM models and then the
-# bench itself, which the models' fault package must precede.
-python3 - "$project" "$design" "$macros" "$kit" > "$work/bench.f" <<'EOF' || fail "cannot write the file list"
+# For each top, the design's sources, the bench's packages, the SRAM models
+# of its sign-off configuration and its includes, and then the bench itself,
+# which the models' fault package must precede. The bench's defines select
+# the top.
+for top in $tops; do
+  python3 - "$project" "$top" "$kit" > "$work/$top.f" 2> "$work/$top.f.log" <<'EOF' || fail "cannot write the file list of $top: $(cat "$work/$top.f.log")"
 import json, sys, tomllib
 from pathlib import Path
 
-project, design, macros, kit = (Path(argument) for argument in sys.argv[1:])
-setting = json.loads(design.read_text())
+project, top, kit = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3])
+setting = json.loads((project / "designs" / f"{top}.json").read_text())
 models = []
-for macro in tomllib.loads(macros.read_text()).get("macro", []):
-    for model in macro.get("model", []):
-        if model not in models:
-            models.append(model)
+configurations = [project / "signoff" / f"{top}.toml"]
+while configurations:
+    configuration = tomllib.loads(configurations.pop(0).read_text())
+    includes = configuration.get("include", [])
+    configurations += [project / name for name in ([includes] if isinstance(includes, str) else includes)]
+    for macro in configuration.get("macro", []):
+        for model in macro.get("model", []):
+            if model not in models:
+                models.append(model)
 bench = setting["bench"]["files"]
 files = [kit / "sg13g2_udp.v", kit / "sg13g2_stdcell.v"]
 files += [project / name for name in setting["files"] + bench[:-1] + models + bench[-1:]]
@@ -66,24 +73,36 @@ if missing or not models:
     sys.exit("missing: " + " ".join(missing or ["SRAM models"]))
 print("\n".join(str(name) for name in files))
 EOF
+  python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' \
+    "$project/designs/$top.json" > "$work/$top.defines" || fail "no bench settings for $top"
+done
 
-tests=$(python3 -c 'import json, sys; print(" ".join(argument.split("=", 1)[1] for argument in json.load(open(sys.argv[1]))["bench"]["plusargs"] if argument.startswith("+test=")))' "$design") \
-  || fail "no bench runs in $design"
-[ -n "$tests" ] || fail "no bench runs in $design"
+runs_of() {
+  python3 -c 'import json, sys; print(" ".join(argument.split("=", 1)[1] for argument in json.load(open(sys.argv[1]))["bench"]["plusargs"] if argument.startswith("+test=")))' "$project/designs/$1.json"
+}
+
+first=${tops%% *}
+tests=$(runs_of "$first") || fail "no bench runs for $first"
+[ -n "$tests" ] || fail "no bench runs for $first"
+for top in $tops; do
+  [ "$(runs_of "$top")" = "$tests" ] || fail "the bench runs of $top differ from those of $first"
+done
 
 # RUNS
 # A run passes when the simulator exits 0, the bench reports the period,
 # phase and shift it was given, and the last line is BENCH PASS. A run with
 # one simulation thread keeps two cores busy, so two run side by side.
 run_one() {
-  local period=$1 phase=$2 shift=$3 test=$4
-  local name=period${period}_phase${phase}_shift${shift}_$test
+  local top=$1 period=$2 phase=$3 shift=$4 test=$5
+  local name=${top}_period${period}_phase${phase}_shift${shift}_$test
   local log=$work/runs/$name.log
-  local start status verdict tenths last
+  local start status verdict tenths last define
+  local defines=()
+  for define in $(cat "$work/$top.defines"); do defines+=(--define "$define"); done
   start=$(date +%s%N)
-  env $sim_environment timeout "$limit" "$SIM_RUN" --files "$work/bench.f" --top decorah_tmu_tb --log "$log" \
-    --threads 1 --plusarg "+test=$test" --plusarg "+period_ns=$period" --plusarg "+ring_phase_ns=$phase" \
-    --plusarg "+release_shift=$shift"
+  env $sim_environment timeout "$limit" "$SIM_RUN" --files "$work/$top.f" --top decorah_tmu_tb --log "$log" \
+    "${defines[@]}" --threads 1 --plusarg "+test=$test" --plusarg "+period_ns=$period" \
+    --plusarg "+ring_phase_ns=$phase" --plusarg "+release_shift=$shift"
   status=$?
   tenths=$(( ($(date +%s%N) - start) / 100000000 ))
   local expected
@@ -96,18 +115,20 @@ run_one() {
   [ "$last" = "BENCH PASS" ] || verdict="$verdict; last line: ${last:-none}"
   verdict=${verdict:+FAIL${verdict#;}}
   verdict=${verdict:-PASS}
-  echo "$period $phase $shift $test $((tenths / 10)).$((tenths % 10)) $verdict" > "$work/runs/$name.result"
+  echo "$top $period $phase $shift $test $((tenths / 10)).$((tenths % 10)) $verdict" > "$work/runs/$name.result"
 }
 
 count=0
-for period in $periods; do
-  phases=$(phases_for "$period")
-  [ "$(echo "$phases" | wc -w)" -ge 5 ] || fail "fewer than five ring phases for a clk period of $period ns (set SWEEP_PHASES)"
-  for phase in $phases; do
-    for run in $(for test in $tests; do echo "0.0:$test"; done; for shift in $shifts; do echo "$shift:resets"; done); do
-      while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
-      run_one "$period" "$phase" "${run%%:*}" "${run#*:}" &
-      count=$((count + 1))
+for top in $tops; do
+  for period in $periods; do
+    phases=$(phases_for "$period")
+    [ "$(echo "$phases" | wc -w)" -ge 5 ] || fail "fewer than five ring phases for a clk period of $period ns (set SWEEP_PHASES)"
+    for phase in $phases; do
+      for run in $(for test in $tests; do echo "0.0:$test"; done; for shift in $shifts; do echo "$shift:resets"; done); do
+        while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do wait -n; done
+        run_one "$top" "$period" "$phase" "${run%%:*}" "${run#*:}" &
+        count=$((count + 1))
+      done
     done
   done
 done
@@ -116,14 +137,17 @@ wait
 # VERDICT
 passed=0
 failed=0
-printf '%-6s %-6s %-6s %-13s %7s  %s\n' period phase shift test seconds result
-for period in $periods; do
-  for phase in $(phases_for "$period"); do
-    for result in "$work"/runs/period${period}_phase${phase}_*.result; do
-      [ -f "$result" ] || continue
-      read -r run_period run_phase run_shift run_test seconds verdict < "$result"
-      printf '%-6s %-6s %-6s %-13s %7s  %s\n' "$run_period" "$run_phase" "$run_shift" "$run_test" "$seconds" "$verdict"
-      if [ "$verdict" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+printf '%-15s %-6s %-6s %-6s %-13s %7s  %s\n' top period phase shift test seconds result
+for top in $tops; do
+  for period in $periods; do
+    for phase in $(phases_for "$period"); do
+      for result in "$work"/runs/${top}_period${period}_phase${phase}_*.result; do
+        [ -f "$result" ] || continue
+        read -r run_top run_period run_phase run_shift run_test seconds verdict < "$result"
+        printf '%-15s %-6s %-6s %-6s %-13s %7s  %s\n' "$run_top" "$run_period" "$run_phase" "$run_shift" "$run_test" \
+          "$seconds" "$verdict"
+        if [ "$verdict" = PASS ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
+      done
     done
   done
 done

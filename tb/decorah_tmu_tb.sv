@@ -41,6 +41,18 @@ module decorah_tmu_tb;
   localparam int  COMPARE_TO_PORT = 4;         // sticky fail to the mbist_fail register
   localparam int  ERROR_LIMIT = 200;
 
+  // TOP
+  // TMU_2P selects the derivative, whose return buffer is four two-port macros.
+`ifdef TMU_2P
+  localparam bit          TWO_PORT = 1'b1;
+  localparam logic [31:0] ID_VALUE = 32'h544D_0002;
+  localparam int          MBIST_MACROS = 16;
+`else
+  localparam bit          TWO_PORT = 1'b0;
+  localparam logic [31:0] ID_VALUE = 32'h544D_0001;
+  localparam int          MBIST_MACROS = 14;
+`endif
+
   typedef enum int {
     CAPTURE_OFF,
     CAPTURE_ON,
@@ -166,6 +178,7 @@ module decorah_tmu_tb;
 
     // ready plan
     bit     ready_drops;
+    bit     ready_toggle;
     int     ready_drop_percent;
     longint stall_first;
     longint stall_last;
@@ -185,7 +198,7 @@ module decorah_tmu_tb;
     // MBIST expectations
     bit     mbist_running;
     bit     mbist_done_expected;
-    logic [13:0] mbist_vector_expected;
+    logic [15:0] mbist_vector_expected;
     bit     mbist_vector_known;
     bit     mbist_cycles_cleared;
     bit     mbist_starting;
@@ -225,6 +238,11 @@ module decorah_tmu_tb;
     endfunction
 
     function automatic void end_run();
+      if (sram_fault_pkg::collisions != 0) begin
+        errors++;
+        if (first_error == "") first_error = $sformatf("%0d same-edge accesses of one address from both ports",
+                                                       sram_fault_pkg::collisions);
+      end
       $display("run %s: %0d clk cycles, %0d words transferred, %0d gap words", test_name, cycle, transfers,
                gap_words_seen);
       $display("FIGURE cycles %0d", cycle);
@@ -575,7 +593,9 @@ module decorah_tmu_tb;
           sample = '0;
           vector = '0;
         end
-        result = channels[channel].push(sample, vector);
+        // MBIST mode takes no word and changes only under rst_n, which clears the model, so the bench
+        // saves the grading there.
+        result = pins.mbist_mode ? '0 : channels[channel].push(sample, vector);
         if (graded < 0) continue;
         begin
           slot_t slot = slots[channel][graded % SLOTS];
@@ -643,6 +663,8 @@ module decorah_tmu_tb;
         ready = 1'b0;
       end else if (ready_drops && ready_last && int'($urandom_range(99)) < ready_drop_percent) begin
         ready = 1'b0;
+      end else if (ready_toggle) begin
+        ready = !ready_last;
       end
       ready_last = ready;
       return ready;
@@ -933,7 +955,7 @@ module decorah_tmu_tb;
       data_known = 1'b1;
       case (address)
         TOP_ID: begin
-          read_data = TOP_ID_VALUE;
+          read_data = ID_VALUE;
           return write ? OUTCOME_ERROR : OUTCOME_OK;
         end
         TOP_MBIST_CTRL: begin
@@ -952,7 +974,7 @@ module decorah_tmu_tb;
           return write ? OUTCOME_ERROR : OUTCOME_OK;
         end
         TOP_MBIST_FAIL: begin
-          read_data  = {18'b0, mbist_vector_expected};
+          read_data  = {16'b0, mbist_vector_expected};
           data_known = mbist_vector_known;
           return write ? OUTCOME_ERROR : OUTCOME_OK;
         end
@@ -1432,11 +1454,13 @@ module decorah_tmu_tb;
     endtask
 
     // SETUP
+    // The collision rule is armed once reset has cleared the flops, which start from random values.
     task automatic power_up(bit mbist);
       pins.rst_n      = 1'b0;
       pins.ring_rst_n = 1'b0;
       pins.mbist_mode = mbist;
       wait_clear(RESET_NS);
+      sram_fault_pkg::collision_check = 1;
       pins.rst_n      = 1'b1;
       pins.ring_rst_n = 1'b1;
       wait_ring(4);
@@ -2187,6 +2211,79 @@ module decorah_tmu_tb;
       check_buffer_idle();
       read_histograms(16);
       check_channel_status();
+      histogram_saturation();
+    endtask
+
+    // SATURATION
+    // Bins preloaded just under all ones through the SRAM models, then hit in consecutive cycles, one
+    // cycle apart and alone, so the read path and both write-history paths reach all ones. Set s hits
+    // bin 128 + 2s + 8n of channel n in both banks. Every pattern starts below all ones, so a bin that
+    // the hits miss does not read back as all ones.
+    localparam int SATURATION_SETS = 4;
+
+    function automatic logic [31:0] saturation_start(int set);
+      return set < 2 ? 32'hFFFF_FFFE : set == 2 ? 32'hFFFF_FFFD : 32'hFFFF_FFFE;
+    endfunction
+
+    function automatic string saturation_pattern(int set);
+      case (set)
+        0: return "H...H..HHH..H.H.H";
+        1: return "HHH";
+        2: return "HHHH..H";
+        default: return "H.H.H";
+      endcase
+    endfunction
+
+    task automatic histogram_saturation();
+      access_t items [$];
+      string   banks [2] = '{"u_hist_rise", "u_hist_fall"};
+      int      applied = sram_fault_pkg::preloads_applied;
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int set = 0; set < SATURATION_SETS; set++) begin
+          int bin = 128 + 2 * set + 8 * channel;
+          foreach (banks[bank]) begin
+            string name = $sformatf("u_ch%0d.%s.u_ram.u_macro", channel, banks[bank]);
+            int    matched = sram_fault_pkg::add_preload(name, bin, int'(saturation_start(set)));
+            if (matched != 1) report_error($sformatf("histogram preload of %s matched %0d macros", name, matched));
+          end
+          channels[channel].hist_rise[bin] = saturation_start(set);
+          channels[channel].hist_fall[bin] = saturation_start(set);
+        end
+      end
+      wait_clk(4);
+      if (sram_fault_pkg::preloads_applied - applied != 8 * SATURATION_SETS) begin
+        report_error($sformatf("%0d of %0d histogram preloads applied", sram_fault_pkg::preloads_applied - applied,
+                               8 * SATURATION_SETS));
+      end
+
+      set_capture_all(1'b1);
+      @(negedge pins.clk);
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int set = 0; set < SATURATION_SETS; set++) begin
+          string pattern = {"...", saturation_pattern(set), "..."};
+          for (int index = 0; index < pattern.len(); index++) begin
+            push_word(channel, burst_sample(set), make_vector(set, 4'b1001, 1'b1, pattern[index] == "H"));
+          end
+        end
+        push_word(channel, '0, '0);
+      end
+      wait_queues_empty();
+      wait_clk(20);
+      set_capture_all(1'b0);
+      check_buffer_idle();
+
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int set = 0; set < SATURATION_SETS; set++) begin
+          int bin = 128 + 2 * set + 8 * channel;
+          if (channels[channel].hist_rise[bin] != '1 || channels[channel].hist_fall[bin] != '1) begin
+            report_error($sformatf("ch%0d saturation pattern %s missed bin %0d", channel, saturation_pattern(set), bin));
+          end
+          add_read(items, channel + 1, CHANNEL_HIST_RISE + 16'(bin));
+          add_read(items, channel + 1, CHANNEL_HIST_FALL + 16'(bin));
+        end
+      end
+      ring_batch(items, "saturated bin");
+      $display("histogram saturation: %0d bins preloaded, hit and read back", items.size());
     endtask
 
     // READY DROPS
@@ -2265,17 +2362,111 @@ module decorah_tmu_tb;
       end else begin
         report_error("words were lost in a 256-cycle stall");
       end
+      ready_toggle_at_ends();
+    endtask
+
+    // READY TOGGLING AT THE BUFFER'S ENDS
+    // ret_ready toggles every cycle while capture fills the buffer from empty to full and then pauses
+    // so that it drains, so occupancies 0, 1, 255 and 256 each meet a write or a read. The two-port
+    // models flag any address that both ports access at one edge.
+    task automatic ready_toggle_at_ends();
+      int occupancies [4] = '{0, 1, 255, 256};
+      bit seen [4] = '{default: 1'b0};
+      int waited = 0;
+      set_capture_all(1'b1);
+      @(negedge pins.clk);
+      ready_toggle  = 1'b1;
+      pause_capture = 1'b0;
+      while (waited < 3000 && !seen[3]) begin
+        @(negedge pins.clk);
+        foreach (occupancies[index]) if (returns.buffer.size() == occupancies[index]) seen[index] = 1'b1;
+        waited++;
+      end
+      wait_clk(40);
+      pause_capture = 1'b1;
+      waited = 0;
+      while (waited < 3000 && !returns.idle()) begin
+        @(negedge pins.clk);
+        foreach (occupancies[index]) if (returns.buffer.size() == occupancies[index]) seen[index] = 1'b1;
+        waited++;
+      end
+      ready_toggle = 1'b0;
+      $display("ready toggling: occupancy 0 %b, 1 %b, 255 %b, 256 %b, %0d collisions", seen[0], seen[1], seen[2], seen[3],
+               sram_fault_pkg::collisions);
+      foreach (occupancies[index]) begin
+        if (!seen[index]) report_error($sformatf("ready toggling never met a buffer of %0d words", occupancies[index]));
+      end
+      set_capture_all(1'b0);
+      check_buffer_idle();
     endtask
 
     // STALL WITH CAPTURE CONTINUING
+    // On the derivative a stall of S cycles from 257 on at the full rate loses S - 224 words, and the
+    // buffer then keeps 224 words while capture goes on (255 after a 256-cycle stall).
+    localparam int RESUME_CYCLES = 4096;
+    localparam int STALL_LOSS_257 = 33;
+    localparam int STALL_LOSS_300 = 76;
+
+    // Stalls of the given length at the full rate, from an empty buffer and a cleared DROP_COUNT, with
+    // capture going on afterwards; DROP_COUNT then holds the loss.
+    task automatic stall_with_capture(int length, int after, output logic [31:0] dropped);
+      outcome_e outcome;
+      int       model_before;
+      buffer_quiet = 1'b1;
+      check_access(0, 1'b1, TOP_BUFFER_CLEAR, 32'h1, "BUFFER_CLEAR before a stall");
+      buffer_quiet = 1'b0;
+      model_before  = returns.words_dropped;
+      pause_capture = 1'b0;
+      wait_clk(40);
+      @(negedge pins.clk);
+      stall_first = cycle + 2;
+      stall_last  = cycle + 1 + length;
+      while (cycle < stall_last + after) @(negedge pins.clk);
+      $display("%0d-cycle stall: %0d words in the buffer with capture going on", length, returns.buffer.size());
+      if (TWO_PORT && returns.buffer.size() != (length > 256 ? 224 : length - 1)) begin
+        report_error($sformatf("%0d-cycle stall left %0d words in the buffer", length, returns.buffer.size()));
+      end
+      pause_capture = 1'b1;
+      wait_until_drained(3000);
+      buffer_quiet = 1'b1;
+      read_register(0, TOP_DROP_COUNT, dropped, outcome);
+      judge_access(0, 1'b0, TOP_DROP_COUNT, '0, outcome, dropped, $sformatf("DROP_COUNT after a %0d-cycle stall", length));
+      buffer_quiet = 1'b0;
+      if (longint'(dropped) != longint'(returns.words_dropped - model_before)) begin
+        report_error($sformatf("%0d-cycle stall: DROP_COUNT %0d, the model dropped %0d", length, dropped,
+                               returns.words_dropped - model_before));
+      end
+    endtask
+
     task automatic test_stall_drop();
       access_t     items [$];
       outcome_e    outcome;
       logic [31:0] dropped;
+      int          dropped_before;
       standard_start(12, 6);
       for (int channel = 0; channel < 4; channel++) profile[channel] = PROFILE_RANDOM;
       capture_percent = 100;
       set_capture_all(1'b1);
+      wait_clk(40);
+
+      // stall and resume: 256 cycles without ret_ready, then capture for 4,096 more
+      stall_with_capture(256, RESUME_CYCLES, dropped);
+      $display("FIGURE stall_dropped_words %0d", dropped);
+      if (TWO_PORT && dropped != 0) report_error($sformatf("%0d words dropped after a 256-cycle stall", dropped));
+
+      // one cycle and 44 cycles past the buffer's depth
+      stall_with_capture(257, 600, dropped);
+      $display("stall 257 lost %0d", dropped);
+      if (TWO_PORT && dropped != STALL_LOSS_257) report_error($sformatf("257-cycle stall lost %0d words", dropped));
+      stall_with_capture(300, 600, dropped);
+      $display("stall 300 lost %0d", dropped);
+      if (TWO_PORT && dropped != STALL_LOSS_300) report_error($sformatf("300-cycle stall lost %0d words", dropped));
+
+      buffer_quiet = 1'b1;
+      check_access(0, 1'b1, TOP_BUFFER_CLEAR, 32'h1, "BUFFER_CLEAR before the 40-cycle stall");
+      buffer_quiet = 1'b0;
+      dropped_before = returns.words_dropped;
+      pause_capture  = 1'b0;
       wait_clk(40);
       @(negedge pins.clk);
       stall_first = cycle + 5;
@@ -2283,8 +2474,12 @@ module decorah_tmu_tb;
       wait_clk(900);
       pause_capture = 1'b1;
       wait_until_drained(3000);
-      $display("stall_drop: model dropped %0d words in %0d gap words", returns.words_dropped, returns.gap_words);
-      if (returns.words_dropped == 0) report_error("the stall dropped nothing");
+      $display("stall_drop: model dropped %0d words in %0d gap words", returns.words_dropped - dropped_before,
+               returns.gap_words);
+      // The derivative reads while it writes, so a 40-cycle stall loses nothing; the base drops until
+      // 128 words remain (a listed miss).
+      if (TWO_PORT && returns.words_dropped != dropped_before) report_error("the 40-cycle stall dropped words");
+      if (!TWO_PORT && returns.words_dropped == dropped_before) report_error("the stall dropped nothing");
       if (gap_words_seen != returns.gap_words) report_error($sformatf("%0d gap words seen, %0d expected", gap_words_seen,
                                                                       returns.gap_words));
       buffer_quiet = 1'b1;
@@ -3032,9 +3227,10 @@ module decorah_tmu_tb;
     endtask
 
     // MBIST
-    // Bit 3n is channel n's rise bank, 3n+1 its fall bank, 3n+2 its table; bits 12 and 13 the buffer's
-    // low and high halves.
+    // Bit 3n is channel n's rise bank, 3n+1 its fall bank, 3n+2 its table. Bits 12 and 13 are the
+    // buffer's low and high halves, or on the derivative bits 12 to 15 its lanes 0 to 3.
     function automatic string macro_name(int fail_bit);
+      if (TWO_PORT && fail_bit >= 12) return $sformatf("u_buffer.u_lane%0d", fail_bit - 12);
       if (fail_bit == 12) return "u_buffer.u_ram_low";
       if (fail_bit == 13) return "u_buffer.u_ram_high";
       if (fail_bit % 3 == 0) return $sformatf("u_ch%0d.u_hist_rise", fail_bit / 3);
@@ -3042,9 +3238,9 @@ module decorah_tmu_tb;
       return $sformatf("u_ch%0d.u_table", fail_bit / 3);
     endfunction
 
-    function automatic void print_mbist_fail(logic [31:0] result, logic [13:0] expected);
+    function automatic void print_mbist_fail(logic [31:0] result, logic [15:0] expected);
       $display("MBIST_FAIL %04h, expected %04h", result, expected);
-      for (int fail_bit = 13; fail_bit >= 0; fail_bit--) begin
+      for (int fail_bit = MBIST_MACROS - 1; fail_bit >= 0; fail_bit--) begin
         $display("  bit %2d %b (expected %b) %s", fail_bit, result[fail_bit], expected[fail_bit], macro_name(fail_bit));
       end
     endfunction
@@ -3095,7 +3291,7 @@ module decorah_tmu_tb;
 
     // With ring_reset, ring_rst_n is held from the faulty read for the reset length, across the rise of
     // mbist_fail. The fault must then come after the start's FETCH, with no frame on the ring.
-    task automatic run_mbist(logic [13:0] expected, output longint cycles, input bit ring_reset = 1'b0);
+    task automatic run_mbist(logic [15:0] expected, output longint cycles, input bit ring_reset = 1'b0);
       frame_t      sent = make_frame(OPCODE_WRITE, 4'd0, TOP_MBIST_CTRL, 32'h1);
       frame_t      back;
       bit          lost;
@@ -3139,7 +3335,7 @@ module decorah_tmu_tb;
       check_access(0, 1'b1, TOP_MBIST_CTRL, 32'h1, "MBIST start while a run is busy");
       check_access(0, 1'b0, TOP_MBIST_STATUS, '0, "MBIST_STATUS during a run");
       read_register(0, TOP_MBIST_FAIL, result, outcome);
-      if (outcome != OUTCOME_OK || (result & ~{18'b0, expected}) != '0) begin
+      if (outcome != OUTCOME_OK || (result & ~{16'b0, expected}) != '0) begin
         report_error($sformatf("MBIST_FAIL %h during a run that can fail only in %h", result, expected));
       end
 
@@ -3148,7 +3344,7 @@ module decorah_tmu_tb;
         wait_mbist_rise(30000);
         check_access(0, 1'b0, TOP_MBIST_STATUS, '0, "MBIST_STATUS after mbist_fail rose");
         read_register(0, TOP_MBIST_FAIL, result, outcome);
-        if (outcome != OUTCOME_OK || result != {18'b0, expected}) begin
+        if (outcome != OUTCOME_OK || result != {16'b0, expected}) begin
           report_error($sformatf("MBIST_FAIL %h after mbist_fail rose, expected %h", result, expected));
         end
       end
@@ -3171,7 +3367,7 @@ module decorah_tmu_tb;
       check_access(0, 1'b0, TOP_MBIST_STATUS, '0, "MBIST_STATUS after the run");
       read_register(0, TOP_MBIST_FAIL, result, outcome);
       print_mbist_fail(result, expected);
-      if (outcome != OUTCOME_OK || result != {18'b0, expected}) begin
+      if (outcome != OUTCOME_OK || result != {16'b0, expected}) begin
         report_error($sformatf("MBIST_FAIL %h, expected %h", result, expected));
       end
       read_register(0, TOP_MBIST_CYCLES, result, outcome);
@@ -3347,15 +3543,22 @@ module decorah_tmu_tb;
                              bit ring_reset = 1'b0);
       longint cycles;
       set_stuck(instance_name, address, bit_index, value, fail_bit);
-      run_mbist(14'(1 << fail_bit), cycles, ring_reset);
+      run_mbist(16'(1 << fail_bit), cycles, ring_reset);
     endtask
 
     task automatic test_mbist_stuck();
       longint cycles;
       power_up(1'b1);
       stuck_run("u_ch2.u_hist_fall.u_ram.u_macro", 77, 13, 1, 7);
-      stuck_run("u_buffer.u_ram_high.u_macro", 200, 63, 0, 13);
-      stuck_run("u_buffer.u_ram_low.u_macro", 128, 0, 1, 12);
+      if (TWO_PORT) begin
+        stuck_run("u_buffer.u_lane3.u_macro", 200, 31, 0, 15);
+        stuck_run("u_buffer.u_lane0.u_macro", 128, 0, 1, 12);
+        stuck_run("u_buffer.u_lane1.u_macro", 77, 16, 1, 13);
+        stuck_run("u_buffer.u_lane2.u_macro", 255, 5, 0, 14);
+      end else begin
+        stuck_run("u_buffer.u_ram_high.u_macro", 200, 63, 0, 13);
+        stuck_run("u_buffer.u_ram_low.u_macro", 128, 0, 1, 12);
+      end
       stuck_run("u_ch1.u_hist_rise.u_ram.u_macro", 255, 31, 0, 3);
       stuck_run("u_ch3.u_table.u_ram.u_macro", 64, 47, 0, 11);
       stuck_run("u_ch0.u_table.u_ram.u_macro", 3, 40, 1, 2);
@@ -3378,7 +3581,8 @@ module decorah_tmu_tb;
       // rst_n after a failing run, and in the middle of one after mbist_fail has risen
       core_reset_pulse();
       check_registers("registers after rst_n following a failing run");
-      set_stuck("u_buffer.u_ram_low.u_macro", 37, 50, 1, 12);
+      if (TWO_PORT) set_stuck("u_buffer.u_lane2.u_macro", 37, 18, 1, 14);
+      else set_stuck("u_buffer.u_ram_low.u_macro", 37, 50, 1, 12);
       open_mbist_run();
       mbist_starting = 1'b1;
       check_access(0, 1'b1, TOP_MBIST_CTRL, 32'h1, "MBIST start before a reset");
@@ -3422,6 +3626,7 @@ module decorah_tmu_tb;
       capture_last_edge    = 64'h7FFF_FFFF_FFFF;
       strict_valid         = 1'b1;
       ready_drops          = 1'b0;
+      ready_toggle         = 1'b0;
       ready_drop_percent   = 0;
       stall_first          = -1;
       stall_last           = -2;
@@ -3467,7 +3672,7 @@ module decorah_tmu_tb;
         ring_sent_idle[index] = 1'b0;
         ring_seen[index]      = '0;
       end
-      returns = new();
+      returns = new(TWO_PORT);
       for (int channel = 0; channel < 4; channel++) begin
         channels[channel]          = new(channel);
         windows_old[channel]       = new();
@@ -3629,7 +3834,11 @@ module decorah_tmu_tb;
   end
 
   // DESIGN
+`ifdef TMU_2P
+  decorah_tmu_2p dut (
+`else
   decorah_tmu dut (
+`endif
     .clk            (pins.clk),
     .ring_clk       (pins.ring_clk),
     .rst_n          (rst_n_drive),

@@ -31,6 +31,12 @@ package sram_fault_pkg;
     faulty_reads++;
   endfunction
 
+  // COLLISION RULE
+  // With collision_check set, a two-port model raises an error when both ports access one address at
+  // one edge. The kit gives no arc between the two clock pins and the macro has no conflict handling.
+  int collision_check = 0;
+  int collisions      = 0;
+
   // NAME MATCH
   // Both names are compared after backslashes and spaces are dropped and every '/' is read as '.',
   // so an escaped flattened name such as \u_buffer.u_ram_high.u_macro matches u_buffer.u_ram_high.u_macro.
@@ -86,9 +92,59 @@ package sram_fault_pkg;
     return 1'b1;
   endfunction
 
-  // The name is only compared once a fault is enabled, so runs without one pay nothing per read.
+  // The simulator copies the locals of every function that it inlines into each call of the access
+  // that uses it, string queues too. A class method stays a call of its own, so the name is compared,
+  // and its strings built, only once a fault is enabled at that address.
+  class name_rule;
+    static function bit applies(string full_name, string suffix);
+      return instance_matches(full_name, suffix);
+    endfunction
+  endclass
+
   function automatic bit stuck_applies(string full_name, int address);
-    return stuck_enable != 0 && address == stuck_address && instance_matches(full_name, stuck_instance);
+    return stuck_enable != 0 && address == stuck_address && name_rule::applies(full_name, stuck_instance);
+  endfunction
+
+  // MODEL REGISTER
+  // Each two-port model registers its full name at time 0, so a preload's name is matched once, when
+  // the bench sets it, and not at every access.
+  string model_names [$];
+
+  function automatic int register_model(string full_name);
+    model_names.push_back(full_name);
+    return model_names.size() - 1;
+  endfunction
+
+  // PRELOAD SETTINGS
+  // A preload writes one word of one two-port macro at the model's next A_CLK edge, before port A's
+  // access at that edge, and is then removed. add_preload returns the number of models that the name
+  // matched, and the bench counts what was applied.
+  int preload_model    [$];
+  int preload_address  [$];
+  int preload_value    [$];
+  int preloads_waiting = 0;
+  int preloads_applied = 0;
+
+  function automatic int add_preload(string instance_name, int address, int value);
+    int matched = 0;
+    foreach (model_names[index]) begin
+      if (instance_matches(model_names[index], instance_name)) begin
+        preload_model.push_back(index);
+        preload_address.push_back(address);
+        preload_value.push_back(value);
+        preloads_waiting++;
+        matched++;
+      end
+    end
+    return matched;
+  endfunction
+
+  function automatic void remove_preload(int index);
+    preload_model.delete(index);
+    preload_address.delete(index);
+    preload_value.delete(index);
+    preloads_waiting--;
+    preloads_applied++;
   endfunction
 
 endpackage

@@ -453,7 +453,13 @@ package tmu_ref_pkg;
 
   // RETURN BUFFER AND OUTPUT STAGE
   // One call per clk edge. The decision uses the state before the edge, as the buffer control does.
+  // With two ports the buffer reads in every cycle that the output stage has room, write or not, and
+  // drop mode ends at 224 words or fewer.
+  localparam int BUFFER_RESUME_TWO_PORT = 224;
+
   class return_model;
+    bit           two_port;
+    int           resume;
     bit           merge_valid;
     logic [127:0] merge_word;
     logic [127:0] buffer [$];
@@ -476,7 +482,9 @@ package tmu_ref_pkg;
     int           buffer_peak;
     string        fault;
 
-    function new();
+    function new(bit two_port = 1'b0);
+      this.two_port   = two_port;
+      resume          = two_port ? BUFFER_RESUME_TWO_PORT : BUFFER_RESUME;
       words_dropped   = 0;
       gap_words       = 0;
       buffered_writes = 0;
@@ -564,19 +572,17 @@ package tmu_ref_pkg;
       end
 
       // cycles without a write
-      if (!write) begin
-        if (gap_pending && count < BUFFER_DEPTH && !drop_mode) begin
-          write            = 1'b1;
-          write_word       = gap_word(gap_count);
-          next_gap_pending = 1'b0;
-          gap_words++;
-        end else if (count > 0 && room) begin
-          read = 1'b1;
-        end
+      if (!write && gap_pending && count < BUFFER_DEPTH && !drop_mode) begin
+        write            = 1'b1;
+        write_word       = gap_word(gap_count);
+        next_gap_pending = 1'b0;
+        gap_words++;
       end
+      if ((!write || two_port) && count > 0 && room) read = 1'b1;
 
-      // Drop mode ends at the edge that leaves 128 words or fewer, so the next arriving word brings the gap word.
-      if (drop_mode && count - int'(read) <= BUFFER_RESUME) next_drop_mode = 1'b0;
+      // Drop mode ends at the edge that leaves the resume level or fewer, so the next arriving word brings
+      // the gap word.
+      if (next_drop_mode && count + int'(write) - int'(read) <= resume) next_drop_mode = 1'b0;
 
       // edge
       if (transfer) void'(output_stage.pop_front());

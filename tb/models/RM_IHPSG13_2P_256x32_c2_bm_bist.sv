@@ -43,8 +43,12 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [Width-1:0] memory [256];
   // verilator lint_on MULTIDRIVEN
   string            instance_name;
+  int               model_index;
 
-  initial instance_name = $sformatf("%m");
+  initial begin
+    instance_name = $sformatf("%m");
+    model_index   = sram_fault_pkg::register_model(instance_name);
+  end
 
   // An undefined result is a word that differs from both the old and the new contents, so a design that
   // relies on either fails in a two-state simulator as well as in a four-state one.
@@ -103,6 +107,25 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [7:0]       address_last [2][2];
   logic [Width-1:0] mask_last    [2][2];
 
+  // PRELOAD
+  // Taken at port A's functional edge, ahead of its access. Port B may run first at that edge, so the
+  // word must not be written then.
+  function automatic void apply_preloads();
+    int               index = 0;
+    logic [7:0]       address;
+    logic [Width-1:0] word;
+    while (index < sram_fault_pkg::preload_model.size()) begin
+      if (sram_fault_pkg::preload_model[index] == model_index) begin
+        address         = sram_fault_pkg::preload_address[index][7:0];
+        word            = sram_fault_pkg::preload_value[index][Width-1:0];
+        memory[address] = word;
+        sram_fault_pkg::remove_preload(index);
+      end else begin
+        index++;
+      end
+    end
+  endfunction
+
   // ACCESS
   // Each pin set acts at the edges of its own clock and only while the port's BIST_EN selects it.
   // Neither pin set of a port may request an access at the last edge before its BIST_EN changes or at the
@@ -121,6 +144,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     string            name;
     string            other_name;
 
+    if (!port && !set && sram_fault_pkg::preloads_waiting != 0) apply_preloads();
     other      = !port;
     name       = port ? "B" : "A";
     other_name = port ? "A" : "B";
@@ -142,6 +166,10 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     write_last[port][set] = 1'b0;
     if (select === set && request) begin
       shared = access_time[other] == $time && access_address[other] == address;
+      if (shared && sram_fault_pkg::collision_check != 0) begin
+        sram_fault_pkg::collisions++;
+        $error("%s: ports A and B access address %0d at one edge", instance_name, address);
+      end
       stored = memory[address];
       merged = (stored & ~mask) | (data & mask);
       result = write ? merged : stored;
