@@ -1,31 +1,33 @@
 # CI
-# make ci runs four jobs side by side: the bench with coverage and mutants
-# of the partition, the same of the top, the bench of both levels at the
-# 166 MHz grade's 6.0 ns, and the layout steps. Each job has its own thread count and
-# its own log in build/ci, and fails CI on its own while the others run to
-# their end.
+# make ci runs five jobs side by side: the bench with coverage and mutants
+# of the partition, the same of the top and of the two-port derivative's
+# top, the bench of every level at the 166 MHz grade's 6.0 ns, and the layout
+# steps. Each job has its own thread count and its own log in build/ci, and
+# fails CI on its own while the others run to their end.
 
 CI_OUT    = $(PROJECT)/build/ci
-CI_LEVELS = tmu_channel decorah_tmu
+CI_LEVELS = tmu_channel decorah_tmu decorah_tmu_2p
 CI_CHECKS = lock,design,bench,coverage,mutants
 CI_JOBS   = $(addprefix bench_,$(CI_LEVELS)) bench_166mhz layout
 CI_TAIL   = 8
 
 # THREADS
-CI_THREADS_tmu_channel = 4
-CI_THREADS_decorah_tmu = 6
-CI_THREADS_layout      = 4
-CI_THREADS_166mhz      = 2
+# Fifteen in all, one for each core.
+CI_THREADS_tmu_channel    = 3
+CI_THREADS_decorah_tmu    = 3
+CI_THREADS_decorah_tmu_2p = 3
+CI_THREADS_layout         = 4
+CI_THREADS_166mhz         = 2
 
 # Layout steps in their order: the partition through global placement and its
-# equivalence, then the top through placement, the early sign-off of both
-# levels and the floorplan checks.
-CI_LAYOUT_STEPS = ci-flow ci-equiv ci-equiv-mutants ci-top ci-equiv-top ci-early ci-floorplan
+# equivalence, then both tops through placement with their equivalence, the
+# early sign-off of every level and the floorplan checks.
+CI_LAYOUT_STEPS = ci-flow ci-equiv ci-equiv-mutants ci-top ci-equiv-top ci-equiv-top-2p ci-early ci-floorplan
 
 CI_BENCH_TARGETS = $(addprefix ci-bench-,$(CI_LEVELS))
 CI_JOB_TARGETS   = $(addprefix ci-job-,$(CI_JOBS))
 
-.PHONY: ci ci-early ci-top ci-floorplan ci-bench-166mhz $(CI_BENCH_TARGETS) $(CI_JOB_TARGETS)
+.PHONY: ci ci-early ci-top ci-equiv-top-2p ci-floorplan ci-bench-166mhz $(CI_BENCH_TARGETS) $(CI_JOB_TARGETS)
 
 # BENCH
 $(CI_BENCH_TARGETS): ci-bench-%:
@@ -36,6 +38,7 @@ $(CI_BENCH_TARGETS): ci-bench-%:
 ci-bench-166mhz:
 	signoff run signoff/tmu_channel_166mhz.toml -j $(CI_THREADS_166mhz) --only lock,design,bench --out $(CI_OUT)/tmu_channel_166mhz_bench
 	signoff run signoff/decorah_tmu_166mhz.toml -j $(CI_THREADS_166mhz) --only lock,design,bench --out $(CI_OUT)/decorah_tmu_166mhz_bench
+	signoff run signoff/decorah_tmu_2p_166mhz.toml -j $(CI_THREADS_166mhz) --only lock,design,bench --out $(CI_OUT)/decorah_tmu_2p_166mhz_bench
 
 # LAYOUT
 # The top's synthesis reads the partition's timing views, so the partition
@@ -43,21 +46,28 @@ ci-bench-166mhz:
 ci-top:
 	$(MAKE) --no-print-directory LEVEL=tmu_channel views
 	$(MAKE) --no-print-directory LEVEL=decorah_tmu place
+	$(MAKE) --no-print-directory LEVEL=decorah_tmu_2p place
+
+ci-equiv-top-2p: ci-top
+	$(MAKE) --no-print-directory ci-equiv-top EQUIV_TOP=decorah_tmu_2p
 
 ci-early: ci-flow ci-top
 	signoff run signoff/tmu_channel.toml -j $(NUM_CORES) --early build/tmu_channel/globalplace.def --out $(CI_OUT)/tmu_channel_early
 	signoff run signoff/decorah_tmu.toml -j $(NUM_CORES) --early build/decorah_tmu/placed.def --out $(CI_OUT)/decorah_tmu_early
+	signoff run signoff/decorah_tmu_2p.toml -j $(NUM_CORES) --early build/decorah_tmu_2p/placed.def --out $(CI_OUT)/decorah_tmu_2p_early
 
 ci-floorplan: ci-top
 	$(MAKE) --no-print-directory LEVEL=tmu_channel check-floorplan
 	$(MAKE) --no-print-directory LEVEL=decorah_tmu check-floorplan
+	$(MAKE) --no-print-directory LEVEL=decorah_tmu_2p check-floorplan
 	$(MAKE) --no-print-directory test-checks
 
 # JOBS
-ci_job_bench_tmu_channel = ci-bench-tmu_channel
-ci_job_bench_decorah_tmu = ci-bench-decorah_tmu
-ci_job_bench_166mhz      = ci-bench-166mhz
-ci_job_layout            = $(CI_LAYOUT_STEPS) NUM_CORES=$(CI_THREADS_layout) EQUIV_THREADS=$(CI_THREADS_layout)
+ci_job_bench_tmu_channel    = ci-bench-tmu_channel
+ci_job_bench_decorah_tmu    = ci-bench-decorah_tmu
+ci_job_bench_decorah_tmu_2p = ci-bench-decorah_tmu_2p
+ci_job_bench_166mhz         = ci-bench-166mhz
+ci_job_layout               = $(CI_LAYOUT_STEPS) NUM_CORES=$(CI_THREADS_layout) EQUIV_THREADS=$(CI_THREADS_layout)
 
 # Each job is a make of its own with MAKEFLAGS cleared, so it leaves the
 # jobserver and runs its steps one after another. The recipe only records the

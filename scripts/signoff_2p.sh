@@ -15,9 +15,12 @@ step build_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel gds views
 step build_decorah_tmu_2p $MAKE --no-print-directory LEVEL=decorah_tmu_2p gds doc-picture
 
 # SIGN-OFF COMMAND
-# Each grade reads the partition's whole run of the same grade.
-step signoff_decorah_tmu_2p signoff_level decorah_tmu_2p build/signoff/decorah_tmu_2p_full
-step signoff_decorah_tmu_2p_166mhz signoff_level decorah_tmu_2p_166mhz build/signoff/decorah_tmu_2p_166mhz_full
+# Each grade reads the partition's whole run of the same grade. SIGNOFF_RECORD=1
+# writes the runs' figures into runs/signoff.csv, for a first run or a new
+# baseline.
+record=${SIGNOFF_RECORD:+--record}
+step signoff_decorah_tmu_2p signoff_level decorah_tmu_2p build/signoff/decorah_tmu_2p_full $record
+step signoff_decorah_tmu_2p_166mhz signoff_level decorah_tmu_2p_166mhz build/signoff/decorah_tmu_2p_166mhz_full $record
 
 # OWN SCRIPTS
 step scan_shift_decorah_tmu_2p $MAKE --no-print-directory LEVEL=decorah_tmu_2p scan-shift

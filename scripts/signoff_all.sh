@@ -38,6 +38,8 @@ step ir_share $MAKE --no-print-directory ir-share
 step ir_share_166mhz env IR_LEVELS="tmu_channel_166mhz decorah_tmu_166mhz" $MAKE --no-print-directory ir-share
 step equiv_partition $MAKE --no-print-directory ci-equiv
 step equiv_top $MAKE --no-print-directory ci-equiv-top
+step equiv_release_2_0 $MAKE --no-print-directory base-equiv
+step test_equiv_release_2_0 $MAKE --no-print-directory base-equiv-mutants
 step test_checks $MAKE --no-print-directory test-checks
 step test_scan_shift $MAKE --no-print-directory test-scan-shift
 step test_reset_x $MAKE --no-print-directory test-reset-x

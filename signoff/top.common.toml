@@ -1,8 +1,3 @@
-[files]
-synth = "build/decorah_tmu/synth.v"
-def = "build/decorah_tmu/final.def"
-gds = "build/decorah_tmu/final.gds"
-
 # PORT DRIVERS, LOADS AND BOUNDS
 [[timing.port]]
 name = "*"
