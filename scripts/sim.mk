@@ -5,7 +5,7 @@ SIM_MK_READ := 1
 
 include $(PROJECT)/tools/sim.mk
 
-.PHONY: scan-shift reset-x test-scan-shift test-reset-x bench-sweep
+.PHONY: scan-shift reset-x test-scan-shift test-reset-x bench-sweep test-sram-models
 
 SIM_THREADS ?= 4
 SIM_SEED    ?= 1
@@ -24,6 +24,30 @@ scan-shift:
 
 test-scan-shift:
 	@$(sim_environment) $(PROJECT)/scripts/scan_shift/test_scan_shift.sh
+
+# SRAM MODELS
+# The models' own test, and the two-port model's collision rule on a bad
+# input: the run must stop on the error at address 7 after a legal sequence
+# that raised none.
+SRAM_MODEL_WORK  = $(PROJECT)/build/sram_models
+SRAM_MODEL_FILES = $(PROJECT)/tb/sram_fault_pkg.sv $(PROJECT)/tb/models/sram_1p_bist_model.sv $(wildcard $(PROJECT)/rtl/sram_*.sv) \
+  $(wildcard $(PROJECT)/tb/models/RM_*.sv)
+
+test-sram-models:
+	@rm -rf $(SRAM_MODEL_WORK); mkdir -p $(SRAM_MODEL_WORK); status=0; \
+	printf '%s\n' $(SRAM_MODEL_FILES) $(PROJECT)/tests/cases/sram_model_tb.sv > $(SRAM_MODEL_WORK)/models.f; \
+	printf '%s\n' $(SRAM_MODEL_FILES) $(PROJECT)/tests/cases/collision_rule_tb.sv > $(SRAM_MODEL_WORK)/collision.f; \
+	if $(SIM_RUN) --files $(SRAM_MODEL_WORK)/models.f --top sram_model_tb --log $(SRAM_MODEL_WORK)/models.log \
+	     && grep -q " passed, 0 failed" $(SRAM_MODEL_WORK)/models.log; then \
+	  echo "sram models: $$(grep -E ' passed, [0-9]+ failed' $(SRAM_MODEL_WORK)/models.log)"; \
+	else echo "sram models: FAIL, see $(SRAM_MODEL_WORK)/models.log"; status=1; fi; \
+	if $(SIM_RUN) --files $(SRAM_MODEL_WORK)/collision.f --top collision_rule_tb --log $(SRAM_MODEL_WORK)/collision.log; then \
+	  echo "collision rule: the bad input passed"; status=1; \
+	elif grep -q "legal sequence: 0 collisions" $(SRAM_MODEL_WORK)/collision.log \
+	     && grep -q "access address 7 at one edge" $(SRAM_MODEL_WORK)/collision.log; then \
+	  echo "collision rule: the bad input stopped the run at address 7"; \
+	else echo "collision rule: FAIL, see $(SRAM_MODEL_WORK)/collision.log"; status=1; fi; \
+	exit $$status
 
 # RESET X
 # The top's RTL from an unknown start, then the partition's netlist and, once
