@@ -30,6 +30,32 @@ if {$::env(TOP_SRAM_ARRANGEMENT) eq "turned"} {
   place_fixed $lane1 $x1 $bottom R270
   place_fixed $lane0 $x0 $bottom R270
   set facing [list $lane3 east $lane2 east $lane1 west $lane0 west]
+
+  # PIN COLUMNS ON THE METAL2 TRACKS
+  # The SRAM's LEF leaves the 0.26 um behind each pin empty, but its GDS
+  # carries the pin's lead on through it. On the site grid the west macros'
+  # pin centres lie 0.04 um east of a Metal2 track, so the router's access
+  # stubs ended 0.01 um past the pins, and some came within 0.19 um of the
+  # next lead (M2.b in the merged GDS, which the router cannot see). These two
+  # macros move west until a track runs through their pin centres. The east
+  # macros' pin edges lie on a track, and their stubs end 0.16 um short of
+  # the leads.
+  set metal2_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer Metal2]]
+  set track_xs [$metal2_tracks getGridX]
+  set track_origin [lindex $track_xs 0]
+  set track_pitch [expr {[lindex $track_xs 1] - $track_origin}]
+  foreach inst [list $lane3 $lane2] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set shift [expr {($pin_x - $track_origin) % $track_pitch}]
+    $inst setPlacementStatus PLACED
+    place_fixed $inst [expr {[[$inst getBBox] xMin] - $shift}] $bottom R90
+    puts [format "Pin column of %s at x = %.3f um, %.3f um west of its site-grid place" \
+      [$inst getName] [um [expr {$pin_x - $shift}]] [um $shift]]
+  }
 } elseif {$::env(TOP_SRAM_ARRANGEMENT) eq "upright"} {
   # UPRIGHT
   # Stacked in two pairs across the spine's middle, lanes 0 and 1 to the
