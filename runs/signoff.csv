@@ -5,6 +5,7 @@ decorah_tmu,bench_fail_latency_cycles,7
 decorah_tmu,bench_mbist_cycles,10257
 decorah_tmu,bench_return_gbps,17.067
 decorah_tmu,bench_return_latency_cycles,10
+decorah_tmu,bench_stall_dropped_words,2071
 decorah_tmu,bench_traffic_end_ns,201015
 decorah_tmu,bench_traffic_start_ns,171000
 decorah_tmu,bench_words_dropped_after_stall,387
@@ -27,6 +28,7 @@ decorah_tmu_166mhz,bench_fail_latency_cycles,7
 decorah_tmu_166mhz,bench_mbist_cycles,10257
 decorah_tmu_166mhz,bench_return_gbps,21.333
 decorah_tmu_166mhz,bench_return_latency_cycles,10
+decorah_tmu_166mhz,bench_stall_dropped_words,2071
 decorah_tmu_166mhz,bench_traffic_end_ns,194478
 decorah_tmu_166mhz,bench_traffic_start_ns,170466
 decorah_tmu_166mhz,bench_words_dropped_after_stall,387
@@ -49,6 +51,7 @@ tmu_channel,bench_fail_latency_cycles,7
 tmu_channel,bench_mbist_cycles,10257
 tmu_channel,bench_return_gbps,17.067
 tmu_channel,bench_return_latency_cycles,10
+tmu_channel,bench_stall_dropped_words,2071
 tmu_channel,bench_traffic_end_ns,201015
 tmu_channel,bench_traffic_start_ns,171000
 tmu_channel,bench_words_dropped_after_stall,387
@@ -71,6 +74,7 @@ tmu_channel_166mhz,bench_fail_latency_cycles,7
 tmu_channel_166mhz,bench_mbist_cycles,10257
 tmu_channel_166mhz,bench_return_gbps,21.333
 tmu_channel_166mhz,bench_return_latency_cycles,10
+tmu_channel_166mhz,bench_stall_dropped_words,2071
 tmu_channel_166mhz,bench_traffic_end_ns,194478
 tmu_channel_166mhz,bench_traffic_start_ns,170466
 tmu_channel_166mhz,bench_words_dropped_after_stall,387
