@@ -40,6 +40,9 @@ module decorah_tmu_tb;
   localparam int  READ_TO_COMPARE = 2;         // macro read edge to the collar's sticky fail
   localparam int  COMPARE_TO_PORT = 4;         // sticky fail to the mbist_fail register
   localparam int  ERROR_LIMIT = 200;
+  localparam int  MARCH_WORDS = 256;
+  localparam int  MARCH_STEPS = 5;             // writes per word and background, and as many reads
+  localparam int  MARCH_BACKGROUNDS = 2;       // solid and checkerboard, on each port in turn
 
   // TOP
   // TMU_2P selects the derivative, whose return buffer is four two-port macros.
@@ -47,10 +50,12 @@ module decorah_tmu_tb;
   localparam bit          TWO_PORT = 1'b1;
   localparam logic [31:0] ID_VALUE = 32'h544D_0002;
   localparam int          MBIST_MACROS = 16;
+  localparam int          TWO_PORT_MACROS = 12;
 `else
   localparam bit          TWO_PORT = 1'b0;
   localparam logic [31:0] ID_VALUE = 32'h544D_0001;
   localparam int          MBIST_MACROS = 14;
+  localparam int          TWO_PORT_MACROS = 8;
 `endif
 
   typedef enum int {
@@ -206,6 +211,7 @@ module decorah_tmu_tb;
     longint mbist_quiet_first;        // mbist_fail must stay low from this edge
     longint mbist_quiet_last;         // to this one
     longint mbist_cycles_first;
+    bit     bist_counts_shown;
     bit     buffer_quiet;
     longint access_first_cycle;       // first edge of the access being judged, for MBIST_STATUS
 
@@ -3250,6 +3256,7 @@ module decorah_tmu_tb;
     // here to the rise; one still high from a failing run is judged once the start has cleared it.
     function automatic void open_mbist_run();
       clear_fail_record();
+      sram_fault_pkg::clear_bist_counts();
       mbist_done_edge   = -1;
       mbist_quiet_first = pins.mbist_fail ? 64'h7FFF_FFFF_FFFF : cycle;
       mbist_quiet_last  = 64'h7FFF_FFFF_FFFF;
@@ -3279,6 +3286,45 @@ module decorah_tmu_tb;
       $display("MBIST fail rise in %s: faulty read at edge %0d%s, compare at %0d, mbist_fail rose at %0d; compare to port %0d, read to port %0d, %0d faulty reads",
                mbist_read_name, mbist_read_edge, after_start, compare_edge, mbist_rise_edge, mbist_rise_edge - compare_edge,
                mbist_rise_edge - mbist_read_edge, mbist_read_count);
+    endfunction
+
+    // BIST ACCESS COUNTS
+    // A port must see the run's March C- steps on its BIST pins and nothing more. A write enable that
+    // also rises on a read step, or a read enable on a write step, leaves the compared words as
+    // expected, so only the models' counts show it.
+    function automatic void check_bist_counts();
+      int expected = MARCH_BACKGROUNDS * MARCH_WORDS * MARCH_STEPS;
+      int two_port = 0;
+      int ports_checked = 0;
+      if (!bist_counts_shown) begin
+        $display("MBIST accesses expected on each port of every macro: %0d BIST writes, %0d BIST reads, none that both writes and reads",
+                 expected, expected);
+        bist_counts_shown = 1'b1;
+      end
+      if (sram_fault_pkg::model_names.size() != MBIST_MACROS) begin
+        report_error($sformatf("%0d SRAM models registered, expected %0d", sram_fault_pkg::model_names.size(),
+                               MBIST_MACROS));
+      end
+      foreach (sram_fault_pkg::model_names[model]) begin
+        int ports = sram_fault_pkg::model_ports[model];
+        if (ports == 2) two_port++;
+        for (int port = 0; port < 2; port++) begin
+          int entry  = 2 * model + port;
+          int wanted = port < ports ? expected : 0;
+          int writes = sram_fault_pkg::bist_writes[entry];
+          int reads  = sram_fault_pkg::bist_reads[entry];
+          int both   = sram_fault_pkg::bist_both[entry];
+          if (port < ports) ports_checked++;
+          if (writes != wanted || reads != wanted || both != 0) begin
+            report_error($sformatf("%s port %s: %0d BIST writes, %0d reads, %0d steps that write and read; expected %0d, %0d and 0",
+                                   sram_fault_pkg::model_names[model], port == 0 ? "A" : "B", writes, reads, both,
+                                   wanted, wanted));
+          end
+        end
+      end
+      if (two_port != TWO_PORT_MACROS) report_error($sformatf("%0d two-port models registered, expected %0d", two_port,
+                                                              TWO_PORT_MACROS));
+      $display("MBIST accesses counted on %0d ports of %0d macros", ports_checked, sram_fault_pkg::model_names.size());
     endfunction
 
     task automatic ring_reset_pulse();
@@ -3395,6 +3441,7 @@ module decorah_tmu_tb;
       if (expected != '0) print_fail_rise(start_edge);
       wait_clk(50);
       if (!pins.mbist_done) report_error("mbist_done fell before the next start");
+      check_bist_counts();
     endtask
 
     task automatic test_mbist();
@@ -3652,6 +3699,7 @@ module decorah_tmu_tb;
       mbist_quiet_first    = 0;
       mbist_quiet_last     = 64'h7FFF_FFFF_FFFF;
       mbist_cycles_first   = -1;
+      bist_counts_shown    = 1'b0;
       buffer_quiet         = 1'b0;
       access_first_cycle   = 0;
       mbist_high_last      = -1;

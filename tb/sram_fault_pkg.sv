@@ -106,19 +106,48 @@ package sram_fault_pkg;
   endfunction
 
   // MODEL REGISTER
-  // Each two-port model registers its full name at time 0, so a preload's name is matched once, when
-  // the bench sets it, and not at every access.
+  // Each model registers its full name and its number of ports at time 0, so a preload's name is
+  // matched once, when the bench sets it, and not at every access.
   string model_names [$];
+  int    model_ports [$];
 
-  function automatic int register_model(string full_name);
+  // BIST ACCESS COUNTS
+  // Entry 2 * model + port counts the accesses that the port's BIST pin set has made since the last
+  // clear_bist_counts. A step that writes and reads counts in all three.
+  int bist_writes [$];
+  int bist_reads  [$];
+  int bist_both   [$];
+
+  function automatic int register_model(string full_name, int ports = 2);
     model_names.push_back(full_name);
+    model_ports.push_back(ports);
+    repeat (2) begin
+      bist_writes.push_back(0);
+      bist_reads.push_back(0);
+      bist_both.push_back(0);
+    end
     return model_names.size() - 1;
+  endfunction
+
+  function automatic void note_bist_access(int model, bit port, bit write, bit read);
+    int entry = 2 * model + int'(port);
+    if (write) bist_writes[entry]++;
+    if (read) bist_reads[entry]++;
+    if (write && read) bist_both[entry]++;
+  endfunction
+
+  function automatic void clear_bist_counts();
+    foreach (bist_writes[entry]) begin
+      bist_writes[entry] = 0;
+      bist_reads[entry]  = 0;
+      bist_both[entry]   = 0;
+    end
   endfunction
 
   // PRELOAD SETTINGS
   // A preload writes one word of one two-port macro at the model's next A_CLK edge, before port A's
-  // access at that edge, and is then removed. add_preload returns the number of models that the name
-  // matched, and the bench counts what was applied.
+  // access at that edge, and is then removed. add_preload returns the number of two-port models that the
+  // name matched, and the bench counts what was applied.
   int preload_model    [$];
   int preload_address  [$];
   int preload_value    [$];
@@ -128,7 +157,7 @@ package sram_fault_pkg;
   function automatic int add_preload(string instance_name, int address, int value);
     int matched = 0;
     foreach (model_names[index]) begin
-      if (instance_matches(model_names[index], instance_name)) begin
+      if (model_ports[index] == 2 && instance_matches(model_names[index], instance_name)) begin
         preload_model.push_back(index);
         preload_address.push_back(address);
         preload_value.push_back(value);

@@ -165,6 +165,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
 
     write_last[port][set] = 1'b0;
     if (select === set && request) begin
+      if (set) sram_fault_pkg::note_bist_access(model_index, port, write, read);
       shared = access_time[other] == $time && access_address[other] == address;
       if (shared && sram_fault_pkg::collision_check != 0) begin
         sram_fault_pkg::collisions++;

@@ -27,6 +27,7 @@ module sram_1p_bist_model #(
   logic [Width-1:0] read_data;
   // verilator lint_on MULTIDRIVEN
   string            instance_name;
+  int               model_index;
 
   // The fault settings and the messages name the macro, so this model's own
   // segment is dropped from its path.
@@ -38,6 +39,7 @@ module sram_1p_bist_model #(
         break;
       end
     end
+    model_index = sram_fault_pkg::register_model(instance_name, 1);
   end
 
   assign A_DOUT = read_data;
@@ -88,6 +90,7 @@ module sram_1p_bist_model #(
 
     write_last[set] = 1'b0;
     if (select === set && request) begin
+      if (set) sram_fault_pkg::note_bist_access(model_index, 1'b0, write, read);
       stored = memory[address];
       merged = (stored & ~mask) | (data & mask);
       result = write ? merged : stored;
