@@ -315,23 +315,91 @@ describes the fixes.
        180 runs at both periods and six ring phases (gr02); the netlists at
        7.5 ns in the whole sign-off (gr03); at 6.0 ns, open, for the closure
 
+Two-port derivative
+-------------------
+
+The plan of Decorah-TMU-2P was reviewed by one reader against the
+requirements, the plan and its two limits files, the released design's
+specification and interface note, and the kit's views of the two-port 256x32
+macro, hunting faults in ordinary operation, at limits and mode changes, and
+against the budgets. The plan and the limits were fixed before the work
+began. The specification, section "Decorah-TMU-2P derivative", describes the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - D1
+     - A die-area ceiling of 6.9 mm2, drafted before any floorplan, fits
+       neither arrangement of the four macros. Turned macros with the base's
+       200 um centre column, 20 um halos and collar rows need a spine of
+       about 990 um (7.4 mm2). Upright macros in a 770 um spine leave 67 um
+       of lanes, and over a macro only Metal5 carries signals east-west, so
+       the 256 north-south nets of the cut-through word and the captured
+       read data, with room, clock, scan and reset, would take over 95% of
+       the tracks past the lowest macro.
+     - high
+     - No die-area goal until a floorplan trial has sized at least two
+       arrangements from macros, halos, collar rows and a count of the
+       north-south nets, judged at placement and global route. The smallest
+       3:1 outline that routes is frozen in the specification.
+     - floorplan trial, run dp01; the outline's derivation in the
+       specification
+   * - D2
+     - With two ports the buffer holds 255 words after a 256-cycle stall and
+       stays there while capture continues, so a 257-cycle stall, or any
+       later single-cycle drop of ``ret_ready``, meets a full buffer. The
+       base's drop mode then drops until 128 words remain: 129 words lost
+       for one word of overrun.
+     - medium
+     - Drop mode ends at 224 words or fewer. A stall of *S* cycles from 257
+       on loses *S* - 224 words. Ending at the first free place was measured
+       and rejected: under continuous capture a receiver at half rate then
+       got 1,788 gap words and 260 data words in 4,096 cycles.
+     - ``stall_drop``: the stall-and-resume run of 256 cycles
+       (``bench_stall_dropped_words``, 0) and stalls of 257 and 300 cycles
+       against 33 and 76 words
+   * - D3
+     - Neither Liberty corner of the two-port macro has an arc between
+       ``A_CLK`` and ``B_CLK``, and the macro has no conflict handling.
+     - medium
+     - Both clock pins of a macro on one clock net; one address never
+       accessed from both ports at one edge; reading at edge *e* + 1 what
+       edge *e* wrote is allowed.
+     - the model's assertion on a same-edge access to one address, on in
+       every run, exercised at occupancy 0, 1, 255 and 256 with
+       ``ret_ready`` toggling every cycle; the model's own test, which shows
+       the assertion failing once; the clock tree report of both pins
+   * - D4
+     - The plan's outline figures left out the core margins: the base's
+       spine is 562 um, not 582, and a 770 um spine gives 6.73 mm2, not
+       6.68.
+     - low
+     - Figures corrected in the plan.
+     - the outline's derivation in the specification
+
 Mutant survivors
 ----------------
 
-The mutant checks of both levels were last run in the release run rel06,
-with the twelve testbench runs on the RTL of the 166 MHz grade. The partition
-catches 28 of the 30 mutants drawn over all modules and 18 of the 20 drawn
-from control logic; the top catches 29 of 30 and 17 of 20. Release 1.1's
-figures were 28 and 29 of 30 and 19 of 20 at each level, so the control
-figures are short by one at the partition and by two at the top. One
-survivor is new and appears at both levels: the saturation test of
-``read_plus_two``, which the grade's histogram change added. The others
-were found before (earlier draws named some of them at other instances).
-We worked each survivor through the RTL and the interface note. For all but
-the new one we found no stimulus that the interface allows under which a
-port or a register that the ring reads can differ, so no run was changed
-for them. The new one is open for the next change of the bench, which is
-locked for the grade.
+The mutant checks of both base levels were last run whole in run dv02, with
+the twelve testbench runs that gained the histogram saturation case. The
+partition catches 28 of the 30 mutants drawn over all modules and 19 of the
+20 drawn from control logic; the top catches 29 of 30 and 19 of 20 at 7.5
+ns and 18 of 20 at 6.0 ns. The top's control figure moves by one between
+runs: mutant 115 below is set aside when the sign-off command's analysis of
+it finishes within its CPU limit, and counts as a survivor when it does not
+(run dv01). The saturation survivor of release 2.0 is caught, and the
+collar survivors that change only BIST pin activity are caught since the
+models count BIST accesses (run dv01). We worked each remaining survivor
+through the RTL and the interface note and found no stimulus that the
+interface allows under which a port or a register that the ring reads can
+differ, so no run was changed for them.
 
 .. list-table::
    :header-rows: 1
@@ -406,15 +474,14 @@ locked for the grade.
      - ``&a_read_data_captured[31:1]`` is held at 0, so ``read_plus_two``
        wraps instead of saturating when a bin read from the macro holds
        0xFFFFFFFE or 0xFFFFFFFF.
-     - open
-     - Not equivalent: with such a count and two updates of that bin in
-       consecutive cycles, the second write takes ``newer_plus``, which
-       holds 0 or 1 in place of 0xFFFFFFFF, and a ring read of the bin
-       shows it. The bench never brings a bin within two of saturation,
-       which would take over 4 x 10^9 updates of one bin. It stays open for
-       the next change of the bench, which should preload a bin near
-       saturation and hit it in consecutive cycles. The design and the draw
-       are unchanged.
+     - caught
+     - The histogram run now preloads bins through the macro model to
+       within two of all ones, hits them alone, in consecutive cycles and
+       one cycle apart, and reads them over the ring. With the mutant
+       applied by hand the run fails ("saturated bin: node 1 READ 3080
+       returned 00000005, expected ffffffff"), and the bench's mutant run
+       catches it as control mutant 104 (run dv01). The design and the
+       draw are unchanged.
 
 A reset during an MBIST run makes every ``A_BIST_EN`` fall within one edge
 of a BIST access, and the macro models leave a word written at that edge

@@ -596,3 +596,83 @@ later is handled.
 
 In ``test_mode`` the synchronized resets are held released and every clock
 gate is enabled, so that scan controls every flop.
+
+Decorah-TMU-2P (``decorah_tmu_2p``)
+-----------------------------------
+
+The derivative has exactly the ports of ``decorah_tmu``, with the same
+timing, pin order and edges, and the same ring protocol, registers, modes
+and resets. Everything in this note holds for it except what this section
+lists.
+
+Return stream and buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The buffer takes one write and one read in every cycle. The decision list
+of the return buffer holds as written, except that the oldest buffered word
+is read in every cycle in which the buffer is not empty and the output stage
+has room, whether or not a word is written. Drop mode ends at the edge that
+leaves the buffer holding 224 words or fewer, in place of 128. The gap word
+then takes the first free place and replaces the word that arrives in that
+cycle. A stall that ends while capture continues therefore no longer stops
+the stream: words leave at the full rate while new ones are written.
+
+With all four channels capturing at the full rate:
+
+=========================================  ===================================
+Case                                       Outcome
+=========================================  ===================================
+``ret_ready`` low for 256 cycles, then     No word is lost; the buffer holds
+high while capture goes on                 255 words and stays there while
+                                           capture goes on.
+``ret_ready`` low for *S* = 257 to 300     *S* - 224 words lost (33 and 76),
+cycles, then high                          one gap word; the buffer holds 224
+                                           words afterwards.
+``ret_ready`` low for 40 cycles during     No word is lost.
+continuous capture
+=========================================  ===================================
+
+Registers
+~~~~~~~~~
+
+=======  ============  ======  ===========================================
+Address  Name          Access  Content
+=======  ============  ======  ===========================================
+0000     ID            R       544D0002
+0003     MBIST_FAIL    R       bits 15:0 fail bit of each macro (below)
+=======  ============  ======  ===========================================
+
+Every other register of node 0 is the base's.
+
+MBIST
+~~~~~
+
+MBIST tests 16 macros. The four buffer macros are two-port macros, so port A
+of all 16 is run first and then port B of the twelve two-port macros. The
+run length, the command format and the behaviour of ``mbist_fail`` and
+``mbist_done`` are those of the base.
+
+=========  ========================================================
+Bit        Macro
+=========  ========================================================
+3 *n*      rise bank of channel *n* (``u_ch<n>.u_hist_rise``)
+3 *n* + 1  fall bank of channel *n* (``u_ch<n>.u_hist_fall``)
+3 *n* + 2  table of channel *n* (``u_ch<n>.u_table``)
+12 + *k*   lane *k* of the return buffer, bits 32 *k* + 31 to 32 *k*
+           of a return word (``u_buffer.u_lane<k>``), *k* from 0 to 3
+=========  ========================================================
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+=============================================  =================================================
+Case                                           Outcome
+=============================================  =================================================
+Buffer write and read of one address at one    Never issued: the pointers are equal only when
+edge                                           the buffer is empty (no read) or full (no
+                                               write).
+Read at edge *e* + 1 of the word written at    The new word is read (occupancy 1).
+edge *e*
+Merged word with the buffer full               Dropped and counted; drop mode starts and ends at
+                                               224 words or fewer.
+=============================================  =================================================

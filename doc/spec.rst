@@ -936,3 +936,184 @@ timing counts it from the top's (``u_output.stage_words[0]``). Flat timing
 therefore gives ``ret_data[102]`` +0.072 ns against +0.381 ns in the top's
 sign-off. The partition boundary keeps +0.398 ns on the south ports and
 +1.130 ns on the resets in flat timing.
+
+Decorah-TMU-2P derivative
+-------------------------
+
+Decorah-TMU-2P (top module ``decorah_tmu_2p``) is release 2.0 with the return
+buffer in four two-port 256x32 SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``) in
+place of the two single-port 256x64 SRAMs. The buffer takes one write and
+one read in every cycle, so the return stream keeps the full rate in and
+out once words are buffered, and design review R1 does not apply to it. The
+partitions are the hardened ``tmu_channel`` of release 2.0, its layout and
+views unchanged. Ports (names, widths, order and edges), the ring protocol,
+the modes, the clocks and both latencies (7 and 10 cycles) are the base's,
+and one build serves the 133 MHz part (``decorah_tmu_2p``) and the 166 MHz
+grade (``decorah_tmu_2p_166mhz``). The base keeps building and signing off
+as released: shared units take parameters whose defaults are the base's, and
+``make base-equiv`` proves the base's partition and top RTL equivalent to
+release 2.0's.
+
+Units
+~~~~~
+
+=====================  =====================================================
+Unit                   Work in the derivative
+=====================  =====================================================
+``return_buffer_2p``   256 x 128-bit FIFO, lane *n* (bits 32\ *n* + 31 to
+                       32\ *n*) in macro ``u_lane``\ *n*. Port B writes the
+                       merge register's word at the write pointer, port A
+                       reads the oldest word at the read pointer, in the
+                       same cycle. Cut-through register and drop control
+                       as in the base.
+``bist_collar`` x 4    two-port collars of the buffer's lanes
+                       (``u_collar_lane0`` to ``u_collar_lane3``)
+``top_regs``           ID 544D0002, ``MBIST_FAIL`` 16 bits wide
+``return_output``,     unchanged: the four-entry output stage, ``ret_ready``
+``record_merge``,      on six flops, the sequencer and the ring node
+``mbist_ctrl``,
+``ring_node``
+=====================  =====================================================
+
+The decision list of the base stands, item for item: cut-through when the
+buffer is empty and the output stage has room, the gap word, ``DROP_COUNT``
+and the overflow flag. Only the read rule changes: the oldest word is read in
+every cycle in which the buffer is not empty and the output stage has room,
+whether or not a word is written. Read data is captured at the next edge with
+no cell between ``A_DOUT`` and the capture register, as in the base, so the
+return path and both latencies are unchanged. Port B's read data is captured
+the same way for the collars alone.
+
+Collision rule
+~~~~~~~~~~~~~~
+
+The kit's views give no timing arc between ``A_CLK`` and ``B_CLK`` and the
+macro has no conflict handling (design review D3). Both clock pins of a macro
+are therefore on one clock net, and one address is never accessed from both
+ports at the same edge. The read and write pointers are equal only when the
+buffer is empty, when nothing is read, or full, when nothing is written.
+Reading at edge *e* + 1 the word written at edge *e* is the normal case at
+occupancy 1 and is allowed, as in the histogram banks. The macro model stops
+the simulation on any same-edge access to one address from both ports.
+
+Drop mode
+~~~~~~~~~
+
+With two ports the buffer drains while capture continues, so nothing forces
+the base's long drop mode any more. A word that meets 256 buffered words
+starts drop mode as in the base, and drop mode ends at the edge that leaves
+the buffer holding 224 words or fewer (design review D2). The gap word then
+takes the first free place, replacing the word that arrives in that cycle,
+which counts as dropped.
+
+We chose 32 places below full. Ending drop mode at the first free place
+loses the fewest words after a short overrun, but the next word meets a full
+buffer again, so a receiver that takes less than the full rate gets a gap
+word for nearly every data word. The base's 128 words lose 129 words for a
+single word of overrun. At 224 a short overrun costs 32 words and a receiver
+at half rate under continuous capture gets one gap word in about 64.
+
+With all four channels capturing at the full rate and ``ret_ready`` low for
+*S* cycles, the buffer holds 255 words after *S* = 256, and every stall of
+257 cycles or more loses *S* - 224 words, marked by one gap word:
+
+================  ==============  ==========================================
+Stall, cycles     Words lost      Buffer afterwards, capture going on
+================  ==============  ==========================================
+256               0               255 words
+257               33              224 words
+300               76              224 words
+================  ==============  ==========================================
+
+Because capture and the stream run at the same rate, the fill reached after a
+stall stays until capture pauses, and a later stall meets only the places that
+are still free.
+
+MBIST
+~~~~~
+
+Sixteen macros are tested: the partitions' twelve and the buffer's four. The
+top's four collars run port A and then port B, as the partitions' banks do,
+so the run is 10,240 March C- operations plus the pipeline and the ring
+start, as in the base. ``MBIST_FAIL`` bits 0 to 11 are the partitions' and
+bits 12 to 15 the buffer's lanes 0 to 3. ``mbist_fail`` rises at the first
+failing compare, as in release 2.0.
+
+Floorplan and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The base's rules hold: a 3:1 rectangle with the long side south, partition
+0, a 40 um channel, partition 1, the spine, partition 2, a 40 um channel and
+partition 3 from west to east, the south band of port buffers, the strip
+above the row, the south pins in the fixed order with each partition's pins
+above its die pins, and the north pins as in the base.
+
+The two-port macro is 702.83 x 136.97 um with all 372 signal pins on one
+long edge and Metal1 to Metal4 blocked, so over a macro only Metal5 carries
+signals. The four macros lie on their sides in the spine, lanes 3 and 2 west
+of a 120 um centre column and lanes 1 and 0 east of it. The inner macros'
+pin edges face the column, the outer ones face a 60 um channel against the
+inner macro's back, and each macro's capture registers stand in the rows
+beyond its 20 um keep-out at the pin edge. The column and both channels run
+the whole height of the macros and are open at both ends, so the north-south
+nets past the macros (362 at each macro's middle in the placed design: the
+cut-through word, the captured read data, the collars, the write data,
+clock, scan and reset) have 240 um with every layer free beside Metal5 over
+the macros. A narrower column or channel no longer holds the capture
+registers of both sides. Upright macros stacked in pairs at the same outline
+left 66 um lanes beside them, and global routing overflowed there by 3,715
+tracks on 1,357 gcell edges. The trial and its figures are in run dp01.
+
+The outline follows from the row and the spine:
+
+===========================================  ================  =====================================
+Item                                         Size, um          Derivation
+===========================================  ================  =====================================
+row of partitions and channels               3,704.64          4 x 906.24 + 2 x 39.84
+spine                                        827.88 minimum    4 x 136.97 + 120 + 2 x 60 + 2 x 20
+core width, minimum                          4,532.52          row and spine
+die width, minimum                           4,552.68          core and two 10.08 um margins
+die height, minimum                          1,517.56          a third of the width
+core height                                  1,496.88          396 rows of 3.78 um, rounded up
+die                                          4,559.04 x        three times the height, less the
+                                             1,519.56          margins, on the 0.48 um site grid
+core                                         4,538.88 x
+                                             1,496.88
+spine as built                               834.24            core width less the row
+strip above the row                          223.44            core height less the partitions
+                                                               and the band, 90.72 deeper than
+                                                               the base's
+===========================================  ================  =====================================
+
+The die is 6,927,735 um2 (6.93 mm2, 3.000:1), 13% more than the base's, and
+this outline is frozen for the derivative. At global route the first full
+pass left 26 gcell edges one track over the capacity that the layer
+adjustments leave, none short of tracks, and detailed routing ended with no
+violation (run dp01).
+
+Clock offsets of the two-port class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both clock pins of each buffer macro hang on one buffer of the register
+side's tree, which the flow places beside the macro and feeds early by the
+class's offset, as the base does for its single-port class. The bounds of
+the SRAM clock offsets section hold. The Liberty alone asks *t* >= 1.05 x
+5.315 + 0.322 + 0.225 - 6.0 = 0.128 ns for the read data, and the capture
+registers' own clock arrives about 0.15 ns early, so the floor is 0.28 ns.
+The ceiling is set by ``B_MEN``'s setup from the buffer's decision logic.
+The flow aims at 0.6 ns and stops when a lane lands outside 0.28 to 1.82 ns.
+From ``make sram-offsets`` on the 6.0 ns layout of the first full pass:
+
+======  ==========  ===================  ==========================
+Lane    Offset ns   Window as built ns   Margins, below / above ns
+======  ==========  ===================  ==========================
+0       0.561       0.278 to 1.821       0.283 / 1.260
+1       0.564       0.283 to 1.832       0.281 / 1.268
+2       0.739       0.462 to 1.977       0.277 / 1.238
+3       0.736       0.451 to 1.969       0.285 / 1.233
+======  ==========  ===================  ==========================
+
+The register side is balanced with the four SRAM taps on it. On the final
+parasitics the top's registers arrive 0.023, 0.019 and 0.002 ns before the
+partitions' at the slow, typical and fast corners, within the 0.05 ns of the
+base.

@@ -58,3 +58,5 @@ rel06,2026-12-24,all four,make release (SIGNOFF PASS x4 and --release x4; own sc
 dp01u,2026-12-24,decorah_tmu_2p,grt (floorplan trial: SRAMs upright in stacked pairs; 834.24 um spine; 6 edges short of tracks),0.074,0.000,-0.045,3715,,186711,e570eec+
 dp01t,2026-12-24,decorah_tmu_2p,grt (floorplan trial: SRAMs turned about a 120 um column; 834.24 um spine; chosen),0.122,0.000,0.032,26,,175086,e570eec+
 dp01f,2026-12-24,decorah_tmu_2p,final and GDS at 6.0 ns (first full pass; signoff --only slack electrical at 6.0 ns),0.297,0.000,0.089,26,0,175543,e570eec+
+dv01,2026-12-24,decorah_tmu,bench with the histogram saturation case (design bench coverage mutants; the read_plus_two mutant caught as control 104),,,,,,,cc0b188
+dv02,2026-12-24,all four base,make signoff on the new bench (SIGNOFF PASS x4; own scripts incl. bench sweep of both tops and base-equiv),0.147,0.000,0.081,,0,,fceec2e

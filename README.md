@@ -51,7 +51,7 @@ the hand-off. The SRAM figures rest on the kit's Liberty views.
 | Return stream | at least 21.25 Gb/s | | 21.33 Gb/s |
 | MBIST | under 20,000 cycles | | 10,257 cycles |
 | Outlines, pins | those of release 1.1 | equal (240 pins) | equal (811 pins) |
-| Static IR drop | 1.5% per level | within 1.5% | share 0.185% of 3% |
+| Static IR drop | 1.5% per level, 3% total | 0.096% (1.15 mV) | 0.089% (1.07 mV); share 0.185% |
 | Power, workload | about 18 and 81 mW planned | 17.5 mW | 77.5 mW |
 
 ## Status
