@@ -33,6 +33,7 @@ step flat_timing_2p_166mhz env SIGNOFF_CLK_NS=6.0 $MAKE --no-print-directory fla
 step ir_share_2p env IR_LEVELS="tmu_channel decorah_tmu_2p" $MAKE --no-print-directory ir-share
 step ir_share_2p_166mhz env IR_LEVELS="tmu_channel_166mhz decorah_tmu_2p_166mhz" $MAKE --no-print-directory ir-share
 step equiv_top_2p $MAKE --no-print-directory ci-equiv-top EQUIV_TOP=decorah_tmu_2p
+step test_checks_2p env CHECK_TEST_LEVELS=decorah_tmu_2p $MAKE --no-print-directory test-checks
 
 if [ $failed -eq 0 ]; then
   echo "SIGN-OFF STEPS 2P: all passed" | tee -a "$steps_dir/summary.txt"

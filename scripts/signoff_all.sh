@@ -40,7 +40,7 @@ step equiv_partition $MAKE --no-print-directory ci-equiv
 step equiv_top $MAKE --no-print-directory ci-equiv-top
 step equiv_release_2_0 $MAKE --no-print-directory base-equiv
 step test_equiv_release_2_0 $MAKE --no-print-directory base-equiv-mutants
-step test_checks $MAKE --no-print-directory test-checks
+step test_checks env CHECK_TEST_LEVELS="tmu_channel decorah_tmu" $MAKE --no-print-directory test-checks
 step test_scan_shift $MAKE --no-print-directory test-scan-shift
 step test_reset_x $MAKE --no-print-directory test-reset-x
 step test_flat_timing $MAKE --no-print-directory test-flat-timing

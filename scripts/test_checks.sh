@@ -5,13 +5,20 @@ cd "$(dirname "$0")/.."
 make_command=${CHECK_MAKE:-make --no-print-directory -f Makefile -f scripts/checks.mk}
 threads=${NUM_CORES:-4}
 work=build/checks/cases
+# CHECK_TEST_LEVELS limits the run to the cases of the levels it names (make
+# signoff the base's, make signoff-2p the derivative's); CI runs all three.
+all_levels="tmu_channel decorah_tmu decorah_tmu_2p"
+levels=${CHECK_TEST_LEVELS:-$all_levels}
+for level in $levels; do
+  case " $all_levels " in *" $level "*) ;; *) echo "unknown level in CHECK_TEST_LEVELS: $level"; exit 1 ;; esac
+done
 rm -rf "$work"
 mkdir -p "$work"
 
 # GOOD INPUTS
 # Copied first, so that a rebuild during the run changes nothing here.
 declare -A built
-for level in tmu_channel decorah_tmu decorah_tmu_2p; do
+for level in $all_levels; do
   mkdir -p "$work/$level"
   built[$level]=1
   for file in floorplan.def globalplace.def placed.def pin_order.txt scan_chains.txt; do
@@ -73,6 +80,7 @@ for entry in "${cases[@]}"; do
   label=$(printf "%-12s %-14s" "$level" "$name")
   want=$([ "$expected" = pass ] && echo "passes" || echo "fails $expected")
 
+  case " $levels " in *" $level "*) ;; *) continue ;; esac
   if [ "${built[$level]}" != 1 ]; then
     echo "MISS $label $want: $level is not built"
     failed=$((failed + 1))
@@ -144,5 +152,5 @@ for entry in "${cases[@]}"; do
   fi
 done
 
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+echo "$passed passed, $failed failed (cases of $levels)"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
