@@ -1089,7 +1089,9 @@ The die is 6,927,735 um2 (6.93 mm2, 3.000:1), 13% more than the base's, and
 this outline is frozen for the derivative. At global route the first full
 pass left 26 gcell edges one track over the capacity that the layer
 adjustments leave, none short of tracks, and detailed routing ended with no
-violation (run dp01).
+violation (run dp01). With the west lanes moved 0.04 um onto the Metal2
+track grid (rule M2.b at the pins), 5 edges are one track over, on Metal2
+south of the macros, and detailed routing is clean (run dp02).
 
 Clock offsets of the two-port class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1117,3 +1119,17 @@ The register side is balanced with the four SRAM taps on it. On the final
 parasitics the top's registers arrive 0.023, 0.019 and 0.002 ns before the
 partitions' at the slow, typical and fast corners, within the 0.05 ns of the
 base.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's: Metal1 rails under the top's rows, TopMetal1 straps
+over them and TopMetal2 straps across the die, joined to the partitions'
+TopMetal1 pins. The buffer's turned macros have their Metal4 supply pins
+across the spine, so TopMetal1 straps at a 22.8 um pitch cross them through
+stacked vias and meet the TopMetal2 straps, and Metal5 over the macros is
+left to signals. On the workload the sign-off command gives 65.63 mW at
+7.5 ns and 79.91 mW at 6.0 ns (57.51 and 70.11 mW of it in the macros: the
+four partitions and the buffer's SRAMs), against the base top's 63.70 and 77.51 mW. The static drop at the
+top is 0.110% (1.32 mV) and 0.135% (1.62 mV), and with the partition's drop
+0.187% and 0.230% of the 3% shared (run dp02).

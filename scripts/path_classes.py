@@ -4,7 +4,7 @@ import csv
 import re
 import sys
 
-MACRO = r"u_[a-z_]+\.u_ram(_high|_low)?\.u_macro/"
+MACRO = r"u_[a-z_]+\.u_(ram(_high|_low)?|lane[0-3])\.u_macro/"
 PARTITION_PIN = r"^u_ch[0-3]/"
 
 
@@ -30,7 +30,7 @@ def classify(level, start, end):
             return "histogram read-modify-write"
     if macro_pin(end):
         return "into the SRAMs"
-    if level == "decorah_tmu":
+    if level in ("decorah_tmu", "decorah_tmu_2p"):
         if start == "ret_ready":
             return "ret_ready"
         start_partition = re.search(PARTITION_PIN, start) is not None
@@ -54,7 +54,7 @@ def main():
     if len(sys.argv) < 3:
         sys.exit("usage: path_classes.py LEVEL ENDPOINTS.tsv ...")
     level = sys.argv[1]
-    if level not in ("tmu_channel", "decorah_tmu"):
+    if level not in ("tmu_channel", "decorah_tmu", "decorah_tmu_2p"):
         sys.exit(f"path_classes.py: unknown level {level}")
     for table in sys.argv[2:]:
         classes = {}

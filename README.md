@@ -12,6 +12,12 @@ buffer, runs the memory BIST of all 14 SRAMs and holds node 0 of a register
 ring on its own 25 MHz clock. The design is built as four hardened
 `tmu_channel` partitions inside the top `decorah_tmu`.
 
+The two-port derivative **Decorah-TMU-2P** (top `decorah_tmu_2p`) is in
+development in the same repository: the return buffer in four two-port
+256x32 SRAMs, so that it takes one write and one read every cycle, on the
+same partitions, ports and protocol. Its first full pass is below, after the
+released figures.
+
 ![Routed top level](doc/images/decorah_tmu.png)
 
 ## Targets and results
@@ -54,20 +60,66 @@ the hand-off. The SRAM figures rest on the kit's Liberty views.
 | Static IR drop | 1.5% per level, 3% total | 0.096% (1.15 mV) | 0.089% (1.07 mV); share 0.185% |
 | Power, workload | about 18 and 81 mW planned | 17.5 mW | 77.5 mW |
 
+## Decorah-TMU-2P derivative: first full pass
+
+![Routed derivative top](doc/images/decorah_tmu_2p.png)
+
+`decorah_tmu_2p` holds the return buffer in four two-port 256x32 SRAMs
+turned on their sides about a 120 um column in a widened spine, on the
+release 2.0 partitions, with the base's ports, protocol, registers (ID
+544D0002, `MBIST_FAIL` 16 bits), modes, clocks and latencies. Drop mode ends
+at 224 buffered words. The outline, 4,559.04 x 1,519.56 um (6,927,735 um2),
+is derived and frozen in the specification (Decorah-TMU-2P derivative,
+floorplan and outline); the floorplan trial is run dp01
+([runs/dp01_floorplan_trial.rst](runs/dp01_floorplan_trial.rst)). The
+figures below are from run dp02 on commit 19e23d4 (`make signoff-2p` after
+the base's `make signoff`, [runs/dp02_first_pass.rst](runs/dp02_first_pass.rst)).
+This is a first pass, not a release: no hand-off and no `--release` run
+were made.
+
+| Target | Specification | `decorah_tmu_2p` (7.5 ns) | `decorah_tmu_2p_166mhz` (6.0 ns) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks) | **SIGNOFF PASS** (31 checks) |
+| Setup, slow corner, 5% OCV | 7.5 or 6.0 ns, uncertainty 0.225 ns | +1.317 ns; flat +0.773 ns | +0.251 ns; flat +0.146 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.091 ns | +0.091 ns |
+| Words dropped, 256-cycle stall | at most 0 | 0 (0 after the stall) | 0 (0 after the stall) |
+| Return stream | 17 and 21.25 Gb/s | 17.07 Gb/s | 21.33 Gb/s |
+| Latencies | 7 and 10 cycles | 7, 10 | 7, 10 |
+| MBIST, 16 macros | under 20,000 cycles | 10,257 cycles | 10,257 cycles |
+| Static IR drop | 1.5% per level, 3% total | 0.110%; share 0.187% | 0.135%; share 0.230% |
+| Power, workload | | 65.6 mW | 79.9 mW |
+| Mutants (all, control) | | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Die area | no goal yet | 6,927,735 um2 | 6,927,735 um2 |
+
+Open for the derivative: global route leaves 5 gcell edges one track over
+on Metal2 south of the macros (detailed routing clean); the specification's
+limits have no die-area goal for it yet; at-speed MBIST on the netlist, the
+hand-off and a release are not done.
+
 ## Status
 
 Closed: the 166 MHz grade (design review G1 to G6; run gr04 has each closure
-build, [runs/gr04_closure.rst](runs/gr04_closure.rst)).
+build, [runs/gr04_closure.rst](runs/gr04_closure.rst)). Since release 2.0
+the bench has a histogram saturation case, which catches release 2.0's
+control survivor (`read_plus_two` held at 0), and the SRAM models count each
+port's BIST accesses, which catches the collar mutants that only add BIST
+pin activity (run dv01). On the final bench, `make signoff` of the base
+(run dv03, commit 25aeb17) gave SIGNOFF PASS on all four configurations with
+the layout figures above and mutants of 28 and 29 of 30, control 19 of 20 in
+the partition and 20 and 19 of 20 at the top
+([runs/dv03_base_signoff.rst](runs/dv03_base_signoff.rst)).
 
 Open:
 
-- Control mutants: 18 of 20 in the partition and 17 of 20 at the top,
-  against 19 of 20 in release 1.1. The one new survivor, the saturation
-  test of `read_plus_two` in the histogram banks, cannot be reached by the
-  locked bench and is open for its next change (design review).
-- The return buffer cannot sustain the full rate in and out once words are
-  buffered (design review R1, a listed miss): 387 words dropped after a
-  stall with capture continuing, each counted and marked.
+- The top's control figure at a grade can move by one mutant between
+  runs: mutant 115 (`taken_5` held at 1, which only keeps a clock gate open)
+  is set aside when the sign-off command's proof finishes within its CPU
+  limit and survives when it does not; the proof needs 31 to 40 s of a 49 s
+  limit (run dv01).
+- The return buffer of the base cannot sustain the full rate in and out
+  once words are buffered (design review R1, a listed miss): 387 words
+  dropped after a stall with capture continuing, each counted and marked.
+  The derivative removes it.
 - The partition's global route ends 3 tracks over on 3 gcell edges at the
   west edge beside the macros; detailed routing is clean.
 - The MBIST stuck-bit test forces one stuck bit a macro; no other fault kind.
@@ -96,27 +148,32 @@ The test command, which CI runs (`.ci/run`):
 
     make ci
 
-It runs four jobs side by side on 16 threads: the bench with coverage and
-mutants of each level through the sign-off command, the grade's lock,
-design and bench checks of both levels at 6.0 ns, and the layout steps (the
-partition through global placement with its checks, equivalence of that
-netlist and of the top's synthesized netlist with the RTL, the early
-sign-off of both levels, and the project's floorplan and scan checks). Each
-job logs to its own file in `build/ci/`, and CI prints the end of each log
-with the job's verdict.
+It runs five jobs side by side on 15 threads: the bench with coverage and
+mutants of the partition, of the top and of the derivative's top through
+the sign-off command; the lock, design and bench checks of all three levels
+at 6.0 ns; and the layout steps (the partition through global placement with
+its checks, equivalence of that netlist with the RTL and a test of it on a
+mutant, both tops through placement with the equivalence of their
+synthesized netlists, the early sign-off of all three levels, the floorplan
+checks, the tests of those checks and the SRAM models' own test). Each job
+logs to its own file in `build/ci/`, and CI prints the end of each log with
+the job's verdict.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make place LEVEL=tmu_channel` (or `decorah_tmu`) | synthesis to detailed placement; later stages `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` |
-| `make signoff` | rebuilds both levels from the committed files to GDS, runs the sign-off command on both (133 MHz) and the project's own scripts |
+| `make place LEVEL=tmu_channel` (or `decorah_tmu`, `decorah_tmu_2p`) | synthesis to detailed placement; later stages `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` |
+| `make signoff` | rebuilds both base levels from the committed files to GDS, runs the sign-off command on all four base configurations and the project's own scripts, with the base's equivalence to release 2.0 |
+| `make signoff-2p` | after `make signoff`: builds the derivative's top, runs the sign-off command on `decorah_tmu_2p` and `decorah_tmu_2p_166mhz` and the derivative's own scripts (`SIGNOFF_RECORD=1` writes the figures into `runs/signoff.csv`) |
+| `make base-equiv` | proves the base's partition and top RTL equivalent to release 2.0's |
 | `make release RUN=name RELEASE=x.y` | `make signoff`, the release bars of both levels, the hand-off with its tests and the worst paths |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, flat timing reports), in `build/handoff/` |
 | `signoff run signoff/decorah_tmu_166mhz.toml --only ... --out ...` | the same layouts judged at the 166 MHz grade (also `tmu_channel_166mhz`) |
 | `make path-classes LEVEL=... PATHS_CLK_NS=6.0 PATHS_RUN=...` | every endpoint of a sign-off run below a slack bound, sorted by path class |
 | `make bench-sweep` | the bench at 7.5 and 6.0 ns and six ring phases each |
 | `make scan-shift LEVEL=...`, `make reset-x`, `make flat-timing`, `make check-floorplan LEVEL=...` | the project's own checks (`SIGNOFF_CLK_NS=6.0 make flat-timing` times at 6.0 ns) |
+| `make test-checks`, `make test-sram-models` | the floorplan checks on bad inputs (`CHECK_TEST_LEVELS` limits the levels), and the SRAM models' own test with the collision rule |
 
 `build/` holds every result and is never committed; a stage is redone when
 the content of its inputs changes.
@@ -131,8 +188,8 @@ SG13G2 kit. Which tool runs each step, and their versions, are in
 
 ## Documents
 
-- [doc/spec.rst](doc/spec.rst): the design specification (pipeline, memories, clocks, floorplan, budgets, ECO 1, the 166 MHz grade)
-- [doc/interface.rst](doc/interface.rst): ports, formats, ring protocol, registers, collisions and resets
+- [doc/spec.rst](doc/spec.rst): the design specification (pipeline, memories, clocks, floorplan, budgets, ECO 1, the 166 MHz grade, the Decorah-TMU-2P derivative)
+- [doc/interface.rst](doc/interface.rst): ports, formats, ring protocol, registers, collisions and resets, and the derivative's differences
 - [doc/budgets.rst](doc/budgets.rst): the partition's port budgets at 7.5 and 6.0 ns
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them
 - [doc/integration.rst](doc/integration.rst): integration notes (release 1.1)
