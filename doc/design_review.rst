@@ -318,11 +318,11 @@ describes the fixes.
 Two-port derivative
 -------------------
 
-The plan of Decorah-TMU-2P was reviewed by one reader against the
-requirements, the plan and its two limits files, the released design's
+The design of Decorah-TMU-2P was reviewed against the requirements, its
+two limits files, the released design's
 specification and interface note, and the kit's views of the two-port 256x32
 macro, hunting faults in ordinary operation, at limits and mode changes, and
-against the budgets. The plan and the limits were fixed before the work
+against the budgets. The design and the limits were fixed before the work
 began. The specification, section "Decorah-TMU-2P derivative", describes the
 fixes.
 
@@ -381,19 +381,23 @@ fixes.
        spine is 562 um, not 582, and a 770 um spine gives 6.73 mm2, not
        6.68.
      - low
-     - Figures corrected in the plan.
+     - The outline is derived from the macros, halos, channels and margins
+       in the specification.
      - the outline's derivation in the specification
 
 Mutant survivors
 ----------------
 
-The mutant checks of both base levels were last run whole in run dv02, with
-the twelve testbench runs that gained the histogram saturation case. The
-partition catches 28 of the 30 mutants drawn over all modules and 19 of the
-20 drawn from control logic; the top catches 29 of 30 and 19 of 20 at 7.5
-ns and 18 of 20 at 6.0 ns. The top's control figure moves by one between
-runs: mutant 115 below is set aside when the sign-off command's analysis of
-it finishes within its CPU limit, and counts as a survivor when it does not
+The mutant checks of both base levels were last run whole in run dv03, on
+the bench with the histogram saturation case and the models' count of BIST
+accesses. The partition catches 28 of the 30 mutants drawn over all modules
+and 19 of the 20 drawn from control logic at both grades; the top catches 29
+of 30 and 20 of 20 at 7.5 ns and 19 of 20 at 6.0 ns. The derivative's top
+(run dp02) catches 29 of 30 and 19 of 20 at both grades; its survivors are
+the top's two ``taken_5`` mutants below, under its own numbering (19 and
+116). The top's control figure moves by one between runs: mutant 115 below
+is set aside when the sign-off command's analysis of it finishes within its
+CPU limit, and counts as a survivor when it does not
 (run dv01). The saturation survivor of release 2.0 is caught, and the
 collar survivors that change only BIST pin activity are caught since the
 models count BIST accesses (run dv01). We worked each remaining survivor

@@ -975,6 +975,15 @@ Unit                   Work in the derivative
 ``ring_node``
 =====================  =====================================================
 
+``decorah_tmu_2p.sv`` repeats most of ``decorah_tmu.sv`` and
+``return_buffer_2p.sv`` much of ``return_buffer.sv``. Sharing them through
+new modules would change the base's elaborated RTL, which stays as
+released, so the derivative has its own copies; shared units below the top
+take parameters instead. The four lanes and their four collars are written
+out, not generated, so that their names (``u_buffer.u_lane0`` to
+``u_lane3``, ``u_collar_lane0`` to ``u_collar_lane3``) stay the flat names
+that the floorplan, the fault list and this document use.
+
 The decision list of the base stands, item for item: cut-through when the
 buffer is empty and the output stage has room, the gap word, ``DROP_COUNT``
 and the overflow flag. Only the read rule changes: the oldest word is read in
