@@ -97,3 +97,10 @@ max = 19999
 [[goal]]
 figure = "bench_stall_dropped_words"
 max = 0
+
+# Outline frozen at the floorplan trial: 4,559.04 x 1,519.56 um, the
+# smallest 3:1 die that holds the four two-port SRAMs turned about the
+# centre column beside the row of partitions.
+[[goal]]
+figure = "die_area_um2"
+max = 6927800
