@@ -30,7 +30,10 @@ export TOP_COLUMN_UM          = 120
 export TOP_SRAM_CHANNEL_UM    = 60
 export TOP_SRAM_PLACEMENT_TCL = $(FLOW_DIR)/top_sram_2p.tcl
 
-FLOORPLAN_SCRIPTS += $(BASE_CONFIG) $(FLOW_DIR)/top_sram_2p.tcl
+# The entry select joins the output stage's region below the SRAMs.
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/top_output_select.tcl
+
+FLOORPLAN_SCRIPTS += $(BASE_CONFIG) $(FLOW_DIR)/top_sram_2p.tcl $(FLOW_DIR)/top_output_select.tcl
 FLOORPLAN_SETTINGS = $(TOP_SRAM_ARRANGEMENT) $(TOP_SPINE_MIN_UM) $(TOP_COLUMN_UM) $(TOP_SRAM_CHANNEL_UM)
 
 # CLOCK TREE

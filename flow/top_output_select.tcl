@@ -1,0 +1,48 @@
+source $::env(FLOW_DIR)/top_pins.tcl
+
+# ENTRY SELECT
+# The select in front of the output stage's entries (capture or through word
+# for the first free entry, through word for the second) joins the output
+# stage's region. Left free, the placer put its cells between the inner
+# SRAMs, where they crowded the column that the through and read words cross
+# on their way south, and Metal2 overflowed there at global route.
+set block [ord::get_db_block]
+set group [$block findGroup output_stage]
+if {$group eq "NULL"} {
+  utl::error FLW 947 "The output stage has no placement group."
+}
+
+set queue {}
+foreach inst [$group getInsts] {
+  if {![string match u_output.entry_data* [$inst getName]]} continue
+  set data [$inst findITerm D]
+  if {$data ne "NULL"} {
+    lappend queue [$data getNet]
+  }
+}
+if {[llength $queue] == 0} {
+  utl::error FLW 948 "No entry register of the output stage has a D pin."
+}
+
+set entry_select 0
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL"} continue
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock] || [sequential $inst] || [$inst getGroup] ne "NULL"} continue
+    $group addInst $inst
+    incr entry_select
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        lappend queue [$input getNet]
+      }
+    }
+  }
+}
+if {$entry_select == 0} {
+  utl::error FLW 949 "No logic drives the output stage's entries."
+}
+puts [format "Region output_stage: %d cells of the entry select joined, %d in all" $entry_select [llength [$group getInsts]]]
