@@ -62,6 +62,7 @@ ci-floorplan: ci-top
 	$(MAKE) --no-print-directory LEVEL=decorah_tmu_2p check-floorplan
 	$(MAKE) --no-print-directory test-checks
 	$(MAKE) --no-print-directory test-sram-models
+	$(MAKE) --no-print-directory test-mbist-lines
 
 # JOBS
 ci_job_bench_tmu_channel    = ci-bench-tmu_channel

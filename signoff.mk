@@ -51,6 +51,21 @@ handoff:
 test-handoff:
 	@$(HANDOFF_ENV) $(PROJECT)/tests/cases/handoff_cases.sh
 
+# MBIST RECORD
+# The clean run's and each macro's stuck-bit lines from a whole sign-off
+# run's simulations on the final netlist, in build/mbist_lines. MBIST_RUN
+# names the run's folder and MBIST_MACROS the level's macro count.
+.PHONY: mbist-lines test-mbist-lines
+
+MBIST_RUN    ?= build/signoff/decorah_tmu_full
+MBIST_MACROS ?= 14
+
+mbist-lines:
+	@tclsh $(PROJECT)/scripts/mbist_lines.tcl $(MBIST_RUN) $(MBIST_MACROS) $(PROJECT)/build/mbist_lines/$(notdir $(MBIST_RUN)).txt
+
+test-mbist-lines:
+	@$(PROJECT)/tests/cases/mbist_lines_cases.sh
+
 # IR SHARE
 # The two levels' static drops from their whole sign-off runs, each within
 # its 1.5% and both within 3%.

@@ -32,6 +32,8 @@ step flat_timing_2p_166mhz env SIGNOFF_CLK_NS=6.0 $MAKE --no-print-directory fla
   FLAT_BLOCK_RUN=build/signoff/tmu_channel_166mhz_full
 step ir_share_2p env IR_LEVELS="tmu_channel decorah_tmu_2p" $MAKE --no-print-directory ir-share
 step ir_share_2p_166mhz env IR_LEVELS="tmu_channel_166mhz decorah_tmu_2p_166mhz" $MAKE --no-print-directory ir-share
+step mbist_lines_2p $MAKE --no-print-directory mbist-lines MBIST_RUN=build/signoff/decorah_tmu_2p_full MBIST_MACROS=16
+step mbist_lines_2p_166mhz $MAKE --no-print-directory mbist-lines MBIST_RUN=build/signoff/decorah_tmu_2p_166mhz_full MBIST_MACROS=16
 step equiv_top_2p $MAKE --no-print-directory ci-equiv-top EQUIV_TOP=decorah_tmu_2p
 step test_checks_2p env CHECK_TEST_LEVELS=decorah_tmu_2p $MAKE --no-print-directory test-checks
 
