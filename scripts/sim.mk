@@ -5,7 +5,8 @@ SIM_MK_READ := 1
 
 include $(PROJECT)/tools/sim.mk
 
-.PHONY: scan-shift reset-x test-scan-shift test-reset-x bench-sweep test-sram-models
+.PHONY: scan-shift reset-x test-scan-shift test-reset-x bench-sweep test-sram-models clock-gating \
+  test-clock-gating
 
 SIM_THREADS ?= 4
 SIM_SEED    ?= 1
@@ -68,5 +69,42 @@ test-reset-x:
 bench-sweep:
 	@PROJECT=$(PROJECT) SIM_RUN=$(SIM_RUN) $(SIM_ENVIRONMENT) KIT_VERILOG=$(KIT_VERILOG) \
 	  $(PROJECT)/scripts/bench_sweep.sh
+
+# CLOCK GATING
+# The pipeline clock of every partition against the gating rule, checked by
+# a checker bound into tmu_channel during four bench tests of each top (about
+# 20 seconds for both). CLOCK_GATING_TOP picks one top.
+CLOCK_GATING_TOP  ?= decorah_tmu decorah_tmu_2p
+CLOCK_GATING_WORK  = $(PROJECT)/build/clock_gating
+clock_gating_run   = PROJECT=$(PROJECT) SIM_RUN=$(SIM_RUN) $(SIM_ENVIRONMENT) KIT_VERILOG=$(KIT_VERILOG) \
+  CLOCK_GATING_TOP="$(CLOCK_GATING_TOP)" $(PROJECT)/scripts/clock_gating.sh
+
+clock-gating:
+	@$(clock_gating_run)
+
+# The same check on a copy of the partition with taken_5 held at 1 in the
+# pipeline enable, so that the clock never stops. The check must fail with
+# its own lines in every partition while the bench passes.
+CLOCK_GATING_MUTANT ?= /assign pipeline_enable =/s/| taken_5 |/| 1'b1 |/
+CLOCK_GATING_FAIL    = CLOCK GATING FAIL decorah_tmu_tb\.dut\.u_ch[0-3]\.u_(filter|encoder|grader)\.u_gate at clk edge [0-9]+ \([0-9.]+ ns\): expected enable 0 and clock stopped, seen enable 1 and clock running
+
+test-clock-gating:
+	@work=$(CLOCK_GATING_WORK)/mutant; rm -rf $$work; mkdir -p $$work; status=0; check_status=0; \
+	sed "$(CLOCK_GATING_MUTANT)" $(PROJECT)/rtl/tmu_channel.sv > $$work/tmu_channel.sv; \
+	if cmp -s $(PROJECT)/rtl/tmu_channel.sv $$work/tmu_channel.sv; then \
+	  echo "clock gating mutant: FAIL, the edit changed nothing"; exit 1; fi; \
+	CLOCK_GATING_WORK=$$work/check CLOCK_GATING_TESTS=latency CLOCK_GATING_RTL=$$work/tmu_channel.sv \
+	  $(clock_gating_run) > $$work/check.txt || check_status=$$?; \
+	for top in $(CLOCK_GATING_TOP); do \
+	  log=$$work/check/runs/$${top}_latency.log; \
+	  channels=$$(grep -oE "$(CLOCK_GATING_FAIL)" $$log 2> /dev/null | grep -oE "u_ch[0-3]" | sort -u | wc -l || true); \
+	  summaries=$$(grep -cE "^CLOCK GATING decorah_tmu_tb\.dut\.u_ch[0-3]: [0-9]+ edges checked" $$log 2> /dev/null || true); \
+	  if [ $$check_status -ne 0 ] && grep -q "^CLOCK GATING $$top: FAIL" $$work/check.txt && grep -qx "BENCH PASS" $$log \
+	       && [ "$$channels" -eq 4 ] && [ "$$summaries" = 4 ]; then \
+	    echo "clock gating mutant on $$top: the check failed in all 4 partitions, the bench passed"; \
+	    echo "  $$(grep -m 1 -oE "$(CLOCK_GATING_FAIL)" $$log)"; \
+	  else echo "clock gating mutant on $$top: FAIL, see $$work/check.txt and $$log"; status=1; fi; \
+	done; \
+	exit $$status
 
 endif

@@ -174,6 +174,8 @@ Other targets:
 | `make bench-sweep` | the bench at 7.5 and 6.0 ns and six ring phases each |
 | `make scan-shift LEVEL=...`, `make reset-x`, `make flat-timing`, `make check-floorplan LEVEL=...` | the project's own checks (`SIGNOFF_CLK_NS=6.0 make flat-timing` times at 6.0 ns) |
 | `make test-checks`, `make test-sram-models` | the floorplan checks on bad inputs (`CHECK_TEST_LEVELS` limits the levels), and the SRAM models' own test with the collision rule |
+| `make clock-gating` | the pipeline clock of every partition against the gating rule during four bench tests of each top (`CLOCK_GATING_TOP` picks one), in `build/clock_gating/` |
+| `make test-clock-gating` | the same check on a copy of the partition whose pipeline clock never stops, which it must fail |
 
 `build/` holds every result and is never committed; a stage is redone when
 the content of its inputs changes.
