@@ -164,6 +164,30 @@ resets released. Every flop is a scan flop. Each partition has six chains and
 the top six, balanced within 10%, and a chain that passes from one clock to
 the other does so through a lockup latch.
 
+The filter, encoder and grader run on one gated clock, the pipeline clock.
+Their three gates take ``capture_enable`` or'ed with the taken bits of stages
+2 to 6, and the gate's latch is transparent while ``clk`` is low, so the
+enable formed after edge *n* - 1 decides edge *n*. Capture counts as enabled
+at an edge when ``capture_enable`` is high as that edge samples it (edge 2 of
+a taken word). The pipeline clock pulses at edge *n* exactly when one of the
+following holds, and is stopped at every other edge.
+
+=========  ===================================================================
+Case       Condition at edge *n*
+=========  ===================================================================
+test       ``test_mode`` is high
+reset      ``rst_n`` is low, or edge *n* is the first or second edge after
+           it rises (the partition's reset is still asserted)
+capture    capture is enabled at edge *n* or at one of the five edges before
+           it, counting only edges after the reset's release
+=========  ===================================================================
+
+The clock runs while capture is on and until the last taken word has left
+stage 6. A CTRL write that sets the capture bit at edge *w* gives the first
+pulse at edge *w* + 1, and one that clears it at edge *v* gives the last at
+edge *v* + 5. In MBIST mode ``capture_enable`` is low, so the pipeline clock
+is stopped outside reset.
+
 Modes
 ~~~~~
 
