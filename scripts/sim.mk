@@ -75,7 +75,7 @@ bench-sweep:
 # a checker bound into tmu_channel during four bench tests of each top (about
 # 20 seconds for both). CLOCK_GATING_TOP picks one top.
 CLOCK_GATING_TOP  ?= decorah_tmu decorah_tmu_2p
-CLOCK_GATING_WORK  = $(PROJECT)/build/clock_gating
+clock_gating_work  = $(PROJECT)/build/clock_gating
 clock_gating_run   = PROJECT=$(PROJECT) SIM_RUN=$(SIM_RUN) $(SIM_ENVIRONMENT) KIT_VERILOG=$(KIT_VERILOG) \
   CLOCK_GATING_TOP="$(CLOCK_GATING_TOP)" $(PROJECT)/scripts/clock_gating.sh
 
@@ -89,7 +89,7 @@ CLOCK_GATING_MUTANT ?= /assign pipeline_enable =/s/| taken_5 |/| 1'b1 |/
 CLOCK_GATING_FAIL    = CLOCK GATING FAIL decorah_tmu_tb\.dut\.u_ch[0-3]\.u_(filter|encoder|grader)\.u_gate at clk edge [0-9]+ \([0-9.]+ ns\): expected enable 0 and clock stopped, seen enable 1 and clock running
 
 test-clock-gating:
-	@work=$(CLOCK_GATING_WORK)/mutant; rm -rf $$work; mkdir -p $$work; status=0; check_status=0; \
+	@work=$(clock_gating_work)/mutant; rm -rf $$work; mkdir -p $$work; status=0; check_status=0; \
 	sed "$(CLOCK_GATING_MUTANT)" $(PROJECT)/rtl/tmu_channel.sv > $$work/tmu_channel.sv; \
 	if cmp -s $(PROJECT)/rtl/tmu_channel.sv $$work/tmu_channel.sv; then \
 	  echo "clock gating mutant: FAIL, the edit changed nothing"; exit 1; fi; \
