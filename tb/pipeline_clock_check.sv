@@ -47,6 +47,9 @@ module pipeline_clock_check (
   bit      judged;
   bit      expect_running;
   bit      expect_enable;
+  bit      forced;
+  bit      capture_on;
+  bit      run_start;
   realtime edge_time;
   logic    filter_enable_seen;
   logic    encoder_enable_seen;
@@ -59,7 +62,6 @@ module pipeline_clock_check (
   longint edges_stopped;
   longint capture_runs;
   longint failures;
-  longint clock_failures;
 
   // The partition's path is this instance's less its own name.
   initial begin
@@ -83,23 +85,20 @@ module pipeline_clock_check (
       judged = 1'b1;
       edge_time = $realtime;
       expect_enable = capture || (|history);
-      expect_running = test_mode !== 1'b0 || in_reset || expect_enable;
+      forced = test_mode !== 1'b0 || in_reset;
+      expect_running = forced || expect_enable;
       filter_enable_seen = filter_enable;
       encoder_enable_seen = encoder_enable;
       grader_enable_seen = grader_enable;
-      edges_checked++;
-      if (test_mode !== 1'b0 || in_reset) edges_forced++;
-      else if (capture) edges_capture++;
-      else if (expect_enable) edges_drain++;
-      else edges_stopped++;
-      if (!in_reset && capture && !history[0]) capture_runs++;
+      capture_on = capture;
+      run_start = !in_reset && capture && !history[0];
     end
     if (rst_n === 1'b0) reset_seen = 1'b1;
   end
 
   // GATED CLOCKS
-  // A pulse is any rise to 1 while clk is high. The flags are cleared at the
-  // falling edge, after the edge has been judged.
+  // A pulse is any rise to 1 while clk is high. The edge is judged and
+  // counted at the falling edge, where the flags are cleared.
   bit filter_pulse;
   bit encoder_pulse;
   bit grader_pulse;
@@ -126,14 +125,12 @@ module pipeline_clock_check (
     return unknown ? "unknown" : running ? "running" : "stopped";
   endfunction
 
-  // Wrong clocks and wrong enables alone are printed up to the limit each,
-  // so that a bad enable during reset does not hide the first wrong clock.
+  // In reset and test mode the gate is open whatever its enable, so only the
+  // clock is judged there.
   function automatic void judge(string gate, logic enable_seen, bit pulse, bit unknown);
-    bit clock_wrong = pulse !== expect_running || unknown;
-    if (clock_wrong || enable_seen !== expect_enable) begin
+    if (pulse !== expect_running || unknown || (!forced && enable_seen !== expect_enable)) begin
       failures++;
-      if (clock_wrong) clock_failures++;
-      if (clock_wrong ? clock_failures <= PRINT_LIMIT : failures - clock_failures <= PRINT_LIMIT) begin
+      if (failures <= PRINT_LIMIT) begin
         $error("CLOCK GATING FAIL %s.%s at clk edge %0d (%0.3f ns): expected enable %b and clock %s, seen enable %b and clock %s",
                partition, gate, clk_edge, edge_time, expect_enable, clock_word(expect_running), enable_seen,
                clock_word(pulse, unknown));
@@ -146,6 +143,12 @@ module pipeline_clock_check (
       judge("u_filter.u_gate", filter_enable_seen, filter_pulse, filter_unknown);
       judge("u_encoder.u_gate", encoder_enable_seen, encoder_pulse, encoder_unknown);
       judge("u_grader.u_gate", grader_enable_seen, grader_pulse, grader_unknown);
+      edges_checked++;
+      if (forced) edges_forced++;
+      else if (capture_on) edges_capture++;
+      else if (expect_enable) edges_drain++;
+      else edges_stopped++;
+      if (run_start) capture_runs++;
     end
     judged = 1'b0;
     filter_pulse = 1'b0;
@@ -162,10 +165,7 @@ module pipeline_clock_check (
     $display("CLOCK GATING %s: %0d edges checked, %0d running (%0d capture, %0d drain, %0d reset or test), %0d stopped, %0d capture runs, %0d failures",
              partition, edges_checked, edges_capture + edges_drain + edges_forced, edges_capture, edges_drain,
              edges_forced, edges_stopped, capture_runs, failures);
-    if (failures > 2 * PRINT_LIMIT) begin
-      $display("CLOCK GATING %s: %0d with a wrong clock, at most %0d of each kind printed", partition, clock_failures,
-               PRINT_LIMIT);
-    end
+    if (failures > PRINT_LIMIT) $display("CLOCK GATING %s: first %0d failures printed", partition, PRINT_LIMIT);
     if (capture_runs == 0) $error("CLOCK GATING FAIL %s: no capture run seen", partition);
     if (edges_stopped == 0) $error("CLOCK GATING FAIL %s: the clock was never expected to stop", partition);
   end
