@@ -21,7 +21,8 @@ CI_THREADS_166mhz         = 2
 
 # Layout steps in their order: the partition through global placement and its
 # equivalence, then both tops through placement with their equivalence, the
-# early sign-off of every level and the floorplan checks.
+# early sign-off of every level, the floorplan checks and the short own checks
+# that need no layout (SRAM models, MBIST record, pipeline clock gating).
 CI_LAYOUT_STEPS = ci-flow ci-equiv ci-equiv-mutants ci-top ci-equiv-top ci-equiv-top-2p ci-early ci-floorplan
 
 CI_BENCH_TARGETS = $(addprefix ci-bench-,$(CI_LEVELS))
@@ -63,6 +64,8 @@ ci-floorplan: ci-top
 	$(MAKE) --no-print-directory test-checks
 	$(MAKE) --no-print-directory test-sram-models
 	$(MAKE) --no-print-directory test-mbist-lines
+	$(MAKE) --no-print-directory clock-gating
+	$(MAKE) --no-print-directory test-clock-gating
 
 # JOBS
 ci_job_bench_tmu_channel    = ci-bench-tmu_channel
