@@ -450,18 +450,22 @@ differ, so no run was changed for them.
        writes one ``clk`` cycle apart, but a node takes one access at a time
        and stays busy for about eight ``ring_clk`` cycles (over 40 ``clk``
        cycles) per access. A reset clears every taken bit, and
-       ``mbist_mode`` changes only in reset.
+       ``mbist_mode`` changes only in reset. The pipeline clock gating
+       check passes it on both tops (run dv04), for the same reason.
    * - ``decorah_tmu``
      - ``tmu_channel`` (``u_ch1``)
      - ``taken_5`` is held high in ``pipeline_enable``, so the pipeline
        clock never stops.
-     - equivalent
+     - equivalent at the ports, caught by the clock gating check
      - Words that were not taken then move through the pipeline. The fail
        flags, the record, the histogram updates, STATUS and FIRST_FAIL all
        take the word's taken bit. In the design the capture enable opens the
        gate one edge before the first taken word enters the span, so that
        word already finds the previous word's strobes, entry and compare
-       bits, exactly as in the mutant. Only the power differs.
+       bits, exactly as in the mutant. Only the power differs. The
+       sign-off bench cannot see it, but our pipeline clock gating check,
+       which watches the gates inside each partition, fails on it in all
+       four partitions of both tops (run dv04).
    * - ``decorah_tmu``
      - ``bist_collar`` of the fall histogram (``u_ch2``)
      - ``B_BIST_REN`` is held high after reset.
