@@ -16,28 +16,31 @@ signoff:
 signoff-2p:
 	@NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) MAKE="$(MAKE)" $(PROJECT)/scripts/signoff_2p.sh
 
-# The release run: make signoff, the release bars of both levels on that
-# build, the hand-off package named after RUN and the worst paths.
+# The release run: make signoff and make signoff-2p, the release bars of the
+# six configurations on that build, both tops' hand-off packages named after
+# RUN and the worst paths.
 release:
 	@RUN="$(RUN)" RELEASE="$(RELEASE)" NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) MAKE="$(MAKE)" $(PROJECT)/scripts/release.sh
 
 # The three worst setup paths and the worst hold path of each mode at its
 # binding corner, from the whole sign-off runs' timing reports.
 worst-paths:
-	@for level in tmu_channel decorah_tmu; do \
+	@for level in tmu_channel decorah_tmu decorah_tmu_2p; do \
 	  python3 $(PROJECT)/scripts/worst_paths.py $(PROJECT)/build/signoff/$${level}_full/timing $$level 3 || exit 1; \
 	done
 
 # The hand-off takes the views of the last sign-off runs and of the flat
-# timing, and names the package after RUN (make handoff RUN=rel02). The SDCs
+# timing, and names the package after RUN (make handoff RUN=rel02);
+# HANDOFF_TOP=decorah_tmu_2p writes the derivative's into build/handoff_2p. The SDCs
 # are written by sign-off's own timer, since the clock-arrival helper picks
 # other reference registers in the layout tool.
 RUN             ?= unrecorded
 RELEASE         ?= development build
+HANDOFF_TOP     ?= decorah_tmu
 HANDOFF_THREADS ?= 4
 HANDOFF_TIMER   ?= openroad
 HANDOFF_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
-HANDOFF_ENV      = RUN="$(RUN)" HANDOFF_RELEASE="$(RELEASE)" HANDOFF_PNR="$(PNR_CMD)" \
+HANDOFF_ENV      = RUN="$(RUN)" HANDOFF_RELEASE="$(RELEASE)" HANDOFF_TOP=$(HANDOFF_TOP) HANDOFF_PNR="$(PNR_CMD)" \
   HANDOFF_STA="$(HANDOFF_TIMER) -no_splash -no_init -threads $(NUM_CORES) -exit" \
   HANDOFF_KIT_LEFS="$(PLATFORM_TECH_LEF) $(PLATFORM_CELL_LEF) $(foreach sram,$(FLAT_SRAMS),$(HANDOFF_SRAM_LEF)/$(sram).lef)" \
   HANDOFF_KIT_LIBS="$(call flat_libs,slow)"

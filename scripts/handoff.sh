@@ -4,13 +4,24 @@ cd "$(dirname "$0")/.."
 
 run=${RUN:-unrecorded}
 build=${HANDOFF_BUILD:-build}
-out=${HANDOFF_OUT:-build/handoff}
 read -r -a timer <<< "${HANDOFF_PNR:?HANDOFF_PNR is not set; run make handoff}"
 read -r -a sta <<< "${HANDOFF_STA:?HANDOFF_STA is not set; run make handoff}"
 read -r -a kit_lefs <<< "${HANDOFF_KIT_LEFS:?HANDOFF_KIT_LEFS is not set; run make handoff}"
 read -r -a kit_libs <<< "${HANDOFF_KIT_LIBS:?HANDOFF_KIT_LIBS is not set; run make handoff}"
-levels=(tmu_channel decorah_tmu)
 modes=(func shift mbist)
+
+# TOP
+# The base top and the two-port derivative share the partition. Each top's
+# package is named after it, with its own flat timing.
+top=${HANDOFF_TOP:-decorah_tmu}
+case $top in
+  decorah_tmu)    product="Decorah-TMU" ;    flat_name=flat_timing ;    default_out=build/handoff ;;
+  decorah_tmu_2p) product="Decorah-TMU-2P" ; flat_name=flat_timing_2p ; default_out=build/handoff_2p ;;
+  *) echo "handoff: HANDOFF_TOP is $top, not decorah_tmu or decorah_tmu_2p"; echo "HANDOFF FAIL"; exit 1 ;;
+esac
+out=${HANDOFF_OUT:-$default_out}
+levels=(tmu_channel "$top")
+declare -A sdc=([tmu_channel]=constraints/tmu_channel.sdc [$top]=constraints/decorah_tmu.sdc)
 
 # GRADES
 # One build of each level is signed off as the 133 MHz part and as the
@@ -23,9 +34,7 @@ declare -A period=([133mhz]=7.5 [166mhz]=6.0)
 # RELEASE
 # A release names itself; a hand-off between releases is a development build.
 release=${HANDOFF_RELEASE:-development build}
-top=${HANDOFF_TOP:-decorah_tmu}
-declare -A flat=([133mhz]=$build/${HANDOFF_FLAT:-flat_timing} [166mhz]=$build/${HANDOFF_FLAT_166MHZ:-flat_timing_166mhz})
-declare -A source=([tmu_channel]=tmu_channel [decorah_tmu]=$top)
+declare -A flat=([133mhz]=$build/$flat_name [166mhz]=$build/${flat_name}_166mhz)
 
 fail() {
   echo "handoff: $*"
@@ -55,15 +64,20 @@ trap 'rm -rf "$stage"' EXIT
 # the min RC one.
 views=()
 for level in "${levels[@]}"; do
-  signoff=$build/signoff/${source[$level]}_full
-  views+=("$build/${source[$level]}/final.gds $level.gds")
-  views+=("$build/${source[$level]}/views/$level.lef $level.lef")
+  signoff=$build/signoff/${level}_full
+  views+=("$build/$level/final.gds $level.gds")
+  views+=("$signoff/layout/final.def $level.def")
+  views+=("$build/$level/views/$level.lef $level.lef")
   for corner in slow typ fast; do
-    views+=("$build/${source[$level]}/views/${level}_$corner.lib ${level}_$corner.lib")
+    views+=("$build/$level/views/${level}_$corner.lib ${level}_$corner.lib")
   done
   views+=("$signoff/layout/final.v $level.v")
   views+=("$signoff/parasitics/slow_1p08V_125C.spef ${level}_slow.spef")
   views+=("$signoff/parasitics/fast_1p32V_m40C.spef ${level}_fast.spef")
+  views+=("doc/images/$level.png $level.png")
+  for grade in "${grades[@]}"; do
+    views+=("$build/signoff/$level${suffix[$grade]}_full/report.json $level${suffix[$grade]}_signoff.json")
+  done
 done
 views+=("doc/budgets.rst budgets.rst")
 for grade in "${grades[@]}"; do
@@ -80,9 +94,9 @@ done
 # Inputs that are read but not handed over.
 inputs=()
 for level in "${levels[@]}"; do
-  inputs+=("$build/${source[$level]}/final.def" "$build/${source[$level]}/pin_order.txt" "constraints/$level.sdc")
+  inputs+=("$build/$level/final.def" "$build/$level/pin_order.txt" "${sdc[$level]}")
   for grade in "${grades[@]}"; do
-    signoff=$build/signoff/${source[$level]}${suffix[$grade]}_full
+    signoff=$build/signoff/$level${suffix[$grade]}_full
     inputs+=("$signoff/report.json" "$signoff/layout/final.def" "$signoff/layout/final.odb" "$signoff/layout/final.v"
              "$signoff/parasitics/slow_1p08V_125C.spef" "$signoff/parasitics/fast_1p32V_m40C.spef")
     for mode in "${modes[@]}"; do
@@ -91,8 +105,8 @@ for level in "${levels[@]}"; do
   done
 done
 for grade in "${grades[@]}"; do
-  for name in tmu_channel.v decorah_tmu.v tmu_channel_slow.spef tmu_channel_fast.spef \
-              decorah_tmu_slow.spef decorah_tmu_fast.spef; do
+  for name in tmu_channel.v $top.v tmu_channel_slow.spef tmu_channel_fast.spef \
+              ${top}_slow.spef ${top}_fast.spef; do
     inputs+=("${flat[$grade]}/inputs/$name")
   done
 done
@@ -126,7 +140,7 @@ fi
 changed=()
 for level in "${levels[@]}"; do
   for grade in "${grades[@]}"; do
-    tclsh scripts/handoff_signed.tcl "$build/signoff/${source[$level]}${suffix[$grade]}_full/report.json" "$build" \
+    tclsh scripts/handoff_signed.tcl "$build/signoff/$level${suffix[$grade]}_full/report.json" "$build" \
       || changed+=("$level${suffix[$grade]}")
   done
 done
@@ -138,8 +152,8 @@ done
 # line is the only line that may differ.
 for level in "${levels[@]}"; do
   for file in layout/final.v parasitics/slow_1p08V_125C.spef parasitics/fast_1p32V_m40C.spef; do
-    cmp -s <(grep -v '^\*DATE ' "$build/signoff/${source[$level]}_full/$file") \
-           <(grep -v '^\*DATE ' "$build/signoff/${source[$level]}_166mhz_full/$file") \
+    cmp -s <(grep -v '^\*DATE ' "$build/signoff/${level}_full/$file") \
+           <(grep -v '^\*DATE ' "$build/signoff/${level}_166mhz_full/$file") \
       || fail "the two grades' sign-off runs of $level hold different $file"
   done
 done
@@ -149,7 +163,7 @@ done
 # and parasitics handed over.
 for grade in "${grades[@]}"; do
   for level in "${levels[@]}"; do
-    signoff=$build/signoff/${source[$level]}${suffix[$grade]}_full
+    signoff=$build/signoff/$level${suffix[$grade]}_full
     for pair in "layout/final.v $level.v" "parasitics/slow_1p08V_125C.spef ${level}_slow.spef" \
                 "parasitics/fast_1p32V_m40C.spef ${level}_fast.spef"; do
       set -- $pair
@@ -162,10 +176,10 @@ done
 # PIN ORDER
 for level in "${levels[@]}"; do
   lefs="${kit_lefs[*]}"
-  [ "$level" = decorah_tmu ] && lefs="$lefs $build/tmu_channel/views/tmu_channel.lef"
+  [ "$level" = tmu_channel ] || lefs="$lefs $build/tmu_channel/views/tmu_channel.lef"
   log=$logs/${level}_pins.log
-  HANDOFF_LEVEL=$level HANDOFF_LEFS="$lefs" HANDOFF_DEF=$build/${source[$level]}/final.def \
-    HANDOFF_PIN_ORDER=$build/${source[$level]}/pin_order.txt HANDOFF_TABLE=$stage/${level}_pins.txt \
+  HANDOFF_LEVEL=$level HANDOFF_LEFS="$lefs" HANDOFF_DEF=$build/$level/final.def \
+    HANDOFF_PIN_ORDER=$build/$level/pin_order.txt HANDOFF_TABLE=$stage/${level}_pins.txt \
     HANDOFF_HEADER="$header" "${timer[@]}" scripts/handoff_pins.tcl > "$log" 2>&1 || true
   grep '^HANDOFF PINS' "$log" || tail -5 "$log"
   grep -q "^HANDOFF PINS $level: PASS" "$log" \
@@ -182,11 +196,11 @@ done
 corner=slow_1p08V_125C
 for level in "${levels[@]}"; do
   libs="${kit_libs[*]}"
-  if [ "$level" = decorah_tmu ]; then
+  if [ "$level" != tmu_channel ]; then
     libs="${kit_libs[0]} $build/tmu_channel/views/tmu_channel_slow.lib ${kit_libs[*]:1}"
   fi
   for grade in "${grades[@]}"; do
-    signoff=$build/signoff/${source[$level]}${suffix[$grade]}_full
+    signoff=$build/signoff/$level${suffix[$grade]}_full
     name=$level${suffix[$grade]}
     for mode in "${modes[@]}"; do
       for step in write check; do
@@ -194,7 +208,7 @@ for level in "${levels[@]}"; do
         SIGNOFF_CLK_NS=${period[$grade]} HANDOFF_STEP=$step HANDOFF_LEVEL=$level HANDOFF_MODE=$mode \
           HANDOFF_CORNER=$corner HANDOFF_LIBS="$libs" \
           HANDOFF_DB=$signoff/layout/final.odb HANDOFF_SPEF=$signoff/parasitics/$corner.spef \
-          HANDOFF_SDC=constraints/$level.sdc HANDOFF_WRITTEN=$stage/${name}_$mode.sdc \
+          HANDOFF_SDC=${sdc[$level]} HANDOFF_WRITTEN=$stage/${name}_$mode.sdc \
           HANDOFF_RECORD=$logs/${name}_$mode.record HANDOFF_HEADER="$header, clk ${period[$grade]} ns" \
           HANDOFF_REPORT=$signoff/report.json HANDOFF_SIGNED_SDC=$signoff/timing/$mode/$corner/effective.sdc \
           "${sta[@]}" scripts/handoff_sdc.tcl > "$log" 2>&1 || true
@@ -220,18 +234,18 @@ done
 verdicts=""
 for level in "${levels[@]}"; do
   for grade in "${grades[@]}"; do
-    report=$build/signoff/${source[$level]}${suffix[$grade]}_full/report.json
+    report=$build/signoff/$level${suffix[$grade]}_full/report.json
     verdict=$(tclsh scripts/handoff_signed.tcl -verdict "$report")
     verdicts="$verdicts${verdicts:+, }$(tclsh scripts/handoff_signed.tcl -name "$report") $verdict"
   done
 done
 manifest=$stage/MANIFEST.txt
 {
-  echo "Decorah-TMU hand-off"
+  echo "$product hand-off"
   echo
   echo "run       $run"
   echo "release   $release"
-  echo "top       ${source[decorah_tmu]} (build/${source[decorah_tmu]}, sign-off build/signoff/${source[decorah_tmu]}_full)"
+  echo "top       $top (build/$top, sign-off build/signoff/${top}_full and build/signoff/${top}_166mhz_full)"
   echo "commit    $commit"
   echo "tree      $tree"
   echo "written   $(date -u '+%Y-%m-%d %H:%M UTC')"
@@ -246,9 +260,9 @@ manifest=$stage/MANIFEST.txt
     for name in "${level}_pins.txt" "${level}_func.sdc" "${level}_shift.sdc" "${level}_mbist.sdc" \
                 "${level}_166mhz_func.sdc" "${level}_166mhz_shift.sdc" "${level}_166mhz_mbist.sdc"; do
       case $name in
-        *_pins.txt)    origin="scripts/handoff_pins.tcl from $build/${source[$level]}/final.def" ;;
-        *_166mhz_*)    origin="scripts/handoff_sdc.tcl from constraints/$level.sdc, clk 6.0 ns" ;;
-        *)             origin="scripts/handoff_sdc.tcl from constraints/$level.sdc, clk 7.5 ns" ;;
+        *_pins.txt)    origin="scripts/handoff_pins.tcl from $build/$level/final.def" ;;
+        *_166mhz_*)    origin="scripts/handoff_sdc.tcl from ${sdc[$level]}, clk 6.0 ns" ;;
+        *)             origin="scripts/handoff_sdc.tcl from ${sdc[$level]}, clk 7.5 ns" ;;
       esac
       printf '%-44s %10s  %-64s  %s\n' "$name" "$(stat -c %s "$stage/$name")" "$(sha256sum < "$stage/$name" | cut -d' ' -f1)" "$origin"
     done

@@ -2,7 +2,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
-work=build/handoff_cases
+# The base top's package unless HANDOFF_TOP names the derivative.
+top=${HANDOFF_TOP:-decorah_tmu}
+case $top in
+  decorah_tmu)    flat_name=flat_timing ;    work=build/handoff_cases ;;
+  decorah_tmu_2p) flat_name=flat_timing_2p ; work=build/handoff_cases_2p ;;
+  *) echo "HANDOFF_TOP is $top, not decorah_tmu or decorah_tmu_2p"; exit 1 ;;
+esac
+export HANDOFF_TOP=$top
 rm -rf "$work"
 mkdir -p "$work"
 passed=0
@@ -20,7 +27,7 @@ read -r -a sta <<< "$HANDOFF_STA"
 new_case() {
   local name=$1
   mkdir -p "$work/$name/build"
-  for entry in tmu_channel decorah_tmu signoff flat_timing flat_timing_166mhz; do
+  for entry in tmu_channel $top signoff $flat_name ${flat_name}_166mhz; do
     ln -s "$PWD/build/$entry" "$work/$name/build/$entry"
   done
 }
@@ -55,7 +62,7 @@ own_copy() {
 # only the fault a case puts in can stop the hand-off.
 record_inputs() {
   local case=$1 level
-  for level in tmu_channel decorah_tmu tmu_channel_166mhz decorah_tmu_166mhz; do
+  for level in tmu_channel $top tmu_channel_166mhz ${top}_166mhz; do
     own_copy "$case" "signoff/${level}_full/report.json"
     python3 - "$work/$case/build" "$work/$case/build/signoff/${level}_full/report.json" <<'EOF'
 import hashlib, json, sys
@@ -103,10 +110,10 @@ expect good pass '^HANDOFF PASS$'
 new_case missing_view
 record_inputs missing_view
 open_path missing_view tmu_channel/views/tmu_channel_typ.lib
-open_path missing_view signoff/decorah_tmu_full/parasitics/fast_1p32V_m40C.spef
-: > "$work/missing_view/build/signoff/decorah_tmu_full/parasitics/fast_1p32V_m40C.spef"
+open_path missing_view signoff/${top}_full/parasitics/fast_1p32V_m40C.spef
+: > "$work/missing_view/build/signoff/${top}_full/parasitics/fast_1p32V_m40C.spef"
 expect missing_view fail 'view tmu_channel_typ.lib is missing'
-judge missing_view_empty $status fail 'view decorah_tmu_fast.spef is missing or empty' "$work/missing_view.log"
+judge missing_view_empty $status fail "view ${top}_fast.spef is missing or empty" "$work/missing_view.log"
 
 # LAYOUT NEWER THAN ITS SIGN-OFF RUN
 new_case changed_gds
@@ -118,9 +125,9 @@ expect changed_gds fail 'tmu_channel/final.gds is not the file that sign-off rea
 # FLAT TIMING OF OTHER PARASITICS
 new_case stale_flat
 record_inputs stale_flat
-own_copy stale_flat flat_timing/inputs/decorah_tmu_slow.spef
-sed -i '3s/.*/*DATE "earlier"/' "$work/stale_flat/build/flat_timing/inputs/decorah_tmu_slow.spef"
-expect stale_flat fail 'the flat timing at 7.5 ns timed another decorah_tmu_slow.spef'
+own_copy stale_flat $flat_name/inputs/${top}_slow.spef
+sed -i '3s/.*/*DATE "earlier"/' "$work/stale_flat/build/$flat_name/inputs/${top}_slow.spef"
+expect stale_flat fail "the flat timing at 7.5 ns timed another ${top}_slow.spef"
 
 # GRADES FROM TWO BUILDS
 new_case two_builds
@@ -141,8 +148,8 @@ expect pin_swap fail 'sample\[127\] is at [0-9.]+ on south Metal2 in pin_order.t
 # A pin that the file leaves out, and a line that is not understood.
 new_case pin_missing
 record_inputs pin_missing
-own_copy pin_missing decorah_tmu/pin_order.txt
-sed -i '/ ring_clk /d; 2s/ Metal2$/ Metal2 extra/' "$work/pin_missing/build/decorah_tmu/pin_order.txt"
+own_copy pin_missing $top/pin_order.txt
+sed -i '/ ring_clk /d; 2s/ Metal2$/ Metal2 extra/' "$work/pin_missing/build/$top/pin_order.txt"
 expect pin_missing fail 'final.def has pin ring_clk, which pin_order.txt leaves out'
 judge pin_unparsed $status fail 'pin_order.txt line 2 is not understood' "$work/pin_missing.log"
 
@@ -236,5 +243,5 @@ else
   missed=$((missed + 1))
 fi
 
-echo "HANDOFF CASES: $passed passed, $missed failed"
+echo "HANDOFF CASES $top: $passed passed, $missed failed"
 [ $missed -eq 0 ]
