@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release run: the whole sign-off with the own scripts, the release bars of both levels at both grades, then the hand-off package.
+# Release run of both tops: the whole sign-off with the own scripts, the release bars of the six configurations, then the hand-off packages.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,19 +12,25 @@ source scripts/steps.sh
 
 # SIGN-OFF
 # Both levels rebuilt to GDS, the sign-off command on each and
-# the project's own scripts, as make signoff runs them.
+# the project's own scripts, as make signoff runs them; then the derivative's
+# top on the same partition, as make signoff-2p runs it.
 step make_signoff $MAKE --no-print-directory signoff NUM_CORES="$NUM_CORES" SIGNOFF_CORES="$SIGNOFF_CORES"
+step make_signoff_2p $MAKE --no-print-directory signoff-2p NUM_CORES="$NUM_CORES" SIGNOFF_CORES="$SIGNOFF_CORES"
 
 # RELEASE BARS
-# On the same build: nothing may be open.
+# On the same build: nothing may be open, at any of the six configurations.
 step release_tmu_channel signoff_level tmu_channel build/signoff/tmu_channel_release --release
 step release_decorah_tmu signoff_level decorah_tmu build/signoff/decorah_tmu_release --release
 step release_tmu_channel_166mhz signoff_level tmu_channel_166mhz build/signoff/tmu_channel_166mhz_release --release
 step release_decorah_tmu_166mhz signoff_level decorah_tmu_166mhz build/signoff/decorah_tmu_166mhz_release --release
+step release_decorah_tmu_2p signoff_level decorah_tmu_2p build/signoff/decorah_tmu_2p_release --release
+step release_decorah_tmu_2p_166mhz signoff_level decorah_tmu_2p_166mhz build/signoff/decorah_tmu_2p_166mhz_release --release
 
 # HAND-OFF
 step handoff $MAKE --no-print-directory handoff RUN="$run" RELEASE="${RELEASE:-development build}"
 step test_handoff $MAKE --no-print-directory test-handoff
+step handoff_2p $MAKE --no-print-directory handoff HANDOFF_TOP=decorah_tmu_2p RUN="$run" RELEASE="${RELEASE:-development build}"
+step test_handoff_2p $MAKE --no-print-directory test-handoff HANDOFF_TOP=decorah_tmu_2p
 
 # WORST PATHS
 step worst_paths $MAKE --no-print-directory worst-paths

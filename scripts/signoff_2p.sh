@@ -25,6 +25,7 @@ step signoff_decorah_tmu_2p_166mhz signoff_level decorah_tmu_2p_166mhz build/sig
 # OWN SCRIPTS
 step scan_shift_decorah_tmu_2p $MAKE --no-print-directory LEVEL=decorah_tmu_2p scan-shift
 step floorplan_decorah_tmu_2p $MAKE --no-print-directory LEVEL=decorah_tmu_2p check-floorplan
+step clock_gating_2p $MAKE --no-print-directory clock-gating CLOCK_GATING_TOP=decorah_tmu_2p
 step flat_timing_2p $MAKE --no-print-directory flat-timing FLAT_TOP_DESIGN=decorah_tmu_2p \
   FLAT_OUT=build/flat_timing_2p FLAT_TOP_RUN=build/signoff/decorah_tmu_2p_full
 step flat_timing_2p_166mhz env SIGNOFF_CLK_NS=6.0 $MAKE --no-print-directory flat-timing FLAT_TOP_DESIGN=decorah_tmu_2p \
@@ -35,6 +36,7 @@ step ir_share_2p_166mhz env IR_LEVELS="tmu_channel_166mhz decorah_tmu_2p_166mhz"
 step mbist_lines_2p $MAKE --no-print-directory mbist-lines MBIST_RUN=build/signoff/decorah_tmu_2p_full MBIST_MACROS=16
 step mbist_lines_2p_166mhz $MAKE --no-print-directory mbist-lines MBIST_RUN=build/signoff/decorah_tmu_2p_166mhz_full MBIST_MACROS=16
 step equiv_top_2p $MAKE --no-print-directory ci-equiv-top EQUIV_TOP=decorah_tmu_2p
+step test_clock_gating_2p $MAKE --no-print-directory test-clock-gating CLOCK_GATING_TOP=decorah_tmu_2p
 step test_checks_2p env CHECK_TEST_LEVELS=decorah_tmu_2p $MAKE --no-print-directory test-checks
 
 if [ $failed -eq 0 ]; then

@@ -28,6 +28,7 @@ step scan_shift_decorah_tmu $MAKE --no-print-directory LEVEL=decorah_tmu scan-sh
 step reset_x $MAKE --no-print-directory reset-x RESET_CLK_NS=7.5
 step reset_x_166mhz $MAKE --no-print-directory reset-x RESET_CLK_NS=6.0
 step bench_sweep $MAKE --no-print-directory bench-sweep
+step clock_gating $MAKE --no-print-directory clock-gating CLOCK_GATING_TOP=decorah_tmu
 step floorplan_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel check-floorplan
 step floorplan_decorah_tmu $MAKE --no-print-directory LEVEL=decorah_tmu check-floorplan
 step flat_timing $MAKE --no-print-directory flat-timing
@@ -36,6 +37,8 @@ step flat_timing_166mhz env SIGNOFF_CLK_NS=6.0 $MAKE --no-print-directory flat-t
   FLAT_BLOCK_RUN=build/signoff/tmu_channel_166mhz_full
 step ir_share $MAKE --no-print-directory ir-share
 step ir_share_166mhz env IR_LEVELS="tmu_channel_166mhz decorah_tmu_166mhz" $MAKE --no-print-directory ir-share
+step mbist_lines $MAKE --no-print-directory mbist-lines MBIST_RUN=build/signoff/decorah_tmu_full MBIST_MACROS=14
+step mbist_lines_166mhz $MAKE --no-print-directory mbist-lines MBIST_RUN=build/signoff/decorah_tmu_166mhz_full MBIST_MACROS=14
 step equiv_partition $MAKE --no-print-directory ci-equiv
 step equiv_top $MAKE --no-print-directory ci-equiv-top
 step equiv_release_2_0 $MAKE --no-print-directory base-equiv
@@ -45,6 +48,8 @@ step test_scan_shift $MAKE --no-print-directory test-scan-shift
 step test_reset_x $MAKE --no-print-directory test-reset-x
 step test_flat_timing $MAKE --no-print-directory test-flat-timing
 step test_ir_share $MAKE --no-print-directory test-ir-share
+step test_clock_gating $MAKE --no-print-directory test-clock-gating CLOCK_GATING_TOP=decorah_tmu
+step test_mbist_lines $MAKE --no-print-directory test-mbist-lines
 
 if [ $failed -eq 0 ]; then
   echo "SIGN-OFF STEPS: all passed" | tee -a "$steps_dir/summary.txt"
