@@ -62,3 +62,4 @@ dv01,2026-12-24,decorah_tmu,bench with the histogram saturation case (design ben
 dv02,2026-12-24,all four base,make signoff on the new bench (SIGNOFF PASS x4; own scripts incl. bench sweep of both tops and base-equiv),0.147,0.000,0.081,,0,,fceec2e
 dv03,2026-12-24,all four base,make signoff on a new machine from an empty build (SIGNOFF PASS x4; own scripts pass but the check tests' derivative cases),0.147,0.000,0.081,,0,,25aeb17
 dp02,2026-12-24,decorah_tmu_2p both grades,make signoff-2p (SIGNOFF PASS at 7.5 and 6.0 ns; own scripts pass; figures recorded),0.251,0.000,0.091,5,0,174406,19e23d4
+dv05,2026-12-25,all four base,make signoff before the derivative's closure (SIGNOFF PASS x4; own scripts pass; base flat 7.5 ns +1.374/+0.037),0.147,0.000,0.081,,0,,d02e833
