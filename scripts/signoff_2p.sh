@@ -12,7 +12,7 @@ source scripts/steps.sh
 # BUILD
 # The partitions are those of the base, built by make signoff or here.
 step build_tmu_channel $MAKE --no-print-directory LEVEL=tmu_channel gds views
-step build_decorah_tmu_2p $MAKE --no-print-directory LEVEL=decorah_tmu_2p gds doc-picture
+step build_decorah_tmu_2p $MAKE --no-print-directory LEVEL=decorah_tmu_2p gds views doc-picture
 
 # SIGN-OFF COMMAND
 # Each grade reads the partition's whole run of the same grade. SIGNOFF_RECORD=1
