@@ -55,19 +55,19 @@ decorah_tmu_2p,bench_stall_dropped_words,0
 decorah_tmu_2p,bench_traffic_end_ns,201015
 decorah_tmu_2p,bench_traffic_start_ns,171000
 decorah_tmu_2p,bench_words_dropped_after_stall,0
-decorah_tmu_2p,cell_area_um2,174406
+decorah_tmu_2p,cell_area_um2,176588
 decorah_tmu_2p,core_area_um2,6.79416e+06
 decorah_tmu_2p,die_area_um2,6.92773e+06
 decorah_tmu_2p,excepted_endpoints,550
 decorah_tmu_2p,exceptions,15
-decorah_tmu_2p,hold_slack_ns,0.090698
+decorah_tmu_2p,hold_slack_ns,0.113122
 decorah_tmu_2p,max_delays_ns,11
 decorah_tmu_2p,period_ns,7.5
-decorah_tmu_2p,power_mw,65.6335
-decorah_tmu_2p,setup_slack_ns,1.31731
+decorah_tmu_2p,power_mw,65.6129
+decorah_tmu_2p,setup_slack_ns,1.57842
 decorah_tmu_2p,synth_cells,5269
 decorah_tmu_2p,timed_endpoints,16246
-decorah_tmu_2p,wire_length_um,1.25974e+06
+decorah_tmu_2p,wire_length_um,1.20152e+06
 decorah_tmu_2p_166mhz,bench_backpressure_cycles,256
 decorah_tmu_2p_166mhz,bench_cycles,42531
 decorah_tmu_2p_166mhz,bench_fail_latency_cycles,7
@@ -78,19 +78,19 @@ decorah_tmu_2p_166mhz,bench_stall_dropped_words,0
 decorah_tmu_2p_166mhz,bench_traffic_end_ns,194478
 decorah_tmu_2p_166mhz,bench_traffic_start_ns,170466
 decorah_tmu_2p_166mhz,bench_words_dropped_after_stall,0
-decorah_tmu_2p_166mhz,cell_area_um2,174406
+decorah_tmu_2p_166mhz,cell_area_um2,176588
 decorah_tmu_2p_166mhz,core_area_um2,6.79416e+06
 decorah_tmu_2p_166mhz,die_area_um2,6.92773e+06
 decorah_tmu_2p_166mhz,excepted_endpoints,550
 decorah_tmu_2p_166mhz,exceptions,15
-decorah_tmu_2p_166mhz,hold_slack_ns,0.090698
+decorah_tmu_2p_166mhz,hold_slack_ns,0.113122
 decorah_tmu_2p_166mhz,max_delays_ns,9.5
 decorah_tmu_2p_166mhz,period_ns,6
-decorah_tmu_2p_166mhz,power_mw,79.9128
-decorah_tmu_2p_166mhz,setup_slack_ns,0.250761
+decorah_tmu_2p_166mhz,power_mw,79.9007
+decorah_tmu_2p_166mhz,setup_slack_ns,0.246808
 decorah_tmu_2p_166mhz,synth_cells,5269
 decorah_tmu_2p_166mhz,timed_endpoints,16246
-decorah_tmu_2p_166mhz,wire_length_um,1.25974e+06
+decorah_tmu_2p_166mhz,wire_length_um,1.20152e+06
 tmu_channel,bench_backpressure_cycles,256
 tmu_channel,bench_cycles,34904
 tmu_channel,bench_fail_latency_cycles,7
