@@ -384,6 +384,18 @@ fixes.
      - The outline is derived from the macros, halos, channels and margins
        in the specification.
      - the outline's derivation in the specification
+   * - D5
+     - Found at the first full pass, not by the review. The select in front
+       of the output stage's four entries (1,211 cells) was free of the
+       output stage's region, and the placer packed it into the column
+       between the inner macros, where the through word, the captured read
+       data and the select's outputs all cross south. Global route left 5
+       gcell edges one track over on Metal2 there (run dp02).
+     - low
+     - The select joins the output stage's region below the macros at the
+       floorplan. Global route ends with no overflow and the tightest area
+       at 83% (run dp03).
+     - global route of every derivative build; run dp03
 
 Mutant survivors
 ----------------

@@ -28,12 +28,15 @@ Hand-off views
 views are those of the ECO's layout under the top's names, and the manifest
 names the release, the ECO's sign-off run and its verdict. Nothing in that
 folder is committed, and the manifest is the list to check a delivery
-against.
+against. ``make handoff HANDOFF_TOP=decorah_tmu_2p`` writes the same views of
+the partition and the derivative's top into ``build/handoff_2p/``, named
+after ``decorah_tmu_2p``.
 
 ==============  ==============================================================
 View            Content
 ==============  ==============================================================
 GDS             the top with the four partitions merged into it, one layout
+DEF             the signed-off layout of each level
 LEF             abstract of each level
 Liberty         each level at the slow (1.08 V, 125 C), typical (1.20 V,
                 25 C) and fast (1.32 V, -40 C) corners, each corner written
@@ -48,6 +51,8 @@ pin order       each level's pins read back from the final DEF, with edge,
                 index, port, position in um and layer
 flat timing     setup and hold reports across both levels for func, shift
                 and mbist at the slow and fast corners
+sign-off        the sign-off command's report of each level at both grades
+picture         the layout picture of each level
 manifest        size, checksum, commit and run of every file
 ==============  ==============================================================
 
@@ -416,6 +421,137 @@ worst hold slack, partition, fast corner        +0.091 ns   gr04
 worst setup slack, flat across both levels      +0.072 ns   gr04
 worst hold slack, flat across both levels       +0.075 ns   gr04
 ==============================================  ==========  =====
+
+Moving to Decorah-TMU-2P
+------------------------
+
+Decorah-TMU-2P is a second hard block, ``decorah_tmu_2p``, built on the same
+four ``tmu_channel`` partitions as release 2.0. Only the return buffer
+changes: four two-port 256x32 SRAMs take a word in and give one out in every
+cycle, so the return stream keeps the full rate once words are buffered and
+the base's listed miss (design review R1) does not apply. One build serves
+the 133 MHz part and the 166 MHz grade, as for the base. The interface note,
+section Decorah-TMU-2P, is the reference for its registers and buffer rules.
+What an integrator changes is listed here.
+
+Outline and spine
+~~~~~~~~~~~~~~~~~
+
+The block is wider and taller, because the four macros lie on their sides in
+a wider spine between partitions 1 and 2. It stays a 3:1 rectangle, and the
+LEF carries the outline.
+
+==========================  ========================  ========================
+Item                        ``decorah_tmu``           ``decorah_tmu_2p``
+==========================  ========================  ========================
+die                         4,286.88 x 1,428.84 um    4,559.04 x 1,519.56 um
+die area                    6,125,270 um2             6,927,735 um2
+spine                       562.08 um                 834.24 um
+partitions 2 and 3          from x = 2,424.48 um      from x = 2,696.64 um
+==========================  ========================  ========================
+
+Partitions 0 and 1 stand where they stand in the base. Partitions 2 and 3
+move 272.16 um east, and the north edge moves 90.72 um north.
+
+Pins
+~~~~
+
+The ports are those of the base: the same names, widths, order, edges,
+layer (Metal2) and pitches, 722 pins on the south edge and 87 on the north
+edge. Only the positions move with the outline:
+
+===========================================  ==========================
+Pins                                         Shift from the base
+===========================================  ==========================
+channel 0 and channel 1 groups               none
+return stream group (``ret_*``)              135.84 um east
+channel 2 and channel 3 groups               272.16 um east
+north edge pins                              135.84 um east, on the new
+                                             north edge
+===========================================  ==========================
+
+Each channel pin still lies directly below its partition's pin, and the
+hand-off's pin order gives every position.
+
+Registers and MBIST
+~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads 544D0002 (the base reads 544D0001), so a FETCH after READ
+``ID`` answers ``30 00 00 54 4D 00 02 2B 10``. Every other register of node
+0 and of the channel nodes is the base's, except ``MBIST_FAIL``.
+
+MBIST tests 16 macros in the same run length. ``MBIST_FAIL`` is 16 bits
+wide: bits 0 to 11 are the partitions' macros as in the base, and bits 12
+to 15 are the buffer's lanes 0 to 3 (``u_buffer.u_lane0`` to ``u_lane3``),
+lane *k* holding bits 32 *k* + 31 to 32 *k* of a return word. Bits 12 and
+13 therefore no longer name the base's two single-port macros. The frames
+that start and read a run are the base's.
+
+Return stream and drop mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transfer rule and the port timing of the return stream are unchanged.
+The buffer still takes 256 cycles of backpressure without loss, and after a
+stall it drains at the full rate while capture goes on. A word that meets a
+full buffer starts drop mode as in the base, but drop mode now ends when
+the buffer holds 224 words or fewer (the base: 128). With all four channels
+capturing at the full rate and ``ret_ready`` low for *S* cycles:
+
+==============  ===========  ========================  ===================
+Stall, cycles   Words lost   Buffer afterwards         Base, same stall
+==============  ===========  ========================  ===================
+256             0            255 words                 0 lost, then losses
+                                                       while capture goes on
+257             33           224 words
+300             76           224 words
+==============  ===========  ========================  ===================
+
+Each loss is counted in ``DROP_COUNT``, sets the overflow flag and is marked
+by one gap word, as in the base. A pattern no longer has to pause capture
+after a receiver stall to let the buffer drain.
+
+Same-edge collision rule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two-port macro has no conflict handling and its timing views give no
+arc between its two clocks. The block therefore clocks both ports of each
+macro from one tree buffer, and never accesses one address from both ports
+at the same edge: the buffer's pointers are equal only when it is empty or
+full, when one of the two accesses is not made. Reading in one cycle the
+word written in the cycle before is the normal case and is allowed. Nothing
+is asked of the integrator; the rule matters only to anyone who changes the
+buffer or drives the macros' BIST ports.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The supply pins are TopMetal2 straps across the die as in the base, at the
+same width and pitch, over the taller outline.
+
+======================================  ==========  ==========  =====
+Figure                                  7.5 ns      6.0 ns      Run
+======================================  ==========  ==========  =====
+power on the testbench's workload       65.6 mW     79.9 mW     dp03
+same, base top                          63.7 mW     77.5 mW     dv03
+static drop at the top                  0.094%      0.118%      dp03
+with a partition's drop, of 3% shared   0.171%      0.213%      dp03
+======================================  ==========  ==========  =====
+
+Of the derivative's power, 57.5 and 70.1 mW are in the macros (the four
+partitions and the buffer's SRAMs).
+
+Open for the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 2.1, which builds and signs off both tops from one clean clone
+  with ``--release`` runs and the hand-off, has not been run. The figures
+  in this section come from development run dp03 and will be replaced by
+  the release run's.
+- The control mutant ``taken_5`` held at 0 in a partition's pipeline clock
+  enable survives the bench; it changes nothing under the interface's
+  rules (design review, mutant survivors).
+- The SRAM timing rests on the kit's Liberty views, and the SRAMs are black
+  boxes to DRC and LVS, as in the base.
 
 Known limitations
 -----------------

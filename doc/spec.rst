@@ -1124,7 +1124,13 @@ pass left 26 gcell edges one track over the capacity that the layer
 adjustments leave, none short of tracks, and detailed routing ended with no
 violation (run dp01). With the west lanes moved 0.04 um onto the Metal2
 track grid (rule M2.b at the pins), 5 edges are one track over, on Metal2
-south of the macros, and detailed routing is clean (run dp02).
+south of the macros, and detailed routing is clean (run dp02). Those edges
+lay in the column's south part, where the placer had packed the select in
+front of the output stage's four entries (1,211 cells) between the capture
+registers, and where the through word, the captured read data and the
+select's outputs all cross on their way south. That select now joins the
+output stage's region below the macros, and global routing ends with no
+overflow (run dp03).
 
 Clock offsets of the two-port class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1135,23 +1141,34 @@ class's offset, as the base does for its single-port class. The bounds of
 the SRAM clock offsets section hold. The Liberty alone asks *t* >= 1.05 x
 5.315 + 0.322 + 0.225 - 6.0 = 0.128 ns for the read data, and the capture
 registers' own clock arrives about 0.15 ns early, so the floor is 0.28 ns.
-The ceiling is set by ``B_MEN``'s setup from the buffer's decision logic.
-The flow aims at 0.6 ns and stops when a lane lands outside 0.28 to 1.82 ns.
-From ``make sram-offsets`` on the 6.0 ns layout of the first full pass:
+The ceiling came from ``B_MEN``'s setup from the buffer's decision logic in
+the first full pass (run dp02). Once the entry select left the column, the
+ceilings rose above 2.5 ns and are set by ``A_MEN``, ``B_MEN`` or the write
+data's setup. The flow aims at 0.6 ns and stops when a lane lands outside
+0.28 to 1.82 ns. From ``make sram-offsets`` on the 6.0 ns sign-off run of
+the closed layout (run dp03):
 
 ======  ==========  ===================  ==========================
 Lane    Offset ns   Window as built ns   Margins, below / above ns
 ======  ==========  ===================  ==========================
-0       0.561       0.278 to 1.821       0.283 / 1.260
-1       0.564       0.283 to 1.832       0.281 / 1.268
-2       0.739       0.462 to 1.977       0.277 / 1.238
-3       0.736       0.451 to 1.969       0.285 / 1.233
+0       0.600       0.310 to 2.632       0.290 / 2.032
+1       0.600       0.314 to 2.575       0.286 / 1.975
+2       0.615       0.296 to 2.526       0.319 / 1.911
+3       0.612       0.279 to 2.512       0.333 / 1.900
 ======  ==========  ===================  ==========================
 
-The register side is balanced with the four SRAM taps on it. On the final
-parasitics the top's registers arrive 0.023, 0.019 and 0.002 ns before the
-partitions' at the slow, typical and fast corners, within the 0.05 ns of the
-base.
+Each floor is set by fast-corner hold at the address pins or, for lane 2,
+by the read data's setup.
+
+The register side is balanced with the four SRAM taps on it. The clock step
+brings the top's registers within 0.05 ns of the partitions' on estimated
+wires (2.637 against 2.602 to 2.606 ns), as in the base. On the final
+parasitics (``make clock-report STAGE=final PARASITICS=spef``) the top's
+registers arrive 0.062, 0.043 and 0.021 ns before the partitions' at the
+slow, typical and fast corners, after the ECO's balance added one delay cell
+of 0.111 ns to a gap of 0.161 ns. The base's routed top, measured the same
+way, is 0.153, 0.105 and 0.072 ns early (run dv05's build). In run dp02 the
+derivative was 0.023, 0.019 and 0.002 ns early.
 
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1161,8 +1178,9 @@ over them and TopMetal2 straps across the die, joined to the partitions'
 TopMetal1 pins. The buffer's turned macros have their Metal4 supply pins
 across the spine, so TopMetal1 straps at a 22.8 um pitch cross them through
 stacked vias and meet the TopMetal2 straps, and Metal5 over the macros is
-left to signals. On the workload the sign-off command gives 65.63 mW at
-7.5 ns and 79.91 mW at 6.0 ns (57.51 and 70.11 mW of it in the macros: the
-four partitions and the buffer's SRAMs), against the base top's 63.70 and 77.51 mW. The static drop at the
-top is 0.110% (1.32 mV) and 0.135% (1.62 mV), and with the partition's drop
-0.187% and 0.230% of the 3% shared (run dp02).
+left to signals. On the workload the sign-off command gives 65.61 mW at
+7.5 ns and 79.90 mW at 6.0 ns (57.51 and 70.11 mW of it in the macros: the
+four partitions and the buffer's SRAMs), against the base top's 63.70 and
+77.51 mW. The static drop at the top is 0.094% (1.13 mV) and 0.118%
+(1.41 mV), and with the partition's drop 0.171% and 0.213% of the 3% shared
+(run dp03).

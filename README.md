@@ -35,11 +35,11 @@ the hand-off. The SRAM figures rest on the kit's Liberty views.
 | Target | Specification | Partition `tmu_channel` | Top `decorah_tmu` |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (32 checks) |
-| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.647 ns | +1.911 ns; flat timing passes |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.118 ns | +0.081 ns |
+| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.647 ns | +1.911 ns; flat +1.374 ns (run dv05) |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.118 ns | +0.081 ns; flat +0.037 ns (run dv05) |
 | Latencies | at most 8 and 12 cycles | 7 | 10 |
 | Return stream | 17 Gb/s | | 17.07 Gb/s |
-| Backpressure | 256 cycles | | 256 cycles, no loss |
+| Backpressure | 256 cycles | | 256 cycles, no loss, when capture pauses after the stall; 2,071 words dropped in the stall-and-resume run, where capture goes on (R1, a listed miss; run dv05) |
 | MBIST | under 20,000 cycles | | 10,257 cycles |
 | Die area | at most 1,137,300 and 6,125,300 um2 | 1,137,295 um2 | 6,125,266 um2 |
 | Static IR drop | 1.5% per level, 3% total | 0.077% | 0.071% (share 0.148%) |
@@ -60,7 +60,7 @@ the hand-off. The SRAM figures rest on the kit's Liberty views.
 | Static IR drop | 1.5% per level, 3% total | 0.096% (1.15 mV) | 0.089% (1.07 mV); share 0.185% |
 | Power, workload | about 18 and 81 mW planned | 17.5 mW | 77.5 mW |
 
-## Decorah-TMU-2P derivative: first full pass
+## Decorah-TMU-2P derivative: closure before release 2.1
 
 ![Routed derivative top](doc/images/decorah_tmu_2p.png)
 
@@ -70,31 +70,36 @@ release 2.0 partitions, with the base's ports, protocol, registers (ID
 544D0002, `MBIST_FAIL` 16 bits), modes, clocks and latencies. Drop mode ends
 at 224 buffered words. The outline, 4,559.04 x 1,519.56 um (6,927,735 um2),
 is derived and frozen in the specification (Decorah-TMU-2P derivative,
-floorplan and outline); the floorplan trial is run dp01
+floorplan and outline), and the specification's limits now hold it as a
+die-area goal; the floorplan trial is run dp01
 ([runs/dp01_floorplan_trial.rst](runs/dp01_floorplan_trial.rst)). The
-figures below are from run dp02 on commit 19e23d4 (`make signoff-2p` after
-the base's `make signoff`, [runs/dp02_first_pass.rst](runs/dp02_first_pass.rst)).
-This is a first pass, not a release: no hand-off and no `--release` run
-were made.
+figures below are from run dp03 on commit edd1817 (`make signoff-2p` after
+the base's `make signoff` of run dv05,
+[runs/dp03_closure.rst](runs/dp03_closure.rst)), which also closed the
+global route. This is a development run, not a release: release 2.1's run
+has not been made, so there is no `--release` run of the derivative yet.
 
 | Target | Specification | `decorah_tmu_2p` (7.5 ns) | `decorah_tmu_2p_166mhz` (6.0 ns) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks) | **SIGNOFF PASS** (31 checks) |
-| Setup, slow corner, 5% OCV | 7.5 or 6.0 ns, uncertainty 0.225 ns | +1.317 ns; flat +0.773 ns | +0.251 ns; flat +0.146 ns |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.091 ns | +0.091 ns |
-| Words dropped, 256-cycle stall | at most 0 | 0 (0 after the stall) | 0 (0 after the stall) |
+| Setup, slow corner, 5% OCV | 7.5 or 6.0 ns, uncertainty 0.225 ns | +1.578 ns; flat +1.040 ns | +0.247 ns; flat +0.146 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.113 ns; flat +0.051 ns | +0.113 ns; flat +0.051 ns |
+| Die area | at most 6,927,800 um2 | 6,927,735 um2 | 6,927,735 um2 |
+| Words dropped, 256-cycle stall and resume | at most 0 | 0 | 0 |
 | Return stream | 17 and 21.25 Gb/s | 17.07 Gb/s | 21.33 Gb/s |
 | Latencies | 7 and 10 cycles | 7, 10 | 7, 10 |
-| MBIST, 16 macros | under 20,000 cycles | 10,257 cycles | 10,257 cycles |
-| Static IR drop | 1.5% per level, 3% total | 0.110%; share 0.187% | 0.135%; share 0.230% |
+| MBIST, 16 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | 10,257 cycles; 16 of 16 | 10,257 cycles; 16 of 16 |
+| Static IR drop | 1.5% per level, 3% total | 0.094%; share 0.171% | 0.118%; share 0.213% |
 | Power, workload | | 65.6 mW | 79.9 mW |
-| Mutants (all, control) | | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Die area | no goal yet | 6,927,735 um2 | 6,927,735 um2 |
+| Mutants (all, control) | sign-off bar 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
+| Global route | no overflow | 0 edges over (5 in dp02) | same layout |
 
-Open for the derivative: global route leaves 5 gcell edges one track over
-on Metal2 south of the macros (detailed routing clean); the specification's
-limits have no die-area goal for it yet; at-speed MBIST on the netlist, the
-hand-off and a release are not done.
+The flat setup at 7.5 ns is a reset path: flat timing holds `rst_n` from
+the top's pin to `u_ch3`'s synchronizer to the top's 3.5 ns share, which
+the top's own check spends only up to the partition pin (run dp03 gives
+the split). The control survivor 116 (`taken_5` held at 1) is caught by the
+project's clock gating check outside the sign-off bench; mutant 19 survives
+both (run dv04).
 
 ## Status
 
@@ -103,27 +108,41 @@ build, [runs/gr04_closure.rst](runs/gr04_closure.rst)). Since release 2.0
 the bench has a histogram saturation case, which catches release 2.0's
 control survivor (`read_plus_two` held at 0), and the SRAM models count each
 port's BIST accesses, which catches the collar mutants that only add BIST
-pin activity (run dv01). On the final bench, `make signoff` of the base
-(run dv03, commit 25aeb17) gave SIGNOFF PASS on all four configurations with
-the layout figures above and mutants of 28 and 29 of 30, control 19 of 20 in
-the partition and 20 and 19 of 20 at the top
-([runs/dv03_base_signoff.rst](runs/dv03_base_signoff.rst)).
+pin activity (run dv01). The base's `make signoff` of run dv05 (commit
+d02e833) gave SIGNOFF PASS on all four base configurations, with every own
+script passing ([runs/dv05_base_signoff.rst](runs/dv05_base_signoff.rst)).
+
+For the derivative, the global route now ends without overflow (design
+review D5), the die-area goal passes at both grades, the flat setup at
+7.5 ns is explained, MBIST on the final netlist is recorded per macro at
+both grades, and the hand-off writes its own package (run dp03). A check of
+the pipeline clock gating, outside the sign-off bench, catches the
+`taken_5` held-at-1 mutant on both tops (run dv04,
+[runs/dv04_clock_gating.rst](runs/dv04_clock_gating.rst)).
 
 Open:
 
+- Release 2.1 (run rel07: both tops, six configurations, `--release` runs
+  and both hand-offs from one clean clone) has not been run; the figures
+  above come from development runs on a kept build folder.
+- Mutant 19 (`taken_5` left out of a partition's pipeline enable) survives
+  the bench and the clock gating check: it differs only after a one-word
+  capture run, which the interface cannot produce (run dv04).
 - The top's control figure at a grade can move by one mutant between
-  runs: mutant 115 (`taken_5` held at 1, which only keeps a clock gate open)
-  is set aside when the sign-off command's proof finishes within its CPU
-  limit and survives when it does not; the proof needs 31 to 40 s of a 49 s
-  limit (run dv01).
+  runs: mutant 115 (`taken_5` held at 1) is set aside when the sign-off
+  command's proof finishes within its CPU limit and survives when it does
+  not; the proof needs 31 to 40 s of a 49 s limit (run dv01).
 - The return buffer of the base cannot sustain the full rate in and out
-  once words are buffered (design review R1, a listed miss): 387 words
-  dropped after a stall with capture continuing, each counted and marked.
-  The derivative removes it.
+  once words are buffered (design review R1, a listed miss): 2,071 words
+  dropped in the stall-and-resume run (a 256-cycle stall, then at least
+  4,096 cycles of capture) and 387 in the stall-drop run, each counted and
+  marked (run dv05). The derivative removes it.
 - The partition's global route ends 3 tracks over on 3 gcell edges at the
   west edge beside the macros; detailed routing is clean.
 - The MBIST stuck-bit test forces one stuck bit a macro; no other fault kind.
 - The bench's histogram restart check cannot pass at 4.375 ns or less.
+- The derivative's SRAM clock offset table in the specification is from the
+  first full pass (run dp02), not from the closed layout.
 - `signoff/pending` is empty.
 
 ## Releases
@@ -155,7 +174,8 @@ at 6.0 ns; and the layout steps (the partition through global placement with
 its checks, equivalence of that netlist with the RTL and a test of it on a
 mutant, both tops through placement with the equivalence of their
 synthesized netlists, the early sign-off of all three levels, the floorplan
-checks, the tests of those checks and the SRAM models' own test). Each job
+checks, the tests of those checks, the SRAM models' own test, the MBIST
+record's cases and the pipeline clock gating check with its mutant test). Each job
 logs to its own file in `build/ci/`, and CI prints the end of each log with
 the job's verdict.
 
@@ -167,8 +187,9 @@ Other targets:
 | `make signoff` | rebuilds both base levels from the committed files to GDS, runs the sign-off command on all four base configurations and the project's own scripts, with the base's equivalence to release 2.0 |
 | `make signoff-2p` | after `make signoff`: builds the derivative's top, runs the sign-off command on `decorah_tmu_2p` and `decorah_tmu_2p_166mhz` and the derivative's own scripts (`SIGNOFF_RECORD=1` writes the figures into `runs/signoff.csv`) |
 | `make base-equiv` | proves the base's partition and top RTL equivalent to release 2.0's |
-| `make release RUN=name RELEASE=x.y` | `make signoff`, the release bars of both levels, the hand-off with its tests and the worst paths |
-| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC, pin order, flat timing reports), in `build/handoff/` |
+| `make release RUN=name RELEASE=x.y` | `make signoff` and `make signoff-2p`, the release bars of all six configurations, both tops' hand-offs with their tests and the worst paths |
+| `make handoff` | the hand-off views of the partition and the base top (GDS, DEF, LEF, Liberty, netlist, SPEF, SDC, pin order, flat timing reports, sign-off reports, pictures), in `build/handoff/`; `HANDOFF_TOP=decorah_tmu_2p` writes the derivative's into `build/handoff_2p/` |
+| `make mbist-lines MBIST_RUN=build/signoff/... MBIST_MACROS=14` | the clean MBIST run's and each macro's stuck-bit lines from a whole sign-off run's final-netlist simulations, in `build/mbist_lines/` |
 | `signoff run signoff/decorah_tmu_166mhz.toml --only ... --out ...` | the same layouts judged at the 166 MHz grade (also `tmu_channel_166mhz`) |
 | `make path-classes LEVEL=... PATHS_CLK_NS=6.0 PATHS_RUN=...` | every endpoint of a sign-off run below a slack bound, sorted by path class |
 | `make bench-sweep` | the bench at 7.5 and 6.0 ns and six ring phases each |
