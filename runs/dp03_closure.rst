@@ -188,6 +188,31 @@ Each of the 16 runs flagged its own macro's bit alone, with ``mbist_fail``
 rising four edges after the first failing compare. Release 2.1's run
 copies the whole records of both tops at both grades.
 
+Hand-off
+--------
+
+``make handoff HANDOFF_TOP=decorah_tmu_2p RUN=dp03`` wrote the derivative's
+package into ``build/handoff_2p`` (66 files: GDS, DEF, LEF, Liberty at three
+corners, netlist and SPEF at two corners of both levels, SDC per mode at
+both grades, pin orders, the flat timing reports, both levels' sign-off
+reports at both grades and pictures, the budgets note and the manifest). It
+first stopped on the top's four missing views, which ``make signoff-2p`` did
+not build then::
+
+  handoff: view decorah_tmu_2p.lef is missing or empty (build/decorah_tmu_2p/views/decorah_tmu_2p.lef)
+  ...
+  HANDOFF FAIL
+
+With the views built it passed, and each SDC written from sign-off's timer
+gave sign-off's clocks and worst slacks, for example::
+
+  HANDOFF SDC decorah_tmu_2p mbist: PASS (2 clocks, worst setup 0.2468 ns, hold 0.3508 ns, as at sign-off)
+  HANDOFF PASS
+
+``make test-handoff HANDOFF_TOP=decorah_tmu_2p`` ran the hand-off's 20
+cases on the derivative's build: ``HANDOFF CASES decorah_tmu_2p: 20 passed,
+0 failed``.
+
 Not checked
 -----------
 
