@@ -195,24 +195,31 @@ foreach bterm [$block getBTerms] {
     lappend queue [$bterm getNet]
   }
 }
-set select 0
-while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {$net eq "NULL"} continue
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock] || [sequential $inst] || [$inst getGroup] ne "NULL"} continue
-    $group addInst $inst
-    incr select
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        lappend queue [$input getNet]
+# The combinational cells that drive the given nets, back to registers and
+# macros, join the group; the count of cells joined is returned.
+proc join_driving_logic {group queue} {
+  set joined 0
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isBlock] || [sequential $inst] || [$inst getGroup] ne "NULL"} continue
+      $group addInst $inst
+      incr joined
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal]} {
+          lappend queue [$input getNet]
+        }
       }
     }
   }
+  return $joined
 }
+
+set select [join_driving_logic $group $queue]
 if {$select == 0} {
   utl::error FLW 951 "No logic drives ret_data from the output stage's registers."
 }

@@ -24,24 +24,7 @@ if {[llength $queue] == 0} {
   utl::error FLW 948 "No entry register of the output stage has a D pin."
 }
 
-set entry_select 0
-while {[llength $queue] > 0} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {$net eq "NULL"} continue
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} continue
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock] || [sequential $inst] || [$inst getGroup] ne "NULL"} continue
-    $group addInst $inst
-    incr entry_select
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal]} {
-        lappend queue [$input getNet]
-      }
-    }
-  }
-}
+set entry_select [join_driving_logic $group $queue]
 if {$entry_select == 0} {
   utl::error FLW 949 "No logic drives the output stage's entries."
 }
