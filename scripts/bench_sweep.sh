@@ -34,14 +34,8 @@ esac
 mkdir -p "$work/runs"
 
 # SIMULATOR
-if [ -z "${SIM_RUN:-}" ]; then
-  settings=$(printf 'include %s\nsim-settings:\n\t@echo $(SIM_RUN) $(SIM_ENVIRONMENT)\n' "$project/tools/sim.mk" |
-    make --no-print-directory -s -f - sim-settings) || fail "no simulator settings in $project/tools/sim.mk"
-  read -r SIM_RUN sim_environment <<< "$settings"
-else
-  sim_environment=""
-fi
-[ -x "$SIM_RUN" ] || fail "simulator run script $SIM_RUN not found"
+source "$project/scripts/sim_settings.sh"
+sim_settings "$project"
 
 # FILE LIST
 # For each top, the design's sources, the bench's packages, the SRAM models
@@ -49,30 +43,8 @@ fi
 # which the models' fault package must precede. The bench's defines select
 # the top.
 for top in $tops; do
-  python3 - "$project" "$top" "$kit" > "$work/$top.f" 2> "$work/$top.f.log" <<'EOF' || fail "cannot write the file list of $top: $(cat "$work/$top.f.log")"
-import json, sys, tomllib
-from pathlib import Path
-
-project, top, kit = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3])
-setting = json.loads((project / "designs" / f"{top}.json").read_text())
-models = []
-configurations = [project / "signoff" / f"{top}.toml"]
-while configurations:
-    configuration = tomllib.loads(configurations.pop(0).read_text())
-    includes = configuration.get("include", [])
-    configurations += [project / name for name in ([includes] if isinstance(includes, str) else includes)]
-    for macro in configuration.get("macro", []):
-        for model in macro.get("model", []):
-            if model not in models:
-                models.append(model)
-bench = setting["bench"]["files"]
-files = [kit / "sg13g2_udp.v", kit / "sg13g2_stdcell.v"]
-files += [project / name for name in setting["files"] + bench[:-1] + models + bench[-1:]]
-missing = [str(name) for name in files if not name.is_file()]
-if missing or not models:
-    sys.exit("missing: " + " ".join(missing or ["SRAM models"]))
-print("\n".join(str(name) for name in files))
-EOF
+  python3 "$project/scripts/bench_files.py" "$project" "$top" "$kit" > "$work/$top.f" 2> "$work/$top.f.log" \
+    || fail "cannot write the file list of $top: $(cat "$work/$top.f.log")"
   python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' \
     "$project/designs/$top.json" > "$work/$top.defines" || fail "no bench settings for $top"
 done

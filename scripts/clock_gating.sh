@@ -30,51 +30,16 @@ if [ -n "$channel_rtl" ] && [ ! -f "$channel_rtl" ]; then
 fi
 
 # SIMULATOR
-if [ -z "${SIM_RUN:-}" ]; then
-  settings=$(printf 'include %s\nsim-settings:\n\t@echo $(SIM_RUN) $(SIM_ENVIRONMENT)\n' "$project/tools/sim.mk" |
-    make --no-print-directory -s -f - sim-settings) || fail "no simulator settings in $project/tools/sim.mk"
-  read -r SIM_RUN sim_environment <<< "$settings"
-else
-  sim_environment=""
-fi
-[ -x "$SIM_RUN" ] || fail "simulator run script $SIM_RUN not found"
+source "$project/scripts/sim_settings.sh"
+sim_settings "$project"
 
 # FILE LISTS
 # The design's sources and the bench as the sign-off configuration builds
 # them, with the checker last. CLOCK_GATING_RTL replaces the partition's
 # source, for a mutant.
 for top in $tops; do
-  python3 - "$project" "$top" "$kit" "$checker" "$channel_rtl" > "$work/$top.f" 2> "$work/$top.f.log" <<'EOF' ||
-import json, sys, tomllib
-from pathlib import Path
-
-project, top, kit, checker = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3]), Path(sys.argv[4])
-channel = Path(sys.argv[5]) if sys.argv[5] else None
-setting = json.loads((project / "designs" / f"{top}.json").read_text())
-models = []
-configurations = [project / "signoff" / f"{top}.toml"]
-while configurations:
-    configuration = tomllib.loads(configurations.pop(0).read_text())
-    includes = configuration.get("include", [])
-    configurations += [project / name for name in ([includes] if isinstance(includes, str) else includes)]
-    for macro in configuration.get("macro", []):
-        for model in macro.get("model", []):
-            if model not in models:
-                models.append(model)
-sources = [project / name for name in setting["files"]]
-if channel:
-    replaced = [index for index, name in enumerate(setting["files"]) if name == "rtl/tmu_channel.sv"]
-    if len(replaced) != 1:
-        sys.exit("rtl/tmu_channel.sv is not in the design's files once")
-    sources[replaced[0]] = channel
-bench = setting["bench"]["files"]
-files = [kit / "sg13g2_udp.v", kit / "sg13g2_stdcell.v"] + sources
-files += [project / name for name in bench[:-1] + models + bench[-1:]] + [checker]
-missing = [str(name) for name in files if not name.is_file()]
-if missing or not models:
-    sys.exit("missing: " + " ".join(missing or ["SRAM models"]))
-print("\n".join(str(name) for name in files))
-EOF
+  python3 "$project/scripts/bench_files.py" "$project" "$top" "$kit" ${channel_rtl:+--channel "$channel_rtl"} --append "$checker" \
+    > "$work/$top.f" 2> "$work/$top.f.log" ||
     fail "cannot write the file list of $top: $(cat "$work/$top.f.log")"
   python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"].get("defines", [])))' \
     "$project/designs/$top.json" > "$work/$top.defines" || fail "no bench settings for $top"
