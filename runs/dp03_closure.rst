@@ -213,9 +213,23 @@ gave sign-off's clocks and worst slacks, for example::
 cases on the derivative's build: ``HANDOFF CASES decorah_tmu_2p: 20 passed,
 0 failed``.
 
+Release bars
+------------
+
+The sign-off command's release bars ran on the same build, one whole run at
+a time (``signoff run signoff/decorah_tmu_2p.toml --release`` and the same
+for ``decorah_tmu_2p_166mhz``), the derivative's first ``--release`` runs.
+Both passed, and the record check, now against this run's baseline, passed
+as well::
+
+  SIGNOFF PASS decorah_tmu_2p: 32 passed; not applicable: frozen, rebuilt
+  SIGNOFF PASS decorah_tmu_2p_166mhz: 32 passed; not applicable: frozen, rebuilt
+
 Not checked
 -----------
 
 * The base's layouts were not rebuilt in this session; they are run dv03's.
 * This is a development run on a build folder that was not empty; the
-  release run starts from an empty one.
+  release run starts from an empty one. After this run the top floorplan's
+  two cone walks became one procedure; both tops' final DEFs came out
+  byte-identical, and the sign-off runs were not repeated.
