@@ -76,8 +76,11 @@ die-area goal; the floorplan trial is run dp01
 figures below are from run dp03 on commit edd1817 (`make signoff-2p` after
 the base's `make signoff` of run dv05,
 [runs/dp03_closure.rst](runs/dp03_closure.rst)), which also closed the
-global route. This is a development run, not a release: release 2.1's run
-has not been made, so there is no `--release` run of the derivative yet.
+global route. On the same build both configurations also passed the
+sign-off command's release bars (`--release`, 32 checks each), and the
+derivative's hand-off package passed with its 20 cases. This is a
+development run on a kept build folder, not a release: release 2.1's run
+has not been made.
 
 | Target | Specification | `decorah_tmu_2p` (7.5 ns) | `decorah_tmu_2p_166mhz` (6.0 ns) |
 |---|---|---|---|
