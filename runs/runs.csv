@@ -64,3 +64,4 @@ dv03,2026-12-24,all four base,make signoff on a new machine from an empty build 
 dp02,2026-12-24,decorah_tmu_2p both grades,make signoff-2p (SIGNOFF PASS at 7.5 and 6.0 ns; own scripts pass; figures recorded),0.251,0.000,0.091,5,0,174406,19e23d4
 dv05,2026-12-25,all four base,make signoff before the derivative's closure (SIGNOFF PASS x4; own scripts pass; base flat 7.5 ns +1.374/+0.037),0.147,0.000,0.081,,0,,d02e833
 dp03,2026-12-25,decorah_tmu_2p both grades,entry select in the output stage's region; make signoff-2p with the die-area goal (SIGNOFF PASS at 7.5 and 6.0 ns; own scripts pass; figures recorded; flat 7.5 ns +1.040),0.247,0.000,0.113,0,0,176588,edd1817
+rel07,2026-12-25,all six,make release (SIGNOFF PASS x6 and --release x6; own scripts of both tops; both hand-offs),0.147,0.000,0.081,,0,,871e2eb
