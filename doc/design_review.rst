@@ -350,7 +350,9 @@ fixes.
        north-south nets, judged at placement and global route. The smallest
        3:1 outline that routes is frozen in the specification.
      - floorplan trial, run dp01; the outline's derivation in the
-       specification
+       specification. Closed: the die-area goal of 6,927,800 um2 passes at
+       both grades at 6,927,735 um2 in the release run rel07, and global
+       route ends without overflow
    * - D2
      - With two ports the buffer holds 255 words after a 256-cycle stall and
        stays there while capture continues, so a 257-cycle stall, or any
@@ -364,7 +366,8 @@ fixes.
        got 1,788 gap words and 260 data words in 4,096 cycles.
      - ``stall_drop``: the stall-and-resume run of 256 cycles
        (``bench_stall_dropped_words``, 0) and stalls of 257 and 300 cycles
-       against 33 and 76 words
+       against 33 and 76 words. Closed: the run passes on the RTL and the
+       netlists at both grades in run rel07, with 0 words dropped
    * - D3
      - Neither Liberty corner of the two-port macro has an arc between
        ``A_CLK`` and ``B_CLK``, and the macro has no conflict handling.
@@ -375,7 +378,13 @@ fixes.
      - the model's assertion on a same-edge access to one address, on in
        every run, exercised at occupancy 0, 1, 255 and 256 with
        ``ret_ready`` toggling every cycle; the model's own test, which shows
-       the assertion failing once; the clock tree report of both pins
+       the assertion failing once; the clock tree report of both pins.
+       Closed: in run rel07 the assertion fired in no bench run of any
+       configuration, on the RTL or the netlists, and every ``backpressure``
+       run reached all four occupancies with 0 collisions. It fired only in
+       two of the partition's mutant runs (20 and 21, a collar's port B
+       command inverted and a histogram write address bit held), which it
+       caught. Both clock pins of each lane share one net in the final DEF
    * - D4
      - The plan's outline figures left out the core margins: the base's
        spine is 562 um, not 582, and a 770 um spine gives 6.73 mm2, not
@@ -383,7 +392,9 @@ fixes.
      - low
      - The outline is derived from the macros, halos, channels and margins
        in the specification.
-     - the outline's derivation in the specification
+     - the outline's derivation in the specification. Closed: the
+       derivation's outline, 4,559.04 x 1,519.56 um, is the one built and
+       signed off in run rel07
    * - D5
      - Found at the first full pass, not by the review. The select in front
        of the output stage's four entries (1,211 cells) was free of the
@@ -400,22 +411,25 @@ fixes.
 Mutant survivors
 ----------------
 
-The mutant checks of both base levels were last run whole in run dv03, on
-the bench with the histogram saturation case and the models' count of BIST
-accesses. The partition catches 28 of the 30 mutants drawn over all modules
-and 19 of the 20 drawn from control logic at both grades; the top catches 29
-of 30 and 20 of 20 at 7.5 ns and 19 of 20 at 6.0 ns. The derivative's top
-(run dp02) catches 29 of 30 and 19 of 20 at both grades; its survivors are
-the top's two ``taken_5`` mutants below, under its own numbering (19 and
-116). The top's control figure moves by one between runs: mutant 115 below
-is set aside when the sign-off command's analysis of it finishes within its
-CPU limit, and counts as a survivor when it does not
-(run dv01). The saturation survivor of release 2.0 is caught, and the
-collar survivors that change only BIST pin activity are caught since the
-models count BIST accesses (run dv01). We worked each remaining survivor
-through the RTL and the interface note and found no stimulus that the
-interface allows under which a port or a register that the ring reads can
-differ, so no run was changed for them.
+The figures below are from the release run rel07, in which the sign-off
+command drew and ran the mutants of all six configurations. The partition
+catches 28 of the 30 mutants drawn over all modules and 19 of the 20 drawn
+from control logic at both grades (survivors 10 and 37, and control 100).
+The base top catches 29 of 30 and 20 of 20 at both grades (survivor 19);
+its control mutant 115 was set aside at both grades. The derivative's top
+catches 29 of 30 and 19 of 20 at both grades; its survivors are the top's two ``taken_5``
+mutants below, under its own numbering (19 and 116). The base top's control
+figure can move by one between runs: mutant 115 is set aside when the
+sign-off command's analysis of it finishes within its CPU limit, and counts
+as a survivor when it does not (run dv01). The saturation survivor of
+release 2.0 is caught, and the collar survivors that change only BIST pin
+activity are caught since the models count BIST accesses (run dv01). We
+worked each remaining survivor through the RTL and the interface note and
+found no stimulus that the interface allows under which a port or a
+register that the ring reads can differ, so no run was changed for them.
+Three of them change only when the pipeline clock runs, and the project's
+pipeline clock gating check, which watches the gates inside each partition
+outside the sign-off bench, catches two of those.
 
 .. list-table::
    :header-rows: 1
@@ -451,6 +465,20 @@ differ, so no run was changed for them.
        meanwhile. The held address is reset to CTRL and the held write to
        0, so no request reaches a macro either. In ``test_mode`` the reset
        stays released.
+   * - ``tmu_channel``
+     - ``tmu_channel``
+     - ``capture_enable | taken_2 | taken_3 | taken_4 | taken_5`` is held
+       at 1 in ``pipeline_enable`` (survivor 10), so the pipeline clock
+       never stops.
+     - equivalent at the ports, caught by the clock gating check
+     - As for ``taken_5`` held high below: words that were not taken move
+       through the pipeline, and every output takes the word's taken bit.
+       Applied by hand to all four partitions of the base top with ``make
+       test-clock-gating`` and this edit as ``CLOCK_GATING_MUTANT``, the
+       check fails in all four while the bench passes ("CLOCK GATING FAIL
+       decorah_tmu_tb.dut.u_ch0.u_filter.u_gate at clk edge 56 (416.250
+       ns): expected enable 0 and clock stopped, seen enable 1 and clock
+       running", run rel07's record).
    * - ``decorah_tmu``
      - ``tmu_channel`` (``u_ch0``)
      - ``taken_5`` is left out of ``pipeline_enable``.

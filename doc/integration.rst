@@ -7,27 +7,25 @@ along its south edge, runs from one supply and takes two clocks. The chip
 reaches its registers over a byte ring on the north edge. The ports, word
 formats and registers are defined in the interface note.
 
-The block is release 1.1: the layouts of release 1.0.1 with ECO 1 on the
-top, which makes ``mbist_fail`` rise four cycles after the first failing
-compare of an MBIST run (interface note, MBIST). The partitions are those of
-1.0.1, unchanged. Measured figures are from the release run rel05 of
-release 1.1, which rebuilt both levels and the ECO from a clean checkout
-with an empty build, ran the whole sign-off of the partition, the 1.0.1 top
-and the ECO, the project's own scripts, the release bars of all three and
-the hand-off. Each table gives the run beside its figures.
+The block is release 2.1. Each level is built once and signed off twice,
+as the 133 MHz part with ``clk`` at 7.5 ns and as the 166 MHz grade at
+6.0 ns (design specification, section "166 MHz speed grade"). The top is
+built from the RTL into which ECO 1 of release 1.1 was folded, so
+``mbist_fail`` rises four cycles after the first failing compare of an
+MBIST run (interface note, MBIST). Release 2.1 also holds the two-port
+derivative, a second block, described at the end of these notes.
 
-After release 1.1 the ECO was folded into the RTL, and the main line builds
-the top from it. Its cycle behaviour is release 1.1's, but its top layout is
-a new one, and the two registers that the ECO added are on a scan chain.
-These notes stay those of release 1.1 until the next release replaces them.
+Measured figures are from the release run rel07, which rebuilt every level
+from a clean checkout with an empty build and ran the whole sign-off of all
+six configurations, the project's own scripts, the release bars of all six
+and the hand-off of both tops. Each table gives the run beside its figures.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff/``. The top's
-views are those of the ECO's layout under the top's names, and the manifest
-names the release, the ECO's sign-off run and its verdict. Nothing in that
-folder is committed, and the manifest is the list to check a delivery
+``make handoff`` writes the views below into ``build/handoff/``, and the
+manifest names the release, the sign-off runs and their verdicts. Nothing
+in that folder is committed, and the manifest is the list to check a delivery
 against. ``make handoff HANDOFF_TOP=decorah_tmu_2p`` writes the same views of
 the partition and the derivative's top into ``build/handoff_2p/``, named
 after ``decorah_tmu_2p``.
@@ -62,21 +60,19 @@ and simulation. The Liberty views include each level's own clock tree and
 leave the source latency at 0, so the chip's tree adds its own latency in
 front of them.
 
-=====================  ==================  ==================  ==================  =====
-Sign-off               ``tmu_channel``     ``decorah_tmu``     ``decorah_tmu``     Run
-                                           1.0.1               1.1 (ECO 1)
-=====================  ==================  ==================  ==================  =====
-verdict                SIGNOFF PASS,       SIGNOFF PASS,       SIGNOFF PASS,       rel05
-                       30 checks           31 checks           33 checks
-commit                 4c9be81             4c9be81             4c9be81             rel05
-DRC, LVS, antennas     clean               clean               clean               rel05
-=====================  ==================  ==================  ==================  =====
+=====================  ================  ================  ================  ================  =====
+Sign-off               ``tmu_channel``   ``decorah_tmu``   ``tmu_channel``   ``decorah_tmu``   Run
+                       7.5 ns            7.5 ns            6.0 ns            6.0 ns
+=====================  ================  ================  ================  ================  =====
+verdict                SIGNOFF PASS,     SIGNOFF PASS,     SIGNOFF PASS,     SIGNOFF PASS,     rel07
+                       30 checks         32 checks         30 checks         31 checks
+release bars           pass              pass              pass              pass              rel07
+DRC, LVS, antennas     clean             clean             clean             clean             rel07
+=====================  ================  ================  ================  ================  =====
 
-All three passes, and the release bars of all three, come from one
-uninterrupted run (``make release RUN=rel05``), so the block is signed off
-as release 1.1. The ECO's own configuration also proves that the top's
-ports, pins, pin order, outline, clock tree and placement are those of
-1.0.1, with the ECO's new cells and its seven removed gates excepted.
+All four passes, and the release bars of all four, come from one
+run on commit 871e2eb (``make release RUN=rel07``), so the
+block is signed off as release 2.1 at both grades.
 
 Outline and pins
 ----------------
@@ -156,16 +152,17 @@ straps cross with vias. The specification's limit of 3% static drop per
 rail is shared, 1.5% to each level. The drop in the chip's own grid up to
 the straps is not part of these figures.
 
-==========================  ===========  ==========  ==============  =====
-Level                       Static drop  Share       Share used      Run
-==========================  ===========  ==========  ==============  =====
-``tmu_channel``             0.078%       1.5%        5.2%            rel05
-``decorah_tmu`` (1.1)       0.090%       1.5%        6.0%            rel05
-both levels together        0.168%       3%          5.6%            rel05
-==========================  ===========  ==========  ==============  =====
+==========================  ============  ============  ======  =====
+Level                       Drop, 7.5 ns  Drop, 6.0 ns  Share   Run
+==========================  ============  ============  ======  =====
+``tmu_channel``             0.077%        0.096%        1.5%    rel07
+``decorah_tmu``             0.071%        0.089%        1.5%    rel07
+both levels together        0.148%        0.185%        3%      rel07
+==========================  ============  ============  ======  =====
 
-On the testbench's workload the top level draws 65.1 mW and one partition
-14.4 mW (run rel05).
+On the testbench's workload the block draws 63.7 mW at 7.5 ns and 77.5 mW
+at 6.0 ns, the partitions included, and one partition alone 14.4 and
+17.5 mW (run rel07).
 
 Clocks and resets
 -----------------
@@ -174,6 +171,7 @@ Clocks and resets
 Clock          Period   Rate     Use
 =============  =======  =======  ==========================================
 ``clk``        7.5 ns   133 MHz  core of both levels, MBIST at speed
+               6.0 ns   166 MHz  the same, in the 166 MHz grade
 ``ring_clk``   40 ns    25 MHz   ring nodes, asynchronous to ``clk`` in
                                  func and mbist
 =============  =======  =======  ==========================================
@@ -253,18 +251,18 @@ corners, both in the top's sign-off and in flat timing across both levels.
 ==============================================  ==========  =====
 Result                                          Value       Run
 ==============================================  ==========  =====
-worst setup slack, top, slow corner             +0.702 ns   rel05
-worst hold slack, top, both corners             +0.103 ns   rel05
-worst setup slack, flat across both levels      +0.649 ns   rel05
-worst hold slack, flat across both levels       +0.052 ns   rel05
+worst setup slack, top, slow corner             +1.911 ns   rel07
+worst hold slack, top, both corners             +0.081 ns   rel07
+worst setup slack, partition, slow corner       +1.647 ns   rel07
+worst hold slack, partition, both corners       +0.118 ns   rel07
+worst setup slack, flat across both levels      +1.374 ns   rel07
+worst hold slack, flat across both levels       +0.037 ns   rel07
 ==============================================  ==========  =====
 
 Scan
 ----
 
-Every flop of both levels is a scan flop, except the two registers that
-ECO 1 adds at the top (``buffer_fail_delay[1:0]``), which are on no chain.
-The block has 30 chains, six of
+Every flop of both levels is a scan flop. The block has 30 chains, six of
 the top and six in each partition, and all of them shift at once from the
 top's pins. Chain *k* of a level runs from ``scan_in[k]`` to
 ``scan_out[k]`` (``ch<n>_scan_in[k]`` to ``ch<n>_scan_out[k]`` for
@@ -273,8 +271,8 @@ partition *n*).
 ============================  ========  ======================  =====
 Chains                        Count     Flops per chain         Run
 ============================  ========  ======================  =====
-top (``scan_in``)             6         225 to 226              rel05
-each channel (``ch<n>_...``)  6 x 4     512 to 513              rel05
+top (``scan_in``)             6         226 to 227              rel07
+each channel (``ch<n>_...``)  6 x 4     512 to 513              rel07
 ============================  ========  ======================  =====
 
 Each chain opens and closes with ``clk`` flops. Where a chain also holds
@@ -286,21 +284,22 @@ trees are skewed. The latches add no shift cycle, and a synchronizer's
 first stage never ends a chain. Placement decides which chains cross
 between the clocks, so the order below changes with the layout. It is read
 from the chain reports (``build/<level>/scan_chains.txt``), whose lengths
-match run rel05.
+match run rel07.
 
 ===========  ==========  ==========================================  =========
 Level        Chain       Order from scan in                          Flops
 ===========  ==========  ==========================================  =========
-top          0           39 ``clk``, latch, 146 ``ring_clk``,        225
-                         latch, 40 ``clk``
-top          1 to 5      ``clk`` only                                226 each
+top          0           44 ``clk``, latch, 138 ``ring_clk``,        226
+                         latch, 44 ``clk``
+top          1 to 4      ``clk`` only                                226 each
+top          5           109, latch, 8, latch, 110                   227
 channel      0           ``clk`` only                                512
-channel      1           249 ``clk``, latch, 15 ``ring_clk``,        513
-                         latch, 249 ``clk``
-channel      2           240, latch, 32, latch, 240                  512
-channel      3           247, latch, 19, latch, 247                  513
-channel      4           242, latch, 28, latch, 242                  512
-channel      5           215, latch, 83, latch, 215                  513
+channel      1           254 ``clk``, latch, 5 ``ring_clk``,         513
+                         latch, 254 ``clk``
+channel      2           241, latch, 30, latch, 241                  512
+channel      3           246, latch, 21, latch, 246                  513
+channel      4           218, latch, 76, latch, 218                  512
+channel      5           234, latch, 45, latch, 234                  513
 ===========  ==========  ==========================================  =========
 
 To shift:
@@ -316,7 +315,7 @@ The shift SDC gives the tester 10 ns, a quarter of the period, at each scan
 pin. A netlist simulation shifts every chain, 6 in the partition and all 30
 from the top's pins, and checks that data arrives after exactly the listed
 number of shifts and that every cell holds its bit, with ``ring_clk`` in
-phase and 4 ns early and late. It passed in run rel05.
+phase and 4 ns early and late. It passed in run rel07.
 
 MBIST
 -----
@@ -379,14 +378,16 @@ access, so the first FETCH may answer 11 (BUSY). A second START after
 ==============================================  =============  =====
 Figure                                          Value          Run
 ==============================================  =============  =====
-run length from the accepted start (testbench)  10,257 cycles  rel05
-``MBIST_CYCLES`` after the run                  10,248 cycles  rel05
-same at 133 MHz                                 about 77 us    rel05
+run length from the accepted start (testbench)  10,257 cycles  rel07
+``MBIST_CYCLES`` after the run                  10,248 cycles  rel07
+same at 133 MHz                                 about 77 us    rel07
+same at 166 MHz                                 about 62 us    rel07
 ==============================================  =============  =====
 
 The run passes on the RTL, the synthesized and the final netlist, with
 MBIST_FAIL at 0000. A stuck bit forced in any one of the 14 macros' models
-sets that macro's MBIST_FAIL bit alone, in every macro in turn (run rel05).
+sets that macro's MBIST_FAIL bit alone, in every macro in turn, at both
+grades on the final netlist (run rel07, which lists each macro's lines).
 The specification's limit is 20,000 cycles.
 
 166 MHz grade
@@ -395,13 +396,12 @@ The specification's limit is 20,000 cycles.
 The main line builds one layout of each level for both grades. The core clock
 is 6.0 ns from synthesis on, and the 133 MHz part is signed off a second time
 on the same layouts at 7.5 ns (design specification, section "166 MHz speed
-grade"). The figures here are from the grade's closure (run gr04). The next
-release's run, rel06, will replace them.
+grade"). The figures here are from the release run rel07.
 
 The partition's timing views are written once, from the 6.0 ns layout. The
-same view written with ``clk`` at 7.5 ns differs in one table value by 1e-5 ns
-(0.43777 against 0.43778 ns), so one set of views serves both grades. The slow
-view gives ``clk`` a minimum period of 5.773 ns.
+same view written with ``clk`` at 7.5 ns differed in one table value by
+1e-5 ns (0.43777 against 0.43778 ns, run gr04), so one set of views serves
+both grades. The slow view gives ``clk`` a minimum period of 5.838 ns.
 
 The return stream keeps its transfer rule, but its output stage has changed
 from release 1.1. ``ret_ready`` reaches only six flops (the head pointer, the
@@ -412,27 +412,29 @@ external delays are those of the port timing table above.
 ==============================================  ==========  =====
 Result at 6.0 ns                                Value       Run
 ==============================================  ==========  =====
-worst setup slack, top, slow corner             +0.292 ns   gr04
-worst hold slack, top, fast corner              +0.107 ns   gr04
-worst setup slack, partition, slow corner       +0.137 ns   gr04
-worst hold slack, partition, fast corner        +0.091 ns   gr04
-``ret_ready``, setup                            +0.357 ns   gr04
-``ret_data``, setup                             +0.381 ns   gr04
-worst setup slack, flat across both levels      +0.072 ns   gr04
-worst hold slack, flat across both levels       +0.075 ns   gr04
+worst setup slack, top, slow corner             +0.449 ns   rel07
+worst hold slack, top, fast corner              +0.081 ns   rel07
+worst setup slack, partition, slow corner       +0.147 ns   rel07
+worst hold slack, partition, fast corner        +0.118 ns   rel07
+``ret_ready``, setup                            +0.449 ns   rel07
+``ret_data``, setup                             +0.468 ns   rel07
+worst setup slack, flat across both levels      +0.146 ns   rel07
+worst hold slack, flat across both levels       +0.037 ns   rel07
 ==============================================  ==========  =====
 
 Moving to Decorah-TMU-2P
 ------------------------
 
 Decorah-TMU-2P is a second hard block, ``decorah_tmu_2p``, built on the same
-four ``tmu_channel`` partitions as release 2.0. Only the return buffer
+four ``tmu_channel`` partitions as the base. Only the return buffer
 changes: four two-port 256x32 SRAMs take a word in and give one out in every
 cycle, so the return stream keeps the full rate once words are buffered and
 the base's listed miss (design review R1) does not apply. One build serves
 the 133 MHz part and the 166 MHz grade, as for the base. The interface note,
 section Decorah-TMU-2P, is the reference for its registers and buffer rules.
-What an integrator changes is listed here.
+Its top gave SIGNOFF PASS with 32 checks at both grades, passed the release
+bars, and its hand-off package passed its cases in run rel07, from the same
+build as the base. What an integrator changes is listed here.
 
 Outline and spine
 ~~~~~~~~~~~~~~~~~
@@ -531,10 +533,10 @@ same width and pitch, over the taller outline.
 ======================================  ==========  ==========  =====
 Figure                                  7.5 ns      6.0 ns      Run
 ======================================  ==========  ==========  =====
-power on the testbench's workload       65.6 mW     79.9 mW     dp03
-same, base top                          63.7 mW     77.5 mW     dv03
-static drop at the top                  0.094%      0.118%      dp03
-with a partition's drop, of 3% shared   0.171%      0.213%      dp03
+power on the testbench's workload       65.6 mW     79.9 mW     rel07
+same, base top                          63.7 mW     77.5 mW     rel07
+static drop at the top                  0.094%      0.118%      rel07
+with a partition's drop, of 3% shared   0.171%      0.213%      rel07
 ======================================  ==========  ==========  =====
 
 Of the derivative's power, 57.5 and 70.1 mW are in the macros (the four
@@ -543,13 +545,10 @@ partitions and the buffer's SRAMs).
 Open for the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- Release 2.1, which builds and signs off both tops from one clean clone
-  with ``--release`` runs and the hand-off, has not been run. The figures
-  in this section come from development run dp03 and will be replaced by
-  the release run's.
-- The control mutant ``taken_5`` held at 0 in a partition's pipeline clock
-  enable survives the bench; it changes nothing under the interface's
-  rules (design review, mutant survivors).
+- The mutant that leaves ``taken_5`` out of a partition's pipeline clock
+  enable survives the bench and the clock gating check. It differs only
+  after a one-word capture run, which the interface cannot produce (design
+  review, mutant survivors).
 - The SRAM timing rests on the kit's Liberty views, and the SRAMs are black
   boxes to DRC and LVS, as in the base.
 
@@ -559,19 +558,18 @@ Known limitations
 - The return buffer cannot take a word in and give one out in the same
   cycle, because two single-port 64-bit SRAMs move one 128-bit word a cycle.
   Once words are buffered the stream cannot run at the full rate in and out.
-  This is a listed miss of the design (design review, case R1). After a
-  stall that ends while capture continues, the testbench measures 387
-  dropped words (run rel05). Each is counted in ``DROP_COUNT``, sets the
-  overflow flag and is marked in the stream by a gap word. The buffer takes
-  256 cycles of backpressure without loss (run rel05), and it drains at one
-  word a cycle once capture pauses, so the pattern should pause capture
-  after the receiver has stalled.
+  This is a listed miss of the design (design review, case R1). When a
+  256-cycle stall ends and capture goes on for 4,096 cycles, the testbench
+  measures 2,071 dropped words, and 387 when a 40-cycle stall falls inside
+  900 cycles of capture (run rel07). Each is counted in ``DROP_COUNT``, sets the overflow flag and is
+  marked in the stream by a gap word. The buffer takes 256 cycles of
+  backpressure without loss (run rel07), and it drains at one word a cycle
+  once capture pauses, so the pattern should pause capture after the
+  receiver has stalled. The two-port derivative removes this limitation.
 - In release 1.0.1 ``mbist_fail`` rose only together with ``mbist_done``.
   Release 1.1 raises it at the first failing compare. A run whose
   ``mbist_mode`` falls stops without ``mbist_done``, and ``mbist_fail`` then
   holds whatever the run had found until the next start or reset.
-- The two registers that ECO 1 adds are on no scan chain, so their stuck-at
-  faults cannot be tested by scan.
 - The SRAM timing rests on the kit's Liberty views, and the SRAMs are black
   boxes to DRC and LVS (run pd15).
 - Only the scan shift has been simulated. No capture or test patterns have

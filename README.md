@@ -12,41 +12,42 @@ buffer, runs the memory BIST of all 14 SRAMs and holds node 0 of a register
 ring on its own 25 MHz clock. The design is built as four hardened
 `tmu_channel` partitions inside the top `decorah_tmu`.
 
-The two-port derivative **Decorah-TMU-2P** (top `decorah_tmu_2p`) is in
-development in the same repository: the return buffer in four two-port
-256x32 SRAMs, so that it takes one write and one read every cycle, on the
-same partitions, ports and protocol. Its first full pass is below, after the
-released figures.
+Release 2.1 also holds the two-port derivative **Decorah-TMU-2P** (top
+`decorah_tmu_2p`): the return buffer in four two-port 256x32 SRAMs, so that
+it takes one write and one read every cycle, on the same partitions, ports
+and protocol.
 
 ![Routed top level](doc/images/decorah_tmu.png)
 
 ## Targets and results
 
-Release 2.0 is the 166 MHz speed grade: one build of each level, signed off
-as the 133 MHz part and as the 166 MHz grade. Every figure below is from the
-release run rel06 on commit 31b9696, tagged `v2.0`
-([runs/rel06_release.rst](runs/rel06_release.rst)): one `make release`, which
-rebuilt both levels from a clean clone, gave SIGNOFF PASS on all four
-configurations and again with `--release`, and passed every own script and
-the hand-off. The SRAM figures rest on the kit's Liberty views.
+Release 2.1 holds both tops at two grades: one build of each level, signed
+off as the 133 MHz part and as the 166 MHz grade. Every figure below is from
+the release run rel07 on commit 871e2eb, tagged `v2.1`
+([runs/rel07_release.rst](runs/rel07_release.rst)): one `make release`,
+which rebuilt all three levels from a clean clone with an empty build
+folder, gave SIGNOFF PASS on all six configurations and again with
+`--release`, and passed every own script and the hand-off of both tops. The
+SRAM figures rest on the kit's Liberty views. Mutants are counted of 30
+drawn over all modules and 20 drawn from control logic.
 
-### 133 MHz (clk 7.5 ns)
+### Decorah-TMU, 133 MHz (clk 7.5 ns)
 
 | Target | Specification | Partition `tmu_channel` | Top `decorah_tmu` |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (32 checks) |
-| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.647 ns | +1.911 ns; flat +1.374 ns (run dv05) |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.118 ns | +0.081 ns; flat +0.037 ns (run dv05) |
+| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.647 ns | +1.911 ns; flat +1.374 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.118 ns | +0.081 ns; flat +0.037 ns |
 | Latencies | at most 8 and 12 cycles | 7 | 10 |
 | Return stream | 17 Gb/s | | 17.07 Gb/s |
-| Backpressure | 256 cycles | | 256 cycles, no loss, when capture pauses after the stall; 2,071 words dropped in the stall-and-resume run, where capture goes on (R1, a listed miss; run dv05) |
-| MBIST | under 20,000 cycles | | 10,257 cycles |
+| Backpressure | 256 cycles | | 256 cycles, no loss, when capture pauses after the stall; 2,071 words dropped in the stall-and-resume run, where capture goes on (R1, a listed miss) |
+| MBIST, 14 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | | 10,257 cycles; 14 of 14 |
 | Die area | at most 1,137,300 and 6,125,300 um2 | 1,137,295 um2 | 6,125,266 um2 |
 | Static IR drop | 1.5% per level, 3% total | 0.077% | 0.071% (share 0.148%) |
-| Power, workload | | 14.36 mW | 63.7 mW |
-| Mutants caught (all, control) | release 1.1: 28 and 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | 29 of 30, 17 of 20 |
+| Power, workload | | 14.36 mW | 63.70 mW |
+| Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 29 of 30, 20 of 20 |
 
-### 166 MHz grade (clk 6.0 ns)
+### Decorah-TMU, 166 MHz grade (clk 6.0 ns)
 
 | Target | Specification | Partition `tmu_channel_166mhz` | Top `decorah_tmu_166mhz` |
 |---|---|---|---|
@@ -55,79 +56,79 @@ the hand-off. The SRAM figures rest on the kit's Liberty views.
 | Hold, slow and fast | uncertainty 0.05 ns | +0.118 ns | +0.081 ns; flat +0.037 ns |
 | Latencies | 7 and 10 exactly | 7 | 10 |
 | Return stream | at least 21.25 Gb/s | | 21.33 Gb/s |
-| MBIST | under 20,000 cycles | | 10,257 cycles |
+| MBIST, 14 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | | 10,257 cycles; 14 of 14 |
 | Outlines, pins | those of release 1.1 | equal (240 pins) | equal (811 pins) |
 | Static IR drop | 1.5% per level, 3% total | 0.096% (1.15 mV) | 0.089% (1.07 mV); share 0.185% |
-| Power, workload | about 18 and 81 mW planned | 17.5 mW | 77.5 mW |
+| Power, workload | about 18 and 81 mW planned | 17.51 mW | 77.51 mW |
+| Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 29 of 30, 20 of 20 |
 
-## Decorah-TMU-2P derivative: closure before release 2.1
+### Decorah-TMU-2P, 133 MHz (clk 7.5 ns)
 
 ![Routed derivative top](doc/images/decorah_tmu_2p.png)
 
 `decorah_tmu_2p` holds the return buffer in four two-port 256x32 SRAMs
 turned on their sides about a 120 um column in a widened spine, on the
-release 2.0 partitions, with the base's ports, protocol, registers (ID
-544D0002, `MBIST_FAIL` 16 bits), modes, clocks and latencies. Drop mode ends
-at 224 buffered words. The outline, 4,559.04 x 1,519.56 um (6,927,735 um2),
+release's `tmu_channel` partitions, with the base's ports, protocol,
+registers (ID 544D0002, `MBIST_FAIL` 16 bits), modes, clocks and latencies.
+Drop mode ends at 224 buffered words. Its outline, 4,559.04 x 1,519.56 um,
 is derived and frozen in the specification (Decorah-TMU-2P derivative,
-floorplan and outline), and the specification's limits now hold it as a
-die-area goal; the floorplan trial is run dp01
-([runs/dp01_floorplan_trial.rst](runs/dp01_floorplan_trial.rst)). The
-figures below are from run dp03 on commit edd1817 (`make signoff-2p` after
-the base's `make signoff` of run dv05,
-[runs/dp03_closure.rst](runs/dp03_closure.rst)), which also closed the
-global route. On the same build both configurations also passed the
-sign-off command's release bars (`--release`, 32 checks each), and the
-derivative's hand-off package passed with its 20 cases. This is a
-development run on a kept build folder, not a release: release 2.1's run
-has not been made.
+floorplan and outline); the floorplan trial is run dp01
+([runs/dp01_floorplan_trial.rst](runs/dp01_floorplan_trial.rst)) and the
+closure run dp03 ([runs/dp03_closure.rst](runs/dp03_closure.rst)). The
+partition's figures are those of the base's tables.
 
-| Target | Specification | `decorah_tmu_2p` (7.5 ns) | `decorah_tmu_2p_166mhz` (6.0 ns) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks) | **SIGNOFF PASS** (31 checks) |
-| Setup, slow corner, 5% OCV | 7.5 or 6.0 ns, uncertainty 0.225 ns | +1.578 ns; flat +1.040 ns | +0.247 ns; flat +0.146 ns |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.113 ns; flat +0.051 ns | +0.113 ns; flat +0.051 ns |
-| Die area | at most 6,927,800 um2 | 6,927,735 um2 | 6,927,735 um2 |
-| Words dropped, 256-cycle stall and resume | at most 0 | 0 | 0 |
-| Return stream | 17 and 21.25 Gb/s | 17.07 Gb/s | 21.33 Gb/s |
-| Latencies | 7 and 10 cycles | 7, 10 | 7, 10 |
-| MBIST, 16 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | 10,257 cycles; 16 of 16 | 10,257 cycles; 16 of 16 |
-| Static IR drop | 1.5% per level, 3% total | 0.094%; share 0.171% | 0.118%; share 0.213% |
-| Power, workload | | 65.6 mW | 79.9 mW |
-| Mutants (all, control) | sign-off bar 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Global route | no overflow | 0 edges over (5 in dp02) | same layout |
+| Target | Specification | Top `decorah_tmu_2p` |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (32 checks) |
+| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.578 ns; flat +1.040 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.113 ns; flat +0.051 ns |
+| Die area | at most 6,927,800 um2 | 6,927,735 um2 |
+| Words dropped, 256-cycle stall and resume | at most 0 | 0 |
+| Latencies | at most 8 and 12 cycles | 7, 10 |
+| Return stream | 17 Gb/s | 17.07 Gb/s |
+| MBIST, 16 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | 10,257 cycles; 16 of 16 |
+| Static IR drop | 1.5% per level, 3% total | 0.094% (1.13 mV); share 0.171% |
+| Power, workload | | 65.61 mW |
+| Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
+| Global route | no overflow | 0 edges over |
+
+### Decorah-TMU-2P, 166 MHz grade (clk 6.0 ns)
+
+| Target | Specification | Top `decorah_tmu_2p_166mhz` |
+|---|---|---|
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (32 checks) |
+| Setup, slow corner, 5% OCV | 6.0 ns, uncertainty 0.225 ns | +0.247 ns; flat +0.146 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.113 ns; flat +0.051 ns |
+| Die area | at most 6,927,800 um2 | 6,927,735 um2 (the same layout) |
+| Words dropped, 256-cycle stall and resume | at most 0 | 0 |
+| Latencies | 7 and 10 exactly | 7, 10 |
+| Return stream | at least 21.25 Gb/s | 21.33 Gb/s |
+| MBIST, 16 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | 10,257 cycles; 16 of 16 |
+| Static IR drop | 1.5% per level, 3% total | 0.118% (1.41 mV); share 0.213% |
+| Power, workload | | 79.90 mW |
+| Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
 
 The flat setup at 7.5 ns is a reset path: flat timing holds `rst_n` from
 the top's pin to `u_ch3`'s synchronizer to the top's 3.5 ns share, which
 the top's own check spends only up to the partition pin (run dp03 gives
-the split). The control survivor 116 (`taken_5` held at 1) is caught by the
-project's clock gating check outside the sign-off bench; mutant 19 survives
-both (run dv04).
+the split). The base top's flat worst at 7.5 ns is the same kind of path,
+from `ring_rst_n`.
 
 ## Status
 
-Closed: the 166 MHz grade (design review G1 to G6; run gr04 has each closure
-build, [runs/gr04_closure.rst](runs/gr04_closure.rst)). Since release 2.0
-the bench has a histogram saturation case, which catches release 2.0's
-control survivor (`read_plus_two` held at 0), and the SRAM models count each
-port's BIST accesses, which catches the collar mutants that only add BIST
-pin activity (run dv01). The base's `make signoff` of run dv05 (commit
-d02e833) gave SIGNOFF PASS on all four base configurations, with every own
-script passing ([runs/dv05_base_signoff.rst](runs/dv05_base_signoff.rst)).
-
-For the derivative, the global route now ends without overflow (design
-review D5), the die-area goal passes at both grades, the flat setup at
-7.5 ns is explained, MBIST on the final netlist is recorded per macro at
-both grades, and the hand-off writes its own package (run dp03). A check of
-the pipeline clock gating, outside the sign-off bench, catches the
-`taken_5` held-at-1 mutant on both tops (run dv04,
-[runs/dv04_clock_gating.rst](runs/dv04_clock_gating.rst)).
+Release 2.1 is signed off: SIGNOFF PASS on all six configurations and with
+`--release`, every own script passing and both hand-off packages with their
+cases (run rel07). Closed in this release, for the derivative: the
+die-area goal, a global route without overflow (design review D5), the
+flat setup at 7.5 ns explained, MBIST on the final netlist recorded per
+macro at both grades, its own hand-off package, and design review D1 to D4.
+A check of the pipeline clock gating, outside the sign-off bench, catches
+the `taken_5` held-at-1 mutant on both tops (run dv04,
+[runs/dv04_clock_gating.rst](runs/dv04_clock_gating.rst)). The 166 MHz
+grade was closed in release 2.0 (design review G1 to G6, run gr04).
 
 Open:
 
-- Release 2.1 (run rel07: both tops, six configurations, `--release` runs
-  and both hand-offs from one clean clone) has not been run; the figures
-  above come from development runs on a kept build folder.
 - Mutant 19 (`taken_5` left out of a partition's pipeline enable) survives
   the bench and the clock gating check: it differs only after a one-word
   capture run, which the interface cannot produce (run dv04).
@@ -138,14 +139,16 @@ Open:
 - The return buffer of the base cannot sustain the full rate in and out
   once words are buffered (design review R1, a listed miss): 2,071 words
   dropped in the stall-and-resume run (a 256-cycle stall, then at least
-  4,096 cycles of capture) and 387 in the stall-drop run, each counted and
-  marked (run dv05). The derivative removes it.
+  4,096 cycles of capture) and 387 when a 40-cycle stall falls inside 900
+  cycles of capture, each counted and marked. The derivative removes it.
 - The partition's global route ends 3 tracks over on 3 gcell edges at the
   west edge beside the macros; detailed routing is clean.
 - The MBIST stuck-bit test forces one stuck bit a macro; no other fault kind.
 - The bench's histogram restart check cannot pass at 4.375 ns or less.
-- The derivative's SRAM clock offset table in the specification is from the
-  first full pass (run dp02), not from the closed layout.
+- On final parasitics the derivative's top registers lead the partitions'
+  by 0.062 ns at the slow corner (base 0.153 ns). The clock step balances
+  them within 0.05 ns on estimated wires only; the specification gives both
+  figures, and every timing check passes.
 - `signoff/pending` is empty.
 
 ## Releases
@@ -156,6 +159,7 @@ Open:
 | 1.0.1 | 8731d3b | `v1.0.1` | 1.0 with the MBIST stuck-bit run |
 | 1.1 | 4c9be81 | `v1.1` | 1.0.1 with ECO 1 on the routed top |
 | 2.0 | 31b9696 | `v2.0` | the 166 MHz grade, the same layouts also the 133 MHz part (run rel06) |
+| 2.1 | 871e2eb | `v2.1` | 2.0's base with the bench's new cases, and the two-port derivative Decorah-TMU-2P, six configurations (run rel07) |
 
 A release is rebuilt from its own checkout with `make release RUN=name`
 (1.1's `make eco1` builds its ECO top alone). The specification's locked
@@ -218,5 +222,5 @@ SG13G2 kit. Which tool runs each step, and their versions, are in
 - [doc/interface.rst](doc/interface.rst): ports, formats, ring protocol, registers, collisions and resets, and the derivative's differences
 - [doc/budgets.rst](doc/budgets.rst): the partition's port budgets at 7.5 and 6.0 ns
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them
-- [doc/integration.rst](doc/integration.rst): integration notes (release 1.1)
+- [doc/integration.rst](doc/integration.rst): integration notes (release 2.1, both tops)
 - [runs/](runs/): the run table and a record of each run that decided something
