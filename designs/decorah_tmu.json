@@ -24,6 +24,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_edge_sync.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/tmu_channel.sv",
     "rtl/decorah_tmu.sv"

@@ -19,6 +19,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_edge_sync.sv",
     "rtl/tmu_channel.sv"
   ],
   "inc": [],

@@ -189,8 +189,10 @@ static for a whole scan session. In func both are low, and every mode's
 case analysis is in its SDC.
 
 Both resets are asserted asynchronously and released through two-flop
-synchronizers in each domain of each level. Either reset must stay low for
-at least 400 ns with both clocks running.
+synchronizers in each domain of each level. In the partitions the registers
+that drive the SRAM pins take ``rst_n`` at a ``clk`` edge, so that a reset
+never changes a macro pin between edges. Either reset must stay low for at
+least 400 ns with both clocks running.
 
 =================  ========  ===================================================
 Reset alone        Minimum   What the chip sees
@@ -351,7 +353,8 @@ five nodes (see the interface note, Ring).
 #. To return to func, take ``rst_n`` low, set ``mbist_mode`` low and release
    ``rst_n``. The run has written every word of every SRAM, so the
    expected-edge tables must be loaded again and both histogram banks
-   cleared before capture.
+   cleared after this return to func and before capture. In MBIST mode the
+   channels refuse these accesses with ERROR.
 
 The frames to node 0, in hexadecimal from byte 0 to the status byte:
 

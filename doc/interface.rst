@@ -368,8 +368,9 @@ Code     Meaning
 The FETCH answer is decided when the node sees byte 0 of the FETCH frame,
 and bytes 3 to 8 follow that decision. A node is busy from the edge it
 accepts an access until its core domain has finished it and the handshake
-has returned to idle, about eight ``ring_clk`` cycles. The host polls with
-FETCH until it reads OK or ERROR.
+has returned to idle, about eight ``ring_clk`` cycles. A histogram read
+or a CTRL write of 1 that waits for a clear is busy for up to 256 ``clk``
+cycles more. The host polls with FETCH until it reads OK or ERROR.
 
 Handshake between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -432,6 +433,8 @@ Address        Name             Access  Content
 =============  ===============  ======  =======================================
 
 Capture is enabled by CTRL bit 0 and held off while ``mbist_mode`` is high.
+In MBIST mode a channel also refuses every ring access to its table and
+histogram banks.
 Enabling capture (0 to 1) sets CYCLE_COUNT to 0. A word is taken when capture
 is enabled at the edge it moves from the port register to the delay register;
 the cycle count of a word is the number of words taken before it. A write to
@@ -473,8 +476,13 @@ enabled                                       Updates of words taken before capt
 Histogram read while a clear runs             The read waits for the clear to finish and
                                               returns 0. FETCH returns BUSY meanwhile.
 HIST_CLEAR while a clear runs                 The clear starts again from bin 0.
+CTRL write of 1 while a clear of either bank  The write waits until both banks' clears have
+runs                                          finished and then enables capture, so no update
+                                              meets a clear. FETCH returns BUSY meanwhile.
 Table read or write while capture is enabled  Refused: FETCH returns ERROR, the table is
                                               unchanged and no pipeline read is lost.
+Table read or write, histogram read or        Refused: FETCH returns ERROR and nothing changes.
+HIST_CLEAR while ``mbist_mode`` is high       The macros are on their BIST pins in MBIST mode.
 Window write while capture runs               Allowed. The window changes at one edge: words
                                               graded before it use the old bounds, later words
                                               the new. Which word is the first is not defined.
@@ -559,7 +567,25 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
 a two-flop synchronizer in each domain of each level. Both clocks must run
-during a reset. Each must stay low for at least 400 ns (ten ``ring_clk``
+during a reset.
+
+In each partition the registers that drive the SRAM pins, and those that
+open their clocks, take ``rst_n`` at a ``clk`` edge instead. Its fall is
+sampled by a two-flop synchronizer, and they clear at the third ``clk`` edge
+after the fall (the fourth if the fall comes within the first edge's setup
+time), so a reset never changes a macro pin between edges. Through ``rst_n``
+every word of the partitions' SRAMs keeps its value, apart from the MBIST
+case in the table below. Until those registers clear, the work already past
+them finishes:
+
+- a word's histogram update counts when ``rst_n`` falls after the word's
+  fifth ``clk`` edge (the edge that takes it into the port register is the
+  first), and is lost when it falls before;
+- a running clear writes zeros to at most four more bins, from where it was;
+- a ring write to the table that the core had started is made in full or not
+  at all.
+
+An access aborted by the reset still ends in ERROR. Each must stay low for at least 400 ns (ten ``ring_clk``
 cycles), which covers the synchronizers on both sides, the longest handshake
 and the deepest pipeline.
 

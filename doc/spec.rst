@@ -79,7 +79,11 @@ value. Counters stop at all ones.
 
 The clear engine writes zeros to all 256 bins through port B in 256 cycles.
 Ring reads use port A. Both run only while capture is disabled, so they never
-meet an update.
+meet an update: ``chan_regs`` refuses a read or a clear while capture is
+enabled, and holds a CTRL write that enables capture until both banks' clears
+have finished. In MBIST mode it refuses every table and histogram access,
+because the macros are on their BIST pins and the access would not reach
+them.
 
 Ring node
 ~~~~~~~~~
@@ -150,7 +154,20 @@ Clock         Period     Use
                          same 25 MHz scan clock
 ============  =========  ==========================================================
 
-Each domain of each level releases its reset through ``reset_sync``. The only
+Each domain of each level releases its reset through ``reset_sync``. In a
+partition, ``reset_edge_sync`` also samples ``rst_n`` through a ``sync_2ff``
+and gives the registers in front of the SRAM pins a core reset that is
+asserted at a ``clk`` edge and released with the other. These registers
+reset synchronously, or have no reset where they hold only data: the table
+address and write registers, the held ring address and data, the decode, the
+capture bit, ``access_start``, the taken bits, the encoder's position and
+expected-time registers, the histogram update registers and the whole of both
+banks' update, clear and read logic. The pipeline clock's gates and the gates
+of those registers open for this reset. A macro pin therefore never changes
+between ``clk`` edges when ``rst_n`` falls. Where the asynchronous clear
+reaches the inputs of these registers, it has already cleared the enable of
+the word concerned, so no word with mixed bits is written, and a write that
+the reset meets is made whole or not made. The only
 signals that cross between the clocks are the handshake request and
 acknowledge (``sync_2ff``), the held address, data, operation and read data
 (stable while the other side samples them), and each reset's state
@@ -176,8 +193,9 @@ following holds, and is stopped at every other edge.
 Case       Condition at edge *n*
 =========  ===================================================================
 test       ``test_mode`` is high
-reset      ``rst_n`` is low, or edge *n* is the first or second edge after
-           it rises (the partition's reset is still asserted)
+reset      edge *n* is the third or a later edge after ``rst_n`` falls while
+           it is low, or the first or second edge after it rises (the
+           partition's edge-taken reset is asserted)
 capture    capture is enabled at edge *n* or at one of the five edges before
            it, counting only edges after the reset's release
 =========  ===================================================================

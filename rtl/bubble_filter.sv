@@ -4,6 +4,7 @@ module bubble_filter
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            edge_rst_n,       // asserted at a clk edge
   input  logic            test_mode,
   input  logic            enable,
 
@@ -42,9 +43,10 @@ module bubble_filter
     return result;
   endfunction
 
+  // The pipeline clock's three gates open for the reset at a clk edge.
   clock_gate u_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (edge_rst_n),
     .enable      (enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)

@@ -4,6 +4,7 @@ module chan_input
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         edge_rst_n,         // asserted at a clk edge
   input  logic         test_mode,
 
   // PINS
@@ -39,21 +40,32 @@ module chan_input
   logic [31:0] count_base;
 
   // PORT REGISTER
-  // The timing set bits double as the table address, so a ring access to the
-  // table loads its entry number here and the macro address needs no mux.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_port <= '0;
-      timing_set <= '0;
       compare_port <= '0;
       capture_port <= 1'b0;
       histogram_port <= 1'b0;
     end else begin
       sample_port <= sample;
-      timing_set <= table_request ? table_index : vector[VECTOR_SET_LSB +: 8];
       compare_port <= vector[VECTOR_COMPARE_LSB +: NUM_EDGES];
       capture_port <= vector[VECTOR_CAPTURE];
       histogram_port <= vector[VECTOR_HISTOGRAM];
+    end
+  end
+
+  // TIMING SET AND TAKEN BIT
+  // The timing set bits double as the table address, so a ring access to the
+  // table loads its entry number here and the macro address needs no mux.
+  // Both registers take the reset at a clk edge: the timing set drives the
+  // table's address pins, and the taken bit opens the pipeline clock.
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
+      timing_set <= '0;
+      taken_2 <= 1'b0;
+    end else begin
+      timing_set <= table_request ? table_index : vector[VECTOR_SET_LSB +: 8];
+      taken_2 <= capture_enable;
     end
   end
 
@@ -67,14 +79,12 @@ module chan_input
       compare_2 <= '0;
       capture_2 <= 1'b0;
       histogram_2 <= 1'b0;
-      taken_2 <= 1'b0;
     end else begin
       delay_high <= sample_port[63:31];
       delay_low <= sample_port[127:95];
       compare_2 <= compare_port;
       capture_2 <= capture_port;
       histogram_2 <= histogram_port;
-      taken_2 <= capture_enable;
     end
   end
 

@@ -4,6 +4,7 @@ module chan_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        edge_rst_n,        // asserted at a clk edge
   input  logic        test_mode,
   input  logic        mbist_mode,
 
@@ -78,33 +79,46 @@ module chan_regs
   logic [31:0] unit_value;
   logic        result_load;
   logic        first_fail_load;
+  logic        macros_locked;
+  logic        clear_running;
+  logic        ctrl_hold;
+  logic        ctrl_wait_start;
+  logic        ctrl_waiting;
+  logic        ctrl_release;
 
+  // The table and the banks take no ring access while capture runs or while
+  // MBIST mode holds them on their BIST pins.
   assign capture_enable = capture_bit & ~mbist_mode;
+  assign macros_locked = capture_bit | mbist_mode;
+  assign clear_running = rise_clear_running | fall_clear_running;
 
   // HELD ACCESS
   // The ring side holds its fields only until done, so they are copied here.
+  // The held access and its decode feed the table and bank pins, so they
+  // take the reset at a clk edge, or none.
   clock_gate u_access_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (edge_rst_n),
     .enable      (access_start),
     .test_enable (test_mode),
     .gated_clk   (access_clock)
   );
 
-  always_ff @(posedge access_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge access_clock) begin
+    if (!edge_rst_n) begin
       write <= 1'b0;
-      address <= '0;
-      write_data <= '0;
     end else begin
       write <= access_write;
-      address <= access_address;
-      write_data <= access_write_data;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge access_clock) begin
+    address <= access_address;
+    write_data <= access_write_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
       decode <= 1'b0;
     end else begin
       decode <= access_start;
@@ -137,8 +151,11 @@ module chan_regs
     fall_clear = 1'b0;
     rise_read = 1'b0;
     fall_read = 1'b0;
+    ctrl_hold = 1'b0;
     if (is_ctrl) begin
-      ctrl_write = decode & write;
+      ctrl_hold = write & write_data[0] & clear_running;
+      finish = ~ctrl_hold;
+      ctrl_write = decode & write & ~ctrl_hold;
       register_value = {31'd0, capture_bit};
     end else if (is_status) begin
       status_write = decode & write;
@@ -150,31 +167,32 @@ module chan_regs
       refuse = write;
       register_value = first_fail;
     end else if (is_hist_clear) begin
-      refuse = write & capture_enable;
-      rise_clear = decode & write & ~capture_enable & write_data[0];
-      fall_clear = decode & write & ~capture_enable & write_data[1];
+      refuse = write & macros_locked;
+      rise_clear = decode & write & ~macros_locked & write_data[0];
+      fall_clear = decode & write & ~macros_locked & write_data[1];
     end else if (is_table) begin
-      refuse = capture_enable;
-      finish = capture_enable;
-      table_request = decode & ~capture_enable;
+      refuse = macros_locked;
+      finish = macros_locked;
+      table_request = decode & ~macros_locked;
     end else if (is_window) begin
       window_write = decode & write;
       register_value = window_read_data;
     end else if (is_rise | is_fall) begin
-      refuse = write | capture_enable;
-      finish = write | capture_enable;
-      rise_read = decode & is_rise & ~write & ~capture_enable;
-      fall_read = decode & is_fall & ~write & ~capture_enable;
+      refuse = write | macros_locked;
+      finish = write | macros_locked;
+      rise_read = decode & is_rise & ~write & ~macros_locked;
+      fall_read = decode & is_fall & ~write & ~macros_locked;
     end else begin
       refuse = 1'b1;
     end
   end
 
   assign table_write = write;
+  assign ctrl_wait_start = decode & ctrl_hold;
 
   // RESULT
   // A write and a refused access return 0 with their done.
-  assign unit_done = table_done | rise_read_done | fall_read_done;
+  assign unit_done = table_done | rise_read_done | fall_read_done | ctrl_release;
 
   always_comb begin
     if (is_table) begin
@@ -219,10 +237,23 @@ module chan_regs
   end
 
   // CTRL
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // A write that starts capture waits for both banks' clears, so that no
+  // update meets a clear. The capture bit feeds the table address select,
+  // so it takes the reset at a clk edge.
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
+      ctrl_waiting <= 1'b0;
+    end else begin
+      ctrl_waiting <= ctrl_wait_start | (ctrl_waiting & clear_running);
+    end
+  end
+
+  assign ctrl_release = ctrl_waiting & ~clear_running;
+
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
       capture_bit <= 1'b0;
-    end else if (ctrl_write) begin
+    end else if (ctrl_write | ctrl_release) begin
       capture_bit <= write_data[0];
     end
   end

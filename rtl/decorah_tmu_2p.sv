@@ -128,6 +128,7 @@ module decorah_tmu_2p
     .ring_rst_n        (ring_reset_n),
     .clk               (clk),
     .rst_n             (core_reset_n),
+    .start_rst_n       (core_reset_n),
     .test_mode         (test_mode),
     .node_id           (4'd0),
     .ring_in           (ring_in),

@@ -4,6 +4,7 @@ module edge_encoder
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 edge_rst_n,      // asserted at a clk edge
   input  logic                 test_mode,
   input  logic                 enable,
 
@@ -101,9 +102,11 @@ module edge_encoder
     return index;
   endfunction
 
+  // The gate opens for the reset at a clk edge, so the registers without an
+  // asynchronous clear behind it see only whole clock pulses.
   clock_gate u_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (edge_rst_n),
     .enable      (enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
@@ -123,7 +126,6 @@ module edge_encoder
       compare_3 <= '0;
       capture_3 <= 1'b0;
       histogram_3 <= 1'b0;
-      taken_3 <= 1'b0;
       count_3 <= '0;
       late_any_3 <= '0;
       late_index_3 <= '0;
@@ -131,7 +133,6 @@ module edge_encoder
       compare_3 <= compare_2;
       capture_3 <= capture_2;
       histogram_3 <= histogram_2;
-      taken_3 <= taken_2;
       count_3 <= count_2;
       for (int edge_index = 0; edge_index < NUM_EDGES; edge_index++) begin
         late_any_3[edge_index] <= |next_transitions[edge_index][SPAN-1:HALF];
@@ -168,29 +169,43 @@ module edge_encoder
     end
   end
 
+  // TAKEN BITS
+  // They open the pipeline clock, so they take the reset at a clk edge.
+  always_ff @(posedge gated_clk) begin
+    if (!edge_rst_n) begin
+      taken_3 <= 1'b0;
+      taken_4 <= 1'b0;
+    end else begin
+      taken_3 <= taken_2;
+      taken_4 <= taken_3;
+    end
+  end
+
   // EDGE 4
+  // Position and expected time have no reset: they form the histogram bins,
+  // and an asynchronous clear could leave a mixed bin in the registers in
+  // front of the banks.
+  always_ff @(posedge gated_clk) begin
+    position_4 <= position;
+    expected_4 <= expected;
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       found_4 <= '0;
-      position_4 <= '0;
-      expected_4 <= '0;
       rise_set_4 <= '0;
       fall_set_4 <= '0;
       compare_4 <= '0;
       capture_4 <= 1'b0;
       histogram_4 <= 1'b0;
-      taken_4 <= 1'b0;
       count_4 <= '0;
     end else begin
       found_4 <= found;
-      position_4 <= position;
-      expected_4 <= expected;
       rise_set_4 <= entry[ENTRY_RISE_SET_LSB +: 4];
       fall_set_4 <= entry[ENTRY_FALL_SET_LSB +: 4];
       compare_4 <= compare_3;
       capture_4 <= capture_3;
       histogram_4 <= histogram_3;
-      taken_4 <= taken_3;
       count_4 <= count_3;
     end
   end

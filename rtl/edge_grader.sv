@@ -4,6 +4,7 @@ module edge_grader
 (
   input  logic                                        clk,
   input  logic                                        rst_n,
+  input  logic                                        edge_rst_n,   // asserted at a clk edge
   input  logic                                        test_mode,
   input  logic                                        enable,
 
@@ -56,7 +57,7 @@ module edge_grader
 
   clock_gate u_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (edge_rst_n),
     .enable      (enable),
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
@@ -79,27 +80,39 @@ module edge_grader
       found_5 <= '0;
       compare_5 <= '0;
       capture_5 <= 1'b0;
-      taken_5 <= 1'b0;
       count_5 <= '0;
       rise_lower <= '0;
       rise_upper <= '0;
       fall_lower <= '0;
       fall_upper <= '0;
-      rise_update <= 1'b0;
-      rise_bin <= '0;
-      fall_update <= 1'b0;
-      fall_bin <= '0;
     end else begin
       error_5 <= error;
       found_5 <= found_4;
       compare_5 <= compare_4;
       capture_5 <= capture_4;
-      taken_5 <= taken_4;
       count_5 <= count_4;
       rise_lower <= lower_bounds[rise_set_4];
       rise_upper <= upper_bounds[rise_set_4];
       fall_lower <= lower_bounds[fall_set_4];
       fall_upper <= upper_bounds[fall_set_4];
+    end
+  end
+
+  // HISTOGRAM UPDATES AND TAKEN BITS
+  // These drive the banks' pins and open the pipeline clock, so they take the
+  // reset at a clk edge. A word whose enables the asynchronous clear reaches
+  // while it is captured here is counted or not, at its own bin.
+  always_ff @(posedge gated_clk) begin
+    if (!edge_rst_n) begin
+      taken_5 <= 1'b0;
+      taken_6 <= 1'b0;
+      rise_update <= 1'b0;
+      rise_bin <= '0;
+      fall_update <= 1'b0;
+      fall_bin <= '0;
+    end else begin
+      taken_5 <= taken_4;
+      taken_6 <= taken_5;
       rise_update <= taken_4 & histogram_4 & compare_4[EDGE_HIGH_RISE] & found_4[EDGE_HIGH_RISE];
       rise_bin <= bin[EDGE_HIGH_RISE][8] ? 8'hFF : bin[EDGE_HIGH_RISE][7:0];
       fall_update <= taken_4 & histogram_4 & compare_4[EDGE_LOW_FALL] & found_4[EDGE_LOW_FALL];
@@ -149,13 +162,11 @@ module edge_grader
       fail_6 <= '0;
       field_6 <= '0;
       capture_6 <= 1'b0;
-      taken_6 <= 1'b0;
       count_6 <= '0;
     end else begin
       fail_6 <= fail;
       field_6 <= field;
       capture_6 <= capture_5;
-      taken_6 <= taken_5;
       count_6 <= count_5;
     end
   end

@@ -1,7 +1,7 @@
 // Expected-edge table in a 256x48 single-port macro, read for every word.
 module expect_table (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        edge_rst_n,        // core reset, asserted at a clk edge
   input  logic        test_mode,
   input  logic        mbist_mode,
 
@@ -36,29 +36,26 @@ module expect_table (
   logic [47:0] read_data;
 
   // RING WRITE REGISTERS
-  // The write data goes to both halves; the bit mask picks the half.
+  // The write data goes to both halves; the bit mask picks the half. Every
+  // register in front of the macro pins takes the core reset at a clk edge or
+  // none, so a reset never changes a pin between edges.
   clock_gate u_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (edge_rst_n),
     .enable      (ring_request),
     .test_enable (test_mode),
     .gated_clk   (data_clock)
   );
 
-  always_ff @(posedge data_clock or negedge rst_n) begin
-    if (!rst_n) begin
-      write_high <= 1'b0;
-      write_data <= '0;
-    end else begin
-      write_high <= ring_high;
-      write_data <= ring_write_data;
-    end
+  always_ff @(posedge data_clock) begin
+    write_high <= ring_high;
+    write_data <= ring_write_data;
   end
 
   // RING ACCESS TIMING
   // Request at the edge before the macro latches, data captured two edges later.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
       table_write <= 1'b0;
       request_latched <= 1'b0;
       request_captured <= 1'b0;

@@ -1,7 +1,7 @@
 // One histogram bank: read, increment and write of a 256x32 two-port macro.
 module hist_bank (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        edge_rst_n,        // core reset, asserted at a clk edge
   input  logic        test_mode,
 
   // UPDATE, BIN REGISTERED ONE EDGE BEFORE THE READ
@@ -85,18 +85,21 @@ module hist_bank (
   end
 
   // UPDATE PIPELINE
+  // Every register in front of the macro pins takes the core reset at a clk
+  // edge, so a reset never changes a pin between edges and a write that it
+  // meets is either made whole or not made.
   assign update_active = update_valid | valid_read | valid_increment | newer_valid;
 
   clock_gate u_gate (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (edge_rst_n),
     .enable      (update_active),
     .test_enable (test_mode),
     .gated_clk   (update_clock)
   );
 
-  always_ff @(posedge update_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge update_clock) begin
+    if (!edge_rst_n) begin
       valid_read <= 1'b0;
       bin_read <= '0;
       valid_increment <= 1'b0;
@@ -137,18 +140,20 @@ module hist_bank (
   end
 
   // WRITE HISTORY
-  always_ff @(posedge update_clock or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge update_clock) begin
+    if (!edge_rst_n) begin
       newer_valid <= 1'b0;
       newer_bin <= '0;
-      newer_plus <= '0;
-      older_plus <= '0;
     end else begin
       newer_valid <= valid_increment;
       newer_bin <= bin_increment;
-      newer_plus <= incremented_plus;
-      older_plus <= newer_plus;
     end
+  end
+
+  // The counts are used only behind a match, which the reset clears.
+  always_ff @(posedge update_clock) begin
+    newer_plus <= incremented_plus;
+    older_plus <= newer_plus;
   end
 
   // PORT B
@@ -158,8 +163,8 @@ module hist_bank (
 
   // CLEAR ENGINE
   // A new clear restarts from bin 0.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
       clear_running <= 1'b0;
       clear_address <= '0;
     end else if (clear_start) begin
@@ -173,8 +178,8 @@ module hist_bank (
 
   // RING READ
   // A read that arrives during a clear waits for its last write.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!edge_rst_n) begin
       read_pending <= 1'b0;
       ring_read <= 1'b0;
       ring_read_latched <= 1'b0;

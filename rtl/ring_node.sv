@@ -8,6 +8,7 @@ module ring_node
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,                // also sampled as data by the ring side
   // verilator lint_on SYNCASYNCNET
+  input  logic        start_rst_n,          // reset of access_start
   input  logic        test_mode,
   input  logic [3:0]  node_id,
   input  logic [8:0]  ring_in,
@@ -326,9 +327,7 @@ module ring_node
     if (!rst_n) begin
       core_busy    <= 1'b0;
       acknowledge  <= 1'b0;
-      access_start <= 1'b0;
     end else begin
-      access_start <= request_synced && !core_busy;
       if (!core_busy) begin
         core_busy <= request_synced;
       end else if (acknowledge) begin
@@ -339,6 +338,16 @@ module ring_node
       end else if (access_done) begin
         acknowledge <= 1'b1;
       end
+    end
+  end
+
+  // A partition gives access_start a reset asserted at a clk edge, because it
+  // opens the clock of registers in front of the SRAM pins.
+  always_ff @(posedge clk or negedge start_rst_n) begin
+    if (!start_rst_n) begin
+      access_start <= 1'b0;
+    end else begin
+      access_start <= request_synced && !core_busy;
     end
   end
 

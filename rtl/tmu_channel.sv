@@ -29,6 +29,7 @@ module tmu_channel
 
   // RESETS
   logic core_rst_n;
+  logic core_edge_rst_n;
   logic ring_side_rst_n;
 
   reset_sync u_core_reset (
@@ -36,6 +37,15 @@ module tmu_channel
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_n_sync (core_rst_n)
+  );
+
+  // The registers in front of the SRAM pins take the core reset at a clk edge,
+  // so that rst_n never changes a macro pin between edges.
+  reset_edge_sync u_core_edge_reset (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .rst_n_sync (core_rst_n),
+    .rst_n_edge (core_edge_rst_n)
   );
 
   reset_sync u_ring_reset (
@@ -62,6 +72,7 @@ module tmu_channel
     .ring_rst_n        (ring_side_rst_n),
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .start_rst_n       (core_edge_rst_n),
     .test_mode         (test_mode),
     .node_id           ({2'b00, chan_id} + 4'd1),
     .ring_in           (ring_in),
@@ -102,6 +113,7 @@ module tmu_channel
   chan_regs u_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .edge_rst_n         (core_edge_rst_n),
     .test_mode          (test_mode),
     .mbist_mode         (mbist_mode),
     .access_start       (access_start),
@@ -160,6 +172,7 @@ module tmu_channel
   chan_input u_input (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .edge_rst_n     (core_edge_rst_n),
     .test_mode      (test_mode),
     .sample         (sample),
     .vector         (vector),
@@ -187,6 +200,7 @@ module tmu_channel
   bubble_filter u_filter (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .edge_rst_n  (core_edge_rst_n),
     .test_mode   (test_mode),
     .enable      (pipeline_enable),
     .sample_port (sample_port),
@@ -210,7 +224,7 @@ module tmu_channel
 
   expect_table u_table (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .edge_rst_n           (core_edge_rst_n),
     .test_mode            (test_mode),
     .mbist_mode           (mbist_mode),
     .timing_set           (timing_set),
@@ -244,6 +258,7 @@ module tmu_channel
   edge_encoder u_encoder (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .edge_rst_n  (core_edge_rst_n),
     .test_mode   (test_mode),
     .enable      (pipeline_enable),
     .compare_2   (compare_2),
@@ -298,6 +313,7 @@ module tmu_channel
   edge_grader u_grader (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .edge_rst_n   (core_edge_rst_n),
     .test_mode    (test_mode),
     .enable       (pipeline_enable),
     .found_4      (found_4),
@@ -365,7 +381,7 @@ module tmu_channel
 
   hist_bank u_hist_rise (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .edge_rst_n           (core_edge_rst_n),
     .test_mode            (test_mode),
     .update_valid         (rise_update),
     .update_bin           (rise_bin),
@@ -412,7 +428,7 @@ module tmu_channel
 
   hist_bank u_hist_fall (
     .clk                  (clk),
-    .rst_n                (core_rst_n),
+    .edge_rst_n           (core_edge_rst_n),
     .test_mode            (test_mode),
     .update_valid         (fall_update),
     .update_bin           (fall_bin),
