@@ -487,9 +487,9 @@ outside the sign-off bench, catches two of those.
        the stage 5 word is taken. Taken words form one run per capture
        period, and in a run of two or more words the stage 6 word is also
        taken at that cycle. Capture for a single word would need two CTRL
-       writes one ``clk`` cycle apart, but a node takes one access at a time
-       and stays busy for about eight ``ring_clk`` cycles (over 40 ``clk``
-       cycles) per access. A reset clears every taken bit, and
+       writes one ``clk`` cycle apart, but a node takes one access at a time,
+       and two accesses are at least one nine-byte frame apart (nine
+       ``ring_clk`` cycles, over 40 ``clk`` cycles). A reset clears every taken bit, and
        ``mbist_mode`` changes only in reset. The pipeline clock gating
        check passes it on both tops (run dv04), for the same reason.
    * - ``decorah_tmu``

@@ -228,8 +228,7 @@ Ports                          Clock         External delay   Left inside the bl
 =============================  ============  ===============  ==================================
 ``ch<n>_sample``               ``clk``       input 2.7 ns     about 4.4 ns to the port register
 ``ch<n>_vector``               ``clk``       input 3.75 ns
-``ret_ready``                  ``clk``       input 3.75 ns    3.5 ns for about 130 loads of the
-                                                              output stage
+``ret_ready``                  ``clk``       input 3.75 ns    to six flops of the output stage
 ``ch<n>_fail``                 ``clk``       output 3.75 ns   launched from a register at the
                                                               pins
 ``ret_data``, ``ret_valid``    ``clk``       output 3.4 ns    launched from registers at the
@@ -242,8 +241,9 @@ The specification gives no figure for ``mbist_done``, ``mbist_fail``, the
 scan ports and the resets. Their budgets are in the partition port budgets
 note, section Summary, and the hand-off SDC carries them.
 
-``ret_ready`` drives the output register's load enable straight from the
-pin, so the receiver may drop it for single cycles at the full rate. A
+``ret_ready`` drives the output stage's head pointer, word count and
+``ret_valid`` straight from the pin, so the receiver may drop it for single
+cycles at the full rate. A
 transfer is a ``clk`` edge at which ``ret_valid`` and ``ret_ready`` are both
 high (see the interface note, Return stream and buffer).
 
@@ -342,6 +342,8 @@ five nodes (see the interface note, Ring).
    02 (REJECTED) means the frame has to be sent again.
 #. FETCH until the status is 10 (OK). ERROR (12) here means that
    ``mbist_mode`` was low or a run was busy, and nothing has started.
+   After a ring reset, READ ``MBIST_STATUS`` instead: its busy bit shows a
+   run that did start.
 #. Wait for ``mbist_done`` to rise, or READ ``MBIST_STATUS`` until bit 1 is
    set. ``mbist_fail`` and ``MBIST_STATUS`` bit 2 give the result. From
    release 1.1 ``mbist_fail`` rises four cycles after the first failing
@@ -374,9 +376,11 @@ READ ``MBIST_CYCLES``   ``20 00 04 00 00 00 00 24 00``
 FETCH                   ``30 00 00 00 00 00 00 30 00``
 ======================  ==================================  ==============================
 
-A node stays busy for about eight ``ring_clk`` cycles after it accepts an
-access, so the first FETCH may answer 11 (BUSY). A second START after
-``mbist_done`` begins a new run and clears every collar's fail bit first.
+A FETCH answers OK or ERROR once its first byte reaches the node nine or
+more ``ring_clk`` cycles after the accepted status byte (interface note,
+Status), so a FETCH sent straight after the WRITE may answer 11 (BUSY). A
+second START after ``mbist_done`` begins a new run and clears every
+collar's fail bit first.
 
 ==============================================  =============  =====
 Figure                                          Value          Run

@@ -23,12 +23,12 @@ Top-level ports (``decorah_tmu``)
 
 South edge, west to east:
 
-=====================  =====  =====  ==================================================
+=====================  =====  =====  ==========================================================
 Port                   Dir    Width  Description
-=====================  =====  =====  ==================================================
+=====================  =====  =====  ==========================================================
 ``ch0_sample``         in     128    comparator word of channel 0
 ``ch0_vector``         in     16     vector word of channel 0
-``ch0_fail``           out    4      fail flags of channel 0
+``ch0_fail``           out    4      fail flags of channel 0, bit 0 HR, 1 HF, 2 LR, 3 LF
 ``ch1_sample``         in     128    channel 1, as channel 0
 ``ch1_vector``         in     16
 ``ch1_fail``           out    4
@@ -41,13 +41,13 @@ Port                   Dir    Width  Description
 ``ch3_sample``         in     128    channel 3
 ``ch3_vector``         in     16
 ``ch3_fail``           out    4
-=====================  =====  =====  ==================================================
+=====================  =====  =====  ==========================================================
 
 North edge:
 
-=====================  =====  =====  ==================================================
+=====================  =====  =====  ==========================================================
 Port                   Dir    Width  Description
-=====================  =====  =====  ==================================================
+=====================  =====  =====  ==========================================================
 ``clk``                in     1      core clock, 133 MHz
 ``ring_clk``           in     1      ring clock, 25 MHz
 ``rst_n``              in     1      core reset, active low
@@ -63,7 +63,7 @@ Port                   Dir    Width  Description
 ``scan_out``           out    6      top scan chain outputs
 ``ch<n>_scan_in``      in     6      scan chain inputs of channel *n* (0 to 3)
 ``ch<n>_scan_out``     out    6      scan chain outputs of channel *n*
-=====================  =====  =====  ==================================================
+=====================  =====  =====  ==========================================================
 
 Within each bus the bits are placed west to east from the most significant
 bit down (``ch0_sample[127]`` is the westernmost pin).
@@ -76,7 +76,7 @@ Port              Dir    Width  Edge  Description
 ================  =====  =====  ====  =============================================
 ``sample``        in     128    S     comparator word
 ``vector``        in     16     S     vector word
-``fail``          out    4      S     fail flags
+``fail``          out    4      S     fail flags, bit 0 HR, 1 HF, 2 LR, 3 LF
 ``clk``           in     1      N     core clock
 ``ring_clk``      in     1      N     ring clock
 ``rst_n``         in     1      N     core reset
@@ -95,9 +95,9 @@ Port              Dir    Width  Edge  Description
 ``scan_out``      out    6      N     scan chain outputs
 ================  =====  =====  ====  =============================================
 
-The scan outputs are tied low in the RTL and driven by the chains after scan
-insertion. ``fail``, ``rec_data``, ``rec_valid``, ``bist_fail`` and
-``ring_out`` leave from registers.
+At both levels the scan outputs are tied low in the RTL and driven by the
+chains after scan insertion. ``fail``, ``rec_data``, ``rec_valid``,
+``bist_fail`` and ``ring_out`` leave from registers.
 
 Word formats
 ------------
@@ -215,7 +215,7 @@ positions *L* to *U* inclusive, where
 
 * *U* = *q* + 32,
 * *L* = *q* - 31, or *q'* - 31 when the previous word compared the same edge
-  and *q'* > *q*.
+  (its compare bit, whether or not capture took that word) and *q'* > *q*.
 
 The window is thus never wider than 64 positions and lies within -31 .. 95.
 The edge is found at the first transition of its kind inside the window. A
@@ -296,10 +296,10 @@ buffer holding 128 words or fewer. The output stage has room when its
 occupied entries, plus the words on their way to it, plus one, is at most
 four. Writes take the SRAMs before reads, so a stall that ends while capture
 continues leaves the stream stopped until capture pauses or the buffer fills.
-The same holds once single-cycle drops of ``ret_ready`` have filled the output
-stage's three spare places during continuous capture: from then on every word
-goes through the buffer, and a burst of capture loses nothing as long as the
-words that arrive before it pauses fit into the 256 entries.
+The same holds once two single-cycle drops of ``ret_ready`` have filled the
+output stage during continuous capture: from then on every word goes through
+the buffer, and a burst of capture loses nothing as long as the words that
+arrive before it pauses fit into the 256 entries.
 The buffer absorbs 256 cycles of backpressure without loss. Each dropped word
 increments ``DROP_COUNT`` and sets the overflow flag.
 
@@ -334,8 +334,10 @@ Byte   Content
 8      status, sent as 00 by the host and written by the addressed node
 =====  ==================================================================
 
-Bytes outside a frame, frames for other nodes, and frames that a new start
-byte cuts short pass unchanged. A node answers only complete frames.
+Bytes outside a frame, frames for other nodes, frames with an opcode other
+than 1, 2 or 3, and frames that a new start byte cuts short pass unchanged,
+except the answer bytes that the addressed node has already written into a
+FETCH frame. A node answers only complete frames.
 
 Status
 ~~~~~~
@@ -362,15 +364,22 @@ Code     Meaning
 12       ERROR: the access failed (unmapped address, a write to a
          read-only register, an access refused by the rules below, or
          aborted by a reset), no access since the last reset, or the
-         FETCH frame itself has a bad check byte
+         FETCH frame itself has a bad check byte. The data is 0. For a
+         FETCH frame with a bad check byte the data is not defined, and
+         the stored outcome stays for the next FETCH.
 =======  ==============================================================
 
 The FETCH answer is decided when the node sees byte 0 of the FETCH frame,
 and bytes 3 to 8 follow that decision. A node is busy from the edge it
 accepts an access until its core domain has finished it and the handshake
-has returned to idle, about eight ``ring_clk`` cycles. A histogram read
-or a CTRL write of 1 that waits for a clear is busy for up to 256 ``clk``
-cycles more. The host polls with FETCH until it reads OK or ERROR.
+has returned to idle. At both ``clk`` grades and any phase of the two
+clocks, a FETCH whose byte 0 reaches the node nine or more ``ring_clk``
+cycles after the accepted status byte answers OK or ERROR, and a READ or
+WRITE whose status byte reaches it that late is not rejected as busy. A
+histogram read that waits for a clear of its bank, or a CTRL write of 1
+that waits for the clears of both banks, takes up to 256 ``clk`` cycles
+longer, and both figures then become 57 ``ring_clk`` cycles. The host polls
+with FETCH until it reads OK or ERROR.
 
 Handshake between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -400,13 +409,18 @@ Address  Name             Access  Content
 0001     MBIST_CTRL       W       bit 0 START
 0002     MBIST_STATUS     R       bit 0 busy, bit 1 done, bit 2 fail
 0003     MBIST_FAIL       R       bits 13:0 fail bit of each macro (below)
-0004     MBIST_CYCLES     R       ``clk`` cycles of the last run
+0004     MBIST_CYCLES     R       ``clk`` cycles of the last run and,
+                                  during a run, the cycles since its
+                                  start
 0010     BUFFER_STATUS    R       bits 8:0 words in the buffer, bit 16
                                   overflow (sticky), bit 17 drop mode
 0011     DROP_COUNT       R       words dropped, saturating
 0012     BUFFER_CLEAR     W       bit 0 clears the overflow flag and
                                   DROP_COUNT
 =======  ===============  ======  ============================================
+
+The overflow flag and DROP_COUNT show a dropped word one cycle after drop
+mode and the word count do.
 
 Registers of a channel (node 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -421,7 +435,7 @@ Address        Name             Access  Content
 0002           CYCLE_COUNT      R       words taken since capture was enabled
 0003           FIRST_FAIL       R       cycle count of the first failing word
                                         since STATUS was last written, all
-                                        ones if none
+                                        ones if none, and after reset
 0004           HIST_CLEAR       W       bit 0 clears the rise bank, bit 1 the
                                         fall bank
 1000 + *i*     TABLE_LOW        R/W     table entry *i*, bits 31:0
@@ -439,8 +453,9 @@ Enabling capture (0 to 1) sets CYCLE_COUNT to 0. A word is taken when capture
 is enabled at the edge it moves from the port register to the delay register;
 the cycle count of a word is the number of words taken before it. A write to
 STATUS also sets FIRST_FAIL to all ones. Every other address is unmapped.
-At both levels a read of a write-only register returns 0 with OK, and a write
-to a read-only register ends in ERROR.
+At both levels, bits that the tables do not list read as 0, a read of a
+write-only register returns 0 with OK, and a write to a read-only register
+ends in ERROR.
 
 MBIST fail vector
 ~~~~~~~~~~~~~~~~~
@@ -473,8 +488,9 @@ Histogram read or clear while capture is      Refused: FETCH returns ERROR and n
 enabled                                       Updates of words taken before capture was
                                               disabled finish within eight cycles, before any
                                               later ring access reaches the core.
-Histogram read while a clear runs             The read waits for the clear to finish and
-                                              returns 0. FETCH returns BUSY meanwhile.
+Histogram read while a clear of its bank      The read waits for the clear to finish and
+runs                                          returns 0. FETCH returns BUSY meanwhile.
+                                              A clear of the other bank does not delay it.
 HIST_CLEAR while a clear runs                 The clear starts again from bin 0.
 CTRL write of 1 while a clear of either bank  The write waits until both banks' clears have
 runs                                          finished and then enables capture, so no update
@@ -525,12 +541,6 @@ follows a failing run. The fail bit of MBIST_STATUS follows ``mbist_fail``
 one cycle ahead of the port. A test program may therefore stop at
 ``mbist_fail`` without waiting for ``mbist_done``.
 
-This is release 1.1 (ECO 1 of the specification). In release 1.0.1
-``mbist_fail`` and the fail bit of MBIST_STATUS rose only with
-``mbist_done``, as the OR of the 14 fail bits at the end of the run. Every
-other port and register, and everything with ``mbist_mode`` low, is the same
-in both releases.
-
 The bits of MBIST_FAIL, for channel *n* from 0 to 3:
 
 =========  ========================================================
@@ -567,7 +577,9 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
 a two-flop synchronizer in each domain of each level. Both clocks must run
-during a reset.
+during a reset. Each must stay low for at least 400 ns (ten ``ring_clk``
+cycles), which covers the synchronizers on both sides, the longest handshake
+and the deepest pipeline.
 
 In each partition the registers that drive the SRAM pins, and those that
 open their clocks, take ``rst_n`` at a ``clk`` edge instead. Its fall is
@@ -585,9 +597,7 @@ them finishes:
 - a ring write to the table that the core had started is made in full or not
   at all.
 
-An access aborted by the reset still ends in ERROR. Each must stay low for at least 400 ns (ten ``ring_clk``
-cycles), which covers the synchronizers on both sides, the longest handshake
-and the deepest pipeline.
+An access aborted by the reset still ends in ERROR.
 
 =====================  ==========================================================
 Reset                  Effect
