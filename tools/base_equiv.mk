@@ -1,11 +1,12 @@
 .PHONY: base-equiv base-equiv-mutants
 
 # BASE EQUIVALENCE
-# The base's top and partition are proved unchanged since release 2.0: its RTL
-# is synthesized and checked against the work tree's RTL, with the partition a
-# box at the top and the macros compared at their pins.
-BASE_EQUIV_COMMIT ?= 31b9696
-BASE_EQUIV_LEVELS  = tmu_channel decorah_tmu
+# The base's top is proved unchanged since release 2.1: that release's RTL is
+# synthesized and checked against the work tree's RTL, with the partition a
+# box and the macros compared at their pins. The partition is not compared,
+# because release 2.2 repairs it.
+BASE_EQUIV_COMMIT ?= 871e2eb
+BASE_EQUIV_LEVELS  = decorah_tmu
 BASE_EQUIV_OUT     = $(EQCHECK_BUILD)/base_equiv
 BASE_EQUIV = EQUIV=$(EQUIV) SYNTH=$(SYNTH) $(EQCHECK_TOOLS)/base_equiv.sh --commit $(BASE_EQUIV_COMMIT) \
                $(addprefix --lib ,$(EQCHECK_LIBS)) --macro-lib $(EQCHECK_MACRO_LIB) --threads $(EQUIV_THREADS)
@@ -18,7 +19,6 @@ base-equiv:
 # MUTANTS
 # Each level's release copy gets one constant bit inverted on a path to a macro
 # pin, which the check must find. Only exit 1 passes here.
-BASE_EQUIV_CHANGE_tmu_channel = rtl/hist_bank.sv "clear_running ? 32'd0" "clear_running ? 32'd1"
 BASE_EQUIV_CHANGE_decorah_tmu = rtl/tmu_pkg.sv "GAP_MARKER = 7'b011_1111" "GAP_MARKER = 7'b011_1110"
 
 base-equiv-mutants:
