@@ -467,7 +467,7 @@ check pins {
 
 # Top only: each channel port lies under its partition pin, as the abstract
 # in the top gives it, and the abstract has the pins of the partition's own
-# placed DEF where that is built.
+# placed DEF. CHECK_PARTITION_DEF=none leaves the partition's DEF out.
 proc partition_def_pins {def_file} {
   set file [open $def_file]
   set text [read $file]
@@ -535,8 +535,10 @@ if {$level in {decorah_tmu decorah_tmu_2p}} {
     set summary "$compared channel ports under the partition pins of the abstract"
 
     set partition_def [setting CHECK_PARTITION_DEF]
-    if {![file exists $partition_def]} {
-      append summary "; tmu_channel not built, so the abstract is not compared with it"
+    if {$partition_def eq "none"} {
+      append summary "; the abstract is not compared with a placed tmu_channel (CHECK_PARTITION_DEF=none)"
+    } elseif {![file exists $partition_def]} {
+      fault "tmu_channel is not built: $partition_def is missing, so the abstract cannot be compared with it"
     } else {
       lassign [partition_def_pins $partition_def] width height pins
       if {abs($width - [$partition_master getWidth]) > 0.5 || abs($height - [$partition_master getHeight]) > 0.5} {

@@ -24,6 +24,8 @@ step signoff_decorah_tmu_2p_166mhz signoff_level decorah_tmu_2p_166mhz build/sig
 
 # OWN SCRIPTS
 step scan_shift_decorah_tmu_2p $MAKE --no-print-directory LEVEL=decorah_tmu_2p scan-shift
+step reset_x_2p $MAKE --no-print-directory reset-x RESET_DESIGN=decorah_tmu_2p RESET_CLK_NS=7.5
+step reset_x_2p_166mhz $MAKE --no-print-directory reset-x RESET_DESIGN=decorah_tmu_2p RESET_CLK_NS=6.0
 step floorplan_decorah_tmu_2p $MAKE --no-print-directory LEVEL=decorah_tmu_2p check-floorplan
 step clock_gating_2p $MAKE --no-print-directory clock-gating CLOCK_GATING_TOP=decorah_tmu_2p
 step flat_timing_2p $MAKE --no-print-directory flat-timing FLAT_TOP_DESIGN=decorah_tmu_2p \

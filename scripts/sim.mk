@@ -51,14 +51,16 @@ test-sram-models:
 	exit $$status
 
 # RESET X
-# The top's RTL from an unknown start, then the partition's netlist and, once
-# it has a database, the top's.
+# The top's RTL from an unknown start, then the partition's netlist and the
+# top's, each from its latest database. RESET_DESIGN=decorah_tmu_2p takes the
+# derivative.
 RESET_SEEDS  ?= 1 2 3
 RESET_CLK_NS ?= 7.5
+RESET_DESIGN ?= decorah_tmu
 
 reset-x:
-	@$(sim_environment) RESET_SEEDS="$(RESET_SEEDS)" RESET_CLK_NS=$(RESET_CLK_NS) \
-	  RESET_WORK=$(PROJECT)/build/reset_x/runs_$(RESET_CLK_NS) $(PROJECT)/scripts/reset_x/reset_x.sh
+	@$(sim_environment) RESET_SEEDS="$(RESET_SEEDS)" RESET_CLK_NS=$(RESET_CLK_NS) RESET_DESIGN=$(RESET_DESIGN) \
+	  RESET_WORK=$(PROJECT)/build/reset_x/$(RESET_DESIGN)_$(RESET_CLK_NS) $(PROJECT)/scripts/reset_x/reset_x.sh
 
 test-reset-x:
 	@$(sim_environment) $(PROJECT)/scripts/reset_x/test_reset_x.sh

@@ -91,7 +91,7 @@ for entry in "${cases[@]}"; do
   # only in the good_pair and partition_pin cases, so that a partition
   # rebuilt since the top's views were written fails one case alone.
   inputs=(CHECK_DEF="$good/placed.def" CHECK_FLOORPLAN_DEF="$good/floorplan.def"
-          CHECK_PIN_ORDER="$good/pin_order.txt" CHECK_PARTITION_DEF="$work/none/placed.def")
+          CHECK_PIN_ORDER="$good/pin_order.txt" CHECK_PARTITION_DEF=none)
   settings=()
   kind=${recipe%%:*}
   case_name=${recipe#*:}

@@ -2,7 +2,8 @@
 set -u -o pipefail
 
 project=${PROJECT:?}
-work=${RESET_WORK:-$project/build/reset_x/runs}
+design=${RESET_DESIGN:-decorah_tmu}
+work=${RESET_WORK:-$project/build/reset_x/$design}
 rtl_dir=${RESET_RTL_DIR:-$project/rtl}
 runs=${RESET_RUNS:-rtl channel top}
 seeds=${RESET_SEEDS:-1 2 3}
@@ -16,6 +17,12 @@ fail() {
   echo "RESET X: FAIL"
   exit 1
 }
+
+case $design in
+  decorah_tmu|decorah_tmu_2p) ;;
+  *) fail "$design is not decorah_tmu or decorah_tmu_2p" ;;
+esac
+description=$project/designs/$design.json
 
 case $work in
   */build/reset_x/*) rm -rf "$work" ;;
@@ -40,9 +47,16 @@ write_netlist() {
   local build=$project/build/$level
   local stage
   stage=$(latest_stage "$build")
-  [ -n "$stage" ] || return 1
-  VERILOG_IN=$build/$stage.odb VERILOG_OUT=$output $NETLIST_WRITER "$project/flow/write_verilog.tcl" \
-    > "$output.log" 2>&1 || { tail -5 "$output.log"; return 1; }
+  if [ -z "$stage" ]; then
+    echo "no database of $level in $build" >&2
+    return 1
+  fi
+  if ! VERILOG_IN=$build/$stage.odb VERILOG_OUT=$output $NETLIST_WRITER "$project/flow/write_verilog.tcl" \
+       > "$output.log" 2>&1; then
+    tail -5 "$output.log" >&2
+    echo "$output could not be written from $build/$stage.odb" >&2
+    return 1
+  fi
   echo "$stage"
 }
 
@@ -57,7 +71,13 @@ common_files() {
 
 rtl_files() {
   python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
-    "$project/designs/decorah_tmu.json" | sed "s|^rtl/|$rtl_dir/|"
+    "$description" | sed "s|^rtl/|$rtl_dir/|"
+}
+
+# The defines of the design's bench settings select the top.
+top_defines() {
+  python3 -c 'import json, sys; print("\n".join("+define+" + name for name in json.load(open(sys.argv[1]))["bench"].get("defines", [])))' \
+    "$description"
 }
 
 # RUNS
@@ -87,31 +107,32 @@ run_seeds() {
 for run in $runs; do
   case $run in
     rtl)
-      sources=$(rtl_files) && [ -n "$sources" ] || fail "no RTL list in $project/designs/decorah_tmu.json"
+      sources=$(rtl_files) && [ -n "$sources" ] || fail "no RTL list in $description"
       for file in $sources; do
         [ -f "$file" ] || fail "RTL source $file is missing"
       done
-      { common_files; echo "$sources"; echo "+define+RESET_CLK_NS=$period"; echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/rtl.f"
-      run_seeds "decorah_tmu RTL" "$work/rtl.f"
+      defines=$(top_defines) || fail "no bench settings in $description"
+      { common_files; echo "$sources"; [ -z "$defines" ] || echo "$defines"; echo "+define+RESET_CLK_NS=$period"; \
+        echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/rtl.f"
+      run_seeds "$design RTL" "$work/rtl.f"
       ;;
     channel)
       stage=$(write_netlist tmu_channel "$work/tmu_channel.v") \
-        || fail "no tmu_channel database to simulate (make place LEVEL=tmu_channel builds one)"
+        || fail "no tmu_channel netlist to simulate (make place LEVEL=tmu_channel builds one)"
       { common_files; echo "$work/tmu_channel.v"; echo "+define+CHANNEL"; \
         echo "+define+RESET_CLK_NS=$period"; echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/channel.f"
       run_seeds "tmu_channel $stage netlist" "$work/channel.f" --gates
       ;;
     top)
-      # Needs the partition's netlist too, and runs only where the top has a database.
-      if ! stage=$(write_netlist decorah_tmu "$work/decorah_tmu.v"); then
-        echo "decorah_tmu netlist: not built, not run"
-        continue
-      fi
+      # The partitions run from their own netlist.
+      stage=$(write_netlist "$design" "$work/$design.v") \
+        || fail "no $design netlist to simulate (make final LEVEL=$design builds one)"
       [ -f "$work/tmu_channel.v" ] || write_netlist tmu_channel "$work/tmu_channel.v" > /dev/null \
-        || fail "no tmu_channel database for the top's netlist"
-      { common_files; echo "$work/tmu_channel.v"; echo "$work/decorah_tmu.v"; \
+        || fail "no tmu_channel netlist for the partitions of $design"
+      defines=$(top_defines) || fail "no bench settings in $description"
+      { common_files; echo "$work/tmu_channel.v"; echo "$work/$design.v"; [ -z "$defines" ] || echo "$defines"; \
         echo "+define+RESET_CLK_NS=$period"; echo "$project/scripts/reset_x/reset_x_tb.sv"; } > "$work/top.f"
-      run_seeds "decorah_tmu $stage netlist" "$work/top.f" --gates
+      run_seeds "$design $stage netlist" "$work/top.f" --gates
       ;;
     *)
       fail "unknown run $run"

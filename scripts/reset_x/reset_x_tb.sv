@@ -69,7 +69,11 @@ module reset_x_tb;
   wire          mbist_fail;
   wire  [5:0]   scan_out [5];
 
+`ifdef TMU_2P
+  decorah_tmu_2p dut (
+`else
   decorah_tmu dut (
+`endif
     .ch0_sample   (sample[0]),
     .ch0_vector   (vector[0]),
     .ch0_fail     (fail[0]),
