@@ -15,10 +15,13 @@ step build_decorah_tmu $MAKE --no-print-directory LEVEL=decorah_tmu gds views do
 
 # SIGN-OFF COMMAND
 # One build, judged as the 133 MHz part and as the 166 MHz grade.
-step signoff_tmu_channel signoff_level tmu_channel build/signoff/tmu_channel_full
-step signoff_decorah_tmu signoff_level decorah_tmu build/signoff/decorah_tmu_full
-step signoff_tmu_channel_166mhz signoff_level tmu_channel_166mhz build/signoff/tmu_channel_166mhz_full
-step signoff_decorah_tmu_166mhz signoff_level decorah_tmu_166mhz build/signoff/decorah_tmu_166mhz_full
+# SIGNOFF_RECORD=1 writes the runs' figures into runs/signoff.csv, for a new
+# baseline after a change of the layout.
+record=${SIGNOFF_RECORD:+--record}
+step signoff_tmu_channel signoff_level tmu_channel build/signoff/tmu_channel_full $record
+step signoff_decorah_tmu signoff_level decorah_tmu build/signoff/decorah_tmu_full $record
+step signoff_tmu_channel_166mhz signoff_level tmu_channel_166mhz build/signoff/tmu_channel_166mhz_full $record
+step signoff_decorah_tmu_166mhz signoff_level decorah_tmu_166mhz build/signoff/decorah_tmu_166mhz_full $record
 
 # OWN SCRIPTS
 # Scan shift runs on the 40 ns shift clock of both grades, and the floorplan
@@ -41,8 +44,8 @@ step mbist_lines $MAKE --no-print-directory mbist-lines MBIST_RUN=build/signoff/
 step mbist_lines_166mhz $MAKE --no-print-directory mbist-lines MBIST_RUN=build/signoff/decorah_tmu_166mhz_full MBIST_MACROS=14
 step equiv_partition $MAKE --no-print-directory ci-equiv
 step equiv_top $MAKE --no-print-directory ci-equiv-top
-step equiv_release_2_0 $MAKE --no-print-directory base-equiv
-step test_equiv_release_2_0 $MAKE --no-print-directory base-equiv-mutants
+step equiv_release_2_1 $MAKE --no-print-directory base-equiv
+step test_equiv_release_2_1 $MAKE --no-print-directory base-equiv-mutants
 step test_checks env CHECK_TEST_LEVELS="tmu_channel decorah_tmu" $MAKE --no-print-directory test-checks
 step test_scan_shift $MAKE --no-print-directory test-scan-shift
 step test_reset_x $MAKE --no-print-directory test-reset-x
