@@ -142,8 +142,10 @@ if {$mode eq "flow"} {
 
 # RESETS
 # rst_n and ring_rst_n are asserted asynchronously and released through each
-# domain's reset synchronizer. The bound is the partition's share of one core
-# period from the top's pin, and a hold check has no meaning for them.
+# domain's reset synchronizer, and rst_n is also sampled by a two-flop
+# synchronizer for the registers in front of the SRAMs. The bound is the
+# partition's share of one core period from the top's pin, and a hold check
+# has no meaning for them.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] $reset_bound
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -112,7 +112,9 @@ Resets and static inputs
 ------------------------
 
 ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and released through
-the reset synchronizers, so they have no port budget. Each is bounded with
+the reset synchronizers, and in a partition ``rst_n`` is also sampled by the
+two-flop synchronizer of the reset taken at a ``clk`` edge, so they have no
+port budget. Each is bounded with
 ``set_max_delay -ignore_clock_latency`` and has no hold check. The whole
 bound is one core period from the top's pin to the last synchronizer. The top
 takes 3.5 ns of it, to its own synchronizers and along the strip to the

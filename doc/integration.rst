@@ -184,7 +184,8 @@ The port delays below count from the mean clock arrival at the block's
 registers, not from the clock pin (partition port budgets note, first
 section). The Liberty views carry the insertion delay between the two.
 
-``mbist_mode`` may change only while ``rst_n`` is low. ``test_mode`` is
+``mbist_mode`` may change only while ``rst_n`` is low, from the fourth
+``clk`` edge after its fall. ``test_mode`` is
 static for a whole scan session. In func both are low, and every mode's
 case analysis is in its SDC.
 

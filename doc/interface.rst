@@ -519,7 +519,8 @@ MBIST
 -----
 
 ``mbist_mode`` is a static mode pin: it may change only while ``rst_n`` is
-low. A run is started by a WRITE of 1 to MBIST_CTRL while ``mbist_mode`` is
+low, from the fourth ``clk`` edge after its fall, when the registers in front
+of the SRAM pins have been cleared. A run is started by a WRITE of 1 to MBIST_CTRL while ``mbist_mode`` is
 high.
 ``mbist_mode`` connects every macro's BIST port and holds capture off. The
 sequencer first clears every collar's fail bit and then runs March C-
@@ -587,15 +588,18 @@ sampled by a two-flop synchronizer, and they clear at the third ``clk`` edge
 after the fall (the fourth if the fall comes within the first edge's setup
 time), so a reset never changes a macro pin between edges. Through ``rst_n``
 every word of the partitions' SRAMs keeps its value, apart from the MBIST
-case in the table below. Until those registers clear, the work already past
-them finishes:
+case in the table below. The return buffer's words are discarded by the
+reset and never read afterwards. Until those registers clear, the work
+already past them finishes:
 
 - a word's histogram update counts when ``rst_n`` falls after the word's
   fifth ``clk`` edge (the edge that takes it into the port register is the
   first), and is lost when it falls before;
-- a running clear writes zeros to at most four more bins, from where it was;
+- a running clear, or one that the core had started, writes zeros to at
+  most four more bins, from where it was;
 - a ring write to the table that the core had started is made in full or not
-  at all.
+  at all, and a CTRL write it had started may set the capture bit until the
+  reset clears it.
 
 An access aborted by the reset still ends in ERROR.
 

@@ -157,13 +157,16 @@ Clock         Period     Use
 Each domain of each level releases its reset through ``reset_sync``. In a
 partition, ``reset_edge_sync`` also samples ``rst_n`` through a ``sync_2ff``
 and gives the registers in front of the SRAM pins a core reset that is
-asserted at a ``clk`` edge and released with the other. These registers
-reset synchronously, or have no reset where they hold only data: the table
-address and write registers, the held ring address and data, the decode, the
-capture bit, ``access_start``, the taken bits, the encoder's position and
-expected-time registers, the histogram update registers and the whole of both
-banks' update, clear and read logic. The pipeline clock's gates and the gates
-of those registers open for this reset. A macro pin therefore never changes
+asserted and released at ``clk`` edges: it follows ``rst_n`` by two edges, or
+three when the change meets the first edge's setup time, and is unknown
+until the second edge after power-up. These registers reset synchronously
+on it (``access_start`` on its clear), or have no reset where they hold only
+data: the table address and write registers, the decode, the capture bit,
+``access_start``, the taken bits, the encoder's position and expected-time
+registers, the histogram update registers and the whole of both banks'
+update, clear and read logic. The held ring address, data and operation have
+no reset and load only when an access starts. The pipeline clock's gates
+and the gates of those registers open for this reset. A macro pin therefore never changes
 between ``clk`` edges when ``rst_n`` falls. Where the asynchronous clear
 reaches the inputs of these registers, it has already cleared the enable of
 the word concerned, so no word with mixed bits is written, and a write that
@@ -193,9 +196,11 @@ following holds, and is stopped at every other edge.
 Case       Condition at edge *n*
 =========  ===================================================================
 test       ``test_mode`` is high
-reset      edge *n* is the third or a later edge after ``rst_n`` falls while
-           it is low, or the first or second edge after it rises (the
-           partition's edge-taken reset is asserted)
+reset      edge *n* is the third or a later edge after ``rst_n`` falls (the
+           fourth or later when the fall meets the first edge's setup time)
+           while it is low, or the first or second edge after it rises (the
+           partition's edge-taken reset is asserted); at power-up the first
+           two edges are not defined
 capture    capture is enabled at edge *n* or at one of the five edges before
            it, counting only edges after the reset's release
 =========  ===================================================================

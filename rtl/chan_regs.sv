@@ -94,25 +94,18 @@ module chan_regs
 
   // HELD ACCESS
   // The ring side holds its fields only until done, so they are copied here.
-  // The held access and its decode feed the table and bank pins, so they
-  // take the reset at a clk edge, or none.
+  // They feed the table and bank pins, so they have no reset and load only
+  // at an access start, never while the ring side may be changing them.
   clock_gate u_access_gate (
     .clk         (clk),
-    .rst_n       (edge_rst_n),
+    .rst_n       (1'b1),
     .enable      (access_start),
     .test_enable (test_mode),
     .gated_clk   (access_clock)
   );
 
   always_ff @(posedge access_clock) begin
-    if (!edge_rst_n) begin
-      write <= 1'b0;
-    end else begin
-      write <= access_write;
-    end
-  end
-
-  always_ff @(posedge access_clock) begin
+    write <= access_write;
     address <= access_address;
     write_data <= access_write_data;
   end

@@ -1,8 +1,8 @@
 // Core reset asserted at a clk edge, for the registers in front of the SRAMs.
 module reset_edge_sync (
   input  logic clk,
-  input  logic rst_n,        // the reset pin
-  input  logic rst_n_sync,   // the same reset from reset_sync
+  input  logic rst_n,
+  input  logic test_mode,
   output logic rst_n_edge
 );
 
@@ -15,8 +15,7 @@ module reset_edge_sync (
     .q     (sampled)
   );
 
-  // Assertion needs both low, so it follows the sampled pin and comes at an
-  // edge. Release follows the first of the two, never after rst_n_sync.
-  assign rst_n_edge = sampled | rst_n_sync;
+  // Test mode holds the release, as in reset_sync.
+  assign rst_n_edge = sampled | test_mode;
 
 endmodule

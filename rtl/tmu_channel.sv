@@ -44,7 +44,7 @@ module tmu_channel
   reset_edge_sync u_core_edge_reset (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_n_sync (core_rst_n),
+    .test_mode  (test_mode),
     .rst_n_edge (core_edge_rst_n)
   );
 

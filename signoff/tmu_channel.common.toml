@@ -90,7 +90,7 @@ model = ["tb/models/sram_1p_bist_model.sv", "tb/models/RM_IHPSG13_1P_256x64_c2_b
 scheme = "reset"
 modes = ["func", "mbist"]
 from = ["rst_n", "ring_rst_n"]
-reason = "both resets are asserted asynchronously and released through a two-flop reset synchronizer in their own domain"
+reason = "both resets are asserted asynchronously and released through a two-flop reset synchronizer in their own domain; rst_n is also sampled by a two-flop synchronizer, which gives the registers in front of the SRAMs a reset taken at a clk edge"
 
 [[crossing]]
 scheme = "other"
