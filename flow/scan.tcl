@@ -71,26 +71,56 @@ proc clock_domain {iterm} {
 
 # SYNCHRONIZER FIRST STAGES
 # A flop is taken as a first stage if the logic before its data pin reads a
-# flop of another domain, or if its data is constant and its reset comes
-# from a port (the first stage of a reset synchronizer). Data registers that
-# capture held values from the other domain are caught as well, which only
-# keeps them off the ends of the chains too.
-proc driven_by_port {net} {
+# flop of another domain, if its data is constant and its reset comes from a
+# port (the first stage of a reset synchronizer), or if its data comes
+# straight from a port that also clears flops (a reset pin sampled at a clock
+# edge). Data registers that capture held values from the other domain are
+# caught as well, which only keeps them off the ends of the chains too.
+proc input_port_of {net} {
   for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} {
-        return 1
+        return $bterm
       }
     }
     set driver [net_driver $net]
     if {$driver eq ""} {
-      return 0
+      return ""
     }
     set cell [[[$driver getInst] getMaster] getName]
     if {![string match sg13g2_buf_* $cell]} {
-      return 0
+      return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc driven_by_port {net} {
+  return [expr {[input_port_of $net] ne ""}]
+}
+
+# Whether a port's net, through buffers, reaches a flop's reset pin.
+proc clears_flops {bterm} {
+  set queue [list [$bterm getNet]]
+  for {set depth 0} {$depth < 8 && [llength $queue]} {incr depth} {
+    set next {}
+    foreach net $queue {
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        if {[[$load getMTerm] getName] eq "RESET_B"} {
+          return 1
+        }
+        set cell [[[$load getInst] getMaster] getName]
+        if {[string match sg13g2_buf_* $cell]} {
+          set output [[$load getInst] findITerm X]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set queue $next
   }
   return 0
 }
@@ -173,7 +203,8 @@ proc is_first_stage {inst domain_of} {
     set reset [$inst findITerm RESET_B]
     return [expr {$reset ne "NULL" && [driven_by_port [$reset getNet]]}]
   }
-  return 0
+  set port [input_port_of $data]
+  return [expr {$port ne "" && [clears_flops $port]}]
 }
 
 # SWAP
