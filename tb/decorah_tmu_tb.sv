@@ -37,6 +37,7 @@ module decorah_tmu_tb;
   localparam int  SLOTS = 64;
   localparam int  RING_HISTORY = 512;
   localparam int  FAIL_DELAY = 8;              // drive edge to the edge that samples fail (latency 7)
+  localparam int  HISTOGRAM_EDGE = 5;          // a word's update counts if rst_n falls after this edge of it
   localparam int  READ_TO_COMPARE = 2;         // macro read edge to the collar's sticky fail
   localparam int  COMPARE_TO_PORT = 4;         // sticky fail to the mbist_fail register
   localparam int  ERROR_LIMIT = 200;
@@ -82,6 +83,7 @@ module decorah_tmu_tb;
     logic [15:0]  vector;
     logic [1:0]   taken;              // 0 no, 1 yes, 2 not known yet
     logic         sentinel;
+    logic         histogram_late;     // counted once the flags show it taken
     logic         window_uncertain;
     logic         status_uncertain;
     logic [3:0]   fail_old;
@@ -154,6 +156,7 @@ module decorah_tmu_tb;
     bit             changing_enable [4];
     bit             changing_sentinel [4];
     bit             changing_graded;  // words keep their compare bits while capture changes
+    bit             changing_histogram [4];   // and their histogram bits, counted when the flags show them taken
     stimulus_t      steady_word [4];
     bit             taken_seen [4];
     bit             untaken_seen [4];
@@ -235,6 +238,12 @@ module decorah_tmu_tb;
     longint      ring_release_edge;
     longint      ring_last_start;
 
+    // SRAM PIN TIMING
+    bit     pin_scope [$];            // the model is one of the partitions' macros
+    int     pin_seen [$];             // its changes already reported
+    int     pin_seen_all;
+    int     top_pin_changes;
+
     // REPORTING
     function automatic void report_error(string message);
       errors++;
@@ -249,6 +258,13 @@ module decorah_tmu_tb;
         if (first_error == "") first_error = $sformatf("%0d same-edge accesses of one address from both ports",
                                                        sram_fault_pkg::collisions);
       end
+      take_pin_changes();
+      if (sram_fault_pkg::pin_check == 0) begin
+        errors++;
+        if (first_error == "") first_error = "the SRAM pin timing check was never armed";
+      end
+      $display("SRAM pin timing: %0d partition macros checked, %0d changes between clk edges at the top's buffer macros",
+               partition_macros(), top_pin_changes);
       $display("run %s: %0d clk cycles, %0d words transferred, %0d gap words", test_name, cycle, transfers,
                gap_words_seen);
       $display("FIGURE cycles %0d", cycle);
@@ -498,7 +514,12 @@ module decorah_tmu_tb;
               taken_possible[channel]++;
               taken_certain[channel]++;
               note_taken(channel, index, observed);
+              if (slot.histogram_late) channels[channel].count_histogram(slot.result);
             end else if (observed == '0) begin
+              if (slot.histogram_late && slot.vector[VECTOR_HISTOGRAM]) begin
+                report_error($sformatf("ch%0d histogram word at cycle %0d passes every edge, so its flags cannot show whether it was taken",
+                                       channel, index));
+              end
               count_valid[channel] = 1'b0;
               taken_possible[channel]++;
             end else begin
@@ -575,8 +596,9 @@ module decorah_tmu_tb;
       end
     endfunction
 
+    // Applied at the word's fifth edge, since a reset after it no longer stops the update.
     function automatic void apply_histograms();
-      longint index = cycle - FAIL_DELAY;
+      longint index = cycle - HISTOGRAM_EDGE;
       if (index < 0 || !pins.rst_n) return;
       for (int channel = 0; channel < 4; channel++) begin
         slot_t slot = slots[channel][index % SLOTS];
@@ -641,9 +663,11 @@ module decorah_tmu_tb;
         end else begin
           slot.taken = 2'd2;
           word.vector = changing_sentinel[channel] ? sentinel_vector() :
+                        changing_histogram[channel] ? {word.vector[15:13], 1'b0, word.vector[11:0]} :
                         changing_graded ? {word.vector[15:14], 2'b0, word.vector[11:0]} :
                         {word.vector[15:14], 6'b0, word.vector[7:0]};
-          slot.sentinel = changing_sentinel[channel];
+          slot.sentinel       = changing_sentinel[channel];
+          slot.histogram_late = changing_histogram[channel] && !changing_sentinel[channel];
         end
         if (window_changing[channel]) begin
           slot.window_uncertain          = 1'b1;
@@ -674,6 +698,74 @@ module decorah_tmu_tb;
       end
       ready_last = ready;
       return ready;
+    endfunction
+
+    // SRAM PIN TIMING
+    // Every partition registers the macro pins with rst_n taken at a clk edge, so a change between edges
+    // at one of its macros is an error. The top's buffer has no such rule; its changes are only counted.
+    function automatic void arm_pin_check();
+      string banks [3] = '{"u_hist_rise", "u_hist_fall", "u_table"};
+      int    matched = 0;
+      pin_scope.delete();
+      pin_seen.delete();
+      foreach (sram_fault_pkg::model_names[model]) begin
+        bit in_partition = 1'b0;
+        for (int channel = 0; channel < 4; channel++) begin
+          foreach (banks[bank]) begin
+            if (sram_fault_pkg::instance_matches(sram_fault_pkg::model_names[model],
+                                                 $sformatf("u_ch%0d.%s.u_ram.u_macro", channel, banks[bank]))) begin
+              in_partition = 1'b1;
+            end
+          end
+        end
+        pin_scope.push_back(in_partition);
+        pin_seen.push_back(sram_fault_pkg::pin_changes[model]);
+        if (in_partition) matched++;
+      end
+      if (matched != 12) report_error($sformatf("%0d SRAM models found in the partitions, expected 12", matched));
+      pin_seen_all = sram_fault_pkg::pin_changes_all;
+      if (pins.test_mode === 1'b0) sram_fault_pkg::pin_check = 1;
+    endfunction
+
+    function automatic int partition_macros();
+      int count = 0;
+      foreach (pin_scope[model]) if (pin_scope[model]) count++;
+      return count;
+    endfunction
+
+    function automatic void take_pin_changes();
+      if (sram_fault_pkg::pin_changes_all == pin_seen_all) return;
+      pin_seen_all = sram_fault_pkg::pin_changes_all;
+      foreach (pin_seen[model]) begin
+        int count = sram_fault_pkg::pin_changes[model] - pin_seen[model];
+        if (count == 0) continue;
+        pin_seen[model] = sram_fault_pkg::pin_changes[model];
+        if (pin_scope[model]) begin
+          report_error($sformatf("%s: %0d change(s) of a functional pin between clk edges, the latest of %s at %0.3f ns",
+                                 sram_fault_pkg::model_names[model], count, sram_fault_pkg::pin_change_name[model],
+                                 sram_fault_pkg::pin_change_ns[model]));
+        end else begin
+          if (top_pin_changes < 5) begin
+            $display("note: %s outside the partitions: %s changed between clk edges at %0.3f ns",
+                     sram_fault_pkg::model_names[model], sram_fault_pkg::pin_change_name[model],
+                     sram_fault_pkg::pin_change_ns[model]);
+          end
+          top_pin_changes += count;
+        end
+      end
+    endfunction
+
+    function automatic int model_of(string suffix);
+      int found = -1;
+      int count = 0;
+      foreach (sram_fault_pkg::model_names[model]) begin
+        if (sram_fault_pkg::instance_matches(sram_fault_pkg::model_names[model], suffix)) begin
+          found = model;
+          count++;
+        end
+      end
+      if (count != 1) report_error($sformatf("%0d SRAM models match %s", count, suffix));
+      return found;
     endfunction
 
     // FAULTY READ RECORD
@@ -765,6 +857,8 @@ module decorah_tmu_tb;
         edges_since_release++;
       end
       port_in_reset = !pins.rst_n || edges_since_release <= 2;
+      for (int channel = 0; channel < 4; channel++) channels[channel].mbist_mode = pins.mbist_mode;
+      take_pin_changes();
 
       if (checking) begin
         if (!pins.rst_n && (pins.fail_pins[0] != 0 || pins.fail_pins[1] != 0 || pins.fail_pins[2] != 0 || pins.fail_pins[3] != 0)) begin
@@ -1467,6 +1561,7 @@ module decorah_tmu_tb;
       pins.mbist_mode = mbist;
       wait_clear(RESET_NS);
       sram_fault_pkg::collision_check = 1;
+      arm_pin_check();
       pins.rst_n      = 1'b1;
       pins.ring_rst_n = 1'b1;
       wait_ring(4);
@@ -2218,6 +2313,7 @@ module decorah_tmu_tb;
       read_histograms(16);
       check_channel_status();
       histogram_saturation();
+      clear_then_capture_all();
     endtask
 
     // SATURATION
@@ -2290,6 +2386,178 @@ module decorah_tmu_tb;
       end
       ring_batch(items, "saturated bin");
       $display("histogram saturation: %0d bins preloaded, hit and read back", items.size());
+    endtask
+
+    // CLEAR THEN CAPTURE
+    // HIST_CLEAR of both banks, and CTRL = 1 sent right behind it until the node accepts, with a
+    // histogram word in every cycle. The words hit three bins of each bank in turn, so each bin is hit
+    // every third cycle, beyond the two-edge write history, and every update reads the macro: one that
+    // met the clear would be missing from the count. Every compared edge fails in window set 15, so the
+    // fail flags show exactly which words were taken.
+    localparam int CLEAR_SET = 254;
+    localparam int CLEAR_CTRL_FRAMES = 3;
+    localparam int CLEAR_FETCH_FRAMES = 12;
+    localparam real CLEAR_WORDS_NS = 9000.0;      // the words outlast the frames at either period
+    localparam int CTRL_BUSY_RING_CYCLES = 19;    // handshake and one FETCH spacing beyond the clear
+
+    // HR rises and LF falls at these strobes against expected times of 128, one strobe per bin.
+    function automatic int clear_strobe(int index, bit fall);
+      case (index % 3)
+        0:       return fall ? 29 : 30;
+        1:       return fall ? 32 : 31;
+        default: return fall ? 34 : 33;
+      endcase
+    endfunction
+
+    function automatic int clear_bin(int index, bit fall);
+      return histogram_bin(4 * clear_strobe(index, fall) - 128);
+    endfunction
+
+    function automatic logic [127:0] clear_sample(int index);
+      return {strobes(5, clear_strobe(index, 1'b1) - 1), strobes(clear_strobe(index, 1'b0), 50)};
+    endfunction
+
+    task automatic clear_then_capture_setup();
+      access_t items [$];
+      for (int channel = 0; channel < 4; channel++) begin
+        add_entry(items, channel, CLEAR_SET, make_entry(128, 0, 0, 128, SENTINEL_WINDOWS, SENTINEL_WINDOWS));
+        add_entry(items, channel, SENTINEL_SET, make_entry(0, 0, 0, 0, SENTINEL_WINDOWS, SENTINEL_WINDOWS));
+        for (int window = 0; window < NUM_WINDOWS; window++) begin
+          add_write(items, channel + 1, CHANNEL_WINDOW + 16'(8 * SENTINEL_WINDOWS + window), make_window(1, 0));
+        end
+      end
+      ring_batch(items, "clear then capture setup");
+    endtask
+
+    task automatic clear_then_capture(int channel);
+      int          node = channel + 1;
+      int          words = int'(CLEAR_WORDS_NS / period_ns);
+      frame_t      frames [$];
+      int          tags [$];
+      longint      starts [$];
+      logic [7:0]  answers [$];
+      frame_t      back;
+      bit          lost;
+      logic [7:0]  status;
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit          known;
+      int          accepted = -1;
+      int          first_ok = -1;
+      int          busy = 0;
+      longint      clear_status;
+      longint      ctrl_status;
+      longint      after_clear;
+      longint      after_ctrl;
+      access_t     items [$];
+
+      @(negedge pins.clk);
+      capture_state[channel]      = CAPTURE_CHANGING;
+      changing_enable[channel]    = 1'b1;
+      changing_sentinel[channel]  = 1'b0;
+      changing_histogram[channel] = 1'b1;
+      taken_seen[channel]         = 1'b0;
+      untaken_seen[channel]       = 1'b0;
+      first_taken_index[channel]  = -1;
+      last_taken_index[channel]   = -1;
+      count_valid[channel]        = 1'b1;
+      taken_certain[channel]      = 0;
+      taken_possible[channel]     = 0;
+      for (int index = 0; index < words; index++) begin
+        push_word(channel, clear_sample(index), make_vector(CLEAR_SET, 4'b1001, 1'b0, 1'b1));
+      end
+      wait_clk(20);
+
+      // back to back: the clear, the CTRL writes, then FETCHes
+      frames.push_back(make_frame(OPCODE_WRITE, 4'(node), CHANNEL_HIST_CLEAR, 32'h3));
+      repeat (CLEAR_CTRL_FRAMES) frames.push_back(make_frame(OPCODE_WRITE, 4'(node), CHANNEL_CTRL, 32'h1));
+      repeat (CLEAR_FETCH_FRAMES) frames.push_back(make_frame(OPCODE_FETCH, 4'(node), '0, '0));
+      foreach (frames[index]) tags.push_back(ring_send(frames[index]));
+      void'(channels[channel].access(1'b1, CHANNEL_HIST_CLEAR, 32'h3, unused, known));
+      foreach (frames[index]) begin
+        ring_receive(tags[index], back, lost);
+        starts.push_back(ring_last_start);
+        if (lost) begin
+          report_error($sformatf("ch%0d clear then capture: frame %0d lost", channel, index));
+          answers.push_back(8'hFF);
+          continue;
+        end
+        judge_frame(frames[index], back, status, data);
+        answers.push_back(status);
+      end
+
+      if (answers[0] != STATUS_ACCEPTED) report_error($sformatf("ch%0d HIST_CLEAR answered %h", channel, answers[0]));
+      for (int index = 1; index <= CLEAR_CTRL_FRAMES; index++) begin
+        if (answers[index] == STATUS_ACCEPTED && accepted < 0) accepted = index;
+        else if (answers[index] != STATUS_REJECTED) begin
+          report_error($sformatf("ch%0d CTRL write %0d behind HIST_CLEAR answered %h", channel, index, answers[index]));
+        end
+      end
+      for (int index = CLEAR_CTRL_FRAMES + 1; index < frames.size(); index++) begin
+        if (answers[index] == STATUS_OK && first_ok < 0) first_ok = index;
+        else if (answers[index] == STATUS_BUSY && first_ok < 0) busy++;
+        else if (answers[index] != STATUS_OK) begin
+          report_error($sformatf("ch%0d FETCH %0d of the held CTRL write answered %h", channel, index, answers[index]));
+        end
+      end
+
+      // The clear starts after its WRITE's status byte passes the node and runs 256 cycles, so no FETCH
+      // decided before that may answer OK.
+      if (accepted < 0 || first_ok < 0) begin
+        report_error($sformatf("ch%0d clear then capture: CTRL accepted at frame %0d, first OK at frame %0d", channel,
+                               accepted, first_ok));
+      end else begin
+        clear_status = status_edge(starts[0], node);
+        ctrl_status  = status_edge(starts[accepted], node);
+        after_clear  = clk_edges_between(ring_edge_time(clear_status), ring_edge_time(byte_edge(starts[first_ok], node, 0)));
+        after_ctrl   = clk_edges_between(ring_edge_time(ctrl_status), ring_edge_time(byte_edge(starts[first_ok], node, 0)));
+        $display("ch%0d clear then capture: CTRL accepted in frame %0d, %0d BUSY, first OK %0d clk cycles after the HIST_CLEAR status byte and %0d after the CTRL's",
+                 channel, accepted, busy, after_clear, after_ctrl);
+        if (busy == 0) report_error($sformatf("ch%0d CTRL write during a clear was never BUSY", channel));
+        if (after_clear < CLEAR_CYCLES) begin
+          report_error($sformatf("ch%0d CTRL write answered OK %0d clk cycles after HIST_CLEAR, before the clear ended",
+                                 channel, after_clear));
+        end
+        if (real'(after_ctrl) > real'(CLEAR_CYCLES) + real'(CTRL_BUSY_RING_CYCLES) * 2.0 * RING_HALF_NS / period_ns) begin
+          report_error($sformatf("ch%0d CTRL write still BUSY %0d clk cycles after it was accepted", channel, after_ctrl));
+        end
+        judge_access(node, 1'b1, CHANNEL_CTRL, 32'h1, OUTCOME_OK, '0, "held CTRL");
+      end
+
+      wait_clk(40);
+      set_capture(channel, 1'b0, 1'b1);
+      changing_histogram[channel] = 1'b0;
+      stimulus_queue[channel].delete();
+      wait_clk(2 * CLEAR_CYCLES);
+      channels[channel].clear_rise_running = 1'b0;
+      channels[channel].clear_fall_running = 1'b0;
+      $display("ch%0d clear then capture: %0d words taken", channel, taken_certain[channel]);
+      if (!count_valid[channel] || taken_certain[channel] == 0) report_error($sformatf("ch%0d took no word or an unknown count", channel));
+
+      for (int index = 0; index < 3; index++) begin
+        add_read(items, node, CHANNEL_HIST_RISE + 16'(clear_bin(index, 1'b0)));
+        add_read(items, node, CHANNEL_HIST_FALL + 16'(clear_bin(index, 1'b1)));
+      end
+      add_read(items, node, CHANNEL_HIST_RISE + 16'd0);
+      add_read(items, node, CHANNEL_HIST_FALL + 16'd255);
+      add_read(items, node, CHANNEL_CYCLE_COUNT);
+      add_read(items, node, CHANNEL_STATUS);
+      ring_batch(items, "counts after clear then capture");
+      $display("ch%0d clear then capture: rise bins %0d %0d %0d, fall bins %0d %0d %0d", channel,
+               channels[channel].hist_rise[clear_bin(0, 1'b0)], channels[channel].hist_rise[clear_bin(1, 1'b0)],
+               channels[channel].hist_rise[clear_bin(2, 1'b0)], channels[channel].hist_fall[clear_bin(0, 1'b1)],
+               channels[channel].hist_fall[clear_bin(1, 1'b1)], channels[channel].hist_fall[clear_bin(2, 1'b1)]);
+    endtask
+
+    task automatic clear_then_capture_all();
+      clear_then_capture_setup();
+      for (int channel = 0; channel < 4; channel++) clear_then_capture(channel);
+      check_buffer_idle();
+    endtask
+
+    task automatic test_clear_capture();
+      power_up(1'b0);
+      clear_then_capture_all();
     endtask
 
     // READY DROPS
@@ -3230,6 +3498,271 @@ module decorah_tmu_tb;
       check_access(3, 1'b1, CHANNEL_TABLE_LOW + 16'd200, 32'h0C35_A5C3, "table entry before the sweep");
       handshake_sweep(1'b1, 1'b1);
       check_access(3, 1'b0, CHANNEL_TABLE_LOW + 16'd3, '0, "table after the sweeps");
+      reset_edge_checks();
+    endtask
+
+    // RESETS BETWEEN CLK EDGES
+    // rst_n falls at a random point of the clk cycle, away from the edges, while histogram words are
+    // counted, while a clear runs and while a ring write reaches the table. The SRAM models flag any
+    // macro pin that changes between edges. Updates of words whose fifth edge came before the fall
+    // count (the model applies them there), a clear writes at most four more bins, and a table write
+    // is made whole or not at all.
+    localparam int EDGE_RESET_CAPTURES = 6;
+    localparam int EDGE_RESET_CLEARS = 4;
+    localparam int EDGE_RESET_WRITES = 16;
+    localparam int CLEAR_AFTER_FALL = 4;          // bins a running clear may still write
+
+    // A fall at the given fraction of the clk cycle after the next rising edge, kept clear of both clocks.
+    task automatic fall_in_cycle(real fraction);
+      realtime moment;
+      @(posedge pins.clk);
+      moment = clear_time($realtime + fraction * period_ns);
+      #(moment - $realtime);
+      pins.rst_n = 1'b0;
+    endtask
+
+    task automatic release_core_reset();
+      wait_clear(RESET_NS);
+      pins.rst_n = 1'b1;
+      wait_ring(4);
+    endtask
+
+    function automatic real random_fraction();
+      return 0.05 + 0.9 * real'($urandom_range(999)) / 1000.0;
+    endfunction
+
+    task automatic reset_in_capture(int trial);
+      access_t items [$];
+      real     fraction = random_fraction();
+      clear_histograms();
+      set_capture_all(1'b1);
+      @(negedge pins.clk);
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int index = 0; index < 200; index++) begin
+          push_word(channel, clear_sample(index + channel), make_vector(CLEAR_SET, 4'b1001, 1'b0, 1'b1));
+        end
+      end
+      wait_clk(20 + int'($urandom_range(60)));
+      fall_in_cycle(fraction);
+      $display("reset in capture %0d: rst_n fell %0.3f ns after clk edge %0d", trial, $realtime - last_clk_edge_ns, cycle);
+      release_core_reset();
+      for (int channel = 0; channel < 4; channel++) begin
+        stimulus_queue[channel].delete();
+        for (int index = 0; index < 3; index++) begin
+          add_read(items, channel + 1, CHANNEL_HIST_RISE + 16'(clear_bin(index, 1'b0)));
+          add_read(items, channel + 1, CHANNEL_HIST_FALL + 16'(clear_bin(index, 1'b1)));
+        end
+      end
+      ring_batch(items, $sformatf("bins after rst_n in capture %0d", trial));
+      $display("reset in capture %0d: ch0 rise bins at %0d %0d %0d", trial, channels[0].hist_rise[clear_bin(0, 1'b0)],
+               channels[0].hist_rise[clear_bin(1, 1'b0)], channels[0].hist_rise[clear_bin(2, 1'b0)]);
+    endtask
+
+    // One channel per trial clears both banks, preloaded with values of their own, and rst_n falls while
+    // the clear runs. The models' records give the last bin written before the fall and the bins written
+    // after it, and the bins around that place are read back.
+    function automatic logic [31:0] preload_value(int trial, int channel, int bank, int bin);
+      return 32'h0100_0000 + 32'(trial << 20) + 32'(channel << 16) + 32'(bank << 12) + 32'(bin);
+    endfunction
+
+    task automatic reset_in_clear(int trial);
+      string       banks [2] = '{"u_hist_rise", "u_hist_fall"};
+      int          channel = trial % 4;
+      int          node = channel + 1;
+      int          entries [2];
+      int          writes_before [2];
+      int          last_before [2];
+      realtime     write_before_ns [2];
+      realtime     fall_edge_ns;
+      realtime     status_time;
+      realtime     fall_time;
+      access_t     items [$];
+      int          applied = sram_fault_pkg::preloads_applied;
+      frame_t      sent = make_frame(OPCODE_WRITE, 4'(node), CHANNEL_HIST_CLEAR, 32'h3);
+      frame_t      back;
+      bit          lost;
+      int          tag;
+      logic [7:0]  status;
+      logic [31:0] data;
+      logic [31:0] unused;
+      bit          known;
+
+      foreach (banks[bank]) begin
+        string name = $sformatf("u_ch%0d.%s.u_ram.u_macro", channel, banks[bank]);
+        entries[bank] = 2 * model_of(name) + 1;
+        for (int bin = 0; bin < 256; bin++) void'(sram_fault_pkg::add_preload(name, bin, int'(preload_value(trial, channel, bank, bin))));
+      end
+      wait_clk(4);
+      if (sram_fault_pkg::preloads_applied - applied != 2 * 256) begin
+        report_error($sformatf("%0d of %0d bin preloads applied", sram_fault_pkg::preloads_applied - applied, 2 * 256));
+      end
+
+      // the fall lands at least 80 ns after the WRITE's status byte and well before the clear's end
+      tag = ring_send(sent);
+      while (!ring_tag_edge.exists(tag)) @(negedge pins.ring_clk);
+      status_time = ring_edge_time(status_edge(ring_tag_edge[tag], node));
+      fall_time   = clear_time(status_time + 2.0 * 2.0 * RING_HALF_NS +
+                               random_fraction() * real'(CLEAR_CYCLES - 40) * period_ns);
+      #(fall_time - $realtime);
+      pins.rst_n   = 1'b0;
+      fall_edge_ns = last_clk_edge_ns;
+      foreach (banks[bank]) begin
+        writes_before[bank]   = sram_fault_pkg::functional_writes[entries[bank]];
+        last_before[bank]     = sram_fault_pkg::functional_write_address[entries[bank]];
+        write_before_ns[bank] = sram_fault_pkg::functional_write_ns[entries[bank]];
+      end
+      release_core_reset();
+      ring_receive(tag, back, lost);
+      if (!lost) judge_frame(sent, back, status, data);
+      if (lost || status != STATUS_ACCEPTED) report_error($sformatf("HIST_CLEAR before a reset answered %h", status));
+      void'(channels[channel].access(1'b1, CHANNEL_HIST_CLEAR, 32'h3, unused, known));
+      channels[channel].clear_rise_running = 1'b0;
+      channels[channel].clear_fall_running = 1'b0;
+
+      foreach (banks[bank]) begin
+        int entry = entries[bank];
+        int after = sram_fault_pkg::functional_writes[entry] - writes_before[bank];
+        int last  = after > 0 ? sram_fault_pkg::functional_write_address[entry] : last_before[bank];
+        int read_bins [$];
+        if (write_before_ns[bank] - fall_edge_ns > TIME_STEP_NS / 2.0 || fall_edge_ns - write_before_ns[bank] > TIME_STEP_NS / 2.0) begin
+          report_error($sformatf("ch%0d %s: the clear was not writing at the clk edge before rst_n fell", channel, banks[bank]));
+        end
+        if (after > CLEAR_AFTER_FALL || last != last_before[bank] + after) begin
+          report_error($sformatf("ch%0d %s: the clear was at bin %0d when rst_n fell and wrote %0d more, up to bin %0d",
+                                 channel, banks[bank], last_before[bank], after, last));
+        end
+        $display("reset in clear %0d: ch%0d %s at bin %0d when rst_n fell %0.3f ns after a clk edge, %0d bins written after it",
+                 trial, channel, banks[bank], last_before[bank], fall_time - fall_edge_ns, after);
+        for (int bin = 0; bin < 256; bin++) begin
+          logic [31:0] value = bin <= last ? '0 : preload_value(trial, channel, bank, bin);
+          if (bank == 0) channels[channel].hist_rise[bin] = value;
+          else channels[channel].hist_fall[bin] = value;
+        end
+        read_bins = '{0, 255};
+        for (int bin = last_before[bank] - 2; bin <= last_before[bank] + CLEAR_AFTER_FALL + 2; bin++) begin
+          if (bin > 0 && bin < 255) read_bins.push_back(bin);
+        end
+        foreach (read_bins[index]) begin
+          add_read(items, node, (bank == 0 ? CHANNEL_HIST_RISE : CHANNEL_HIST_FALL) + 16'(read_bins[index]));
+        end
+      end
+      add_read(items, node, CHANNEL_STATUS);
+      ring_batch(items, $sformatf("bins after rst_n in a clear %0d", trial));
+    endtask
+
+    // One write without a reset gives the time from the WRITE's status byte to the macro's write; the
+    // resets then fall from 5.5 cycles before that to 1.5 after it, each at its own point of the cycle.
+    task automatic reset_in_table_writes();
+      access_t     items [$];
+      int          made_before = 0;
+      int          made_after = 0;
+      int          not_made = 0;
+      real         write_offset_ns = -1.0;
+      logic [31:0] old_values [EDGE_RESET_WRITES];
+
+      for (int trial = 0; trial < EDGE_RESET_WRITES; trial++) begin
+        old_values[trial] = 32'h5A00_0000 + 32'(trial * 32'h0001_0101);
+        add_write(items, 1 + trial % 4, CHANNEL_TABLE_LOW + 16'(60 + trial), old_values[trial]);
+        add_write(items, 1 + trial % 4, CHANNEL_TABLE_HIGH + 16'(60 + trial), 32'h0000_3C00 + trial);
+      end
+      ring_batch(items, "table entries before the resets");
+
+      for (int trial = -1; trial < EDGE_RESET_WRITES; trial++) begin
+        int          node = trial < 0 ? 1 : 1 + trial % 4;
+        int          entry = trial < 0 ? 59 : 60 + trial;
+        int          model = 2 * model_of($sformatf("u_ch%0d.u_table.u_ram.u_macro", node - 1));
+        logic [31:0] value = {8'(trial), 24'($urandom)};
+        frame_t      sent = make_frame(OPCODE_WRITE, 4'(node), CHANNEL_TABLE_LOW + 16'(entry), value);
+        frame_t      back;
+        bit          lost;
+        int          tag;
+        int          writes_before = sram_fault_pkg::functional_writes[model];
+        realtime     status_time;
+        realtime     fall_time;
+        logic [7:0]  status;
+        logic [31:0] data;
+        bit          known;
+        bit          made;
+
+        tag = ring_send(sent);
+        while (!ring_tag_edge.exists(tag)) @(negedge pins.ring_clk);
+        status_time = ring_edge_time(status_edge(ring_tag_edge[tag], node));
+        if (trial < 0) begin
+          ring_receive(tag, back, lost);
+          judge_frame(sent, back, status, data);
+          wait_clk(40);
+          write_offset_ns = sram_fault_pkg::functional_write_ns[model] - status_time;
+          if (sram_fault_pkg::functional_writes[model] != writes_before + 1 || write_offset_ns <= 0.0) begin
+            report_error($sformatf("table write without a reset: %0d macro writes, %0.3f ns after the status byte",
+                                   sram_fault_pkg::functional_writes[model] - writes_before, write_offset_ns));
+          end
+          $display("table write: the macro writes %0.3f ns after the WRITE's status byte passes node %0d", write_offset_ns,
+                   node);
+          for (int poll = 0; poll < 20; poll++) begin
+            ring_access(OPCODE_FETCH, node, '0, '0, status, data);
+            if (status != STATUS_BUSY) break;
+          end
+          judge_access(node, 1'b1, CHANNEL_TABLE_LOW + 16'(entry), value, status == STATUS_OK ? OUTCOME_OK : OUTCOME_ERROR,
+                       data, "table write before the resets");
+          continue;
+        end
+
+        fall_time = status_time + write_offset_ns +
+                    period_ns * (-5.5 + 7.0 * (real'(trial) + random_fraction()) / real'(EDGE_RESET_WRITES));
+        if (fall_time < status_time + EDGE_MARGIN_NS) fall_time = status_time + EDGE_MARGIN_NS;
+        fall_time = clear_time(fall_time);
+        if (fall_time <= $realtime) begin
+          report_error($sformatf("table write %0d: the reset time %0.3f ns has passed", trial, fall_time));
+          fall_time = clear_time($realtime + 1.0);
+        end
+        #(fall_time - $realtime);
+        pins.rst_n = 1'b0;
+        release_core_reset();
+        ring_receive(tag, back, lost);
+        if (lost) begin
+          report_error($sformatf("table write %0d lost", trial));
+          continue;
+        end
+        judge_frame(sent, back, status, data);
+        if (status != STATUS_ACCEPTED) report_error($sformatf("table write %0d answered %h", trial, status));
+        made = sram_fault_pkg::functional_writes[model] > writes_before;
+        if (made && (sram_fault_pkg::functional_writes[model] != writes_before + 1 ||
+                     sram_fault_pkg::functional_write_address[model] != entry)) begin
+          report_error($sformatf("table write %0d: %0d macro writes, the last at entry %0d", trial,
+                                 sram_fault_pkg::functional_writes[model] - writes_before,
+                                 sram_fault_pkg::functional_write_address[model]));
+        end
+        ring_access(OPCODE_FETCH, node, '0, '0, status, data);
+        if (status == STATUS_OK && !made) report_error($sformatf("table write %0d answered OK and was not made", trial));
+        else if (status != STATUS_OK && status != STATUS_ERROR) report_error($sformatf("table write %0d fetched %h", trial, status));
+        void'(channels[node - 1].access(1'b1, CHANNEL_TABLE_LOW + 16'(entry), made ? value : old_values[trial], data,
+                                        known));
+        if (!made) not_made++;
+        else if (sram_fault_pkg::functional_write_ns[model] > fall_time) made_after++;
+        else made_before++;
+        check_access(node, 1'b0, CHANNEL_TABLE_LOW + 16'(entry), '0, "table entry after rst_n at its write");
+        check_access(node, 1'b0, CHANNEL_TABLE_HIGH + 16'(entry), '0, "table entry after rst_n at its write");
+      end
+      $display("table writes cut by rst_n: %0d made before the fall, %0d made after it, %0d not made", made_before,
+               made_after, not_made);
+      if (not_made == 0 || made_before + made_after == 0) begin
+        report_error("the resets did not straddle the table's write");
+      end
+    endtask
+
+    task automatic reset_edge_checks();
+      pause_capture = 1'b1;
+      for (int channel = 0; channel < 4; channel++) profile[channel] = PROFILE_IDLE;
+      set_capture_all(1'b0);
+      clear_then_capture_setup();
+      for (int trial = 0; trial < EDGE_RESET_CAPTURES; trial++) reset_in_capture(trial);
+      for (int trial = 0; trial < EDGE_RESET_CLEARS; trial++) reset_in_clear(trial);
+      reset_in_table_writes();
+    endtask
+
+    task automatic test_reset_edges();
+      power_up(1'b0);
+      reset_edge_checks();
     endtask
 
     // MBIST
@@ -3444,12 +3977,13 @@ module decorah_tmu_tb;
       check_bist_counts();
     endtask
 
+    // The tables are loaded and the banks cleared only after the return to func, as the integration
+    // note's procedure has it; in MBIST mode the channels refuse those accesses.
     task automatic test_mbist();
       access_t items [$];
       longint  cycles;
       power_up(1'b1);
       for (int channel = 0; channel < 4; channel++) begin
-        add_entry(items, channel, 0, make_entry(128, 100, 60, 200, 0, 0));
         add_write(items, channel + 1, CHANNEL_WINDOW, make_window(-8, 8));
         active_sets[channel].delete();
         active_sets[channel].push_back(0);
@@ -3466,6 +4000,7 @@ module decorah_tmu_tb;
       run_mbist('0, cycles);
       $display("FIGURE mbist_cycles %0d", cycles);
       if (cycles >= 20000) report_error("MBIST took 20,000 cycles or more");
+      mbist_refusals();
       leave_mbist_mode();
 
       // a run cut by rst_n that also ends MBIST mode, functional capture, and a full run after it
@@ -3509,16 +4044,51 @@ module decorah_tmu_tb;
       wait_ring(4);
     endtask
 
-    // MBIST ends with the checkerboard written with data 0 in every macro: bit i of word a is i[0] ^ a[0].
-    function automatic logic [31:0] checkerboard(int address);
-      return address % 2 == 0 ? 32'hAAAA_AAAA : 32'h5555_5555;
+    // March C- ends with up(r0) over the checkerboard background, so every word holds it with data 0:
+    // bit i of word a is the XOR of the lowest bits of i and a.
+    function automatic logic [47:0] checkerboard(int address);
+      logic [47:0] word;
+      for (int index = 0; index < 48; index++) word[index] = 1'(index % 2) ^ 1'(address % 2);
+      return word;
     endfunction
+
+    // MBIST MODE ACCESSES
+    // While mbist_mode is high every table access, bin read and HIST_CLEAR is refused with ERROR and
+    // changes nothing; CTRL, STATUS and the windows still answer. The words touched here are read in
+    // func after the return.
+    function automatic int refused_entry(int channel, bit write);
+      return write ? 2 + channel : 5 + channel;
+    endfunction
+
+    function automatic int refused_bin(int channel, bit fall);
+      return fall ? 129 + channel : 128 + channel;
+    endfunction
+
+    task automatic mbist_refusals();
+      access_t items [$];
+      if (!pins.mbist_mode) report_error("MBIST mode accesses checked with mbist_mode low");
+      for (int channel = 0; channel < 4; channel++) begin
+        int node = channel + 1;
+        add_write(items, node, CHANNEL_TABLE_LOW + 16'(refused_entry(channel, 1'b1)), 32'h0BAD_0000 + channel);
+        add_write(items, node, CHANNEL_TABLE_HIGH + 16'(refused_entry(channel, 1'b1)), 32'h0000_1234);
+        add_read(items, node, CHANNEL_TABLE_LOW + 16'(refused_entry(channel, 1'b0)));
+        add_read(items, node, CHANNEL_TABLE_HIGH + 16'(refused_entry(channel, 1'b0)));
+        add_read(items, node, CHANNEL_HIST_RISE + 16'(refused_bin(channel, 1'b0)));
+        add_read(items, node, CHANNEL_HIST_FALL + 16'(refused_bin(channel, 1'b1)));
+        add_write(items, node, CHANNEL_HIST_CLEAR, 32'h3);
+        add_read(items, node, CHANNEL_STATUS);
+        add_write(items, node, CHANNEL_WINDOW + 16'(8 * 3 + 1), make_window(-5 - channel, 7 + channel));
+        add_read(items, node, CHANNEL_WINDOW + 16'(8 * 3 + 1));
+        add_read(items, node, CHANNEL_CTRL);
+      end
+      ring_batch(items, "MBIST mode access");
+    endtask
 
     // Leaves MBIST mode through rst_n, reads the cleared registers and the contents that MBIST left in every
     // channel's macros, then captures in functional mode.
     task automatic leave_mbist_mode();
       stream_item_t items [$];
-      int           addresses [6] = '{0, 1, 2, 3, 254, 255};
+      int           addresses [$];
       wait_clear();
       pins.rst_n = 1'b0;
       wait_clear(RESET_NS / 2.0);
@@ -3529,24 +4099,38 @@ module decorah_tmu_tb;
       check_registers("registers after leaving MBIST mode");
       for (int channel = 0; channel < 4; channel++) begin
         for (int address = 0; address < 256; address++) begin
-          logic [31:0] pattern = checkerboard(address);
-          channels[channel].hist_rise[address]        = pattern;
-          channels[channel].hist_fall[address]        = pattern;
-          channels[channel].table_entry[address]      = {pattern[15:0], pattern};
+          logic [47:0] pattern = checkerboard(address);
+          channels[channel].hist_rise[address]        = pattern[31:0];
+          channels[channel].hist_fall[address]        = pattern[31:0];
+          channels[channel].table_entry[address]      = pattern;
           channels[channel].table_low_known[address]  = 1'b1;
           channels[channel].table_high_known[address] = 1'b1;
         end
         channels[channel].hist_known = 1'b1;
+        addresses = '{0, 1, 254, 255};
+        addresses.push_back(refused_entry(channel, 1'b1));
+        addresses.push_back(refused_entry(channel, 1'b0));
+        addresses.push_back(refused_bin(channel, 1'b0));
+        addresses.push_back(refused_bin(channel, 1'b1));
         foreach (addresses[index]) begin
-          logic [31:0] pattern = checkerboard(addresses[index]);
-          add_expected(items, channel + 1, CHANNEL_HIST_RISE + 16'(addresses[index]), pattern);
-          add_expected(items, channel + 1, CHANNEL_HIST_FALL + 16'(addresses[index]), pattern);
-          add_expected(items, channel + 1, CHANNEL_TABLE_LOW + 16'(addresses[index]), pattern);
-          add_expected(items, channel + 1, CHANNEL_TABLE_HIGH + 16'(addresses[index]), {16'b0, pattern[15:0]});
+          logic [47:0] pattern = checkerboard(addresses[index]);
+          add_expected(items, channel + 1, CHANNEL_HIST_RISE + 16'(addresses[index]), pattern[31:0]);
+          add_expected(items, channel + 1, CHANNEL_HIST_FALL + 16'(addresses[index]), pattern[31:0]);
+          add_expected(items, channel + 1, CHANNEL_TABLE_LOW + 16'(addresses[index]), pattern[31:0]);
+          add_expected(items, channel + 1, CHANNEL_TABLE_HIGH + 16'(addresses[index]), {16'b0, pattern[47:32]});
         end
       end
       ring_stream(items, "contents after MBIST");
       capture_after_mbist();
+    endtask
+
+    // MBIST MODE ACCESS RUN
+    task automatic test_mbist_access();
+      longint cycles;
+      power_up(1'b1);
+      run_mbist('0, cycles);
+      mbist_refusals();
+      leave_mbist_mode();
     endtask
 
     // Table entries and windows written and read back, histograms cleared, and capture checked in
@@ -3715,6 +4299,8 @@ module decorah_tmu_tb;
       ring_reset_last_edge = 0;
       ring_release_edge    = 0;
       changing_graded      = 1'b0;
+      pin_seen_all         = 0;
+      top_pin_changes      = 0;
       foreach (ring_sent[index]) begin
         ring_sent[index]      = '0;
         ring_sent_idle[index] = 1'b0;
@@ -3731,6 +4317,7 @@ module decorah_tmu_tb;
         capture_state[channel]     = CAPTURE_OFF;
         changing_enable[channel]   = 1'b0;
         changing_sentinel[channel] = 1'b0;
+        changing_histogram[channel] = 1'b0;
         steady_word[channel]       = '0;
         taken_seen[channel]        = 1'b0;
         untaken_seen[channel]      = 1'b0;
@@ -3783,6 +4370,9 @@ module decorah_tmu_tb;
         "resets":       test_resets();
         "mbist":        test_mbist();
         "mbist_stuck":  test_mbist_stuck();
+        "mbist_access": test_mbist_access();
+        "clear_capture": test_clear_capture();
+        "reset_edges":  test_reset_edges();
         default:        report_error({"unknown test ", test_name});
       endcase
       end_run();
@@ -3846,7 +4436,6 @@ module decorah_tmu_tb;
     scan_en_drive <= pins.scan_en;
     test_mode_drive <= pins.test_mode;
     scan_in_drive <= pins.scan_in;
-    mbist_mode_drive <= pins.mbist_mode;
     ch0_sample_drive <= pins.sample_pins[0];
     ch0_vector_drive <= pins.vector_pins[0];
     ch0_scan_in_drive <= pins.channel_scan_in[0];
@@ -3862,6 +4451,11 @@ module decorah_tmu_tb;
   end
 
   always @(negedge pins.ring_clk) ring_in_drive <= pins.ring_in;
+
+  // mbist_mode changes only while rst_n is low, and it reaches the table's memory enable through
+  // logic. It is passed on at the rising clk edge after the bench sets it, so that this macro pin too
+  // changes only at an edge, which the SRAM models require of every functional pin.
+  always @(posedge pins.clk) mbist_mode_drive <= pins.mbist_mode;
 
   logic rst_n_drive = 1'b0;
   logic ring_rst_n_drive = 1'b0;

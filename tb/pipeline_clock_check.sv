@@ -21,29 +21,36 @@ module pipeline_clock_check (
   longint clk_edge;
 
   // RESET AND CAPTURE HISTORY
-  // The partition leaves reset at the second clk edge after rst_n rises. Its
-  // capture history starts empty there, as the taken bits do.
-  logic [1:0]             release_edges;
+  // The partition's edge-taken reset is asserted from the third clk edge after
+  // rst_n falls and released at the second after it rises. A start with rst_n
+  // already low counts as a fall at time 0, but its first two edges are
+  // unknown, since the synchronizer starts from any value. The capture history
+  // starts empty at the release, as the taken bits do, and goes on through the
+  // two edges after a fall, when the taken bits still shift.
+  localparam int RESET_EDGE = 3;
+
   logic [DRAIN_EDGES-1:0] history;          // capture enable at the last five edges, newest in bit 0
   bit                     reset_seen;
+  bit                     start_low;        // low since time 0, with no fall seen
+  int unsigned            fall_edges;       // edges since rst_n fell, while it is low
+  int unsigned            rise_edges;       // edges since it rose
+  int unsigned            low_edges;        // edges of the last low phase
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      release_edges <= '0;
-      history <= '0;
-    end else begin
-      if (release_edges != 2'd2) release_edges <= release_edges + 2'd1;
-      if (release_edges != 2'd2 && !test_mode) history <= '0;
-      else history <= {history[DRAIN_EDGES-2:0], capture_enable};
+  always @(negedge rst_n) begin
+    if ($realtime > 0.0) begin
+      reset_seen = 1'b1;
+      start_low = 1'b0;
+      fall_edges = 0;
     end
   end
 
-  always @(negedge rst_n) reset_seen = 1'b1;
+  always @(posedge rst_n) begin
+    low_edges = fall_edges;
+    rise_edges = 0;
+  end
 
   // EXPECTATION AT EACH EDGE
   // Values are taken before the edge, as the gate's latch closed on them.
-  // Checks start at the edge after rst_n is first seen low, because a reset
-  // that is low from time 0 clears the flops only at the first edge.
   bit      judged;
   bit      expect_running;
   bit      expect_enable;
@@ -60,6 +67,7 @@ module pipeline_clock_check (
   longint edges_drain;
   longint edges_forced;
   longint edges_stopped;
+  longint edges_unknown;
   longint capture_runs;
   longint failures;
 
@@ -76,12 +84,29 @@ module pipeline_clock_check (
 
   always @(posedge clk) begin
     bit in_reset;
+    bit unknown;
     bit capture;
     clk_edge++;
     judged = 1'b0;
-    if (reset_seen) begin
-      in_reset = test_mode !== 1'b1 && !(rst_n === 1'b1 && release_edges === 2'd2);
-      capture = capture_enable === 1'b1;
+    if (rst_n === 1'b0 && !reset_seen && fall_edges == 0) begin
+      reset_seen = 1'b1;
+      start_low = 1'b1;
+    end
+    in_reset = 1'b0;
+    unknown = !reset_seen || $isunknown(rst_n);
+    if (rst_n === 1'b0) begin
+      fall_edges++;
+      in_reset = fall_edges >= RESET_EDGE;
+      if (start_low && fall_edges < RESET_EDGE) unknown = 1'b1;
+    end else if (rst_n === 1'b1) begin
+      rise_edges++;
+      // A low phase shorter than three edges has no rule.
+      if (rise_edges <= 2 && low_edges < RESET_EDGE) unknown = 1'b1;
+      in_reset = rise_edges <= 2;
+    end
+    if (test_mode === 1'b1) in_reset = 1'b0;
+    capture = capture_enable === 1'b1;
+    if (!unknown) begin
       judged = 1'b1;
       edge_time = $realtime;
       expect_enable = capture || (|history);
@@ -92,8 +117,11 @@ module pipeline_clock_check (
       grader_enable_seen = grader_enable;
       capture_on = capture;
       run_start = !in_reset && capture && !history[0];
+    end else if (reset_seen) begin
+      edges_unknown++;
     end
-    if (rst_n === 1'b0) reset_seen = 1'b1;
+    if (in_reset || unknown) history = '0;
+    else history = {history[DRAIN_EDGES-2:0], capture};
   end
 
   // GATED CLOCKS
@@ -165,6 +193,7 @@ module pipeline_clock_check (
     $display("CLOCK GATING %s: %0d edges checked, %0d running (%0d capture, %0d drain, %0d reset or test), %0d stopped, %0d capture runs, %0d failures",
              partition, edges_checked, edges_capture + edges_drain + edges_forced, edges_capture, edges_drain,
              edges_forced, edges_stopped, capture_runs, failures);
+    $display("CLOCK GATING %s: %0d edges not judged after power-up or a short reset", partition, edges_unknown);
     if (failures > PRINT_LIMIT) $display("CLOCK GATING %s: first %0d failures printed", partition, PRINT_LIMIT);
     if (capture_runs == 0) $error("CLOCK GATING FAIL %s: no capture run seen", partition);
     if (edges_stopped == 0) $error("CLOCK GATING FAIL %s: the clock was never expected to stop", partition);

@@ -105,6 +105,44 @@ package sram_fault_pkg;
     return stuck_enable != 0 && address == stuck_address && name_rule::applies(full_name, stuck_instance);
   endfunction
 
+  // PIN TIMING
+  // With pin_check set, a model notes every change of a functional pin of a port (MEN, WEN, REN,
+  // ADDR, DIN, BM) outside the time step of a rising edge of that port's clock, while the port's
+  // BIST_EN is low. A change in that step counts as at the edge whichever of the two runs first. The
+  // models cannot see test_mode, so the bench sets pin_check only outside test mode and once reset
+  // has cleared the flops. Mode pins get no exception: whatever follows mbist_mode must change at an
+  // edge, so the bench moves mbist_mode only at a rising clk edge.
+  int      pin_check = 0;
+  int      pin_changes_all = 0;
+  int      pin_changes [$];          // per model
+  realtime pin_change_ns [$];        // the model's latest, in ns
+  string   pin_change_name [$];      // its pin
+
+  function automatic realtime now_ns();
+    return $realtime;
+  endfunction
+
+  function automatic void note_pin_change(int model, string pin, realtime moment_ns);
+    pin_changes[model]++;
+    pin_change_ns[model]   = moment_ns;
+    pin_change_name[model] = pin;
+    pin_changes_all++;
+  endfunction
+
+  // FUNCTIONAL WRITE RECORD
+  // Entry 2 * model + port counts the port's functional writes, with the address and the time in ns
+  // of the latest, so the bench can tell which writes a reset let through.
+  int      functional_writes [$];
+  int      functional_write_address [$];
+  realtime functional_write_ns [$];
+
+  function automatic void note_functional_write(int model, bit port, int address);
+    int entry = 2 * model + int'(port);
+    functional_writes[entry]++;
+    functional_write_address[entry] = address;
+    functional_write_ns[entry]      = $realtime;
+  endfunction
+
   // MODEL REGISTER
   // Each model registers its full name and its number of ports at time 0, so a preload's name is
   // matched once, when the bench sets it, and not at every access.
@@ -121,10 +159,16 @@ package sram_fault_pkg;
   function automatic int register_model(string full_name, int ports = 2);
     model_names.push_back(full_name);
     model_ports.push_back(ports);
+    pin_changes.push_back(0);
+    pin_change_ns.push_back(-1.0);
+    pin_change_name.push_back("");
     repeat (2) begin
       bist_writes.push_back(0);
       bist_reads.push_back(0);
       bist_both.push_back(0);
+      functional_writes.push_back(0);
+      functional_write_address.push_back(-1);
+      functional_write_ns.push_back(-1.0);
     end
     return model_names.size() - 1;
   endfunction

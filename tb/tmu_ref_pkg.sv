@@ -204,6 +204,7 @@ package tmu_ref_pkg;
     bit          cycle_count_known;
     bit          clear_rise_running;
     bit          clear_fall_running;
+    bit          mbist_mode;
 
     // stream
     logic [63:0] raw_high_prev;
@@ -234,6 +235,7 @@ package tmu_ref_pkg;
         hist_fall[index]   = '0;
       end
       hist_known            = 1'b0;
+      mbist_mode            = 1'b0;
       found_before          = 0;
       found_after           = 0;
       found_in_later_window = 0;
@@ -366,7 +368,8 @@ package tmu_ref_pkg;
     endfunction
 
     // REGISTER MAP
-    // Predicts a ring access and applies a write. capture_on is the capture enable as the core sees it.
+    // Predicts a ring access and applies a write. The table and the banks take no access while the
+    // capture bit is set or mbist_mode is high.
     function outcome_e access(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] read_data,
                               output bit data_known);
       read_data  = '0;
@@ -406,7 +409,7 @@ package tmu_ref_pkg;
           data_known = 1'b0;
           return OUTCOME_UNKNOWN;
         end
-        if (capture) return OUTCOME_ERROR;
+        if (capture || mbist_mode) return OUTCOME_ERROR;
         if (data[0]) begin
           foreach (hist_rise[bin]) hist_rise[bin] = '0;
           clear_rise_running = 1'b1;
@@ -421,7 +424,7 @@ package tmu_ref_pkg;
       if (address[15:8] == CHANNEL_TABLE_LOW[15:8] || address[15:8] == CHANNEL_TABLE_HIGH[15:8]) begin
         int  index = int'(address[7:0]);
         bit  high  = address[15:8] == CHANNEL_TABLE_HIGH[15:8];
-        if (capture) return OUTCOME_ERROR;
+        if (capture || mbist_mode) return OUTCOME_ERROR;
         if (write && high) begin
           table_entry[index][47:32] = data[15:0];
           table_high_known[index]   = 1'b1;
@@ -442,7 +445,7 @@ package tmu_ref_pkg;
       end
       if (address[15:8] == CHANNEL_HIST_RISE[15:8] || address[15:8] == CHANNEL_HIST_FALL[15:8]) begin
         int bin = int'(address[7:0]);
-        if (write || capture) return OUTCOME_ERROR;
+        if (write || capture || mbist_mode) return OUTCOME_ERROR;
         read_data  = address[15:8] == CHANNEL_HIST_RISE[15:8] ? hist_rise[bin] : hist_fall[bin];
         data_known = hist_known;
         return OUTCOME_OK;

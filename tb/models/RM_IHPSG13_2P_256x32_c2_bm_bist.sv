@@ -193,6 +193,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
           $display("%t %s: port %s reads address %0d while port %s writes it, read data is undefined",
                    $time, instance_name, other_name, address, name);
         end
+        if (!set) sram_fault_pkg::note_functional_write(model_index, port, int'(address));
         memory[address]             = merged;
         write_last[port][set]       = 1'b1;
         address_last[port][set]     = address;
@@ -222,9 +223,75 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
     request_last[port][set] = request;
   endtask
 
+  // PIN TIMING
+  // A change outside the latest edge's time step waits for the next edge or the next change, since
+  // the edge may still come later in the same step.
+  typedef struct packed {
+    logic             enable;
+    logic             write;
+    logic             read;
+    logic [7:0]       address;
+    logic [Width-1:0] data;
+    logic [Width-1:0] mask;
+  } pins_t;
+
+  pins_t   pins_last [2];
+  // verilator lint_off MULTIDRIVEN
+  realtime edge_ns [2] = '{default: -1.0};
+  realtime pending_ns [2] = '{default: -1.0};
+  string   pending_pin [2];
+  // verilator lint_on MULTIDRIVEN
+
+  function automatic string pin_name(bit port, pins_t now, pins_t earlier);
+    string prefix = port ? "B_" : "A_";
+    if (now.enable !== earlier.enable) return {prefix, "MEN"};
+    if (now.write !== earlier.write) return {prefix, "WEN"};
+    if (now.read !== earlier.read) return {prefix, "REN"};
+    if (now.address !== earlier.address) return {prefix, "ADDR"};
+    if (now.data !== earlier.data) return {prefix, "DIN"};
+    return {prefix, "BM"};
+  endfunction
+
+  function automatic void pin_settle(bit port);
+    if (pending_ns[port] >= 0.0 && pending_ns[port] != sram_fault_pkg::now_ns()) begin
+      if (sram_fault_pkg::pin_check != 0) begin
+        sram_fault_pkg::note_pin_change(model_index, pending_pin[port], pending_ns[port]);
+      end
+      pending_ns[port] = -1.0;
+    end
+  endfunction
+
+  function automatic void pins_seen(bit port, logic bist_enable, pins_t now);
+    string pin;
+    if (now === pins_last[port]) return;
+    pin             = pin_name(port, now, pins_last[port]);
+    pins_last[port] = now;
+    if (sram_fault_pkg::pin_check == 0 || bist_enable !== 1'b0 || sram_fault_pkg::now_ns() == edge_ns[port]) return;
+    pin_settle(port);
+    if (pending_ns[port] < 0.0) begin
+      pending_ns[port]  = sram_fault_pkg::now_ns();
+      pending_pin[port] = pin;
+    end
+  endfunction
+
+  function automatic void clock_rose(bit port);
+    pin_settle(port);
+    pending_ns[port] = -1.0;
+    edge_ns[port]    = sram_fault_pkg::now_ns();
+  endfunction
+
+  always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN or A_BM) begin
+    pins_seen(1'b0, A_BIST_EN, {A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM});
+  end
+
+  always @(B_MEN or B_WEN or B_REN or B_ADDR or B_DIN or B_BM) begin
+    pins_seen(1'b1, B_BIST_EN, {B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM});
+  end
+
   // The pin clocks trigger the accesses directly. A clock selected inside the model would rise one
   // evaluation later than the pin and could see registers that the same edge has already updated.
   always @(posedge A_CLK) begin
+    clock_rose(1'b0);
     access(0, 0, A_BIST_EN, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
   end
 
@@ -233,6 +300,7 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   end
 
   always @(posedge B_CLK) begin
+    clock_rose(1'b1);
     access(1, 0, B_BIST_EN, B_MEN, B_WEN, B_REN, B_ADDR, B_DIN, B_BM);
   end
 

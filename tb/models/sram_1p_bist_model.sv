@@ -101,6 +101,7 @@ module sram_1p_bist_model #(
       end
 
       if (write) begin
+        if (!set) sram_fault_pkg::note_functional_write(model_index, 1'b0, int'(address));
         memory[address]      = merged;
         write_last[set]      = 1'b1;
         address_last[set]    = address;
@@ -127,9 +128,68 @@ module sram_1p_bist_model #(
     request_last[set] = request;
   endtask
 
+  // PIN TIMING
+  // A change outside the latest edge's time step waits for the next edge or the next change, since
+  // the edge may still come later in the same step.
+  typedef struct packed {
+    logic             enable;
+    logic             write;
+    logic             read;
+    logic [7:0]       address;
+    logic [Width-1:0] data;
+    logic [Width-1:0] mask;
+  } pins_t;
+
+  pins_t   pins_last;
+  // verilator lint_off MULTIDRIVEN
+  realtime edge_ns = -1.0;
+  realtime pending_ns = -1.0;
+  string   pending_pin;
+  // verilator lint_on MULTIDRIVEN
+
+  function automatic string pin_name(pins_t now, pins_t earlier);
+    if (now.enable !== earlier.enable) return "A_MEN";
+    if (now.write !== earlier.write) return "A_WEN";
+    if (now.read !== earlier.read) return "A_REN";
+    if (now.address !== earlier.address) return "A_ADDR";
+    if (now.data !== earlier.data) return "A_DIN";
+    return "A_BM";
+  endfunction
+
+  function automatic void pin_settle();
+    if (pending_ns >= 0.0 && pending_ns != sram_fault_pkg::now_ns()) begin
+      if (sram_fault_pkg::pin_check != 0) sram_fault_pkg::note_pin_change(model_index, pending_pin, pending_ns);
+      pending_ns = -1.0;
+    end
+  endfunction
+
+  function automatic void clock_rose();
+    pin_settle();
+    pending_ns = -1.0;
+    edge_ns    = sram_fault_pkg::now_ns();
+  endfunction
+
+  function automatic void pins_seen(pins_t now);
+    string pin;
+    if (now === pins_last) return;
+    pin       = pin_name(now, pins_last);
+    pins_last = now;
+    if (sram_fault_pkg::pin_check == 0 || A_BIST_EN !== 1'b0 || sram_fault_pkg::now_ns() == edge_ns) return;
+    pin_settle();
+    if (pending_ns < 0.0) begin
+      pending_ns  = sram_fault_pkg::now_ns();
+      pending_pin = pin;
+    end
+  endfunction
+
+  always @(A_MEN or A_WEN or A_REN or A_ADDR or A_DIN or A_BM) begin
+    pins_seen({A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM});
+  end
+
   // The pin clocks trigger the accesses directly. A clock selected inside the model would rise one
   // evaluation later than the pin and could see registers that the same edge has already updated.
   always @(posedge A_CLK) begin
+    clock_rose();
     access(0, A_BIST_EN, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_BM);
   end
 

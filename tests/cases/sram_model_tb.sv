@@ -778,6 +778,65 @@ module sram_model_tb;
       registered_functional = 3'b000;
     end
 
+    // PIN TIMING
+    // Armed, the check passes a functional pin that changes in the time step of its port's edge,
+    // before or after the model runs (u_port_a_late's port A clocks after the change), and flags one
+    // that changes 1 ns later, once the next edge comes. A port whose BIST_EN is high is not judged.
+    begin
+      int table_model = -1;
+      int hist_model = -1;
+      int late_model = -1;
+      int table_before;
+      int hist_before;
+      int late_before;
+      foreach (sram_fault_pkg::model_names[model]) begin
+        if (sram_fault_pkg::instance_matches(sram_fault_pkg::model_names[model], "u_ch2.u_table.u_ram.u_macro")) table_model = model;
+        if (sram_fault_pkg::instance_matches(sram_fault_pkg::model_names[model], "u_ch2.u_hist_fall.u_ram.u_macro")) hist_model = model;
+        if (sram_fault_pkg::instance_matches(sram_fault_pkg::model_names[model], "u_port_a_late")) late_model = model;
+      end
+      check(table_model >= 0 && hist_model >= 0 && late_model >= 0, "pin timing: models found");
+      idle();
+      step();
+      sram_fault_pkg::pin_check = 1;
+      table_before = sram_fault_pkg::pin_changes[table_model];
+      hist_before  = sram_fault_pkg::pin_changes[hist_model];
+      late_before  = sram_fault_pkg::pin_changes[late_model];
+
+      @(posedge clk);
+      functional[Table].address = 8'd17;
+      functional[HistA].address = 8'd17;
+      functional[HistB].enable  = 1'b1;
+      step();
+      step();
+      check(sram_fault_pkg::pin_changes[table_model] == table_before, "pin timing: a change at the edge passes");
+      check(sram_fault_pkg::pin_changes[hist_model] == hist_before, "pin timing: two-port changes at the edge pass");
+      check(sram_fault_pkg::pin_changes[late_model] == late_before, "pin timing: a change ahead of a late clock in its step passes");
+
+      functional[Table].address = 8'd18;
+      step();
+      check(sram_fault_pkg::pin_changes[table_model] == table_before + 1, "pin timing: a change between edges is flagged");
+      check(sram_fault_pkg::pin_change_name[table_model] == "A_ADDR", "pin timing: the flagged pin is named");
+      functional[HistB].enable = 1'b0;
+      step();
+      check(sram_fault_pkg::pin_changes[hist_model] == hist_before + 1, "pin timing: a port B change between edges is flagged");
+      check(sram_fault_pkg::pin_change_name[hist_model] == "B_MEN", "pin timing: the flagged port B pin is named");
+
+      sram_fault_pkg::pin_check = 0;
+      bist_enable[Table] = 1'b1;
+      step();
+      sram_fault_pkg::pin_check = 1;
+      table_before = sram_fault_pkg::pin_changes[table_model];
+      functional[Table].address = 8'd19;
+      step();
+      step();
+      check(sram_fault_pkg::pin_changes[table_model] == table_before, "pin timing: no judgement while BIST_EN is high");
+      sram_fault_pkg::pin_check = 0;
+      bist_enable[Table] = 1'b0;
+      idle();
+      step();
+      step();
+    end
+
     // NAME RULE
     check(sram_fault_pkg::instance_matches("tb.dut.u_ch2.u_hist_fall.u_ram.u_macro", "u_ch2.u_hist_fall.u_ram.u_macro"), "name with leading hierarchy");
     check(sram_fault_pkg::instance_matches("tb.dut.\\u_buffer.u_ram_high.u_macro ", "u_buffer.u_ram_high.u_macro"), "escaped name");
