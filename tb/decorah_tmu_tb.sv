@@ -1501,8 +1501,8 @@ module decorah_tmu_tb;
     endtask
 
     // CAPTURE, WINDOWS AND STATUS WHILE WORDS FLOW
-    task automatic set_capture(int channel, bit on, bit sentinel = 1'b0);
-      @(negedge pins.clk);
+    // The model's state while a CTRL write is on its way.
+    function automatic void begin_capture_change(int channel, bit on, bit sentinel);
       capture_state[channel]     = CAPTURE_CHANGING;
       changing_enable[channel]   = on;
       changing_sentinel[channel] = sentinel;
@@ -1512,8 +1512,15 @@ module decorah_tmu_tb;
         first_taken_index[channel] = -1;
         last_taken_index[channel]  = -1;
         count_valid[channel]       = 1'b1;
-        taken_certain[channel]     = 0;
-        taken_possible[channel]    = 0;
+      end
+    endfunction
+
+    task automatic set_capture(int channel, bit on, bit sentinel = 1'b0);
+      @(negedge pins.clk);
+      begin_capture_change(channel, on, sentinel);
+      if (on) begin
+        taken_certain[channel]  = 0;
+        taken_possible[channel] = 0;
       end
       check_access(channel + 1, 1'b1, CHANNEL_CTRL, {31'b0, on}, "CTRL");
       @(negedge pins.clk);
@@ -1602,6 +1609,16 @@ module decorah_tmu_tb;
       item.address = address;
       item.data    = '0;
       items.push_back(item);
+    endfunction
+
+    // The sentinel entry and window set of every channel.
+    function automatic void add_sentinel_setup(ref access_t items [$]);
+      for (int channel = 0; channel < 4; channel++) begin
+        add_entry(items, channel, SENTINEL_SET, make_entry(0, 0, 0, 0, SENTINEL_WINDOWS, SENTINEL_WINDOWS));
+        for (int window = 0; window < NUM_WINDOWS; window++) begin
+          add_write(items, channel + 1, CHANNEL_WINDOW + 16'(8 * SENTINEL_WINDOWS + window), make_window(1, 0));
+        end
+      end
     endfunction
 
     function automatic void add_entry(ref access_t items [$], input int channel, input int set, input logic [47:0] entry);
@@ -2421,11 +2438,8 @@ module decorah_tmu_tb;
       access_t items [$];
       for (int channel = 0; channel < 4; channel++) begin
         add_entry(items, channel, CLEAR_SET, make_entry(128, 0, 0, 128, SENTINEL_WINDOWS, SENTINEL_WINDOWS));
-        add_entry(items, channel, SENTINEL_SET, make_entry(0, 0, 0, 0, SENTINEL_WINDOWS, SENTINEL_WINDOWS));
-        for (int window = 0; window < NUM_WINDOWS; window++) begin
-          add_write(items, channel + 1, CHANNEL_WINDOW + 16'(8 * SENTINEL_WINDOWS + window), make_window(1, 0));
-        end
       end
+      add_sentinel_setup(items);
       ring_batch(items, "clear then capture setup");
     endtask
 
@@ -2452,15 +2466,8 @@ module decorah_tmu_tb;
       access_t     items [$];
 
       @(negedge pins.clk);
-      capture_state[channel]      = CAPTURE_CHANGING;
-      changing_enable[channel]    = 1'b1;
-      changing_sentinel[channel]  = 1'b0;
+      begin_capture_change(channel, 1'b1, 1'b0);
       changing_histogram[channel] = 1'b1;
-      taken_seen[channel]         = 1'b0;
-      untaken_seen[channel]       = 1'b0;
-      first_taken_index[channel]  = -1;
-      last_taken_index[channel]   = -1;
-      count_valid[channel]        = 1'b1;
       taken_certain[channel]      = 0;
       taken_possible[channel]     = 0;
       for (int index = 0; index < words; index++) begin
@@ -2980,12 +2987,7 @@ module decorah_tmu_tb;
 
       // sentinel entry and window set for the cycle count checks
       items.delete();
-      for (int channel = 0; channel < 4; channel++) begin
-        add_entry(items, channel, SENTINEL_SET, make_entry(0, 0, 0, 0, SENTINEL_WINDOWS, SENTINEL_WINDOWS));
-        for (int window = 0; window < NUM_WINDOWS; window++) begin
-          add_write(items, channel + 1, CHANNEL_WINDOW + 16'(8 * SENTINEL_WINDOWS + window), make_window(1, 0));
-        end
-      end
+      add_sentinel_setup(items);
       ring_batch(items, "sentinel setup");
 
       // table and histograms refused while capture is enabled, windows allowed
@@ -3088,14 +3090,7 @@ module decorah_tmu_tb;
       sticky_known[channel]       = 1'b0;
       wait_clk(20);
       @(negedge pins.clk);
-      capture_state[channel]     = CAPTURE_CHANGING;
-      changing_enable[channel]   = 1'b1;
-      changing_sentinel[channel] = 1'b1;
-      taken_seen[channel]        = 1'b0;
-      untaken_seen[channel]      = 1'b0;
-      first_taken_index[channel] = -1;
-      last_taken_index[channel]  = -1;
-      count_valid[channel]       = 1'b1;
+      begin_capture_change(channel, 1'b1, 1'b1);
       channels[channel].first_fail_known = 1'b0;
       enable_edge = ring_cycle + repeat_ring_cycles - ring_cycle % repeat_ring_cycles;
       tag = ring_send(enable, enable_edge);
