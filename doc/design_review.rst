@@ -408,6 +408,119 @@ fixes.
        at 83% (run dp03).
      - global route of every derivative build; run dp03
 
+Channel repairs of release 2.2
+------------------------------
+
+Three defects of the channel partition were found after release 2.1, each
+with a failing case on the released design, and repaired in one change of
+the RTL (rows P1 to P3). One reader who had no part in the change then
+worked cases through the repaired RTL and the documents (rows P4 to P10).
+Each test named below failed on release 2.1's design where it is a repair's
+test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or the reason for none
+     - Covered by
+   * - P1
+     - In MBIST mode the channel refused table and histogram accesses only
+       while capture was enabled, which MBIST mode holds off. A table write,
+       a bin read or HIST_CLEAR after a run was answered OK, but the macros
+       were on their BIST pins: the write and the clear never happened, and
+       a read returned the BIST's last read word.
+     - high
+     - Table reads and writes, histogram reads and HIST_CLEAR are refused
+       with ERROR while ``mbist_mode`` is high, and change nothing. The
+       integration note loads the tables after the return to func.
+     - ``mbist`` (also ``+test=mbist_access``)
+   * - P2
+     - A CTRL write of 1 sent right after HIST_CLEAR started capture while
+       the clear ran. Port B belongs to the clear engine then, so updates
+       in that time were lost: in the bench's case on release 2.1's design
+       a bin read 175 where 242 updates were due.
+     - high
+     - A CTRL write of 1 waits until both banks' clears have finished, with
+       FETCH BUSY meanwhile.
+     - ``histogram`` (also ``+test=clear_capture``)
+   * - P3
+     - The registers that drive the SRAM pins were cleared straight from the
+       asynchronous core reset. A fall of ``rst_n`` inside a macro's setup
+       or hold window of a write (about 0.5 to 1.2 ns of each cycle) could
+       store a wrong word in a bin, in bin 0, in bins that a clear's address
+       passed, or a mixed table entry.
+     - high
+     - In each partition those registers, and the gates and enables in front
+       of them, take a reset asserted at a ``clk`` edge
+       (``reset_edge_sync``), or hold data without a reset. The stage
+       registers that the asynchronous clear still reaches feed them only
+       enable bits, which the same clear has already turned off.
+     - ``resets`` (also ``+test=reset_edges``) with the SRAM models' pin
+       check, on the RTL and the netlists
+   * - P4
+     - The pipeline clock gating check still expected the gates to open as
+       soon as ``rst_n`` fell, so it failed on the repaired RTL.
+     - medium
+     - The check follows the specification's new reset row.
+     - ``make clock-gating`` and its mutant case
+   * - P5
+     - ``mbist_mode`` drives the table's functional enable straight from
+       the pin. A change in the first edges of a reset could meet a table
+       write that the edge-taken reset had not yet stopped.
+     - low
+     - ``mbist_mode`` may change only from the fourth ``clk`` edge after
+       ``rst_n`` falls (interface and integration notes).
+     - the rule; the bench applies ``mbist_mode`` at ``clk`` edges, and no
+       run changes it in those first edges
+   * - P6
+     - The edge-taken reset was first the OR of the sampled pin and the
+       synchronized reset. When the two synchronizers took a release one
+       edge apart and ``rst_n`` fell again in that cycle, it fell between
+       edges (2.0 ns after an edge in a simulation of that form).
+     - low
+     - It is the sampled pin alone, a flop output.
+     - by construction; a zero-delay run cannot split the two synchronizers
+   * - P7
+     - The held ring address, data and operation in ``chan_regs`` were
+       clocked at every edge of a reset, while the ring side could still be
+       taking a frame.
+     - low
+     - They have no reset and load only when an access starts.
+     - ``resets``, ``ring``
+   * - P8
+     - Scan stitching did not take the new synchronizer's first flop as a
+       first stage, so it stood six places before its second and also drove
+       another flop's scan input.
+     - low
+     - A flop whose data comes straight from a port that also clears flops
+       is a first stage.
+     - the chain report of every partition build; scan shift check
+   * - P9
+     - No bench run waited on a clear with CTRL, and none reset the core at
+       a table write.
+     - medium
+     - The runs of P2 and P3.
+     - ``histogram``, ``resets``
+   * - P10
+     - Document statements that the repaired RTL made false: the reset's
+       release and fourth-edge case, the return buffer's contents through a
+       reset, a clear or CTRL write that the core had just started.
+     - low
+     - Corrected in the specification and the interface note.
+     - reading
+
+Two cases rest on reasoning alone. A fall of ``rst_n`` within the first
+edge's setup time delays the edge-taken reset by one edge, which a
+zero-delay run cannot show; it lets at most one more write of work already
+past the registers finish. The top's return buffer keeps its asynchronous
+reset: its pins can change between edges at a reset, and its words are
+discarded by the reset and never read afterwards, which the SRAM models
+report as a note.
+
 Mutant survivors
 ----------------
 
