@@ -58,14 +58,18 @@ fault() {
 
 # Chain lengths of the good report, which the expected lines name.
 chain_length() { awk -v chain="$1" '$1 == "chain" && $2 == chain && $3 == "length" { print $4 }' "$good_chains"; }
-length1=$(chain_length 1)
 length4=$(chain_length 4)
-[ -n "$length1" ] && [ -n "$length4" ] || { echo "MISS: chain lengths not found in $good_chains"; exit 1; }
+# The first chain that passes between the clocks through a lockup latch.
+lockup_chain=$(awk '$1 == "chain" { chain = $2 } $1 == "lockup" { print chain; exit }' "$good_chains")
+[ -n "$lockup_chain" ] || { echo "MISS: no chain with a lockup latch in $good_chains"; exit 1; }
+lockup_length=$(chain_length "$lockup_chain")
+[ -n "$lockup_length" ] && [ -n "$length4" ] || { echo "MISS: chain lengths not found in $good_chains"; exit 1; }
 
 run_case cut "^FAIL chain 2 .*never repeats" "$(fault cut --kind cut --chain 2 --position 100)" "$good_chains"
 run_case swap "^FAIL chain 4 .*arrives after $length4 shifts, 2 cells out of place" \
   "$(fault swap --kind swap --chain 4 --position 200)" "$good_chains"
-run_case lockup_bypass "^FAIL chain 1 at ring_clk skew 4000 ps.*arrives after $((length1 - 1)) shifts" "$(fault bypass --kind bypass --chain 1)" "$good_chains"
+run_case lockup_bypass "^FAIL chain $lockup_chain at ring_clk skew 4000 ps.*arrives after $((lockup_length - 1)) shifts" \
+  "$(fault bypass --kind bypass --chain "$lockup_chain")" "$good_chains"
 
 # The report loses one flop line of chain 3, which the netlist still holds.
 sed '/^chain 3 /{n;d}' "$good_chains" > "$cases_dir/inputs/short_report.txt"
