@@ -139,8 +139,40 @@ enable paths carry no BIST logic. The read data is compared after the
 functional capture register, so no cell stands between a macro's read data
 and that register. March C- is 10 operations per word: 2,560 cycles for each
 background and port, 10,240 for both backgrounds on port A and then port B,
-plus the pipeline and the ring start, about 10,300 cycles against the limit
-of 20,000.
+plus the pipeline and the ring start. On the final netlist of each top at
+both grades a clean run takes 10,257 cycles from the accepted start, and a
+run with a stuck bit 10,256 to 10,258 (run rel08), against the limit of
+20,000.
+
+Fail flag
+~~~~~~~~~
+
+``mbist_fail`` (the port and the fail bit of MBIST_STATUS) rises a fixed
+number of core cycles after the first failing compare of a run and stays
+high until the next start or reset. A clean run keeps it low throughout.
+
+A collar sets its sticky fail bit at the edge that compares the failing read
+(the compare edge). A channel collar's bit then passes the partition's
+``bist_fail`` register and the top's ``channel_bist_fail`` register, two
+edges. The OR of the buffer collars' bits passes two registers of the top,
+``buffer_fail_delay[0]`` and ``buffer_fail_delay[1]``, so every macro's bit
+reaches the controller two edges after its compare edge. ``u_mbist.fail`` is
+set when that OR or any bit of ``channel_bist_fail`` is high while the run is
+busy and past its first element, and is cleared at a start or reset. The
+first element of the first pass only writes, and the collars' fail bits of
+an earlier run are cleared by the run's first command 256 cycles before the
+first read, so a stale bit is never taken.
+
+``mbist_fail`` is then high from the fourth rising edge of ``clk`` after the
+compare edge: two edges to the controller's input, one into ``u_mbist.fail``
+and one into the port register ``mbist_fail``. A read latched by a macro at
+edge *r* has its compare edge at *r* + 2 (the collar's pin register drives
+the macro, whose data is held by the functional capture register), so the
+port rises at edge *r* + 6. The bench checks this edge in every stuck-bit
+run, and on the final netlist of each top at both grades it rose there in
+all of them (run rel08). The bench's two deliberate faults on
+``mbist_fail`` (the fail set only at the end of the run, and no mask of an
+earlier run's fail bits) are faults of the top's sign-off configuration.
 
 Clocks, resets and test
 -----------------------
@@ -245,10 +277,10 @@ rise histogram (pins facing south), a band for both banks' update logic and
 collars, the fall histogram (mirrored, pins facing north), and the table
 (pins facing south, towards the grader). The front end and grader fill the
 south part with the input registers at the south pins, and a column east of
-the macros joins them to the north pins. The partition outline is derived
-from the synthesized cell area and the macro area at 52% utilization, as
-counted by the flow and by sign-off (cells and macros over the core, at the
-floorplan); the figures are in the run records.
+the macros joins them to the north pins. The partition outline was derived
+from the synthesized cell area and the macro area at 52% utilization (cells,
+counted at their scan flops' area, and macros over the core, at the
+floorplan) and is frozen for both grades (see "RTL freeze").
 
 Power
 -----
@@ -286,186 +318,49 @@ The partitions' port budgets are derived in the budgets note.
 RTL freeze
 ----------
 
-The RTL was frozen at commit cba040e. Later RTL changes need a reason from a
-report, a review or a failing test. The outlines that 52% utilization at the
-floorplan gives, as built from that RTL:
+The RTL was frozen at commit cba040e, and every later RTL change needs a
+reason from a report, a review or a failing test. The outlines were derived
+from the frozen RTL at 52% utilization at the floorplan and have not moved
+since. The partition's core is set at 886.08 x 1,232.28 um, which the
+current RTL fills to 52.59% at the floorplan, and the top's outline follows
+from the partition's. From the whole sign-off runs of release run rel08:
 
 =================  =====================  ==============  ==============
 Level              Die (um)               Die area (um2)  Core area (um2)
 =================  =====================  ==============  ==============
-``tmu_channel``    906.24 x 1,254.96      1,137,290       1,091,900
-``decorah_tmu``    4,286.88 x 1,428.84    6,125,270       5,999,690
+``tmu_channel``    906.24 x 1,254.96      1,137,295       1,091,899
+``decorah_tmu``    4,286.88 x 1,428.84    6,125,266       5,999,691
 =================  =====================  ==============  ==============
-
-The figures are from the whole sign-off runs pd15s and td07 (see the run
-table).
 
 Size
 ~~~~
 
-We plan 15,000 cells per partition, with ``NUM_WINDOWS`` = 4 (14,802
-synthesized cells at the freeze). The window comparators of the grader move
-the partition's size most: each further window adds a signed lower and upper
-compare for each of the four edges and a set of bounds in ``window_regs``.
+We plan 15,000 cells per partition, with ``NUM_WINDOWS`` = 4. Sign-off's
+synthesis of the current RTL gives 15,289 cells (run rel08). The window
+comparators of the grader move the partition's size most: each further
+window adds a signed lower and upper compare for each of the four edges and
+a set of bounds in ``window_regs``.
 
-The top is planned at about 5,000 cells, the count that the frozen RTL needs
-(4,949 synthesized at the freeze). The first estimate of 12,000 was high. The
-top holds no arithmetic beyond the buffer's pointers and counters. Its
-logic is the merge register of four 33-bit records, the buffer's cut-through
-register and its SRAM write and read control, the output stage's four
-entries, the MBIST sequencer with its command broadcast, node 0 of the
-ring with its registers, and the port buffers. The 128-bit words pass through
-these as registers with a multiplexer in front, about 1,350 registers in all,
-so most of the top's area is in its two SRAMs and not in logic. The top is
-not padded to the first estimate.
+The top is planned at about 5,000 cells, the count that its RTL needs (4,947
+synthesized in run rel08). The top holds no arithmetic beyond the buffer's
+pointers and counters. Its logic is the merge register of four 33-bit
+records, the buffer's cut-through register and its SRAM write and read
+control, the output stage's four entries, the MBIST sequencer with its
+command broadcast, node 0 of the ring with its registers, and the port
+buffers. The 128-bit words pass through these as registers with a
+multiplexer in front, 1,357 registers in all, so most of the top's area is in
+its two SRAMs and not in logic.
 
-The specification's cell limits are ceilings at twice these estimates, because
-synthesis settings alone move the count by about half. They are not the
-planned sizes.
-
-ECO 1: ``mbist_fail`` at the first failing compare
---------------------------------------------------
-
-Request
-~~~~~~~
-
-In release 1.0.1 ``mbist_fail`` rises with ``mbist_done``, after the whole
-run. A production test program wants to stop at the first fault, so from
-release 1.1 ``mbist_fail`` (the port and the fail bit of MBIST_STATUS) rises
-a fixed number of core cycles after the first failing compare of a run and
-stays high until the next start or reset. A clean run keeps it low
-throughout. ``mbist_done``, MBIST_FAIL, MBIST_CYCLES, the length of a run,
-every reset and every port and register with ``mbist_mode`` low stay as in
-1.0.1.
-
-Why an ECO
-~~~~~~~~~~
-
-Release 1.0.1 was signed off and its layout frozen. The change lies in the
-top's MBIST result logic alone and touches no partition, so release 1.1 made
-it on the top's final routed database. The released RTL and bench stayed as
-they were, and the RTL change and the bench change were patches that the
-build applied to a copy. After release 1.1 both patches were folded into the
-RTL and the bench (see "Folded into the RTL" below).
-
-Registers and cones
-~~~~~~~~~~~~~~~~~~~
-
-A collar sets its sticky fail bit at the edge that compares the failing read
-(the compare edge). A channel collar's bit then passes the partition's
-``bist_fail`` register and the top's ``channel_bist_fail`` register, two
-edges, while the buffer collars' bits reach ``mbist_ctrl`` at once. The
-patch therefore
-
-* delays the OR of the two buffer collars' bits by two new registers,
-  ``buffer_fail_delay[0]`` and ``buffer_fail_delay[1]``, so that every
-  macro's bit reaches the controller two edges after its compare edge;
-* sets ``u_mbist.fail`` when that OR or any bit of ``channel_bist_fail`` is
-  high while the run is busy and past its first element, and clears it at a
-  start or reset as before. The first element of the first pass only
-  writes, and the collars' fail bits of an earlier run are cleared by the
-  run's first command 256 cycles before the first read, so a stale bit is
-  never taken.
-
-``mbist_fail`` is then high from the fourth rising edge of ``clk`` after the
-compare edge: two edges to the controller's input, one into ``u_mbist.fail``
-and one into the port register ``mbist_fail``. A read latched by a macro at
-edge *r* has its compare edge at *r* + 2 (the collar's pin register drives the
-macro, whose data is held by the functional capture register), so the port
-rises at edge *r* + 6.
-
-The ECO changes one register's input cone (``u_mbist.fail``), adds the two
-delay registers and their cones, and removes the old cone's gates, which
-formed the OR of the fail vector and the load at the end of the run. It
-touches nothing else in the logic.
-
-The new registers need a clock. Every leaf of the register tree whose
-registers see the changed register's arrival already drives eight
-registers, the Liberty fanout limit, and the leaves with room are those
-near the SRAMs, which run about 0.5 ns early on purpose. The ECO therefore
-adds a leaf buffer of its own (``eco1_clock_leaf``), of the same cell as the
-changed register's leaf buffer and on the same parent net, which drives the
-two new registers. The path from ``buffer_fail_delay[0]`` straight into
-``buffer_fail_delay[1]`` on that leaf then has 0.081 ns of hold slack at the
-fast corner in the flow's estimate, under its margin of 0.1 ns, so a delay
-cell stands ahead of the second register's data pin. Reset comes from the
-nearest net of the reset tree that has room. The cones are copied from the netlist that synthesis
-gives for the patched copy. Registers keep their names there, so each signal
-at a cone's edge (a register's output, a partition's or collar's output, or
-a port) is found in the released database by name.
-
-Metal-only or not
-~~~~~~~~~~~~~~~~~
-
-The ECO cannot be metal-only. The two delay registers and the new cone need
-new cells, and the released top holds no spare cells, so its base layers
-change where the new cells stand. Every other cell keeps its place: the new
-cells are placed in free sites near the cells they connect to, with every
-released cell locked, and only the fill cells in a window around them come
-out and go back. The seven gates of the old cone are removed rather than
-rewired. Four of them form an OR of ten channel bits, which the new cone
-needs too, so rewiring them would save about four cells. We copy the cone
-that synthesis gives whole instead, so that the ECO's logic is that netlist's
-own and the equivalence checks compare like with like, and the base layers
-change for the registers in any case.
-
-Targets
-~~~~~~~
-
-=====================================================  ===============
-Figure                                                 Target
-=====================================================  ===============
-cells added                                            at most 40
-cells removed                                          at most 20
-released cells moved or resized                        none
-nets routed again                                      at most 100
-worst setup slack, func and mbist, slow corner         at least +0.683 ns
-worst setup slack, shift, slow corner                  at least +2.269 ns
-worst hold slack, each mode, fast corner               at least +0.083 ns
-=====================================================  ===============
-
-The slack targets allow each mode 0.02 ns below release 1.0.1 (setup
-+0.703 ns in func and mbist and +2.289 ns in shift, hold +0.103 ns). Every
-locked limit of the top holds for the ECO as well. The ECO's own
-configuration keeps the ports, pins, pin order, outline, clock tree and
-placement of the released top. The two new registers and the new leaf
-buffer are excepted from the clock tree, and the seven removed gates from
-the placement.
-
-Result
-~~~~~~
-
-In the release run rel05 the ECO added 24 cells (the two registers, the 20
-cells of the copied cones, the leaf buffer and the delay cell), removed the
-seven gates of the old cone, moved and resized no released cell, and routed
-72 nets again. The worst slack of every mode stayed within 0.1 ps of release
-1.0.1's (setup +0.702 ns, hold +0.103 ns), and the clock skew at the
-registers stayed at 0.194 ns. Every target above held, the ECO's own
-sign-off configuration gave SIGNOFF PASS, also with the release bars, and
-``mbist_fail`` rose six edges after the first faulty read in every
-stuck-bit run on the RTL and on both netlists. The run records eco1 and
-rel05 give the details.
-
-Folded into the RTL
-~~~~~~~~~~~~~~~~~~~
-
-After release 1.1 the ECO's RTL and bench changes became part of ``rtl/`` and
-``tb/``, and the top is built from the RTL again. The cycle behaviour above is
-unchanged: ``mbist_fail`` still rises six edges after the first faulty read,
-and the bench checks it as before. ``buffer_fail_delay[0]`` and
-``buffer_fail_delay[1]`` are now ordinary registers of the top, so they are
-scan flops on a chain and hang on the register tree like any other register.
-The ECO stage, its configuration and its patched copy are gone from the
-build. The bench's two deliberate faults on ``mbist_fail`` (the fail set only
-at the end of the run, and no mask of an earlier run's fail bits) are faults
-of the top's sign-off configuration. Release 1.1 itself, with its ECO
-build, is rebuilt from its tag (see the README).
+The specification's cell limits, 30,000 a partition and 24,000 at the top,
+are ceilings at twice the first estimates of 15,000 and 12,000 cells,
+because synthesis settings alone move the count by about half. They are not
+the planned sizes, and the top is not padded to its first estimate.
 
 166 MHz speed grade
 -------------------
 
 The 166 MHz grade runs ``clk`` at 6.0 ns in func and in at-speed MBIST, with
-the function of release 1.1 and the same cycle behaviour at every port and
+the function and the cycle behaviour of the 133 MHz part at every port and
 register. The ring clock and the scan shift clock stay at 40 ns. Both levels
 keep the outlines, pins, pin sides and pin order of the 133 MHz part, and the
 133 MHz part is signed off a second time on the same layouts against its own
@@ -515,36 +410,15 @@ Ports                             Direction  Budget    Left at 6.0 ns
 The partition's port budgets at 6.0 ns are derived in the budgets note,
 section "166 MHz grade".
 
-Paths short at 6.0 ns
-~~~~~~~~~~~~~~~~~~~~~
+Paths that set the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-We timed the released layouts of both levels at 6.0 ns with the grade's
-constraints (run gr01). Setup fails in these classes, worst endpoint first (slow corner,
-func and mbist alike). Hold passes at both levels (worst +0.123 ns in the
-partition, +0.108 ns at the top).
-
-=======  ==================================================  =========  =========
-Level    Class                                               Worst ns   Endpoints
-=======  ==================================================  =========  =========
-top      ``ret_ready`` to the output register                -1.207     133
-top      ``u_mbist`` cycle counter                           -0.373     3
-top      ``u_regs`` dropped-word count                       -0.322     31
-top      ``u_output.stage_words`` to ``u_buffer.drop_mode``  -0.316     1
-top      ``u_buffer.dropped_count_plus`` incrementer         -0.221     3
-channel  histogram write data (``B_DIN``)                    -0.409     9
-channel  ``u_table.entry`` to ``u_encoder``                  -0.078     2
-channel  ``u_input`` to ``u_encoder``                        -0.013     3
-channel  inside ``u_encoder``                                -0.001     1
-=======  ==================================================  =========  =========
-
-The partition's timing view, written from the 7.5 ns layout, also gave its
-``clk`` pin a minimum period of 6.158 ns, which the top's timing reported as a
-fail at each partition. Flat timing of both levels failed by 1.183 ns on the
-``ret_ready`` path.
-
-The histogram write data and ``ret_ready`` needed the changes described
-below. The counters, the ``stage_words`` path and the encoder paths needed no
-change: synthesized and placed for 6.0 ns they pass (see "Closure at 6.0 ns").
+At 6.0 ns two path classes need more than placement and sizing: the
+histogram banks' write data, which passes the saturating incrementer, and
+``ret_ready`` into the output stage at the top. Both are built for the grade
+as described below. The top's 32-bit counters, its paths into the buffer's
+drop control and the partition's encoder paths close with no change to their
+logic once both levels are synthesized and placed for 6.0 ns.
 
 SRAM clock offsets
 ~~~~~~~~~~~~~~~~~~
@@ -572,19 +446,20 @@ of each bound. The placed design gives the rest, and since every slack moves
 one for one with *t*, the bounds follow from the slacks of the 6.0 ns timing:
 *t* at least the timed offset less the worst read slack, and at most the
 timed offset plus the worst input setup slack. The fast corner's offsets are
-0.41 to 0.42 of the slow corner's in the released trees, and we scale the
-fast-corner hold slacks by that before we compare them.
+0.39 to 0.43 of the slow corner's in the built trees (run rel08), and we
+scale each macro's fast-corner hold slacks by its own ratio before we compare
+them.
 
 Hold at the macro inputs bounds *t* from below, as the read path does. The
-flow repairs hold with delay cells, so the hold floors in the tables hold with
-the timed layout's cells, and a smaller offset needs more of them. The
-``*_BIST_*`` pins have the same tables as their functional pins. ``A_BIST_EN``, ``B_BIST_EN``
-and the ``DLY`` pins have no timing check.
+flow repairs hold with delay cells, so the hold floors in the tables below
+hold with the built layout's cells, and a smaller offset needs more of them.
+The ``*_BIST_*`` pins have the same Liberty tables as their functional pins.
+``A_BIST_EN``, ``B_BIST_EN`` and the ``DLY`` pins have no timing check.
 
 Histogram banks, ``RM_IHPSG13_2P_256x32_c2_bm_bist``
 .....................................................
 
-The Liberty at the placed clock edge (0.085 ns at the pins) and load (10 fF):
+The Liberty at a 0.085 ns clock edge at the pins and a 10 fF load:
 
 ==================================  ===============  ===============  ===============
 Pin group                           Setup, slow      Hold, slow       Hold, fast
@@ -602,29 +477,6 @@ ns after the clock (5.581 ns late), and its capture register needs 0.322 ns
 of setup, so the Liberty alone asks *t* >= 0.128 ns. The fast corner's clock
 to read data is 1.89 ns.
 
-From the released partition timed at 6.0 ns (run gr01), at its offset of
-0.454 ns on both banks:
-
-============================================  =========  ========  ===============================================
-Check, worst path                             Slack ns   Bound     Binding path
-============================================  =========  ========  ===============================================
-read data, setup                              +0.268     >= 0.186  fall bank ``B_DOUT[5]``
-macro input hold, fast corner                 +0.136     >= 0.12   fall collar's ``even_reg`` to ``*_BIST_DIN[30]``
-macro input hold, slow corner                 +0.397     >= 0.057  the same
-write data, setup, fall bank                  -0.409     <= 0.045  ``newer_match`` to ``B_DIN[13]``
-write data, setup, fall bank, from the read   -0.401     <= 0.053  ``a_read_data_captured[16]`` to ``B_DIN[13]``
-write data, setup, rise bank                  -0.110     <= 0.344  ``newer_match`` to ``B_DIN[15]``
-port B address, setup                         +0.923     <= 1.377  rise bank ``clear_running`` to ``B_ADDR[4]``
-port A enable, setup                          +1.058     <= 1.512  ``u_grader.fall_bin[3]`` to ``A_MEN``
-read data, hold, fast corner                  +1.60      <= 4.4    not binding
-============================================  =========  ========  ===============================================
-
-That layout left the fall bank no window: its write data wanted *t* <= 0.05
-ns and its read data *t* >= 0.19 ns. With the write data fixed (below), the
-window is 0.19 to 1.38 ns, bound by the fall bank's read data below and the
-rise bank's port B address above. ``A_MEN`` sees a 0.28 ns edge, so its
-setup is 0.61 ns and its path closed with 1.06 ns to spare.
-
 Expectation table, ``RM_IHPSG13_1P_256x48_c2_bm_bist``
 ......................................................
 
@@ -634,23 +486,10 @@ setup, data and mask -0.89 to -0.62 ns, ``A_WEN`` +0.44 to +0.68 ns, ``A_REN``
 ns at the address and 0.38 to 0.42 ns at the enables, and 0.17 to 0.40 ns at
 the fast corner. Read data comes 5.309 ns after the clock (5.575 ns late), so
 the Liberty alone asks *t* >= 0.122 ns. ``A_MEN`` is static (it follows
-``mbist_mode``).
-
-From run gr01, at the released offset of 0.550 ns:
-
-============================================  =========  ========  ==================================================
-Check, worst path                             Slack ns   Bound     Binding path
-============================================  =========  ========  ==================================================
-macro input hold, fast corner                 +0.131     >= 0.24   table collar's ``address_reg[1]`` to ``A_BIST_ADDR[1]``
-read data, setup                              +0.366     >= 0.184  ``A_DOUT[1]`` to ``entry[1]``
-macro input hold, slow corner                 +0.401     >= 0.149  ``write_data[27]`` to ``A_DIN[27]``
-BIST write enable, setup                      +2.966     <= 3.52   table collar's ``port_a_write`` to ``A_BIST_WEN``
-bit mask, setup                               +3.340     <= 3.89   ``write_high`` to ``A_BM[0]``
-============================================  =========  ========  ==================================================
-
-The window is 0.24 to 3.5 ns. Its top is of no use, since the macro's branch
-cannot start before the root of the tree, so the register tree's own delay of
-about 1.5 ns caps it in practice.
+``mbist_mode``). The top of the table's window is of no use, since the
+macro's branch cannot start before the root of the tree, so the register
+tree's own delay caps it in practice (the registers' mean arrival is 1.57 ns
+at the slow corner in run rel08).
 
 Return buffer, ``RM_IHPSG13_1P_256x64_c2_bm_bist``
 ...................................................
@@ -663,94 +502,66 @@ and 0.17 to 0.39 ns at the fast corner. Read data comes 5.199 ns after the
 clock (5.458 ns late), about 0.1 ns sooner than in the other two macros, so the
 Liberty alone asks *t* >= 0.005 ns.
 
-From run gr01, with the top rebuilt from the folded RTL at offsets of
-0.425 ns (high half) and 0.427 ns (low half):
+Aims
+....
 
-============================================  =========  ========  ==================================================
-Check, worst path                             Slack ns   Bound     Binding path
-============================================  =========  ========  ==================================================
-macro input hold, fast corner                 +0.112     >= 0.16   ``u_merge.lane_data[118]`` to ``A_DIN[54]``
-read data, setup                              +0.286     >= 0.141  low half ``A_DOUT[18]`` to ``capture_low[18]``
-enable, setup                                 +1.082     <= 1.508  ``u_output.stage_words[0]`` to ``A_MEN``
-read enable, setup                            +2.017     <= 2.44   the same register to ``A_REN``
-============================================  =========  ========  ==================================================
-
-The window is 0.16 to 1.51 ns. The read data's floor lies 0.14 ns above the
-Liberty's because the capture registers' own clock arrives about 0.3 ns before
-the registers' mean.
-
-Summary
-.......
-
-=======================  ============  ==============  ==========================================
-Class                    Offset, gr01  Window          Binding checks
-=======================  ============  ==============  ==========================================
-histogram banks          0.454 ns      0.19 to 1.38    fall bank read data below; the rise bank's
-                                       (none before    port B address above once the write data
-                                       the write data  is fixed
-                                       fix)
-expectation table        0.550 ns      0.24 to 3.5     BIST address hold at the fast corner
-                                                       below; BIST write enable above
-return buffer            0.425 ns      0.16 to 1.51    write data hold at the fast corner below;
-                                                       ``A_MEN`` from ``stage_words`` above
-=======================  ============  ==============  ==========================================
-
-We aimed the banks at 0.45 ns, the table at 0.55 ns and the return buffer at
-0.8 ns. The banks stay near their released offset because each 0.1 ns more
-costs their write data as much.
+We aim the banks at 0.45 ns, the table at 0.55 ns and the return buffer at
+0.8 ns. The banks' aim is kept low because each 0.1 ns more costs their
+write data as much.
 
 As built
 ........
 
-We timed the layouts built for 6.0 ns in func and mbist at both corners
-(run gr04). Every macro lies inside the window that its own slacks leave (all
-figures in ns):
+From ``make sram-offsets`` on the 6.0 ns sign-off runs of both levels in run
+rel08 (func and mbist, both corners), every macro lies inside the window
+that its own slacks leave (all figures in ns):
 
-===============  ======  ======  ==============  ==============  ==============  ==============  ======
-Macro            *t*     Read    Input setup     Input hold,     Input hold,     Window          Margin
-                         setup                   slow            fast
-===============  ======  ======  ==============  ==============  ==============  ==============  ======
-fall bank        0.465   0.236   0.137           0.393           0.259           0.229 to 0.602  0.137
-                                 ``B_DIN``       ``B_DIN``       ``B_DIN``
-rise bank        0.444   0.250   0.192           0.387           0.278           0.194 to 0.636  0.192
-                                 ``B_DIN``       ``B_DIN``       ``B_BIST_WEN``
-table            0.575   0.298   3.376           0.410           0.261           0.314 to 3.951  0.261
-                                 ``A_BIST_MEN``  ``A_DIN``       ``A_BIST_WEN``
-buffer, high     1.219   1.030   1.091           0.497           0.431           0.788 to 2.310  0.431
-                                 ``A_MEN``       ``A_BIST_DIN``  ``A_BIST_DIN``
-buffer, low      0.729   0.581   1.441           0.419           0.323           0.406 to 2.171  0.323
-                                 ``A_MEN``       ``A_DIN``       ``A_DIN``
-===============  ======  ======  ==============  ==============  ==============  ==============  ======
+============  =====  =====  ===========  ===============  ===============  ==============  ======
+Macro         *t*    Read   Input setup  Input hold,      Input hold,      Window          Margin
+                     setup               slow             fast
+============  =====  =====  ===========  ===============  ===============  ==============  ======
+fall bank     0.474  0.277  0.317        0.406            0.320            0.197 to 0.791  0.277
+                            ``B_DIN``    ``B_DIN``        ``A_BIST_WEN``
+rise bank     0.471  0.255  0.807        0.403            0.298            0.215 to 1.278  0.255
+                            ``B_DIN``    ``B_BIST_WEN``   ``B_BIST_WEN``
+table         0.548  0.295  2.703        0.399            0.314            0.253 to 3.251  0.295
+                            ``A_BM``     ``A_DIN``        ``A_DIN``
+buffer, high  1.096  0.923  1.416        0.428            0.350            0.746 to 2.512  0.350
+                            ``A_MEN``    ``A_BIST_DIN``   ``A_BIST_DIN``
+buffer, low   0.923  0.740  1.586        0.378            0.265            0.658 to 2.509  0.265
+                            ``A_MEN``    ``A_BIST_ADDR``  ``A_BIST_ADDR``
+============  =====  =====  ===========  ===============  ===============  ==============  ======
 
 Each check's column gives the distance of *t* from the bound that its worst
-path sets, and names the pin group of that path. An input column takes the worst
-of the functional and the BIST pins. For the slow-corner columns the distance
-is the slack. For the fast corner it is the slack divided by the macro's ratio
-of fast to slow offset (0.35 to 0.43). Read data hold at the fast corner keeps
-more than 3.1 ns of *t* in every macro.
+path sets, and names the pin group of that path. An input column takes the
+worst of the functional and the BIST pins. For the slow-corner columns the
+distance is the slack. For the fast corner it is the slack divided by the
+macro's ratio of fast to slow offset. Read data hold at the fast corner keeps
+more than 3.3 ns of *t* in every macro.
 
-The windows differ from the derivation's, because each comes from the built
-layout's own slacks. In the banks the write data now bounds *t* from above at
-0.60 and 0.64 ns, where the rise bank's port B address did at 1.38 ns. The
-return buffer's halves came out 0.49 ns apart (see "Clock tree"), each inside
-its own window.
+In both banks the write data bounds *t* from above, in the fall bank at
+0.791 ns, and the read data from below. The table's floor is its read
+data and its ceiling the bit mask's setup. In the buffer the floors come
+from hold at the fast corner and the ceilings from ``A_MEN``. The buffer's
+halves came out 0.17 ns apart (see "Clock tree"), each inside its own
+window.
 
 The enables, setup slack at the slow corner in ns:
 
 ===============  ===============  ===============  ===============
 Macro            ``A_MEN``        ``A_WEN``        ``A_REN``
 ===============  ===============  ===============  ===============
-fall bank        +1.012           tied 0           +1.333
-rise bank        +1.460           tied 0           +1.785
-table            held by mode     +4.177           +4.444
-buffer, high     +1.091           +1.517 (mbist)   +1.550
-buffer, low      +1.441           +2.002 (mbist)   +2.035
+fall bank        +2.188           tied 0           +2.512
+rise bank        +2.365           tied 0           +2.689
+table            held by mode     +4.263           +4.533
+buffer, high     +1.416           +1.796           +1.573
+buffer, low      +1.587           +1.969           +1.972
 ===============  ===============  ===============  ===============
 
-The table's ``A_MEN`` is held at 1 in func and at 0 in mbist. Every enable
-keeps at least +0.128 ns of hold at the fast corner (the table's ``A_REN``).
-``make sram-offsets`` writes both tables from a sign-off run's database and
-parasitics.
+The table's ``A_MEN`` is held at 1 in func and at 0 in mbist. Every
+functional enable keeps at least +0.141 ns of hold at the fast corner (the
+table's ``A_REN``). ``make sram-offsets`` writes both tables from a sign-off
+run's database and parasitics.
 
 Clock tree
 ~~~~~~~~~~
@@ -766,36 +577,31 @@ macro's offset.
   RM_IHPSG13_1P_256x48_c2_bm_bist=0.55`` in the partition,
   ``RM_IHPSG13_1P_256x64_c2_bm_bist=0.8`` at the top). Each macro's aim
   comes from its master's name, and a macro without an entry stops the stage.
-* ``SRAM_CLOCK_WINDOW_NS`` gives each class the window derived above (0.19
-  to 1.38 ns, 0.24 to 3.5 ns and 0.16 to 1.51 ns). After repair the stage
-  prints each macro's offset and stops when one lies outside its window less
-  0.05 ns on either side. The check was seen to stop the partition's stage
-  on a copy of the build with the banks' window narrowed to 0.50 to 1.38 ns
-  (run gr04).
+* ``SRAM_CLOCK_WINDOW_NS`` gives each class a fixed window (0.19 to 1.38 ns
+  for the banks, 0.24 to 3.5 ns for the table and 0.16 to 1.51 ns for the
+  buffer). After repair the stage prints each macro's offset and stops when
+  one lies outside its window less 0.05 ns on either side. The check was seen
+  to stop the partition's stage on a copy of the build with a narrowed bank
+  window (run gr04).
 * Both levels measure the offset on derated late arrivals, as sign-off does.
 
-After the tree's repair the check printed 0.437 ns (fall bank), 0.428 ns
-(rise bank) and 0.557 ns (table) in the partition (run gr04). At the top the
-halves took branches that arrive 0.08 ns before and 0.11 ns after their
-0.8 ns aim (``clk_delay_0`` and ``clkbuf_0_clk_registers``), and the top's
-own registers then moved about 0.35 ns later in the same step's repair, so
-the check printed 1.245 ns (high half) and 0.733 ns (low half). The routed
-layouts give the offsets in the table above, within 0.03 ns of the check's.
+After the tree's repair the check printed 0.454 ns for both banks and
+0.528 ns for the table in the partition (run rel08). At the top the step
+feeds the halves again after the repair, from ``clk_delay_0`` (high half)
+and ``clk_branch_0`` (low half), and then balances the trunk once more. The
+check printed 1.123 ns (high half) and 0.945 ns (low half), above the 0.8 ns
+aim. The routed layouts give the offsets in the table above, within 0.03 ns
+of the check's.
 
-The check's windows come from the released layouts' slacks and differ from
-the built ones above. Sign-off's slack checks at the macro pins are what
-bind.
+The check's windows are fixed settings and differ from the built ones
+above. Sign-off's slack checks at the macro pins are what bind.
 
 Histogram write data
 ~~~~~~~~~~~~~~~~~~~~
 
-In the released partition (run gr01) the fall bank's write data failed at
-6.0 ns by 0.409 ns from ``newer_match`` and by 0.401 ns from the read data's
-capture register, both into ``B_DIN[13]``, and the rise bank's by 0.110 ns
-from ``newer_match``. Both paths passed the saturating incrementer, and the
-increment logic of both banks stood about 300 um south of the fall bank's
-port B pins instead of in the band between the banks where the capture
-registers are. The fix has two parts.
+A bank's write data passes the saturating incrementer within the cycle
+before port B writes it. At 6.0 ns the logic and its placement are both
+arranged for that path:
 
 * RTL (``hist_bank``). ``newer_plus`` holds the saturated value written at
   the last edge plus one, and ``older_plus`` the one before. The write data
@@ -804,76 +610,51 @@ registers are. The fix has two parts.
   select over the saturated ``newer_plus + 1``, ``older_plus + 1`` and read
   data plus two, and ``older_plus`` loads ``newer_plus``. Every adder starts
   at a register, and the match registers drive only the last select in front
-  of ``B_DIN``. The increment with forwarding still completes in one cycle,
-  the write stays at edge *n* + 2, and the collision rule is unchanged. It
-  costs three more 32-bit incrementers a bank and no register.
+  of ``B_DIN``. The increment with forwarding completes in one cycle, the
+  write is at edge *n* + 2 and the collision rule is that of "Histogram
+  bank". The forwarding takes three 32-bit incrementers a bank beyond the
+  read data's and no register.
 * Layout. The flow's macro placement puts soft placement blockages of zero
-  density over every narrow channel between macros. The 120 um band between
-  the banks was one of them, so the global placer kept all logic out of it.
-  The flow now removes the band's blockages after the power grid
-  (``hist_band.tcl``), and the increment logic is placed in the band beside
-  the port B pins.
+  density over every narrow channel between macros, and the 120 um band
+  between the banks is one of them. The flow removes the band's blockages
+  after the power grid (``hist_band.tcl``), so the increment logic is placed
+  in the band beside the port B pins.
 
-A fence region for the banks' logic was tried first. It put 599 nets through
-the band's only opening, and global routing overflowed on 688 gcell edges by
-1,042 tracks, so it was dropped (run gr04).
+A fence region for the banks' logic is not used. The band opens only to the
+east, and the region's nets overflowed global routing at that opening (run
+gr04).
 
-Partition setup at 6.0 ns in sign-off timing (run gr04):
-
-=====================================  ========  ===========================================================
-Build                                  Setup ns  Worst path
-=====================================  ========  ===========================================================
-RTL change alone                       -0.327    rise bank ``a_read_data_captured[17]`` to ``B_DIN[8]``
-band opened                            -0.005    fall bank read data to ``B_DIN[20]``
-band opened, ECO setup aim 0.1 ns      +0.137    fall bank ``a_read_data_captured[20]`` to ``B_DIN[28]``
-=====================================  ========  ===========================================================
-
-With the RTL change alone the increment logic stood at y = 665 um and the
-pins at y = 1110 um, and an ``sg13g2_inv_1`` drove 226 fF between them. The
-ECO's setup aim was raised from 0.05 to 0.1 ns because sign-off's extraction
-put the fall bank's write data 0.075 ns below the flow's figure. In the last
-build the rise bank's write data keeps +0.192 ns, and hold at the write data
-+0.091 ns (``newer_plus[12]`` to ``B_DIN[12]``, fast corner). The bench's
+The partition's ECO aims setup at 0.25 ns past zero, because sign-off
+extracts the slow corner with its maximum resistance and capacitance and
+its slacks come out below the flow's. In run rel08 the flow left the
+partition's worst setup at +0.240 ns at 6.0 ns, and sign-off gave +0.198 ns.
+In that run the write data keeps +0.317 ns of setup in the fall bank
+(``a_read_data_captured[0]`` to ``B_DIN[26]``) and +0.807 ns in the rise
+bank, and +0.128 ns of hold at the fast corner (``older_plus[2]`` to
+``B_DIN[2]``). The bank's worst setup path, +0.198 ns, runs from
+``newer_plus[21]`` to ``newer_plus[8]`` in the fall bank. The bench's
 ``histogram`` run, with hits on one bin in consecutive cycles and one cycle
-apart, passes on the RTL at 7.5 and 6.0 ns.
+apart, passes at 7.5 and 6.0 ns on the RTL and on both netlists (run
+rel08).
 
 ``ret_ready``
 ~~~~~~~~~~~~~
 
-In the top rebuilt from the folded RTL (run gr01), ``ret_ready`` drove the
-load of the output register from the pin (``load = ret_ready | ~ret_valid``),
-and through ``take`` and ``pop`` the skid read pointer and ``stage_words``,
-129 flops in the output register and five more. At 6.0 ns it leaves 2.25 ns
-inside the top, and the path failed by 1.207 ns: 2.59 ns from the pin to the
-D pin of ``ret_data[111]`` through 13 cells, at a register clocked 0.30 ns
-before the reference of the input delay.
+``ret_ready`` leaves 2.25 ns inside the top at 6.0 ns, so it reaches no data
+flop of the output stage (``return_output``, see "Top"). No write enable
+depends on it, ``ret_data`` leaves through the select after the entries,
+and both outcomes of ``ret_valid`` are formed ahead of ``ret_ready``, which
+picks one. A later clock for an output register is not used, because it
+would use up the clock check's 0.5 ns bar on port registers and cost hold on
+every path into them. The four entries need neither and have as many flops
+as an output register with three skid entries.
 
-The output stage was rebuilt so that ``ret_ready`` reaches no data flop
-(``return_output``):
-
-* Four entries of 128 bits, as many flops as the output register and three
-  skid entries had, are written at the tail whatever ``ret_ready`` does, so
-  no write enable depends on it.
-* ``ret_data`` shows the head entry through a 4:1 select driven by the
-  registered head pointer. It therefore leaves through a select after
-  registers, not straight from a register.
-* ``ret_ready`` reaches only the head pointer, ``stage_words`` and
-  ``ret_valid``, six flops. Both outcomes of ``ret_valid`` are formed ahead
-  of ``ret_ready``, which picks one.
-
-Capacity (four words with the shown one), ``stage_words``, the valid and ready
-rule and the full rate are unchanged. A later clock for the output register
-would have used up the clock check's 0.5 ns bar on port registers and cost
-hold on every path into them. The four entries need neither and keep the
-register count.
-
-The first build at 6.0 ns failed by 0.009 ns on ``u_output.head[0]`` to
-``ret_data[123]``, through the select's fanout. Sign-off's extraction put that
-path 0.016 ns below the flow's figure, so the top's ECO now aims setup at
-0.05 ns. The top then passes with setup +0.292 ns and hold +0.107 ns, and
-``ret_ready`` keeps +0.357 ns (into ``stage_words[1]``) and ``ret_data``
-+0.381 ns (``head[1]`` to ``ret_data[102]``) (run gr04). The bench passes at
-7.5 and 6.0 ns on this RTL, ``ready_drops`` and ``backpressure`` included.
+The top's ECO aims setup at 0.05 ns past zero, for the same reason as the
+partition's. In run rel08 at 6.0 ns the top's worst setup is +0.150 ns
+(``u_regs.drop_count``), ``ret_ready`` keeps +0.233 ns
+(into ``stage_words[2]``) and ``ret_data`` +0.329 ns (``head[1]`` to
+``ret_data[72]``). The bench passes at 7.5 and 6.0 ns on this RTL,
+``ready_drops`` and ``backpressure`` included (run rel08).
 
 Scan ports in shift
 ~~~~~~~~~~~~~~~~~~~
@@ -891,82 +672,82 @@ partition ``scan_*``            3.75 ns           20 ns
 
 The func and mbist figures are the 133 MHz part's, kept at either grade so
 that the top meets the common sign-off configuration's 1.875 ns. At 6.0 ns the
-partition's scan ports keep +0.480 ns (``scan_in[0]``) and +0.620 ns
-(``scan_out[3]``), and the top's +1.802 ns (``ch0_scan_in[3]``) and +1.996 ns
-(``ch3_scan_out[1]``) (run gr04). In shift they keep more than 18 ns.
+partition's scan ports keep +0.582 ns (``scan_in[0]``) and +0.727 ns
+(``scan_out[1]``), and the top's +2.018 ns (``ch1_scan_in[1]``) and +2.012 ns
+(``scan_out[1]``) (run rel08). In shift they keep more than 18 ns.
 
 Closure at 6.0 ns
 ~~~~~~~~~~~~~~~~~
 
-Both levels were built once for 6.0 ns, from synthesis on, at commits
-b696b28 (RTL) and 1e678de (flow), and judged by the grade's sign-off timing
-checks in run gr04, together with the bench at both periods on the RTL. Run
-gr04 did not run the rest of the whole sign-off (among them DRC, LVS, IR drop,
-equivalence, the netlist simulations and the mutants) or the hand-off. The
-release run rel06 will run them and sign off both grades whole.
+Both levels are built once, for 6.0 ns, and that one build is signed off
+whole as both parts: ``tmu_channel`` and ``decorah_tmu`` at 7.5 ns,
+``tmu_channel_166mhz`` and ``decorah_tmu_166mhz`` at 6.0 ns. In run rel08
+each of the four gave SIGNOFF PASS. From their whole sign-off runs:
 
 ===========================================  ==================  ==================
 Figure, 6.0 ns                               ``tmu_channel``     ``decorah_tmu``
 ===========================================  ==================  ==================
-setup slack, slow corner, func and mbist     +0.137 ns           +0.292 ns
-hold slack, fast corner                      +0.091 ns           +0.107 ns
-``clk`` minimum period in the slow view      5.773 ns            met by 0.227 ns
-global route overflow                        1 track on 1 edge   64 tracks on 49
+setup slack, slow corner, func and mbist     +0.198 ns           +0.150 ns
+hold slack, fast corner                      +0.115 ns           +0.103 ns
+``clk`` minimum period in the slow view      5.760 ns            met by 0.240 ns
+global route overflow                        none                7 tracks on 7
                                                                  edges
 detailed route violations                    0                   0
 ===========================================  ==================  ==================
 
-The same layouts at 7.5 ns give setup +1.637 ns and hold +0.091 ns in the
-partition, and +1.693 ns and +0.107 ns at the top (run gr04).
+The same layouts at 7.5 ns give setup +1.698 ns and hold +0.115 ns in the
+partition, and +1.650 ns and +0.103 ns at the top (run rel08).
 
 The partition's timing views are written from the 6.0 ns layout and serve
-both grades (integration notes, section "166 MHz grade"). The partition's one
-overflowing gcell edge lies in the 10 um channel between the die's west edge
-and the table macro, from (0, 720) to (28.8, 749) um. The top's lie at the
-output stage beside the return stream pins, around (2146, 230) um.
+both grades (integration notes, section "166 MHz grade"). The top's seven
+overflowing gcell edges lie at the output stage beside the return stream
+pins, from (2038, 209) to (2218, 230) um, and each still has free tracks.
+The partition's tightest area is the 10 um strip between the die's west
+edge and the fall bank, at (0, 850) to (29, 878) um, at 91% of what
+detailed routing can fill.
 
-The classes of the 6.0 ns timing, from the path-class listing of each
-level's sign-off run in gr04 (worst slack in ns, setup at the slow corner and
-hold at the fast corner, func and mbist alike):
+The classes of the 6.0 ns timing, from ``make path-classes`` with
+``PATHS_SLACK_MAX=2.0`` on each level's 6.0 ns sign-off run in rel08 (worst
+slack in ns, setup at the slow corner and hold at the fast corner, func and
+mbist alike):
 
 =======  ================================================  =======  =======  ======================================================
 Level    Class                                             Setup    Hold     Worst setup path
 =======  ================================================  =======  =======  ======================================================
-channel  histogram read-modify-write (``B_DIN``)           +0.137   +0.091   fall bank ``a_read_data_captured[20]`` to ``B_DIN[28]``
-channel  ``u_table.entry`` to ``u_encoder``                +0.183   .        ``entry[12]`` to ``position_4[12]``
-channel  SRAM read                                         +0.236   .        fall bank ``B_DOUT[7]`` to its capture register
-channel  inside ``u_encoder``                              +0.301   .        ``compare_4[2]`` to ``position_4[16]``
-channel  scan and other ports                              +0.480   +0.121   ``scan_in[0]``
-channel  south band ports                                  +0.500   +0.127   ``vector[1]``
-channel  north strip ports                                 +0.533   +0.155   ``bist_cmd[5]``
-channel  ``u_input`` to ``u_encoder``                      +0.618   .        ``delay_high[34]`` to ``late_index_3[3]``
-channel  into the SRAMs                                    +1.011   +0.108   ``u_grader.fall_bin[2]`` to the fall bank's ``A_MEN``
-channel  all other endpoints                               .        +0.122
-top      south band                                        +0.292   +0.162   ``ch0_vector[1]`` to ``u_ch0``
-top      ``ret_ready``                                     +0.357   +0.160   ``ret_ready`` to ``u_output.stage_words[1]``
-top      other ports                                       +0.381   +0.107   ``u_output.head[1]`` to ``ret_data[102]``
-top      SRAM read                                         +0.582   .        low half ``A_DOUT[17]`` to ``capture_low[17]``
-top      ``u_regs`` dropped-word count                     +0.708   .        ``drop_count[0]`` to ``drop_count[30]``
-top      ``u_mbist`` cycle counter                         +0.936   .        ``cycles[0]`` to ``cycles[31]``
-top      ``u_buffer.drop_mode``                            +1.004   .        from ``u_buffer.capture_valid``
-top      into the SRAMs                                    +1.091   +0.139   ``u_buffer.count[5]`` to the high half's ``A_MEN``
-top      ``u_buffer.dropped_count_plus`` incrementer       +1.101   .        ``dropped_count_plus[2]`` to ``[31]``
-top      north strip                                       +1.312   +0.355   ``u_mbist.bist_cmd[6]`` to ``u_ch0``
-top      all other endpoints                               .        +0.130
+channel  histogram read-modify-write                       +0.198   +0.128   fall bank ``newer_plus[21]`` to ``newer_plus[8]``
+channel  SRAM read                                         +0.256   +1.579   rise bank ``B_DOUT[30]`` to its capture register
+channel  ``u_table.entry`` to ``u_encoder``                +0.378   .        ``entry[38]`` to ``position_4[26]``
+channel  inside ``u_encoder``                              +0.463   .        ``expected_4[23]`` to ``position_4[18]``
+channel  north strip ports                                 +0.535   +0.207   ``bist_cmd[11]``
+channel  ``u_input`` to ``u_encoder``                      +0.556   .        ``delay_high[33]`` to ``late_index_3[10]``
+channel  scan and other ports                              +0.582   +0.130   ``scan_in[0]``
+channel  south band ports                                  +0.624   +0.139   ``vector[7]``
+channel  into the SRAMs                                    +2.188   +0.117   ``u_grader.fall_bin[2]`` to the fall bank's ``A_MEN``
+channel  all other endpoints                               +0.632   +0.115   ``u_regs.address[11]`` to ``access_read_data[25]``
+top      ``u_regs`` dropped-word count                     +0.150   .        ``drop_count[1]`` to ``drop_count[0]``
+top      ``ret_ready``                                     +0.233   +0.146   ``ret_ready`` to ``u_output.stage_words[2]``
+top      other ports                                       +0.329   +0.105   ``u_output.head[1]`` to ``ret_data[72]``
+top      ``u_buffer.dropped_count_plus`` incrementer       +0.445   .        ``dropped_count_plus[7]`` to ``[31]``
+top      south band                                        +0.554   +0.103   ``ch0_vector[7]`` to ``u_ch0``
+top      SRAM read                                         +0.741   +1.365   low half ``A_DOUT[63]`` to ``capture_low[63]``
+top      ``u_mbist`` cycle counter                         +0.865   .        ``cycles[2]`` to ``cycles[31]``
+top      ``u_buffer.drop_mode``                            +0.884   .        from ``u_buffer.read_issued``
+top      north strip                                       +1.338   +0.302   ``u_ch3/rec_data[0]`` to ``u_merge.lane_data[96]``
+top      into the SRAMs                                    +1.417   +0.111   ``u_buffer.read_issued`` to the high half's ``A_MEN``
+top      all other endpoints                               +0.926   +0.122   recovery of ``u_output.entry_data[77]``
 =======  ================================================  =======  =======  ======================================================
 
 A point marks a class that the hold listing does not show apart. The
-listing times sign-off's own database and parasitics and agrees with
-sign-off's slacks within 0.1 ps on every endpoint. The encoder paths, the
-counters and the ``stage_words`` path needed no RTL change. The worst path
-into ``u_buffer.drop_mode`` now starts at ``capture_valid``, not at
-``stage_words``. The bench checks the counters and the drop mode as follows:
+partition's setup into the SRAMs lies above the listing's 2.0 ns and is
+taken from ``make sram-offsets``. The listing times sign-off's own database
+and parasitics and agrees with sign-off's slacks within 0.1 ps on every
+endpoint. The bench checks the counters and the drop mode as follows:
 
 * ``u_mbist.cycles``: ``MBIST_CYCLES``, read after every run of ``mbist`` and
   ``mbist_stuck``, must be nonzero and below 20,000, at least the 10,240
   operations, no more than the bench's own count from the accepted start and
-  at most 40 cycles below it, and the same in every run (10,248 against the
-  bench's 10,257 at both periods).
+  at most 40 cycles below it, and the same in every run (10,248 in every run
+  at both periods, against the bench's 10,256 to 10,258).
 * ``u_regs.drop_count``: ``DROP_COUNT``, read in ``stall_drop`` after the
   stall, while the buffer is full, after draining and around
   ``BUFFER_CLEAR``, must equal the bench's model (387 words after the stall).
@@ -976,30 +757,34 @@ into ``u_buffer.drop_mode`` now starts at ``capture_valid``, not at
 * ``drop_mode``: bit 17 of ``BUFFER_STATUS`` in ``stall_drop``, against the
   model, and which words are dropped, seen in the stream.
 
-Flat timing of both levels passes with setup +0.072 ns and hold +0.075 ns
-(run gr04). It counts an output delay from a register at the mean arrival of
-both levels' registers (a window register of ``u_ch0``), where the top's own
-timing counts it from the top's (``u_output.stage_words[0]``). Flat timing
-therefore gives ``ret_data[102]`` +0.072 ns against +0.381 ns in the top's
-sign-off. The partition boundary keeps +0.398 ns on the south ports and
-+1.130 ns on the resets in flat timing.
+Flat timing of both levels at 6.0 ns passes with setup +0.137 ns and hold
++0.018 ns (run rel08). It counts an input or output delay from a register at
+the mean arrival of both levels' registers (a grader register of
+``u_ch0``), where the top's own timing counts it from one of the top's
+(``u_mbist.bist_cmd[13]``). Flat timing therefore gives ``ret_ready`` into
+``stage_words[2]`` +0.137 ns and ``ret_data[72]`` +0.179 ns, against
++0.233 ns and +0.329 ns in the top's sign-off, and its worst hold is also at
+a port, ``mbist_done`` to ``scan_out[5]`` at the fast corner. The partition
+boundary keeps +0.490 ns on the south ports and +0.681 ns on the resets in
+flat timing.
 
 Decorah-TMU-2P derivative
 -------------------------
 
-Decorah-TMU-2P (top module ``decorah_tmu_2p``) is release 2.0 with the return
-buffer in four two-port 256x32 SRAMs (``RM_IHPSG13_2P_256x32_c2_bm_bist``) in
-place of the two single-port 256x64 SRAMs. The buffer takes one write and
-one read in every cycle, so the return stream keeps the full rate in and
-out once words are buffered, and design review R1 does not apply to it. The
-partitions are the hardened ``tmu_channel`` of release 2.0, its layout and
-views unchanged. Ports (names, widths, order and edges), the ring protocol,
-the modes, the clocks and both latencies (7 and 10 cycles) are the base's,
-and one build serves the 133 MHz part (``decorah_tmu_2p``) and the 166 MHz
-grade (``decorah_tmu_2p_166mhz``). The base keeps building and signing off
-as released: shared units take parameters whose defaults are the base's, and
-``make base-equiv`` proves the base's partition and top RTL equivalent to
-release 2.0's.
+Decorah-TMU-2P (top module ``decorah_tmu_2p``) is the base design with the
+return buffer in four two-port 256x32 SRAMs
+(``RM_IHPSG13_2P_256x32_c2_bm_bist``) in place of the two single-port 256x64
+SRAMs. The buffer takes one write and one read in every cycle, so the return
+stream keeps the full rate in and out once words are buffered, and design
+review R1 does not apply to it. The partitions are the base's hardened
+``tmu_channel``, the same layout and views, from the same build. Ports
+(names, widths, order and edges), the ring protocol, the modes, the clocks
+and both latencies (7 and 10 cycles) are the base's, and one build serves
+the 133 MHz part (``decorah_tmu_2p``) and the 166 MHz grade
+(``decorah_tmu_2p_166mhz``). Shared units take parameters whose defaults are
+the base's, so the derivative leaves the base's elaborated RTL as it is, and
+``make base-equiv`` proves the base top's RTL equivalent to release 2.1's
+(the partition, which release 2.2 repairs, is left out of that proof).
 
 Units
 ~~~~~
@@ -1024,12 +809,13 @@ Unit                   Work in the derivative
 
 ``decorah_tmu_2p.sv`` repeats most of ``decorah_tmu.sv`` and
 ``return_buffer_2p.sv`` much of ``return_buffer.sv``. Sharing them through
-new modules would change the base's elaborated RTL, which stays as
-released, so the derivative has its own copies; shared units below the top
-take parameters instead. The four lanes and their four collars are written
-out, not generated, so that their names (``u_buffer.u_lane0`` to
-``u_lane3``, ``u_collar_lane0`` to ``u_collar_lane3``) stay the flat names
-that the floorplan, the fault list and this document use.
+new modules would change the base top's elaborated RTL, which must stay
+equivalent to release 2.1's, so the derivative has its own copies; shared
+units below the top take parameters instead. The four lanes and their four
+collars are written out, not generated, so that their names
+(``u_buffer.u_lane0`` to ``u_lane3``, ``u_collar_lane0`` to
+``u_collar_lane3``) stay the flat names that the floorplan, the fault list
+and this document use.
 
 The decision list of the base stands, item for item: cut-through when the
 buffer is empty and the output stage has room, the gap word, ``DROP_COUNT``
@@ -1093,7 +879,7 @@ top's four collars run port A and then port B, as the partitions' banks do,
 so the run is 10,240 March C- operations plus the pipeline and the ring
 start, as in the base. ``MBIST_FAIL`` bits 0 to 11 are the partitions' and
 bits 12 to 15 the buffer's lanes 0 to 3. ``mbist_fail`` rises at the first
-failing compare, as in release 2.0.
+failing compare, as in the base.
 
 Floorplan and outline
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1112,13 +898,13 @@ pin edges face the column, the outer ones face a 60 um channel against the
 inner macro's back, and each macro's capture registers stand in the rows
 beyond its 20 um keep-out at the pin edge. The column and both channels run
 the whole height of the macros and are open at both ends, so the north-south
-nets past the macros (362 at each macro's middle in the placed design: the
-cut-through word, the captured read data, the collars, the write data,
-clock, scan and reset) have 240 um with every layer free beside Metal5 over
-the macros. A narrower column or channel no longer holds the capture
-registers of both sides. Upright macros stacked in pairs at the same outline
-left 66 um lanes beside them, and global routing overflowed there by 3,715
-tracks on 1,357 gcell edges. The trial and its figures are in run dp01.
+nets past the macros (the cut-through word, the captured read data, the
+collars, the write data, clock, scan and reset) have 240 um with every layer
+free beside Metal5 over the macros. A narrower column or channel no longer
+holds the capture registers of both sides. Upright macros stacked in pairs
+were rejected, because at the same outline they leave only 66 um lanes
+beside them and global routing overflowed there in the floorplan trial (run
+dp01).
 
 The outline follows from the row and the spine:
 
@@ -1142,18 +928,15 @@ strip above the row                          223.44            core height less 
 ===========================================  ================  =====================================
 
 The die is 6,927,735 um2 (6.93 mm2, 3.000:1), 13% more than the base's, and
-this outline is frozen for the derivative. At global route the first full
-pass left 26 gcell edges one track over the capacity that the layer
-adjustments leave, none short of tracks, and detailed routing ended with no
-violation (run dp01). With the west lanes moved 0.04 um onto the Metal2
-track grid (rule M2.b at the pins), 5 edges are one track over, on Metal2
-south of the macros, and detailed routing is clean (run dp02). Those edges
-lay in the column's south part, where the placer had packed the select in
-front of the output stage's four entries (1,211 cells) between the capture
-registers, and where the through word, the captured read data and the
-select's outputs all cross on their way south. That select now joins the
-output stage's region below the macros, and global routing ends with no
-overflow (run dp03).
+this outline is frozen for the derivative. The west lanes' macros sit so
+that a Metal2 track runs through each pin centre (rule M2.b at the pins).
+The select in front of the output stage's four entries is placed in the
+output stage's region below the macros, and not in the column's south part
+between the capture registers, where the through word, the captured read
+data and the select's outputs all cross on their way south. Global routing
+then ends with no overflow, its tightest area at 89% of what detailed
+routing can fill, and detailed routing ends with no violation (run
+rel08).
 
 Clock offsets of the two-port class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1163,35 +946,34 @@ side's tree, which the flow places beside the macro and feeds early by the
 class's offset, as the base does for its single-port class. The bounds of
 the SRAM clock offsets section hold. The Liberty alone asks *t* >= 1.05 x
 5.315 + 0.322 + 0.225 - 6.0 = 0.128 ns for the read data, and the capture
-registers' own clock arrives about 0.15 ns early, so the floor is 0.28 ns.
-The ceiling came from ``B_MEN``'s setup from the buffer's decision logic in
-the first full pass (run dp02). Once the entry select left the column, the
-ceilings rose above 2.5 ns and are set by ``A_MEN``, ``B_MEN`` or the write
-data's setup. The flow aims at 0.6 ns and stops when a lane lands outside
-0.28 to 1.82 ns. From ``make sram-offsets`` on the 6.0 ns sign-off run of
-the closed layout (run dp03):
+registers' own clock arrives early, which the flow's window allows for with
+about 0.15 ns more, so its floor is 0.28 ns. Its ceiling, 1.82 ns, keeps
+clear of ``B_MEN``'s setup from the buffer's read control. The flow aims at
+0.6 ns and stops when a lane lands outside 0.28 to 1.82 ns. From ``make
+sram-offsets`` on the 6.0 ns sign-off run (run rel08):
 
-======  ==========  ===================  ==========================
-Lane    Offset ns   Window as built ns   Margins, below / above ns
-======  ==========  ===================  ==========================
-0       0.600       0.310 to 2.632       0.290 / 2.032
-1       0.600       0.314 to 2.575       0.286 / 1.975
-2       0.615       0.296 to 2.526       0.319 / 1.911
-3       0.612       0.279 to 2.512       0.333 / 1.900
-======  ==========  ===================  ==========================
+====  =========  ==================  =========================
+Lane  Offset ns  Window as built ns  Margins, below / above ns
+====  =========  ==================  =========================
+0     0.572      0.290 to 2.533      0.282 / 1.961
+1     0.573      0.297 to 2.015      0.276 / 1.442
+2     0.571      0.278 to 2.585      0.293 / 2.014
+3     0.567      0.252 to 2.575      0.315 / 2.008
+====  =========  ==================  =========================
 
-Each floor is set by fast-corner hold at the address pins or, for lane 2,
-by the read data's setup.
+Each floor is set by fast-corner hold at the address pins (lanes 0 and 1)
+or at the BIST address pins (lane 2), or by the read data's setup (lane 3).
+Each ceiling is set by ``B_MEN``'s setup, in lane 1 by the write data's
+setup. The read data's floors lie at 0.25 to 0.28 ns in all four lanes.
 
 The register side is balanced with the four SRAM taps on it. The clock step
 brings the top's registers within 0.05 ns of the partitions' on estimated
-wires (2.637 against 2.602 to 2.606 ns), as in the base. On the final
+wires (2.676 against 2.700 to 2.703 ns), as in the base. On the final
 parasitics (``make clock-report STAGE=final PARASITICS=spef``) the top's
-registers arrive 0.062, 0.043 and 0.021 ns before the partitions' at the
-slow, typical and fast corners, after the ECO's balance added one delay cell
-of 0.111 ns to a gap of 0.161 ns. The base's routed top, measured the same
-way, is 0.153, 0.105 and 0.072 ns early (run dv05's build). In run dp02 the
-derivative was 0.023, 0.019 and 0.002 ns early.
+registers arrive 0.008 ns after, 0.004 ns before and 0.003 ns after the
+partitions' at the slow, typical and fast corners, after the ECO's balance
+added two delay cells of 0.112 ns to a gap of 0.190 ns. The base's routed
+top, measured the same way, is 0.102, 0.077 and 0.061 ns early (run rel08).
 
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1201,9 +983,9 @@ over them and TopMetal2 straps across the die, joined to the partitions'
 TopMetal1 pins. The buffer's turned macros have their Metal4 supply pins
 across the spine, so TopMetal1 straps at a 22.8 um pitch cross them through
 stacked vias and meet the TopMetal2 straps, and Metal5 over the macros is
-left to signals. On the workload the sign-off command gives 65.61 mW at
-7.5 ns and 79.90 mW at 6.0 ns (57.51 and 70.11 mW of it in the macros: the
-four partitions and the buffer's SRAMs), against the base top's 63.70 and
-77.51 mW. The static drop at the top is 0.094% (1.13 mV) and 0.118%
-(1.41 mV), and with the partition's drop 0.171% and 0.213% of the 3% shared
-(run dp03).
+left to signals. On the workload the sign-off command gives 64.79 mW at
+7.5 ns and 78.88 mW at 6.0 ns (56.74 and 69.16 mW of it in the macros: the
+four partitions and the buffer's SRAMs), against the base top's 62.91 and
+76.53 mW. The static drop at the top is 0.132% (1.58 mV) and 0.164%
+(1.97 mV), and with the partition's drop 0.214% and 0.267% of the 3% shared
+(run rel08).
