@@ -7,15 +7,13 @@ along its south edge, runs from one supply and takes two clocks. The chip
 reaches its registers over a byte ring on the north edge. The ports, word
 formats and registers are defined in the interface note.
 
-The block is release 2.1. Each level is built once and signed off twice,
+The block is release 2.2. Each level is built once and signed off twice,
 as the 133 MHz part with ``clk`` at 7.5 ns and as the 166 MHz grade at
-6.0 ns (design specification, section "166 MHz speed grade"). The top is
-built from the RTL into which ECO 1 of release 1.1 was folded, so
-``mbist_fail`` rises four cycles after the first failing compare of an
-MBIST run (interface note, MBIST). Release 2.1 also holds the two-port
-derivative, a second block, described at the end of these notes.
+6.0 ns (design specification, section "166 MHz speed grade"). Release 2.2
+also holds the two-port derivative, a second block, described at the end of
+these notes.
 
-Measured figures are from the release run rel07, which rebuilt every level
+Measured figures are from the release run rel08, which rebuilt every level
 from a clean checkout with an empty build and ran the whole sign-off of all
 six configurations, the project's own scripts, the release bars of all six
 and the hand-off of both tops. Each table gives the run beside its figures.
@@ -64,15 +62,15 @@ front of them.
 Sign-off               ``tmu_channel``   ``decorah_tmu``   ``tmu_channel``   ``decorah_tmu``   Run
                        7.5 ns            7.5 ns            6.0 ns            6.0 ns
 =====================  ================  ================  ================  ================  =====
-verdict                SIGNOFF PASS,     SIGNOFF PASS,     SIGNOFF PASS,     SIGNOFF PASS,     rel07
+verdict                SIGNOFF PASS,     SIGNOFF PASS,     SIGNOFF PASS,     SIGNOFF PASS,     rel08
                        30 checks         32 checks         30 checks         31 checks
-release bars           pass              pass              pass              pass              rel07
-DRC, LVS, antennas     clean             clean             clean             clean             rel07
+release bars           pass              pass              pass              pass              rel08
+DRC, LVS, antennas     clean             clean             clean             clean             rel08
 =====================  ================  ================  ================  ================  =====
 
 All four passes, and the release bars of all four, come from one
-run on commit 871e2eb (``make release RUN=rel07``), so the
-block is signed off as release 2.1 at both grades.
+run on commit a9d2c80 (``make release RUN=rel08``), so the
+block is signed off as release 2.2 at both grades.
 
 Outline and pins
 ----------------
@@ -155,14 +153,14 @@ the straps is not part of these figures.
 ==========================  ============  ============  ======  =====
 Level                       Drop, 7.5 ns  Drop, 6.0 ns  Share   Run
 ==========================  ============  ============  ======  =====
-``tmu_channel``             0.077%        0.096%        1.5%    rel07
-``decorah_tmu``             0.071%        0.089%        1.5%    rel07
-both levels together        0.148%        0.185%        3%      rel07
+``tmu_channel``             0.082%        0.103%        1.5%    rel08
+``decorah_tmu``             0.057%        0.071%        1.5%    rel08
+both levels together        0.140%        0.173%        3%      rel08
 ==========================  ============  ============  ======  =====
 
-On the testbench's workload the block draws 63.7 mW at 7.5 ns and 77.5 mW
-at 6.0 ns, the partitions included, and one partition alone 14.4 and
-17.5 mW (run rel07).
+On the testbench's workload the block draws 62.9 mW at 7.5 ns and 76.5 mW
+at 6.0 ns, the partitions included, and one partition alone 14.2 and
+17.3 mW (run rel08).
 
 Clocks and resets
 -----------------
@@ -254,12 +252,12 @@ corners, both in the top's sign-off and in flat timing across both levels.
 ==============================================  ==========  =====
 Result                                          Value       Run
 ==============================================  ==========  =====
-worst setup slack, top, slow corner             +1.911 ns   rel07
-worst hold slack, top, both corners             +0.081 ns   rel07
-worst setup slack, partition, slow corner       +1.647 ns   rel07
-worst hold slack, partition, both corners       +0.118 ns   rel07
-worst setup slack, flat across both levels      +1.374 ns   rel07
-worst hold slack, flat across both levels       +0.037 ns   rel07
+worst setup slack, top, slow corner             +1.322 ns   rel08
+worst hold slack, top, both corners             +0.103 ns   rel08
+worst setup slack, partition, slow corner       +1.698 ns   rel08
+worst hold slack, partition, both corners       +0.115 ns   rel08
+worst setup slack, flat across both levels      +0.681 ns   rel08
+worst hold slack, flat across both levels       +0.018 ns   rel08
 ==============================================  ==========  =====
 
 Scan
@@ -274,8 +272,8 @@ partition *n*).
 ============================  ========  ======================  =====
 Chains                        Count     Flops per chain         Run
 ============================  ========  ======================  =====
-top (``scan_in``)             6         226 to 227              rel07
-each channel (``ch<n>_...``)  6 x 4     512 to 513              rel07
+top (``scan_in``)             6         226 to 227              rel08
+each channel (``ch<n>_...``)  6 x 4     513                     rel08
 ============================  ========  ======================  =====
 
 Each chain opens and closes with ``clk`` flops. Where a chain also holds
@@ -287,22 +285,20 @@ trees are skewed. The latches add no shift cycle, and a synchronizer's
 first stage never ends a chain. Placement decides which chains cross
 between the clocks, so the order below changes with the layout. It is read
 from the chain reports (``build/<level>/scan_chains.txt``), whose lengths
-match run rel07.
+match run rel08.
 
 ===========  ==========  ==========================================  =========
 Level        Chain       Order from scan in                          Flops
 ===========  ==========  ==========================================  =========
-top          0           44 ``clk``, latch, 138 ``ring_clk``,        226
-                         latch, 44 ``clk``
+top          0           40 ``clk``, latch, 146 ``ring_clk``,        226
+                         latch, 40 ``clk``
 top          1 to 4      ``clk`` only                                226 each
-top          5           109, latch, 8, latch, 110                   227
-channel      0           ``clk`` only                                512
-channel      1           254 ``clk``, latch, 5 ``ring_clk``,         513
-                         latch, 254 ``clk``
-channel      2           241, latch, 30, latch, 241                  512
-channel      3           246, latch, 21, latch, 246                  513
-channel      4           218, latch, 76, latch, 218                  512
-channel      5           234, latch, 45, latch, 234                  513
+top          5           ``clk`` only                                227
+channel      0 to 2      ``clk`` only                                513 each
+channel      3           245 ``clk``, latch, 22 ``ring_clk``,        513
+                         latch, 246 ``clk``
+channel      4           212, latch, 88, latch, 213                  513
+channel      5           223, latch, 67, latch, 223                  513
 ===========  ==========  ==========================================  =========
 
 To shift:
@@ -318,7 +314,7 @@ The shift SDC gives the tester 10 ns, a quarter of the period, at each scan
 pin. A netlist simulation shifts every chain, 6 in the partition and all 30
 from the top's pins, and checks that data arrives after exactly the listed
 number of shifts and that every cell holds its bit, with ``ring_clk`` in
-phase and 4 ns early and late. It passed in run rel07.
+phase and 4 ns early and late. It passed in run rel08.
 
 MBIST
 -----
@@ -346,15 +342,15 @@ five nodes (see the interface note, Ring).
    After a ring reset, READ ``MBIST_STATUS`` instead: its busy bit shows a
    run that did start.
 #. Wait for ``mbist_done`` to rise, or READ ``MBIST_STATUS`` until bit 1 is
-   set. ``mbist_fail`` and ``MBIST_STATUS`` bit 2 give the result. From
-   release 1.1 ``mbist_fail`` rises four cycles after the first failing
+   set. ``mbist_fail`` and ``MBIST_STATUS`` bit 2 give the result.
+   ``mbist_fail`` rises four cycles after the first failing
    compare, well before ``mbist_done``, so a program that only needs to know
    that a fault exists may stop there. ``MBIST_STATUS`` then reads busy and
    failed (05) until the run ends.
 #. READ ``MBIST_FAIL`` for the failing macros (interface note, MBIST, with
    the macro of each bit) and ``MBIST_CYCLES`` for the length of the run.
-#. To return to func, take ``rst_n`` low, set ``mbist_mode`` low and release
-   ``rst_n``. The run has written every word of every SRAM, so the
+#. To return to func, take ``rst_n`` low, set ``mbist_mode`` low from the
+   fourth ``clk`` edge after the fall, and release ``rst_n``. The run has written every word of every SRAM, so the
    expected-edge tables must be loaded again and both histogram banks
    cleared after this return to func and before capture. In MBIST mode the
    channels refuse these accesses with ERROR.
@@ -370,7 +366,7 @@ READ ``MBIST_STATUS``   ``20 00 02 00 00 00 00 22 00``      done and passed
                                                             ``30 00 00 00 00 00 02 32 10``,
                                                             done and failed
                                                             ``30 00 00 00 00 00 06 36 10``,
-                                                            running and failed (1.1)
+                                                            running and failed     
                                                             ``30 00 00 00 00 00 05 35 10``
 READ ``MBIST_FAIL``     ``20 00 03 00 00 00 00 23 00``
 READ ``MBIST_CYCLES``   ``20 00 04 00 00 00 00 24 00``
@@ -386,16 +382,16 @@ collar's fail bit first.
 ==============================================  =============  =====
 Figure                                          Value          Run
 ==============================================  =============  =====
-run length from the accepted start (testbench)  10,257 cycles  rel07
-``MBIST_CYCLES`` after the run                  10,248 cycles  rel07
-same at 133 MHz                                 about 77 us    rel07
-same at 166 MHz                                 about 62 us    rel07
+run length from the accepted start (testbench)  10,257 cycles  rel08
+``MBIST_CYCLES`` after the run                  10,248 cycles  rel08
+same at 133 MHz                                 about 77 us    rel08
+same at 166 MHz                                 about 62 us    rel08
 ==============================================  =============  =====
 
 The run passes on the RTL, the synthesized and the final netlist, with
 MBIST_FAIL at 0000. A stuck bit forced in any one of the 14 macros' models
 sets that macro's MBIST_FAIL bit alone, in every macro in turn, at both
-grades on the final netlist (run rel07, which lists each macro's lines).
+grades on the final netlist (run rel08, which lists each macro's lines).
 The specification's limit is 20,000 cycles.
 
 166 MHz grade
@@ -404,30 +400,28 @@ The specification's limit is 20,000 cycles.
 The main line builds one layout of each level for both grades. The core clock
 is 6.0 ns from synthesis on, and the 133 MHz part is signed off a second time
 on the same layouts at 7.5 ns (design specification, section "166 MHz speed
-grade"). The figures here are from the release run rel07.
+grade"). The figures here are from the release run rel08.
 
-The partition's timing views are written once, from the 6.0 ns layout. The
-same view written with ``clk`` at 7.5 ns differed in one table value by
-1e-5 ns (0.43777 against 0.43778 ns, run gr04), so one set of views serves
-both grades. The slow view gives ``clk`` a minimum period of 5.838 ns.
+The partition's timing views are written once, from the 6.0 ns layout, and
+serve both grades, because their delays do not depend on the clock period.
+The slow view gives ``clk`` a minimum period of 5.760 ns (run rel08).
 
-The return stream keeps its transfer rule, but its output stage has changed
-from release 1.1. ``ret_ready`` reaches only six flops (the head pointer, the
-word count and ``ret_valid``), and ``ret_data`` leaves through a 4:1 select
-after the stage's registers instead of straight from a register. The
-external delays are those of the port timing table above.
+``ret_ready`` reaches only six flops of the output stage (the head pointer,
+the word count and ``ret_valid``), and ``ret_data`` leaves through a 4:1
+select after the stage's registers. The external delays are those of the
+port timing table above.
 
 ==============================================  ==========  =====
 Result at 6.0 ns                                Value       Run
 ==============================================  ==========  =====
-worst setup slack, top, slow corner             +0.449 ns   rel07
-worst hold slack, top, fast corner              +0.081 ns   rel07
-worst setup slack, partition, slow corner       +0.147 ns   rel07
-worst hold slack, partition, fast corner        +0.118 ns   rel07
-``ret_ready``, setup                            +0.449 ns   rel07
-``ret_data``, setup                             +0.468 ns   rel07
-worst setup slack, flat across both levels      +0.146 ns   rel07
-worst hold slack, flat across both levels       +0.037 ns   rel07
+worst setup slack, top, slow corner             +0.150 ns   rel08
+worst hold slack, top, fast corner              +0.103 ns   rel08
+worst setup slack, partition, slow corner       +0.198 ns   rel08
+worst hold slack, partition, fast corner        +0.115 ns   rel08
+``ret_ready``, setup                            +0.233 ns   rel08
+``ret_data``, setup                             +0.329 ns   rel08
+worst setup slack, flat across both levels      +0.137 ns   rel08
+worst hold slack, flat across both levels       +0.018 ns   rel08
 ==============================================  ==========  =====
 
 Moving to Decorah-TMU-2P
@@ -441,7 +435,7 @@ the base's listed miss (design review R1) does not apply. One build serves
 the 133 MHz part and the 166 MHz grade, as for the base. The interface note,
 section Decorah-TMU-2P, is the reference for its registers and buffer rules.
 Its top gave SIGNOFF PASS with 32 checks at both grades, passed the release
-bars, and its hand-off package passed its cases in run rel07, from the same
+bars, and its hand-off package passed its cases in run rel08, from the same
 build as the base. What an integrator changes is listed here.
 
 Outline and spine
@@ -541,13 +535,13 @@ same width and pitch, over the taller outline.
 ======================================  ==========  ==========  =====
 Figure                                  7.5 ns      6.0 ns      Run
 ======================================  ==========  ==========  =====
-power on the testbench's workload       65.6 mW     79.9 mW     rel07
-same, base top                          63.7 mW     77.5 mW     rel07
-static drop at the top                  0.094%      0.118%      rel07
-with a partition's drop, of 3% shared   0.171%      0.213%      rel07
+power on the testbench's workload       64.8 mW     78.9 mW     rel08
+same, base top                          62.9 mW     76.5 mW     rel08
+static drop at the top                  0.132%      0.164%      rel08
+with a partition's drop, of 3% shared   0.214%      0.267%      rel08
 ======================================  ==========  ==========  =====
 
-Of the derivative's power, 57.5 and 70.1 mW are in the macros (the four
+Of the derivative's power, 56.7 and 69.2 mW are in the macros (the four
 partitions and the buffer's SRAMs).
 
 Open for the derivative
@@ -569,15 +563,14 @@ Known limitations
   This is a listed miss of the design (design review, case R1). When a
   256-cycle stall ends and capture goes on for 4,096 cycles, the testbench
   measures 2,071 dropped words, and 387 when a 40-cycle stall falls inside
-  900 cycles of capture (run rel07). Each is counted in ``DROP_COUNT``, sets the overflow flag and is
+  900 cycles of capture (run rel08). Each is counted in ``DROP_COUNT``, sets the overflow flag and is
   marked in the stream by a gap word. The buffer takes 256 cycles of
-  backpressure without loss (run rel07), and it drains at one word a cycle
+  backpressure without loss (run rel08), and it drains at one word a cycle
   once capture pauses, so the pattern should pause capture after the
   receiver has stalled. The two-port derivative removes this limitation.
-- In release 1.0.1 ``mbist_fail`` rose only together with ``mbist_done``.
-  Release 1.1 raises it at the first failing compare. A run whose
-  ``mbist_mode`` falls stops without ``mbist_done``, and ``mbist_fail`` then
-  holds whatever the run had found until the next start or reset.
+- A run whose ``mbist_mode`` falls stops without ``mbist_done``, and
+  ``mbist_fail`` then holds whatever the run had found until the next start
+  or reset.
 - The SRAM timing rests on the kit's Liberty views, and the SRAMs are black
   boxes to DRC and LVS (run pd15).
 - Only the scan shift has been simulated. No capture or test patterns have

@@ -12,7 +12,7 @@ buffer, runs the memory BIST of all 14 SRAMs and holds node 0 of a register
 ring on its own 25 MHz clock. The design is built as four hardened
 `tmu_channel` partitions inside the top `decorah_tmu`.
 
-Release 2.1 also holds the two-port derivative **Decorah-TMU-2P** (top
+Release 2.2 also holds the two-port derivative **Decorah-TMU-2P** (top
 `decorah_tmu_2p`): the return buffer in four two-port 256x32 SRAMs, so that
 it takes one write and one read every cycle, on the same partitions, ports
 and protocol.
@@ -21,46 +21,55 @@ and protocol.
 
 ## Targets and results
 
-Release 2.1 holds both tops at two grades: one build of each level, signed
-off as the 133 MHz part and as the 166 MHz grade. Every figure below is from
-the release run rel07 on commit 871e2eb, tagged `v2.1`
-([runs/rel07_release.rst](runs/rel07_release.rst)): one `make release`,
+Release 2.2 holds both tops at two grades: one build of each level, signed
+off as the 133 MHz part and as the 166 MHz grade. It repairs three defects
+of the channel partition (design review P1 to P3): table and histogram
+accesses in MBIST mode are refused instead of answered OK unperformed, a
+CTRL write that starts capture waits for running histogram clears, and the
+registers in front of the SRAM pins take the core reset at a `clk` edge, so
+that a reset never changes a macro pin between edges. The partition and
+both tops were laid out again for it. Every figure below is from the
+release run rel08 on commit a9d2c80
+([runs/rel08_release.rst](runs/rel08_release.rst)): one `make release`,
 which rebuilt all three levels from a clean clone with an empty build
 folder, gave SIGNOFF PASS on all six configurations and again with
-`--release`, and passed every own script and the hand-off of both tops. The
-SRAM figures rest on the kit's Liberty views. Mutants are counted of 30
-drawn over all modules and 20 drawn from control logic.
+`--release`, and passed every own script but one test of a check, which
+passed after a fixture fix on the same build (commit 506dccc, tagged
+`v2.2`, which changes nothing that the build reads), and the hand-off of
+both tops. The SRAM figures rest on the kit's
+Liberty views. Mutants are counted of 30 drawn over all modules and 20
+drawn from control logic.
 
 ### Decorah-TMU, 133 MHz (clk 7.5 ns)
 
 | Target | Specification | Partition `tmu_channel` | Top `decorah_tmu` |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (32 checks) |
-| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.647 ns | +1.911 ns; flat +1.374 ns |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.118 ns | +0.081 ns; flat +0.037 ns |
+| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.698 ns | +1.322 ns; flat +0.681 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.115 ns | +0.103 ns; flat +0.018 ns |
 | Latencies | at most 8 and 12 cycles | 7 | 10 |
 | Return stream | 17 Gb/s | | 17.07 Gb/s |
 | Backpressure | 256 cycles | | 256 cycles, no loss, when capture pauses after the stall; 2,071 words dropped in the stall-and-resume run, where capture goes on (R1, a listed miss) |
 | MBIST, 14 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | | 10,257 cycles; 14 of 14 |
 | Die area | at most 1,137,300 and 6,125,300 um2 | 1,137,295 um2 | 6,125,266 um2 |
-| Static IR drop | 1.5% per level, 3% total | 0.077% | 0.071% (share 0.148%) |
-| Power, workload | | 14.36 mW | 63.70 mW |
-| Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 29 of 30, 20 of 20 |
+| Static IR drop | 1.5% per level, 3% total | 0.082% | 0.057% (share 0.140%) |
+| Power, workload | | 14.17 mW | 62.91 mW |
+| Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 19 of 20 |
 
 ### Decorah-TMU, 166 MHz grade (clk 6.0 ns)
 
 | Target | Specification | Partition `tmu_channel_166mhz` | Top `decorah_tmu_166mhz` |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (31 checks) |
-| Setup, slow corner, 5% OCV | 6.0 ns, uncertainty 0.225 ns | +0.147 ns | +0.449 ns; flat +0.146 ns |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.118 ns | +0.081 ns; flat +0.037 ns |
+| Setup, slow corner, 5% OCV | 6.0 ns, uncertainty 0.225 ns | +0.198 ns | +0.150 ns; flat +0.137 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.115 ns | +0.103 ns; flat +0.018 ns |
 | Latencies | 7 and 10 exactly | 7 | 10 |
 | Return stream | at least 21.25 Gb/s | | 21.33 Gb/s |
 | MBIST, 14 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | | 10,257 cycles; 14 of 14 |
 | Outlines, pins | those of release 1.1 | equal (240 pins) | equal (811 pins) |
-| Static IR drop | 1.5% per level, 3% total | 0.096% (1.15 mV) | 0.089% (1.07 mV); share 0.185% |
-| Power, workload | about 18 and 81 mW planned | 17.51 mW | 77.51 mW |
-| Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 29 of 30, 20 of 20 |
+| Static IR drop | 1.5% per level, 3% total | 0.103% (1.23 mV) | 0.071% (0.85 mV); share 0.173% |
+| Power, workload | about 18 and 81 mW planned | 17.27 mW | 76.53 mW |
+| Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 19 of 20 |
 
 ### Decorah-TMU-2P, 133 MHz (clk 7.5 ns)
 
@@ -80,15 +89,15 @@ partition's figures are those of the base's tables.
 | Target | Specification | Top `decorah_tmu_2p` |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (32 checks) |
-| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.578 ns; flat +1.040 ns |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.113 ns; flat +0.051 ns |
+| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.608 ns; flat +1.477 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.087 ns; flat +0.087 ns |
 | Die area | at most 6,927,800 um2 | 6,927,735 um2 |
 | Words dropped, 256-cycle stall and resume | at most 0 | 0 |
 | Latencies | at most 8 and 12 cycles | 7, 10 |
 | Return stream | 17 Gb/s | 17.07 Gb/s |
 | MBIST, 16 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | 10,257 cycles; 16 of 16 |
-| Static IR drop | 1.5% per level, 3% total | 0.094% (1.13 mV); share 0.171% |
-| Power, workload | | 65.61 mW |
+| Static IR drop | 1.5% per level, 3% total | 0.132% (1.58 mV); share 0.214% |
+| Power, workload | | 64.79 mW |
 | Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
 | Global route | no overflow | 0 edges over |
 
@@ -97,58 +106,65 @@ partition's figures are those of the base's tables.
 | Target | Specification | Top `decorah_tmu_2p_166mhz` |
 |---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (32 checks) |
-| Setup, slow corner, 5% OCV | 6.0 ns, uncertainty 0.225 ns | +0.247 ns; flat +0.146 ns |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.113 ns; flat +0.051 ns |
+| Setup, slow corner, 5% OCV | 6.0 ns, uncertainty 0.225 ns | +0.108 ns; flat +0.114 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.087 ns; flat +0.087 ns |
 | Die area | at most 6,927,800 um2 | 6,927,735 um2 (the same layout) |
 | Words dropped, 256-cycle stall and resume | at most 0 | 0 |
 | Latencies | 7 and 10 exactly | 7, 10 |
 | Return stream | at least 21.25 Gb/s | 21.33 Gb/s |
 | MBIST, 16 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | 10,257 cycles; 16 of 16 |
-| Static IR drop | 1.5% per level, 3% total | 0.118% (1.41 mV); share 0.213% |
-| Power, workload | | 79.90 mW |
+| Static IR drop | 1.5% per level, 3% total | 0.164% (1.97 mV); share 0.267% |
+| Power, workload | | 78.88 mW |
 | Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
 
-The flat setup at 7.5 ns is a reset path: flat timing holds `rst_n` from
-the top's pin to `u_ch3`'s synchronizer to the top's 3.5 ns share, which
-the top's own check spends only up to the partition pin (run dp03 gives
-the split). The base top's flat worst at 7.5 ns is the same kind of path,
-from `ring_rst_n`.
+The base top's flat setup at 7.5 ns is a reset path: flat timing holds
+`rst_n` from the top's pin to a partition's reset synchronizers to the
+top's 3.5 ns share, which the top's own check spends only up to the
+partition pin (run rel08's flat timing summary gives it per boundary). The
+base's flat hold is the fast corner's `mbist_done` to `scan_out[5]` path.
 
 ## Status
 
-Release 2.1 is signed off: SIGNOFF PASS on all six configurations and with
-`--release`, every own script passing and both hand-off packages with their
-cases (run rel07). Closed in this release, for the derivative: the
-die-area goal, a global route without overflow (design review D5), the
-flat setup at 7.5 ns explained, MBIST on the final netlist recorded per
-macro at both grades, its own hand-off package, and design review D1 to D4.
-A check of the pipeline clock gating, outside the sign-off bench, catches
-the `taken_5` held-at-1 mutant on both tops (run dv04,
-[runs/dv04_clock_gating.rst](runs/dv04_clock_gating.rst)). The 166 MHz
-grade was closed in release 2.0 (design review G1 to G6, run gr04).
+Release 2.2 is signed off: SIGNOFF PASS on all six configurations and with
+`--release`, every own script passing (the scan shift check's own test after
+its fixture fix, on the same build) and both hand-off packages with their
+cases (run rel08). Closed in this release: the three channel repairs with
+their tests (design review P1 to P3) and the findings of a review of the
+repair (P4 to P10); the four-state reset check now fails when it cannot
+simulate a top's netlist and runs on the derivative's top at both grades; a
+floorplan check that passed without the partition's placed DEF now fails;
+fourteen statements of the interface and integration notes; the
+specification's figures taken from rel08. The partition's global route now
+ends with no overflow, and the derivative's top registers arrive within
+0.008 ns of the partitions' on final parasitics.
 
 Open:
 
 - Mutant 19 (`taken_5` left out of a partition's pipeline enable) survives
   the bench and the clock gating check: it differs only after a one-word
   capture run, which the interface cannot produce (run dv04).
-- The top's control figure at a grade can move by one mutant between
-  runs: mutant 115 (`taken_5` held at 1) is set aside when the sign-off
-  command's proof finishes within its CPU limit and survives when it does
-  not; the proof needs 31 to 40 s of a 49 s limit (run dv01).
+- Survivors 9 of the partition (`capture_port` without reset) and control
+  109 and 110 of the tops (`!acknowledge` held at 1 in the ring node's
+  `core_load`) are equivalent at every port and ring register; the design
+  review gives the reasoning (mutant survivors).
 - The return buffer of the base cannot sustain the full rate in and out
   once words are buffered (design review R1, a listed miss): 2,071 words
   dropped in the stall-and-resume run (a 256-cycle stall, then at least
   4,096 cycles of capture) and 387 when a 40-cycle stall falls inside 900
   cycles of capture, each counted and marked. The derivative removes it.
-- The partition's global route ends 3 tracks over on 3 gcell edges at the
-  west edge beside the macros; detailed routing is clean.
+- The base top's global route ends 3 tracks over on Metal2 (7 gcell edges
+  over the adjusted capacity after repair, all with free tracks); detailed
+  routing is clean.
 - The MBIST stuck-bit test forces one stuck bit a macro; no other fault kind.
 - The bench's histogram restart check cannot pass at 4.375 ns or less.
-- On final parasitics the derivative's top registers lead the partitions'
-  by 0.062 ns at the slow corner (base 0.153 ns). The clock step balances
-  them within 0.05 ns on estimated wires only; the specification gives both
-  figures, and every timing check passes.
+- On final parasitics the base top's registers lead the partitions' by
+  0.102 ns at the slow corner; the clock step balances them within 0.05 ns
+  on estimated wires only, and every timing check passes.
+- Two cases of the reset repair rest on reasoning alone (design review,
+  channel repairs): a fall of `rst_n` within the first edge's setup time,
+  which a zero-delay run cannot show, and the top's return buffer, whose
+  pins can still change between edges at a reset while its words are
+  discarded.
 - `signoff/pending` is empty.
 
 ## Releases
@@ -160,9 +176,12 @@ Open:
 | 1.1 | 4c9be81 | `v1.1` | 1.0.1 with ECO 1 on the routed top |
 | 2.0 | 31b9696 | `v2.0` | the 166 MHz grade, the same layouts also the 133 MHz part (run rel06) |
 | 2.1 | 871e2eb | `v2.1` | 2.0's base with the bench's new cases, and the two-port derivative Decorah-TMU-2P, six configurations (run rel07) |
+| 2.2 | 506dccc | `v2.2` | the channel partition's three repairs (MBIST-mode accesses, CTRL during a clear, reset at a macro write), all three levels laid out again, six configurations (run rel08 on a9d2c80; 506dccc adds the scan shift test's fixture fix and the design review's rows of the repair) |
 
 A release is rebuilt from its own checkout with `make release RUN=name`
-(1.1's `make eco1` builds its ECO top alone). The specification's locked
+(1.1's `make eco1` builds its ECO top alone). The scripts and patches of
+ECO 1 are also kept in `eco/release_1_1/`, at the paths they had, outside
+the build and CI; they run at commit 4c9be81 (tag `v1.1`). The specification's locked
 limits gained the two grade limits files after release 1.1, so a checkout
 of 1.1 or earlier fails `signoff lock` until those two files are copied into
 its `signoff/` from the main line; its own configurations do not read them.
@@ -191,16 +210,16 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make place LEVEL=tmu_channel` (or `decorah_tmu`, `decorah_tmu_2p`) | synthesis to detailed placement; later stages `cts`, `grt`, `route`, `eco`, `final`, `gds`, `views` |
-| `make signoff` | rebuilds both base levels from the committed files to GDS, runs the sign-off command on all four base configurations and the project's own scripts, with the base's equivalence to release 2.0 |
+| `make signoff` | rebuilds both base levels from the committed files to GDS, runs the sign-off command on all four base configurations and the project's own scripts, with the base top's equivalence to release 2.1 (`SIGNOFF_RECORD=1` writes the figures into `runs/signoff.csv`) |
 | `make signoff-2p` | after `make signoff`: builds the derivative's top, runs the sign-off command on `decorah_tmu_2p` and `decorah_tmu_2p_166mhz` and the derivative's own scripts (`SIGNOFF_RECORD=1` writes the figures into `runs/signoff.csv`) |
-| `make base-equiv` | proves the base's partition and top RTL equivalent to release 2.0's |
+| `make base-equiv` | proves the base top's own RTL (the partition boxed) equivalent to release 2.1's; the partition changed in release 2.2 |
 | `make release RUN=name RELEASE=x.y` | `make signoff` and `make signoff-2p`, the release bars of all six configurations, both tops' hand-offs with their tests and the worst paths |
 | `make handoff` | the hand-off views of the partition and the base top (GDS, DEF, LEF, Liberty, netlist, SPEF, SDC, pin order, flat timing reports, sign-off reports, pictures), in `build/handoff/`; `HANDOFF_TOP=decorah_tmu_2p` writes the derivative's into `build/handoff_2p/` |
 | `make mbist-lines MBIST_RUN=build/signoff/... MBIST_MACROS=14` | the clean MBIST run's and each macro's stuck-bit lines from a whole sign-off run's final-netlist simulations, in `build/mbist_lines/` |
 | `signoff run signoff/decorah_tmu_166mhz.toml --only ... --out ...` | the same layouts judged at the 166 MHz grade (also `tmu_channel_166mhz`) |
 | `make path-classes LEVEL=... PATHS_CLK_NS=6.0 PATHS_RUN=...` | every endpoint of a sign-off run below a slack bound, sorted by path class |
 | `make bench-sweep` | the bench at 7.5 and 6.0 ns and six ring phases each |
-| `make scan-shift LEVEL=...`, `make reset-x`, `make flat-timing`, `make check-floorplan LEVEL=...` | the project's own checks (`SIGNOFF_CLK_NS=6.0 make flat-timing` times at 6.0 ns) |
+| `make scan-shift LEVEL=...`, `make reset-x`, `make flat-timing`, `make check-floorplan LEVEL=...` | the project's own checks (`RESET_DESIGN=decorah_tmu_2p make reset-x` simulates the derivative's netlist, `SIGNOFF_CLK_NS=6.0 make flat-timing` times at 6.0 ns) |
 | `make test-checks`, `make test-sram-models` | the floorplan checks on bad inputs (`CHECK_TEST_LEVELS` limits the levels), and the SRAM models' own test with the collision rule |
 | `make clock-gating` | the pipeline clock of every partition against the gating rule during four bench tests of each top (`CLOCK_GATING_TOP` picks one), in `build/clock_gating/` |
 | `make test-clock-gating` | the same check on a copy of the partition whose pipeline clock never stops, which it must fail |
@@ -218,9 +237,9 @@ SG13G2 kit. Which tool runs each step, and their versions, are in
 
 ## Documents
 
-- [doc/spec.rst](doc/spec.rst): the design specification (pipeline, memories, clocks, floorplan, budgets, ECO 1, the 166 MHz grade, the Decorah-TMU-2P derivative)
+- [doc/spec.rst](doc/spec.rst): the design specification (pipeline, memories, clocks, resets, floorplan, budgets, MBIST, the 166 MHz grade, the Decorah-TMU-2P derivative)
 - [doc/interface.rst](doc/interface.rst): ports, formats, ring protocol, registers, collisions and resets, and the derivative's differences
 - [doc/budgets.rst](doc/budgets.rst): the partition's port budgets at 7.5 and 6.0 ns
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them
-- [doc/integration.rst](doc/integration.rst): integration notes (release 2.1, both tops)
+- [doc/integration.rst](doc/integration.rst): integration notes (release 2.2, both tops)
 - [runs/](runs/): the run table and a record of each run that decided something
