@@ -9,19 +9,19 @@ decorah_tmu,bench_stall_dropped_words,2071
 decorah_tmu,bench_traffic_end_ns,201015
 decorah_tmu,bench_traffic_start_ns,171000
 decorah_tmu,bench_words_dropped_after_stall,387
-decorah_tmu,cell_area_um2,153823
+decorah_tmu,cell_area_um2,151276
 decorah_tmu,core_area_um2,5.99969e+06
 decorah_tmu,die_area_um2,6.12527e+06
-decorah_tmu,excepted_endpoints,550
+decorah_tmu,excepted_endpoints,542
 decorah_tmu,exceptions,15
-decorah_tmu,hold_slack_ns,0.0813
+decorah_tmu,hold_slack_ns,0.102585
 decorah_tmu,max_delays_ns,11
 decorah_tmu,period_ns,7.5
-decorah_tmu,power_mw,63.6968
-decorah_tmu,setup_slack_ns,1.91106
+decorah_tmu,power_mw,62.9085
+decorah_tmu,setup_slack_ns,1.32194
 decorah_tmu,synth_cells,4947
-decorah_tmu,timed_endpoints,14168
-decorah_tmu,wire_length_um,981879
+decorah_tmu,timed_endpoints,14162
+decorah_tmu,wire_length_um,1.00458e+06
 decorah_tmu_166mhz,bench_backpressure_cycles,256
 decorah_tmu_166mhz,bench_cycles,42531
 decorah_tmu_166mhz,bench_fail_latency_cycles,7
@@ -32,19 +32,19 @@ decorah_tmu_166mhz,bench_stall_dropped_words,2071
 decorah_tmu_166mhz,bench_traffic_end_ns,194478
 decorah_tmu_166mhz,bench_traffic_start_ns,170466
 decorah_tmu_166mhz,bench_words_dropped_after_stall,387
-decorah_tmu_166mhz,cell_area_um2,153823
+decorah_tmu_166mhz,cell_area_um2,151276
 decorah_tmu_166mhz,core_area_um2,5.99969e+06
 decorah_tmu_166mhz,die_area_um2,6.12527e+06
-decorah_tmu_166mhz,excepted_endpoints,550
+decorah_tmu_166mhz,excepted_endpoints,542
 decorah_tmu_166mhz,exceptions,15
-decorah_tmu_166mhz,hold_slack_ns,0.0813
+decorah_tmu_166mhz,hold_slack_ns,0.102585
 decorah_tmu_166mhz,max_delays_ns,9.5
 decorah_tmu_166mhz,period_ns,6
-decorah_tmu_166mhz,power_mw,77.5091
-decorah_tmu_166mhz,setup_slack_ns,0.448812
+decorah_tmu_166mhz,power_mw,76.5281
+decorah_tmu_166mhz,setup_slack_ns,0.150337
 decorah_tmu_166mhz,synth_cells,4947
-decorah_tmu_166mhz,timed_endpoints,14168
-decorah_tmu_166mhz,wire_length_um,981879
+decorah_tmu_166mhz,timed_endpoints,14162
+decorah_tmu_166mhz,wire_length_um,1.00458e+06
 decorah_tmu_2p,bench_backpressure_cycles,256
 decorah_tmu_2p,bench_cycles,34904
 decorah_tmu_2p,bench_fail_latency_cycles,7
@@ -55,19 +55,19 @@ decorah_tmu_2p,bench_stall_dropped_words,0
 decorah_tmu_2p,bench_traffic_end_ns,201015
 decorah_tmu_2p,bench_traffic_start_ns,171000
 decorah_tmu_2p,bench_words_dropped_after_stall,0
-decorah_tmu_2p,cell_area_um2,176588
+decorah_tmu_2p,cell_area_um2,176140
 decorah_tmu_2p,core_area_um2,6.79416e+06
 decorah_tmu_2p,die_area_um2,6.92773e+06
-decorah_tmu_2p,excepted_endpoints,550
+decorah_tmu_2p,excepted_endpoints,542
 decorah_tmu_2p,exceptions,15
-decorah_tmu_2p,hold_slack_ns,0.113122
+decorah_tmu_2p,hold_slack_ns,0.087171
 decorah_tmu_2p,max_delays_ns,11
 decorah_tmu_2p,period_ns,7.5
-decorah_tmu_2p,power_mw,65.6129
-decorah_tmu_2p,setup_slack_ns,1.57842
-decorah_tmu_2p,synth_cells,5269
-decorah_tmu_2p,timed_endpoints,16246
-decorah_tmu_2p,wire_length_um,1.20152e+06
+decorah_tmu_2p,power_mw,64.7886
+decorah_tmu_2p,setup_slack_ns,1.60821
+decorah_tmu_2p,synth_cells,5279
+decorah_tmu_2p,timed_endpoints,16240
+decorah_tmu_2p,wire_length_um,1.20728e+06
 decorah_tmu_2p_166mhz,bench_backpressure_cycles,256
 decorah_tmu_2p_166mhz,bench_cycles,42531
 decorah_tmu_2p_166mhz,bench_fail_latency_cycles,7
@@ -78,19 +78,19 @@ decorah_tmu_2p_166mhz,bench_stall_dropped_words,0
 decorah_tmu_2p_166mhz,bench_traffic_end_ns,194478
 decorah_tmu_2p_166mhz,bench_traffic_start_ns,170466
 decorah_tmu_2p_166mhz,bench_words_dropped_after_stall,0
-decorah_tmu_2p_166mhz,cell_area_um2,176588
+decorah_tmu_2p_166mhz,cell_area_um2,176140
 decorah_tmu_2p_166mhz,core_area_um2,6.79416e+06
 decorah_tmu_2p_166mhz,die_area_um2,6.92773e+06
-decorah_tmu_2p_166mhz,excepted_endpoints,550
+decorah_tmu_2p_166mhz,excepted_endpoints,542
 decorah_tmu_2p_166mhz,exceptions,15
-decorah_tmu_2p_166mhz,hold_slack_ns,0.113122
+decorah_tmu_2p_166mhz,hold_slack_ns,0.087171
 decorah_tmu_2p_166mhz,max_delays_ns,9.5
 decorah_tmu_2p_166mhz,period_ns,6
-decorah_tmu_2p_166mhz,power_mw,79.9007
-decorah_tmu_2p_166mhz,setup_slack_ns,0.246808
-decorah_tmu_2p_166mhz,synth_cells,5269
-decorah_tmu_2p_166mhz,timed_endpoints,16246
-decorah_tmu_2p_166mhz,wire_length_um,1.20152e+06
+decorah_tmu_2p_166mhz,power_mw,78.8833
+decorah_tmu_2p_166mhz,setup_slack_ns,0.108212
+decorah_tmu_2p_166mhz,synth_cells,5279
+decorah_tmu_2p_166mhz,timed_endpoints,16240
+decorah_tmu_2p_166mhz,wire_length_um,1.20728e+06
 tmu_channel,bench_backpressure_cycles,256
 tmu_channel,bench_cycles,34904
 tmu_channel,bench_fail_latency_cycles,7
@@ -101,19 +101,19 @@ tmu_channel,bench_stall_dropped_words,2071
 tmu_channel,bench_traffic_end_ns,201015
 tmu_channel,bench_traffic_start_ns,171000
 tmu_channel,bench_words_dropped_after_stall,387
-tmu_channel,cell_area_um2,347748
+tmu_channel,cell_area_um2,349889
 tmu_channel,core_area_um2,1.0919e+06
 tmu_channel,die_area_um2,1.13729e+06
-tmu_channel,excepted_endpoints,560
+tmu_channel,excepted_endpoints,550
 tmu_channel,exceptions,17
-tmu_channel,hold_slack_ns,0.118492
+tmu_channel,hold_slack_ns,0.115026
 tmu_channel,max_delays_ns,11.5
 tmu_channel,period_ns,7.5
-tmu_channel,power_mw,14.3579
-tmu_channel,setup_slack_ns,1.64717
+tmu_channel,power_mw,14.166
+tmu_channel,setup_slack_ns,1.69774
 tmu_channel,synth_cells,15289
-tmu_channel,timed_endpoints,25639
-tmu_channel,wire_length_um,1.28089e+06
+tmu_channel,timed_endpoints,24861
+tmu_channel,wire_length_um,1.30614e+06
 tmu_channel_166mhz,bench_backpressure_cycles,256
 tmu_channel_166mhz,bench_cycles,42531
 tmu_channel_166mhz,bench_fail_latency_cycles,7
@@ -124,16 +124,16 @@ tmu_channel_166mhz,bench_stall_dropped_words,2071
 tmu_channel_166mhz,bench_traffic_end_ns,194478
 tmu_channel_166mhz,bench_traffic_start_ns,170466
 tmu_channel_166mhz,bench_words_dropped_after_stall,387
-tmu_channel_166mhz,cell_area_um2,347748
+tmu_channel_166mhz,cell_area_um2,349889
 tmu_channel_166mhz,core_area_um2,1.0919e+06
 tmu_channel_166mhz,die_area_um2,1.13729e+06
-tmu_channel_166mhz,excepted_endpoints,560
+tmu_channel_166mhz,excepted_endpoints,550
 tmu_channel_166mhz,exceptions,17
-tmu_channel_166mhz,hold_slack_ns,0.118492
+tmu_channel_166mhz,hold_slack_ns,0.115026
 tmu_channel_166mhz,max_delays_ns,8.5
 tmu_channel_166mhz,period_ns,6
-tmu_channel_166mhz,power_mw,17.5082
-tmu_channel_166mhz,setup_slack_ns,0.147169
+tmu_channel_166mhz,power_mw,17.2699
+tmu_channel_166mhz,setup_slack_ns,0.197744
 tmu_channel_166mhz,synth_cells,15289
-tmu_channel_166mhz,timed_endpoints,25639
-tmu_channel_166mhz,wire_length_um,1.28089e+06
+tmu_channel_166mhz,timed_endpoints,24861
+tmu_channel_166mhz,wire_length_um,1.30614e+06
