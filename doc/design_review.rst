@@ -524,25 +524,19 @@ report as a note.
 Mutant survivors
 ----------------
 
-The figures below are from the release run rel07, in which the sign-off
+The figures below are from the release run rel08, in which the sign-off
 command drew and ran the mutants of all six configurations. The partition
-catches 28 of the 30 mutants drawn over all modules and 19 of the 20 drawn
-from control logic at both grades (survivors 10 and 37, and control 100).
-The base top catches 29 of 30 and 20 of 20 at both grades (survivor 19);
-its control mutant 115 was set aside at both grades. The derivative's top
-catches 29 of 30 and 19 of 20 at both grades; its survivors are the top's two ``taken_5``
-mutants below, under its own numbering (19 and 116). The base top's control
-figure can move by one between runs: mutant 115 is set aside when the
-sign-off command's analysis of it finishes within its CPU limit, and counts
-as a survivor when it does not (run dv01). The saturation survivor of
-release 2.0 is caught, and the collar survivors that change only BIST pin
-activity are caught since the models count BIST accesses (run dv01). We
-worked each remaining survivor through the RTL and the interface note and
-found no stimulus that the interface allows under which a port or a
-register that the ring reads can differ, so no run was changed for them.
-Three of them change only when the pipeline clock runs, and the project's
-pipeline clock gating check, which watches the gates inside each partition
-outside the sign-off bench, catches two of those.
+catches 28 of the 30 mutants drawn over all modules and 20 of the 20 drawn
+from control logic at both grades (survivors 9 and 10). The base top
+catches 29 of 30 and 19 of 20 at both grades (survivor 19, and control
+109), and the derivative's top the same (19, and control 110, the same
+mutant as the base's 109 under its own numbering). We worked each
+survivor through the RTL and the interface note and found no stimulus that
+the interface allows under which a port or a register that the ring reads
+can differ, so no run was changed for them. Survivor 10 changes only when
+the pipeline clock runs, and the project's pipeline clock gating check,
+which watches the gates inside each partition outside the sign-off bench,
+catches it.
 
 .. list-table::
    :header-rows: 1
@@ -554,44 +548,34 @@ outside the sign-off bench, catches two of those.
      - Status
      - Why no port or ring register can differ
    * - ``tmu_channel``
-     - ``bist_collar`` of the table
-     - ``enable_reg`` loses its reset, so the table's ``A_BIST_EN`` follows
-       ``mbist_mode`` while the core reset is asserted.
+     - ``chan_input``
+     - ``capture_port``, the vector word's capture bit in the port
+       register, loses its reset (survivor 9).
      - equivalent
-     - Out of reset both follow ``mbist_mode`` one edge late, and
-       ``mbist_mode`` changes only while ``rst_n`` is low. In reset neither
-       pin set can write, because the collar's command registers and the
-       table's write register are held. The one lasting difference follows
-       an ``rst_n`` that cuts a run right after a BIST write. The design
-       drops ``A_BIST_EN`` within one edge of that write, so the macro
-       leaves the word undefined, while the mutant keeps it. A check of that
-       word would fail the design and pass the mutant (see the note below).
-   * - ``tmu_channel``
-     - ``chan_regs``
-     - ``decode`` loses its reset and keeps its value from the assertion of
-       the core reset to the next ``clk`` edge.
-     - equivalent
-     - ``decode`` copies ``access_start``, which shares its reset, so after
-       that edge both are 0 until the release. Every register that reads
-       ``decode`` (done, error, read data, CTRL, STATUS, FIRST_FAIL, the
-       windows, the table and histogram requests) is held in the same reset
-       meanwhile. The held address is reset to CTRL and the held write to
-       0, so no request reaches a macro either. In ``test_mode`` the reset
-       stays released.
+     - The capture bit counts only together with the word's taken bit: a
+       record is made when both are set. In reset the port register takes
+       the vector pins at every edge while every stage behind it is held,
+       and after the release capture is disabled, so no word is taken until
+       a CTRL write reaches the core, at least one nine-byte frame (nine
+       ``ring_clk`` cycles, over 40 ``clk`` cycles) later. By then the port
+       register has taken the pins at every edge, as in the design. In
+       ``test_mode`` the reset stays released.
    * - ``tmu_channel``
      - ``tmu_channel``
      - ``capture_enable | taken_2 | taken_3 | taken_4 | taken_5`` is held
        at 1 in ``pipeline_enable`` (survivor 10), so the pipeline clock
        never stops.
      - equivalent at the ports, caught by the clock gating check
-     - As for ``taken_5`` held high below: words that were not taken move
-       through the pipeline, and every output takes the word's taken bit.
-       Applied by hand to all four partitions of the base top with ``make
-       test-clock-gating`` and this edit as ``CLOCK_GATING_MUTANT``, the
-       check fails in all four while the bench passes ("CLOCK GATING FAIL
-       decorah_tmu_tb.dut.u_ch0.u_filter.u_gate at clk edge 56 (416.250
-       ns): expected enable 0 and clock stopped, seen enable 1 and clock
-       running", run rel07's record).
+     - Words that were not taken then move through the pipeline. The fail
+       flags, the record, the histogram updates, STATUS and FIRST_FAIL all
+       take the word's taken bit, and the first taken word finds the
+       previous word's strobes, entry and compare bits as in the design, so
+       only the power differs. Applied by hand to all four partitions of the
+       base top with ``make test-clock-gating`` and this edit as
+       ``CLOCK_GATING_MUTANT``, the check fails in all four while the bench
+       passes ("CLOCK GATING FAIL decorah_tmu_tb.dut.u_ch0.u_filter.u_gate
+       at clk edge 56 (416.250 ns): expected enable 0 and clock stopped,
+       seen enable 1 and clock running", on the RTL of run rel08).
    * - ``decorah_tmu``
      - ``tmu_channel`` (``u_ch0``)
      - ``taken_5`` is left out of ``pipeline_enable``.
@@ -605,44 +589,20 @@ outside the sign-off bench, catches two of those.
        ``ring_clk`` cycles, over 40 ``clk`` cycles). A reset clears every taken bit, and
        ``mbist_mode`` changes only in reset. The pipeline clock gating
        check passes it on both tops (run dv04), for the same reason.
-   * - ``decorah_tmu``
-     - ``tmu_channel`` (``u_ch1``)
-     - ``taken_5`` is held high in ``pipeline_enable``, so the pipeline
-       clock never stops.
-     - equivalent at the ports, caught by the clock gating check
-     - Words that were not taken then move through the pipeline. The fail
-       flags, the record, the histogram updates, STATUS and FIRST_FAIL all
-       take the word's taken bit. In the design the capture enable opens the
-       gate one edge before the first taken word enters the span, so that
-       word already finds the previous word's strobes, entry and compare
-       bits, exactly as in the mutant. Only the power differs. The
-       sign-off bench cannot see it, but our pipeline clock gating check,
-       which watches the gates inside each partition, fails on it in all
-       four partitions of both tops (run dv04).
-   * - ``decorah_tmu``
-     - ``bist_collar`` of the fall histogram (``u_ch2``)
-     - ``B_BIST_REN`` is held high after reset.
+   * - ``decorah_tmu``, ``decorah_tmu_2p``
+     - ``ring_node`` of a partition (``u_ch0``)
+     - ``!acknowledge`` is held at 1 in ``core_load``, so the core side's
+       read data and error would load at any done while the node is busy
+       (control survivors 109 and 110).
      - equivalent
-     - The BIST pins of port B act only in MBIST mode with ``B_BIST_MEN``
-       set, that is for the sequencer's port B commands. A write then also
-       puts the written word on ``B_DOUT``. The sequencer sets the compare
-       bit only on reads, and the capture register takes a read's data at
-       the edge that latches the next command, before that command changes
-       ``B_DOUT``. The extra read data is therefore never compared. The
-       functional port B never reads.
-   * - both levels (control draw)
-     - ``hist_bank``, since the 166 MHz grade
-     - ``&a_read_data_captured[31:1]`` is held at 0, so ``read_plus_two``
-       wraps instead of saturating when a bin read from the macro holds
-       0xFFFFFFFE or 0xFFFFFFFF.
-     - caught
-     - The histogram run now preloads bins through the macro model to
-       within two of all ones, hits them alone, in consecutive cycles and
-       one cycle apart, and reads them over the ring. With the mutant
-       applied by hand the run fails ("saturated bin: node 1 READ 3080
-       returned 00000005, expected ffffffff"), and the bench's mutant run
-       catches it as control mutant 104 (run dv01). The design and the
-       draw are unchanged.
+     - ``chan_regs`` raises ``access_done`` exactly once per access: one
+       edge after the decode for a register access, or at the unit's done
+       for a table or histogram access and for a CTRL write that waits for
+       a clear. The acknowledge rises at that done and falls only after the
+       request has dropped, and the next access starts only after that, so
+       no done arrives while the acknowledge is high and the registers load
+       at the same edge as in the design. A reset clears the whole core
+       side.
 
 A reset during an MBIST run makes every ``A_BIST_EN`` fall within one edge
 of a BIST access, and the macro models leave a word written at that edge
