@@ -20,11 +20,35 @@ foreach line [split $sdc_messages "\n"] {
     fault constraints $line
   }
 }
+# check_setup also lists an endpoint whose data comes from a port with no
+# clock even when a set_max_delay from that port bounds it (a reset pin that
+# a synchronizer samples at a clk edge). Such an endpoint passes only if a
+# timed path with a max_delay requirement reaches it.
+proc bounded_by_path_delay {pin} {
+  with_output_to_variable report {report_checks -to [get_pins $pin] -path_delay max -format full}
+  return [expr {[regexp {\n\s+\S+\s+\S+\s+max_delay\n} $report] && [regexp {slack \((MET|VIOLATED)\)} $report]}]
+}
+
 with_output_to_variable setup_messages {check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks}
 puts -nonewline $setup_messages
+set listing ""
 foreach line [split $setup_messages "\n"] {
-  if {[regexp {^Warning: (.*)} $line -> text]} {
+  if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} {
+    set listing endpoints
+  } elseif {[regexp {^Warning: (.*)} $line -> text]} {
+    set listing ""
     fault constraints $text
+  } elseif {$listing eq "endpoints" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[bounded_by_path_delay $pin]} {
+      puts "bounded by a path delay, not by a clock: $pin"
+    } else {
+      fault constraints "unconstrained endpoint $pin"
+    }
+  } elseif {$listing eq "endpoints"} {
+    set listing ""
+    if {[string trim $line] ne ""} {
+      fault constraints "unparsed line after the unconstrained endpoints: $line"
+    }
   }
 }
 
