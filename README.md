@@ -34,9 +34,10 @@ release run rel08 on commit a9d2c80
 which rebuilt all three levels from a clean clone with an empty build
 folder, gave SIGNOFF PASS on all six configurations and again with
 `--release`, and passed every own script but one test of a check, which
-passed after a fixture fix on the same build (commit 506dccc, tagged
-`v2.2`, which changes nothing that the build reads), and the hand-off of
-both tops. The SRAM figures rest on the kit's
+passed after a fixture fix on the same build (commit 506dccc), and the
+hand-off of both tops. The tag `v2.2` stands on the commit that adds the
+run's recorded figures and documents to a9d2c80, with that fixture fix and
+a rule of the CI flow check; none of these is read by the build. The SRAM figures rest on the kit's
 Liberty views. Mutants are counted of 30 drawn over all modules and 20
 drawn from control logic.
 
@@ -176,7 +177,7 @@ Open:
 | 1.1 | 4c9be81 | `v1.1` | 1.0.1 with ECO 1 on the routed top |
 | 2.0 | 31b9696 | `v2.0` | the 166 MHz grade, the same layouts also the 133 MHz part (run rel06) |
 | 2.1 | 871e2eb | `v2.1` | 2.0's base with the bench's new cases, and the two-port derivative Decorah-TMU-2P, six configurations (run rel07) |
-| 2.2 | 506dccc | `v2.2` | the channel partition's three repairs (MBIST-mode accesses, CTRL during a clear, reset at a macro write), all three levels laid out again, six configurations (run rel08 on a9d2c80; 506dccc adds the scan shift test's fixture fix and the design review's rows of the repair) |
+| 2.2 | a9d2c80 | `v2.2` | the channel partition's three repairs (MBIST-mode accesses, CTRL during a clear, reset at a macro write), all three levels laid out again, six configurations (run rel08; the tag adds the recorded figures, the documents and two test fixes) |
 
 A release is rebuilt from its own checkout with `make release RUN=name`
 (1.1's `make eco1` builds its ECO top alone). The scripts and patches of
