@@ -14,15 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on Metal1 under the top's own rows, TopMetal1 straps over them, and
 # TopMetal2 straps across the whole die, which are the top's supply pins.
 # TopMetal2 is dense because the partitions draw their current through it:
-# 60% of the die, inside the kit's density limits for that layer. Its first
-# pair is centred on the band, whose rails under the partitions reach
-# TopMetal2 only through short TopMetal1 stubs. The offset places a strap's
-# centre.
+# 48% of the die, inside the kit's density limits for that layer. A strap
+# stays under 5.0 um wide, since beside a wider TopMetal2 line the kit asks
+# 5.0 um of space over any run of 50 um (TM2.bR), which a pair at a 20 um
+# pitch can't give. Its first pair is centred on the band, whose rails under
+# the partitions reach TopMetal2 only through short TopMetal1 stubs. The
+# offset places a strap's centre.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
 set band [expr {$::env(TOP_BAND_ROWS) * $row_height}]
-set top2_width 6.0
+set top2_width 4.8
 set top2_spacing 3.0
 set top2_offset [expr {($band - $top2_width - $top2_spacing) / 2}]
 
