@@ -2870,6 +2870,8 @@ module decorah_tmu_tb;
       longint      start;
       longint      failing_word;
       logic [15:0] unmapped [8];
+      logic [15:0] top_bit_base [16];      // register beside an unmapped address, by bit
+      logic [15:0] channel_bit_base [16];
 
       power_up(1'b0);
       for (int node = 0; node < 5; node++) expect_fetch(node, STATUS_ERROR, "FETCH before any access");
@@ -2895,6 +2897,12 @@ module decorah_tmu_tb;
 
       // channel registers
       unmapped = '{16'h0005, 16'h2004, 16'h2080, 16'h1200, 16'h3200, 16'h4000, 16'hFFFF, 16'h0100};
+      top_bit_base = '{TOP_MBIST_CYCLES, TOP_MBIST_CYCLES, TOP_MBIST_FAIL, TOP_ID, TOP_MBIST_FAIL, TOP_ID, TOP_ID,
+                       TOP_ID, TOP_ID, TOP_ID, TOP_ID, TOP_ID, TOP_ID, TOP_ID, TOP_ID, TOP_ID};
+      channel_bit_base = '{CHANNEL_HIST_CLEAR, CHANNEL_HIST_CLEAR, CHANNEL_FIRST_FAIL, CHANNEL_STATUS, CHANNEL_STATUS,
+                           CHANNEL_STATUS, CHANNEL_STATUS, CHANNEL_STATUS, CHANNEL_STATUS, CHANNEL_STATUS,
+                           CHANNEL_STATUS, CHANNEL_STATUS, CHANNEL_TABLE_HIGH, CHANNEL_WINDOW + 16'(8 * 15),
+                           CHANNEL_STATUS, CHANNEL_STATUS};
       for (int channel = 0; channel < 4; channel++) begin
         int node = channel + 1;
         add_read(items, node, CHANNEL_CTRL);
@@ -2920,6 +2928,22 @@ module decorah_tmu_tb;
         foreach (unmapped[index]) add_read(items, node, unmapped[index]);
       end
       ring_batch(items, "register map");
+
+      // address bits one at a time
+      // Each pair reads a register and the address that differs from it in one bit, which is
+      // unmapped on every node, so an address bit lost or stuck on its way to the decode turns
+      // an ERROR into OK or an OK into ERROR.
+      items.delete();
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        logic [15:0] flip = 16'd1 << bit_index;
+        add_read(items, 0, top_bit_base[bit_index]);
+        add_read(items, 0, top_bit_base[bit_index] ^ flip);
+        for (int node = 1; node < 5; node++) begin
+          add_read(items, node, channel_bit_base[bit_index]);
+          add_read(items, node, channel_bit_base[bit_index] ^ flip);
+        end
+      end
+      ring_batch(items, "address bits");
       buffer_quiet = 1'b0;
       clear_histograms();
       items.delete();
