@@ -66,6 +66,7 @@ ci-floorplan: ci-top
 	$(MAKE) --no-print-directory test-mbist-lines
 	$(MAKE) --no-print-directory clock-gating
 	$(MAKE) --no-print-directory test-clock-gating
+	$(MAKE) --no-print-directory test-drc-rules
 
 # JOBS
 ci_job_bench_tmu_channel    = ci-bench-tmu_channel

@@ -79,3 +79,11 @@ ir-share:
 
 test-ir-share:
 	@$(PROJECT)/tests/cases/ir_share_cases.sh
+
+# TOPMETAL2 DECK
+# The project's TM2.bR deck, which sign-off runs on every level, on small
+# layouts that must and must not break the rule.
+.PHONY: test-drc-rules
+
+test-drc-rules:
+	@$(PROJECT)/tests/cases/topmetal2_cases.sh

@@ -53,6 +53,7 @@ step test_flat_timing $MAKE --no-print-directory test-flat-timing
 step test_ir_share $MAKE --no-print-directory test-ir-share
 step test_clock_gating $MAKE --no-print-directory test-clock-gating CLOCK_GATING_TOP=decorah_tmu
 step test_mbist_lines $MAKE --no-print-directory test-mbist-lines
+step test_drc_rules $MAKE --no-print-directory test-drc-rules
 
 if [ $failed -eq 0 ]; then
   echo "SIGN-OFF STEPS: all passed" | tee -a "$steps_dir/summary.txt"

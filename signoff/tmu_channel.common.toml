@@ -148,3 +148,9 @@ reason = "bits 15:14 of the vector word are reserved and ignored, as the interfa
 # POWER
 [power]
 workload = "test=workload"
+
+# DECKS
+# The kit's TM2.bR finds nothing with this KLayout, so the rule runs from
+# a deck of the project's.
+[decks]
+own = ["signoff/rules/topmetal2.drc"]

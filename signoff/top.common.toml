@@ -158,6 +158,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between clk and ring_clk"
 
+# DECKS
+# The kit's TM2.bR finds nothing with this KLayout, so the rule runs from
+# a deck of the project's.
+[decks]
+own = ["signoff/rules/topmetal2.drc"]
+
 # POWER
 [power]
 workload = "test=workload"
