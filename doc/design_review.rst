@@ -610,3 +610,28 @@ undefined. The ``mbist`` and ``mbist_stuck`` runs report such an access on
 all 14 macros. The interface says that ``rst_n`` keeps SRAM contents, which
 holds for every other word. A cut run gives no result, so the word matters
 only to a reader who expects the patterns of a cut run.
+
+Faults given outside the draw
+-----------------------------
+
+One mutant was given from outside the sign-off command's draw. No mapped
+address has bit 15 set, so only an access to an unmapped address with that
+bit set can show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 24 10 42
+
+   * - Level
+     - Module
+     - What the mutant changes
+     - Status
+     - Test
+   * - ``decorah_tmu``
+     - ``ring_node``
+     - The held address takes ``frame_fields[46:32]``, so bit 15 reads 0.
+     - caught
+     - ``ring`` reads, on every node and for each of the 16 address bits, a
+       register and the unmapped address one bit away from it. With the
+       mutant the run fails on all five nodes ("address bits: node 0 READ
+       8000 answered OK, expected ERROR"), and it passes on the design.
