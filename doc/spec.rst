@@ -289,7 +289,10 @@ Partitions route signals on Metal1 to Metal5, with Metal1 followpins, Metal5
 straps that also cross the SRAMs' Metal4 supply pins, and TopMetal1 straps
 that are the partition's supply pins. The top routes signals on Metal1 to
 Metal5 and adds TopMetal2 straps across the die, joined to the partitions'
-TopMetal1 pins. The 3% static drop per rail is shared: 1.5% in a partition
+TopMetal1 pins. The straps are 4.8 um wide, in pairs 3.0 um apart at a
+20 um pitch. A strap wider than 5.0 um would need 5.0 um of space to its
+neighbours over any run of 50 um (the kit's TM2.bR), which that pitch
+can't give. The 3% static drop per rail is shared: 1.5% in a partition
 and 1.5% at the top.
 
 Budgets
@@ -986,6 +989,6 @@ stacked vias and meet the TopMetal2 straps, and Metal5 over the macros is
 left to signals. On the workload the sign-off command gives 64.79 mW at
 7.5 ns and 78.88 mW at 6.0 ns (56.74 and 69.16 mW of it in the macros: the
 four partitions and the buffer's SRAMs), against the base top's 62.91 and
-76.53 mW. The static drop at the top is 0.132% (1.58 mV) and 0.164%
-(1.97 mV), and with the partition's drop 0.214% and 0.267% of the 3% shared
-(run rel08).
+76.53 mW (run rel08). The static drop at the top is 0.133% (1.60 mV) and
+0.165% (1.98 mV), and with the partition's drop 0.215% and 0.268% of the 3%
+shared (run rel09).
