@@ -66,3 +66,4 @@ dv05,2026-12-25,all four base,make signoff before the derivative's closure (SIGN
 dp03,2026-12-25,decorah_tmu_2p both grades,entry select in the output stage's region; make signoff-2p with the die-area goal (SIGNOFF PASS at 7.5 and 6.0 ns; own scripts pass; figures recorded; flat 7.5 ns +1.040),0.247,0.000,0.113,0,0,176588,edd1817
 rel07,2026-12-25,all six,make release (SIGNOFF PASS x6 and --release x6; own scripts of both tops; both hand-offs),0.147,0.000,0.081,,0,,871e2eb
 rel08,2026-12-25,all six,SIGNOFF_RECORD=1 make release (SIGNOFF PASS x6 with figures recorded and --release x6; own scripts of both tops but the scan shift test's lockup case, passed after its fixture fix on the same build; both hand-offs),0.108,0.000,0.087,,0,,a9d2c80
+rel09,2026-12-26,all six,SIGNOFF_RECORD=1 make release (SIGNOFF PASS x6 with figures recorded; own scripts of both tops; --release x3 of 6 and the base's hand-off cases when recorded; TopMetal2 straps 4.8 um for TM2.bR),0.108,0.000,0.087,,0,,d918eca

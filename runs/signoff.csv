@@ -14,11 +14,11 @@ decorah_tmu,core_area_um2,5.99969e+06
 decorah_tmu,die_area_um2,6.12527e+06
 decorah_tmu,excepted_endpoints,542
 decorah_tmu,exceptions,15
-decorah_tmu,hold_slack_ns,0.102585
+decorah_tmu,hold_slack_ns,0.102433
 decorah_tmu,max_delays_ns,11
 decorah_tmu,period_ns,7.5
-decorah_tmu,power_mw,62.9085
-decorah_tmu,setup_slack_ns,1.32194
+decorah_tmu,power_mw,62.9078
+decorah_tmu,setup_slack_ns,1.32248
 decorah_tmu,synth_cells,4947
 decorah_tmu,timed_endpoints,14162
 decorah_tmu,wire_length_um,1.00458e+06
@@ -37,11 +37,11 @@ decorah_tmu_166mhz,core_area_um2,5.99969e+06
 decorah_tmu_166mhz,die_area_um2,6.12527e+06
 decorah_tmu_166mhz,excepted_endpoints,542
 decorah_tmu_166mhz,exceptions,15
-decorah_tmu_166mhz,hold_slack_ns,0.102585
+decorah_tmu_166mhz,hold_slack_ns,0.102433
 decorah_tmu_166mhz,max_delays_ns,9.5
 decorah_tmu_166mhz,period_ns,6
-decorah_tmu_166mhz,power_mw,76.5281
-decorah_tmu_166mhz,setup_slack_ns,0.150337
+decorah_tmu_166mhz,power_mw,76.5273
+decorah_tmu_166mhz,setup_slack_ns,0.150603
 decorah_tmu_166mhz,synth_cells,4947
 decorah_tmu_166mhz,timed_endpoints,14162
 decorah_tmu_166mhz,wire_length_um,1.00458e+06
@@ -60,14 +60,14 @@ decorah_tmu_2p,core_area_um2,6.79416e+06
 decorah_tmu_2p,die_area_um2,6.92773e+06
 decorah_tmu_2p,excepted_endpoints,542
 decorah_tmu_2p,exceptions,15
-decorah_tmu_2p,hold_slack_ns,0.087171
+decorah_tmu_2p,hold_slack_ns,0.087089
 decorah_tmu_2p,max_delays_ns,11
 decorah_tmu_2p,period_ns,7.5
-decorah_tmu_2p,power_mw,64.7886
-decorah_tmu_2p,setup_slack_ns,1.60821
+decorah_tmu_2p,power_mw,64.7876
+decorah_tmu_2p,setup_slack_ns,1.60826
 decorah_tmu_2p,synth_cells,5279
 decorah_tmu_2p,timed_endpoints,16240
-decorah_tmu_2p,wire_length_um,1.20728e+06
+decorah_tmu_2p,wire_length_um,1.20725e+06
 decorah_tmu_2p_166mhz,bench_backpressure_cycles,256
 decorah_tmu_2p_166mhz,bench_cycles,42531
 decorah_tmu_2p_166mhz,bench_fail_latency_cycles,7
@@ -83,14 +83,14 @@ decorah_tmu_2p_166mhz,core_area_um2,6.79416e+06
 decorah_tmu_2p_166mhz,die_area_um2,6.92773e+06
 decorah_tmu_2p_166mhz,excepted_endpoints,542
 decorah_tmu_2p_166mhz,exceptions,15
-decorah_tmu_2p_166mhz,hold_slack_ns,0.087171
+decorah_tmu_2p_166mhz,hold_slack_ns,0.087089
 decorah_tmu_2p_166mhz,max_delays_ns,9.5
 decorah_tmu_2p_166mhz,period_ns,6
-decorah_tmu_2p_166mhz,power_mw,78.8833
-decorah_tmu_2p_166mhz,setup_slack_ns,0.108212
+decorah_tmu_2p_166mhz,power_mw,78.8821
+decorah_tmu_2p_166mhz,setup_slack_ns,0.108263
 decorah_tmu_2p_166mhz,synth_cells,5279
 decorah_tmu_2p_166mhz,timed_endpoints,16240
-decorah_tmu_2p_166mhz,wire_length_um,1.20728e+06
+decorah_tmu_2p_166mhz,wire_length_um,1.20725e+06
 tmu_channel,bench_backpressure_cycles,256
 tmu_channel,bench_cycles,34904
 tmu_channel,bench_fail_latency_cycles,7
