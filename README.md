@@ -12,7 +12,7 @@ buffer, runs the memory BIST of all 14 SRAMs and holds node 0 of a register
 ring on its own 25 MHz clock. The design is built as four hardened
 `tmu_channel` partitions inside the top `decorah_tmu`.
 
-Release 2.2 also holds the two-port derivative **Decorah-TMU-2P** (top
+Release 2.2.1 also holds the two-port derivative **Decorah-TMU-2P** (top
 `decorah_tmu_2p`): the return buffer in four two-port 256x32 SRAMs, so that
 it takes one write and one read every cycle, on the same partitions, ports
 and protocol.
@@ -21,23 +21,26 @@ and protocol.
 
 ## Targets and results
 
-Release 2.2 holds both tops at two grades: one build of each level, signed
-off as the 133 MHz part and as the 166 MHz grade. It repairs three defects
-of the channel partition (design review P1 to P3): table and histogram
-accesses in MBIST mode are refused instead of answered OK unperformed, a
-CTRL write that starts capture waits for running histogram clears, and the
-registers in front of the SRAM pins take the core reset at a `clk` edge, so
-that a reset never changes a macro pin between edges. The partition and
-both tops were laid out again for it. Every figure below is from the
-release run rel08 on commit a9d2c80
-([runs/rel08_release.rst](runs/rel08_release.rst)): one `make release`,
+Release 2.2.1 holds both tops at two grades: one build of each level, signed
+off as the 133 MHz part and as the 166 MHz grade. It is release 2.2 with the
+tops' TopMetal2 supply straps at 4.8 um, inside the kit's rule TM2.bR, a deck
+of the project's for that rule in the sign-off DRC of every level, and a
+bench case that reads every ring address bit. Release 2.2 repaired three
+defects of the channel partition (design review P1 to P3): table and
+histogram accesses in MBIST mode are refused instead of answered OK
+unperformed, a CTRL write that starts capture waits for running histogram
+clears, and the registers in front of the SRAM pins take the core reset at a
+`clk` edge, so that a reset never changes a macro pin between edges. Every
+figure below is from the release run rel09 on commit d918eca
+([runs/rel09_release.rst](runs/rel09_release.rst)): one `make release`,
 which rebuilt all three levels from a clean clone with an empty build
-folder, gave SIGNOFF PASS on all six configurations and again with
-`--release`, and passed every own script but one test of a check, which
-passed after a fixture fix on the same build (commit 506dccc), and the
-hand-off of both tops. The tag `v2.2` stands on the commit that adds the
-run's recorded figures and documents to a9d2c80, with that fixture fix and
-a rule of the CI flow check; none of these is read by the build. The SRAM figures rest on the kit's
+folder, gave SIGNOFF PASS on all six configurations and passed every own
+script. The release bars (`--release`) passed for the partition at both
+grades and the base top at 7.5 ns, and both tops' hand-off packages were
+written; the other three release bars and the derivative's hand-off cases
+were still running when this landed, so the release is not yet tagged. The
+counts of checks are the release bars', or the whole runs' where no bar has
+finished (their record check is then not applicable). The SRAM figures rest on the kit's
 Liberty views. Mutants are counted of 30 drawn over all modules and 20
 drawn from control logic.
 
@@ -46,14 +49,14 @@ drawn from control logic.
 | Target | Specification | Partition `tmu_channel` | Top `decorah_tmu` |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (32 checks) |
-| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.698 ns | +1.322 ns; flat +0.681 ns |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.115 ns | +0.103 ns; flat +0.018 ns |
+| Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.698 ns | +1.322 ns; flat +0.682 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.115 ns | +0.102 ns; flat +0.018 ns |
 | Latencies | at most 8 and 12 cycles | 7 | 10 |
 | Return stream | 17 Gb/s | | 17.07 Gb/s |
 | Backpressure | 256 cycles | | 256 cycles, no loss, when capture pauses after the stall; 2,071 words dropped in the stall-and-resume run, where capture goes on (R1, a listed miss) |
 | MBIST, 14 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | | 10,257 cycles; 14 of 14 |
 | Die area | at most 1,137,300 and 6,125,300 um2 | 1,137,295 um2 | 6,125,266 um2 |
-| Static IR drop | 1.5% per level, 3% total | 0.082% | 0.057% (share 0.140%) |
+| Static IR drop | 1.5% per level, 3% total | 0.082% | 0.058% (share 0.141%) |
 | Power, workload | | 14.17 mW | 62.91 mW |
 | Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 19 of 20 |
 
@@ -61,14 +64,14 @@ drawn from control logic.
 
 | Target | Specification | Partition `tmu_channel_166mhz` | Top `decorah_tmu_166mhz` |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (31 checks) |
-| Setup, slow corner, 5% OCV | 6.0 ns, uncertainty 0.225 ns | +0.198 ns | +0.150 ns; flat +0.137 ns |
-| Hold, slow and fast | uncertainty 0.05 ns | +0.115 ns | +0.103 ns; flat +0.018 ns |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | **SIGNOFF PASS** (30 checks of the whole run; release bars still running) |
+| Setup, slow corner, 5% OCV | 6.0 ns, uncertainty 0.225 ns | +0.198 ns | +0.151 ns; flat +0.137 ns |
+| Hold, slow and fast | uncertainty 0.05 ns | +0.115 ns | +0.102 ns; flat +0.018 ns |
 | Latencies | 7 and 10 exactly | 7 | 10 |
 | Return stream | at least 21.25 Gb/s | | 21.33 Gb/s |
 | MBIST, 14 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | | 10,257 cycles; 14 of 14 |
 | Outlines, pins | those of release 1.1 | equal (240 pins) | equal (811 pins) |
-| Static IR drop | 1.5% per level, 3% total | 0.103% (1.23 mV) | 0.071% (0.85 mV); share 0.173% |
+| Static IR drop | 1.5% per level, 3% total | 0.103% (1.23 mV) | 0.072% (0.87 mV); share 0.175% |
 | Power, workload | about 18 and 81 mW planned | 17.27 mW | 76.53 mW |
 | Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 29 of 30, 19 of 20 |
 
@@ -89,7 +92,7 @@ partition's figures are those of the base's tables.
 
 | Target | Specification | Top `decorah_tmu_2p` |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (32 checks) |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks of the whole run; release bars still running) |
 | Setup, slow corner, 5% OCV | 7.5 ns, uncertainty 0.225 ns | +1.608 ns; flat +1.477 ns |
 | Hold, slow and fast | uncertainty 0.05 ns | +0.087 ns; flat +0.087 ns |
 | Die area | at most 6,927,800 um2 | 6,927,735 um2 |
@@ -97,7 +100,7 @@ partition's figures are those of the base's tables.
 | Latencies | at most 8 and 12 cycles | 7, 10 |
 | Return stream | 17 Gb/s | 17.07 Gb/s |
 | MBIST, 16 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | 10,257 cycles; 16 of 16 |
-| Static IR drop | 1.5% per level, 3% total | 0.132% (1.58 mV); share 0.214% |
+| Static IR drop | 1.5% per level, 3% total | 0.133% (1.60 mV); share 0.215% |
 | Power, workload | | 64.79 mW |
 | Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
 | Global route | no overflow | 0 edges over |
@@ -106,38 +109,35 @@ partition's figures are those of the base's tables.
 
 | Target | Specification | Top `decorah_tmu_2p_166mhz` |
 |---|---|---|
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (32 checks) |
-| Setup, slow corner, 5% OCV | 6.0 ns, uncertainty 0.225 ns | +0.108 ns; flat +0.114 ns |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** (31 checks of the whole run; release bars still running) |
+| Setup, slow corner, 5% OCV | 6.0 ns, uncertainty 0.225 ns | +0.108 ns; flat +0.113 ns |
 | Hold, slow and fast | uncertainty 0.05 ns | +0.087 ns; flat +0.087 ns |
 | Die area | at most 6,927,800 um2 | 6,927,735 um2 (the same layout) |
 | Words dropped, 256-cycle stall and resume | at most 0 | 0 |
 | Latencies | 7 and 10 exactly | 7, 10 |
 | Return stream | at least 21.25 Gb/s | 21.33 Gb/s |
 | MBIST, 16 macros, on the final netlist | under 20,000 cycles, each stuck bit flags its own macro | 10,257 cycles; 16 of 16 |
-| Static IR drop | 1.5% per level, 3% total | 0.164% (1.97 mV); share 0.267% |
+| Static IR drop | 1.5% per level, 3% total | 0.165% (1.98 mV); share 0.268% |
 | Power, workload | | 78.88 mW |
 | Mutants caught (all, control) | sign-off bar 26 of 30, 14 of 20 | 29 of 30, 19 of 20 |
 
 The base top's flat setup at 7.5 ns is a reset path: flat timing holds
 `rst_n` from the top's pin to a partition's reset synchronizers to the
 top's 3.5 ns share, which the top's own check spends only up to the
-partition pin (run rel08's flat timing summary gives it per boundary). The
+partition pin (run rel09's flat timing summary gives it per boundary). The
 base's flat hold is the fast corner's `mbist_done` to `scan_out[5]` path.
 
 ## Status
 
-Release 2.2 is signed off: SIGNOFF PASS on all six configurations and with
-`--release`, every own script passing (the scan shift check's own test after
-its fixture fix, on the same build) and both hand-off packages with their
-cases (run rel08). Closed in this release: the three channel repairs with
-their tests (design review P1 to P3) and the findings of a review of the
-repair (P4 to P10); the four-state reset check now fails when it cannot
-simulate a top's netlist and runs on the derivative's top at both grades; a
-floorplan check that passed without the partition's placed DEF now fails;
-fourteen statements of the interface and integration notes; the
-specification's figures taken from rel08. The partition's global route now
-ends with no overflow, and the derivative's top registers arrive within
-0.008 ns of the partitions' on final parasitics.
+Release 2.2.1 is signed off: `make signoff` and `make signoff-2p` gave
+SIGNOFF PASS on all six configurations with every own script passing (run
+rel09). Three of the six release bars and the base's hand-off cases have
+passed; the base top's bar at 6.0 ns, the derivative's two and its hand-off
+cases had not finished when this landed. Closed in this release: the tops' TopMetal2 straps keep
+the kit's TM2.bR, which the sign-off DRC checks at every level with the
+project's deck, and the bench's `ring` run reads a register and its unmapped
+neighbour for each of the 16 address bits on every node, which catches a
+lost held-address bit (design review, faults given outside the draw).
 
 Open:
 
@@ -166,6 +166,14 @@ Open:
   which a zero-delay run cannot show, and the top's return buffer, whose
   pins can still change between edges at a reset while its words are
   discarded.
+- The kit's own TM2.bR finds nothing with KLayout 0.30 (two 6.0 um lines
+  3.0 um apart over 200 um pass it). The project's deck
+  `signoff/rules/topmetal2.drc`, which the sign-off command's DRC runs at
+  every level, stands in for it, and `make test-drc-rules` holds that deck
+  to seven small layouts.
+- The case tallies of the project's check tests repeat one loop shape in
+  five scripts, and the two SRAM model files share an eight-line pin
+  record.
 - `signoff/pending` is empty.
 
 ## Releases
@@ -178,6 +186,7 @@ Open:
 | 2.0 | 31b9696 | `v2.0` | the 166 MHz grade, the same layouts also the 133 MHz part (run rel06) |
 | 2.1 | 871e2eb | `v2.1` | 2.0's base with the bench's new cases, and the two-port derivative Decorah-TMU-2P, six configurations (run rel07) |
 | 2.2 | a9d2c80 | `v2.2` | the channel partition's three repairs (MBIST-mode accesses, CTRL during a clear, reset at a macro write), all three levels laid out again, six configurations (run rel08; the tag adds the recorded figures, the documents and two test fixes) |
+| 2.2.1 | d918eca | not yet | 2.2 with the tops' TopMetal2 straps at 4.8 um for the kit's TM2.bR, the project's deck for that rule and the ring run's address-bit reads, six configurations (run rel09; the tag waits for the release bars that were still running) |
 
 A release is rebuilt from its own checkout with `make release RUN=name`
 (1.1's `make eco1` builds its ECO top alone). The scripts and patches of
@@ -202,7 +211,8 @@ its checks, equivalence of that netlist with the RTL and a test of it on a
 mutant, both tops through placement with the equivalence of their
 synthesized netlists, the early sign-off of all three levels, the floorplan
 checks, the tests of those checks, the SRAM models' own test, the MBIST
-record's cases and the pipeline clock gating check with its mutant test). Each job
+record's cases, the pipeline clock gating check with its mutant test and
+the TM2.bR deck's cases). Each job
 logs to its own file in `build/ci/`, and CI prints the end of each log with
 the job's verdict.
 
@@ -224,6 +234,7 @@ Other targets:
 | `make test-checks`, `make test-sram-models` | the floorplan checks on bad inputs (`CHECK_TEST_LEVELS` limits the levels), and the SRAM models' own test with the collision rule |
 | `make clock-gating` | the pipeline clock of every partition against the gating rule during four bench tests of each top (`CLOCK_GATING_TOP` picks one), in `build/clock_gating/` |
 | `make test-clock-gating` | the same check on a copy of the partition whose pipeline clock never stops, which it must fail |
+| `make test-drc-rules` | the project's TM2.bR deck on seven small layouts, three of which break the rule |
 
 `build/` holds every result and is never committed; a stage is redone when
 the content of its inputs changes.
@@ -242,5 +253,5 @@ SG13G2 kit. Which tool runs each step, and their versions, are in
 - [doc/interface.rst](doc/interface.rst): ports, formats, ring protocol, registers, collisions and resets, and the derivative's differences
 - [doc/budgets.rst](doc/budgets.rst): the partition's port budgets at 7.5 and 6.0 ns
 - [doc/design_review.rst](doc/design_review.rst): the review findings and the tests that cover them
-- [doc/integration.rst](doc/integration.rst): integration notes (release 2.2, both tops)
+- [doc/integration.rst](doc/integration.rst): integration notes (release 2.2.1, both tops)
 - [runs/](runs/): the run table and a record of each run that decided something
