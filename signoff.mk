@@ -80,10 +80,13 @@ ir-share:
 test-ir-share:
 	@$(PROJECT)/tests/cases/ir_share_cases.sh
 
-# TOPMETAL2 DECK
-# The project's TM2.bR deck, which sign-off runs on every level, on small
-# layouts that must and must not break the rule.
+# WIDE-LINE SPACE DECK
+# The project's deck for the space beside wide lines (M1.e, M1.f, M2.e to
+# M5.e, M2.f to M5.f, TM2.bR), which sign-off runs on every level, on 77
+# small cases that must and must not break its rules. DRC_RULES_DECK runs
+# the cases on another copy of the deck.
+DRC_RULES_DECK ?= $(PROJECT)/signoff/rules/wide_space.drc
 .PHONY: test-drc-rules
 
 test-drc-rules:
-	@$(PROJECT)/tests/cases/topmetal2_cases.sh
+	@cd $(PROJECT) && python3 tests/cases/wide_space_cases.py build/checks/wide_space $(DRC_RULES_DECK)

@@ -159,10 +159,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes between clk and ring_clk"
 
 # DECKS
-# The kit's TM2.bR finds nothing with this KLayout, so the rule runs from
-# a deck of the project's.
+# The kit's M1.e, M1.f, Mn.e, Mn.f and TM2.bR miss two lines that are both
+# wider than the rule's width, so these rules also run from a deck of the
+# project's.
 [decks]
-own = ["signoff/rules/topmetal2.drc"]
+own = ["signoff/rules/wide_space.drc"]
 
 # POWER
 [power]
