@@ -13,13 +13,13 @@ as the 133 MHz part with ``clk`` at 7.5 ns and as the 166 MHz grade at
 also holds the two-port derivative, a second block, described at the end of
 these notes.
 
-Measured figures are from the release run rel09, which rebuilt every level
+Measured figures are from the release run rel10, which rebuilt every level
 from a clean checkout with an empty build and ran the whole sign-off of all
 six configurations, the project's own scripts, the release bars and the
 hand-off of both tops. The release bars of the base top at 6.0 ns and of the
-derivative were still running when these notes were written, and the
-derivative's hand-off package had not yet been run through its cases. Each
-table gives the run beside its figures.
+derivative were still running when these notes were written; both tops'
+hand-off packages passed their cases. Each table gives the run beside its
+figures.
 
 Hand-off views
 --------------
@@ -65,17 +65,20 @@ front of them.
 Sign-off               ``tmu_channel``   ``decorah_tmu``   ``tmu_channel``   ``decorah_tmu``   Run
                        7.5 ns            7.5 ns            6.0 ns            6.0 ns
 =====================  ================  ================  ================  ================  =====
-verdict                SIGNOFF PASS,     SIGNOFF PASS,     SIGNOFF PASS,     SIGNOFF PASS,     rel09
+verdict                SIGNOFF PASS,     SIGNOFF PASS,     SIGNOFF PASS,     SIGNOFF PASS,     rel10
                        29 checks         31 checks         29 checks         30 checks
-release bars           pass              pass              pass              running           rel09
-DRC, LVS, antennas     clean             clean             clean             clean             rel09
+release bars           pass              pass              pass              running           rel10
+DRC, LVS, antennas     clean             clean             clean             clean             rel10
 =====================  ================  ================  ================  ================  =====
 
 All four passes, and the three release bars, come from one
-run on commit d918eca (``make release RUN=rel09``), so the
+run on commit 82e3ba0 (``make release RUN=rel10``), so the
 block is signed off as release 2.2.1 at both grades. The whole runs recorded
 their figures, so their record check was not applicable; a release bar
-compares with that record, one check more (30, 32 and 30).
+compares with that record, one check more (30, 32 and 30). The DRC of
+every run holds, beside the kit's deck, the project's deck for the space
+beside wide lines on Metal1 to Metal5 and TopMetal2 (the kit's M1.e, M1.f,
+Mn.e, Mn.f and TM2.bR), which marks nothing at any level.
 
 Outline and pins
 ----------------
@@ -160,14 +163,14 @@ the straps is not part of these figures.
 ==========================  ============  ============  ======  =====
 Level                       Drop, 7.5 ns  Drop, 6.0 ns  Share   Run
 ==========================  ============  ============  ======  =====
-``tmu_channel``             0.082%        0.103%        1.5%    rel09
-``decorah_tmu``             0.058%        0.072%        1.5%    rel09
-both levels together        0.141%        0.175%        3%      rel09
+``tmu_channel``             0.082%        0.103%        1.5%    rel10
+``decorah_tmu``             0.058%        0.072%        1.5%    rel10
+both levels together        0.141%        0.175%        3%      rel10
 ==========================  ============  ============  ======  =====
 
 On the testbench's workload the block draws 62.9 mW at 7.5 ns and 76.5 mW
 at 6.0 ns, the partitions included, and one partition alone 14.2 and
-17.3 mW (run rel09).
+17.3 mW (run rel10).
 
 Clocks and resets
 -----------------
@@ -259,12 +262,12 @@ corners, both in the top's sign-off and in flat timing across both levels.
 ==============================================  ==========  =====
 Result                                          Value       Run
 ==============================================  ==========  =====
-worst setup slack, top, slow corner             +1.322 ns   rel09
-worst hold slack, top, both corners             +0.102 ns   rel09
-worst setup slack, partition, slow corner       +1.698 ns   rel09
-worst hold slack, partition, both corners       +0.115 ns   rel09
-worst setup slack, flat across both levels      +0.682 ns   rel09
-worst hold slack, flat across both levels       +0.018 ns   rel09
+worst setup slack, top, slow corner             +1.322 ns   rel10
+worst hold slack, top, both corners             +0.102 ns   rel10
+worst setup slack, partition, slow corner       +1.698 ns   rel10
+worst hold slack, partition, both corners       +0.115 ns   rel10
+worst setup slack, flat across both levels      +0.682 ns   rel10
+worst hold slack, flat across both levels       +0.018 ns   rel10
 ==============================================  ==========  =====
 
 Scan
@@ -279,8 +282,8 @@ partition *n*).
 ============================  ========  ======================  =====
 Chains                        Count     Flops per chain         Run
 ============================  ========  ======================  =====
-top (``scan_in``)             6         226 to 227              rel09
-each channel (``ch<n>_...``)  6 x 4     513                     rel09
+top (``scan_in``)             6         226 to 227              rel10
+each channel (``ch<n>_...``)  6 x 4     513                     rel10
 ============================  ========  ======================  =====
 
 Each chain opens and closes with ``clk`` flops. Where a chain also holds
@@ -292,7 +295,7 @@ trees are skewed. The latches add no shift cycle, and a synchronizer's
 first stage never ends a chain. Placement decides which chains cross
 between the clocks, so the order below changes with the layout. It is read
 from the chain reports (``build/<level>/scan_chains.txt``), whose lengths
-match run rel09.
+match run rel10.
 
 ===========  ==========  ==========================================  =========
 Level        Chain       Order from scan in                          Flops
@@ -321,7 +324,7 @@ The shift SDC gives the tester 10 ns, a quarter of the period, at each scan
 pin. A netlist simulation shifts every chain, 6 in the partition and all 30
 from the top's pins, and checks that data arrives after exactly the listed
 number of shifts and that every cell holds its bit, with ``ring_clk`` in
-phase and 4 ns early and late. It passed in run rel09.
+phase and 4 ns early and late. It passed in run rel10.
 
 MBIST
 -----
@@ -389,16 +392,16 @@ collar's fail bit first.
 ==============================================  =============  =====
 Figure                                          Value          Run
 ==============================================  =============  =====
-run length from the accepted start (testbench)  10,257 cycles  rel09
-``MBIST_CYCLES`` after the run                  10,248 cycles  rel09
-same at 133 MHz                                 about 77 us    rel09
-same at 166 MHz                                 about 62 us    rel09
+run length from the accepted start (testbench)  10,257 cycles  rel10
+``MBIST_CYCLES`` after the run                  10,248 cycles  rel10
+same at 133 MHz                                 about 77 us    rel10
+same at 166 MHz                                 about 62 us    rel10
 ==============================================  =============  =====
 
 The run passes on the RTL, the synthesized and the final netlist, with
 MBIST_FAIL at 0000. A stuck bit forced in any one of the 14 macros' models
 sets that macro's MBIST_FAIL bit alone, in every macro in turn, at both
-grades on the final netlist (run rel09, which lists each macro's lines).
+grades on the final netlist (run rel10, which lists each macro's lines).
 The specification's limit is 20,000 cycles.
 
 166 MHz grade
@@ -407,11 +410,11 @@ The specification's limit is 20,000 cycles.
 The main line builds one layout of each level for both grades. The core clock
 is 6.0 ns from synthesis on, and the 133 MHz part is signed off a second time
 on the same layouts at 7.5 ns (design specification, section "166 MHz speed
-grade"). The figures here are from the release run rel09.
+grade"). The figures here are from the release run rel10.
 
 The partition's timing views are written once, from the 6.0 ns layout, and
 serve both grades, because their delays do not depend on the clock period.
-The slow view gives ``clk`` a minimum period of 5.760 ns (run rel09).
+The slow view gives ``clk`` a minimum period of 5.760 ns (run rel10).
 
 ``ret_ready`` reaches only six flops of the output stage (the head pointer,
 the word count and ``ret_valid``), and ``ret_data`` leaves through a 4:1
@@ -421,14 +424,14 @@ port timing table above.
 ==============================================  ==========  =====
 Result at 6.0 ns                                Value       Run
 ==============================================  ==========  =====
-worst setup slack, top, slow corner             +0.151 ns   rel09
-worst hold slack, top, fast corner              +0.102 ns   rel09
-worst setup slack, partition, slow corner       +0.198 ns   rel09
-worst hold slack, partition, fast corner        +0.115 ns   rel09
-``ret_ready``, setup                            +0.233 ns   rel09
-``ret_data``, setup                             +0.330 ns   rel09
-worst setup slack, flat across both levels      +0.137 ns   rel09
-worst hold slack, flat across both levels       +0.018 ns   rel09
+worst setup slack, top, slow corner             +0.151 ns   rel10
+worst hold slack, top, fast corner              +0.102 ns   rel10
+worst setup slack, partition, slow corner       +0.198 ns   rel10
+worst hold slack, partition, fast corner        +0.115 ns   rel10
+``ret_ready``, setup                            +0.233 ns   rel10
+``ret_data``, setup                             +0.330 ns   rel10
+worst setup slack, flat across both levels      +0.137 ns   rel10
+worst hold slack, flat across both levels       +0.018 ns   rel10
 ==============================================  ==========  =====
 
 Moving to Decorah-TMU-2P
@@ -442,8 +445,8 @@ the base's listed miss (design review R1) does not apply. One build serves
 the 133 MHz part and the 166 MHz grade, as for the base. The interface note,
 section Decorah-TMU-2P, is the reference for its registers and buffer rules.
 Its top gave SIGNOFF PASS with 31 checks at both grades in the whole runs of
-run rel09, from the same build as the base, and its hand-off package was
-written from that build. What an integrator changes is listed here.
+run rel10, from the same build as the base, and its hand-off package was
+written from that build and passed its cases. What an integrator changes is listed here.
 
 Outline and spine
 ~~~~~~~~~~~~~~~~~
@@ -542,10 +545,10 @@ same width and pitch, over the taller outline.
 ======================================  ==========  ==========  =====
 Figure                                  7.5 ns      6.0 ns      Run
 ======================================  ==========  ==========  =====
-power on the testbench's workload       64.8 mW     78.9 mW     rel09
-same, base top                          62.9 mW     76.5 mW     rel09
-static drop at the top                  0.133%      0.165%      rel09
-with a partition's drop, of 3% shared   0.215%      0.268%      rel09
+power on the testbench's workload       64.8 mW     78.9 mW     rel10
+same, base top                          62.9 mW     76.5 mW     rel10
+static drop at the top                  0.133%      0.165%      rel10
+with a partition's drop, of 3% shared   0.215%      0.268%      rel10
 ======================================  ==========  ==========  =====
 
 Of the derivative's power, 56.7 and 69.2 mW are in the macros (the four
@@ -570,9 +573,9 @@ Known limitations
   This is a listed miss of the design (design review, case R1). When a
   256-cycle stall ends and capture goes on for 4,096 cycles, the testbench
   measures 2,071 dropped words, and 387 when a 40-cycle stall falls inside
-  900 cycles of capture (run rel09). Each is counted in ``DROP_COUNT``, sets the overflow flag and is
+  900 cycles of capture (run rel10). Each is counted in ``DROP_COUNT``, sets the overflow flag and is
   marked in the stream by a gap word. The buffer takes 256 cycles of
-  backpressure without loss (run rel09), and it drains at one word a cycle
+  backpressure without loss (run rel10), and it drains at one word a cycle
   once capture pauses, so the pattern should pause capture after the
   receiver has stalled. The two-port derivative removes this limitation.
 - A run whose ``mbist_mode`` falls stops without ``mbist_done``, and

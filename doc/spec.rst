@@ -991,4 +991,4 @@ left to signals. On the workload the sign-off command gives 64.79 mW at
 four partitions and the buffer's SRAMs), against the base top's 62.91 and
 76.53 mW (run rel08). The static drop at the top is 0.133% (1.60 mV) and
 0.165% (1.98 mV), and with the partition's drop 0.215% and 0.268% of the 3%
-shared (run rel09).
+shared (run rel10).

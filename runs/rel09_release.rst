@@ -190,3 +190,9 @@ Not checked
 
 The kit's TM2.bR was not mended or reported upstream; the project's deck
 stands in for it. Density was not checked, as in every earlier run.
+
+Correction (run rel10): the kit's TM2.bR does mark a wide TopMetal2 line
+beside a narrow one; what it misses is two lines that are both wider than
+5.0 um, which the straps were. The same construction misses two wide lines
+in M1.e, M1.f, Mn.e and Mn.f, and the project's deck now checks all of
+these rules (runs/rel10_release.rst).

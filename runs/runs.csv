@@ -67,3 +67,4 @@ dp03,2026-12-25,decorah_tmu_2p both grades,entry select in the output stage's re
 rel07,2026-12-25,all six,make release (SIGNOFF PASS x6 and --release x6; own scripts of both tops; both hand-offs),0.147,0.000,0.081,,0,,871e2eb
 rel08,2026-12-25,all six,SIGNOFF_RECORD=1 make release (SIGNOFF PASS x6 with figures recorded and --release x6; own scripts of both tops but the scan shift test's lockup case, passed after its fixture fix on the same build; both hand-offs),0.108,0.000,0.087,,0,,a9d2c80
 rel09,2026-12-26,all six,SIGNOFF_RECORD=1 make release (SIGNOFF PASS x6 with figures recorded; own scripts of both tops; --release x3 of 6 and the base's hand-off cases when recorded; TopMetal2 straps 4.8 um for TM2.bR),0.108,0.000,0.087,,0,,d918eca
+rel10,2026-12-27,all six,SIGNOFF_RECORD=1 make release (SIGNOFF PASS x6 with figures recorded; own scripts of both tops; both hand-offs with their cases; --release x3 of 6 when recorded; the wide-line space deck for M1.e M1.f Mn.e Mn.f TM2.bR in every DRC),0.108,0.000,0.087,,0,,82e3ba0

@@ -24,23 +24,25 @@ and protocol.
 Release 2.2.1 holds both tops at two grades: one build of each level, signed
 off as the 133 MHz part and as the 166 MHz grade. It is release 2.2 with the
 tops' TopMetal2 supply straps at 4.8 um, inside the kit's rule TM2.bR, a deck
-of the project's for that rule in the sign-off DRC of every level, and a
-bench case that reads every ring address bit. Release 2.2 repaired three
+of the project's for the space beside wide lines (M1.e, M1.f, M2.e to M5.e,
+M2.f to M5.f and TM2.bR) in the sign-off DRC of every level, and a bench
+case that reads every ring address bit. Release 2.2 repaired three
 defects of the channel partition (design review P1 to P3): table and
 histogram accesses in MBIST mode are refused instead of answered OK
 unperformed, a CTRL write that starts capture waits for running histogram
 clears, and the registers in front of the SRAM pins take the core reset at a
 `clk` edge, so that a reset never changes a macro pin between edges. Every
-figure below is from the release run rel09 on commit d918eca
-([runs/rel09_release.rst](runs/rel09_release.rst)): one `make release`,
+figure below is from the release run rel10 on commit 82e3ba0
+([runs/rel10_release.rst](runs/rel10_release.rst)): one `make release`,
 which rebuilt all three levels from a clean clone with an empty build
-folder, gave SIGNOFF PASS on all six configurations and passed every own
-script. The release bars (`--release`) passed for the partition at both
-grades and the base top at 7.5 ns, and both tops' hand-off packages were
-written; the other three release bars and the derivative's hand-off cases
-were still running when this landed, so the release is not yet tagged. The
-counts of checks are the release bars', or the whole runs' where no bar has
-finished (their record check is then not applicable). The SRAM figures rest on the kit's
+folder, gave SIGNOFF PASS on all six configurations, with the project's
+deck for the space beside wide lines in every DRC and no marker from it,
+and passed every own script. The release bars (`--release`) passed for the
+partition at both grades and the base top at 7.5 ns, and both tops'
+hand-off packages were written and passed their cases; the other three
+release bars were still running when this landed, so the release is not
+yet tagged. The counts of checks are the release bars', or the whole runs'
+where no bar has finished (their record check is then not applicable). The SRAM figures rest on the kit's
 Liberty views. Mutants are counted of 30 drawn over all modules and 20
 drawn from control logic.
 
@@ -124,18 +126,20 @@ partition's figures are those of the base's tables.
 The base top's flat setup at 7.5 ns is a reset path: flat timing holds
 `rst_n` from the top's pin to a partition's reset synchronizers to the
 top's 3.5 ns share, which the top's own check spends only up to the
-partition pin (run rel09's flat timing summary gives it per boundary). The
+partition pin (run rel10's flat timing summary gives it per boundary). The
 base's flat hold is the fast corner's `mbist_done` to `scan_out[5]` path.
 
 ## Status
 
 Release 2.2.1 is signed off: `make signoff` and `make signoff-2p` gave
 SIGNOFF PASS on all six configurations with every own script passing (run
-rel09). Three of the six release bars and the base's hand-off cases have
-passed; the base top's bar at 6.0 ns, the derivative's two and its hand-off
-cases had not finished when this landed. Closed in this release: the tops' TopMetal2 straps keep
-the kit's TM2.bR, which the sign-off DRC checks at every level with the
-project's deck, and the bench's `ring` run reads a register and its unmapped
+rel10). Three of the six release bars and both tops' hand-off cases have
+passed; the base top's bar at 6.0 ns and the derivative's two had not
+finished when this landed. Closed in this release: the sign-off DRC of
+every level checks the space beside wide lines on Metal1 to Metal5 and
+TopMetal2 (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) with the project's deck, which
+marks nothing on any of the three layouts, the tops' TopMetal2 straps keep
+TM2.bR, and the bench's `ring` run reads a register and its unmapped
 neighbour for each of the 16 address bits on every node, which catches a
 lost held-address bit (design review, faults given outside the draw).
 
@@ -166,13 +170,14 @@ Open:
   which a zero-delay run cannot show, and the top's return buffer, whose
   pins can still change between edges at a reset while its words are
   discarded.
-- The kit's own TM2.bR finds nothing with KLayout 0.30 (two 6.0 um lines
-  3.0 um apart over 200 um pass it). The project's deck
-  `signoff/rules/topmetal2.drc`, which the sign-off command's DRC runs at
-  every level, stands in for it, and `make test-drc-rules` holds that deck
-  to seven small layouts.
+- The kit's M1.e, M1.f, Mn.e, Mn.f and TM2.bR, as its deck writes them and
+  KLayout 0.30 runs them, miss two lines that are both wider than the
+  rule's width; a wide line beside a narrow one is marked. The project's
+  deck `signoff/rules/wide_space.drc`, which the sign-off command's DRC
+  runs at every level (`own/wide_space`), checks these rules in full, and
+  `make test-drc-rules` holds it to 77 small cases.
 - The case tallies of the project's check tests repeat one loop shape in
-  five scripts, and the two SRAM model files share an eight-line pin
+  four scripts, and the two SRAM model files share an eight-line pin
   record.
 - `signoff/pending` is empty.
 
@@ -186,7 +191,7 @@ Open:
 | 2.0 | 31b9696 | `v2.0` | the 166 MHz grade, the same layouts also the 133 MHz part (run rel06) |
 | 2.1 | 871e2eb | `v2.1` | 2.0's base with the bench's new cases, and the two-port derivative Decorah-TMU-2P, six configurations (run rel07) |
 | 2.2 | a9d2c80 | `v2.2` | the channel partition's three repairs (MBIST-mode accesses, CTRL during a clear, reset at a macro write), all three levels laid out again, six configurations (run rel08; the tag adds the recorded figures, the documents and two test fixes) |
-| 2.2.1 | d918eca | not yet | 2.2 with the tops' TopMetal2 straps at 4.8 um for the kit's TM2.bR, the project's deck for that rule and the ring run's address-bit reads, six configurations (run rel09; the tag waits for the release bars that were still running) |
+| 2.2.1 | 82e3ba0 | not yet | 2.2 with the tops' TopMetal2 straps at 4.8 um for the kit's TM2.bR, the project's deck for the space beside wide lines (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) and the ring run's address-bit reads, six configurations (run rel10; the tag waits for the release bars that were still running) |
 
 A release is rebuilt from its own checkout with `make release RUN=name`
 (1.1's `make eco1` builds its ECO top alone). The scripts and patches of
@@ -212,7 +217,7 @@ mutant, both tops through placement with the equivalence of their
 synthesized netlists, the early sign-off of all three levels, the floorplan
 checks, the tests of those checks, the SRAM models' own test, the MBIST
 record's cases, the pipeline clock gating check with its mutant test and
-the TM2.bR deck's cases). Each job
+the wide-line space deck's cases). Each job
 logs to its own file in `build/ci/`, and CI prints the end of each log with
 the job's verdict.
 
@@ -234,7 +239,7 @@ Other targets:
 | `make test-checks`, `make test-sram-models` | the floorplan checks on bad inputs (`CHECK_TEST_LEVELS` limits the levels), and the SRAM models' own test with the collision rule |
 | `make clock-gating` | the pipeline clock of every partition against the gating rule during four bench tests of each top (`CLOCK_GATING_TOP` picks one), in `build/clock_gating/` |
 | `make test-clock-gating` | the same check on a copy of the partition whose pipeline clock never stops, which it must fail |
-| `make test-drc-rules` | the project's TM2.bR deck on seven small layouts, three of which break the rule |
+| `make test-drc-rules` | the project's deck for the space beside wide lines on 77 small cases, seven for each of its eleven rules, 33 of which must be marked (`DRC_RULES_DECK` runs them on another copy of the deck) |
 
 `build/` holds every result and is never committed; a stage is redone when
 the content of its inputs changes.
